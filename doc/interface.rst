@@ -1,0 +1,491 @@
+Interface of datolite_ptw
+=========================
+
+datolite_ptw takes tensor descriptors in guest virtual addresses from the DMA engine, cuts them into page spans, translates every span through the guest and host page tables of its context, and returns host physical spans to the engine in descriptor order. This document gives what you see at the ports and registers. The internal organization is in the plan.
+
+All addresses are byte addresses of 48 bits. A page number is an address shifted right by 12. The block has three clocks that are asynchronous to one another: ``clk`` (core), ``hclk`` (register port) and ``tck`` (test access port).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.2 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, synchronized inside the block
+   * - ``desc_valid``
+     - in
+     - 1
+     - ``clk``
+     - descriptor valid
+   * - ``desc_ready``
+     - out
+     - 1
+     - ``clk``
+     - descriptor accepted when both are high
+   * - ``desc_data``
+     - in
+     - 256
+     - ``clk``
+     - descriptor, see below
+   * - ``span_valid``
+     - out
+     - 1
+     - ``clk``
+     - span valid
+   * - ``span_ready``
+     - in
+     - 1
+     - ``clk``
+     - span taken when both are high
+   * - ``span_data``
+     - out
+     - 128
+     - ``clk``
+     - span, see below
+   * - ``axi_arvalid``, ``axi_arready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - AXI4 read address handshake
+   * - ``axi_araddr``
+     - out
+     - 48
+     - ``clk``
+     - table read address, 64-byte aligned
+   * - ``axi_arid``
+     - out
+     - 5
+     - ``clk``
+     - index of the walker that reads
+   * - ``axi_arlen``, ``axi_arsize``, ``axi_arburst``
+     - out
+     - 8, 3, 2
+     - ``clk``
+     - always 0, 3'b110 and 2'b01 (one 64-byte beat, INCR)
+   * - ``axi_arcache``, ``axi_arprot``
+     - out
+     - 4, 3
+     - ``clk``
+     - always 4'b0011 and 3'b011
+   * - ``axi_rvalid``, ``axi_rready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - AXI4 read data handshake
+   * - ``axi_rdata``
+     - in
+     - 512
+     - ``clk``
+     - one 64-byte line, byte 0 in bits 7:0
+   * - ``axi_rid``
+     - in
+     - 5
+     - ``clk``
+     - walker index of the response
+   * - ``axi_rresp``, ``axi_rlast``
+     - in
+     - 2, 1
+     - ``clk``
+     - response code, last beat (always 1, not checked)
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - register port clock, 500 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - register port reset, active low, deasserted in step with ``hclk``
+   * - ``ahb_sel``, ``ahb_addr``, ``ahb_trans``, ``ahb_write``, ``ahb_size``, ``ahb_wdata``, ``ahb_ready``
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - ``hclk``
+     - AHB-Lite slave inputs (HSEL, HADDR, HTRANS, HWRITE, HSIZE, HWDATA, HREADY)
+   * - ``ahb_readyout``, ``ahb_rdata``, ``ahb_resp``
+     - out
+     - 1, 32, 1
+     - ``hclk``
+     - AHB-Lite slave outputs (HREADYOUT, HRDATA, HRESP)
+   * - ``fault_irq``
+     - out
+     - 1
+     - ``hclk``
+     - fault interrupt, level, high while a fault is pending
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - in, in, in, out, in
+     - 1 each
+     - ``tck``
+     - IEEE 1149.1 test access port
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - scan shift enable, test mode (both 0 in normal operation)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - shift clocks
+     - scan chains (chain 7 on ``hclk``, chains 0 to 6 on ``clk``)
+
+The core-domain ports obey the usual valid/ready rules: a source holds valid and its data stable until the transfer, and ready may depend on valid. While the core is in reset, or while memory BIST runs, ``desc_ready``, ``span_valid`` and ``axi_arvalid`` are low. ``axi_rready`` is high whenever the core is out of reset.
+
+Descriptors
+-----------
+
+A descriptor moves one tensor of up to four dimensions. Dimension 0 is a contiguous run of bytes. Dimensions 1 to 3 repeat the run at their strides, with dimension 1 varying fastest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:0
+     - ``base``
+     - guest virtual address of the first byte
+   * - 63:48
+     - ``vmid``
+     - virtual machine identifier
+   * - 79:64
+     - ``asid``
+     - address space identifier
+   * - 81:80
+     - ``stream``
+     - stream number, 0 to 3
+   * - 82
+     - ``write``
+     - 1 when the engine writes the tensor, 0 when it reads it
+   * - 95:83
+     - reserved
+     - must be 0
+   * - 111:96
+     - ``count0``
+     - bytes in a run, minus one
+   * - 127:112, 143:128, 159:144
+     - ``count1``, ``count2``, ``count3``
+     - repeats of dimensions 1 to 3, minus one
+   * - 191:160, 223:192, 255:224
+     - ``stride1``, ``stride2``, ``stride3``
+     - signed byte strides of dimensions 1 to 3, in two's complement
+
+Run (i1, i2, i3) starts at ``base + i1*stride1 + i2*stride2 + i3*stride3``, taken modulo 2^48, and holds ``count0 + 1`` bytes. A run must not cross the top of the address space. The runs of a descriptor are generated in the order i1, then i2, then i3.
+
+Each stream holds up to two descriptors and processes its descriptors in the order in which they were accepted. The four streams are independent. ``desc_ready`` can be low for a cycle or more when a stream's buffer is full or the block is busy with a command, so you must not rely on it being high.
+
+Spans
+-----
+
+Each run is cut into spans. A span never crosses a 4 KB boundary, unless the region table holds a 2 MB translation of the run's context and 2 MB region when the span is cut, in which case it never crosses a 2 MB boundary. Every span is translated separately, and it leaves the block on the span port with its host physical address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:0
+     - ``hpa``
+     - host physical address of the first byte; zero when ``aborted`` is 1
+   * - 63:48
+     - ``length``
+     - bytes in the span, minus one
+   * - 65:64
+     - ``stream``
+     - stream number of the descriptor
+   * - 66
+     - ``write``
+     - direction of the descriptor
+   * - 67
+     - ``cut_2m``
+     - 1 when the span was cut at 2 MB boundaries, 0 when at 4 KB boundaries
+   * - 68
+     - ``aborted``
+     - the span was aborted by software and carries no translation
+   * - 69
+     - ``last``
+     - last span of its descriptor
+   * - 117:70
+     - ``gva``
+     - guest virtual address of the first byte
+   * - 127:118
+     - reserved
+     - 0
+
+The spans of one stream leave in the order of their descriptors and addresses. The interleaving of spans from different streams is free. A span that was cut at 2 MB boundaries covers bytes that all lie in one 2 MB page of the host address space, so its ``hpa`` plus its offset gives every byte. The cut a span gets depends on the region table at that moment, so you can see a run cut at 4 KB boundaries inside a 2 MB page. That is correct.
+
+The block generates at most one span each cycle, and at most one span leaves each cycle. When every span hits in the translation cache, one span leaves every cycle while ``span_ready`` is high.
+
+Page tables
+-----------
+
+Both stages use four-level tables with 4 KB pages and 512 entries of 64 bits in each table, little endian. Level 4 is the root and is indexed by address bits 47:39, level 3 by bits 38:30, level 2 by bits 29:21 and level 1 by bits 20:12. Entry ``i`` of a table lies at the table's base plus ``8*i``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``present``
+     - the entry is valid
+   * - 1
+     - ``read``
+     - reads are allowed (leaf entries only)
+   * - 2
+     - ``write``
+     - writes are allowed (leaf entries only)
+   * - 7
+     - ``large``
+     - at level 2, the entry maps a 2 MB page; ignored at the other levels
+   * - 47:12
+     - ``address``
+     - page number of the next table, or of the page that a leaf maps (bits 20:12 are ignored for a 2 MB page)
+
+All other bits are ignored. A level 1 entry that is present is always a 4 KB leaf.
+
+The guest tables translate a guest virtual address to a guest physical address, and they lie in guest physical memory. The host tables translate a guest physical address to a host physical address, and they lie in host physical memory. Every guest table address, the guest root included, is therefore itself translated through the host tables before the guest entry is read. The context of a descriptor gives its guest root (a guest physical address) and its host root (a host physical address).
+
+The effective page of a translation is 2 MB only when the guest leaf and the host leaf that maps the final guest physical address are both 2 MB pages. Otherwise it is 4 KB. A span's direction is allowed when the guest leaf and that host leaf both allow it. The permission bits of every other entry, and of the host leaves that translate guest table addresses, are not used.
+
+The block reads each entry with one AXI read of the 64-byte line that holds it. Each walker has at most one read outstanding, and ``axi_arid`` carries its index, so responses can return in any order and with any latency. The block caches entries that were present in its walk caches. It reads no entry that it does not need for the walk in progress, but which entries it reads depends on what the walk caches hold.
+
+Faults
+------
+
+A span faults for one of the reasons below. When several apply, the lowest code is reported. Codes 1 to 4 are found by the walk, in walk order: the host walk of a guest table address comes before the guest entry that it locates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+   * - 1
+     - ``guest_not_present``
+     - a guest entry on the walk is not present
+   * - 2
+     - ``host_not_present``
+     - a host entry on the walk is not present
+   * - 3
+     - ``bus_error``
+     - a table read returned ``axi_rresp`` other than OKAY
+   * - 4
+     - ``no_context``
+     - no valid context holds the descriptor's VMID and ASID
+   * - 5
+     - ``page_size``
+     - the span was cut at 2 MB boundaries but its translation is a 4 KB page
+   * - 6
+     - ``permission``
+     - the span's direction is not allowed by its translation
+
+Spans that ask for the same 4 KB page can share one walk, whatever their directions, so each span checks its own direction and cut. A faulted walk fills no cache.
+
+A faulted span stops the span port when it reaches the head of the queue: ``span_valid`` stays low, the fault record is loaded, and ``fault_irq`` rises. Spans behind it go on being generated and translated until the queue or the miss FIFO is full. You then mend the tables, invalidate what you changed, and write one of two commands:
+
+- ``RETRY`` walks the head span's page again and then checks the span again. Spans of other pages that waited on the same walk are unaffected.
+- ``ABORT`` sends the head span out with ``aborted`` set. When its walk itself faulted (codes 1 to 4), every span that waits on that walk also leaves with ``aborted`` set and raises no fault. A span of the same page generated after the abort starts a new walk, and faults again if the tables are still wrong.
+
+A retry or an abort completes only after ``fault_irq`` and the pending bit have been seen low on the ``hclk`` side. The next fault is presented after that, so every fault is reported once, and the record does not change while it reads as pending.
+
+Registers
+---------
+
+The register port is an AHB-Lite slave with a 12-bit address. Only 32-bit transfers (``ahb_size`` = 2) to the registers below are supported. Any other transfer, a write to a read-only register and a read of a write-only one end with the two-cycle ERROR response. Writes take effect without wait states, and reads return data in the data phase without wait states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 7:0 walker count, 15:8 version (0x01), 31:16 0xD47A
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0 ``core_ready`` (the core is out of reset), 1 ``cmd_busy``, 2 ``fault_pending``
+   * - 0x010 to 0x01C
+     - ``ARG0`` to ``ARG3``
+     - RW
+     - command arguments, reset to 0 by ``hresetn``
+   * - 0x020
+     - ``CMD``
+     - WO
+     - 3:0 opcode; a write starts the command
+   * - 0x030
+     - ``FAULT_INFO``
+     - RO, core
+     - 2:0 code, 3 write, 5:4 stream, 8 pending
+   * - 0x034
+     - ``FAULT_VA_LO``
+     - RO, core
+     - bits 31:0 of the faulted span's guest virtual address
+   * - 0x038
+     - ``FAULT_VA_HI``
+     - RO, core
+     - 15:0 bits 47:32 of that address
+
+While ``fault_pending`` is 0 the three fault registers read as 0. While the core is in reset, a write to ``CMD`` and a read of a fault register end with ERROR. A write to ``CMD`` while ``cmd_busy`` is 1, or with an opcode that is not listed, also ends with ERROR and starts nothing. ``STATUS`` and ``ID`` can always be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Arguments
+   * - 1
+     - ``SET_CONTEXT``
+     - ARG3[11:8] context index, ARG3[12] valid, ARG0[15:0] VMID, ARG0[31:16] ASID, guest root page number ARG3[3:0] & ARG1, host root page number ARG3[7:4] & ARG2
+   * - 2
+     - ``INV_ALL``
+     - none
+   * - 3
+     - ``INV_VMID``
+     - ARG0[15:0] VMID
+   * - 4
+     - ``INV_ASID``
+     - ARG0[15:0] VMID, ARG0[31:16] ASID
+   * - 5
+     - ``INV_PAGE``
+     - ARG0 VMID and ASID, guest virtual page number ARG3[3:0] & ARG1
+   * - 6
+     - ``RETRY``
+     - none
+   * - 7
+     - ``ABORT``
+     - none
+
+Here ``A & B`` is the concatenation of A above B, so ARG3[3:0] & ARG1 is a 36-bit page number. ``cmd_busy`` rises in the cycle after the write to ``CMD`` and falls when the command completes. ``RETRY`` and ``ABORT`` with no fault pending complete with no effect.
+
+The block holds 16 contexts. The context of a descriptor is the lowest-numbered valid context whose VMID and ASID equal the descriptor's, looked up when a walk starts. Contexts are cleared by ``rst_n``. You must change a context only while no stream uses it, and then invalidate its VMID.
+
+Invalidation
+------------
+
+The four invalidation commands remove cached translations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Translation cache entries removed
+     - Walk cache entries removed
+   * - ``INV_ALL``
+     - all
+     - all
+   * - ``INV_VMID``
+     - of the VMID
+     - of the VMID
+   * - ``INV_ASID``
+     - of the VMID and ASID
+     - of the VMID
+   * - ``INV_PAGE``
+     - of the VMID and ASID that map the page (4 KB or 2 MB)
+     - of the VMID
+
+Every command also empties the region table. The page command names a guest virtual page, because the translation cache is keyed by guest virtual address. The host translations of a VMID carry no ASID and no guest virtual address, so the ASID and page commands also remove the whole VMID from the walk caches, and a change to the guest tables is covered. When you change a host mapping that other guest pages can reach, use ``INV_VMID``.
+
+A span generated before the command was accepted can carry the old translation. A span generated after it never does. Because you cannot see when a span is generated, the rule for software is: change a mapping only while no stream uses it, write the command, wait until ``cmd_busy`` is 0, and only then hand the stream descriptors that use the new mapping. Traffic on other mappings can go on during the command. Each command takes about 300 ``clk`` cycles.
+
+Resets
+------
+
+Each clock domain has its own reset, and a reset of one domain alone leaves the others running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What you see
+   * - ``rst_n``
+     - the whole core: descriptors, spans, walks, caches, contexts, the fault record, a command in progress
+     - ``desc_ready``, ``span_valid``, ``axi_arvalid`` and ``axi_rready`` low, ``STATUS.core_ready`` 0, ERROR on ``CMD`` writes and fault reads. ``cmd_busy`` falls. The engine's AXI interconnect shares ``rst_n``, so no read response survives it.
+   * - ``hresetn``
+     - ``ARG0`` to ``ARG3`` and the ``hclk`` side of the command handshake
+     - ``cmd_busy`` reads 0. A command already accepted by the core still completes, and no command is started by the reset. A pending fault stays pending: ``fault_irq`` rises again within a few ``hclk`` cycles and the record reads back unchanged. The first transfer after ``hresetn`` rises is accepted.
+   * - ``trst_n``
+     - the TAP (to Test-Logic-Reset, instruction IDCODE) and the memory BIST control and status
+     - functional traffic is not disturbed
+
+After ``rst_n`` rises the core needs a few cycles before ``desc_ready`` and ``core_ready`` rise. A descriptor that is presented in the first cycle after the reset waits for ``desc_ready``.
+
+Test access port and memory BIST
+--------------------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. It captures 4'b0101 in Capture-IR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - 4'b0001
+     - ``IDCODE`` (after reset)
+     - 32 bits, 32'h1D47A0B3
+   * - 4'b1000
+     - ``MBIST_CTRL``
+     - 1 bit; updating it with 1 starts memory BIST, and it captures 1 while BIST runs
+   * - 4'b1001
+     - ``MBIST_STATUS``
+     - 42 bits, read only: 0 running, 1 done, 21:2 fail bit of each macro, 41:22 pass bit of each macro
+   * - 4'b1111 and every other code
+     - ``BYPASS``
+     - 1 bit, captures 0
+
+Data registers shift in and out least significant bit first. ``tdo`` changes on the falling edge of ``tck``.
+
+Memory BIST runs March C- on all 20 macros at the ``clk`` period, one engine for each group of macros, in about 3,000 ``clk`` cycles. Start it only while the block is idle: no descriptor in the block, no span in the queue and no command in progress. While it runs, ``desc_ready`` is low. When it ends, every valid bit of every cache and of the queue is cleared, ``done`` is set, and each macro has either its pass or its fail bit set. A second start clears the result first. The bits are numbered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Macro instance
+     - Type
+   * - 0 to 3
+     - ``u_lookup/u_tag0`` to ``u_tag3``
+     - ``fakeram_256x64``
+   * - 4 to 7
+     - ``u_lookup/u_data0`` to ``u_data3``
+     - ``fakeram_256x64``
+   * - 8, 9, 10, 11
+     - ``u_gpsc/u_tag0``, ``u_data0``, ``u_tag1``, ``u_data1``
+     - ``fakeram_256x64``
+   * - 12, 13, 14, 15
+     - ``u_ntlb/u_tag0``, ``u_data0``, ``u_tag1``, ``u_data1``
+     - ``fakeram_256x64``
+   * - 16, 17
+     - ``u_hpsc/u_tag``, ``u_data``
+     - ``fakeram7_128x64``
+   * - 18, 19
+     - ``u_queue/u_low``, ``u_queue/u_high``
+     - ``fakeregfile_128x64``
+
+Each macro stands inside its wrapper as ``u_macro``, so the full name of the first is ``u_lookup/u_tag0/u_macro``.
+
+Scan
+----
+
+Scan flops and chains are added after synthesis. In the RTL, ``scan_in`` is unread and ``scan_out`` is 0. With ``test_mode`` at 1 the synchronized core reset is held inactive, so that the scan clock controls every flop. The TAP, its ``trst_n`` flops and the reset synchronizers are not in any chain.
