@@ -295,19 +295,21 @@ A span faults for one of the reasons below. When several apply, the lowest code 
      - ``permission``
      - the span's direction is not allowed by its translation
 
-Spans that ask for the same 4 KB page can share one walk, whatever their directions, so each span checks its own direction and cut. A faulted walk fills no cache.
+Spans that ask for the same 4 KB page can share one walk, whatever their directions, so each span checks its own direction and cut. A faulted walk fills neither the translation cache nor the region table. The walk-cache entries that it read before the fault were present, and they can stay cached.
 
 A faulted span stops the span port when it reaches the head of the queue: ``span_valid`` stays low, the fault record is loaded, and ``fault_irq`` rises. Spans behind it go on being generated and translated until the queue or the miss FIFO is full. You then mend the tables, invalidate what you changed, and write one of two commands:
 
-- ``RETRY`` walks the head span's page again and then checks the span again. Spans of other pages that waited on the same walk are unaffected.
+- ``RETRY`` walks the head span's page again and then checks the span again. The spans behind it that share the walk get the new result.
 - ``ABORT`` sends the head span out with ``aborted`` set. When its walk itself faulted (codes 1 to 4), every span that waits on that walk also leaves with ``aborted`` set and raises no fault. A span of the same page generated after the abort starts a new walk, and faults again if the tables are still wrong.
+
+A 2 MB span whose page was split into 4 KB pages after the span was cut faults with code 5 on every retry, because its cut no longer fits its page. Abort it, and hand the stream the rest of the descriptor again.
 
 A retry or an abort completes only after ``fault_irq`` and the pending bit have been seen low on the ``hclk`` side. The next fault is presented after that, so every fault is reported once, and the record does not change while it reads as pending.
 
 Registers
 ---------
 
-The register port is an AHB-Lite slave with a 12-bit address. Only 32-bit transfers (``ahb_size`` = 2) to the registers below are supported. Any other transfer, a write to a read-only register and a read of a write-only one end with the two-cycle ERROR response. Writes take effect without wait states, and reads return data in the data phase without wait states.
+The register port is an AHB-Lite slave with a 12-bit address. Only 32-bit transfers (``ahb_size`` = 2) to the registers below are supported. Any other transfer, a write to a read-only register and a read of a write-only one end with the two-cycle ERROR response. Reads and writes complete without wait states, except a write to ``CMD``, which takes one. Its opcode arrives in the data phase and decides between OKAY and ERROR, and the 1.0 ns port budgets on both sides of the 2.0 ns ``hclk`` cycle leave no time to decode ``ahb_wdata`` into ``ahb_resp`` in the same cycle, so the block registers the opcode first. Right after ``hresetn`` a ``CMD`` write waits longer, until the core side has cleared its half of the command handshake (a few ``clk`` cycles).
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +425,7 @@ Each clock domain has its own reset, and a reset of one domain alone leaves the 
      - ``desc_ready``, ``span_valid``, ``axi_arvalid`` and ``axi_rready`` low, ``STATUS.core_ready`` 0, ERROR on ``CMD`` writes and fault reads. ``cmd_busy`` falls. The engine's AXI interconnect shares ``rst_n``, so no read response survives it.
    * - ``hresetn``
      - ``ARG0`` to ``ARG3`` and the ``hclk`` side of the command handshake
-     - ``cmd_busy`` reads 0. A command already accepted by the core still completes, and no command is started by the reset. A pending fault stays pending: ``fault_irq`` rises again within a few ``hclk`` cycles and the record reads back unchanged. The first transfer after ``hresetn`` rises is accepted.
+     - ``cmd_busy`` reads 0. A command that was written just before the reset either completes or is dropped, and no command is started by the reset itself. A pending fault stays pending: ``fault_irq`` rises again within a few ``hclk`` cycles and the record reads back unchanged. The first transfer after ``hresetn`` rises is accepted.
    * - ``trst_n``
      - the TAP (to Test-Logic-Reset, instruction IDCODE) and the memory BIST control and status
      - functional traffic is not disturbed
@@ -454,9 +456,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. It captures 4'b01
      - ``BYPASS``
      - 1 bit, captures 0
 
-Data registers shift in and out least significant bit first. ``tdo`` changes on the falling edge of ``tck``.
+Data registers shift in and out least significant bit first. ``tdo`` changes on the falling edge of ``tck``, and it is 0 outside the Shift-IR and Shift-DR states.
 
-Memory BIST runs March C- on all 20 macros at the ``clk`` period, one engine for each group of macros, in about 3,000 ``clk`` cycles. Start it only while the block is idle: no descriptor in the block, no span in the queue and no command in progress. While it runs, ``desc_ready`` is low. When it ends, every valid bit of every cache and of the queue is cleared, ``done`` is set, and each macro has either its pass or its fail bit set. A second start clears the result first. The bits are numbered as follows.
+Memory BIST runs March C- on all 20 macros at the ``clk`` period, one engine for each group of macros, in about 3,000 ``clk`` cycles. Start it only while the block is idle: no descriptor in the block, no span in the queue and no command in progress. While it runs, ``desc_ready`` is low. When it ends, every valid bit of every cache and of the queue is cleared, ``done`` is set, and each macro has either its pass or its fail bit set. A second start clears the result first. ``rst_n`` or ``trst_n`` during a run ends it and clears the result. The bits are numbered as follows.
 
 .. list-table::
    :header-rows: 1
@@ -471,19 +473,19 @@ Memory BIST runs March C- on all 20 macros at the ``clk`` period, one engine for
      - ``u_lookup/u_data0`` to ``u_data3``
      - ``fakeram_256x64``
    * - 8, 9, 10, 11
-     - ``u_gpsc/u_tag0``, ``u_data0``, ``u_tag1``, ``u_data1``
+     - ``u_gpsc/gen_two_way/u_tag0``, ``u_data0``, ``u_tag1``, ``u_data1``
      - ``fakeram_256x64``
    * - 12, 13, 14, 15
-     - ``u_ntlb/u_tag0``, ``u_data0``, ``u_tag1``, ``u_data1``
+     - ``u_ntlb/gen_two_way/u_tag0``, ``u_data0``, ``u_tag1``, ``u_data1``
      - ``fakeram_256x64``
    * - 16, 17
-     - ``u_hpsc/u_tag``, ``u_data``
+     - ``u_hpsc/gen_direct/u_tag``, ``u_data``
      - ``fakeram7_128x64``
    * - 18, 19
      - ``u_queue/u_low``, ``u_queue/u_high``
      - ``fakeregfile_128x64``
 
-Each macro stands inside its wrapper as ``u_macro``, so the full name of the first is ``u_lookup/u_tag0/u_macro``.
+Each macro stands inside its wrapper as ``u_macro``, so the full name of the first is ``u_lookup/u_tag0/u_macro``. The walk caches share one module, whose macros stand in a generate scope (``gen_two_way`` or ``gen_direct``). In a simulator that prints hierarchical names with dots, the host cache's data macro is ``u_hpsc.gen_direct.u_data.u_macro``.
 
 Scan
 ----

@@ -1,0 +1,842 @@
+Specification of datolite_ptw
+=============================
+
+datolite_ptw is the translation prefetcher beside one tensor DMA engine. It takes tensor descriptors in guest virtual addresses, cuts them into page spans ahead of the engine, translates every span through the guest and host page tables of its context, and hands the engine host physical spans in descriptor order. The chip holds sixteen copies, one for each engine. The block is hardened as one flat level in ASAP7 at 1.2 GHz, with about 80,000 cells and 20 SRAM macros.
+
+What you see at the ports and registers is given in the Interface of datolite_ptw, and this document does not repeat it. Here you find how the block does it, with the floorplan, clocking and power grid derived from the data flow. Targets are the specification's limits, and each figure below that rests on an estimate says so.
+
+Data flow
+---------
+
+A descriptor enters on the west edge and is held by its stream. The span generator serves the four streams in turn and issues at most one span a cycle. A span takes the slot at the tail of the span queue when it is generated, so its place in the output order is fixed at that moment. The span is looked up in the translation cache. A hit carries its host page to the queue slot. A miss enters the miss FIFO, whose head is compared with every walker. A match attaches the span to that walker's walk, and otherwise the lowest free walker starts a new walk. When a walk ends, its result goes out on the completion bus to the translation cache fill port, to the result table beside the queue, and to the region table. The queue head leaves on the span port once its translation is known, and it stops there when the translation faulted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module and instance
+     - Function
+   * - Stream front end
+     - ``ptw_stream_frontend`` (``u_frontend``)
+     - four stream contexts with two-deep descriptor buffers and dimension counters, the 2 MB region table, the span generator
+   * - Lookup pipeline
+     - ``ptw_lookup`` (``u_lookup``)
+     - translation cache of eight macros, valid bits and replacement state in flops, fill port, invalidation controller and sweep
+   * - Span queue
+     - ``ptw_span_queue`` (``u_queue``)
+     - 128 slots in two 1R1W macros, slot state in flops, result table, head checks, output stage
+   * - Walker allocation
+     - ``ptw_walker_alloc`` (``u_alloc``)
+     - miss FIFO, merge compare against every walker, walker pick, context lookup, first guest probe, completion bus
+   * - Walkers
+     - ``ptw_walker`` (``gen_walker[i].u_walker``)
+     - one two-dimensional walk at a time with its dependents count, ``WALKERS`` copies
+   * - Walk caches
+     - ``ptw_walk_cache`` (``u_gpsc``, ``u_ntlb``, ``u_hpsc``)
+     - guest paging-structure cache, nested TLB and host paging-structure cache, each with its own arbiter over the walkers
+   * - AXI read master
+     - ``ptw_axi_read`` (``u_axi``)
+     - read address arbiter, AXI registers and the entry select at the north edge
+   * - Context table
+     - ``ptw_context_table`` (``u_ctx``)
+     - 16 contexts of VMID, ASID, guest root and host root
+   * - Register block
+     - ``ptw_regs`` (``u_regs``)
+     - AHB-Lite slave on ``hclk``, command handshake, fault presentation, status crossings
+   * - Test
+     - ``ptw_tap`` (``u_tap``), ``ptw_mbist`` (``u_mbist``)
+     - IEEE 1149.1 test access port on ``tck``, one March engine for each macro group
+   * - Wrappers
+     - ``ptw_sram_256x64``, ``ptw_sram_128x64``, ``ptw_regfile_128x64``, ``ptw_clock_gate``, ``ptw_sync``, ``ptw_reset_sync``
+     - every macro, clock gate and synchronizer stands behind one of these, and each macro wrapper holds its macro as ``u_macro``
+
+The walker count is the top-level parameter ``WALKERS``. It is 16 in the planned build, and every count from 6 to 20 must build and meet the limits.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Descriptors come in and spans go out at the west edge, table reads leave at the north edge, and the slow register and test ports sit at the south edge. The macros stand in columns whose pins face a channel of their own, so each SRAM read and its compare stay local.
+
+Outline
+~~~~~~~
+
+The macro sizes are those of the kit's abstracts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 16
+     - 11,235.8
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - 2
+     - 722.3
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 2
+     - 561.8
+   * - Total
+     -
+     - 20
+     - 12,519.9
+
+At about 0.125 um2 for an average cell, 80,000 cells take about 10,000 um2. Utilization counts cells and macros over the core, so the core at 62% is (12,520 + 10,000) / 0.62 = 36,323 um2, which is 190.6 um on a side. Both sides are rounded up to a multiple of 2.16 um, a whole number of rows (0.27 um) and sites (0.054 um), which gives 192.24 um (89 steps) and a starting utilization of 60.9%. A margin of 2.16 um on every side holds the pins, so the die is 196.56 um on a side (0.0386 mm2). The flow sizes the core from the synthesized netlist in the same way, so these figures move with the real cell area.
+
+The cell area depends on the walker count. One walker with its share of the merge compare and of the four arbiters that it reaches comes to about 1,500 cells (an estimate). At 6 walkers the block then has about 65,000 cells (8,125 um2), and the core is (12,520 + 8,125) / 0.62 = 33,298 um2, 182.5 um, rounded to 183.6 um. At 20 walkers it has about 86,000 cells and a core of 194.4 um.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every macro is placed on the manufacturing grid, flush with the core edge or with another macro, and its orientation turns its pins (all on one side, on M4) towards the logic that uses them. The halo is 1.08 um (four rows). The kit's tap cells are not placed in a row shorter than 14 um, so any strip of rows between macros, or between a macro and the core edge, is either absent or at least 14 um long between the halos. A channel between two macro columns is therefore at least 14 + 2 x 1.08 = 16.16 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macros
+     - Place and orientation
+   * - Span queue
+     - ``u_queue/u_low``, ``u_high``
+     - stacked at the middle of the west edge, flush with it, mirrored so that the pins face east
+   * - Translation cache
+     - ``u_lookup/u_tag0`` to ``u_tag3``, ``u_data0`` to ``u_data3``
+     - two columns flush with the south edge east of the west strip, tags in the mirrored west column and data in the east column, way 0 at the bottom, both facing the lookup channel
+   * - Guest paging-structure cache and nested TLB
+     - ``u_gpsc/u_tag0``, ``u_data0``, ``u_tag1``, ``u_data1`` and the same in ``u_ntlb``
+     - two columns flush with the south edge, the nested TLB against the east edge and the guest cache mirrored west of the walk-cache channel
+   * - Host paging-structure cache
+     - ``u_hpsc/u_tag``, ``u_data``
+     - in the north-east corner, as given below
+
+The four macros of a column stand flush on one another, so a column is 4 x 42.0 = 168.0 um tall, and 170.16 um with a halo at each end. That fits every core above 170.16 um, which needs 170.16 x 170.16 x 0.62 - 12,520 = 5,432 um2 of cells (about 43,500). The 16-walker core (192.24 um) leaves 22.1 um above the columns, which the host cache takes over the walk-cache columns, and the 6-walker core (183.6 um) leaves 13.4 um. Rows there run the full width of a column pair, so they keep their taps.
+
+The host paging-structure macros go above the walk-cache columns, facing the walk-cache channel, when the core is at least 168.0 + 1.08 + 21.6 = 190.68 um tall. The 16-walker core is, with 1.56 um to spare. A smaller core places the two macros stacked on each other against the north edge, flush with the west face of the guest-cache column (which has no pins), with their pins facing west to the walkers. Side by side with a channel of their own, they would come within 16 um of the translation cache at 6 walkers, which leaves rows too short for taps and too little north edge for the AXI pins.
+
+Strips and channels
+~~~~~~~~~~~~~~~~~~~
+
+Each strip and channel is the wider of its tap bound and of the area of the logic it holds at 60% local density. The logic figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Logic held
+     - Logic bound
+     - Width
+   * - West strip (queue macros, front end, output stage)
+     - about 2,100 um2 of descriptor buffers, region table, generator, slot state and result table
+     - 8.36 + 1.08 + 2,100 / (192.24 x 0.6) = 27.6 um
+     - 27.6 um
+   * - Lookup channel
+     - L1 request registers, tag compare, way select, and room for about five hold buffers on each of the 600 macro inputs (each input needs 50 ps of hold), about 650 um2
+     - 650 / (168 x 0.6) = 6.4 um
+     - 16.16 um (tap bound)
+   * - Walk-cache channel
+     - the arbiters' outputs, compares and hold buffers of eight macros, about 650 um2
+     - 6.4 um
+     - 16.16 um (tap bound)
+
+A channel of 16.16 um also routes. The heaviest cross-section of the lookup channel, at its middle, carries the read data of the far half of the ways and the shared address and fill data, about 300 wires along the channel. The vertical layers M3, M5 and M7 offer 27.8 + 20.8 + 15.6 = 64 tracks per um, so at half use the wires need 9.4 um.
+
+The walkers, the allocation stage and the context table fill the centre between the translation cache and the walk caches, with the allocation stage at the middle of the pool. The AXI band runs along the north edge and the register block, TAP and MBIST control along the south edge between the macro columns.
+
+Pins
+~~~~
+
+Pins on the west edge use M4, and pins on the north and south edges use M5, both with a 0.048 um track pitch and at least two tracks (0.096 um) apart. ``clk`` and ``rst_n`` enter at the middle of the west edge on M6, which crosses over the queue macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Edge length used (16 walkers)
+     - Pitch (16 walkers)
+     - Pitch (6 walkers)
+   * - West, south of the queue macros
+     - ``desc_*``
+     - 258
+     - 61.4 um
+     - 0.238 um (5.0 tracks)
+     - 0.221 um (4.6 tracks)
+   * - West, north of the queue macros
+     - ``span_*``
+     - 130
+     - 61.4 um
+     - 0.473 um (9.8 tracks)
+     - 0.439 um (9.2 tracks)
+   * - West, middle
+     - ``clk``, ``rst_n``
+     - 2
+     - on M6
+     -
+     -
+   * - North, from the tag column to the host cache
+     - ``axi_*``
+     - 597
+     - 115.0 um
+     - 0.193 um (4.0 tracks)
+     - 0.147 um (3.0 tracks)
+   * - South, between the translation cache and the walk caches
+     - ``hclk``, ``hresetn``, ``ahb_*``, ``fault_irq``, TAP, scan and test ports
+     - 112
+     - 65.4 um
+     - 0.584 um (12 tracks)
+     - 0.507 um (10.6 tracks)
+   * - East
+     - none
+     - 0
+     -
+     -
+     -
+
+The block has 1,099 pins. The AXI pins bind. At 6 walkers the stacked host cache leaves 87.5 um of north edge west of it, and the edge above the walk-cache columns can take AXI pins too, since the macros of those columns stop 15.6 um below the core edge.
+
+The 512 bits of ``axi_rdata`` are registered at the north edge, where the requesting walker's address bits [5:3] select one 64-bit entry. The pins of ``axi_rdata`` are ordered by entry bit, so that the eight bits among which one entry bit is selected stand side by side. The select then stays within a few microns of its pins, and only the 64-bit entry and its ID travel south.
+
+Clocking
+--------
+
+The block has three clocks, and all of them enter as pins. None is generated inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Domain
+     - ``func``
+     - ``mbist``
+     - ``shift``
+   * - ``clk``
+     - everything but the register port and the TAP
+     - 833 ps
+     - 833 ps
+     - 10 ns
+   * - ``hclk``
+     - AHB-Lite slave, argument registers, ``fault_irq`` register, the ``hclk`` half of every crossing
+     - 2.0 ns
+     - 2.0 ns
+     - 10 ns
+   * - ``tck``
+     - TAP and the MBIST instruction registers
+     - 10 ns
+     - 10 ns
+     - 10 ns
+
+The three clocks are asynchronous to one another. Setup uncertainty is 25 ps and hold uncertainty 8 ps in every mode. Memory BIST runs at the ``clk`` period, so the ``mbist`` mode times the engines' paths through the wrapper multiplexers at 833 ps. Scan shift runs every clock at 100 MHz.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The ``clk`` tree must keep its insertion delay within 380 ps and its skew within 60 ps, because the DMA engine beside it has a tree of the same size. The root sits at the middle of the west edge, and the farthest sinks are the host cache and the AXI registers in the north-east corner, about 190 um east and 95 um north of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Estimate
+   * - ``clk`` pin to the root buffer
+     - 20 ps
+   * - Trunk to the far corner, about 285 um buffered on M5 to M7
+     - 120 ps
+   * - Four branch levels of about 35 ps
+     - 140 ps
+   * - Leaf nets to flops and macro clock pins
+     - 30 ps
+   * - Insertion delay
+     - 310 ps, within 380 ps
+
+The 20 macro clock pins hang on the register tree and are balanced with the flops. A separate macro tree would let the four macro groups, spread over the die, arrive far apart from the flops that feed them. The tree is built with wire estimates for M5, since the clock is routed on M4 to M7. The ``hclk`` and ``tck`` trees are small, since their registers sit in the south band, and they keep the same limits.
+
+Port budgets
+~~~~~~~~~~~~
+
+A port budget counts from the mean clock arrival at the registers of its interface, because the neighbour's tree matches this one and its insertion delay cancels. The outside delay is the share of the period that the neighbour takes. What is left inside holds the register's clock-to-output or setup time, the path to the pin, and the register's offset from the mean arrival. The registers of each interface lie within 30 ps of their mean, which the skew limit allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside delay, max and min
+     - Left inside (period less outside delay and setup uncertainty)
+   * - Descriptor and span
+     - ``desc_*``, ``span_*``
+     - ``clk``
+     - 333 ps, 0 ps
+     - 475 ps
+   * - AXI4 read
+     - ``axi_*``
+     - ``clk``
+     - 458 ps, 0 ps
+     - 350 ps
+   * - AHB-Lite and interrupt
+     - ``ahb_*``, ``hresetn``, ``fault_irq``
+     - ``hclk``
+     - 1.0 ns, 0 ps
+     - 975 ps
+
+The AXI outputs are the tightest. 350 ps less at most 30 ps of offset leaves 320 ps for an output register and its buffer, so every AXI output leaves from a register in the north band, and every AXI input enters one. The test port has no budget among the limits, and its constraints give ``tms``, ``tdi`` and ``tdo`` 2.0 ns of the ``tck`` period outside.
+
+Span pipeline
+-------------
+
+A span generated at edge 0 reaches its queue slot at edge 5. Nothing stalls a span between G and Q, so every hit meets the bound of five cycles, SRAM read included. An assertion in the RTL checks the bound on every hit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - 0
+     - G
+     - span register at the generator output, queue slot taken at the tail
+   * - 1
+     - L1
+     - request register beside the macros, set index on its way to the macro pins
+   * - 2
+     - L2
+     - macros capture the index, the valid flops of the set are read
+   * - 3
+     - L3
+     - macro read, wire and four-way tag compare in one cycle, hit and way data registered
+   * - 4
+     - L4
+     - way select and the span's own checks, queue write data registered beside the queue macros, a miss registered for the miss FIFO
+   * - 5
+     - Q
+     - queue macro takes the write, slot state set, a miss enters the miss FIFO
+
+The L3 cycle binds. It holds the macro's 218 ps clock-to-output with the 10% derate that a typical-only model takes (240 ps), the wire to the comparators and a 62-bit compare (a 28-bit address tag, VMID, ASID, the size bit and the valid bit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the L3 cycle
+     - Time
+   * - Period
+     - 833 ps
+   * - Setup uncertainty
+     - -25 ps
+   * - Macro clock-to-output with derate
+     - -240 ps
+   * - Offset between the macro clock pin and the L3 register, half the skew limit
+     - -30 ps
+   * - Setup of the L3 register (estimate)
+     - -25 ps
+   * - Left for the wire, the compare and the hit logic
+     - 513 ps
+
+The generator issues a span only when three conditions hold. No fill takes the next L1 slot, because a fill shares the single macro port and is registered one cycle early, so it stops the generator in the cycle whose L1 slot it takes. The miss FIFO has a free entry for the new span and for every span in L1 to L4, so a miss always has a place to go and the pipeline never stalls. No invalidation was accepted in this cycle, because the generator's issue is gated by the acceptance itself and not by a registered flag, so a span that enters G at a later edge counts as generated after the command.
+
+The miss is pushed into the FIFO at the edge that also writes its slot (Q). The FIFO has no bypass, so the allocation result for a slot always comes at a later edge than the slot's own write. The output stage reads a slot no earlier than the cycle after its write, because the 1R1W macro gives no read-during-write data. On hits, one span leaves each cycle while ``span_ready`` is high.
+
+Two ways of one set can hold the same translation. That happens when a span read the set before a fill was written and then walked again after the first walker was freed. Both copies carry the same translation under the rule for software, and every invalidation that covers one covers both. The hit logic takes the lowest matching way.
+
+Span cutting
+~~~~~~~~~~~~
+
+The region table holds 16 entries of VMID, ASID and VA[47:21] in flops, shared by the four streams. A span whose context and 2 MB region match an entry is cut at the next 2 MB boundary, and any other span at the next 4 KB boundary. An entry is written by every 2 MB hit and by every 2 MB walk result that is neither stale nor faulted, and the entries are replaced in turn. Every invalidation command empties the table.
+
+Walks
+-----
+
+A walk is named by its key, the 4 KB guest virtual page number (36 bits) with VMID and ASID, 68 bits in all. Every span that misses, and every hit that fails its own check, is served by exactly one walker.
+
+Allocation
+~~~~~~~~~~
+
+The miss FIFO holds 16 entries. In one cycle the allocation stage compares the head key with the key of every walker that accepts merges (68-bit equality) and attaches the span to the lowest-numbered match. Without a match, the lowest free walker starts a new walk, and while no walker is free the head waits. For a new walk the stage looks up the context and issues the walk's first guest-cache probe. The probe leaves before the merge result is known and is committed a cycle later only when the walker really started a walk with a context. A second span of the same page one cycle behind sees the new key.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Effect
+   * - A new walk starts with a dependents count of one.
+     - The span that started the walk holds its walker.
+   * - The count rises on attach and falls when a dependent leaves the queue head, sent or aborted. Attach and release in one cycle leave it unchanged.
+     - The walker's result stays valid for every span that waits on it.
+   * - A walker is free in the cycle after the edge at which its walk is done and its count is zero.
+     - A release in cycle t frees the walker for the pick from cycle t + 1.
+   * - The merge compare reads the registered flag that says a walker accepts merges.
+     - A span allocated in the cycle of its walker's completion still attaches, even when the completion carries a walk fault, and is then a dependent of that walk.
+   * - A walker stops accepting merges when its walk faults (codes 1 to 4) or an invalidation is accepted, and a free walker never matches.
+     - A span of the same page allocated after the fault gets a walk of its own and faults on its own.
+   * - Two walkers can accept merges for one key, a retried walker and a walker started after its fault.
+     - The pick takes the lowest-numbered match.
+
+The result table beside the queue holds, for each walker, a valid bit, the host page, the page size, the combined guest and host permissions and the walk fault. A miss slot keeps only its walker's index. It is ready when it reaches the head and that walker's entry is valid, so a span that attaches after its walk has ended is ready at once. The entry is written at the same edge as the slot's walker index when both come together. A new walk clears its walker's entry in the cycle in which it starts.
+
+Walk steps
+~~~~~~~~~~
+
+Both stages use four-level tables. The guest walk reads the guest entries of levels 4 to 1 (level 2 can be a 2 MB leaf). Each guest table lies at a guest physical address, so before a guest entry is read, its table address is translated through the host tables of levels 4 to 1. The final guest physical page is translated the same way. A walk with nothing cached reads 4 guest entries and 5 x 4 host entries, 24 reads in all, and 19 when the guest leaf is a 2 MB page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cache that shortens it
+     - What a hit gives
+   * - Context lookup of the key's VMID and ASID
+     - (16 contexts in flops)
+     - guest root and host root, or fault code 4 without a read
+   * - Guest levels 4 to 2, deepest first
+     - guest paging-structure cache, probed from the deepest level up
+     - the host address of the next guest table, so that table needs no host translation
+   * - Translation of a guest table address, and of the final guest physical page
+     - nested TLB, and the host paging-structure cache probed in the same cycle
+     - the host page of a guest physical page (4 KB or 2 MB), or the host address of the deepest cached host table
+   * - Host levels from the deepest cached table to the host leaf
+     - none
+     - one read for each level
+   * - Guest leaf and host leaf of the final page
+     - none
+     - the host page, the effective page size and the combined permissions
+
+The effective page is 2 MB only when the guest leaf and the host leaf of the final page are both 2 MB pages. A span's direction is allowed when both leaves allow it. Each walker has at most one read outstanding, with ``axi_arid`` equal to its index, so responses can return in any order. The R beat is registered at the north edge, the walker's entry is selected there, and only the entry and its ID travel south, straight into the walker's state.
+
+A walk ends with one write on the completion bus. The bus takes one walk a cycle, and the walks that end in the same cycle take their turns. Each walk cache and the read address port choose among requesting walkers in turn. The RTL gives the exact order of each pick.
+
+Throughput on leaf misses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With only the guest leaf and the host leaf missing, the guest cache hits at level 2 and gives the host address of the guest level 1 table. The walk reads the guest level 1 entry, misses the nested TLB with the final guest physical page, hits the host cache at level 2, and reads the host level 1 entry. That is two reads, 300 cycles at the testbench's 150-cycle memory latency. The rest of the walk must stay within 20 cycles, counted from the allocation of a walker to its next allocation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Allocation (merge compare, pick, key written, first guest probe issued)
+     - 1
+   * - Guest-cache probe (request register, macro read and compare, result into the walker)
+     - 3
+   * - Read request through the read address arbiter to the port
+     - 2
+   * - R beat registered at the north edge, entry selected and taken by the walker
+     - 2
+   * - Entry check, then nested TLB and host cache probed together
+     - 3
+   * - Second read request to the port
+     - 2
+   * - Second R beat to the walker
+     - 2
+   * - Result on the completion bus, result-table entry valid
+     - 2
+   * - Head span leaves, release, walker free
+     - 2
+   * - Overhead in all
+     - 19, within 20
+
+The RTL can move cycles between steps while the sum stays within 20. A walk then holds its walker for at most 300 + 20 = 320 cycles, and W walkers running side by side deliver W spans in 320 cycles, one span each 320/W cycles, which is about 300/W. That is 20 cycles at 16 walkers, 53.3 at 6 and 16 at 20. The goal among the limits is W times the measured cycles per span at most 330, which leaves 10 cycles for the gaps of the testbench. The figure holds while memory answers every read with about the same latency, because the head span waits for the oldest walk and a younger walk cannot free its walker before its own span leaves.
+
+Caches
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cache
+     - Entries and organization
+     - Macros
+     - What an entry holds
+     - Replacement
+   * - Translation cache
+     - 1,024, four ways of 256 sets
+     - ``u_lookup/u_tag0`` to ``u_tag3`` and ``u_data0`` to ``u_data3``, ``fakeram_256x64``
+     - tag macro with address tag, VMID, ASID and size, data macro with host page and combined permissions
+     - a free way first, else pseudo-LRU, keeping a 2 MB entry in way 3 against a 4 KB fill
+   * - Guest paging-structure cache
+     - 512, two ways of 256 sets
+     - ``u_gpsc/u_tag0``, ``u_data0``, ``u_tag1``, ``u_data1``, ``fakeram_256x64``
+     - host address of the next guest table, for guest levels 4 to 2
+     - chosen by the RTL
+   * - Nested TLB
+     - 512, two ways of 256 sets
+     - ``u_ntlb/u_tag0``, ``u_data0``, ``u_tag1``, ``u_data1``, ``fakeram_256x64``
+     - host page of a guest physical page, 4 KB or 2 MB, with the host leaf's permissions
+     - chosen by the RTL
+   * - Host paging-structure cache
+     - 128, direct-mapped
+     - ``u_hpsc/u_tag``, ``u_data``, ``fakeram7_128x64``
+     - host address of the next host table, for host levels 4 to 2
+     - none
+   * - Span queue
+     - 128 slots of 128 bits
+     - ``u_queue/u_low``, ``u_high``, ``fakeregfile_128x64``
+     - the span's fields and, for a hit, its host page
+     - in order
+
+Ways 0 to 2 of the translation cache are indexed by VA[19:12] and hold 4 KB entries. Way 3 is indexed by VA[28:21] and holds 2 MB entries, and 4 KB entries when the replacement picks it. Every span is looked up in all four ways at once, so a 2 MB entry is found whatever length its span was cut to, and hits leave at one a cycle for both page sizes. The valid bits of every cache are flops, so a command can clear them in one cycle.
+
+The tag of every walk-cache entry holds its VMID, and the tag of a guest-cache entry holds its ASID too, beside the address bits that name the entry and its level. The RTL gives the exact tag and index fields. The walk caches take each present entry as the walk reads it. The translation cache is filled from the completion bus. No cache is filled by a walk that is stale, and a walk that faults fills neither the translation cache nor the region table.
+
+Faults, retry and abort
+-----------------------
+
+A span faults for one of the six reasons that the Interface of datolite_ptw lists in its section Faults. Only codes 1 to 4 are walk faults. Page size and permission are checked for each span, because spans of different directions and cuts share one walk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Found by
+     - Where
+   * - 1 to 3
+     - the walk, at the entry or the read that fails, in walk order
+     - the walker, carried on the completion bus
+   * - 4
+     - the context lookup at the start of the walk
+     - the allocation stage, carried on the completion bus
+   * - 5, 6
+     - the span's own check of its cut and direction against the translation
+     - the queue head for a miss, the lookup pipeline for a hit (L3 and L4, as soon as the way's data is read)
+
+At the head, a walk fault comes first, then the page size, then the permission. A hit that fails its own check (the direction is not allowed, or a span cut at 2 MB found a 4 KB entry) is not written as a hit. It is sent into the miss FIFO as a miss, whose credit was reserved when the span was generated, so it owns or shares a walker that a retry can restart. The walk gives it the same translation, and the span faults at the head with its own code.
+
+A faulted span stops the output at the head, and the queue raises its fault level with a record that stays stable while the level is high. Walks and lookups behind it go on until the queue or the miss FIFO is full.
+
+Fault presentation
+~~~~~~~~~~~~~~~~~~
+
+The register block presents one fault at a time. It holds its own copy of the record and a presented-pending bit in the core domain, and the ``hclk`` side reads the record only while the synchronized pending level is high. The ``fault_irq`` register on ``hclk`` also serves as the acknowledge of that level.
+
+After a retry or an abort has been applied, the presented-pending level stays low and the record unchanged until the ``hclk`` side acknowledges the low level. The command completes only then (``cmd_busy`` falls), and only then is the next fault taken and presented. Every fault is therefore reported once, with a rising edge of ``fault_irq`` of its own, and the record never changes while it reads as pending.
+
+Retry and abort
+~~~~~~~~~~~~~~~
+
+A retry or an abort reaches the core only after the command before it has completed. The queue holds a retry while an invalidation is in progress, so that no walk starts during the command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What the queue and the walker do
+   * - ``RETRY``
+     - The queue clears the walker's result-table entry in the cycle in which it sends the retry, before the restarted walk can complete. The walker restarts its walk with its own key, the stale flag cleared and merges accepted again, and its dependents count stays as it was. When the result arrives the head span is checked again.
+   * - ``ABORT``
+     - The head span leaves with ``aborted`` set and releases its walker. When the walk itself faulted (codes 1 to 4), every span attached to that walk also leaves aborted and raises no fault. A span of the same page allocated after the fault has a walk of its own and faults on its own. After a page-size or permission fault only the head span is aborted.
+
+Known limitation
+~~~~~~~~~~~~~~~~
+
+A span cut at 2 MB can fault on every retry after a correct change of the tables. Take a read-only 2 MB page. A write span cut at 2 MB faults on permission. Software splits the page into writable 4 KB pages, invalidates and retries. The walk now returns a 4 KB page, so the span, still cut at 2 MB, faults with the page-size code on every retry, and only an abort releases the stream. When a retry of a span cut at 2 MB returns the page-size code, you must abort the span and submit the descriptor again. Spans of that page generated after the invalidation are cut at 4 KB boundaries, because the invalidation emptied the region table and the page has no 2 MB translation any more.
+
+Invalidation
+------------
+
+An invalidation command runs the same sequence whatever its kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Action
+   * - Acceptance
+     - Every walker stops accepting merges, every walk in flight is marked stale, and the allocation stage starts no new walk until the command completes. The generator issues no span from this cycle on.
+   * - Drain
+     - The lookup pipeline drains into the queue and the miss FIFO, which the credit rule guarantees. The drain includes the fill register and the fill slot in the pipeline, and each walk cache writes the fills queued before acceptance before it sweeps.
+   * - Region table
+     - All entries are cleared.
+   * - Sweep
+     - The translation cache and the three walk caches are swept set by set (about 256 cycles), and the valid bits of matching entries are cleared.
+   * - Completion
+     - When the translation cache and all three walk caches are swept, the command completes and the generator starts again.
+
+A completion in the acceptance cycle itself is not stale, because its stale flag is set at that edge, and its fill is written before the sweep. A stale walk serves its own dependents, fills no cache and writes no region entry, and it can complete after the command has completed. A walker that stopped accepting merges because of an invalidation accepts them again only when it is freed and starts a new walk, or when it is retried after the command.
+
+The translation cache loses the entries that the command names, and the walk caches lose all entries of the command's VMID (every entry for ``INV_ALL``). ``INV_PAGE`` names a guest virtual page, because the translation cache is keyed by guest virtual address. The host translations of a VMID carry no ASID and no guest virtual address, so ``INV_ASID`` and ``INV_PAGE`` also remove every entry of that VMID from the three walk caches. When a change to the host tables affects other guest virtual pages than the one you name, you must use ``INV_VMID``.
+
+Resets
+------
+
+Each clock domain has its own reset, and a reset of one domain alone leaves the others running. No port accepts a transfer while the logic behind it is in reset. The Interface of datolite_ptw, section Resets, gives what you see. This section gives how.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Inside the block
+   * - ``rst_n``
+     - ``u_reset_sync`` asserts its active-high output at once and deasserts it after two ``clk`` edges. Every core register resets synchronously from that output, because ASAP7's scan flops have no asynchronous reset. ``test_mode`` holds the output inactive. The core reset state crosses into ``hclk`` through two stages for ``STATUS.core_ready`` and the ERROR responses, and the core reset cancels a command in progress.
+   * - ``hresetn``
+     - The ``hclk`` registers reset synchronously and directly, with no synchronizer, because the reset is deasserted in step with ``hclk``. The first transfer after the reset is accepted. The command handshake is cleared as described below. The held copy of the last command is not reset.
+   * - ``trst_n``
+     - The TAP flops reset asynchronously, to Test-Logic-Reset with IDCODE selected. The MBIST control in the core domain takes ``trst_n`` through a reset synchronizer, which ``test_mode`` holds inactive.
+
+A command crosses from ``hclk`` to ``clk`` by a toggle handshake with held data. After ``hresetn`` the ``hclk`` side clears its half of the handshake and sets its request toggle to 0 at the same edge. The request passes four synchronizer stages into ``clk`` and the ``hclk`` reset state only two, so the core always sees the reset before the changed toggle. The core then follows the toggle without taking it as a command, so a reset of ``hclk`` alone never issues a command. The handshake stays cleared until both domains have acknowledged the reset, and the core keeps following the toggle for three cycles after that, so a toggle still in its synchronizer at that moment is not taken either. A command that the core had already taken still completes. A ``CMD`` write right after ``hresetn`` waits until the core has seen the reset, because a request sent just before the reset can still be reading the held copy.
+
+A pending fault survives ``hresetn``, because its record and level are held in the core domain. ``fault_irq`` returns within a few ``hclk`` cycles and the record reads back unchanged.
+
+Crossings
+---------
+
+Every crossing stands behind a ``ptw_sync`` or ``ptw_reset_sync`` wrapper. Each crossing path is bounded to one ``clk`` period (833 ps), or to one ``hclk`` period between ``hclk`` and ``tck``, with no hold check, and data that crosses is held stable from before its qualifier changes until it is acknowledged. No scan chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Scheme
+     - Stages
+   * - ``hclk``
+     - ``clk``
+     - command request, with the held opcode and arguments
+     - toggle handshake
+     - 4
+   * - ``clk``
+     - ``hclk``
+     - command acknowledge
+     - toggle
+     - 2
+   * - ``hclk``
+     - ``clk``
+     - ``hclk`` reset state, and the echo of the core reset state
+     - level
+     - 2
+   * - ``clk``
+     - ``hclk``
+     - core reset state, and the echo of the ``hclk`` reset state
+     - level
+     - 2
+   * - ``clk``
+     - ``hclk``
+     - presented fault-pending level, with the held record
+     - level with held data
+     - 2
+   * - ``hclk``
+     - ``clk``
+     - acknowledge of the pending level (the ``fault_irq`` register)
+     - level
+     - 2
+   * - ``tck``
+     - ``clk``
+     - MBIST start, and ``trst_n``
+     - level (the start pulse lasts a whole ``tck`` cycle), reset synchronizer
+     - at least 2
+   * - ``clk``
+     - ``tck``
+     - MBIST running, done, and the held pass and fail bits
+     - level with held data
+     - at least 2
+   * - pin
+     - ``clk``
+     - ``rst_n``
+     - asynchronous assert, synchronous deassert
+     - 2
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- on all 20 macros at the ``clk`` period, with one engine for each group. The engines run side by side and apply one operation a cycle to every macro of their group. March C- makes ten operations on each word, in six elements: write 0 in any order, read 0 and write 1 upwards, read 1 and write 0 upwards, read 0 and write 1 downwards, read 1 and write 0 downwards, read 0 in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Macros
+     - Words
+     - Cycles (10 for each word)
+   * - translation cache
+     - 8 x ``fakeram_256x64``
+     - 256
+     - 2,560
+   * - guest paging-structure cache
+     - 4 x ``fakeram_256x64``
+     - 256
+     - 2,560
+   * - nested TLB
+     - 4 x ``fakeram_256x64``
+     - 256
+     - 2,560
+   * - host paging-structure cache
+     - 2 x ``fakeram7_128x64``
+     - 128
+     - 1,280
+   * - span queue
+     - 2 x ``fakeregfile_128x64``
+     - 128
+     - 1,280
+
+A run takes 2,560 cycles plus the start crossing and the read latency, about 3,000 ``clk`` cycles (2.5 us). A macro's read data is compared one cycle after its read edge, straight from the macro output. While a run is active every wrapper drives its macro from the engine and ignores its functional inputs, and the front end holds ``desc_ready`` low. In the last cycle of the run every unit clears all its valid bits (translation cache, walk caches, queue state, result table and region table). You start a run over the TAP only while the block is idle.
+
+Scan
+----
+
+Scan flops replace the plain flops after the floorplan (``SDFHx1``), and the chains are stitched by location after the first global placement. Each chain holds flops of one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock in shift
+     - Flops (estimate)
+   * - ``scan_in[0]`` to ``scan_in[6]`` and the matching ``scan_out`` bits
+     - ``clk``
+     - about 2,600 each
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``
+     - about 300
+
+The scan flop has only an inverted output, so a chain inverts at every stage, and the netlist gives each chain's order and parity. Clock gates take ``scan_en`` on their test enable. ``test_mode`` holds the synchronized core reset and the synchronized test reset inactive, so the shift clocks control every chained flop. The TAP, its ``trst_n`` flops and the reset synchronizers are in no chain. Scan flops add about 0.073 um2 to each flop (0.365 against 0.292 um2), about 13% of the cell area, which the starting utilization of 62% leaves room for.
+
+Power grid
+----------
+
+The package fixes bumps on M9 at a 50 um pitch, with VDD and VSS alternating in a checkerboard, so each VDD bump has four VSS neighbours. The array is centred on the die, and every pad lies inside the die. The 16-walker die of 196.56 um takes four columns and four rows at 23.28 um + 50 um x n, and a bump is VDD where its row and column numbers add up to an even number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (y)
+     - x = 23.28
+     - x = 73.28
+     - x = 123.28
+     - x = 173.28
+   * - 3 (173.28)
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 2 (123.28)
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 1 (73.28)
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 0 (23.28)
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The flow writes the map from the die it builds and stops when it differs from the committed map.
+
+Limit
+~~~~~
+
+Static drop is linear in load current. A drop of at most 3% of the supply at 1.25 times peak power is therefore a drop of at most 3 / 1.25 = 2.4% at peak power, and the sign-off check judges 2.4% at the workload's power. At the SS supply of 0.63 V that is 15.1 mV at peak and 18.9 mV at 1.25 times peak. The block is hardened as one level, so it takes the whole limit, counted from its bump pads. The drop in the package and the bumps comes on top and is the chip's.
+
+Power
+~~~~~
+
+The grid is sized before placement from the bump sites and from this first estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Peak
+     - 1.25 times peak
+   * - 20 macros at 3 mW each, taken as accessed every cycle
+     - 60 mW
+     - 75 mW
+   * - Logic and clock tree (estimate)
+     - 70 mW
+     - 87.5 mW
+   * - Block
+     - 130 mW
+     - 162.5 mW
+   * - Supply current at 0.63 V
+     - 206 mA
+     - 258 mA
+   * - Current through each of the 8 VDD bumps
+     - 26 mA
+     - 32 mA
+
+130 mW on the 0.0386 mm2 die is 3.4 W/mm2. The logic alone spreads 70 mW over the 23,800 um2 of core outside the macros (2.9 W/mm2). The macros are denser, because each draws its 3 mW over a small area: 4.3 W/mm2 for a 256x64 macro, 8.3 W/mm2 for a 128x64 macro and 10.7 W/mm2 for a queue macro. The workload run of the testbench (four streams walking transposed tensors, one row per 4 KB page, with VMIDs alternating so that the walk caches thrash) gives the activity for the real figure.
+
+Layers
+~~~~~~
+
+M8 and M9 carry power only and signals use M2 to M7. Straps are given as width and pitch of one VDD and VSS pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Core grid
+     - Over every macro
+     - Signal tracks taken
+   * - M1
+     - along the rows
+     - 0.018 um rails on every row
+     -
+     - rails only
+   * - M5
+     - vertical
+     - 0.12 um at 4.32 um
+     - 0.12 um at 2.16 um, across the macro's M4 supply pins
+     - 10% (21% over macros)
+   * - M6
+     - horizontal
+     - 0.288 um at 4.32 um
+     - 0.288 um at 4.32 um
+     - 19%
+   * - M7
+     - vertical
+     - 0.544 um at 10.8 um
+     - 0.544 um at 4.32 um
+     - 12% (30% over macros)
+   * - M8
+     - horizontal
+     - 2.0 um at 5.0 um, a VDD and a VSS strap across every bump row
+     -
+     - power only
+   * - M9
+     - vertical
+     - 2.0 um at 5.0 um, a VDD and a VSS strap across every bump column
+     -
+     - power only
+
+Sign-off feeds each rail at points on its own M9 straps within the 16 um pads of its bumps. Fed at one point for each bump, the M8 and M9 mesh alone would drop about 30 mV at 1.25 times peak in this estimate, which is over the limit, so the pad's width counts.
+
+Drop estimate
+~~~~~~~~~~~~~
+
+The mesh was estimated as a resistive sheet fed at the pads, with the macros' and the logic's current at 1.25 times peak where the floorplan puts them. M8 and M9 have about 0.4 ohm a square, and each rail takes 40% of both layers, so the mesh acts as a sheet of 1.0 ohm a square. The layers below were estimated strap by strap from the kit's resistances, with a strap fed from both ends over one pitch of the layer above, and two cuts at each via.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Drop at 1.25 times peak
+   * - M8 and M9 mesh, from the pads to the farthest point (a die corner whose nearest bump is of the other rail)
+     - 10.1 mV
+   * - M7 straps and their vias to M8
+     - 0.2 mV
+   * - M6 straps and their vias to M7
+     - 0.6 mV
+   * - M5 straps and their vias to M6
+     - 0.9 mV
+   * - M1 rails and their via stacks to M5
+     - 1.0 mV
+   * - Total
+     - 12.8 mV (2.0%), against 18.9 mV (3%)
+
+At peak power that is 10.2 mV (1.6%) against the 2.4% limit, so the grid holds a peak power of up to about 130 x 15.1 / 10.2 = 190 mW. The rails and the vias between M1 and M6 grow with the square of the M5 and M6 pitches. At 10.8 um for both the layers below M7 would drop about 13.6 mV and the total would be over the limit, so those pitches stay near 4.32 um.
+
+Straps over the macros
+~~~~~~~~~~~~~~~~~~~~~~
+
+A macro draws its current over a small area, so the straps over it are sized from its own current. A queue macro at 1.25 times peak draws 3.75 mW / 0.63 V = 5.95 mA over 8.36 um x 33.6 um. The macro grid is placed relative to each macro, so a 2.16 um pitch puts at least three VDD and three VSS M5 straps across the 8.36 um width of the narrowest macro, and a 4.32 um pitch puts at least two M7 straps of each rail over it. The via at each crossing of an M5 and an M6 strap over a queue macro then carries about 0.2 mA, and each such via array has at least four cuts to keep its step near 0.6 mV. Over a queue macro the straps add about 2 mV to the drop of the mesh at that place, which is within the margin above.
