@@ -1,0 +1,432 @@
+// Span queue
+
+module ptw_span_queue
+  import ptw_pkg::*;
+#(
+  parameter int WALKERS = 16
+) (
+  input  logic clk,
+  input  logic rst,
+
+  input  logic issue,
+  output logic [SLOT_BITS-1:0] tail_slot,
+  output logic slot_available,
+
+  input  logic q_write_valid,
+  input  logic [SLOT_BITS-1:0] q_write_slot,
+  input  logic q_write_hit,
+  input  logic [127:0] q_write_data,
+
+  input  logic alloc_valid,
+  input  alloc_result_t alloc_result,
+  input  logic cmp_valid,
+  input  completion_t cmp,
+
+  output logic release_valid,
+  output logic [WALKER_ID_BITS-1:0] release_walker,
+  output logic retry_valid,
+  output logic [WALKER_ID_BITS-1:0] retry_walker,
+  input  logic inv_active,
+
+  input  logic head_cmd_valid,
+  input  logic head_cmd_abort,
+  output logic head_cmd_done,
+  output logic fault_valid,
+  output fault_record_t fault_record,
+
+  output logic span_valid,
+  input  logic span_ready,
+  output logic [127:0] span_data,
+
+  input  mbist_req_t mbist_req,
+  input  logic mbist_active,
+  input  logic mbist_clear,
+  output logic [1:0][63:0] mbist_rdata
+);
+
+  // output credit: the output register and its skid entries
+  localparam int SKID = 3;
+  localparam int CAPACITY = SKID + 1;
+
+  // head states
+  typedef enum logic [1:0] {
+    HEAD_RUN,
+    HEAD_FAULT_READ,
+    HEAD_FAULT
+  } head_state_t;
+
+  // per-slot state in flops
+  typedef struct packed {
+    logic ready;
+    logic miss;
+    logic known;
+    logic [WALKER_ID_BITS-1:0] walker;
+    logic write;
+    logic cut_2m;
+  } slot_state_t;
+
+  slot_state_t slot [SLOTS];
+  logic [SLOT_BITS-1:0] head;
+  logic [SLOT_BITS-1:0] head_next;
+  logic [SLOT_BITS-1:0] tail;
+  logic [SLOT_BITS:0] count;
+  logic [SLOT_BITS:0] count_next;
+
+  // result table
+  logic [WALKERS-1:0] result_valid;
+  logic [WALKERS-1:0] result_abort;
+  logic [WALKERS-1:0][PAGE_BITS-1:0] result_ppn;
+  logic [WALKERS-1:0] result_2m;
+  logic [WALKERS-1:0] result_read;
+  logic [WALKERS-1:0] result_write;
+  logic [WALKERS-1:0][2:0] result_fault;
+
+  // head registers
+  head_state_t head_state;
+  slot_state_t head_slot;
+  slot_state_t current_slot;
+  slot_state_t following_slot;
+  slot_state_t current_sample;
+  slot_state_t following_sample;
+  logic left;
+  logic abort_head;
+  logic retry_pending;
+  logic [2:0] total;
+  logic leave;
+  logic fault_found;
+  logic port_leave;
+
+  // read and data stages
+  logic read_valid;
+  logic read_fault;
+  logic read_miss;
+  logic read_aborted;
+  logic [PAGE_BITS-1:0] read_ppn;
+  logic [2:0] read_code;
+  logic [SLOT_BITS-1:0] read_slot;
+  logic data_valid;
+  logic data_fault;
+  logic data_miss;
+  logic data_aborted;
+  logic [PAGE_BITS-1:0] data_ppn;
+  logic [2:0] data_code;
+  logic [63:0] low_rdata;
+  logic [63:0] high_rdata;
+
+  // allocation at the tail
+  assign tail_slot = tail;
+  assign count_next = count + (SLOT_BITS + 1)'(issue) - (SLOT_BITS + 1)'(leave);
+  assign head_next = head + SLOT_BITS'(1);
+
+  always_ff @(posedge clk) begin
+    if (rst | mbist_clear) begin
+      tail <= '0;
+      head <= '0;
+      count <= '0;
+      slot_available <= 1'b0;
+    end else begin
+      if (issue) begin
+        tail <= tail + SLOT_BITS'(1);
+      end
+      if (leave) begin
+        head <= head_next;
+      end
+      count <= count_next;
+      slot_available <= count_next != (SLOT_BITS + 1)'(SLOTS);
+    end
+  end
+
+  // slot state
+  always_ff @(posedge clk) begin
+    if (rst | mbist_clear) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        slot[i] <= '0;
+      end
+    end else begin
+      if (q_write_valid) begin
+        slot[q_write_slot].ready <= q_write_hit;
+        slot[q_write_slot].miss <= ~q_write_hit;
+        slot[q_write_slot].write <= q_write_data[102];
+        slot[q_write_slot].cut_2m <= q_write_data[103];
+      end
+      if (alloc_valid) begin
+        slot[alloc_result.slot].known <= 1'b1;
+        slot[alloc_result.slot].walker <= alloc_result.walker;
+      end
+      if (leave) begin
+        slot[head].ready <= 1'b0;
+        slot[head].miss <= 1'b0;
+        slot[head].known <= 1'b0;
+      end
+    end
+  end
+
+  // Register the state of the head slot and of the slot behind it
+  // Both are sampled every cycle and the leave decision picks one after the flops, so that the decision
+  // does not steer the slot multiplexers in its own cycle.
+  assign current_slot = slot[head];
+  assign following_slot = slot[head_next];
+
+  always_ff @(posedge clk) begin
+    if (rst | mbist_clear) begin
+      current_sample <= '0;
+      following_sample <= '0;
+      left <= 1'b0;
+    end else begin
+      current_sample <= current_slot;
+      following_sample <= following_slot;
+      left <= leave;
+    end
+  end
+
+  assign head_slot = left ? following_sample : current_sample;
+
+  // result table entry of the head's walker
+  logic head_result_valid;
+  logic head_result_abort;
+  logic [PAGE_BITS-1:0] head_result_ppn;
+  logic head_result_2m;
+  logic head_result_read;
+  logic head_result_write;
+  logic [2:0] head_result_fault;
+
+  always_comb begin
+    head_result_valid = 1'b0;
+    head_result_abort = 1'b0;
+    head_result_ppn = '0;
+    head_result_2m = 1'b0;
+    head_result_read = 1'b0;
+    head_result_write = 1'b0;
+    head_result_fault = FAULT_NONE;
+    for (int i = 0; i < WALKERS; i++) begin
+      if (head_slot.walker == WALKER_ID_BITS'(i)) begin
+        head_result_valid = result_valid[i];
+        head_result_abort = result_abort[i];
+        head_result_ppn = result_ppn[i];
+        head_result_2m = result_2m[i];
+        head_result_read = result_read[i];
+        head_result_write = result_write[i];
+        head_result_fault = result_fault[i];
+      end
+    end
+  end
+
+  // head checks: walk fault, then cut, then direction
+  logic resolved;
+  logic abort_now;
+  logic [2:0] head_code;
+
+  always_comb begin
+    if (head_result_fault != FAULT_NONE) begin
+      head_code = head_result_fault;
+    end else if (head_slot.cut_2m & ~head_result_2m) begin
+      head_code = FAULT_PAGE_SIZE;
+    end else if (head_slot.write ? ~head_result_write : ~head_result_read) begin
+      head_code = FAULT_PERMISSION;
+    end else begin
+      head_code = FAULT_NONE;
+    end
+  end
+
+  assign resolved = head_slot.miss & head_slot.known & head_result_valid;
+  assign abort_now = resolved & (head_result_abort | abort_head);
+  assign leave = (head_state == HEAD_RUN) & (total != 3'(CAPACITY)) & ~mbist_active &
+                 (head_slot.ready | (resolved & ((head_code == FAULT_NONE) | abort_now)));
+  assign fault_found = (head_state == HEAD_RUN) & resolved & (head_code != FAULT_NONE) & ~abort_now;
+
+  // Count spans from the head decision to the port
+  always_ff @(posedge clk) begin
+    if (rst | mbist_clear) begin
+      total <= 3'd0;
+    end else begin
+      total <= total + 3'(leave) - 3'(port_leave);
+    end
+  end
+
+  // read stage
+  always_ff @(posedge clk) begin
+    if (rst | mbist_clear) begin
+      read_valid <= 1'b0;
+      release_valid <= 1'b0;
+    end else begin
+      read_valid <= leave | fault_found;
+      release_valid <= leave & head_slot.miss;
+    end
+    read_fault <= fault_found;
+    read_miss <= head_slot.miss;
+    read_aborted <= abort_now;
+    read_ppn <= head_result_ppn;
+    read_code <= head_code;
+    read_slot <= head;
+    release_walker <= head_slot.walker;
+  end
+
+  // queue macros, 1R1W
+  ptw_regfile_128x64 u_low (
+    .clk(clk),
+    .read_enable(read_valid),
+    .read_addr(read_slot),
+    .rdata(low_rdata),
+    .write_enable(q_write_valid),
+    .write_addr(q_write_slot),
+    .wdata(q_write_data[63:0]),
+    .mbist(mbist_req)
+  );
+
+  ptw_regfile_128x64 u_high (
+    .clk(clk),
+    .read_enable(read_valid),
+    .read_addr(read_slot),
+    .rdata(high_rdata),
+    .write_enable(q_write_valid),
+    .write_addr(q_write_slot),
+    .wdata(q_write_data[127:64]),
+    .mbist(mbist_req)
+  );
+
+  assign mbist_rdata[0] = low_rdata;
+  assign mbist_rdata[1] = high_rdata;
+
+  // data stage
+  always_ff @(posedge clk) begin
+    if (rst | mbist_clear) begin
+      data_valid <= 1'b0;
+    end else begin
+      data_valid <= read_valid;
+    end
+    data_fault <= read_fault;
+    data_miss <= read_miss;
+    data_aborted <= read_aborted;
+    data_ppn <= read_ppn;
+    data_code <= read_code;
+  end
+
+  // Build the span from the slot and the walk result
+  logic [VA_BITS-1:0] span_gva;
+  logic [PAGE_BITS-1:0] span_ppn;
+  logic [127:0] span_word;
+
+  assign span_gva = low_rdata[47:0];
+  assign span_ppn = data_miss ? data_ppn : high_rdata[35:0];
+  assign span_word[47:0] = data_aborted ? 48'd0 : {span_ppn, span_gva[11:0]};
+  assign span_word[63:48] = low_rdata[63:48];
+  assign span_word[65:64] = high_rdata[37:36];
+  assign span_word[66] = high_rdata[38];
+  assign span_word[67] = high_rdata[39];
+  assign span_word[68] = data_aborted;
+  assign span_word[69] = high_rdata[40];
+  assign span_word[117:70] = span_gva;
+  assign span_word[127:118] = 10'd0;
+
+  ptw_span_output #(
+    .DEPTH(SKID)
+  ) u_output (
+    .clk(clk),
+    .rst(rst | mbist_clear),
+    .hold(rst),
+    .push_valid(data_valid & ~data_fault),
+    .push_data(span_word),
+    .span_valid(span_valid),
+    .span_ready(span_ready),
+    .span_data(span_data),
+    .leave(port_leave)
+  );
+
+  // Fault, retry and abort of the head
+  logic apply_retry;
+  logic apply_abort;
+
+  assign apply_retry = (head_state == HEAD_FAULT) & ~inv_active &
+                       (retry_pending | (head_cmd_valid & ~head_cmd_abort));
+  assign apply_abort = (head_state == HEAD_FAULT) & head_cmd_valid & head_cmd_abort;
+
+  always_ff @(posedge clk) begin
+    if (rst | mbist_clear) begin
+      head_state <= HEAD_RUN;
+      fault_valid <= 1'b0;
+      abort_head <= 1'b0;
+      retry_pending <= 1'b0;
+      retry_valid <= 1'b0;
+      head_cmd_done <= 1'b0;
+    end else begin
+      retry_valid <= 1'b0;
+      head_cmd_done <= 1'b0;
+      case (head_state)
+        HEAD_RUN: begin
+          if (leave) begin
+            abort_head <= 1'b0;
+          end
+          if (fault_found) begin
+            head_state <= HEAD_FAULT_READ;
+          end
+          if (head_cmd_valid) begin
+            head_cmd_done <= 1'b1;
+          end
+        end
+        HEAD_FAULT_READ: begin
+          if (data_valid & data_fault) begin
+            fault_valid <= 1'b1;
+            head_state <= HEAD_FAULT;
+          end
+        end
+        default: begin
+          if (apply_retry) begin
+            retry_valid <= 1'b1;
+            retry_pending <= 1'b0;
+            fault_valid <= 1'b0;
+            head_cmd_done <= 1'b1;
+            head_state <= HEAD_RUN;
+          end else if (apply_abort) begin
+            abort_head <= 1'b1;
+            fault_valid <= 1'b0;
+            head_cmd_done <= 1'b1;
+            head_state <= HEAD_RUN;
+          end else if (head_cmd_valid) begin
+            retry_pending <= 1'b1;
+          end
+        end
+      endcase
+    end
+    retry_walker <= head_slot.walker;
+    if (data_valid & data_fault) begin
+      fault_record.code <= data_code;
+      fault_record.write <= high_rdata[38];
+      fault_record.stream <= high_rdata[37:36];
+      fault_record.gva <= span_gva;
+    end
+  end
+
+  // result table
+  always_ff @(posedge clk) begin
+    if (rst | mbist_clear) begin
+      result_valid <= '0;
+      result_abort <= '0;
+    end else begin
+      for (int i = 0; i < WALKERS; i++) begin
+        if (alloc_valid & alloc_result.new_walk & (alloc_result.walker == WALKER_ID_BITS'(i))) begin
+          result_valid[i] <= 1'b0;
+          result_abort[i] <= 1'b0;
+        end
+        if (apply_retry & (head_slot.walker == WALKER_ID_BITS'(i))) begin
+          result_valid[i] <= 1'b0;
+        end
+        if (apply_abort & (head_slot.walker == WALKER_ID_BITS'(i)) & (head_result_fault != FAULT_NONE)) begin
+          result_abort[i] <= 1'b1;
+        end
+        if (cmp_valid & (cmp.walker == WALKER_ID_BITS'(i))) begin
+          result_valid[i] <= 1'b1;
+        end
+      end
+    end
+    for (int i = 0; i < WALKERS; i++) begin
+      if (cmp_valid & (cmp.walker == WALKER_ID_BITS'(i))) begin
+        result_ppn[i] <= cmp.ppn;
+        result_2m[i] <= cmp.page_2m;
+        result_read[i] <= cmp.perm_read;
+        result_write[i] <= cmp.perm_write;
+        result_fault[i] <= cmp.fault;
+      end
+    end
+  end
+
+endmodule
