@@ -1,7 +1,7 @@
 # Build of datolite_ptw
 
 DESIGN := datolite_ptw
-WALKERS ?= 16
+WALKERS ?= 9
 MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
 
 # Sources
@@ -13,7 +13,7 @@ BUMP_MAP_FILE := flow/$(DESIGN).bumps
 # Build folders
 # The planned walker count builds in build/, any other count in a folder of its own with a bump map
 # of its own die.
-ifeq ($(WALKERS),16)
+ifeq ($(WALKERS),9)
 BUILD := build
 BUMP_MAP := $(BUMP_MAP_FILE)
 else
@@ -104,3 +104,6 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/place $(STAMPS)/floorplan.sum $(STAMPS)/place.sum
+
+include mk/checks.mk
+include mk/ci.mk

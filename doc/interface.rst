@@ -185,7 +185,7 @@ A descriptor moves one tensor of up to four dimensions. Dimension 0 is a contigu
 
 Run (i1, i2, i3) starts at ``base + i1*stride1 + i2*stride2 + i3*stride3``, taken modulo 2^48, and holds ``count0 + 1`` bytes. A run must not cross the top of the address space. The runs of a descriptor are generated in the order i1, then i2, then i3.
 
-Each stream holds up to two descriptors and processes its descriptors in the order in which they were accepted. The four streams are independent. ``desc_ready`` can be low for a cycle or more when a stream's buffer is full or the block is busy with a command, so you must not rely on it being high.
+Each stream buffers two descriptors beside the one it is cutting, and processes its descriptors in the order in which they were accepted. The four streams are independent. ``desc_ready`` can be low for a cycle or more when a stream's buffer is full or the block is busy with a command, so you must not rely on it being high.
 
 Spans
 -----

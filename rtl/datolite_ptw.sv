@@ -3,7 +3,7 @@
 module datolite_ptw
   import ptw_pkg::*;
 #(
-  parameter int WALKERS = 16
+  parameter int WALKERS = 9
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -1,0 +1,2529 @@
+// Top-level testbench of datolite_ptw
+module datolite_ptw_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ptw_ref_model::*;
+  import ptw_tb_report::*;
+  import ptw_tb_operations::*;
+
+  // Register offsets and codes
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_ARG0 = 12'h010;
+  localparam logic [11:0] REG_ARG1 = 12'h014;
+  localparam logic [11:0] REG_ARG2 = 12'h018;
+  localparam logic [11:0] REG_ARG3 = 12'h01C;
+  localparam logic [11:0] REG_CMD = 12'h020;
+  localparam logic [11:0] REG_FAULT_INFO = 12'h030;
+  localparam logic [11:0] REG_FAULT_VA_LO = 12'h034;
+  localparam logic [11:0] REG_FAULT_VA_HI = 12'h038;
+
+  localparam logic [3:0] CMD_SET_CONTEXT = 4'd1;
+  localparam logic [3:0] CMD_INV_ALL = 4'd2;
+  localparam logic [3:0] CMD_INV_VMID = 4'd3;
+  localparam logic [3:0] CMD_INV_ASID = 4'd4;
+  localparam logic [3:0] CMD_INV_PAGE = 4'd5;
+  localparam logic [3:0] CMD_RETRY = 4'd6;
+  localparam logic [3:0] CMD_ABORT = 4'd7;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE = 32'h1D47A0B3;
+
+  localparam int POLICY_MANUAL = 0;
+  localparam int POLICY_NONE = 1;
+  localparam int POLICY_ABORT = 2;
+  localparam int POLICY_CONTEXT = 3;
+
+  localparam int OP_READ = 1;
+  localparam int OP_WRITE = 2;
+  localparam int OP_COMMAND = 3;
+  localparam int OP_WAIT_NOT_BUSY = 4;
+  localparam int OP_SET_CONTEXT = 5;
+  localparam int OP_INVALIDATE = 6;
+  localparam int OP_RECORD = 7;
+  localparam int OP_WAIT_FAULT = 8;
+  localparam int OP_RESOLVE = 9;
+  localparam int OP_WAIT_IDLE = 10;
+  localparam int OP_SERVE = 11;
+  localparam int OP_NO_FAULT = 12;
+  localparam int OP_RESTORE = 13;
+  localparam int OP_ACCEPTED = 14;
+  localparam int OP_IDCODE = 15;
+  localparam int OP_INSTRUCTION = 16;
+  localparam int OP_MBIST = 17;
+  localparam int OP_SHIFT_DR = 18;
+
+
+  // Ports of the design
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic desc_valid;
+  logic desc_ready;
+  logic [255:0] desc_data;
+  logic span_valid;
+  logic span_ready = 1'b0;
+  logic [127:0] span_data;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [47:0] axi_araddr;
+  logic [4:0] axi_arid;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic [3:0] axi_arcache;
+  logic [2:0] axi_arprot;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [511:0] axi_rdata;
+  logic [4:0] axi_rid;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic hclk = 1'b0;
+  logic hresetn = 1'b0;
+  logic ahb_sel;
+  logic [11:0] ahb_addr;
+  logic [1:0] ahb_trans;
+  logic ahb_write;
+  logic [2:0] ahb_size;
+  logic [31:0] ahb_wdata;
+  logic ahb_ready;
+  logic ahb_readyout;
+  logic [31:0] ahb_rdata;
+  logic ahb_resp;
+  logic fault_irq;
+  logic tck = 1'b0;
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic trst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = 8'd0;
+  logic [7:0] scan_out;
+
+  assign ahb_ready = ahb_readyout;
+
+  datolite_ptw dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .span_valid(span_valid),
+    .span_ready(span_ready),
+    .span_data(span_data),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_arid(axi_arid),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arcache(axi_arcache),
+    .axi_arprot(axi_arprot),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rid(axi_rid),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_sel(ahb_sel),
+    .ahb_addr(ahb_addr),
+    .ahb_trans(ahb_trans),
+    .ahb_write(ahb_write),
+    .ahb_size(ahb_size),
+    .ahb_wdata(ahb_wdata),
+    .ahb_ready(ahb_ready),
+    .ahb_readyout(ahb_readyout),
+    .ahb_rdata(ahb_rdata),
+    .ahb_resp(ahb_resp),
+    .fault_irq(fault_irq),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .trst_n(trst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Bench components
+
+  ptw_tb_descriptor_driver u_descriptors (
+    .clk(clk),
+    .rst_n(rst_n),
+    .desc_valid(desc_valid),
+    .desc_data(desc_data),
+    .desc_ready(desc_ready)
+  );
+
+  ptw_tb_scoreboard u_scoreboard (
+    .clk(clk),
+    .rst_n(rst_n),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .span_valid(span_valid),
+    .span_ready(span_ready),
+    .span_data(span_data)
+  );
+
+  ptw_tb_axi_memory u_memory (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_arid(axi_arid),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arcache(axi_arcache),
+    .axi_arprot(axi_arprot),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rid(axi_rid),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast)
+  );
+
+  ptw_tb_ahb_master u_ahb (
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .ahb_sel(ahb_sel),
+    .ahb_addr(ahb_addr),
+    .ahb_trans(ahb_trans),
+    .ahb_write(ahb_write),
+    .ahb_size(ahb_size),
+    .ahb_wdata(ahb_wdata),
+    .ahb_readyout(ahb_readyout),
+    .ahb_rdata(ahb_rdata),
+    .ahb_resp(ahb_resp)
+  );
+
+  ptw_tb_tap_driver u_tap (
+    .tck(tck),
+    .trst_n(trst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo)
+  );
+
+  // Bench state
+
+  string test = "workload";
+  int seed = 1;
+  real period_ns = 0.833;
+  real clk_high_ns = 0.417;
+  real clk_low_ns = 0.416;
+  int walkers = 0;
+  bit checking = 1'b0;
+  int fault_policy = POLICY_NONE;
+  int faults_seen = 0;
+  int commands_issued = 0;
+  int span_ready_percent = 100;
+  bit span_stall = 1'b0;
+  int core_up = 0;
+  int core_down = 0;
+  int core_reset_grace = 4;
+  longint last_busy_output_cycle = 0;
+  int irq_rises = 0;
+  int irq_rises_at_fault = 0;
+  logic previous_irq = 1'b0;
+  bit contexts_ready = 1'b1;
+  int live_spaces [$];
+  int context_index [int];
+  semaphore command_lock = new(1);
+  descriptor_t mbist_descriptor;
+
+  // Clocks
+
+  initial begin
+    int period_ps;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      period_ps = int'(period_ns * 1000.0);
+      clk_high_ns = real'((period_ps + 1) / 2) / 1000.0;
+      clk_low_ns = real'(period_ps - (period_ps + 1) / 2) / 1000.0;
+    end
+    forever begin
+      #(clk_low_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.3;
+    forever begin
+      #1.0;
+      hclk = ~hclk;
+    end
+  end
+
+  initial begin
+    #1.1;
+    forever begin
+      #5.0;
+      tck = ~tck;
+    end
+  end
+
+  always @(posedge clk) cycle = cycle + 1;
+
+  // Engine side ready
+
+  always @(posedge clk) begin
+    #0.05;
+    span_ready <= rst_n && !span_stall && reference::random_chance(span_ready_percent);
+  end
+
+  // Core reset behaviour at the ports
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      core_down = core_down + 1;
+      core_up = 0;
+      if (core_down > core_reset_grace && (desc_ready !== 1'b0 || span_valid !== 1'b0 || axi_arvalid !== 1'b0 ||
+                                           axi_rready !== 1'b0))
+        report::fail($sformatf("core in reset with desc_ready %b span_valid %b arvalid %b rready %b", desc_ready,
+                               span_valid,
+                       axi_arvalid, axi_rready));
+    end else begin
+      core_up = core_up + 1;
+      core_down = 0;
+      if (checking && core_up > 16 && axi_rready !== 1'b1) report::fail("axi_rready low with the core out of reset");
+    end
+    if (desc_ready === 1'b1 || span_valid === 1'b1 || axi_arvalid === 1'b1) last_busy_output_cycle = cycle;
+  end
+
+  // Count rises of the fault interrupt
+  always @(negedge hclk) begin
+    if (checking && hresetn && fault_irq === 1'b1 && previous_irq !== 1'b1) irq_rises = irq_rises + 1;
+    previous_irq = hresetn ? fault_irq : 1'b0;
+  end
+
+  // Waits
+
+  task automatic clocks(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic hclocks(int count);
+    repeat (count) @(negedge hclk);
+  endtask
+
+  function automatic string show(record_t record);
+    return $sformatf("code %0d write %b stream %0d gva %h pending %b", record.code, record.write, record.stream,
+                     record.gva, record.pending);
+  endfunction
+
+  // Mark the reference state that later descriptors must see
+  function automatic void sync_reference(int at_epoch);
+    u_scoreboard.sync_epoch = at_epoch;
+  endfunction
+
+  task automatic push(descriptor_t d);
+    u_descriptors.push(d);
+  endtask
+
+  // Register access
+
+  task automatic do_read(logic [11:0] address, output longint value, input bit expect_error);
+    logic [31:0] data;
+    logic error;
+    u_ahb.read(address, data, error);
+    value = longint'(data);
+    if (error != expect_error)
+      report::fail($sformatf("AHB read %h response %s, expected %s", address, error ? "ERROR" : "OKAY",
+                             expect_error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic do_write(logic [11:0] address, logic [31:0] data, bit expect_error);
+    logic error;
+    u_ahb.write(address, data, error);
+    if (error != expect_error)
+      report::fail($sformatf("AHB write %h = %h response %s, expected %s", address, data, error ? "ERROR" : "OKAY",
+                             expect_error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic do_wait_not_busy(int limit);
+    logic [31:0] status;
+    logic error;
+    int polls;
+    polls = 0;
+    status = 32'd2;
+    while (status[1]) begin
+      u_ahb.read(REG_STATUS, status, error);
+      polls = polls + 1;
+      if (polls > limit) begin
+        report::fail("cmd_busy never fell");
+        break;
+      end
+    end
+  endtask
+
+  // Write the arguments and the command back to back, then wait for cmd_busy to fall
+  task automatic do_command(logic [3:0] opcode, logic [31:0] arg0, logic [31:0] arg1, logic [31:0] arg2,
+                            logic [31:0] arg3, bit expect_error, bit wait_done);
+    int ids [6];
+    logic [31:0] data;
+    logic error;
+    logic [31:0] status;
+    command_lock.get();
+    ids[0] = u_ahb.issue(1'b1, REG_ARG0, arg0);
+    ids[1] = u_ahb.issue(1'b1, REG_ARG1, arg1);
+    ids[2] = u_ahb.issue(1'b1, REG_ARG2, arg2);
+    ids[3] = u_ahb.issue(1'b1, REG_ARG3, arg3);
+    ids[4] = u_ahb.issue(1'b1, REG_CMD, {28'd0, opcode});
+    ids[5] = u_ahb.issue(1'b0, REG_STATUS, 32'd0);
+    for (int i = 0; i < 4; i++) begin
+      u_ahb.wait_result(ids[i], data, error);
+      if (error) report::fail($sformatf("argument write %0d of command %0d ended with ERROR", i, opcode));
+    end
+    u_ahb.wait_result(ids[4], data, error);
+    if (error != expect_error)
+      report::fail($sformatf("command %0d response %b, expected %b", opcode, error, expect_error));
+    u_ahb.wait_result(ids[5], status, error);
+    if (!error && !expect_error) begin
+      commands_issued = commands_issued + 1;
+      if (!status[1]) report::fail($sformatf("cmd_busy not set in the cycle after command %0d", opcode));
+    end
+    if (wait_done && status[1]) do_wait_not_busy(4000);
+    command_lock.put();
+  endtask
+
+  task automatic do_set_context(int index, int space, bit valid);
+    context_t entry;
+    entry = reference::space_context(space);
+    entry.valid = valid;
+    reference::next_epoch();
+    reference::set_context(index, entry);
+    do_command(CMD_SET_CONTEXT, {entry.asid, entry.vmid}, entry.guest_root[31:0], entry.host_root[31:0],
+               {19'd0, valid, 4'(index), entry.host_root[35:32], entry.guest_root[35:32]}, 1'b0, 1'b1);
+    if (valid) context_index[space] = index;
+  endtask
+
+  task automatic do_invalidate(logic [3:0] opcode, logic [15:0] vmid, logic [15:0] asid, logic [35:0] vpn,
+                               bit wait_done);
+    int issued_epoch;
+    longint start;
+    issued_epoch = reference::epoch;
+    start = cycle;
+    do_command(opcode, {asid, vmid}, vpn[31:0], 32'd0, {28'd0, vpn[35:32]}, 1'b0, wait_done);
+    if (wait_done) begin
+      sync_reference(issued_epoch);
+      report::info($sformatf("invalidation %0d took %0d clk cycles", opcode, cycle - start));
+    end
+    reference::next_epoch();
+  endtask
+
+  // Faults
+
+  task automatic do_read_record(output record_t record);
+    logic [31:0] information;
+    logic [31:0] again;
+    logic [31:0] low;
+    logic [31:0] high;
+    int ids [4];
+    logic error;
+    ids[0] = u_ahb.issue(1'b0, REG_FAULT_INFO, 32'd0);
+    ids[1] = u_ahb.issue(1'b0, REG_FAULT_VA_LO, 32'd0);
+    ids[2] = u_ahb.issue(1'b0, REG_FAULT_VA_HI, 32'd0);
+    ids[3] = u_ahb.issue(1'b0, REG_FAULT_INFO, 32'd0);
+    u_ahb.wait_result(ids[0], information, error);
+    u_ahb.wait_result(ids[1], low, error);
+    u_ahb.wait_result(ids[2], high, error);
+    u_ahb.wait_result(ids[3], again, error);
+    record.code = information[2:0];
+    record.write = information[3];
+    record.stream = information[5:4];
+    record.pending = information[8];
+    record.gva = {high[15:0], low};
+    if (again != information)
+      report::fail($sformatf("FAULT_INFO changed from %h to %h while pending", information, again));
+  endtask
+
+  // Wait for fault_irq and check the record against the head span of its stream
+  task automatic do_wait_fault(output record_t record, input int limit, input bit allow_page_size);
+    logic [31:0] status;
+    logic error;
+    longint start;
+    start = cycle;
+    record = '{code: 3'd0, write: 1'b0, stream: 2'd0, gva: 48'd0, pending: 1'b0};
+    while (fault_irq !== 1'b1) begin
+      @(negedge hclk);
+      if (cycle - start > limit) begin
+        report::fail("no fault interrupt");
+        return;
+      end
+    end
+    do_read_record(record);
+    u_ahb.read(REG_STATUS, status, error);
+    if (!record.pending || !status[2])
+      report::fail($sformatf("fault_irq high without a pending record: %s", show(record)));
+    if (irq_rises == irq_rises_at_fault)
+      report::fail($sformatf("fault presented without fault_irq falling after the last one: %s", show(record)));
+    irq_rises_at_fault = irq_rises;
+    void'(u_scoreboard.check_fault(record.code, record.write, record.stream, record.gva, allow_page_size));
+    faults_seen = faults_seen + 1;
+    report::info($sformatf("fault %s", show(record)));
+  endtask
+
+  task automatic do_resolve(record_t record, bit abort);
+    if (abort) u_scoreboard.expect_abort(record.stream, record.gva, record.code);
+    do_command(abort ? CMD_ABORT : CMD_RETRY, 32'd0, 32'd0, 32'd0, 32'd0, 1'b0, 1'b1);
+  endtask
+
+  // Wait until every accepted descriptor has left as spans
+  task automatic do_wait_idle(int limit, bit check_reads);
+    longint start;
+    start = cycle;
+    while (!(u_descriptors.empty() && u_scoreboard.idle())) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        report::fail($sformatf("spans still expected after %0d cycles: streams %0d %0d %0d %0d, last span %0d",
+                               limit, u_scoreboard.stream_pending(0), u_scoreboard.stream_pending(1),
+                               u_scoreboard.stream_pending(2), u_scoreboard.stream_pending(3),
+                               u_scoreboard.last_span_cycle));
+        return;
+      end
+    end
+    repeat (8) @(negedge clk);
+    if (check_reads && u_memory.outstanding_count != 0)
+      report::fail($sformatf("%0d table reads outstanding with every span out", u_memory.outstanding_count));
+  endtask
+
+  // Serve every fault until all spans are out, by retry or by abort
+  task automatic do_serve_until_idle(bit abort, output longint count, input int limit);
+    record_t record;
+    longint start;
+    start = cycle;
+    count = 0;
+    while (!(u_descriptors.empty() && u_scoreboard.idle())) begin
+      if (fault_irq === 1'b1) begin
+        do_wait_fault(record, 30000, 1'b0);
+        do_resolve(record, abort);
+        count = count + 1;
+      end else begin
+        @(negedge hclk);
+      end
+      if (cycle - start > limit) begin
+        report::fail("spans still expected while serving faults");
+        break;
+      end
+    end
+    do_wait_idle(limit, 1'b1);
+  endtask
+
+  // Check that no fault is pending and the record reads as zero
+  task automatic do_expect_no_fault();
+    record_t record;
+    if (fault_irq !== 1'b0) report::fail("fault_irq high with no fault expected");
+    do_read_record(record);
+    if (record.code != 3'd0 || record.write || record.stream != 2'd0 || record.pending || record.gva != 48'd0)
+      report::fail($sformatf("fault registers read %s with no fault pending", show(record)));
+  endtask
+
+  // Restore every live context after a core reset
+  task automatic do_restore_contexts();
+    logic [31:0] status;
+    logic error;
+    int polls;
+    polls = 0;
+    status = 32'd0;
+    while (!status[0]) begin
+      u_ahb.read(REG_STATUS, status, error);
+      polls = polls + 1;
+      if (polls > 2000) begin
+        report::fail("core_ready never rose");
+        break;
+      end
+    end
+    foreach (live_spaces[i]) do_set_context(context_index[live_spaces[i]], live_spaces[i], 1'b1);
+    sync_reference(reference::epoch);
+    contexts_ready = 1'b1;
+  endtask
+
+  task automatic do_wait_accepted(longint count, int limit);
+    longint start;
+    start = cycle;
+    while (u_descriptors.accepted < count) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        report::fail("descriptor not accepted");
+        return;
+      end
+    end
+  endtask
+
+  // Test access port
+
+  task automatic do_tap_idcode(int when);
+    logic [63:0] captured;
+    u_tap.shift_dr(32, 64'd0, captured);
+    if (captured[31:0] != IDCODE) report::fail($sformatf("IDCODE %h, check %0d", captured[31:0], when));
+  endtask
+
+  task automatic do_tap_instruction(logic [3:0] code);
+    logic [3:0] captured;
+    u_tap.shift_ir(code, captured);
+    if (captured != 4'b0101) report::fail($sformatf("Capture-IR value %b", captured));
+  endtask
+
+  // Run memory BIST over the TAP and check each macro's result
+  task automatic do_mbist(logic [19:0] expected_fail, bit present_descriptor);
+    logic [63:0] captured;
+    longint start;
+    longint previous_end;
+    longint poll_start;
+    bit previous_running;
+    bit done;
+    int polls;
+    do_tap_instruction(IR_MBIST_CTRL);
+    u_tap.shift_dr(1, 64'd1, captured);
+    start = cycle;
+    u_tap.shift_dr(1, 64'd0, captured);
+    if (captured[0] != 1'b1) report::fail("MBIST_CTRL does not capture 1 while BIST runs");
+    do_tap_instruction(IR_MBIST_STATUS);
+    done = 1'b0;
+    polls = 0;
+    previous_running = 1'b0;
+    previous_end = cycle;
+    while (!done) begin
+      poll_start = cycle;
+      u_tap.shift_dr(42, 64'd0, captured);
+      if (polls == 0 && captured[1]) report::fail("MBIST done bit not cleared by a new start");
+      if (polls == 0 && captured[0] && present_descriptor) push(mbist_descriptor);
+      if (captured[0] && previous_running && last_busy_output_cycle > previous_end &&
+          last_busy_output_cycle + 60 < poll_start)
+        report::fail($sformatf("desc_ready, span_valid or axi_arvalid high at cycle %0d while BIST runs",
+                               last_busy_output_cycle));
+      if (captured[0] && present_descriptor && u_descriptors.last_accept_cycle > start + 60 &&
+          u_descriptors.last_accept_cycle + 60 < poll_start)
+        report::fail("descriptor accepted while BIST runs");
+      previous_running = captured[0];
+      previous_end = cycle;
+      done = captured[1];
+      polls = polls + 1;
+      if (polls > 100) begin
+        report::fail("MBIST never finished");
+        break;
+      end
+    end
+    if (captured[0]) report::fail("MBIST running and done together");
+    report::info($sformatf("MBIST finished after about %0d clk cycles: fail %h pass %h", cycle - start,
+                           captured[21:2], captured[41:22]));
+    if (captured[21:2] != expected_fail)
+      report::fail($sformatf("MBIST fail bits %h, expected %h", captured[21:2], expected_fail));
+    if (captured[41:22] != ~expected_fail)
+      report::fail($sformatf("MBIST pass bits %h, expected %h", captured[41:22], ~expected_fail));
+  endtask
+
+  // Operation server
+
+  // Run one operation, so that each heavy task is compiled here once and the call sites stay small
+  task automatic run_operation(operation_t job);
+    longint value;
+    record_t record;
+    value = 0;
+    record = '{code: 3'd0, write: 1'b0, stream: 2'd0, gva: 48'd0, pending: 1'b0};
+    case (job.op)
+      OP_READ: do_read(12'(job.a[0]), value, 1'(job.a[1]));
+      OP_WRITE: do_write(12'(job.a[0]), 32'(job.a[1]), 1'(job.a[2]));
+      OP_COMMAND: do_command(4'(job.a[0]), 32'(job.a[1]), 32'(job.a[2]), 32'(job.a[3]), 32'(job.a[4]),
+                             1'(job.a[5]), 1'(job.a[5] >> 1));
+      OP_WAIT_NOT_BUSY: do_wait_not_busy(int'(job.a[0]));
+      OP_SET_CONTEXT: do_set_context(int'(job.a[0]), int'(job.a[1]), 1'(job.a[2]));
+      OP_INVALIDATE: do_invalidate(4'(job.a[0]), 16'(job.a[1]), 16'(job.a[2]), 36'(job.a[3]), 1'(job.a[4]));
+      OP_RECORD: do_read_record(record);
+      OP_WAIT_FAULT: do_wait_fault(record, int'(job.a[0]), 1'(job.a[1]));
+      OP_RESOLVE: begin
+        record.code = 3'(job.a[0]);
+        record.write = 1'(job.a[1]);
+        record.stream = 2'(job.a[2]);
+        record.gva = 48'(job.a[3]);
+        do_resolve(record, 1'(job.a[4]));
+      end
+      OP_WAIT_IDLE: do_wait_idle(int'(job.a[0]), 1'(job.a[1]));
+      OP_SERVE: do_serve_until_idle(1'(job.a[0]), value, int'(job.a[1]));
+      OP_NO_FAULT: do_expect_no_fault();
+      OP_RESTORE: do_restore_contexts();
+      OP_ACCEPTED: do_wait_accepted(job.a[0], int'(job.a[1]));
+      OP_IDCODE: do_tap_idcode(int'(job.a[0]));
+      OP_INSTRUCTION: do_tap_instruction(4'(job.a[0]));
+      OP_MBIST: do_mbist(20'(job.a[0]), 1'(job.a[1]));
+      OP_SHIFT_DR: begin
+        logic [63:0] captured;
+        u_tap.shift_dr(int'(job.a[0]), 64'(job.a[1]), captured);
+        value = longint'(captured);
+      end
+      default: report::fail($sformatf("unknown operation %0d", job.op));
+    endcase
+    channel::finish(job.id, value, record);
+  endtask
+
+  initial begin
+    operation_t entry;
+    forever begin
+      if (channel::requests.size() == 0) @(channel::posted);
+      while (channel::requests.size() > 0) begin
+        entry = channel::requests.pop_front();
+        fork
+          automatic operation_t job = entry;
+          run_operation(job);
+        join_none
+      end
+    end
+  end
+
+  // Operations as seen by the tests
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, bit expect_error = 1'b0);
+    longint value;
+    record_t record;
+    channel::call(OP_WRITE, longint'(address), longint'(data), longint'(expect_error), 0, 0, 0, value, record);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+    longint value;
+    record_t record;
+    channel::call(OP_READ, longint'(address), longint'(expect_error), 0, 0, 0, 0, value, record);
+    data = 32'(value);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    reg_read(REG_STATUS, status);
+  endtask
+
+  task automatic command(logic [3:0] opcode, logic [31:0] arg0, logic [31:0] arg1, logic [31:0] arg2,
+                         logic [31:0] arg3, bit expect_error = 1'b0, bit wait_done = 1'b1);
+    longint value;
+    record_t record;
+    channel::call(OP_COMMAND, longint'(opcode), longint'(arg0), longint'(arg1), longint'(arg2), longint'(arg3),
+         longint'({wait_done, expect_error}), value, record);
+  endtask
+
+  task automatic wait_not_busy(int limit = 4000);
+    longint value;
+    record_t record;
+    channel::call(OP_WAIT_NOT_BUSY, longint'(limit), 0, 0, 0, 0, 0, value, record);
+  endtask
+
+  task automatic set_context(int index, int space, bit valid = 1'b1);
+    longint value;
+    record_t record;
+    channel::call(OP_SET_CONTEXT, longint'(index), longint'(space), longint'(valid), 0, 0, 0, value, record);
+  endtask
+
+  task automatic invalidate(logic [3:0] opcode, logic [15:0] vmid = 16'd0, logic [15:0] asid = 16'd0,
+                            logic [35:0] vpn = 36'd0, bit wait_done = 1'b1);
+    longint value;
+    record_t record;
+    channel::call(OP_INVALIDATE, longint'(opcode), longint'(vmid), longint'(asid), longint'(vpn), longint'(wait_done),
+                  0,
+         value, record);
+  endtask
+
+  task automatic invalidate_space_page(logic [3:0] opcode, int space, logic [35:0] vpn = 36'd0);
+    invalidate(opcode, reference::machines[reference::spaces[space].machine].vmid, reference::spaces[space].asid,
+               vpn);
+  endtask
+
+  task automatic read_record(output record_t record);
+    longint value;
+    channel::call(OP_RECORD, 0, 0, 0, 0, 0, 0, value, record);
+  endtask
+
+  task automatic wait_fault(output record_t record, input int limit = 30000, input bit allow_page_size = 1'b0);
+    longint value;
+    channel::call(OP_WAIT_FAULT, longint'(limit), longint'(allow_page_size), 0, 0, 0, 0, value, record);
+  endtask
+
+  task automatic expect_fault(logic [2:0] code, logic [1:0] stream, logic [47:0] gva, output record_t record);
+    wait_fault(record);
+    if (record.code != code || record.stream != stream || record.gva != gva)
+      report::fail($sformatf("fault record %s, expected code %0d stream %0d gva %h", show(record), code, stream,
+                             gva));
+  endtask
+
+  task automatic resolve(record_t record, bit abort);
+    longint value;
+    record_t result;
+    channel::call(OP_RESOLVE, longint'(record.code), longint'(record.write), longint'(record.stream),
+                  longint'(record.gva),
+         longint'(abort), 0, value, result);
+  endtask
+
+  task automatic serve_until_idle(bit abort, output int count, input int limit = 60000);
+    longint value;
+    record_t record;
+    channel::call(OP_SERVE, longint'(abort), longint'(limit), 0, 0, 0, 0, value, record);
+    count = int'(value);
+  endtask
+
+  task automatic expect_no_fault();
+    longint value;
+    record_t record;
+    channel::call(OP_NO_FAULT, 0, 0, 0, 0, 0, 0, value, record);
+  endtask
+
+  task automatic restore_contexts();
+    longint value;
+    record_t record;
+    channel::call(OP_RESTORE, 0, 0, 0, 0, 0, 0, value, record);
+  endtask
+
+  task automatic wait_idle(int limit = 60000, bit check_reads = 1'b1);
+    longint value;
+    record_t record;
+    channel::call(OP_WAIT_IDLE, longint'(limit), longint'(check_reads), 0, 0, 0, 0, value, record);
+  endtask
+
+  task automatic wait_accepted(longint count, int limit = 20000);
+    longint value;
+    record_t record;
+    channel::call(OP_ACCEPTED, count, longint'(limit), 0, 0, 0, 0, value, record);
+  endtask
+
+  task automatic tap_check_idcode(int when);
+    longint value;
+    record_t record;
+    channel::call(OP_IDCODE, longint'(when), 0, 0, 0, 0, 0, value, record);
+  endtask
+
+  task automatic tap_instruction(logic [3:0] code);
+    longint value;
+    record_t record;
+    channel::call(OP_INSTRUCTION, longint'(code), 0, 0, 0, 0, 0, value, record);
+  endtask
+
+  task automatic shift_dr(int width, logic [63:0] data, output logic [63:0] captured);
+    longint value;
+    record_t record;
+    channel::call(OP_SHIFT_DR, longint'(width), longint'(data), 0, 0, 0, 0, value, record);
+    captured = 64'(value);
+  endtask
+
+  // Start BIST and wait until a status scan shows it running
+  task automatic mbist_start();
+    logic [63:0] captured;
+    tap_instruction(IR_MBIST_CTRL);
+    shift_dr(1, 64'd1, captured);
+    tap_instruction(IR_MBIST_STATUS);
+    shift_dr(42, 64'd0, captured);
+    if (captured[1:0] != 2'b01) report::fail($sformatf("MBIST status %h right after the start", captured[41:0]));
+  endtask
+
+  task automatic mbist_run(logic [19:0] expected_fail, bit present_descriptor, descriptor_t d);
+    longint value;
+    record_t record;
+    mbist_descriptor = d;
+    channel::call(OP_MBIST, longint'(expected_fail), longint'(present_descriptor), 0, 0, 0, 0, value, record);
+  endtask
+
+  // Serve faults in the background by the current policy
+  initial begin
+    record_t record;
+    forever begin
+      @(negedge hclk);
+      if (checking && hresetn && rst_n && fault_irq === 1'b1 && fault_policy != POLICY_MANUAL) begin
+        read_record(record);
+        if (record.pending && fault_policy != POLICY_MANUAL) begin
+          void'(u_scoreboard.check_fault(record.code, record.write, record.stream, record.gva));
+          if (irq_rises == irq_rises_at_fault)
+            report::fail($sformatf("fault presented without fault_irq falling after the last one: %s", show(record)));
+          irq_rises_at_fault = irq_rises;
+          faults_seen = faults_seen + 1;
+          if (fault_policy == POLICY_NONE) report::fail($sformatf("unexpected fault %s", show(record)));
+          else report::info($sformatf("fault served %s", show(record)));
+          if (fault_policy == POLICY_CONTEXT && record.code == FAULT_NO_CONTEXT) begin
+            while (!contexts_ready) @(negedge hclk);
+            resolve(record, 1'b0);
+          end else begin
+            resolve(record, 1'b1);
+          end
+        end
+      end
+    end
+  end
+
+  // Table layouts
+
+  // Map consecutive or strided 4 KB pages
+  function automatic void map_pages(int space, logic [35:0] first, int count, int step = 1,
+                                    logic [1:0] perm = 2'b11);
+    for (int i = 0; i < count; i++) void'(reference::map_page(space, first + 36'(i * step), perm));
+  endfunction
+
+  // Start the next guest physical pages of a machine on a 2 MB boundary
+  function automatic void align_guest_data(int machine);
+    reference::machines[machine].next_guest_data = (reference::machines[machine].next_guest_data + 36'd511) & ~36'd511;
+  endfunction
+
+  function automatic int new_space(logic [15:0] vmid, logic [15:0] asid);
+    int machine;
+    machine = -1;
+    foreach (reference::machines[i]) if (reference::machines[i].vmid == vmid) machine = i;
+    if (machine < 0) machine = reference::add_machine(vmid);
+    return reference::add_space(machine, asid);
+  endfunction
+
+  task automatic activate(int space, int index);
+    set_context(index, space);
+    live_spaces.push_back(space);
+  endtask
+
+  function automatic logic [15:0] vmid_of(int space);
+    return reference::machines[reference::spaces[space].machine].vmid;
+  endfunction
+
+  function automatic logic [15:0] asid_of(int space);
+    return reference::spaces[space].asid;
+  endfunction
+
+  // One row of bytes in one page
+  function automatic descriptor_t row(int space, logic [1:0] stream, logic write, logic [35:0] page,
+                                     int offset = 0, int bytes = 64);
+    return reference::make_descriptor({page, 12'(offset)}, space, stream, write, bytes, 1, 0);
+  endfunction
+
+  // One run on stream 2 that ends a page and starts the next
+  function automatic descriptor_t make_descriptor_pair(int space, logic [35:0] page);
+    return reference::make_descriptor({page, 12'hF80}, space, 2'd2, 1'b0, 256, 1, 0);
+  endfunction
+
+  // Random descriptor inside a window of mapped bytes
+  function automatic descriptor_t random_descriptor(int space, logic [1:0] stream, logic write,
+                                                    logic [47:0] window, longint window_bytes, int max_bytes);
+    descriptor_t d;
+    longint low;
+    longint high;
+    longint bytes;
+    longint strides [3];
+    int counts [3];
+    longint base;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      bytes = 1 + reference::random_below(max_bytes);
+      for (int k = 0; k < 3; k++) begin
+        counts[k] = reference::random_chance(50) ? 1 : 1 + reference::random_below(k == 0 ? 6 : 3);
+        strides[k] = longint'(reference::random_range(-3, 6)) *
+                     (reference::random_chance(50) ? 64'd4096 : longint'(reference::random_range(1, 700)));
+        if (reference::random_chance(20)) strides[k] = longint'(reference::random_range(-9000, 9000));
+      end
+      low = 0;
+      high = 0;
+      for (int k = 0; k < 3; k++) begin
+        if (strides[k] < 0) low = low + strides[k] * (counts[k] - 1);
+        else high = high + strides[k] * (counts[k] - 1);
+      end
+      if (high - low + bytes > window_bytes) continue;
+      if (bytes * counts[0] * counts[1] * counts[2] > 65536) continue;
+      base = -low + longint'(reference::random_below(int'(window_bytes - (high - low + bytes)) + 1));
+
+      // Start some runs just below a 2 MB boundary inside a larger window
+      if (window_bytes > 64'h20_0000 && bytes > 1 && reference::random_chance(40)) begin
+        longint near;
+        near = 64'h20_0000 - 1 - longint'(reference::random_below(int'(bytes - 1)));
+        if (near + low >= 0 && near + high + bytes <= window_bytes) base = near;
+      end
+      d = reference::make_descriptor(window + 48'(base), space, stream, write, int'(bytes), counts[0], strides[0],
+                                     counts[1],
+                          strides[1], counts[2], strides[2]);
+      return d;
+    end
+    return reference::make_descriptor(window, space, stream, write, 64, 1, 0);
+  endfunction
+
+  // Test: sustained hits
+
+  task automatic test_hits();
+    int space;
+    logic [47:0] base;
+    descriptor_t d;
+    longint reads_before;
+    longint first;
+    longint last;
+    int skip;
+    real figure;
+    space = new_space(16'h0011, 16'h0101);
+    base = 48'h0000_4000_0000;
+    report::info("mapping 256 pages at a stride of 2 MB + 4 KB");
+    for (int i = 0; i < 256; i++) void'(reference::map_page(space, base[47:12] + 36'(i * 513)));
+    activate(space, 0);
+    sync_reference(reference::epoch);
+    report::info("warming the translation cache");
+    for (int pass = 0; pass < 2; pass++) begin
+      push(reference::make_descriptor(base, space, 2'(pass), 1'b0, 4096, 256, 64'h20_1000));
+      wait_idle();
+    end
+    report::info("measuring 4096 spans that all hit");
+    reads_before = u_memory.reads;
+    u_scoreboard.span_cycles.delete();
+    u_scoreboard.record_cycles = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      d = reference::make_descriptor(base + 48'(64 * i), space, 2'(i % 4), 1'(i % 2), 4096 - 64 * i, 256, 64'h20_1000);
+      push(d);
+    end
+    wait_idle();
+    u_scoreboard.record_cycles = 1'b0;
+    if (u_memory.reads != reads_before)
+      report::fail($sformatf("%0d table reads in the hit stream", u_memory.reads - reads_before));
+    skip = 16;
+    if (u_scoreboard.span_cycles.size() < 1000) begin
+      report::fail($sformatf("only %0d spans measured", u_scoreboard.span_cycles.size()));
+      return;
+    end
+    first = u_scoreboard.span_cycles[skip];
+    last = u_scoreboard.span_cycles[u_scoreboard.span_cycles.size() - 1];
+    figure = real'(last - first) / real'(u_scoreboard.span_cycles.size() - 1 - skip);
+    report::info($sformatf("%0d spans from cycle %0d to %0d", u_scoreboard.span_cycles.size() - skip, first, last));
+    $display("FIGURE hit_cycles_per_span %0.4f", figure);
+    if (figure > 1.01) report::fail("hits leave slower than one span a cycle");
+  endtask
+
+  // Test: only the guest and host leaves miss
+
+  task automatic test_leaf_miss();
+    int space;
+    logic [35:0] region;
+    longint first;
+    longint last;
+    longint reads_before;
+    int skip;
+    int count;
+    real figure;
+    space = new_space(16'h0011, 16'h0101);
+    align_guest_data(reference::spaces[space].machine);
+    region = 36'h0_0080_0000;
+    report::info("mapping 512 pages that share their guest and host level 1 tables");
+    map_pages(space, region, 512);
+    activate(space, 0);
+    sync_reference(reference::epoch);
+    u_memory.latency_min = 150;
+    u_memory.latency_max = 150;
+    report::info("warming the upper levels with 8 pages");
+    push(reference::make_descriptor({region, 12'd0}, space, 2'd0, 1'b0, 64, 8, 4096));
+    wait_idle();
+    count = 480;
+    report::info($sformatf("measuring %0d spans, each a new page", count));
+    reads_before = u_memory.reads;
+    u_scoreboard.span_cycles.delete();
+    u_scoreboard.record_cycles = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      push(reference::make_descriptor({region + 36'(16 + s * count / 4), 12'(64 * s)}, space, 2'(s), 1'(s % 2), 64,
+                                      count / 4,
+                           4096));
+    end
+    wait_idle(200000);
+    u_scoreboard.record_cycles = 1'b0;
+    skip = 2 * walkers;
+    if (u_scoreboard.span_cycles.size() < skip + 100) begin
+      report::fail($sformatf("only %0d spans measured", u_scoreboard.span_cycles.size()));
+      return;
+    end
+    first = u_scoreboard.span_cycles[skip];
+    last = u_scoreboard.span_cycles[u_scoreboard.span_cycles.size() - 1];
+    figure = real'(last - first) / real'(u_scoreboard.span_cycles.size() - 1 - skip);
+    report::info($sformatf("%0d table reads for %0d spans", u_memory.reads - reads_before,
+                           u_scoreboard.span_cycles.size()));
+    if (u_memory.reads - reads_before > 2 * u_scoreboard.span_cycles.size())
+      report::fail("more than the guest and host leaf read for a page whose upper levels are cached");
+    $display("FIGURE leaf_miss_cycles_per_span %0.3f", figure);
+    $display("FIGURE walkers %0d", walkers);
+    report::info($sformatf("cycles per span times walkers %0.1f", figure * real'(walkers)));
+  endtask
+
+  // Test: peak workload for power
+
+  task automatic test_workload();
+    int space [4];
+    logic [47:0] base [4];
+    longint start;
+    int choice;
+    report::info("mapping four VMIDs over four transposed tensors");
+    for (int v = 0; v < 4; v++) begin
+      space[v] = new_space(16'(16'h0021 + v), 16'h0001);
+      reference::machines[reference::spaces[space[v]].machine].data_stride = 36'd513;
+    end
+    for (int s = 0; s < 4; s++) base[s] = 48'h0000_6000_0000 + 48'(s) * 48'h0000_0100_0000;
+    for (int v = 0; v < 4; v++) begin
+      for (int s = 0; s < 4; s++) map_pages(space[v], base[s][47:12], 130);
+      activate(space[v], v);
+    end
+    sync_reference(reference::epoch);
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 60;
+    u_memory.reorder = 1'b1;
+    report::info("four streams, 64-byte rows one page apart, VMIDs alternating, guest memory fragmented");
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    start = cycle;
+    for (int k = 0; k < 3; k++) begin
+      for (int s = 0; s < 4; s++) begin
+        choice = (s + k) % 4;
+        push(reference::make_descriptor(base[s] + 48'(64 * k), space[choice], 2'(s), 1'(s % 2), 64, 128, 4096 + 64,
+                                        8, 512));
+      end
+    end
+    wait_idle(300000);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    report::info($sformatf("%0d spans and %0d table reads in %0d cycles", u_scoreboard.spans, u_memory.reads,
+                           cycle - start));
+  endtask
+
+  // Test: random traffic with backpressure
+
+  task automatic test_random();
+    int space [4];
+    logic [47:0] windows [$];
+    int window_space [$];
+    longint window_bytes [$];
+    logic [26:0] region;
+    int pick;
+    descriptor_t d;
+    report::info("mapping 4 KB, 2 MB and mixed regions in four spaces");
+    space[0] = new_space(16'h0041, 16'h0001);
+    space[1] = new_space(16'h0041, 16'h0002);
+    space[2] = new_space(16'h0042, 16'h0001);
+    space[3] = new_space(16'h0043, 16'h0007);
+    for (int v = 0; v < 4; v++) begin
+      windows.push_back({36'h0_0020_0000 + 36'(v * 64), 12'd0});
+      window_space.push_back(space[v]);
+      window_bytes.push_back(64'd64 * 4096);
+      map_pages(space[v], 36'h0_0020_0000 + 36'(v * 64), 64);
+      windows.push_back({36'h0_1234_5000 + 36'(v * 1024), 12'd0});
+      window_space.push_back(space[v]);
+      window_bytes.push_back(64'd24 * 4096);
+      map_pages(space[v], 36'h0_1234_5000 + 36'(v * 1024), 24);
+      region = 27'h000_0300 + 27'(v * 4);
+      reference::map_region(space[v], region, 1'b1, 1'b1);
+      reference::map_region(space[v], region + 27'd1, 1'b1, 1'b1);
+      windows.push_back({region, 21'd0});
+      window_space.push_back(space[v]);
+      window_bytes.push_back(64'd2 * 64'h20_0000);
+      reference::map_region(space[v], region + 27'd2, 1'b1, 1'b0);
+      windows.push_back({region + 27'd2, 21'd0});
+      window_space.push_back(space[v]);
+      window_bytes.push_back(64'h20_0000);
+      reference::map_region(space[v], region + 27'd3, 1'b0, 1'b1);
+      windows.push_back({region + 27'd3, 21'd0});
+      window_space.push_back(space[v]);
+      window_bytes.push_back(64'h20_0000);
+    end
+    for (int v = 0; v < 4; v++) activate(space[v], 2 * v + 1);
+
+    // faulty pages in the first window of each space, aborted by the fault server
+    for (int v = 0; v < 4; v++) begin
+      logic [35:0] first;
+      first = 36'h0_0020_0000 + 36'(v * 64);
+      reference::set_entry_bits(reference::guest_leaf_address(space[v], first + 36'(5 + v)), 64'h1, 64'h0);
+      reference::set_entry_bits(reference::host_leaf_address(space[v], first + 36'(21 + v)), 64'h1, 64'h0);
+      reference::set_entry_bits(reference::guest_leaf_address(space[v], first + 36'(30 + v)), 64'h6, 64'h2);
+      reference::set_line_error(reference::guest_leaf_address(space[v], first + 36'd48), 1'b1);
+    end
+    sync_reference(reference::epoch);
+    fault_policy = POLICY_ABORT;
+    u_memory.latency_min = 1;
+    u_memory.latency_max = 60;
+    u_memory.reorder = 1'b1;
+    u_memory.arready_percent = 70;
+    span_ready_percent = 70;
+    u_descriptors.gap_percent = 20;
+    u_ahb.idle_select = 1'b1;
+    report::info("random descriptors with backpressure, reordered reads and invalidations");
+    for (int n = 0; n < 160; n++) begin
+      pick = reference::random_below(windows.size());
+      d = random_descriptor(window_space[pick], 2'(reference::random_below(4)), reference::random_chance(50),
+                            windows[pick],
+                            window_bytes[pick], reference::random_chance(30) ? 20000 : 600);
+      push(d);
+      if (n % 16 == 15) begin
+        case (reference::random_below(5))
+          0: invalidate(CMD_INV_ALL);
+          1: invalidate_space_page(CMD_INV_VMID, space[reference::random_below(4)]);
+          2: invalidate_space_page(CMD_INV_ASID, space[reference::random_below(4)]);
+          3: invalidate_space_page(CMD_INV_PAGE, window_space[pick], d.base[47:12]);
+          default: clocks(200);
+        endcase
+      end
+      while (u_descriptors.queue.size() > 6) clocks(10);
+    end
+    wait_idle(300000);
+    span_ready_percent = 100;
+    u_memory.arready_percent = 100;
+    fault_policy = POLICY_NONE;
+    report::info($sformatf("%0d spans, %0d cut at 2 MB, %0d aborted, %0d faults, %0d table reads", u_scoreboard.spans,
+                           u_scoreboard.cut_2m_spans, u_scoreboard.aborted_spans, faults_seen, u_memory.reads));
+  endtask
+
+  // Test: 2 MB pages
+
+  task automatic test_pages_2m();
+    int space_a;
+    int space_b;
+    int space_c;
+    logic [47:0] base;
+    longint reads_before;
+    longint cut_before;
+    longint spans_before;
+    longint gap;
+    longint first;
+    int regions;
+    descriptor_t d;
+    logic [47:0] split;
+    record_t record;
+    space_a = new_space(16'h0051, 16'h0001);
+    space_b = new_space(16'h0051, 16'h0002);
+    space_c = new_space(16'h0052, 16'h0001);
+    regions = 12;
+    base = 48'h0000_8000_0000;
+    report::info("mapping 2 MB pages in both stages, and mixed sizes");
+    for (int i = 0; i < regions; i++) reference::map_region(space_a, base[47:21] + 27'(i), 1'b1, 1'b1);
+    for (int i = 0; i < 2; i++) reference::map_region(space_b, base[47:21] + 27'(i), 1'b0, 1'b1);
+    reference::map_region(space_c, base[47:21], 1'b1, 1'b0);
+    reference::map_region(space_c, base[47:21] + 27'd1, 1'b0, 1'b0);
+    activate(space_a, 0);
+    activate(space_b, 1);
+    activate(space_c, 2);
+    sync_reference(reference::epoch);
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 20;
+
+    // first pass walks, rows of 16 KB at a stride of 2 MB + 4 KB
+    report::info("first pass over 12 rows");
+    push(reference::make_descriptor(base + 48'h800, space_a, 2'd0, 1'b0, 16384, regions, 64'h20_1000));
+    wait_idle();
+    for (int pass = 0; pass < 2; pass++) begin
+      report::info(pass == 0 ? "second pass, same order" : "third pass, reverse order");
+      reads_before = u_memory.reads;
+      cut_before = u_scoreboard.cut_2m_spans;
+      spans_before = u_scoreboard.spans;
+      u_scoreboard.span_cycles.delete();
+      u_scoreboard.record_cycles = 1'b1;
+      if (pass == 0) d = reference::make_descriptor(base + 48'h800, space_a, 2'd1, 1'b0, 16384, regions, 64'h20_1000);
+      else d = reference::make_descriptor(base + 48'h800 + 48'(64'h20_1000 * (regions - 1)), space_a, 2'd2, 1'b1,
+                                          16384,
+                               regions, -64'sh20_1000);
+      push(d);
+      wait_idle();
+      u_scoreboard.record_cycles = 1'b0;
+      if (u_memory.reads != reads_before) report::fail($sformatf("%0d table reads in a pass over cached 2 MB pages",
+                                                         u_memory.reads - reads_before));
+      if (u_scoreboard.spans - spans_before != regions ||
+          u_scoreboard.cut_2m_spans - cut_before != regions)
+        report::fail($sformatf("%0d spans with %0d cut at 2 MB, expected %0d rows each one 2 MB span",
+                       u_scoreboard.spans - spans_before, u_scoreboard.cut_2m_spans - cut_before, regions));
+      for (int i = 1; i < u_scoreboard.span_cycles.size(); i++) begin
+        gap = u_scoreboard.span_cycles[i] - u_scoreboard.span_cycles[i - 1];
+        if (gap != 1) report::fail($sformatf("cached 2 MB spans %0d cycles apart", gap));
+      end
+    end
+
+    // one address, two ASIDs with different page sizes
+    report::info("same address in two ASIDs of one VMID, 2 MB and 4 KB");
+    for (int k = 0; k < 6; k++) begin
+      push(reference::make_descriptor(base + 48'h3000, space_a, 2'(k % 4), 1'b0, 20000, 2, 64'h20_0000));
+      push(reference::make_descriptor(base + 48'h3000, space_b, 2'((k + 1) % 4), 1'b1, 20000, 2, 64'h20_0000));
+      push(reference::make_descriptor(base + 48'h3000, space_c, 2'((k + 2) % 4), 1'b0, 20000, 2, 64'h20_0000));
+    end
+    wait_idle();
+
+    // page split without invalidation: a 2 MB cut on what is now a 4 KB page faults with code 5
+    report::info("2 MB page split into 4 KB pages without invalidation");
+    fault_policy = POLICY_MANUAL;
+    split = base + 48'(5 * 64'h20_0000) + 48'h7000;
+    invalidate_space_page(CMD_INV_VMID, space_a);
+    push(reference::make_descriptor(split, space_a, 2'd1, 1'b0, 64, 1, 0));
+    wait_idle();
+    reference::next_epoch();
+    reference::map_region(space_a, split[47:21], 1'b0, 1'b1);
+
+    // evict it with another 2 MB page of the same way 3 index, 512 MB away
+    reference::map_region(space_a, split[47:21] + 27'h100, 1'b1, 1'b1);
+    push(reference::make_descriptor(split + 48'h2000_0000, space_a, 2'd0, 1'b0, 64, 1, 0));
+    wait_idle();
+    reads_before = u_memory.reads;
+    cut_before = u_scoreboard.cut_2m_spans;
+    spans_before = u_scoreboard.spans;
+    push(reference::make_descriptor(split + 48'h800, space_a, 2'd2, 1'b0, 8192, 1, 0));
+    while (!(u_descriptors.empty() && u_scoreboard.idle()) && fault_irq !== 1'b1) clocks(1);
+    if (fault_irq === 1'b1) begin
+      wait_fault(record, 1000, 1'b1);
+      if (record.code != FAULT_PAGE_SIZE) report::fail($sformatf("expected a page-size fault: %s", show(record)));
+      resolve(record, 1'b0);
+      wait_fault(record, 1000, 1'b1);
+      if (record.code != FAULT_PAGE_SIZE) report::fail($sformatf("retry of a page-size fault gave %s", show(record)));
+      resolve(record, 1'b1);
+      wait_idle();
+    end else begin
+      report::info($sformatf("no page-size fault: %0d spans, %0d cut at 2 MB, %0d table reads",
+                             u_scoreboard.spans - spans_before, u_scoreboard.cut_2m_spans - cut_before,
+                             u_memory.reads - reads_before));
+    end
+    invalidate_space_page(CMD_INV_VMID, space_a);
+    push(reference::make_descriptor(split + 48'h800, space_a, 2'd3, 1'b1, 8192, 1, 0));
+    wait_idle();
+
+    // DR-19: write on a read-only 2 MB page, split into writable 4 KB pages, retried, then aborted
+    report::info("DR-19: permission fault on a 2 MB page, split into 4 KB pages, retry and abort");
+    split = base + 48'(7 * 64'h20_0000) + 48'h3000;
+    reference::next_epoch();
+    reference::set_entry_bits(reference::guest_entry_address(space_a, split, 2, 1'b0), 64'h6, 64'h2);
+    invalidate_space_page(CMD_INV_VMID, space_a);
+    push(reference::make_descriptor(split, space_a, 2'd0, 1'b0, 64, 1, 0));
+    wait_idle();
+    push(reference::make_descriptor(split + 48'h800, space_a, 2'd1, 1'b1, 8192, 1, 0));
+    wait_fault(record, 5000, 1'b1);
+    if (record.code != FAULT_PERMISSION) report::fail($sformatf("expected a permission fault: %s", show(record)));
+    reference::next_epoch();
+    reference::map_region(space_a, split[47:21], 1'b0, 1'b1, 2'b11);
+    invalidate_space_page(CMD_INV_VMID, space_a);
+    for (int i = 0; i < 2; i++) begin
+      resolve(record, 1'b0);
+      wait_fault(record, 5000, 1'b1);
+      if (record.code != FAULT_PAGE_SIZE) report::fail($sformatf("retry gave %s, expected code 5", show(record)));
+    end
+    resolve(record, 1'b1);
+    wait_idle();
+    push(reference::make_descriptor(split + 48'h800, space_a, 2'd2, 1'b1, 8192, 1, 0));
+    wait_idle();
+    fault_policy = POLICY_NONE;
+    // cross a 2 MB boundary inside one run, with both 2 MB pages in the region table
+    report::info("runs that cross 2 MB boundaries");
+    push(reference::make_descriptor(base + 48'h100, space_a, 2'd3, 1'b0, 64, 4, 64'h20_0000));
+    wait_idle();
+    push(reference::make_descriptor(base + 48'h1F_F000, space_a, 2'd3, 1'b0, 64'h3000, 1, 0));
+    push(reference::make_descriptor(base + 48'h1F_FF00, space_a, 2'd0, 1'b1, 64'h300, 3, 64'h20_0000));
+    push(reference::make_descriptor(base + 48'h1F_E8DC, space_a, 2'd1, 1'b0, 5996, 2, 64'h20_0000));
+    push(reference::make_descriptor(base + 48'h5F_F010, space_a, 2'd2, 1'b1, 4200, 1, 0));
+    wait_idle();
+
+    report::info($sformatf("%0d spans, %0d cut at 2 MB", u_scoreboard.spans, u_scoreboard.cut_2m_spans));
+  endtask
+
+  // Test: register port, faults, retry and abort
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic error;
+    int id;
+    report::info("register port responses");
+    reg_read(REG_ID, data);
+    if (data[31:8] != 24'hD47A01) report::fail($sformatf("ID %h", data));
+    reg_write(REG_ID, 32'h0, 1'b1);
+    reg_write(REG_STATUS, 32'h0, 1'b1);
+    reg_write(REG_FAULT_INFO, 32'h0, 1'b1);
+    reg_write(REG_FAULT_VA_LO, 32'h0, 1'b1);
+    reg_write(REG_FAULT_VA_HI, 32'h0, 1'b1);
+    reg_read(REG_CMD, data, 1'b1);
+    reg_read(12'h008, data, 1'b1);
+    reg_read(12'h040, data, 1'b1);
+    reg_write(12'h024, 32'h0, 1'b1);
+    reg_read(12'hFFC, data, 1'b1);
+    reg_read(12'h011, data, 1'b1);
+    id = u_ahb.issue(1'b0, REG_STATUS, 32'd0, 3'd0);
+    u_ahb.wait_result(id, data, error);
+    if (!error) report::fail("byte read of STATUS accepted");
+    id = u_ahb.issue(1'b1, REG_ARG0, 32'hFFFF_FFFF, 3'd1);
+    u_ahb.wait_result(id, data, error);
+    if (!error) report::fail("halfword write of ARG0 accepted");
+    for (int i = 0; i < 4; i++) begin
+      reg_write(REG_ARG0 + 12'(4 * i), 32'hA5C3_0000 + 32'(i * 32'h1111));
+    end
+    for (int i = 0; i < 4; i++) begin
+      reg_read(REG_ARG0 + 12'(4 * i), data);
+      if (data != 32'hA5C3_0000 + 32'(i * 32'h1111)) report::fail($sformatf("ARG%0d reads %h", i, data));
+    end
+    expect_no_fault();
+
+    // invalid opcodes start nothing
+    for (int code = 0; code < 16; code++) begin
+      if (code >= 1 && code <= 7) continue;
+      reg_write(REG_CMD, 32'(code), 1'b1);
+      reg_read(REG_STATUS, data);
+      if (data[1]) report::fail($sformatf("opcode %0d set cmd_busy", code));
+    end
+
+    // a command while busy
+    reg_write(REG_CMD, {28'd0, CMD_INV_ALL});
+    reg_write(REG_CMD, {28'd0, CMD_INV_ALL}, 1'b1);
+    commands_issued = commands_issued + 1;
+    wait_not_busy();
+
+    // retry and abort with no fault complete with no effect
+    command(CMD_RETRY, 32'd0, 32'd0, 32'd0, 32'd0);
+    command(CMD_ABORT, 32'd0, 32'd0, 32'd0, 32'd0);
+    expect_no_fault();
+  endtask
+
+  task automatic test_faults();
+    int space_a;
+    int space_b;
+    int space_x;
+    int space_dup;
+    logic [35:0] page;
+    logic [47:0] address;
+    record_t record;
+    logic [35:0] pool;
+    int seen;
+    logic [63:0] entry;
+    space_a = new_space(16'h0061, 16'h0001);
+    space_b = new_space(16'h0061, 16'h0002);
+    space_x = new_space(16'h0062, 16'h0005);
+    space_dup = new_space(16'h0061, 16'h0001);
+    pool = 36'h0_0100_0000;
+    map_pages(space_a, pool, 96);
+    map_pages(space_b, pool, 16);
+    map_pages(space_x, pool, 8);
+    map_pages(space_dup, pool, 8);
+    activate(space_a, 4);
+    activate(space_b, 5);
+    sync_reference(reference::epoch);
+    u_memory.latency_min = 12;
+    u_memory.latency_max = 30;
+    u_memory.reorder = 1'b1;
+    fault_policy = POLICY_MANUAL;
+    test_registers();
+
+    // guest entry not present, then retry after mending
+    report::info("guest leaf not present, retry");
+    page = pool + 36'd1;
+    address = reference::guest_leaf_address(space_a, page);
+    reference::next_epoch();
+    reference::set_entry_bits(address, 64'h1, 64'h0);
+    push(reference::make_descriptor({page, 12'h100}, space_a, 2'd0, 1'b0, 64, 3, 512));
+    push(row(space_a, 2'd1, 1'b1, page + 36'd1));
+    expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd0, {page, 12'h100}, record);
+    if (!record.pending || fault_irq !== 1'b1) report::fail("fault_irq low with a fault pending");
+    hclocks(50);
+    if (fault_irq !== 1'b1) report::fail("fault_irq fell before the fault was served");
+    reference::next_epoch();
+    reference::set_entry_bits(address, 64'h1, 64'h1);
+    invalidate_space_page(CMD_INV_PAGE, space_a, page);
+    resolve(record, 1'b0);
+    serve_until_idle(1'b0, seen);
+    expect_no_fault();
+
+    // guest level 2 entry not present, abort every fault
+    report::info("guest level 2 entry not present, abort, then the same page faults again");
+    page = pool + 36'h200;
+    map_pages(space_a, page, 4);
+    address = reference::guest_entry_address(space_a, {page, 12'd0}, 2, 1'b0);
+    reference::next_epoch();
+    reference::set_entry_bits(address, 64'h1, 64'h0);
+    sync_reference(reference::epoch);
+    push(reference::make_descriptor({page, 12'h000}, space_a, 2'd2, 1'b0, 64, 4, 1024));
+    push(reference::make_descriptor({page + 36'd1, 12'h000}, space_a, 2'd3, 1'b1, 64, 2, 4096));
+    serve_until_idle(1'b1, seen);
+    if (seen < 2) report::fail($sformatf("%0d faults for two pages", seen));
+    push(row(space_a, 2'd0, 1'b0, page, 8));
+    expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd0, {page, 12'd8}, record);
+    reference::next_epoch();
+    reference::set_entry_bits(address, 64'h1, 64'h1);
+    invalidate_space_page(CMD_INV_ASID, space_a);
+    resolve(record, 1'b0);
+    wait_idle();
+    expect_no_fault();
+
+    // host leaf of the final guest physical page not present
+    report::info("host leaf not present, retry");
+    page = pool + 36'd3;
+    address = reference::host_leaf_address(space_a, page);
+    reference::next_epoch();
+    reference::set_entry_bits(address, 64'h1, 64'h0);
+    push(row(space_a, 2'd1, 1'b0, page, 64, 200));
+    expect_fault(FAULT_HOST_NOT_PRESENT, 2'd1, {page, 12'd64}, record);
+    reference::next_epoch();
+    reference::set_entry_bits(address, 64'h1, 64'h1);
+    invalidate_space_page(CMD_INV_VMID, space_a);
+    resolve(record, 1'b0);
+    wait_idle();
+
+    // host mapping of a guest table missing comes before the guest entry it locates
+    report::info("host mapping of a guest level 1 table missing, guest leaf also not present");
+    page = pool + 36'h400;
+    map_pages(space_a, page, 2);
+    reference::next_epoch();
+    reference::set_entry_bits(reference::guest_leaf_address(space_a, page), 64'h1, 64'h0);
+    entry = reference::read_now(reference::guest_entry_address(space_a, {page, 12'd0}, 2, 1'b0));
+    address = reference::host_entry_address(reference::spaces[space_a].machine, {entry[47:12], 12'd0}, 1);
+    reference::set_entry_bits(address, 64'h1, 64'h0);
+    push(row(space_a, 2'd2, 1'b1, page));
+    expect_fault(FAULT_HOST_NOT_PRESENT, 2'd2, {page, 12'd0}, record);
+    resolve(record, 1'b1);
+    wait_idle();
+    reference::next_epoch();
+    reference::set_entry_bits(address, 64'h1, 64'h1);
+    reference::set_entry_bits(reference::guest_leaf_address(space_a, page), 64'h1, 64'h1);
+    invalidate_space_page(CMD_INV_VMID, space_a);
+    push(row(space_a, 2'd2, 1'b1, page));
+    wait_idle();
+
+    // host leaf missing outranks a permission fault
+    report::info("host leaf missing on a read-only page written");
+    page = pool + 36'd5;
+    reference::next_epoch();
+    reference::set_entry_bits(reference::guest_leaf_address(space_a, page), 64'h6, 64'h2);
+    address = reference::host_leaf_address(space_a, page);
+    reference::set_entry_bits(address, 64'h1, 64'h0);
+    push(row(space_a, 2'd3, 1'b1, page));
+    expect_fault(FAULT_HOST_NOT_PRESENT, 2'd3, {page, 12'd0}, record);
+    reference::next_epoch();
+    reference::set_entry_bits(address, 64'h1, 64'h1);
+    invalidate_space_page(CMD_INV_VMID, space_a);
+    resolve(record, 1'b0);
+    expect_fault(FAULT_PERMISSION, 2'd3, {page, 12'd0}, record);
+    resolve(record, 1'b1);
+    wait_idle();
+
+    // bus error on the guest leaf line, before a missing host leaf later in the walk
+    report::info("bus error on the guest leaf, retry after the error clears");
+    page = pool + 36'h10;
+    address = reference::guest_leaf_address(space_a, page);
+    reference::next_epoch();
+    reference::set_line_error(address, 1'b1);
+    reference::set_entry_bits(reference::host_leaf_address(space_a, page), 64'h1, 64'h0);
+    push(row(space_a, 2'd0, 1'b0, page, 128));
+    expect_fault(FAULT_BUS_ERROR, 2'd0, {page, 12'd128}, record);
+    reference::next_epoch();
+    reference::set_line_error(address, 1'b0);
+    resolve(record, 1'b0);
+    expect_fault(FAULT_HOST_NOT_PRESENT, 2'd0, {page, 12'd128}, record);
+    reference::next_epoch();
+    reference::set_entry_bits(reference::host_leaf_address(space_a, page), 64'h1, 64'h1);
+    invalidate_space_page(CMD_INV_VMID, space_a);
+    resolve(record, 1'b0);
+    wait_idle();
+
+    report::info("bus error on the host leaf, abort");
+    page = pool + 36'h11;
+    address = reference::host_leaf_address(space_a, page);
+    reference::next_epoch();
+    reference::set_line_error(address, 1'b1);
+    push(row(space_a, 2'd1, 1'b1, page, 0, 3000));
+    expect_fault(FAULT_BUS_ERROR, 2'd1, {page, 12'd0}, record);
+    resolve(record, 1'b1);
+    wait_idle();
+    reference::next_epoch();
+    reference::set_line_error(address, 1'b0);
+    sync_reference(reference::epoch);
+
+    // no context, then the context is written and the walk retried
+    report::info("no context for the VMID and ASID, retry after SET_CONTEXT");
+    push(row(space_x, 2'd2, 1'b0, pool + 36'd2));
+    expect_fault(FAULT_NO_CONTEXT, 2'd2, {pool + 36'd2, 12'd0}, record);
+    activate(space_x, 9);
+    invalidate_space_page(CMD_INV_VMID, space_x);
+    resolve(record, 1'b0);
+    wait_idle();
+    push(reference::make_descriptor({pool, 12'd0}, space_x, 2'd3, 1'b0, 64, 1, 0));
+    push(reference::make_descriptor({pool, 12'd0}, space_x, 2'd3, 1'b0, 64, 1, 0));
+    wait_idle();
+
+    report::info("no context, abort");
+    reference::next_epoch();
+    set_context(9, space_x, 1'b0);
+    invalidate_space_page(CMD_INV_VMID, space_x);
+    push(row(space_x, 2'd3, 1'b1, pool + 36'd3));
+    expect_fault(FAULT_NO_CONTEXT, 2'd3, {pool + 36'd3, 12'd0}, record);
+    resolve(record, 1'b1);
+    wait_idle();
+
+    // lowest-numbered matching context wins
+    report::info("two contexts with one VMID and ASID");
+    set_context(2, space_dup);
+    invalidate_space_page(CMD_INV_VMID, space_a);
+    push(reference::make_descriptor({pool, 12'd0}, space_a, 2'd0, 1'b0, 64, 8, 4096));
+    wait_idle();
+    set_context(2, space_dup, 1'b0);
+    invalidate_space_page(CMD_INV_VMID, space_a);
+    push(reference::make_descriptor({pool, 12'd0}, space_a, 2'd1, 1'b0, 64, 8, 4096));
+    wait_idle();
+
+    // permission faults on merged read and write spans, both orders
+    report::info("read then write on one read-only page, retry after making it writable");
+    page = pool + 36'h20;
+    reference::next_epoch();
+    reference::set_entry_bits(reference::guest_leaf_address(space_a, page), 64'h6, 64'h2);
+    sync_reference(reference::epoch);
+    push(reference::make_descriptor({page, 12'd0}, space_a, 2'd0, 1'b0, 64, 4, 256));
+    push(reference::make_descriptor({page, 12'd64}, space_a, 2'd1, 1'b1, 64, 2, 256));
+    push(reference::make_descriptor({page, 12'd128}, space_a, 2'd2, 1'b0, 64, 2, 256));
+    expect_fault(FAULT_PERMISSION, 2'd1, {page, 12'd64}, record);
+    reference::next_epoch();
+    reference::set_entry_bits(reference::guest_leaf_address(space_a, page), 64'h6, 64'h6);
+    invalidate_space_page(CMD_INV_PAGE, space_a, page);
+    resolve(record, 1'b0);
+    serve_until_idle(1'b0, seen);
+
+    report::info("write then read on one read-only page, abort every write");
+    page = pool + 36'h21;
+    reference::next_epoch();
+    reference::set_entry_bits(reference::host_leaf_address(space_a, page), 64'h6, 64'h2);
+    sync_reference(reference::epoch);
+    push(reference::make_descriptor({page, 12'd0}, space_a, 2'd3, 1'b1, 64, 3, 256));
+    push(reference::make_descriptor({page, 12'd32}, space_a, 2'd2, 1'b0, 64, 3, 256));
+    serve_until_idle(1'b1, seen);
+    if (seen != 3) report::fail($sformatf("%0d permission faults for three write spans", seen));
+
+    report::info("DR-16: write hit on a read-only cached page, mended, invalidated and retried");
+    page = pool + 36'h23;
+    reference::next_epoch();
+    reference::set_entry_bits(reference::guest_leaf_address(space_a, page), 64'h6, 64'h2);
+    sync_reference(reference::epoch);
+    push(row(space_a, 2'd2, 1'b0, page));
+    wait_idle();
+    push(row(space_a, 2'd3, 1'b1, page, 64));
+    expect_fault(FAULT_PERMISSION, 2'd3, {page, 12'd64}, record);
+    reference::next_epoch();
+    reference::set_entry_bits(reference::guest_leaf_address(space_a, page), 64'h6, 64'h6);
+    invalidate_space_page(CMD_INV_PAGE, space_a, page);
+    resolve(record, 1'b0);
+    wait_idle();
+
+    report::info("read of a write-only page");
+    page = pool + 36'h22;
+    reference::next_epoch();
+    reference::set_entry_bits(reference::guest_leaf_address(space_a, page), 64'h6, 64'h4);
+    sync_reference(reference::epoch);
+    push(row(space_a, 2'd0, 1'b1, page));
+    push(row(space_a, 2'd1, 1'b0, page, 64));
+    expect_fault(FAULT_PERMISSION, 2'd1, {page, 12'd64}, record);
+    resolve(record, 1'b1);
+    wait_idle();
+    expect_no_fault();
+    report::info($sformatf("%0d faults served", faults_seen));
+  endtask
+
+  // Test: invalidation of each kind in mid-traffic
+
+  task automatic test_invalidation();
+    int space_a;
+    int space_b;
+    int space_c;
+    logic [35:0] busy_pages;
+    logic [35:0] target;
+    logic [35:0] kept;
+    logic [3:0] kinds [4];
+    logic [15:0] vmid;
+    logic [15:0] asid;
+    longint reads_before;
+    space_a = new_space(16'h0071, 16'h0001);
+    space_b = new_space(16'h0071, 16'h0002);
+    space_c = new_space(16'h0072, 16'h0001);
+    busy_pages = 36'h0_0300_0000;
+    target = 36'h0_0400_00F0;
+    kept = 36'h0_0400_40F8;
+    map_pages(space_c, busy_pages, 200);
+    map_pages(space_a, target, 4);
+    map_pages(space_b, target, 4);
+    map_pages(space_a, kept, 4);
+    map_pages(space_b, kept, 4);
+    activate(space_a, 0);
+    activate(space_b, 1);
+    activate(space_c, 2);
+    sync_reference(reference::epoch);
+    u_memory.latency_min = 30;
+    u_memory.latency_max = 90;
+    u_memory.reorder = 1'b1;
+    kinds[0] = CMD_INV_ALL;
+    kinds[1] = CMD_INV_VMID;
+    kinds[2] = CMD_INV_ASID;
+    kinds[3] = CMD_INV_PAGE;
+    for (int k = 0; k < 4; k++) begin
+      report::info($sformatf("invalidation opcode %0d with misses in flight", kinds[k]));
+
+      // warm the target and the kept pages in both ASIDs
+      push(reference::make_descriptor({target, 12'd0}, space_a, 2'd2, 1'b0, 64, 4, 4096));
+      push(reference::make_descriptor({kept, 12'd0}, space_a, 2'd2, 1'b0, 64, 4, 4096));
+      push(reference::make_descriptor({kept, 12'd0}, space_b, 2'd3, 1'b0, 64, 4, 4096));
+      wait_idle();
+
+      // change the target page of ASID 1 while no stream uses it
+      reference::next_epoch();
+      void'(reference::map_page(space_a, target + 36'd1));
+      if (k == 1) begin
+        reference::set_entry_bits(reference::host_leaf_address(space_a, target + 36'd2), 64'hFFFF_FFFF_F000,
+                       {36'(reference::allocate_data_frame()), 12'd0});
+      end
+
+      // background misses on another VMID across the command
+      push(reference::make_descriptor({busy_pages + 36'(k * 48), 12'd0}, space_c, 2'd0, 1'b0, 64, 48, 4096));
+      push(reference::make_descriptor({busy_pages + 36'(k * 48), 12'd64}, space_c, 2'd1, 1'b1, 64, 48, 4096));
+      clocks(150);
+      vmid = vmid_of(space_a);
+      asid = asid_of(space_a);
+      invalidate(kinds[k], vmid, asid, target + 36'd1);
+
+      // the changed mapping is used and kept entries still hit
+      reads_before = u_memory.reads;
+      push(reference::make_descriptor({target, 12'd0}, space_a, 2'd2, 1'b1, 64, 4, 4096));
+      wait_idle();
+      if (k >= 2) begin
+        reads_before = u_memory.reads;
+        push(reference::make_descriptor({kept, 12'd0}, space_b, 2'd3, 1'b0, 64, 4, 4096));
+        wait_idle();
+        if (u_memory.reads != reads_before)
+          report::fail($sformatf("opcode %0d removed translations of another ASID: %0d reads", kinds[k],
+                         u_memory.reads - reads_before));
+      end
+      if (k == 3) begin
+        reads_before = u_memory.reads;
+        push(reference::make_descriptor({kept, 12'd0}, space_a, 2'd3, 1'b0, 64, 4, 4096));
+        wait_idle();
+        if (u_memory.reads != reads_before)
+          report::fail($sformatf("INV_PAGE removed other pages of its ASID: %0d reads",
+                                 u_memory.reads - reads_before));
+      end
+    end
+
+    // DR-15: host remap under two guest pages, INV_PAGE of one, then INV_VMID for the other
+    report::info("DR-15: host mapping changed under two guest pages");
+    begin
+      logic [35:0] first;
+      logic [35:0] second;
+      logic [63:0] leaf;
+      first = 36'h0_0400_0200;
+      second = first + 36'd1;
+      map_pages(space_a, first, 2);
+      leaf = reference::read_now(reference::guest_leaf_address(space_a, first));
+      reference::next_epoch();
+      reference::map_guest_page(space_a, second, leaf[47:12], 2'b11);
+      invalidate_space_page(CMD_INV_PAGE, space_a, second);
+      push(row(space_a, 2'd0, 1'b0, first));
+      push(row(space_a, 2'd1, 1'b0, second));
+      wait_idle();
+      reference::next_epoch();
+      reference::set_entry_bits(reference::host_leaf_address(space_a, first), 64'hFFFF_FFFF_F000,
+                                {36'(reference::allocate_data_frame()), 12'd0});
+      invalidate_space_page(CMD_INV_PAGE, space_a, first);
+      push(row(space_a, 2'd2, 1'b1, first, 64));
+      wait_idle();
+      invalidate_space_page(CMD_INV_VMID, space_a);
+      push(row(space_a, 2'd3, 1'b1, second, 64));
+      wait_idle();
+    end
+
+    // invalidation against a walk in flight for the changed page
+    report::info("invalidation while the changed page's own walk is in flight");
+    for (int k = 0; k < 4; k++) begin
+      logic [47:0] line;
+      target = 36'h0_0400_0100 + 36'(k * 8);
+      map_pages(space_a, target, 1);
+      sync_reference(reference::epoch);
+      line = reference::host_leaf_address(space_a, target);
+      u_memory.hold_line(line);
+      push(row(space_a, 2'd0, 1'b0, target));
+      while (!u_memory.is_pending(line)) clocks(1);
+      reference::next_epoch();
+      void'(reference::map_page(space_a, target));
+      fork
+        invalidate(kinds[k], vmid_of(space_a), asid_of(space_a), target);
+        begin
+          clocks(k * 130);
+          u_memory.release_line(line);
+        end
+      join
+      wait_idle();
+      push(row(space_a, 2'd2, 1'b0, target, 128));
+      wait_idle();
+    end
+  endtask
+
+  // Test: each reset alone in mid-traffic
+
+  task automatic background_traffic(int space, logic [35:0] pages, int rows);
+    for (int s = 0; s < 4; s++) begin
+      push(reference::make_descriptor({pages + 36'(s * 64), 12'(s * 128)}, space, 2'(s), 1'(s % 2), 200, rows,
+                                      4096 + 64));
+    end
+  endtask
+
+  task automatic test_resets();
+    int space_a;
+    int space_b;
+    logic [35:0] pages;
+    logic [31:0] data;
+    logic [31:0] status;
+    record_t record;
+    record_t again;
+    logic [47:0] address;
+    longint spans_before;
+    int id;
+    logic error;
+    space_a = new_space(16'h0081, 16'h0001);
+    space_b = new_space(16'h0082, 16'h0003);
+    pages = 36'h0_0500_0000;
+    map_pages(space_a, pages, 700);
+    map_pages(space_b, pages, 700);
+    activate(space_a, 3);
+    activate(space_b, 6);
+    sync_reference(reference::epoch);
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 50;
+    u_memory.reorder = 1'b1;
+
+    // core reset alone
+    report::info("rst_n alone in mid-traffic, with a command in progress");
+    fault_policy = POLICY_CONTEXT;
+    background_traffic(space_a, pages, 60);
+    clocks(400);
+    command(CMD_INV_ALL, 32'd0, 32'd0, 32'd0, 32'd0, 1'b0, 1'b0);
+    clocks(30);
+    spans_before = u_scoreboard.spans;
+    contexts_ready = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    commands_issued = 0;
+    reference::next_epoch();
+    reference::clear_contexts();
+    u_memory.clear();
+    fork
+      tap_check_idcode(2);
+      begin
+        hclocks(12);
+        read_status(status);
+        if (status[0] || status[1]) report::fail($sformatf("STATUS %h during the core reset", status));
+        reg_read(REG_ID, data);
+        reg_write(REG_ARG2, 32'h1234_5678);
+        reg_read(REG_ARG2, data);
+        if (data != 32'h1234_5678) report::fail("ARG2 lost during the core reset");
+        reg_write(REG_CMD, {28'd0, CMD_INV_ALL}, 1'b1);
+        reg_read(REG_FAULT_INFO, data, 1'b1);
+        reg_read(REG_FAULT_VA_LO, data, 1'b1);
+        reg_read(REG_FAULT_VA_HI, data, 1'b1);
+      end
+    join
+    push(row(space_a, 2'd2, 1'b0, pages + 36'd1, 512));
+    push(reference::make_descriptor({pages + 36'd2, 12'd0}, space_b, 2'd3, 1'b1, 64, 20, 4096));
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    #0.2;
+    if (desc_valid !== 1'b1) report::fail("descriptor not presented in the first cycle after rst_n rose");
+    restore_contexts();
+    background_traffic(space_b, pages + 36'd100, 20);
+    wait_idle();
+    fault_policy = POLICY_MANUAL;
+    expect_no_fault();
+
+    // register port reset alone
+    report::info("hresetn alone in mid-traffic");
+    background_traffic(space_a, pages + 36'd300, 50);
+    for (int i = 0; i < 4; i++) reg_write(REG_ARG0 + 12'(4 * i), 32'hFEED_0000 + 32'(i));
+    clocks(300);
+    spans_before = u_scoreboard.spans;
+    @(posedge hclk);
+    #0.05;
+    hresetn = 1'b0;
+    hclocks(3);
+    @(posedge hclk);
+    #0.05;
+    id = u_ahb.issue(1'b1, REG_ARG1, 32'hC0DE_0001);
+    hresetn = 1'b1;
+    u_ahb.wait_result(id, data, error);
+    if (error) report::fail("first write after hresetn rose ended with ERROR");
+    reg_read(REG_ARG1, data);
+    if (data != 32'hC0DE_0001) report::fail($sformatf("first write after hresetn lost: ARG1 %h", data));
+    reg_read(REG_ARG0, data);
+    if (data != 32'd0) report::fail("ARG0 not cleared by hresetn");
+    reg_read(REG_ARG3, data);
+    if (data != 32'd0) report::fail("ARG3 not cleared by hresetn");
+    read_status(status);
+    if (!status[0] || status[1]) report::fail($sformatf("STATUS %h after hresetn", status));
+    wait_idle();
+    if (u_scoreboard.spans == spans_before) report::fail("no spans left after hresetn");
+
+    report::info("hresetn during a command");
+    background_traffic(space_a, pages + 36'd420, 20);
+    command(CMD_INV_VMID, {16'd0, vmid_of(space_b)}, 32'd0, 32'd0, 32'd0, 1'b0, 1'b0);
+    @(posedge hclk);
+    #0.05;
+    hresetn = 1'b0;
+    hclocks(2);
+    @(posedge hclk);
+    #0.05;
+    hresetn = 1'b1;
+    read_status(status);
+    if (status[1]) report::fail("cmd_busy set after hresetn");
+    wait_idle();
+    clocks(600);
+    sync_reference(reference::epoch);
+
+    // register port reset with a fault pending
+    report::info("hresetn with a fault pending");
+    address = reference::guest_leaf_address(space_a, pages + 36'd7);
+    reference::next_epoch();
+    reference::set_entry_bits(address, 64'h1, 64'h0);
+    push(row(space_a, 2'd1, 1'b0, pages + 36'd7, 8));
+    expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd1, {pages + 36'd7, 12'd8}, record);
+    @(posedge hclk);
+    #0.05;
+    hresetn = 1'b0;
+    hclocks(4);
+    @(posedge hclk);
+    #0.05;
+    hresetn = 1'b1;
+    hclocks(8);
+    if (fault_irq !== 1'b1) report::fail("fault_irq did not return after hresetn");
+    read_record(again);
+    if (again != record) report::fail($sformatf("record after hresetn %s, before %s", show(again), show(record)));
+    reference::next_epoch();
+    reference::set_entry_bits(address, 64'h1, 64'h1);
+    invalidate_space_page(CMD_INV_PAGE, space_a, pages + 36'd7);
+    resolve(record, 1'b0);
+    wait_idle();
+    expect_no_fault();
+
+    // register port reset after odd and even command counts, with a second fault waiting
+    for (int parity = 1; parity >= 0; parity--) begin
+      logic [35:0] first;
+      logic [47:0] first_leaf;
+      logic [47:0] second_leaf;
+      longint watch;
+      report::info($sformatf("hresetn after an %s number of commands, a faulted span waiting",
+                             parity ? "odd" : "even"));
+      first = pages + 36'(20 + 4 * parity);
+      first_leaf = reference::guest_leaf_address(space_a, first);
+      second_leaf = reference::guest_leaf_address(space_a, first + 36'd1);
+      reference::next_epoch();
+      reference::set_entry_bits(first_leaf, 64'h1, 64'h0);
+      reference::set_entry_bits(second_leaf, 64'h1, 64'h0);
+      sync_reference(reference::epoch);
+      push(row(space_a, 2'd0, 1'b0, first));
+      push(row(space_a, 2'd1, 1'b1, first + 36'd1));
+      expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd0, {first, 12'd0}, record);
+      if ((commands_issued % 2) == parity) invalidate(CMD_INV_VMID, 16'hFFF0);
+      resolve(record, 1'b1);
+      if ((commands_issued % 2) != parity) report::fail("command count parity");
+      expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd1, {first + 36'd1, 12'd0}, record);
+      @(posedge hclk);
+      #0.05;
+      hresetn = 1'b0;
+      hclocks(3);
+      @(posedge hclk);
+      #0.05;
+      hresetn = 1'b1;
+      hclocks(8);
+      watch = cycle;
+      while (cycle - watch < 2000) begin
+        @(negedge hclk);
+        if (fault_irq !== 1'b1) begin
+          report::fail("fault_irq fell after hresetn with no command");
+          break;
+        end
+      end
+      read_record(again);
+      if (again != record) report::fail($sformatf("record after hresetn %s, before %s", show(again), show(record)));
+      reference::next_epoch();
+      reference::set_entry_bits(first_leaf, 64'h1, 64'h1);
+      reference::set_entry_bits(second_leaf, 64'h1, 64'h1);
+      invalidate_space_page(CMD_INV_ASID, space_a);
+      resolve(record, 1'b0);
+      wait_idle();
+      expect_no_fault();
+    end
+
+    // test reset alone
+    report::info("trst_n alone in mid-traffic, IDCODE right after");
+    background_traffic(space_b, pages + 36'd200, 40);
+    tap_instruction(IR_BYPASS);
+    clocks(200);
+    @(posedge tck);
+    #1.0;
+    trst_n = 1'b0;
+    #12.0;
+    @(posedge tck);
+    #1.0;
+    trst_n = 1'b1;
+    u_tap.idle_from_reset();
+    tap_check_idcode(3);
+    wait_idle();
+    fault_policy = POLICY_NONE;
+  endtask
+
+  // Test: memory BIST over the TAP
+
+  task automatic test_mbist();
+    int space;
+    logic [35:0] pages;
+    descriptor_t d;
+    longint reads_before;
+    logic [63:0] captured;
+    space = new_space(16'h0091, 16'h0001);
+    pages = 36'h0_0600_0000;
+    map_pages(space, pages, 80);
+    activate(space, 0);
+    sync_reference(reference::epoch);
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 30;
+
+    report::info("TAP instructions");
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode(4);
+    tap_instruction(IR_BYPASS);
+    u_tap.shift_dr(8, 64'hA5, captured);
+    if (captured[7:0] != 8'h4A) report::fail($sformatf("BYPASS shifted %h for A5", captured[7:0]));
+    tap_instruction(4'b0110);
+    u_tap.shift_dr(4, 64'hF, captured);
+    if (captured[3:0] != 4'b1110) report::fail($sformatf("unused instruction shifted %b", captured[3:0]));
+    u_tap.reset_by_tms();
+    tap_check_idcode(5);
+
+    report::info("warm traffic before BIST");
+    push(reference::make_descriptor({pages, 12'd0}, space, 2'd0, 1'b0, 64, 64, 4096));
+    push(reference::make_descriptor({pages, 12'd64}, space, 2'd1, 1'b1, 64, 64, 4096));
+    wait_idle();
+
+    report::info("BIST on every macro, a descriptor waiting");
+    d = reference::make_descriptor({pages, 12'd128}, space, 2'd2, 1'b0, 64, 64, 4096);
+    reads_before = u_memory.reads;
+    mbist_run(20'h0, 1'b1, d);
+    wait_idle();
+    if (u_memory.reads == reads_before) report::fail("cached translations survived BIST");
+
+    report::info("BIST with a stuck bit in u_hpsc.gen_direct.u_data");
+    ptw_macro_fault_pkg::stuck_instance = "u_hpsc.gen_direct.u_data.u_macro";
+    ptw_macro_fault_pkg::stuck_address = 77;
+    ptw_macro_fault_pkg::stuck_bit = 41;
+    ptw_macro_fault_pkg::stuck_value = 1'b1;
+    mbist_run(20'h1 << 17, 1'b0, d);
+
+    report::info("BIST with a stuck bit in u_queue.u_low");
+    ptw_macro_fault_pkg::stuck_instance = "u_queue.u_low.u_macro";
+    ptw_macro_fault_pkg::stuck_address = 5;
+    ptw_macro_fault_pkg::stuck_bit = 3;
+    ptw_macro_fault_pkg::stuck_value = 1'b0;
+    mbist_run(20'h1 << 18, 1'b0, d);
+
+    report::info("trst_n during BIST ends it and clears the result");
+    ptw_macro_fault_pkg::stuck_instance = "";
+    mbist_start();
+    @(posedge tck);
+    #1.0;
+    trst_n = 1'b0;
+    #12.0;
+    trst_n = 1'b1;
+    u_tap.idle_from_reset();
+    tap_check_idcode(6);
+    tap_instruction(IR_MBIST_STATUS);
+    shift_dr(42, 64'd0, captured);
+    if (captured[41:0] != 42'd0) report::fail($sformatf("MBIST status %h after trst_n during BIST", captured[41:0]));
+    push(reference::make_descriptor({pages, 12'd320}, space, 2'd0, 1'b1, 64, 80, 4096));
+    wait_idle();
+
+    report::info("rst_n during BIST ends it and clears the result");
+    mbist_start();
+    @(negedge clk);
+    rst_n = 1'b0;
+    reference::next_epoch();
+    reference::clear_contexts();
+    clocks(30);
+    rst_n = 1'b1;
+    restore_contexts();
+    shift_dr(42, 64'd0, captured);
+    if (captured[41:0] != 42'd0) report::fail($sformatf("MBIST status %h after rst_n during BIST", captured[41:0]));
+    push(reference::make_descriptor({pages, 12'd384}, space, 2'd1, 1'b0, 64, 80, 4096));
+    wait_idle();
+
+    report::info("BIST with the fault removed");
+    mbist_run(20'h0, 1'b0, d);
+    push(reference::make_descriptor({pages, 12'd256}, space, 2'd3, 1'b1, 64, 80, 4096));
+    wait_idle();
+  endtask
+
+  // Test: directed cases of the design review
+
+  // Fill the queue behind a fault with misses on many pages
+  task automatic flood(int space, logic [35:0] pages, int count);
+    for (int s = 1; s < 4; s++) begin
+      push(reference::make_descriptor({pages + 36'(s * count), 12'd0}, space, 2'(s), 1'b0, 64, count, 4096));
+    end
+  endtask
+
+  task automatic test_review();
+    int space_a;
+    int space_b;
+    int cold;
+    logic [35:0] warm;
+    logic [35:0] page;
+    logic [47:0] line;
+    logic [47:0] address;
+    record_t record;
+    longint spans_before;
+    longint accepted;
+    int faults;
+    space_a = new_space(16'h00A1, 16'h0001);
+    space_b = new_space(16'h00A1, 16'h0002);
+    warm = 36'h0_0700_0000;
+    map_pages(space_a, warm, 1024);
+    map_pages(space_b, warm, 64);
+    activate(space_a, 0);
+    activate(space_b, 1);
+    sync_reference(reference::epoch);
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 10;
+    fault_policy = POLICY_MANUAL;
+    push(reference::make_descriptor({warm, 12'd0}, space_a, 2'd0, 1'b0, 64, 4, 4096));
+    wait_idle();
+
+    // DR-2: attach around the completion of the walk
+    report::info("DR-2: second span of a page attaches around its walk's completion");
+    for (int offset = -12; offset <= 16; offset++) begin
+      page = warm + 36'(8 + (offset + 12));
+      line = reference::host_leaf_address(space_a, page);
+      u_memory.hold_line(line);
+      span_stall = 1'b1;
+      push(row(space_a, 2'd0, 1'b0, page));
+      while (!u_memory.is_pending(line)) clocks(1);
+      clocks(4);
+      accepted = u_descriptors.accepted;
+      if (offset < 0) begin
+        u_memory.release_line(line);
+        clocks(-offset);
+        push(row(space_a, 2'd1, 1'b1, page, 256));
+      end else begin
+        push(row(space_a, 2'd1, 1'b1, page, 256));
+        wait_accepted(accepted + 1);
+        clocks(offset);
+        u_memory.release_line(line);
+      end
+      clocks(40);
+      span_stall = 1'b0;
+      wait_idle();
+    end
+
+    // DR-3: a two-read walk finishes behind a long walk
+    report::info("DR-3: short walk behind a long walk");
+    for (int k = 0; k < 3; k++) begin
+      cold = new_space(16'(16'h00B0 + k), 16'h0001);
+      map_pages(cold, 36'h0_0800_0000 + 36'(k), 1);
+      activate(cold, 4 + k);
+      sync_reference(reference::epoch);
+      u_memory.latency_min = 20;
+      u_memory.latency_max = 20;
+      push(row(cold, 2'd0, 1'b0, 36'h0_0800_0000 + 36'(k)));
+      push(row(space_a, 2'd0, 1'b1, warm + 36'(100 + k)));
+      push(row(space_a, 2'd1, 1'b0, warm + 36'(110 + k)));
+      push(reference::make_descriptor({warm + 36'(200 + 64 * k), 12'd0}, space_a, 2'd2, 1'b0, 64, 40, 4096));
+      wait_idle();
+    end
+
+    // DR-5: fault at the head with every walker held, then invalidation and retry
+    report::info("DR-5: fault at the head, walkers held, invalidation, retry");
+    u_memory.latency_min = 5;
+    u_memory.latency_max = 40;
+    u_memory.reorder = 1'b1;
+    page = warm + 36'd400;
+    address = reference::guest_leaf_address(space_a, page);
+    reference::next_epoch();
+    reference::set_entry_bits(address, 64'h1, 64'h0);
+    sync_reference(reference::epoch);
+    push(row(space_a, 2'd0, 1'b0, page));
+    flood(space_a, warm + 36'd420, 50);
+    expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd0, {page, 12'd0}, record);
+    clocks(3000);
+    spans_before = u_scoreboard.spans;
+    reference::next_epoch();
+    reference::set_entry_bits(address, 64'h1, 64'h1);
+    invalidate_space_page(CMD_INV_VMID, space_a);
+    if (u_scoreboard.spans != spans_before) report::fail("spans left past a pending fault");
+    resolve(record, 1'b0);
+    wait_idle();
+
+    // DR-7: a walk started during an invalidation must not fill an old translation
+    report::info("DR-7: page changed while its walk is in flight, invalidation, then use");
+    for (int k = 0; k < 6; k++) begin
+      page = warm + 36'(620 + k);
+      line = reference::host_leaf_address(space_a, page);
+      u_memory.hold_line(line);
+      push(row(space_a, 2'd0, 1'b0, page));
+      while (!u_memory.is_pending(line)) clocks(1);
+      reference::next_epoch();
+      void'(reference::map_page(space_a, page));
+      fork
+        begin
+          invalidate(CMD_INV_PAGE, vmid_of(space_a), asid_of(space_a), page);
+          if (k == 5) push(row(space_a, 2'd1, 1'b0, page, 64));
+        end
+        begin
+          clocks(k * 90);
+          u_memory.release_line(line);
+        end
+      join
+      wait_idle();
+      push(row(space_a, 2'd2, 1'b1, page, 128));
+      wait_idle();
+    end
+    report::info("DR-7: invalidation accepted while spans are in the lookup pipeline");
+    for (int k = 0; k < 12; k++) begin
+      page = warm + 36'(630 + k);
+      push(row(space_a, 2'd3, 1'b0, page));
+      wait_idle();
+      reference::next_epoch();
+      void'(reference::map_page(space_a, page));
+      push(reference::make_descriptor({page, 12'd0}, space_a, 2'd3, 1'b0, 64, 48, 80));
+      clocks(4 * k);
+      invalidate(CMD_INV_PAGE, vmid_of(space_a), asid_of(space_a), page);
+      push(reference::make_descriptor({page, 12'd0}, space_a, 2'd1, 1'b1, 64, 3, 1024));
+      wait_idle();
+    end
+
+    // DR-8: after an abort the same page faults again with a new record
+    report::info("DR-8: abort, then the same page faults again");
+    page = warm + 36'd700;
+    address = reference::guest_leaf_address(space_a, page);
+    reference::next_epoch();
+    reference::set_entry_bits(address, 64'h1, 64'h0);
+    sync_reference(reference::epoch);
+    push(row(space_a, 2'd2, 1'b0, page, 16));
+    expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd2, {page, 12'd16}, record);
+    resolve(record, 1'b1);
+    wait_idle();
+    push(row(space_a, 2'd3, 1'b1, page, 32));
+    expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd3, {page, 12'd32}, record);
+    reference::next_epoch();
+    reference::set_entry_bits(address, 64'h1, 64'h1);
+    invalidate_space_page(CMD_INV_PAGE, space_a, page);
+    resolve(record, 1'b0);
+    wait_idle();
+
+    // the page command also drops the VMID's host translations
+    report::info("INV_PAGE after a host mapping change of that page");
+    page = warm + 36'd710;
+    push(row(space_a, 2'd0, 1'b0, page));
+    wait_idle();
+    reference::next_epoch();
+    reference::set_entry_bits(reference::host_leaf_address(space_a, page), 64'hFFFF_FFFF_F000,
+                              {36'(reference::allocate_data_frame()), 12'd0});
+    invalidate_space_page(CMD_INV_PAGE, space_a, page);
+    push(row(space_a, 2'd1, 1'b0, page, 64));
+    wait_idle();
+
+    // write hit on a read-only cached page, walkers busy behind it
+    report::info("write hit on a read-only cached page, walkers busy, retry");
+    page = warm + 36'd720;
+    reference::next_epoch();
+    reference::set_entry_bits(reference::guest_leaf_address(space_a, page), 64'h6, 64'h2);
+    sync_reference(reference::epoch);
+    push(row(space_a, 2'd0, 1'b0, page));
+    wait_idle();
+    push(row(space_a, 2'd0, 1'b1, page, 64));
+    flood(space_a, warm + 36'd730, 60);
+    expect_fault(FAULT_PERMISSION, 2'd0, {page, 12'd64}, record);
+    clocks(2000);
+    reference::next_epoch();
+    reference::set_entry_bits(reference::guest_leaf_address(space_a, page), 64'h6, 64'h6);
+    invalidate_space_page(CMD_INV_PAGE, space_a, page);
+    resolve(record, 1'b0);
+    serve_until_idle(1'b0, faults);
+
+    // back-to-back faults on adjacent spans
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [47:0] first_leaf;
+      logic [47:0] second_leaf;
+      record_t again;
+      report::info($sformatf("adjacent faulted spans, variant %0d", variant));
+      page = warm + 36'(980 + 2 * variant);
+      first_leaf = reference::guest_leaf_address(space_a, page);
+      second_leaf = reference::guest_leaf_address(space_a, page + 36'd1);
+      reference::next_epoch();
+      reference::set_entry_bits(first_leaf, 64'h1, 64'h0);
+      if (variant == 0) reference::set_entry_bits(second_leaf, 64'h1, 64'h0);
+      else reference::set_entry_bits(reference::host_leaf_address(space_a, page + 36'd1), 64'h1, 64'h0);
+      sync_reference(reference::epoch);
+      push(reference::make_descriptor({page, 12'hF00}, space_a, 2'(variant), 1'(variant), 512, 1, 0));
+      expect_fault(FAULT_GUEST_NOT_PRESENT, 2'(variant), {page, 12'hF00}, record);
+      clocks(500);
+      read_record(again);
+      if (again != record) report::fail($sformatf("record changed while pending: %s", show(again)));
+      if (variant == 0) begin
+        resolve(record, 1'b1);
+      end else begin
+        reference::next_epoch();
+        reference::set_entry_bits(first_leaf, 64'h1, 64'h1);
+        invalidate_space_page(CMD_INV_PAGE, space_a, page);
+        resolve(record, 1'b0);
+      end
+      expect_fault(variant == 0 ? FAULT_GUEST_NOT_PRESENT : FAULT_HOST_NOT_PRESENT, 2'(variant),
+                   {page + 36'd1, 12'd0}, record);
+      clocks(300);
+      read_record(again);
+      if (again != record) report::fail($sformatf("record changed while pending: %s", show(again)));
+      if (variant == 0) begin
+        reference::next_epoch();
+        reference::set_entry_bits(second_leaf, 64'h1, 64'h1);
+        invalidate_space_page(CMD_INV_PAGE, space_a, page + 36'd1);
+        resolve(record, 1'b0);
+      end else begin
+        resolve(record, 1'b1);
+      end
+      wait_idle();
+      hclocks(20);
+      expect_no_fault();
+    end
+  endtask
+
+  // Test: protocol model counterexamples
+
+  task automatic test_protocol();
+    int space_a;
+    int cold;
+    logic [35:0] warm;
+    logic [35:0] page;
+    logic [35:0] other;
+    logic [47:0] line;
+    logic [47:0] address;
+    logic [63:0] entry;
+    logic [35:0] gpa;
+    longint reads_before;
+    longint start;
+    record_t record;
+    int faults;
+    space_a = new_space(16'h00C1, 16'h0001);
+    warm = 36'h0_0900_0000;
+    align_guest_data(reference::spaces[space_a].machine);
+    map_pages(space_a, warm, 512);
+    activate(space_a, 0);
+    sync_reference(reference::epoch);
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 10;
+    fault_policy = POLICY_MANUAL;
+    push(reference::make_descriptor({warm, 12'd0}, space_a, 2'd0, 1'b0, 64, 4, 4096));
+    wait_idle();
+
+    // two-read walk behind a long walk, then a third page takes the first free walker (COUNT_STARTS_AT_ONE)
+    report::info("COUNT_STARTS_AT_ONE: short walk behind a long walk, then a new page");
+    for (int k = 0; k < 2; k++) begin
+      cold = new_space(16'(16'h00D0 + k), 16'h0001);
+      map_pages(cold, 36'h0_0a00_0000, 1);
+      activate(cold, 2 + k);
+      sync_reference(reference::epoch);
+      push(row(cold, 2'd0, 1'b0, 36'h0_0a00_0000));
+      push(row(space_a, 2'd0, 1'b1, warm + 36'(10 + k)));
+      clocks(60);
+      push(row(space_a, 2'd1, 1'b0, warm + 36'(20 + k)));
+      push(row(space_a, 2'd2, 1'b0, warm + 36'(30 + k)));
+      wait_idle();
+    end
+
+    // miss waiting in the FIFO at INV_VMID after a host remap, nested TLB warm (NO_WALK_DURING_INVALIDATION)
+    report::info("NO_WALK_DURING_INVALIDATION: miss waiting at INV_VMID after a host remap");
+    for (int k = 0; k < 6; k++) begin
+      page = warm + 36'(40 + 4 * k);
+      other = page + 36'd1;
+      entry = reference::read_now(reference::guest_leaf_address(space_a, page));
+      gpa = entry[47:12];
+      reference::next_epoch();
+      reference::map_guest_page(space_a, other, gpa, 2'b11);
+      invalidate_space_page(CMD_INV_PAGE, space_a, other);
+      push(row(space_a, 2'd0, 1'b0, page));
+      wait_idle();
+      u_memory.hold_all = 1'b1;
+      push(reference::make_descriptor({warm + 36'(200 + 24 * k), 12'd0}, space_a, 2'd1, 1'b0, 64, 22, 4096));
+      clocks(60);
+      push(row(space_a, 2'd2, 1'b0, other, 64));
+      clocks(20);
+      reference::next_epoch();
+      reference::set_entry_bits(reference::host_leaf_address(space_a, page), 64'hFFFF_FFFF_F000,
+                                {36'(reference::allocate_data_frame()), 12'd0});
+      fork
+        invalidate(CMD_INV_VMID, vmid_of(space_a));
+        begin
+          clocks(k * 100);
+          u_memory.hold_all = 1'b0;
+        end
+      join
+      push(row(space_a, 2'd3, 1'b1, other, 128));
+      push(row(space_a, 2'd0, 1'b0, page, 192));
+      wait_idle();
+    end
+
+    // INV_PAGE accepted around the completion of a walk of the changed page (SWEEP_WAITS_FOR_FILLS)
+    report::info("SWEEP_WAITS_FOR_FILLS: INV_PAGE accepted around a walk completion");
+    for (int k = 0; k < 24; k++) begin
+      page = warm + 36'(360 + k);
+      line = reference::host_leaf_address(space_a, page);
+      u_memory.hold_line(line);
+      push(row(space_a, 2'd0, 1'b0, page));
+      while (!u_memory.is_pending(line)) clocks(1);
+      reference::next_epoch();
+      void'(reference::map_page(space_a, page));
+      fork
+        invalidate(CMD_INV_PAGE, vmid_of(space_a), asid_of(space_a), page);
+        begin
+          clocks(2 * k);
+          u_memory.release_line(line);
+        end
+      join
+      wait_idle();
+      push(row(space_a, 2'(k % 4), 1'b1, page, 64));
+      wait_idle();
+    end
+
+    // INV_PAGE after a host remap of that page only (PAGE_COMMAND_SWEEPS_VMID)
+    report::info("PAGE_COMMAND_SWEEPS_VMID: INV_PAGE with the host translation cached");
+    page = warm + 36'd400;
+    push(row(space_a, 2'd0, 1'b0, page));
+    wait_idle();
+    reference::next_epoch();
+    reference::set_entry_bits(reference::host_leaf_address(space_a, page), 64'hFFFF_FFFF_F000,
+                              {36'(reference::allocate_data_frame()), 12'd0});
+    invalidate_space_page(CMD_INV_PAGE, space_a, page);
+    reads_before = u_memory.reads;
+    push(row(space_a, 2'd1, 1'b0, page, 64));
+    wait_idle();
+    if (u_memory.reads == reads_before) report::fail("no table read after INV_PAGE of a remapped page");
+
+    // RETRY with the table still broken faults again, and each fault is presented anew (FAULT_WAITS_FOR_ACK)
+    report::info("FAULT_WAITS_FOR_ACK: retry without mending, then abort with the next span faulting");
+    page = warm + 36'd410;
+    address = reference::guest_leaf_address(space_a, page);
+    reference::next_epoch();
+    reference::set_entry_bits(address, 64'h1, 64'h0);
+    reference::set_entry_bits(reference::guest_leaf_address(space_a, page + 36'd1), 64'h1, 64'h0);
+    sync_reference(reference::epoch);
+    push(make_descriptor_pair(space_a, page));
+    expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd2, {page, 12'hF80}, record);
+    for (int i = 0; i < 2; i++) begin
+      resolve(record, 1'b0);
+      expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd2, {page, 12'hF80}, record);
+    end
+    resolve(record, 1'b1);
+    expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd2, {page + 36'd1, 12'h000}, record);
+    reference::next_epoch();
+    reference::set_entry_bits(address, 64'h1, 64'h1);
+    reference::set_entry_bits(reference::guest_leaf_address(space_a, page + 36'd1), 64'h1, 64'h1);
+    invalidate_space_page(CMD_INV_ASID, space_a);
+    resolve(record, 1'b0);
+    wait_idle();
+    expect_no_fault();
+
+    // write hit on a page whose host leaf is read-only, retried after INV_VMID (FAILED_HIT_WALKS)
+    report::info("FAILED_HIT_WALKS: permission fault on a cache hit, host leaf made writable, retry");
+    page = warm + 36'd420;
+    reference::next_epoch();
+    reference::set_entry_bits(reference::host_leaf_address(space_a, page), 64'h6, 64'h2);
+    sync_reference(reference::epoch);
+    push(row(space_a, 2'd0, 1'b0, page));
+    wait_idle();
+    push(row(space_a, 2'd1, 1'b1, page, 64));
+    expect_fault(FAULT_PERMISSION, 2'd1, {page, 12'd64}, record);
+    reference::next_epoch();
+    reference::set_entry_bits(reference::host_leaf_address(space_a, page), 64'h6, 64'h6);
+    invalidate_space_page(CMD_INV_VMID, space_a);
+    reads_before = u_memory.reads;
+    resolve(record, 1'b0);
+    wait_idle();
+    if (u_memory.reads == reads_before) report::fail("retry of a permission fault read no table");
+
+    // span of the page presented after the fault does not merge into the faulted walk (MERGE_STOPS_AT_FAULT)
+    report::info("MERGE_STOPS_AT_FAULT: span of a faulted page after the fault, then abort");
+    for (int k = 0; k < 2; k++) begin
+      page = warm + 36'(430 + k);
+      address = reference::guest_leaf_address(space_a, page);
+      reference::next_epoch();
+      reference::set_entry_bits(address, 64'h1, 64'h0);
+      sync_reference(reference::epoch);
+      push(row(space_a, 2'd0, 1'b0, page));
+      expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd0, {page, 12'd0}, record);
+      push(row(space_a, 2'd1, 1'b1, page, 64));
+      clocks(40 + 200 * k);
+      resolve(record, 1'b1);
+      expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd1, {page, 12'd64}, record);
+      reference::next_epoch();
+      reference::set_entry_bits(address, 64'h1, 64'h1);
+      invalidate_space_page(CMD_INV_PAGE, space_a, page);
+      resolve(record, 1'b0);
+      wait_idle();
+    end
+    fault_policy = POLICY_NONE;
+  endtask
+
+  // Stop a run that hangs
+  initial begin
+    #(600000.0);
+    report::fail("watchdog: the test is still running after 600 us");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // Run
+
+  initial begin : main
+    logic [31:0] data;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    report::test_name = test;
+    reference::seed_random(longint'(seed) * 64'h1000_0001 + 64'(test.len()));
+    report::info($sformatf("seed %0d, clk period %0.3f ns", seed, period_ns));
+
+    // every reset from the start, with the clocks running
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    clocks(40);
+    trst_n = 1'b1;
+    @(posedge hclk);
+    #0.05;
+    hresetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    hclocks(2);
+    u_ahb.checking = 1'b1;
+    u_memory.checking = 1'b1;
+    u_scoreboard.checking = 1'b1;
+    u_tap.checking = 1'b1;
+    checking = 1'b1;
+    u_tap.idle_from_reset();
+    tap_check_idcode(1);
+
+    // wait for the core and read the walker count
+    data = 32'd0;
+    for (int polls = 0; polls < 1000 && !data[0]; polls++) read_status(data);
+    if (!data[0]) report::fail("core_ready never rose");
+    reg_read(REG_ID, data);
+    walkers = int'(data[7:0]);
+    u_memory.walkers = walkers;
+    if (data[31:16] != 16'hD47A || data[15:8] != 8'h01) report::fail($sformatf("ID register %h", data));
+    if (walkers < 6 || walkers > 20) report::fail($sformatf("walker count %0d outside 6 to 20", walkers));
+    report::info($sformatf("ID %h, %0d walkers", data, walkers));
+
+    case (test)
+      "workload": test_workload();
+      "hits": test_hits();
+      "leaf_miss": test_leaf_miss();
+      "faults": test_faults();
+      "invalidation": test_invalidation();
+      "pages_2m": test_pages_2m();
+      "resets": test_resets();
+      "mbist": test_mbist();
+      "random": test_random();
+      "review": test_review();
+      "protocol": test_protocol();
+      default: report::fail($sformatf("unknown test %s", test));
+    endcase
+
+    // closing checks
+    wait_idle(20000);
+    if (fault_irq !== 1'b0) report::fail("fault_irq high at the end");
+    report::info($sformatf("%0d descriptors, %0d spans (%0d aborted), %0d table reads, %0d faults, %0d cycles",
+                   u_scoreboard.descriptors, u_scoreboard.spans, u_scoreboard.aborted_spans, u_memory.reads,
+                   faults_seen, cycle));
+    if (report::errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
