@@ -33,22 +33,22 @@ Rows DR-15 to DR-19 come from a second pass over the fixed plan. DR-19 is still 
      - A span attached to a walk in its completion cycle, or after it, waited for a completion that had already passed, so it never became ready and the span port hung.
      - high
      - A miss slot keeps only its walker's index, and the head reads readiness from that walker's entry in the result table. The entry is written at the same edge as a walker index that comes with it.
-     - ``+test=dr_cases``, with a second span attached in the completion cycle, one cycle after it and ten cycles after it (planned).
+     - ``+test=review``, with a second span attached in the completion cycle, one cycle after it and ten cycles after it (planned).
    * - DR-3
      - The dependents count did not include the span that started a walk. A short walk then freed its walker while that span still waited, a new walk reused the walker, and the span left with another page's host address.
      - high
      - A new walk starts with a count of one. A walker is free only when its walk is done and its count is zero.
-     - The scoreboard in every run, and ``+test=dr_cases`` with a two-read walk that ends behind a ten-read walk (planned).
+     - The scoreboard in every run, and ``+test=review`` with a two-read walk that ends behind a ten-read walk (planned).
    * - DR-4
      - A 2 MB translation was found only through an untagged hint kept for each stream. A 2 MB region read in another order walked every span again, and a new descriptor of another ASID at the same address took a false page-size fault.
      - high
      - Way 3 of the translation cache is indexed by VA[28:21] and holds 2 MB entries. The cut comes from a 16-entry region table tagged with VMID and ASID, written only by translations that are not stale and cleared by every invalidation.
-     - ``+test=two_meg``, with rows at a stride of 2 MB + 4 KB read twice (the second pass hits at one span a cycle), and two descriptors at one address with different ASIDs and page sizes (planned).
+     - ``+test=pages_2m``, with rows at a stride of 2 MB + 4 KB read twice (the second pass hits at one span a cycle), and two descriptors at one address with different ASIDs and page sizes (planned).
    * - DR-5
      - A full miss FIFO stalled the lookup pipeline. With a fault at the head and every walker held by queued dependents, an invalidation then waited for a drain that never came.
      - high
      - The generator issues a span only while the miss FIFO has a free entry for it and for every span in L1 to L4, so the pipeline always drains.
-     - ``+test=dr_cases``, with a fault at the head, every walker held, an invalidation and then a retry, and the pipeline model under ``make model`` for deadlock (planned).
+     - ``+test=review``, with a fault at the head, every walker held, an invalidation and then a retry, and the pipeline model under ``make model`` for deadlock (planned).
    * - DR-6
      - Merging ignored the direction. A write span merged into a read walk left with a read-only page, and a read span merged into a write walk that faulted on permission faulted too.
      - high
@@ -108,7 +108,7 @@ Rows DR-15 to DR-19 come from a second pass over the fixed plan. DR-19 is still 
      - A retry completed and the next span faulted at once. The pending level fell and rose again within the synchronizer's delay, so ``fault_irq`` never fell, the second fault looked like the first, and software read a record that changed under it.
      - high
      - After a retry or abort, the presented pending level stays low and the record unchanged until the ``hclk`` side acknowledges the low level. The command completes only then, and the next fault is presented afterwards.
-     - ``+test=dr_cases``, with two faulting spans in a row, each of which raises its own interrupt with a stable record (planned), and the message model under ``make model``.
+     - ``+test=review``, with two faulting spans in a row, each of which raises its own interrupt with a stable record (planned), and the message model under ``make model``.
    * - DR-18
      - ``hresetn`` alone set the request toggle of the command handshake back to 0. The core saw a change of the toggle and ran the held command a second time.
      - high
@@ -118,4 +118,4 @@ Rows DR-15 to DR-19 come from a second pass over the fixed plan. DR-19 is still 
      - A write span cut at 2 MB faults on permission on a read-only 2 MB page. Software splits the page into writable 4 KB pages, invalidates and retries. The walk returns a 4 KB page, so the span faults with the page-size code on every retry, and only an abort releases the stream.
      - medium
      - Open. The Specification of datolite_ptw, section Known limitation, tells software to abort the span and submit the descriptor again. No wrong translation leaves the block.
-     - ``+test=two_meg``, with the split after a permission fault, a retry that reports the page-size code and an abort that releases the stream (planned).
+     - ``+test=pages_2m``, with the split after a permission fault, a retry that reports the page-size code and an abort that releases the stream (planned).

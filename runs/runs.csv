@@ -8,3 +8,4 @@ full_kept_wrappers,elaborated,place,16,100713,14625,209.52,67.5,16.0,0.0,16.0,0.
 full_effort_normal,elaborated,place,16,91149,13455,205.20,,-46.2,-1007.0,,,-6.5,0.100,not run,not run,,,placement.rst
 full_effort_high,elaborated,place,16,90781,13398,205.20,67.2,17.3,0.0,22.7,0.0,-6.5,0.100,not run,not run,1.9,2.3,placement.rst
 full_6_walkers,elaborated,place,6,75630,11094,196.56,66.1,22.3,0.0,22.3,0.0,-6.5,0.100,not run,not run,,,placement.rst
+place_w9,elaborated,place,9,79441,11760,198.7,66.6,22.3,0.0,22.3,0.0,-6.5,,not run,not run,,,sizing.rst
