@@ -15,6 +15,7 @@ module ptw_span_cutter (
 
   logic [35:0] next_page_4k;
   logic [26:0] next_page_2m;
+  logic [4:0] pages_left;
   logic [15:0] tail_length;
   logic [15:0] boundary_length;
 
@@ -26,8 +27,12 @@ module ptw_span_cutter (
   assign next_page_2m = address[47:21] + 27'd1;
   assign next_address = cut_2m ? {next_page_2m, 21'd0} : {next_page_4k, 12'd0};
 
-  // Find whether the run ends in the next 4 KB page, for the span after this one
-  assign next_end_in_4k = next_page_4k == run_end[47:12];
+  // Find whether the run ends in the page of the next span
+  // A run covers at most 17 pages of 4 KB, and five bits of the page numbers count the pages left. After a 2 MB
+  // span the next span starts at the 2 MB boundary, in the page that holds the run end only when that end lies
+  // in the first 4 KB past the boundary.
+  assign pages_left = run_end[16:12] - address[16:12];
+  assign next_end_in_4k = cut_2m ? (run_end[20:12] == 9'd0) : (pages_left == 5'd1);
 
   // Take the length from the run end or the boundary; a run holds at most 64 KB, so 16 bits suffice
   assign tail_length = run_end[15:0] - address[15:0];

@@ -260,4 +260,8 @@ module ptw_stream_frontend
     end
   end
 
+  // A span never passes the end of its run
+  assert property (@(posedge clk) disable iff (rst)
+                   issue |-> {1'b0, cut_address[granted]} + 49'(cut_length[granted]) <= {1'b0, cut_end[granted]});
+
 endmodule
