@@ -337,7 +337,7 @@ The L3 cycle binds. It holds the macro's 218 ps clock-to-output with the 10% der
    * - Left for the wire, the compare and the hit logic
      - 513 ps
 
-The generator issues a span only when three conditions hold. No fill takes the next L1 slot, because a fill shares the single macro port and is registered one cycle early, so it stops the generator in the cycle whose L1 slot it takes. The miss FIFO has a free entry for the new span and for every span in L1 to L4, so a miss always has a place to go and the pipeline never stalls. No invalidation was accepted in this cycle, because the generator's issue is gated by the acceptance itself and not by a registered flag, so a span that enters G at a later edge counts as generated after the command.
+The generator issues a span only when three conditions hold. No fill takes the next L1 slot, because a fill shares the single macro port and is registered one cycle early, so it stops the generator in the cycle whose L1 slot it takes. The miss FIFO has a free entry for the new span and for every span in L1 to L4, so a miss always has a place to go and the pipeline never stalls. The free count that the generator compares must include that edge's push and pop, or a count one push behind lets the FIFO overflow once more slots are in flight than walkers and FIFO entries together. With 16 entries the credit rule stops hits while more than 11 entries are in use. No invalidation was accepted in this cycle, because the generator's issue is gated by the acceptance itself and not by a registered flag, so a span that enters G at a later edge counts as generated after the command.
 
 The miss is pushed into the FIFO at the edge that also writes its slot (Q). The FIFO has no bypass, so the allocation result for a slot always comes at a later edge than the slot's own write. The output stage reads a slot no earlier than the cycle after its write, because the 1R1W macro gives no read-during-write data. On hits, one span leaves each cycle while ``span_ready`` is high.
 
@@ -546,7 +546,7 @@ An invalidation command runs the same sequence whatever its kind.
    * - Step
      - Action
    * - Acceptance
-     - Every walker stops accepting merges, every walk in flight is marked stale, and the allocation stage starts no new walk until the command completes. The generator issues no span from this cycle on.
+     - Every walker stops accepting merges, every walk in flight is marked stale, and the allocation stage starts no new walk from the acceptance cycle on until the command completes. Like the generator, it is stopped by the acceptance itself and not by a registered flag, because a walk started in the acceptance cycle would not be stale and could fill the old translation after the sweep. The generator issues no span from this cycle on.
    * - Drain
      - The lookup pipeline drains into the queue and the miss FIFO, which the credit rule guarantees. The drain includes the fill register and the fill slot in the pipeline, and each walk cache writes the fills queued before acceptance before it sweeps.
    * - Region table

@@ -14,7 +14,7 @@ mutants:
 
 # Protocol models, outside CI
 model:
-	$(MAKE) -C model
+	model/run.sh
 
 # Function: lock, design, bench and mutants
 ci-function:
