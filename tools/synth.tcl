@@ -51,7 +51,9 @@ read_rtl -top $top -parameter WALKERS=$::env(WALKERS) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Build
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and leave the netlist as it is.
+file delete -force $out/stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 report_results > $out/results.rpt
 report_estimate -path_count 20 > $out/estimate.rpt
 report_checks -path_count 20 > $out/checks.rpt
