@@ -1,0 +1,66 @@
+# Checks of the netlists
+
+CHECKS := $(BUILD)/checks
+SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+SYNTH_STAGES := $(BUILD)/synth/stages
+XCHECK_RTL ?= $(RTL)
+MACRO_MODELS := tb/models/ptw_macro_fault_pkg.sv $(sort $(filter-out %_pkg.sv,$(wildcard tb/models/*.sv)))
+
+# The last layout netlist: the final one once it exists, else the placed one, rebuilt when stale
+# A netlist named on the command line is taken as it is.
+ifneq ($(origin LAYOUT_NETLIST),command line)
+ifeq ($(wildcard $(BUILD)/final/$(DESIGN).v),)
+LAYOUT_NETLIST := $(BUILD)/place/$(DESIGN).v
+LAYOUT_PREREQUISITE := $(BUILD)/place/$(DESIGN).odb
+else
+LAYOUT_NETLIST := $(BUILD)/final/$(DESIGN).v
+LAYOUT_PREREQUISITE := $(BUILD)/final/$(DESIGN).gds
+endif
+endif
+
+include tools/checks.mk
+
+.PHONY: equiv equiv-layout scan-sim xcheck mbist-netlist-sim slvt-check
+
+# Equivalence of the synthesized netlist and of the last layout netlist with the RTL
+equiv: $(SYNTH_NETLIST)
+	@echo "equiv: $(SYNTH_NETLIST) against the RTL with $(WALKERS) walkers"
+	@$(call run_equivalence,synthesis,$(SYNTH_NETLIST),$(CHECKS)/equiv)
+
+equiv-layout: $(LAYOUT_PREREQUISITE)
+	@echo "equiv-layout: $(LAYOUT_NETLIST) against the RTL with $(WALKERS) walkers"
+	@$(call run_equivalence,layout,$(LAYOUT_NETLIST),$(CHECKS)/equiv_layout)
+
+# Cell models of every threshold flavour, copied from the kit at run time
+$(CHECKS)/cells/cells.f: tests/cell_models.tcl
+	@tclsh tests/cell_models.tcl $(PLATFORM_DIR)/verilog/stdcell $(@D)
+
+# Scan shift through every chain of the last layout netlist
+scan-sim: $(LAYOUT_PREREQUISITE) $(CHECKS)/cells/cells.f
+	@mkdir -p $(CHECKS)/scan
+	@echo "scan-sim: chains of $(LAYOUT_NETLIST)"
+	@tclsh tests/scan_chains.tcl $(LAYOUT_NETLIST) $(CHECKS)/scan/chains.f
+	@{ cat $(CHECKS)/cells/cells.f; printf '%s\n' $(MACRO_MODELS) $(LAYOUT_NETLIST) tests/scan_shift_tb.sv; \
+	   cat $(CHECKS)/scan/chains.f; } > $(CHECKS)/scan/files.f
+	@$(call run_simulation,$(CHECKS)/scan/files.f,scan_shift_tb,$(CHECKS)/scan/simulation.log,)
+
+# Unknown control outputs after each reset, in the RTL and in the synthesized netlist
+xcheck: $(SYNTH_NETLIST) $(CHECKS)/cells/cells.f
+	@mkdir -p $(CHECKS)/xcheck
+	@echo "xcheck: RTL"
+	@{ cat $(CHECKS)/cells/cells.f; printf '%s\n' $(MACRO_MODELS) $(XCHECK_RTL) tests/xcheck_tb.sv; } > $(CHECKS)/xcheck/rtl.f
+	@$(call run_simulation,$(CHECKS)/xcheck/rtl.f,xcheck_tb,$(CHECKS)/xcheck/rtl.log,-G WALKERS=$(WALKERS))
+	@echo "xcheck: $(SYNTH_NETLIST)"
+	@{ cat $(CHECKS)/cells/cells.f; printf '%s\n' $(MACRO_MODELS) $(SYNTH_NETLIST) tests/xcheck_tb.sv; } > $(CHECKS)/xcheck/netlist.f
+	@$(call run_simulation,$(CHECKS)/xcheck/netlist.f,xcheck_tb,$(CHECKS)/xcheck/netlist.log,)
+
+# Memory BIST through the TAP on the last layout netlist, clean and with a stuck bit in each macro
+MBIST_FAULTY_MACROS ?= all
+mbist-netlist-sim: $(LAYOUT_PREREQUISITE) $(CHECKS)/cells/cells.f
+	@mkdir -p $(CHECKS)/mbist
+	@echo "mbist-netlist-sim: $(LAYOUT_NETLIST)"
+	@{ cat $(CHECKS)/cells/cells.f; printf '%s\n' $(MACRO_MODELS) $(LAYOUT_NETLIST) tests/mbist_netlist_tb.sv; } > $(CHECKS)/mbist/files.f
+	@$(call run_simulation,$(CHECKS)/mbist/files.f,mbist_netlist_tb,$(CHECKS)/mbist/simulation.log,+faulty_macros=$(MBIST_FAULTY_MACROS))
+
+# The SLVT share and the utilization are checked by the floorplan check
+slvt-check: check-floorplan

@@ -1,0 +1,208 @@
+# Scan chains of a netlist
+
+lassign $argv netlist_file plusargs_file
+if {$netlist_file eq "" || $plusargs_file eq ""} {
+    puts stderr "usage: tclsh scan_chains.tcl NETLIST PLUSARGS_FILE"
+    exit 2
+}
+
+# Read the netlist
+# Each chain is followed from scan_in[i] through the scan inputs of its flops to scan_out[i].
+set handle [open $netlist_file r]
+set text [read $handle]
+close $handle
+
+# Drop the blank that ends an escaped name
+proc net_name {word} {
+    return [string trim $word]
+}
+
+set flops {}
+set drivers [dict create]
+set loads [dict create]
+set scan_in_width 0
+set cells 0
+
+foreach statement [split $text ";"] {
+    set statement [string trim $statement]
+    if {[regexp {^input\s+\[(\d+):0\]\s+scan_in$} $statement -> top]} {
+        set scan_in_width [expr {$top + 1}]
+        continue
+    }
+    if {[regexp {^assign\s+(\S+)\s*=\s*(~?)\s*(\S+)$} $statement -> left inversion right]} {
+        set id "assign:$left"
+        dict set drivers $left [list $id Y]
+        dict lappend loads $right [list $id A]
+        dict set cell_master $id [expr {$inversion eq "~" ? "INV_ASSIGN" : "BUF_ASSIGN"}]
+        dict set cell_out $id $left
+        dict set assign_source $id $right
+        continue
+    }
+    if {![regexp {^([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\((.*)\)$} $statement -> master name pins]} {
+        continue
+    }
+    if {$master in {module input output wire}} {
+        continue
+    }
+    incr cells
+    dict set cell_master $name $master
+    foreach {whole pin net} [regexp -all -inline {\.([A-Za-z0-9_]+)\(([^()]*)\)} $pins] {
+        set net [net_name $net]
+        if {$net eq "" || [string index $net 0] eq "\{"} {
+            continue
+        }
+        dict set cell_pins $name $pin $net
+        if {$pin in {Y QN GCLK H L}} {
+            dict set drivers $net [list $name $pin]
+        } else {
+            dict lappend loads $net [list $name $pin]
+        }
+    }
+    if {[string match SDFH* $master]} {
+        lappend flops $name
+    }
+}
+puts "scan chains: read $cells cells, [llength $flops] scan flops, $scan_in_width chains"
+if {$scan_in_width == 0 || [llength $flops] == 0} {
+    puts stderr "scan chains: no scan port or no scan flop in $netlist_file"
+    exit 1
+}
+
+# Tell whether a cell passes its input on unchanged or inverted
+proc cell_kind {name} {
+    global cell_master
+    set master [dict get $cell_master $name]
+    if {[regexp {^(BUF|HB)} $master]} {
+        return buffer
+    }
+    if {[regexp {^(INV|CKINV)} $master]} {
+        return inverter
+    }
+    return other
+}
+
+# Find where a net leads through buffers and inverters: scan inputs of flops and scan output ports
+proc chain_ends {net} {
+    global loads cell_pins cell_out
+    set ends {}
+    set frontier [list [list $net 0]]
+    for {set depth 0} {[llength $frontier] && $depth < 32} {incr depth} {
+        set next {}
+        foreach entry $frontier {
+            lassign $entry current inverted
+            if {[regexp {^scan_out\[(\d+)\]$} $current -> index]} {
+                lappend ends [list port $index $inverted]
+            }
+            if {![dict exists $loads $current]} {
+                continue
+            }
+            foreach load [dict get $loads $current] {
+                lassign $load cell pin
+                if {$pin eq "SI"} {
+                    lappend ends [list flop $cell $inverted]
+                    continue
+                }
+                set kind [cell_kind $cell]
+                if {$kind eq "other" || $pin ne "A"} {
+                    continue
+                }
+                if {[string match assign:* $cell]} {
+                    set output [dict get $cell_out $cell]
+                } else {
+                    set output [dict get $cell_pins $cell Y]
+                }
+                lappend next [list $output [expr {$inverted ^ ($kind eq "inverter")}]]
+            }
+        }
+        set frontier $next
+    }
+    return $ends
+}
+
+# Name the clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_port {net} {
+    global drivers cell_pins assign_source
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {![dict exists $drivers $net]} {
+            return $net
+        }
+        lassign [dict get $drivers $net] cell pin
+        if {[string match assign:* $cell]} {
+            set net [dict get $assign_source $cell]
+            continue
+        }
+        set pins [dict get $cell_pins $cell]
+        if {[dict exists $pins CLK]} {
+            set net [dict get $pins CLK]
+        } elseif {[dict exists $pins A]} {
+            set net [dict get $pins A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Follow each chain
+set visited [dict create]
+set failures 0
+set lines {}
+for {set chain 0} {$chain < $scan_in_width} {incr chain} {
+    set net "scan_in\[$chain\]"
+    set inverted 0
+    set length 0
+    set clocks {}
+    while {1} {
+        set ends [chain_ends $net]
+        if {[llength $ends] != 1} {
+            puts "scan chains: chain $chain breaks after $length flops at net $net, which leads to [llength $ends] chain ends"
+            incr failures
+            break
+        }
+        lassign [lindex $ends 0] kind target path_inverted
+        set inverted [expr {$inverted ^ $path_inverted}]
+        if {$kind eq "port"} {
+            if {$target != $chain} {
+                puts "scan chains: chain $chain ends at scan_out\[$target\]"
+                incr failures
+            }
+            break
+        }
+        if {[dict exists $visited $target]} {
+            puts "scan chains: chain $chain comes back to $target"
+            incr failures
+            break
+        }
+        dict set visited $target $chain
+        incr length
+
+        # Count the flop's own inversion, since SDFH flops have only QN
+        set inverted [expr {!$inverted}]
+        dict set clocks [clock_port [dict get $cell_pins $target CLK]] 1
+        set net [dict get $cell_pins $target QN]
+    }
+    set clock_list [dict keys $clocks]
+    if {[llength $clock_list] != 1} {
+        puts "scan chains: chain $chain mixes the clocks {$clock_list}"
+        incr failures
+    }
+    puts "scan chains: chain $chain has $length flops on [join $clock_list ,], output [expr {$inverted ? {inverted} : {as shifted in}}]"
+    lappend lines "+chain_length_$chain=$length +chain_invert_$chain=$inverted +chain_clock_$chain=[lindex $clock_list 0]"
+}
+
+# Every scan flop stands in one chain
+set outside [expr {[llength $flops] - [dict size $visited]}]
+if {$outside != 0} {
+    puts "scan chains: $outside scan flops are in no chain"
+    incr failures
+}
+if {$failures} {
+    puts "scan chains: $failures faults"
+    exit 1
+}
+
+set handle [open $plusargs_file w]
+puts $handle "+chains=$scan_in_width"
+puts $handle [join $lines "\n"]
+close $handle
+puts "scan chains: all [llength $flops] scan flops stand in $scan_in_width chains"
