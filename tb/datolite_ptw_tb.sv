@@ -35,6 +35,18 @@ module datolite_ptw_tb;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
   localparam logic [31:0] IDCODE = 32'h1D47A0B3;
 
+  // Macros in the order of their MBIST status bits
+  localparam string MBIST_MACROS [20] = '{
+    "u_lookup.u_tag0", "u_lookup.u_tag1", "u_lookup.u_tag2", "u_lookup.u_tag3",
+    "u_lookup.u_data0", "u_lookup.u_data1", "u_lookup.u_data2", "u_lookup.u_data3",
+    "u_gpsc.gen_two_way.u_tag0", "u_gpsc.gen_two_way.u_data0", "u_gpsc.gen_two_way.u_tag1",
+    "u_gpsc.gen_two_way.u_data1",
+    "u_ntlb.gen_two_way.u_tag0", "u_ntlb.gen_two_way.u_data0", "u_ntlb.gen_two_way.u_tag1",
+    "u_ntlb.gen_two_way.u_data1",
+    "u_hpsc.gen_direct.u_tag", "u_hpsc.gen_direct.u_data",
+    "u_queue.u_low", "u_queue.u_high"
+  };
+
   localparam int POLICY_MANUAL = 0;
   localparam int POLICY_NONE = 1;
   localparam int POLICY_ABORT = 2;
@@ -983,14 +995,53 @@ module datolite_ptw_tb;
     skip = 16;
     if (u_scoreboard.span_cycles.size() < 1000) begin
       report::fail($sformatf("only %0d spans measured", u_scoreboard.span_cycles.size()));
-      return;
+    end else begin
+      first = u_scoreboard.span_cycles[skip];
+      last = u_scoreboard.span_cycles[u_scoreboard.span_cycles.size() - 1];
+      figure = real'(last - first) / real'(u_scoreboard.span_cycles.size() - 1 - skip);
+      report::info($sformatf("%0d spans from cycle %0d to %0d", u_scoreboard.span_cycles.size() - skip, first, last));
+      $display("FIGURE hit_cycles_per_span %0.4f", figure);
+      if (figure > 1.01) report::fail("hits leave slower than one span a cycle");
     end
-    first = u_scoreboard.span_cycles[skip];
-    last = u_scoreboard.span_cycles[u_scoreboard.span_cycles.size() - 1];
-    figure = real'(last - first) / real'(u_scoreboard.span_cycles.size() - 1 - skip);
-    report::info($sformatf("%0d spans from cycle %0d to %0d", u_scoreboard.span_cycles.size() - skip, first, last));
-    $display("FIGURE hit_cycles_per_span %0.4f", figure);
-    if (figure > 1.01) report::fail("hits leave slower than one span a cycle");
+    check_stream_buffer(space, base);
+  endtask
+
+  // Present seven descriptors to stream 1 while the span port is stalled, so that its buffer fills
+  task automatic check_stream_buffer(int space, logic [47:0] base);
+    longint accepted_before;
+    longint taken;
+    longint last_accept;
+    longint reads_before;
+    report::info("stream 1 buffer: six descriptors behind one that the stalled span port holds up");
+    reads_before = u_memory.reads;
+    accepted_before = u_descriptors.accepted;
+    span_stall = 1'b1;
+
+    // 200 spans of one descriptor overflow the queue, so the generator stops inside it
+    push(reference::make_descriptor(base + 48'h40, space, 2'd1, 1'b0, 64, 200, 64'h20_1000));
+    for (int i = 0; i < 6; i++) begin
+      push(reference::make_descriptor(base + 48'(64 * i + 128), space, 2'd1, 1'(i % 2), 64 + 64 * i, 8 + i,
+                                      64'h20_1000));
+    end
+    clocks(600);
+    taken = u_descriptors.accepted - accepted_before;
+    report::info($sformatf("stream 1 took %0d of 7 descriptors with the span port stalled", taken));
+    if (taken < 3)
+      report::fail($sformatf("stream 1 took %0d descriptors, fewer than the one it cuts and two buffered", taken));
+    if (taken >= 7) report::fail("stream 1 took every descriptor with its spans stalled");
+
+    // desc_valid stays high, so desc_ready must stay low while nothing moves
+    last_accept = u_descriptors.last_accept_cycle;
+    clocks(300);
+    if (u_descriptors.last_accept_cycle != last_accept)
+      report::fail("descriptor accepted by a full stream with the span port stalled");
+    if (desc_valid !== 1'b1) report::fail("bench stopped presenting the waiting descriptor");
+    span_stall = 1'b0;
+    wait_idle();
+    if (u_descriptors.accepted - accepted_before != 7)
+      report::fail($sformatf("%0d of 7 descriptors accepted after the stall", u_descriptors.accepted - accepted_before));
+    if (u_memory.reads != reads_before)
+      report::fail($sformatf("%0d table reads for spans that all hit", u_memory.reads - reads_before));
   endtask
 
   // Test: only the guest and host leaves miss
@@ -1169,6 +1220,75 @@ module datolite_ptw_tb;
 
   // Test: 2 MB pages
 
+  // Run a descriptor over cached 2 MB regions: one 2 MB span per row, one a cycle, and no table read
+  task automatic expect_2m_rows(descriptor_t d, int rows);
+    longint reads_before;
+    longint cut_before;
+    longint spans_before;
+    longint gap;
+    reads_before = u_memory.reads;
+    cut_before = u_scoreboard.cut_2m_spans;
+    spans_before = u_scoreboard.spans;
+    u_scoreboard.span_cycles.delete();
+    u_scoreboard.record_cycles = 1'b1;
+    push(d);
+    wait_idle();
+    u_scoreboard.record_cycles = 1'b0;
+    if (u_memory.reads != reads_before)
+      report::fail($sformatf("%0d table reads in a pass over cached 2 MB pages", u_memory.reads - reads_before));
+    if (u_scoreboard.spans - spans_before != rows || u_scoreboard.cut_2m_spans - cut_before != rows)
+      report::fail($sformatf("VMID %h ASID %h: %0d spans with %0d cut at 2 MB, expected %0d rows each one 2 MB span",
+                             d.vmid, d.asid, u_scoreboard.spans - spans_before, u_scoreboard.cut_2m_spans - cut_before,
+                             rows));
+    for (int i = 1; i < u_scoreboard.span_cycles.size(); i++) begin
+      gap = u_scoreboard.span_cycles[i] - u_scoreboard.span_cycles[i - 1];
+      if (gap != 1) report::fail($sformatf("cached 2 MB spans %0d cycles apart", gap));
+    end
+  endtask
+
+  // Fill the region table from an empty start and cut the next passes at 2 MB, for contexts whose VMID and
+  // ASID bits are complements of each other
+  task automatic check_region_table();
+    int spaces [2];
+    logic [47:0] bases [2];
+    logic [47:0] region;
+    int space;
+    report::info("region table: 16 regions of each of two contexts with complementary VMID and ASID bits");
+    spaces[0] = new_space(16'hA5C3, 16'h3C5A);
+    spaces[1] = new_space(16'h5A3C, 16'hC3A5);
+    bases[0] = 48'h0000_C000_0000;
+    bases[1] = 48'h0000_F000_0000;
+    for (int v = 0; v < 2; v++) begin
+      for (int i = 0; i < 16; i++) reference::map_region(spaces[v], bases[v][47:21] + 27'(i), 1'b1, 1'b1);
+      activate(spaces[v], 4 + v);
+    end
+    sync_reference(reference::epoch);
+
+    // every command empties the table, so the 16 walked regions take all 16 entries
+    for (int v = 0; v < 2; v++) begin
+      invalidate_space_page(CMD_INV_VMID, spaces[v]);
+      push(reference::make_descriptor(bases[v] + 48'h800, spaces[v], 2'd0, 1'b0, 16384, 16, 64'h20_1000));
+      wait_idle();
+      expect_2m_rows(reference::make_descriptor(bases[v] + 48'h800, spaces[v], 2'd1, 1'b0, 16384, 16, 64'h20_1000),
+                     16);
+      expect_2m_rows(reference::make_descriptor(bases[v] + 48'h800 + 48'(64'h20_1000 * 15), spaces[v], 2'd2, 1'b1,
+                                                16384, 16, -64'sh20_1000), 16);
+    end
+
+    // one region walked after each command, then rows of it probed one after another from a varying cycle
+    report::info("region table: the first region after each command, probed by consecutive rows");
+    for (int k = 0; k < 6; k++) begin
+      space = spaces[k % 2];
+      region = bases[k % 2] + 48'(64'h20_0000 * (3 + k));
+      invalidate_space_page(CMD_INV_VMID, space);
+      push(reference::make_descriptor(region + 48'(64'h1000 * k), space, 2'(k % 4), 1'b0, 64, 1, 0));
+      wait_idle();
+      clocks(k);
+      expect_2m_rows(reference::make_descriptor(region + 48'h3000 + 48'(64 * k), space, 2'((k + 1) % 4), 1'(k % 2),
+                                                8192, 8, 64'h4_0000), 8);
+    end
+  endtask
+
   task automatic test_pages_2m();
     int space_a;
     int space_b;
@@ -1177,8 +1297,6 @@ module datolite_ptw_tb;
     longint reads_before;
     longint cut_before;
     longint spans_before;
-    longint gap;
-    longint first;
     int regions;
     descriptor_t d;
     logic [47:0] split;
@@ -1206,28 +1324,11 @@ module datolite_ptw_tb;
     wait_idle();
     for (int pass = 0; pass < 2; pass++) begin
       report::info(pass == 0 ? "second pass, same order" : "third pass, reverse order");
-      reads_before = u_memory.reads;
-      cut_before = u_scoreboard.cut_2m_spans;
-      spans_before = u_scoreboard.spans;
-      u_scoreboard.span_cycles.delete();
-      u_scoreboard.record_cycles = 1'b1;
       if (pass == 0) d = reference::make_descriptor(base + 48'h800, space_a, 2'd1, 1'b0, 16384, regions, 64'h20_1000);
       else d = reference::make_descriptor(base + 48'h800 + 48'(64'h20_1000 * (regions - 1)), space_a, 2'd2, 1'b1,
                                           16384,
                                regions, -64'sh20_1000);
-      push(d);
-      wait_idle();
-      u_scoreboard.record_cycles = 1'b0;
-      if (u_memory.reads != reads_before) report::fail($sformatf("%0d table reads in a pass over cached 2 MB pages",
-                                                         u_memory.reads - reads_before));
-      if (u_scoreboard.spans - spans_before != regions ||
-          u_scoreboard.cut_2m_spans - cut_before != regions)
-        report::fail($sformatf("%0d spans with %0d cut at 2 MB, expected %0d rows each one 2 MB span",
-                       u_scoreboard.spans - spans_before, u_scoreboard.cut_2m_spans - cut_before, regions));
-      for (int i = 1; i < u_scoreboard.span_cycles.size(); i++) begin
-        gap = u_scoreboard.span_cycles[i] - u_scoreboard.span_cycles[i - 1];
-        if (gap != 1) report::fail($sformatf("cached 2 MB spans %0d cycles apart", gap));
-      end
+      expect_2m_rows(d, regions);
     end
 
     // one address, two ASIDs with different page sizes
@@ -1308,6 +1409,7 @@ module datolite_ptw_tb;
     push(reference::make_descriptor(base + 48'h1F_E8DC, space_a, 2'd1, 1'b0, 5996, 2, 64'h20_0000));
     push(reference::make_descriptor(base + 48'h5F_F010, space_a, 2'd2, 1'b1, 4200, 1, 0));
     wait_idle();
+    check_region_table();
 
     report::info($sformatf("%0d spans, %0d cut at 2 MB", u_scoreboard.spans, u_scoreboard.cut_2m_spans));
   endtask
@@ -1603,40 +1705,93 @@ module datolite_ptw_tb;
     resolve(record, 1'b1);
     wait_idle();
     expect_no_fault();
+    check_permission_mix(space_a, pool + 36'h800);
+    check_all_contexts();
     report::info($sformatf("%0d faults served", faults_seen));
+  endtask
+
+  // Read and write streams over pages of three kinds, whose walks end out of order while faults hold the head
+  task automatic check_permission_mix(int space, logic [35:0] first);
+    logic [1:0] guest_perm;
+    logic [1:0] host_perm;
+    descriptor_t streams [4];
+    translation_t result;
+    int denied;
+    int seen;
+    report::info("read and write streams over write-only, read-write and read-only pages, walks out of order");
+
+    // Pick the kinds at random, so that walks ending one after another carry unrelated permissions
+    for (int i = 0; i < 64; i++) begin
+      case (reference::random_below(4))
+        0: guest_perm = PERM_READ_WRITE;
+        1: guest_perm = PERM_READ;
+        default: guest_perm = PERM_WRITE;
+      endcase
+      host_perm = reference::random_chance(15) ? PERM_READ : PERM_READ_WRITE;
+      void'(reference::map_page(space, first + 36'(i), guest_perm, host_perm));
+    end
+    sync_reference(reference::epoch);
+    u_memory.latency_min = 5;
+    u_memory.latency_max = 90;
+    u_memory.reorder = 1'b1;
+    streams[0] = reference::make_descriptor({first, 12'd0}, space, 2'd0, 1'b0, 64, 64, 4096);
+    streams[1] = reference::make_descriptor({first + 36'd63, 12'd64}, space, 2'd1, 1'b1, 64, 64, -4096);
+    streams[2] = reference::make_descriptor({first + 36'd1, 12'd128}, space, 2'd2, 1'b0, 64, 32, 8192);
+    streams[3] = reference::make_descriptor({first + 36'd2, 12'd192}, space, 2'd3, 1'b1, 64, 13, 5 * 4096);
+
+    // Count the spans whose own direction is denied, each a fault of its own
+    denied = 0;
+    foreach (streams[s]) begin
+      for (int r = 0; r <= int'(streams[s].count1); r++) begin
+        result = reference::translate(streams[s].vmid, streams[s].asid, reference::run_start(streams[s], r, 0, 0),
+                                      reference::epoch);
+        if (reference::span_fault(result, streams[s].write, 1'b0) != FAULT_NONE) denied = denied + 1;
+      end
+      push(streams[s]);
+    end
+    serve_until_idle(1'b1, seen);
+    report::info($sformatf("%0d permission faults aborted", seen));
+    if (seen != denied) report::fail($sformatf("%0d faults, expected %0d spans whose direction is denied", seen, denied));
+    expect_no_fault();
+  endtask
+
+  // Write all 16 contexts in both orders and use each one, so that every entry holds its own VMID, ASID and roots
+  task automatic check_all_contexts();
+    int spaces [16];
+    int index;
+    logic [35:0] pages;
+    report::info("all 16 contexts, written in both orders, each translating with its own roots");
+    pages = 36'h0_0180_0000;
+    fault_policy = POLICY_NONE;
+    for (int i = 0; i < 16; i++) begin
+      spaces[i] = new_space(16'(16'h9E37 * (i + 1)), 16'(16'h7F4B * (i + 3)));
+      map_pages(spaces[i], pages + 36'(16 * i), 2);
+    end
+    for (int order = 0; order < 2; order++) begin
+      for (int k = 0; k < 16; k++) begin
+        index = (order == 0) ? k : 15 - k;
+        set_context(index, spaces[index]);
+      end
+      invalidate(CMD_INV_ALL);
+      for (int i = 0; i < 16; i++) begin
+        push(row(spaces[i], 2'(i % 4), 1'(i % 2), pages + 36'(16 * i + order), 64 * order));
+      end
+      wait_idle();
+    end
+    fault_policy = POLICY_MANUAL;
   endtask
 
   // Test: invalidation of each kind in mid-traffic
 
-  task automatic test_invalidation();
-    int space_a;
-    int space_b;
-    int space_c;
-    logic [35:0] busy_pages;
-    logic [35:0] target;
-    logic [35:0] kept;
+  // Invalidate a changed page with each command while another VMID misses, then check what each command kept
+  task automatic invalidate_each_kind(int space_a, int space_b, int space_c, logic [35:0] busy_pages,
+                                      logic [35:0] target, logic [35:0] kept);
     logic [3:0] kinds [4];
     logic [15:0] vmid;
     logic [15:0] asid;
     longint reads_before;
-    space_a = new_space(16'h0071, 16'h0001);
-    space_b = new_space(16'h0071, 16'h0002);
-    space_c = new_space(16'h0072, 16'h0001);
-    busy_pages = 36'h0_0300_0000;
-    target = 36'h0_0400_00F0;
-    kept = 36'h0_0400_40F8;
-    map_pages(space_c, busy_pages, 200);
-    map_pages(space_a, target, 4);
-    map_pages(space_b, target, 4);
-    map_pages(space_a, kept, 4);
-    map_pages(space_b, kept, 4);
-    activate(space_a, 0);
-    activate(space_b, 1);
-    activate(space_c, 2);
-    sync_reference(reference::epoch);
-    u_memory.latency_min = 30;
-    u_memory.latency_max = 90;
-    u_memory.reorder = 1'b1;
+    report::info($sformatf("invalidations of VMID %h ASID %h page %h", vmid_of(space_a), asid_of(space_a),
+                           target + 36'd1));
     kinds[0] = CMD_INV_ALL;
     kinds[1] = CMD_INV_VMID;
     kinds[2] = CMD_INV_ASID;
@@ -1686,6 +1841,98 @@ module datolite_ptw_tb;
           report::fail($sformatf("INV_PAGE removed other pages of its ASID: %0d reads",
                                  u_memory.reads - reads_before));
       end
+    end
+  endtask
+
+  // Four pages 512 MB apart share their set in every way of the translation cache, so when all four hit,
+  // each way holds one of them; remap all four and check that each command removes every copy
+  task automatic check_sweep_every_way(int space, logic [35:0] first);
+    logic [3:0] kinds [3];
+    longint reads_before;
+    logic [35:0] page;
+    kinds[0] = CMD_INV_VMID;
+    kinds[1] = CMD_INV_ASID;
+    kinds[2] = CMD_INV_PAGE;
+    report::info("four pages in one set of every translation cache way, remapped, then invalidated");
+    for (int j = 0; j < 4; j++) void'(reference::map_page(space, first + 36'(j) * 36'h2_0000));
+    sync_reference(reference::epoch);
+    for (int k = 0; k < 3; k++) begin
+      for (int j = 0; j < 4; j++) push(row(space, 2'(j), 1'b0, first + 36'(j) * 36'h2_0000, 64 * k));
+      wait_idle();
+      reads_before = u_memory.reads;
+      for (int j = 0; j < 4; j++) push(row(space, 2'(3 - j), 1'b1, first + 36'(j) * 36'h2_0000, 64 * k + 8));
+      wait_idle();
+      if (u_memory.reads != reads_before)
+        report::fail($sformatf("%0d table reads for four pages that fit in one set of four ways",
+                               u_memory.reads - reads_before));
+
+      // remap all four while no stream uses them
+      reference::next_epoch();
+      for (int j = 0; j < 4; j++) void'(reference::map_page(space, first + 36'(j) * 36'h2_0000));
+      if (kinds[k] == CMD_INV_PAGE) begin
+        for (int j = 0; j < 4; j++) begin
+          page = first + 36'(j) * 36'h2_0000;
+          invalidate(CMD_INV_PAGE, vmid_of(space), asid_of(space), page);
+        end
+      end else begin
+        invalidate(kinds[k], vmid_of(space), asid_of(space));
+      end
+      for (int j = 0; j < 4; j++) push(row(space, 2'(j), 1'b0, first + 36'(j) * 36'h2_0000, 64 * k + 16));
+      wait_idle();
+    end
+  endtask
+
+  task automatic test_invalidation();
+    int space_a;
+    int space_b;
+    int space_c;
+    logic [35:0] busy_pages;
+    logic [35:0] target;
+    logic [35:0] kept;
+    logic [3:0] kinds [4];
+    int spaces [3];
+    space_a = new_space(16'h0071, 16'h0001);
+    space_b = new_space(16'h0071, 16'h0002);
+    space_c = new_space(16'h0072, 16'h0001);
+    busy_pages = 36'h0_0300_0000;
+    target = 36'h0_0400_00F0;
+    kept = 36'h0_0400_40F8;
+    map_pages(space_c, busy_pages, 200);
+    map_pages(space_a, target, 4);
+    map_pages(space_b, target, 4);
+    map_pages(space_a, kept, 4);
+    map_pages(space_b, kept, 4);
+    activate(space_a, 0);
+    activate(space_b, 1);
+    activate(space_c, 2);
+    sync_reference(reference::epoch);
+    u_memory.latency_min = 30;
+    u_memory.latency_max = 90;
+    u_memory.reorder = 1'b1;
+    kinds[0] = CMD_INV_ALL;
+    kinds[1] = CMD_INV_VMID;
+    kinds[2] = CMD_INV_ASID;
+    kinds[3] = CMD_INV_PAGE;
+    invalidate_each_kind(space_a, space_b, space_c, busy_pages, target, kept);
+
+    check_sweep_every_way(space_a, 36'h0_0500_0123);
+
+    // Repeat with VMID, ASID and page bits set where the first contexts have them clear and the reverse, so
+    // that every compared bit of a command is seen at both values
+    for (int variant = 0; variant < 2; variant++) begin
+      spaces[0] = new_space(variant ? 16'h5A3C : 16'hA5C3, variant ? 16'hC3A5 : 16'h3C5A);
+      spaces[1] = new_space(variant ? 16'h5A3C : 16'hA5C3, variant ? 16'h3C5A : 16'hC3A5);
+      spaces[2] = new_space(variant ? 16'hA5C3 : 16'h5A3C, 16'h0101);
+      target = variant ? 36'hA_5C33_C5A0 : ~36'h0_0400_00F0;
+      kept = variant ? 36'h5_A3CC_3A50 : ~36'h0_0400_40F8;
+      map_pages(spaces[2], busy_pages, 200);
+      for (int i = 0; i < 2; i++) begin
+        map_pages(spaces[i], target, 4);
+        map_pages(spaces[i], kept, 4);
+      end
+      for (int i = 0; i < 3; i++) set_context(3 + 3 * variant + i, spaces[i]);
+      sync_reference(reference::epoch);
+      invalidate_each_kind(spaces[0], spaces[1], spaces[2], busy_pages, target, kept);
     end
 
     // DR-15: host remap under two guest pages, INV_PAGE of one, then INV_VMID for the other
@@ -1747,6 +1994,35 @@ module datolite_ptw_tb;
     for (int s = 0; s < 4; s++) begin
       push(reference::make_descriptor({pages + 36'(s * 64), 12'(s * 128)}, space, 2'(s), 1'(s % 2), 200, rows,
                                       4096 + 64));
+    end
+  endtask
+
+  // A command written right after hresetn, while the core still runs the one written before it, must still
+  // take effect before cmd_busy falls
+  task automatic check_command_after_hresetn(int space_a, int space_b, logic [35:0] page);
+    logic [31:0] status;
+    report::info("hresetn during an invalidation, then an invalidation of a cached page");
+    for (int k = 0; k < 3; k++) begin
+      push(row(space_b, 2'(k), 1'b0, page + 36'(k)));
+      wait_idle();
+      invalidate(CMD_INV_PAGE, vmid_of(space_a), asid_of(space_a), page + 36'd20, 1'b0);
+      hclocks(2 + 6 * k);
+      @(posedge hclk);
+      #0.05;
+      hresetn = 1'b0;
+      hclocks(3);
+      @(posedge hclk);
+      #0.05;
+      hresetn = 1'b1;
+
+      // remap the cached page while no stream uses it, then invalidate it
+      reference::next_epoch();
+      void'(reference::map_page(space_b, page + 36'(k)));
+      invalidate(CMD_INV_PAGE, vmid_of(space_b), asid_of(space_b), page + 36'(k));
+      read_status(status);
+      if (status[1]) report::fail("cmd_busy high after the command completed");
+      push(row(space_b, 2'(k + 1), 1'b1, page + 36'(k), 64));
+      wait_idle();
     end
   endtask
 
@@ -1860,6 +2136,7 @@ module datolite_ptw_tb;
     wait_idle();
     clocks(600);
     sync_reference(reference::epoch);
+    check_command_after_hresetn(space_a, space_b, pages + 36'd650);
 
     // register port reset with a fault pending
     report::info("hresetn with a fault pending");
@@ -1993,19 +2270,26 @@ module datolite_ptw_tb;
     wait_idle();
     if (u_memory.reads == reads_before) report::fail("cached translations survived BIST");
 
-    report::info("BIST with a stuck bit in u_hpsc.gen_direct.u_data");
-    ptw_macro_fault_pkg::stuck_instance = "u_hpsc.gen_direct.u_data.u_macro";
-    ptw_macro_fault_pkg::stuck_address = 77;
-    ptw_macro_fault_pkg::stuck_bit = 41;
-    ptw_macro_fault_pkg::stuck_value = 1'b1;
-    mbist_run(20'h1 << 17, 1'b0, d);
+    // one stuck bit in each macro in turn, at spread addresses and bits, each reported by its own fail bit
+    for (int m = 0; m < 20; m++) begin
+      report::info($sformatf("BIST with a stuck bit in %s", MBIST_MACROS[m]));
+      ptw_macro_fault_pkg::stuck_instance = {MBIST_MACROS[m], ".u_macro"};
+      ptw_macro_fault_pkg::stuck_address = (m * 37 + 5) % (m >= 16 ? 128 : 256);
+      ptw_macro_fault_pkg::stuck_bit = (m * 29 + 3) % 64;
+      ptw_macro_fault_pkg::stuck_value = 1'(m % 2);
+      mbist_run(20'h1 << m, 1'b0, d);
+    end
 
-    report::info("BIST with a stuck bit in u_queue.u_low");
-    ptw_macro_fault_pkg::stuck_instance = "u_queue.u_low.u_macro";
-    ptw_macro_fault_pkg::stuck_address = 5;
-    ptw_macro_fault_pkg::stuck_bit = 3;
-    ptw_macro_fault_pkg::stuck_value = 1'b0;
-    mbist_run(20'h1 << 18, 1'b0, d);
+    // Every macro is named u_macro inside its wrapper, so one setting puts the stuck bit in all 20, and
+    // eight runs walk it through the eight bytes of the word
+    for (int b = 0; b < 8; b++) begin
+      report::info($sformatf("BIST with a stuck bit in byte %0d of every macro", b));
+      ptw_macro_fault_pkg::stuck_instance = "u_macro";
+      ptw_macro_fault_pkg::stuck_address = 127 - 17 * b;
+      ptw_macro_fault_pkg::stuck_bit = 8 * b + (b * 3 + 1) % 8;
+      ptw_macro_fault_pkg::stuck_value = 1'(b % 2);
+      mbist_run('1, 1'b0, d);
+    end
 
     report::info("trst_n during BIST ends it and clears the result");
     ptw_macro_fault_pkg::stuck_instance = "";
