@@ -306,6 +306,45 @@ A 2 MB span whose page was split into 4 KB pages after the span was cut faults w
 
 A retry or an abort completes only after ``fault_irq`` and the pending bit have been seen low on the ``hclk`` side. The next fault is presented after that, so every fault is reported once, and the record does not change while it reads as pending.
 
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or resource, or says that their order is free. Each case is covered by a testbench run or by one of the protocol models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Two spans of one 4 KB page in flight, before the first one's walk ends
+     - The second span shares the first one's walk, whatever their directions and cuts, and both leave with the same translation. A span that reaches the allocation stage one cycle after the first one also shares it. Which of them leaves first follows their streams' order only.
+   * - A span that reaches the allocation stage in the cycle in which its page's walk ends, or later while the walk's spans still wait
+     - It shares that walk and is ready as soon as it reaches the head. Once every span of a walk has left, a later span of the page hits the translation cache or walks again. Both give the same translation while the tables do not change.
+   * - Read and write spans merged on one page
+     - Each span checks its own direction against the walk's combined permissions at the head. A read span can leave while a write span of the same walk faults with code 6, and a retry or abort of the write span does not affect the read span.
+   * - A translation-cache fill and a lookup on the single macro port
+     - The fill wins. It stops the generator for one cycle before the span would enter the pipeline, so no span that has been generated is ever delayed, and the hit bound of five cycles holds.
+   * - An invalidation against a walk in flight
+     - The walk is marked stale when the command is accepted. It still serves the spans that share it, but it fills no cache and writes no region. A span generated before acceptance can carry the old translation. A span generated after it never does.
+   * - An invalidation against a merge or a new walk
+     - From acceptance, no walker accepts new spans and no new walk starts until the command completes. Spans in the miss FIFO wait, then start walks of their own.
+   * - An invalidation against a fill
+     - A fill that was already on its way to a macro when the command was accepted is either written before the sweep reaches its set, so that the sweep removes it if it matches, or dropped. A walk result that arrives later is stale and fills nothing.
+   * - An invalidation against the region table
+     - Every command empties the region table when it is accepted. Spans cut afterwards use 4 KB cuts until a 2 MB translation that is not stale refills the table.
+   * - ``RETRY`` or ``ABORT`` against a new fault
+     - The command acts on the fault that ``fault_irq`` presents. The next fault is presented only after the command completes, and ``fault_irq`` is low in between.
+   * - ``RETRY`` written while an invalidation runs (possible only after ``hresetn`` alone)
+     - The retry waits until the invalidation completes.
+   * - An AHB command during a core reset
+     - The write to ``CMD`` ends with ERROR and starts nothing. A command in progress when ``rst_n`` falls is dropped, and ``cmd_busy`` falls.
+   * - A write to ``CMD`` while a command is in progress
+     - ERROR, and the running command is not affected.
+   * - Descriptors of different streams
+     - Each stream keeps its own order. The order between streams is free.
+   * - Table reads of different walkers
+     - Each walker has at most one read outstanding. Responses can return in any order.
+
 Registers
 ---------
 
