@@ -4,10 +4,14 @@ include = "signoff/datolite_ptw.limits.toml"
 design = "design.json"
 patience = 3
 
+# The layout to sign off; -D layout=FOLDER names a saved copy
+[vars]
+layout = "build/final"
+
 [files]
 synth = "build/synth/datolite_ptw.v"
-def = "build/final/datolite_ptw.def"
-gds = "build/final/datolite_ptw.gds"
+def = "$layout/datolite_ptw.def"
+gds = "$layout/datolite_ptw.gds"
 
 # Modes
 [[mode]]

@@ -24,7 +24,10 @@ package ptw_macro_fault_pkg;
     if (start == 0) begin
       return 1'b1;
     end
-    return path[start - 1] == ".";
+
+    // A flattened netlist can prefix the instance name, as in "u_u_lookup.u_tag0.u_macro", so an
+    // underscore also ends the scope before the suffix.
+    return path[start - 1] == "." || path[start - 1] == "_";
   endfunction
 
 endpackage
