@@ -12,11 +12,14 @@ TOOL_VERSIONS := $(SYNTH_VERSION) $(LAYOUT_VERSION)
 # Layout tool settings that OpenROAD's commands do not cover, sourced by the placement stage
 PRE_GLOBAL_PLACE_TCL ?= tools/hooks/place.tcl
 
-# Bounds of laypnr's tree builder in ps: skew, with a third of the specification's 60 ps left to
+# Bounds of laypnr's tree builder in ps: skew, with over half of the specification's 60 ps left to
 # routing, and the slew aim at register clock pins
-CTS_ARGS ?= -max_skew 40 -max_slew 60
+CTS_ARGS ?= -max_skew 25 -max_slew 60
 
-export PLATFORM_DIR SYNTH_THREADS LAYOUT_THREADS SYNTH_EFFORT PRE_GLOBAL_PLACE_TCL CTS_ARGS
+# Evening out of the tree once the macro clocks hang on it, sourced by the clock tree stage
+POST_CTS_TCL ?= tools/hooks/cts.tcl
+
+export PLATFORM_DIR SYNTH_THREADS LAYOUT_THREADS SYNTH_EFFORT PRE_GLOBAL_PLACE_TCL CTS_ARGS POST_CTS_TCL
 
 # Synthesis: $(1) is the output folder
 define run_synthesis
