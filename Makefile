@@ -1,7 +1,8 @@
 # Build of datolite_ptw
 
 DESIGN := datolite_ptw
-WALKERS ?= 9
+DEFAULT_WALKERS := 9
+WALKERS ?= $(DEFAULT_WALKERS)
 MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
 
 # Sources
@@ -11,9 +12,13 @@ MODE_SDC := constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc
 BUMP_MAP_FILE := flow/$(DESIGN).bumps
 
 # Build folders
-# The planned walker count builds in build/, any other count in a folder of its own with a bump map
-# of its own die.
-ifeq ($(WALKERS),9)
+# The default walker count builds in build/, any other count in a folder of its own with a bump map
+# of its own die. The default must be the RTL's own.
+RTL_WALKERS := $(shell sed -n 's/^ *parameter int WALKERS *= *\([0-9][0-9]*\).*/\1/p' rtl/datolite_ptw.sv)
+ifneq ($(RTL_WALKERS),$(DEFAULT_WALKERS))
+$(error DEFAULT_WALKERS is $(DEFAULT_WALKERS), but rtl/datolite_ptw.sv has $(RTL_WALKERS))
+endif
+ifeq ($(WALKERS),$(DEFAULT_WALKERS))
 BUILD := build
 BUMP_MAP := $(BUMP_MAP_FILE)
 else
@@ -27,15 +32,36 @@ include tools/flow.mk
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/bumps.tcl flow/scan.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/timing.tcl flow/picture.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/clocks.tcl flow/cts.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/route.tcl
+FINAL_SCRIPTS := flow/settings.tcl flow/final.tcl flow/gds.py flow/picture.tcl
 export FUNC_SDC BUMP_MAP
 
+# GDS of a routed DEF with the kit's cell layouts: $(1) is the DEF, $(2) the GDS
+# The SRAM models have no layout and stay empty cells.
+GDS_VERSION := $(shell klayout -v 2>/dev/null)
+define run_gds
+	klayout -b -r flow/gds.py -rd def=$(1) -rd out=$(2) -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
+		-rd cells="$(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+		-rd allow_empty='fake.*' > $(2:.gds=_gds.log) 2>&1 || { tail -20 $(2:.gds=_gds.log); exit 1; }
+endef
+
+# Specification's clock limits in ps, at the slow corner
+CLOCK_INSERTION_LIMIT ?= 380
+CLOCK_SKEW_LIMIT ?= 60
+CLOCK_CHECK_STAGE ?= route
+
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place bumps bump-sources ir-estimate check-floorplan clean-layout FORCE
+.PHONY: synth floorplan place cts route final clock-check bumps bump-sources ir-estimate check-floorplan clean-layout FORCE
 FORCE:
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+final: $(BUILD)/final/$(DESIGN).gds
 
 # Hash stamps
 # A stamp holds the sum of a stage's inputs and is rewritten only when that sum changes, so a stage
@@ -54,6 +80,15 @@ $(STAMPS)/floorplan.sum: $(BUILD)/synth/$(DESIGN).v FORCE
 
 $(STAMPS)/place.sum: $(BUILD)/floorplan/$(DESIGN).odb FORCE
 	$(call stamp,$(STAMPS)/floorplan.sum $(MODE_SDC) $(PLACE_SCRIPTS) $(PRE_GLOBAL_PLACE_TCL) tools/flow.mk,$(LAYOUT_VERSION))
+
+$(STAMPS)/cts.sum: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call stamp,$(STAMPS)/place.sum $(MODE_SDC) $(CTS_SCRIPTS) $(POST_CTS_TCL) tools/flow.mk,$(LAYOUT_VERSION) $(CTS_ARGS))
+
+$(STAMPS)/route.sum: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,$(STAMPS)/cts.sum $(MODE_SDC) $(ROUTE_SCRIPTS) $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) tools/flow.mk,$(LAYOUT_VERSION))
+
+$(STAMPS)/final.sum: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,$(STAMPS)/route.sum $(FINAL_SCRIPTS) tools/flow.mk,$(LAYOUT_VERSION) $(GDS_VERSION))
 
 # Synthesis
 $(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sum
@@ -87,6 +122,37 @@ $(BUILD)/place/$(DESIGN).odb: $(STAMPS)/place.sum
 	@grep -h "^timing" $(@D)/timing_func.log $(@D)/timing_mbist.log $(@D)/timing_shift.log
 	@$(call run_picture,$(@D)/$(DESIGN).def,$(@D)/$(DESIGN).png)
 
+# Clock trees, with the macros clocked from the register tree, and timing repair at both corners
+$(BUILD)/cts/$(DESIGN).odb: $(STAMPS)/cts.sum
+	@mkdir -p $(@D)
+	@echo "cts: $(DESIGN)"
+	@PLACE_DB=$(BUILD)/place/$(DESIGN).odb $(call run_layout,flow/cts.tcl,$(@D),cts)
+	@grep -h "^cts: [0-9]\|^cts: scan_en\|^clocks cts \|^timing cts " $(@D)/cts.log
+
+# Global routing, repair on global routes, detailed routing
+$(BUILD)/route/$(DESIGN).odb: $(STAMPS)/route.sum
+	@mkdir -p $(@D)
+	@echo "route: $(DESIGN)"
+	@CTS_DB=$(BUILD)/cts/$(DESIGN).odb $(call run_layout,flow/route.tcl,$(@D),route)
+	@grep -h "^route:\|^timing route \|^timing route_global \|GRT-9010" $(@D)/route.log
+
+# Fill, GDS and picture
+$(BUILD)/final/$(DESIGN).gds: $(STAMPS)/final.sum
+	@mkdir -p $(@D)
+	@echo "final: $(DESIGN)"
+	@ROUTE_DB=$(BUILD)/route/$(DESIGN).odb $(call run_layout,flow/final.tcl,$(@D),final)
+	@$(call run_gds,$(@D)/$(DESIGN).def,$(@D)/$(DESIGN).gds)
+	@grep -h "^gds:" $(@D)/$(DESIGN)_gds.log
+	@PICTURE_WIDTH=800 PICTURE_LAYERS="M1 M2 M3" $(call run_picture,$(@D)/$(DESIGN).def,$(@D)/$(DESIGN).png)
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/$(DESIGN).gds ;
+
+# Clock insertion delay and skew of a built tree against the specification's limits
+clock-check: $(BUILD)/$(CLOCK_CHECK_STAGE)/$(DESIGN).odb
+	@LAYOUT_DB=$< CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	$(call run_layout,flow/clock_check.tcl,$(BUILD)/$(CLOCK_CHECK_STAGE),clock_check)
+	@grep -h "^clock_check" $(BUILD)/$(CLOCK_CHECK_STAGE)/clock_check.log
+
 # Supply feed points under the bumps, for the sign-off configuration
 bump-sources: $(BUILD)/place/$(DESIGN).odb
 	@LAYOUT_DB=$< SOURCES_FILE=$(BUILD)/place/power_sources.toml $(call run_layout,flow/bump_sources.tcl,$(BUILD)/place,bump_sources)
@@ -103,7 +169,8 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	@grep -h "^check\|passed," $(BUILD)/place/check_floorplan.log
 
 clean-layout:
-	rm -rf $(BUILD)/floorplan $(BUILD)/place $(STAMPS)/floorplan.sum $(STAMPS)/place.sum
+	rm -rf $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final
+	rm -f $(STAMPS)/floorplan.sum $(STAMPS)/place.sum $(STAMPS)/cts.sum $(STAMPS)/route.sum $(STAMPS)/final.sum
 
 include mk/checks.mk
 include mk/ci.mk

@@ -1,9 +1,9 @@
 Design review of datolite_ptw
 =============================
 
-The plan of datolite_ptw was checked against its requirements by working concrete cases through it step by step, with its budgets recomputed. Each row below gives a failing case that the check showed, its severity, the fix now in the Specification of datolite_ptw (or the reason for none), and the testbench run or check that covers it. A testbench run is named by its plusargs. A covering test marked planned does not exist yet.
+The plan of datolite_ptw was checked against its requirements by working concrete cases through it step by step, with its budgets recomputed. Each row below gives a failing case that the check showed, its severity, the fix now in the Specification of datolite_ptw (or the reason for none), and the testbench run or check that covers it. A testbench run is named by its plusargs. Every bench run named here passes in the sign-off command's bench check at 9 walkers. Figures name the run that gave them.
 
-Rows DR-15 to DR-19 come from a second pass over the fixed plan. DR-19 is still open.
+Rows DR-15 to DR-19 come from a second pass over the fixed plan. DR-14 and DR-19 are still open.
 
 .. list-table::
    :header-rows: 0
@@ -28,94 +28,94 @@ Rows DR-15 to DR-19 come from a second pass over the fixed plan. DR-19 is still 
      - A fill took the single macro port in the cycle after a span entered G, so that span reached its queue slot at cycle 6 and broke the hit bound of five cycles.
      - high
      - A fill is registered one cycle early and stops the generator in the cycle whose L1 slot it takes. Nothing stalls a span between G and Q.
-     - The hit-bound assertion in the RTL, in ``+test=hits``, ``+test=leaf_miss`` and ``+test=random +seed=1``, where fills meet hits (planned).
+     - The hit-bound assertion in the RTL, in ``+test=hits``, ``+test=leaf_miss`` and ``+test=random +seed=1``, where fills meet hits.
    * - DR-2
      - A span attached to a walk in its completion cycle, or after it, waited for a completion that had already passed, so it never became ready and the span port hung.
      - high
      - A miss slot keeps only its walker's index, and the head reads readiness from that walker's entry in the result table. The entry is written at the same edge as a walker index that comes with it.
-     - ``+test=review``, with a second span attached in the completion cycle, one cycle after it and ten cycles after it (planned).
+     - ``+test=review``, with a second span attached in the completion cycle, one cycle after it and ten cycles after it.
    * - DR-3
      - The dependents count did not include the span that started a walk. A short walk then freed its walker while that span still waited, a new walk reused the walker, and the span left with another page's host address.
      - high
      - A new walk starts with a count of one. A walker is free only when its walk is done and its count is zero.
-     - The scoreboard in every run, and ``+test=review`` with a two-read walk that ends behind a ten-read walk (planned).
+     - The scoreboard in every run, and ``+test=review`` with a two-read walk that ends behind a ten-read walk.
    * - DR-4
      - A 2 MB translation was found only through an untagged hint kept for each stream. A 2 MB region read in another order walked every span again, and a new descriptor of another ASID at the same address took a false page-size fault.
      - high
      - Way 3 of the translation cache is indexed by VA[28:21] and holds 2 MB entries. The cut comes from a 16-entry region table tagged with VMID and ASID, written only by translations that are not stale and cleared by every invalidation.
-     - ``+test=pages_2m``, with rows at a stride of 2 MB + 4 KB read twice (the second pass hits at one span a cycle), and two descriptors at one address with different ASIDs and page sizes (planned).
+     - ``+test=pages_2m``, with rows at a stride of 2 MB + 4 KB read twice (the second pass hits at one span a cycle), and two descriptors at one address with different ASIDs and page sizes.
    * - DR-5
      - A full miss FIFO stalled the lookup pipeline. With a fault at the head and every walker held by queued dependents, an invalidation then waited for a drain that never came.
      - high
      - The generator issues a span only while the miss FIFO has a free entry for it and for every span in L1 to L4, so the pipeline always drains.
-     - ``+test=review``, with a fault at the head, every walker held, an invalidation and then a retry, and the pipeline model under ``make model`` for deadlock (planned).
+     - ``+test=review``, with a fault at the head, every walker held, an invalidation and then a retry, and the pipeline model under ``make model`` for deadlock.
    * - DR-6
      - Merging ignored the direction. A write span merged into a read walk left with a read-only page, and a read span merged into a write walk that faulted on permission faulted too.
      - high
      - A walk returns the combined permissions and faults only on codes 1 to 4. Each span checks its own direction.
-     - ``+test=faults``, with a read stream and a write stream to one read-only page, in both orders (planned).
+     - ``+test=faults``, with a read stream and a write stream to one read-only page, in both orders.
    * - DR-7
      - A walk that started while an invalidation ran was not marked stale. It filled the old translation after the sweep had passed its set, and a later span used it.
      - high
      - From the acceptance of a command to its completion no new walk starts, and every walk in flight is stale and fills nothing.
-     - The message model under ``make model``, and ``+test=invalidation`` with a miss in L3 when the command is accepted (planned).
+     - The message model under ``make model``, and ``+test=invalidation`` with a miss in L3 when the command is accepted.
    * - DR-8
      - An aborted walker still matched its key, so a later span of that page attached to it and left aborted with no fault raised.
      - high
      - A walker stops accepting merges when its walk faults, and a free walker never matches.
-     - ``+test=faults``, with an abort and then a new span of the same page, which faults again with a new record and interrupt (planned).
+     - ``+test=faults``, with an abort and then a new span of the same page, which faults again with a new record and interrupt.
    * - DR-9
      - The first AHB transfer after ``hresetn`` and the first ``tms`` edge after ``trst_n`` were lost in a two-flop reset synchronizer.
      - high
      - ``hresetn`` resets the ``hclk`` registers directly, since it is deasserted in step with ``hclk``. The TAP resets asynchronously on ``trst_n`` and stays out of scan.
-     - ``+test=resets``, with an AHB write in the first ``hclk`` cycle after ``hresetn`` rises and a reset and IDCODE shift right after ``trst_n`` rises (planned).
+     - ``+test=resets``, with an AHB write in the first ``hclk`` cycle after ``hresetn`` rises and a reset and IDCODE shift right after ``trst_n`` rises.
    * - DR-10
      - A reset of ``hclk`` alone while a fault was pending cleared the record and ``fault_irq``. The span port stayed stopped with nothing left to tell software.
      - high
      - The fault record and its pending level stay in the core domain. The synchronized level drives ``fault_irq`` and qualifies reads of the record.
-     - ``+test=resets``, with ``hresetn`` pulsed while a fault is pending, after which ``fault_irq`` returns, the record reads back and a retry completes (planned).
+     - ``+test=resets``, with ``hresetn`` pulsed while a fault is pending, after which ``fault_irq`` returns, the record reads back and a retry completes.
    * - DR-11
      - Each east column of five walk-cache macros was 189.6 um tall in a core of 190.6 um, and no longer fitted once fewer walkers shrank the core.
      - high
      - The east columns hold four 256x64 macros each (168 um), facing one channel. The host-cache macros go above them only where the core is at least 190.68 um tall, and otherwise stand stacked west of them. Every column must fit at 6 walkers.
-     - The floorplan check at 16 and at 6 walkers, with legal macros (planned).
+     - The floorplan check at 16 and at 6 walkers, with legal macros (runs ``full_effort_high`` and ``full_6_walkers`` in runs/placement.rst, 22 of 22 items) and at 9 walkers (``place_w9``).
    * - DR-12
      - With a clock tree of 380 ps, the AXI outputs seemed to keep only 833 - 458 - 25 = 350 ps less the insertion delay.
      - none
      - No change. Port budgets count from the mean clock arrival at the registers, because the neighbours' trees match this one and the insertion delay cancels. The skew limit holds the port registers near the mean.
-     - Sign-off timing of every port budget and of the skew at port registers, at the slow and fast corners in every mode (planned).
+     - Sign-off timing of every port budget and of the skew at port registers, at the slow and fast corners in every mode. The slack and clocks checks passed on the routed layout of 9 walkers (runs/routing.rst).
    * - DR-13
      - The walk overhead beyond the two memory reads came to about 28 cycles, which left almost no margin on one span each 300/W cycles.
      - medium
      - The nested TLB and the host cache are probed together, the allocation stage issues the first guest probe, and a read entry goes straight into its walker. The overhead must stay within 20 cycles.
-     - ``+test=leaf_miss``, whose figures of cycles per span and walkers are held to the goal of at most 330 cycles for each walker (planned).
+     - ``+test=leaf_miss``, whose figures of cycles per span and walkers are held to the goal of at most 330 cycles for each walker: 35.18 x 9 = 316.7.
    * - DR-14
      - Each macro draws 3 mW on a small footprint, up to 10.7 W/mm2 for a queue macro, so a grid sized on the average density drops most near the queue and host-cache macros.
      - medium
      - The straps over each macro are sized from its own current, with at least two VDD and two VSS straps on M5 and M7 across every macro and multi-cut vias over the queue macros.
-     - The sign-off drop check on each rail at the workload's power with its bump map, and the drop near every macro read from its per-rail report (planned).
+     - The sign-off drop check on each rail at the workload's power with its bump map. On the first routed layout it failed: 2.94% on VDD at the west queue macro and 3.28% on VSS at the north-east host-cache macro, against 2.4% (runs/ir_drop.rst). Still open.
    * - DR-15
      - Software changed the host mapping of a guest physical page and wrote ``INV_PAGE`` for the guest virtual page above it. The nested TLB entry of that guest physical page carries no guest virtual address, so it survived, and a walk of another guest page that reaches the same guest physical page used the old host page.
      - high
      - ``INV_PAGE`` is defined by guest virtual page. ``INV_PAGE`` and ``INV_ASID`` also remove every entry of their VMID from the three walk caches. When a host change affects other guest virtual pages, software uses ``INV_VMID``.
-     - ``+test=invalidation``, with a host mapping changed under two guest pages, ``INV_PAGE`` of one and ``INV_VMID`` (planned), and the message model under ``make model``.
+     - ``+test=invalidation``, with a host mapping changed under two guest pages, ``INV_PAGE`` of one and ``INV_VMID``, and the message model under ``make model``.
    * - DR-16
      - A hit on a read-only page by a write span faulted on permission without a walker. Software mended the page, invalidated and retried, but the retry had no walk to restart, so the span port stayed stopped.
      - high
      - A hit that fails its own check (direction not allowed, or a span cut at 2 MB on a 4 KB entry) is sent into the miss FIFO as a miss, whose credit is already reserved, so it owns or shares a walker that a retry can restart.
-     - ``+test=faults``, with a write span that hits a read-only page, is mended, invalidated and retried, and leaves with the new translation (planned), and the message model under ``make model``.
+     - ``+test=faults``, with a write span that hits a read-only page, is mended, invalidated and retried, and leaves with the new translation, and the message model under ``make model``.
    * - DR-17
      - A retry completed and the next span faulted at once. The pending level fell and rose again within the synchronizer's delay, so ``fault_irq`` never fell, the second fault looked like the first, and software read a record that changed under it.
      - high
      - After a retry or abort, the presented pending level stays low and the record unchanged until the ``hclk`` side acknowledges the low level. The command completes only then, and the next fault is presented afterwards.
-     - ``+test=review``, with two faulting spans in a row, each of which raises its own interrupt with a stable record (planned), and the message model under ``make model``.
+     - ``+test=review``, with two faulting spans in a row, each of which raises its own interrupt with a stable record, and the message model under ``make model``.
    * - DR-18
      - ``hresetn`` alone set the request toggle of the command handshake back to 0. The core saw a change of the toggle and ran the held command a second time.
      - high
      - The command request from ``hclk`` passes more synchronizer stages (four) than the ``hclk`` reset state (two), so a reset of ``hclk`` alone always clears the handshake first and never issues a command. The handshake stays cleared until both domains acknowledge the reset.
-     - ``+test=resets``, with ``hresetn`` pulsed after a completed command and during one, in mid-traffic, and no command run twice (planned).
+     - ``+test=resets``, with ``hresetn`` pulsed after a completed command and during one, in mid-traffic, and no command run twice.
    * - DR-19
      - A write span cut at 2 MB faults on permission on a read-only 2 MB page. Software splits the page into writable 4 KB pages, invalidates and retries. The walk returns a 4 KB page, so the span faults with the page-size code on every retry, and only an abort releases the stream.
      - medium
      - Open. The Specification of datolite_ptw, section Known limitation, tells software to abort the span and submit the descriptor again. No wrong translation leaves the block.
-     - ``+test=pages_2m``, with the split after a permission fault, a retry that reports the page-size code and an abort that releases the stream (planned).
+     - ``+test=pages_2m``, with the split after a permission fault, a retry that reports the page-size code and an abort that releases the stream.

@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 set side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
 
 # Keep a column of four 256x64 macros with its halos inside the core at any walker count
-set column_height [expr {4 * 42.0 + 2 * $macro_halo}]
+set column_height [expr {4 * 42.0 + 3 * $macro_gap + 2 * $macro_halo}]
 set core_height [expr {max($side * sqrt($core_aspect), $column_height)}]
 set core_width [expr {($cell_area + $macro_area) / $core_utilization / $core_height}]
 

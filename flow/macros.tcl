@@ -38,7 +38,8 @@ set tall_height 42.0
 set short_height 21.6
 set queue_width 8.36
 set queue_height 33.6
-set column_height [expr {4 * $tall_height}]
+set row_pitch [expr {$tall_height + $macro_gap}]
+set column_height [expr {4 * $tall_height + 3 * $macro_gap}]
 
 # Size the west strip and the two channels from the logic that they hold
 # Each is the wider of the area of its logic at the local density and of the shortest row that
@@ -54,7 +55,7 @@ puts "macros: west strip [format %.2f $west_width] um, lookup channel [format %.
 # Span queue on the west edge, between the front end and the output stage
 # Both macros face east, away from the core edge that their pins would otherwise meet.
 set middle [expr {($core_bottom + $core_top) / 2}]
-place_macro -macro_name [unit_macro u_queue.*u_low.*] -location [list $core_left [expr {$middle - $queue_height}]] -orientation MY
+place_macro -macro_name [unit_macro u_queue.*u_low.*] -location [list $core_left [expr {$middle - $queue_height - $macro_gap}]] -orientation MY
 place_macro -macro_name [unit_macro u_queue.*u_high.*] -location [list $core_left $middle] -orientation MY
 
 # Translation cache east of the west strip, tags west and data east of the lookup channel
@@ -62,7 +63,7 @@ place_macro -macro_name [unit_macro u_queue.*u_high.*] -location [list $core_lef
 set tag_column [expr {$core_left + $west_width}]
 set data_column [expr {$tag_column + $tall_width + $lookup_channel}]
 foreach way {0 1 2 3} {
-    set y [expr {$core_bottom + $way * $tall_height}]
+    set y [expr {$core_bottom + $way * $row_pitch}]
     place_macro -macro_name [unit_macro u_lookup.*u_tag$way.*] -location [list $tag_column $y] -orientation MY
     place_macro -macro_name [unit_macro u_lookup.*u_data$way.*] -location [list $data_column $y] -orientation R0
 }
@@ -72,7 +73,7 @@ foreach way {0 1 2 3} {
 set outer_column [expr {$core_right - $tall_width}]
 set inner_column [expr {$outer_column - $walk_channel - $tall_width}]
 foreach macro {u_tag0 u_data0 u_tag1 u_data1} row {0 1 2 3} {
-    set y [expr {$core_bottom + $row * $tall_height}]
+    set y [expr {$core_bottom + $row * $row_pitch}]
     place_macro -macro_name [unit_macro u_gpsc.*$macro.*] -location [list $inner_column $y] -orientation MY
     place_macro -macro_name [unit_macro u_ntlb.*$macro.*] -location [list $outer_column $y] -orientation R0
 }

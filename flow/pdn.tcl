@@ -76,3 +76,49 @@ add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch {0.08 0.08}
 
 pdngen
+
+# Remove via arrays that lie inside a larger array of the same cut layer and net
+# Where a core strap ends beside a macro grid, the generator puts short V6 arrays on top of the
+# full one at the same crossing, and their cuts stand 8 nm from its own.
+proc remove_nested_vias {} {
+    set nested {}
+    foreach name {VDD VSS} {
+        set buckets {}
+        foreach wire [[[ord::get_db_block] findNet $name] getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia]} {
+                    continue
+                }
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                set key [list [[$via getBottomLayer] getName] [$box xMin] [$box xMax]]
+                dict lappend buckets $key [list [$box yMin] [expr {[$box yMin] - [$box yMax]}] [$box yMax] $box]
+            }
+        }
+
+        # Sort each column of arrays from the bottom, the taller first, and look back for a container
+        dict for {key entries} $buckets {
+            set entries [lsort -integer -index 0 [lsort -integer -index 1 $entries]]
+            for {set i 1} {$i < [llength $entries]} {incr i} {
+                lassign [lindex $entries $i] bottom - top box
+                for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+                    lassign [lindex $entries $j] other_bottom - other_top
+                    if {$other_top >= $top && ($other_top - $other_bottom) > ($top - $bottom)} {
+                        lappend nested $box
+                        break
+                    }
+                    if {$bottom - $other_bottom > 8000} {
+                        break
+                    }
+                }
+            }
+        }
+    }
+    foreach box $nested {
+        odb::dbSBox_destroy $box
+    }
+    puts "pdn: removed [llength $nested] via arrays nested in larger ones"
+}
+remove_nested_vias

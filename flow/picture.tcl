@@ -9,9 +9,13 @@ foreach master {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64} {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Cells and macros, without wires
+# Cells and macros, with the wire layers that PICTURE_LAYERS names
+set shown [expr {[info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE_LAYERS) : {}}]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-    lappend options -display_option [list "Layers/$layer" false]
+    if {$layer ni $shown} {
+        lappend options -display_option [list "Layers/$layer" false]
+    }
 }
-save_image -width 1200 {*}$options $::env(PICTURE)
+save_image -width $width {*}$options $::env(PICTURE)

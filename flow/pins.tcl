@@ -21,7 +21,7 @@ proc port_names {patterns} {
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
-set queue_bottom [expr {$middle - $queue_height - $macro_halo}]
+set queue_bottom [expr {$middle - $queue_height - $macro_gap - $macro_halo}]
 set queue_top [expr {$middle + $queue_height + $macro_halo}]
 
 # Core clock and reset at the centre of the west edge

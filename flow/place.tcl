@@ -25,6 +25,9 @@ scan_stitch
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
+# Put a buffer on every port that switches, so that the neighbours drive and load one cell
+buffer_ports
+
 # Repair slew, load and fan-out, then timing
 repair_design
 detailed_placement

@@ -11,10 +11,14 @@ set tap_master TAPCELL_ASAP7_75t_R
 # The core is square, with the macros counted as cells, and every side is a whole number of
 # placement sites and rows. The margin leaves room for the pins outside the rows. A row piece
 # shorter than 14 um gets no tap, so every strip of rows beside a macro is at least that long.
+# Stacked macros stand two M4 tracks apart, since M4 needs 72 nm beside wide metal: between the
+# obstructions of two macros, and between the lowest output pin, 48 nm above a macro's lower edge,
+# and the macro below.
 set core_utilization 0.62
 set core_aspect 1.0
 set core_margin 2.16
 set macro_halo 1.08
+set macro_gap 0.096
 set tap_distance 25
 set shortest_row 14.0
 set local_density 0.6
@@ -54,3 +58,32 @@ set scan_chain_hclk 7
 # Repairs use no flop, latch or clock gate, and leave out the kit's weakest cells as synthesis does.
 set place_density 0.70
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DHL* DLL* ICG*}
+
+# Timing modes, each timed at the slow and fast corners
+set modes {func mbist shift}
+
+# Clock tree
+# The tree is priced on M5, whose resistance is under half of the platform's estimate for clock
+# wires. Low-threshold buffers keep the insertion delay to macro pins across the die within the
+# specification's 380 ps.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+
+# Timing repair after the tree, in ps
+# Slew and load keep a tenth of their limits in hand for the wires that detailed routing adds.
+# Hold keeps 15 ps, since sign-off read the fast corner's hold 3 ps below the flow's extraction and
+# a block timed flat with its neighbours loses another 4 to 6 ps.
+set setup_margin 5
+set hold_margin 15
+set slew_margin 10
+set cap_margin 10
+
+# Routing
+# Signals stay on M2 to M7 under the M8 and M9 supply meshes. A quarter of every signal layer is
+# kept back in global routing for the detailed router's pin access and vias.
+set routing_adjustment 0.25
+set signal_top_layer M7
+
+# Fill
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -16,16 +16,18 @@ mutants:
 model:
 	model/run.sh
 
-# Function: lock, design, bench and mutants
+# Function: lock, design, bench, coverage and mutants
 ci-function:
 	@echo "ci: function checks"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
-# Flow at full size, as far as it goes, with the floorplan and scan targets
+# Flow at full size through detailed routing, with the floorplan and scan targets
 ci-flow:
 	@echo "ci: flow at full size"
-	$(MAKE) place
+	$(MAKE) route
 	$(MAKE) check-floorplan
+	@echo "ci: router violations and slack after routing"
+	tclsh flow/check_route.tcl build/route/route.log signoff/pending
 
 # Constraints and taps on the placed layout
 ci-early: ci-flow
@@ -35,6 +37,8 @@ ci-early: ci-flow
 ci: ci-function ci-early
 	@echo "ci: equivalence of the synthesized netlist"
 	$(MAKE) equiv
+	@echo "ci: equivalence of the routed netlist"
+	$(MAKE) equiv-layout LAYOUT_NETLIST=build/route/$(DESIGN).v
 	@echo "ci: all steps passed"
 
 # Whole sign-off, outside CI

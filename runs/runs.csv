@@ -9,3 +9,12 @@ full_effort_normal,elaborated,place,16,91149,13455,205.20,,-46.2,-1007.0,,,-6.5,
 full_effort_high,elaborated,place,16,90781,13398,205.20,67.2,17.3,0.0,22.7,0.0,-6.5,0.100,not run,not run,1.9,2.3,placement.rst
 full_6_walkers,elaborated,place,6,75630,11094,196.56,66.1,22.3,0.0,22.3,0.0,-6.5,0.100,not run,not run,,,placement.rst
 place_w9,elaborated,place,9,79441,11760,198.7,66.6,22.3,0.0,22.3,0.0,-6.5,,not run,not run,,,sizing.rst
+cts_leaf_hang,elaborated,cts,16,,,205.20,68.7,17.2,0.0,17.2,0.0,9.9,,not run,not run,,,clock_tree.rst
+cts_macro_buffers,elaborated,cts,16,,,205.20,68.6,18.4,0.0,28.3,0.0,9.7,,not run,not run,,,clock_tree.rst
+route_w16,elaborated,route,16,,,205.20,69.1,25.5,0.0,25.5,0.0,5.6,,0,20,,,routing.rst
+route_gap48,elaborated,route,9,,,198.72,,21.6,0.0,21.6,0.0,8.3,,0,12,,,routing.rst
+route_gap96,elaborated,route,9,,,198.72,,32.3,0.0,32.3,0.0,9.2,,0,0,,,routing.rst
+final_port_buffers,elaborated,final,9,92556,14249,198.72,68.3,4.8,0.0,4.8,0.0,5.2,,0,0,,,signoff_electrical.rst
+final_hold15,elaborated,final,9,93300,14331,198.72,68.5,18.4,0.0,18.4,0.0,10.4,,0,0,,,signoff_electrical.rst
+cts_nearest_leaf_w9,elaborated,cts,9,,,198.72,,23.2,0.0,23.2,0.0,14.9,,not run,not run,,,clock_tree.rst
+final_w9,elaborated,final,9,93297,14384,198.72,68.6,24.2,0.0,25.9,0.0,13.6,,0,0,,,routing.rst

@@ -1,0 +1,70 @@
+# Timing scenes of every mode at the slow and fast corners
+
+# Cell views at both corners
+# A cell library in ps and fF comes first, since the first library sets the units. The macros have a
+# typical view only, which serves both corners under its own 10% derate.
+set corner_libraries {slow {} fast {}}
+foreach {corner tag} {slow SS fast FF} {
+    foreach flavour {RVT LVT SLVT} {
+        foreach group [list INVBUF_${flavour}_${tag}_nldm_220122.lib.gz SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz \
+                           AO_${flavour}_${tag}_nldm_211120.lib.gz OA_${flavour}_${tag}_nldm_211120.lib.gz \
+                           SEQ_${flavour}_${tag}_nldm_220123.lib] {
+            set file $platform/lib/NLDM/asap7sc7p5t_$group
+            read_liberty $file
+            dict lappend corner_libraries $corner $file
+        }
+    }
+}
+foreach master $macro_masters {
+    set file $platform/lib/NLDM/$master.lib
+    read_liberty $file
+    dict lappend corner_libraries slow $file
+    dict lappend corner_libraries fast $file
+}
+
+# Read the mode constraints and pair each mode with both corners
+# Commands that name no scene take the first, functional at the slow corner. Behind the tree, the
+# constraints propagate the clocks and count port budgets from the tree.
+proc read_modes {{tree_built 0}} {
+    global modes corner_libraries
+    set ::clock_tree_built $tree_built
+    foreach mode $modes {
+        read_sdc -mode $mode constraints/$mode.sdc
+    }
+    foreach mode $modes {
+        foreach corner {slow fast} {
+            define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner]
+        }
+    }
+    set_mode [lindex $modes 0]
+}
+
+# Read the mode constraints again once the tree stands
+# Port budgets then count from the mean clock arrival of the built tree.
+proc reread_modes {} {
+    global modes
+    set ::clock_tree_built 1
+    foreach mode $modes {
+        read_sdc -mode $mode constraints/$mode.sdc
+    }
+    set_mode [lindex $modes 0]
+}
+
+# Print worst setup and hold slack, and setup TNS, of every scene
+proc report_scenes {stage} {
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        set setup [sta::worst_slack -max -scene $name]
+        set tns [sta::total_negative_slack -max -scene $name]
+        set hold [sta::worst_slack -min -scene $name]
+        puts [format "timing %s %s: setup wns %.1f ps, tns %.1f ps, hold %.1f ps" $stage $name $setup $tns $hold]
+    }
+}
+
+# Write the worst setup paths at the slow corner, the worst hold paths at the fast one, and limits
+proc write_timing_report {file} {
+    report_checks -scenes func_slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file
+    report_checks -scenes func_fast -path_delay min -group_path_count 10 -digits 1 >> $file
+    report_checks -scenes shift_fast -path_delay min -group_path_count 3 -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -violators >> $file
+}
