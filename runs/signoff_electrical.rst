@@ -18,8 +18,7 @@ on electrical limits::
     PASS  slack        63 of 63 items passed, 588 s
     PASS  clocks       33 of 33 items passed, 2843 s
 
-The placement stage had put no buffer on the ports, and synthesis had put one only where a port
-fanned out. The placement stage now runs ``buffer_ports`` ahead of its repair of limits, and the
+The flow had put no buffer on these ports. The placement stage now runs ``buffer_ports`` ahead of its repair of limits, and the
 repairs after the tree and on the global routes keep a tenth of each slew and capacitance limit in
 hand for the wires that detailed routing adds. The second run, on ``final_hold15``, had no slew
 violation and three unbuffered ports::
@@ -29,12 +28,14 @@ violation and three unbuffered ports::
     PASS  slack        63 of 63 items passed, 505 s
 
 Setup repair had taken out the buffers of ``axi_rid[1]`` and ``axi_rid[3]``, where they gained no
-time, and ``rst_n`` feeds only the asynchronous set pins of the reset synchronizer, which the port
-buffering leaves alone. The layout tool's placement hook now keeps every port buffer, and on
+time, and ``rst_n``, which feeds only the asynchronous set pins of the reset synchronizer, had got
+no buffer. The layout tool's placement hook now keeps every port buffer, and on
 ``final_w9`` all three ports had one::
 
     PASS  electrical   19 of 19 items passed, 494 s
     PASS  slack        63 of 63 items passed, 496 s
+    PASS  clocks       33 of 33 items passed, 2329 s
+    figures: period_ns=0.833 setup_slack_ns=0.033355 hold_slack_ns=0.012594
 
 Margins
 -------
@@ -83,9 +84,28 @@ neighbours loses another 4 to 6 ps of hold. The repairs therefore keep 15 ps of 
 
 Setup is the worst of every mode at SS and hold the worst at FF. ``final_w9`` also has the skew
 bound of ``clock_tree.rst``. The hold column of ``runs.csv`` gives the flow's worst hold at FF for
-these runs. Sign-off's clocks check passed on ``route_gap96`` and on ``final_hold15`` (33 of 33
-items). Its clock figures on ``route_gap96`` were a mean arrival of ``clk`` of 248.9 ps at SS, a skew
-of 31.4 ps, a port register spread of 7.5 ps and a clock pin slew of 31.0 ps at TT.
+these runs. Sign-off's clocks check passed on ``route_gap96``, ``final_hold15`` and ``final_w9``
+(33 of 33 items).
 
-The clock check of this sign-off command took 47 minutes on its own, most of it in one pass over
-the ports for each mode.
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off clock figure
+     - ``route_gap96``
+     - ``final_w9``
+   * - mean arrival of ``clk`` at SS
+     - 248.9 ps
+     - 269.2 ps
+   * - clock skew
+     - 31.4 ps
+     - 19.2 ps
+   * - spread of the port registers
+     - 7.5 ps
+     - 7.8 ps
+   * - clock pin slew at TT (limit 60 ps)
+     - 31.0 ps
+     - 43.2 ps
+
+The clocks check of this sign-off command took 39 to 47 minutes on its own, most of it in one pass
+over the ports for each mode. Nothing else of sign-off was run on these layouts here but the
+layout checks of ``routing.rst``.

@@ -2,27 +2,31 @@
 
 datolite_ptw is the translation prefetcher beside one tensor DMA engine. It takes tensor descriptors in guest virtual addresses on four streams, cuts them into 4 KB and 2 MB page spans ahead of the engine, translates every span through the guest and host page tables (a two-dimensional walk with merged requests and three walk caches), and returns host physical spans in descriptor order. It is one flat ASAP7 block of about 80,000 cells and 20 SRAM macros, timed at 1.2 GHz at SS with 5% OCV, fed from a 50 um bump array on M9.
 
-![Placed layout at 9 walkers](doc/layout.png)
+![Routed layout at 9 walkers](doc/layout.png)
 
-The picture shows the placed layout of run `place_w9` (runs/sizing.rst): queue macros on the west edge, the translation cache in two columns, the walk caches against the east edge and the host cache in the north-east corner.
+The picture shows metal 1 to 3 of the routed layout that the whole sign-off run `signoff_full` judged (runs/signoff.rst): queue macros on the west edge, the translation cache in two columns, the walk caches against the east edge and the host cache in the north-east corner.
 
-The block is **not signed off**. What is open stands in `signoff/pending`, each row with its figure and cause.
+The block is **not signed off**. The whole sign-off run fails on two items, the static IR drop and one DRC rule, which stand in `signoff/pending` with their figures and causes. The block is one flat level, so no hierarchy needs flat timing.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit throughput | at most 1.01 cycles per span | 1.00 | bench `+test=hits` (sign-off bench check, 9 walkers) |
-| Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | bench `+test=leaf_miss` |
+| Hit throughput | at most 1.01 cycles per span | 1.00 | bench `+test=hits`, in `signoff_full` |
+| Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | bench `+test=leaf_miss`, in `signoff_full` |
 | Walkers | 6 to 20, nearest 80,000 cells | 9 (79,441 cells) | `synth_w9` (runs/sizing.rst) |
-| Synthesized cells | at most 160,000 (limits) | 79,441 | `synth_w9` |
-| SLVT share | at most 25% of cells | 4.2% | `place_w9`, floorplan check |
-| Starting utilization, outline | 62%, near square | 62.0% set, 198.7 x 198.7 um core | `place_w9`, floorplan check |
-| Placed setup slack, func (SS, scan flops, clock gates, 5% OCV, 25 ps) | WNS no worse than -42 ps | +22.3 ps | `place_w9` |
-| Placed setup slack, mbist | WNS no worse than -42 ps | +22.3 ps | `place_w9` |
-| Clock insertion delay and skew at SS | at most 380 ps and 60 ps | not measured yet | |
-| Static IR drop per rail at 1.25 times peak | 3% (2.4% at peak) | not measured by sign-off yet | |
-| Sign-off | SIGNOFF PASS in every mode | not run in full yet | |
+| Synthesized cells | at most 160,000 (limits) | 78,394 by sign-off's count | `signoff_full` size |
+| SLVT share | at most 25% of cells | 2.9% of the final layout | `final_w9` (runs/routing.rst) |
+| Starting utilization, outline | 62%, near square | 62.0%, 198.72 um square core | `place_w9`, floorplan check |
+| Placed setup slack, func and mbist (SS, scan flops, clock gates, 5% OCV, 25 ps) | WNS no worse than -42 ps | +25.7 ps and +26.1 ps | `place_w9` in CI |
+| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +33.4 ps at SS, hold +12.6 ps at FF | `signoff_full` slack, 63 of 63 |
+| Clock insertion delay and skew at SS | at most 380 ps and 60 ps | clk 313 ps and 27 ps, hclk 109 and 2, tck 133 and 8 | `make clock-check` on `final_w9` |
+| Clock-pin slew at TT | at most 60 ps | 43.2 ps | `signoff_full` clocks |
+| Static IR drop per rail at 1.25 times peak | 3% (2.4% at peak) | VDD 2.95%, VSS 3.28% at peak, **fails** | `signoff_full` ir (runs/ir_drop.rst) |
+| Workload power | estimate | 157.4 mW, of which macros 133.9 mW | `signoff_full` power |
+| DRC | no class of error beyond a stock block's | V1.S.3, 137 markers, **fails** | `signoff_full` drc |
+| LVS, equivalence, crossings, gate-level bench, coverage, mutants | pass | pass | `signoff_full` |
+| Sign-off | SIGNOFF PASS in every mode | not signed off: ir and drc open | `signoff_full` |
 
 ## Using the repository
 
@@ -32,7 +36,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the flow at full size through placement, the floorplan and scan target check, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized netlist with the RTL.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing, the floorplan and scan target check, a gate that fails on a router violation or negative slack that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the routed netlists with the RTL. It took 16 minutes on a clean checkout.
 
 Other targets:
 
@@ -40,6 +44,10 @@ Other targets:
 |---|---|
 | `make synth` | synthesized netlist and cells per unit, `build/synth/` |
 | `make floorplan`, `make place` | floorplan with macros, pins, grid and scan flops, then the placed layout, with timing per mode |
+| `make cts`, `make route`, `make final` | clock trees and repair at both corners, routing, then fill, GDS and picture |
+| `make clock-check` | insertion delay and skew of every clock at SS, macro pins included |
+| `make equiv`, `make equiv-layout` | equivalence of the synthesized and the last layout netlist with the RTL |
+| `make scan-sim`, `make xcheck`, `make mbist-netlist-sim` | scan shift through every chain, no unknown control output after reset (four-state), and MBIST over the TAP on the layout netlist |
 | `make check-floorplan` | utilization, outline, pin sides, macro legality and orientation, taps, grid, routing layers, SLVT share and scan chains |
 | `make bench` | the testbench on the RTL, as the sign-off command runs it |
 | `make model` | the two protocol models (Murphi, with the Debian package rumur), outside CI |
