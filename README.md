@@ -28,6 +28,13 @@ The block is **not signed off**. The whole sign-off run fails on two items, the 
 | LVS, equivalence, crossings, gate-level bench, coverage, mutants | pass | pass | `signoff_full` |
 | Sign-off | SIGNOFF PASS in every mode | not signed off: ir and drc open | `signoff_full` |
 
+## RTL freeze
+
+The RTL is frozen at commit `dada460` ("Fix the cut after a 2 MB span that ends inside a run"). The
+runs since then (the whole sign-off, the netlist checks and the back end) called for no RTL change:
+the open items are in the power grid. A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
+
 ## Using the repository
 
 You need the sign-off command `signoff`, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` lists with their versions. Everything that names those tools stands in `tools/`. The rest of the flow is plain SDC and OpenROAD Tcl.
