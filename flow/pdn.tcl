@@ -39,6 +39,10 @@ proc strap_offset {line origin pitch} {
 # straddle every bump column and row, so that each pad sits on straps of both nets.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+# Double the rails on M2, so that every via up from a rail lands on a continuous M2 line. A via stack
+# straight from M1 to M5 has only a small M2 pad, whose V1 breaks the corner spacing rule V1.S.3
+# against the cells' own V1 pin vias.
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 foreach strap [list $strap_m5 $strap_m6 $strap_m7] {
     lassign $strap layer width pitch
     add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch \
@@ -52,7 +56,8 @@ add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -spacing [ex
     -offset [strap_offset [lindex $bump_xs 0] $core_left $pitch] -starts_with POWER
 
 # Vias, with cut pitches that keep the V6 to V8 arrays within the deck's spacing
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}

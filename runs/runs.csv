@@ -18,3 +18,4 @@ final_port_buffers,elaborated,final,9,92556,14249,198.72,68.3,4.8,0.0,4.8,0.0,5.
 final_hold15,elaborated,final,9,93300,14331,198.72,68.5,18.4,0.0,18.4,0.0,10.4,,0,0,,,signoff_electrical.rst
 cts_nearest_leaf_w9,elaborated,cts,9,,,198.72,,23.2,0.0,23.2,0.0,14.9,,not run,not run,,,clock_tree.rst
 final_w9,elaborated,final,9,93297,14384,198.72,68.6,24.2,0.0,25.9,0.0,13.6,,0,0,,,routing.rst
+final_m2_rails,elaborated,final,9,,,198.72,,16.0,0.0,16.0,0.0,14.0,,,0,,,signoff.rst
