@@ -6,7 +6,7 @@ datolite_ptw is the translation prefetcher beside one tensor DMA engine. It take
 
 The picture shows metal 1 to 3 of the routed layout that the whole sign-off run `signoff_full` judged (runs/signoff.rst): queue macros on the west edge, the translation cache in two columns, the walk caches against the east edge and the host cache in the north-east corner.
 
-The block is **not signed off**. The whole sign-off run fails on two items, the static IR drop and one DRC rule, which stand in `signoff/pending` with their figures and causes. The block is one flat level, so no hierarchy needs flat timing.
+The block is **not signed off**. The whole sign-off run failed on the static IR drop, one DRC rule and the missing record of its figures. The DRC rule was then cleared by a change to the grid, on which the whole run was not repeated. The open items stand in `signoff/pending` with their figures and causes. The block is one flat level, so no hierarchy needs flat timing.
 
 ## Targets and results
 
@@ -24,9 +24,9 @@ The block is **not signed off**. The whole sign-off run fails on two items, the 
 | Clock-pin slew at TT | at most 60 ps | 43.2 ps | `signoff_full` clocks |
 | Static IR drop per rail at 1.25 times peak | 3% (2.4% at peak) | VDD 2.95%, VSS 3.28% at peak, **fails** | `signoff_full` ir (runs/ir_drop.rst) |
 | Workload power | estimate | 157.4 mW, of which macros 133.9 mW | `signoff_full` power |
-| DRC | no class of error beyond a stock block's | V1.S.3, 137 markers, **fails** | `signoff_full` drc |
+| DRC | no class of error beyond a stock block's | V1.S.3 with 137 markers on the earlier grid; none once the rails were doubled on M2 | `signoff_full` drc, then `drc_m2_rails` (runs/signoff.rst) |
 | LVS, equivalence, crossings, gate-level bench, coverage, mutants | pass | pass | `signoff_full` |
-| Sign-off | SIGNOFF PASS in every mode | not signed off: ir and drc open | `signoff_full` |
+| Sign-off | SIGNOFF PASS in every mode | not signed off: ir open, record not written | `signoff_full` |
 
 ## RTL freeze
 
