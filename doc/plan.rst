@@ -783,11 +783,16 @@ M8 and M9 carry power only and signals use M2 to M7. Straps are given as width a
      - 0.018 um rails on every row
      -
      - rails only
+   * - M2
+     - along the rows
+     - 0.018 um rails over the M1 rails, joined to M1 and to M5
+     -
+     - rails only
    * - M5
      - vertical
-     - 0.12 um at 4.32 um
+     - 0.12 um at 2.16 um
      - 0.12 um at 2.16 um, across the macro's M4 supply pins
-     - 10% (21% over macros)
+     - 21%
    * - M6
      - horizontal
      - 0.288 um at 4.32 um
@@ -795,17 +800,17 @@ M8 and M9 carry power only and signals use M2 to M7. Straps are given as width a
      - 19%
    * - M7
      - vertical
-     - 0.544 um at 10.8 um
+     - 0.544 um at 5.4 um
      - 0.544 um at 4.32 um
-     - 12% (30% over macros)
+     - 24% (30% over macros)
    * - M8
      - horizontal
-     - 2.0 um at 5.0 um, a VDD and a VSS strap across every bump row
+     - 1.5 um at 5.0 um, a VDD and a VSS strap across every bump row
      -
      - power only
    * - M9
      - vertical
-     - 2.0 um at 5.0 um, a VDD and a VSS strap across every bump column
+     - 1.5 um at 5.0 um, a VDD and a VSS strap across every bump column
      -
      - power only
 
@@ -835,6 +840,8 @@ The mesh was estimated as a resistive sheet fed at the pads, with the macros' an
      - 12.8 mV (2.0%), against 18.9 mV (3%)
 
 At peak power that is 10.2 mV (1.6%) against the 2.4% limit, so the grid holds a peak power of up to about 130 x 15.1 / 10.2 = 190 mW. The rails and the vias between M1 and M6 grow with the square of the M5 and M6 pitches. At 10.8 um for both the layers below M7 would drop about 13.6 mV and the total would be over the limit, so those pitches stay near 4.32 um.
+
+The grid as built differs from this estimate in three ways, each for a reason that a run showed. The M5 straps stand at 2.16 um and the M7 straps at 5.4 um, because the placed layouts estimated over 2.4% with the wider pitches (runs/grid_sizing.rst). The M8 and M9 straps are 1.5 um wide, because 2.0 um straps at a 5.0 um pitch leave less than the 1.0 um spacing that the technology asks at that width. The rails are doubled on M2, because via stacks straight from M1 to M5 broke DRC rule V1.S.3 beside the cells' pin vias (runs/signoff.rst). Sign-off then measured 2.95% on VDD and 3.28% on VSS at the workload's power, over this estimate, because it counts each macro at about 6.4 mW and not 3 mW (runs/ir_drop.rst), and because the worst points are edge macros far from their rail's bumps.
 
 Straps over the macros
 ~~~~~~~~~~~~~~~~~~~~~~
