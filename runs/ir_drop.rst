@@ -57,3 +57,31 @@ second time. The item stands in ``signoff/pending``. The grid is still to be str
 edge macros (more M5 and M7 straps across their pins, and M8 and M9 straps that reach the die edge
 beyond the outer bump rows), so that the drop passes even with the power that sign-off counts.
 Not run: the drop with macros at 3 mW alone, since the locked file cannot be changed.
+
+After the M2 rails
+------------------
+
+Run ``ir_m2_rails`` repeated ``signoff run --only power,ir`` on the layout with the rails doubled on
+M2 (runs/signoff.rst). The drop barely moved, as expected for a change below the straps, because
+the drop lies in the mesh and straps between the bumps and the edge macros:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 528 s
+   OPEN  ir           0 of 2 items passed, 744 s
+           fail drop/VDD: 2.9297 % (at most 2.4), 18.5 mV at u_queue.u_low.u_macro (6.34, 84.768)
+           fail drop/VSS: 3.2632 % (at most 2.4), 20.6 mV at u_hpsc.gen_direct.u_data.u_macro (192.52, 189.696)
+   figures: power_mw=157.95
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - VDD
+     - VSS
+   * - ``signoff_full``
+     - 2.95%
+     - 3.28%
+   * - ``ir_m2_rails``
+     - 2.93%
+     - 3.26%

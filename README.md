@@ -22,7 +22,7 @@ The block is **not signed off**. The whole sign-off run failed on the static IR 
 | Setup and hold slack, routed, every mode, SS and FF | not negative | setup +33.4 ps at SS, hold +12.6 ps at FF | `signoff_full` slack, 63 of 63 |
 | Clock insertion delay and skew at SS | at most 380 ps and 60 ps | clk 313 ps and 27 ps, hclk 109 and 2, tck 133 and 8 | `make clock-check` on `final_w9` |
 | Clock-pin slew at TT | at most 60 ps | 43.2 ps | `signoff_full` clocks |
-| Static IR drop per rail at 1.25 times peak | 3% (2.4% at peak) | VDD 2.95%, VSS 3.28% at peak, **fails** | `signoff_full` ir (runs/ir_drop.rst) |
+| Static IR drop per rail at 1.25 times peak | 3% (2.4% at peak) | VDD 2.93%, VSS 3.26% at peak, **fails** | `ir_m2_rails` (runs/ir_drop.rst) |
 | Workload power | estimate | 157.4 mW, of which macros 133.9 mW | `signoff_full` power |
 | DRC | no class of error beyond a stock block's | V1.S.3 with 137 markers on the earlier grid; none once the rails were doubled on M2 | `signoff_full` drc, then `drc_m2_rails` (runs/signoff.rst) |
 | LVS, equivalence, crossings, gate-level bench, coverage, mutants | pass | pass | `signoff_full` |
