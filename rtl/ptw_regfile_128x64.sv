@@ -16,6 +16,8 @@ module ptw_regfile_128x64 (
   logic        macro_write_enable;
   logic [6:0]  macro_write_addr;
   logic [63:0] macro_wdata;
+  logic        read_clock;
+  logic        write_clock;
 
   // select the test path, one access per cycle
   always_comb begin
@@ -34,12 +36,29 @@ module ptw_regfile_128x64 (
     end
   end
 
+  // Clock each port of the macro only in cycles that use it
+  // The macro draws its access energy on every edge of each port clock, used or not, so an idle
+  // cycle with a running clock costs as much as an access.
+  ptw_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(macro_read_enable),
+    .test_enable(1'b0),
+    .gated_clk(read_clock)
+  );
+
+  ptw_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(macro_write_enable),
+    .test_enable(1'b0),
+    .gated_clk(write_clock)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clock),
     .ren_in    (macro_read_enable),
     .raddr_in  (macro_read_addr),
     .rdata_out (rdata),
-    .wclk      (clk),
+    .wclk      (write_clock),
     .wen_in    (macro_write_enable),
     .waddr_in  (macro_write_addr),
     .wdata_in  (macro_wdata),

@@ -14,6 +14,7 @@ module ptw_sram_128x64 (
   logic        macro_we;
   logic [6:0]  macro_addr;
   logic [63:0] macro_wdata;
+  logic        macro_clock;
 
   // select the test path
   always_comb begin
@@ -30,8 +31,18 @@ module ptw_sram_128x64 (
     end
   end
 
+  // Clock the macro only in cycles that access it
+  // The macro draws its access energy on every clock edge, accessed or not, so an idle cycle with a
+  // running clock costs as much as a read.
+  ptw_clock_gate u_gate (
+    .clk(clk),
+    .enable(macro_ce),
+    .test_enable(1'b0),
+    .gated_clk(macro_clock)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),
