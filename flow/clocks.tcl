@@ -1,6 +1,9 @@
 # Macro clock pins and tree reports
 
-# Take every macro clock pin off its net and return {pin net} pairs
+# Take every macro clock off the tree and return {pin net anchor} triples
+# A macro clock pin behind a clock gate of its own stays on the gate, and the gate's clock pin
+# comes off instead, so that the gate later stands where the macro's clock buffer would. The
+# anchor is the macro clock pin that the gate or buffer is placed beside.
 proc detach_macro_clocks {} {
     set detached {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -13,8 +16,16 @@ proc detach_macro_clocks {} {
                 continue
             }
             set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-            if {$pin ne "NULL" && [sta::is_clock $pin]} {
-                lappend detached [list $iterm $net]
+            if {$pin eq "NULL" || ![sta::is_clock $pin]} {
+                continue
+            }
+            set gate [net_driver $net]
+            if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]] && [llength [$net getITerms]] == 2} {
+                set gate_clock [$gate findITerm CLK]
+                lappend detached [list $gate_clock [$gate_clock getNet] $iterm]
+                $gate_clock disconnect
+            } else {
+                lappend detached [list $iterm $net $iterm]
                 $iterm disconnect
             }
         }
@@ -60,17 +71,19 @@ proc net_driver {net} {
     return ""
 }
 
-# Give each macro a clock buffer of its own beside its clock pins
-# The buffer copies a leaf buffer near the pins and hangs on that leaf's input net, so no leaf takes
-# the macro's load. The tree's leaves are not all at one level, so of the leaves within reach the
-# one whose output arrives nearest the median of all leaves is taken, less 0.2 ps for each um of
-# distance, and the macro is clocked with the registers of the tree's main level.
+# Give each macro clock a driver of its own beside its clock pins
+# An ungated macro gets a buffer that copies a leaf buffer near the pins and hangs on that leaf's
+# input net, so no leaf takes the macro's load. A gated macro clock keeps its gate, which takes the
+# strong gate cell, moves beside the pin and hangs on that net in the buffer's place. The tree's leaves are not all at one
+# level, so of the leaves within reach the one whose output arrives nearest the median of all leaves
+# is taken, less 0.2 ps for each um of distance, and the macro is clocked with the registers of the
+# tree's main level.
 proc attach_macro_clocks {detached {reach 60.0}} {
     set groups {}
     set trees {}
-    foreach pair $detached {
-        lassign $pair iterm net
-        dict lappend groups [[$iterm getInst] getName] $pair
+    foreach triple $detached {
+        lassign $triple iterm net
+        dict lappend groups [[$iterm getInst] getName] $triple
         if {[dict exists $trees [$net getName]]} {
             continue
         }
@@ -89,15 +102,15 @@ proc attach_macro_clocks {detached {reach 60.0}} {
         dict set trees [$net getName] [list $leaves $median]
     }
 
-    dict for {name pairs} $groups {
-        lassign [lindex $pairs 0] iterm net
-        set box [$iterm getBBox]
+    dict for {name triples} $groups {
+        lassign [lindex $triples 0] iterm net anchor
+        set box [$anchor getBBox]
         set x [$box xCenter]
         set y [$box yCenter]
         lassign [dict get $trees [$net getName]] leaves median
         if {![llength $leaves]} {
-            foreach pair $pairs {
-                lassign $pair iterm net
+            foreach triple $triples {
+                lassign $triple iterm net
                 $iterm connect $net
             }
             puts "cts: $name back on [$net getName], which has no tree"
@@ -126,18 +139,31 @@ proc attach_macro_clocks {detached {reach 60.0}} {
         lassign $chosen - distance entry
         lassign $entry leaf leaf_buffer arrival
         set parent [[$leaf_buffer findITerm A] getNet]
-        set pins {}
-        foreach pair $pairs {
-            lassign $pair iterm
-            $iterm connect $parent
-            lappend pins $name/[[$iterm getMTerm] getName]
-        }
 
-        # Stand the buffer just outside the macro edge that holds the pins
-        set macro_box [[$iterm getInst] getBBox]
+        # Stand the driver just outside the macro edge that holds the pins
+        set macro_box [[$anchor getInst] getBBox]
         set side [expr {abs($x - [$macro_box xMin]) < abs($x - [$macro_box xMax]) ? -1 : 1}]
         set bx [expr {[ord::dbu_to_microns $x] + 2.0 * $side}]
         set by [ord::dbu_to_microns $y]
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+            $inst swapMaster [[ord::get_db] findMaster $::macro_clock_gate]
+            if {$side < 0} {
+                set bx [expr {$bx - [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
+            }
+            $iterm connect $parent
+            $inst setLocation [ord::microns_to_dbu $bx] [ord::microns_to_dbu $by]
+            $inst setPlacementStatus PLACED
+            puts [format "cts: gate %s of %s on %s, beside leaf %s (%.1f um away, leaf at %.1f ps, median %.1f ps)" \
+                $name [[$anchor getInst] getName] [$parent getName] [$leaf getName] $distance $arrival $median]
+            continue
+        }
+        set pins {}
+        foreach triple $triples {
+            lassign $triple iterm
+            $iterm connect $parent
+            lappend pins $name/[[$iterm getMTerm] getName]
+        }
         insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins $pins \
             -location [list $bx $by] -buffer_name macro_clock -net_name macro_clock
         puts [format "cts: %s clocked by a %s from %s, beside leaf %s (%.1f um away, leaf at %.1f ps, median %.1f ps)" \

@@ -69,6 +69,9 @@ set modes {func mbist shift}
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+# A macro's own clock gate drives its clock pin in place of a leaf buffer, so it takes the strongest
+# gate (45 ps of slew into a 25 fF macro clock pin at SS, where the synthesized one gives 390 ps).
+set macro_clock_gate ICGx8DC_ASAP7_75t_L
 
 # Timing repair after the tree, in ps
 # Slew and load keep a tenth of their limits in hand for the wires that detailed routing adds.
