@@ -35,6 +35,7 @@ PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/timing.tcl flo
 CTS_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/clocks.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/route.tcl
 FINAL_SCRIPTS := flow/settings.tcl flow/final.tcl flow/gds.py flow/picture.tcl
+VIEWS_SCRIPTS := flow/settings.tcl flow/abstract.tcl flow/timing_model.tcl flow/check_views.tcl
 export FUNC_SDC BUMP_MAP
 
 # GDS of a routed DEF with the kit's cell layouts: $(1) is the DEF, $(2) the GDS
@@ -53,7 +54,7 @@ CLOCK_SKEW_LIMIT ?= 60
 CLOCK_CHECK_STAGE ?= route
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place cts route final clock-check bumps bump-sources ir-estimate check-floorplan clean-layout FORCE
+.PHONY: synth floorplan place cts route final views clock-check bumps bump-sources ir-estimate check-floorplan clean-layout FORCE
 FORCE:
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -62,6 +63,7 @@ place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).gds
+views: $(BUILD)/views/views.rpt
 
 # Hash stamps
 # A stamp holds the sum of a stage's inputs and is rewritten only when that sum changes, so a stage
@@ -89,6 +91,9 @@ $(STAMPS)/route.sum: $(BUILD)/cts/$(DESIGN).odb FORCE
 
 $(STAMPS)/final.sum: $(BUILD)/route/$(DESIGN).odb FORCE
 	$(call stamp,$(STAMPS)/route.sum $(FINAL_SCRIPTS) tools/flow.mk,$(LAYOUT_VERSION) $(GDS_VERSION))
+
+$(STAMPS)/views.sum: $(BUILD)/final/$(DESIGN).gds FORCE
+	$(call stamp,$(STAMPS)/final.sum $(MODE_SDC) $(VIEWS_SCRIPTS) tools/flow.mk,$(LAYOUT_VERSION))
 
 # Synthesis
 $(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sum
@@ -147,6 +152,26 @@ $(BUILD)/final/$(DESIGN).gds: $(STAMPS)/final.sum
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/$(DESIGN).gds ;
 
+# Hand-off views of the final layout
+# The timing models are written from a copy of the functional constraints without the driving
+# cells, so that no arc can count the clock port's driver. Each corner gets a session of its own,
+# because with both corners loaded the fast model took the slow corner's minimum period and no
+# operating conditions of its own.
+$(BUILD)/views/views.rpt: $(STAMPS)/views.sum
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@echo "views: $(DESIGN)"
+	@FINAL_DB=$(BUILD)/final/$(DESIGN).odb $(call run_layout,flow/abstract.tcl,$(@D),abstract)
+	@sed '/set_driving_cell/d' $(FUNC_SDC) > $(@D)/timing_model_func.sdc
+	@CORNER=slow FINAL_DB=$(BUILD)/final/$(DESIGN).odb MODEL_SDC=$(@D)/timing_model_func.sdc VIEWS_SPEF=$(@D)/$(DESIGN).spef \
+	$(call run_layout,flow/timing_model.tcl,$(@D),timing_model_slow)
+	@CORNER=fast FINAL_DB=$(BUILD)/final/$(DESIGN).odb MODEL_SDC=$(@D)/timing_model_func.sdc VIEWS_SPEF=$(@D)/$(DESIGN).spef \
+	$(call run_layout,flow/timing_model.tcl,$(@D),timing_model_fast)
+	@grep -h "^views" $(@D)/abstract.log $(@D)/timing_model_slow.log $(@D)/timing_model_fast.log
+	@cp $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds $(@D)/
+	@for sdc in $(MODE_SDC); do cp $$sdc $(@D)/$(DESIGN)_$$(basename $$sdc); done
+	@tclsh flow/check_views.tcl $(@D) $(DESIGN) > $@.new; status=$$?; cat $@.new; [ $$status = 0 ] && mv $@.new $@
+
 # Clock insertion delay and skew of a built tree against the specification's limits
 clock-check: $(BUILD)/$(CLOCK_CHECK_STAGE)/$(DESIGN).odb
 	@LAYOUT_DB=$< CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
@@ -169,8 +194,8 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	@grep -h "^check\|passed," $(BUILD)/place/check_floorplan.log
 
 clean-layout:
-	rm -rf $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final
-	rm -f $(STAMPS)/floorplan.sum $(STAMPS)/place.sum $(STAMPS)/cts.sum $(STAMPS)/route.sum $(STAMPS)/final.sum
+	rm -rf $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/views
+	rm -f $(STAMPS)/floorplan.sum $(STAMPS)/place.sum $(STAMPS)/cts.sum $(STAMPS)/route.sum $(STAMPS)/final.sum $(STAMPS)/views.sum
 
 include mk/checks.mk
 include mk/ci.mk

@@ -16,7 +16,7 @@ The Makefile builds every view below from the final routed database.
    * - GDS
      - the layout, merged with the kit's cells and macros
    * - LEF abstract
-     - outline, pins (M4 west, M5 north and south, M6 for ``clk`` and ``rst_n``), obstructions, and the supply pins on M9
+     - outline, pins (M4 west, M5 north and south, M6 for ``clk`` and ``rst_n``), an obstruction over the whole die on every layer in use, and the supply pins with the shapes of the whole grid, M9 straps included
    * - Liberty timing models
      - one model for each corner, slow (SS, 0.63 V, 100 C) and fast (FF), written from the routed block with extracted parasitics
    * - Netlist
@@ -29,6 +29,31 @@ The Makefile builds every view below from the final routed database.
      - the static drop of each rail at 1.25 times peak power, with the bump map they used
    * - Netlist BIST simulation
      - the log of memory BIST run on the routed netlist, with the pass bit of every macro
+
+``make views`` writes the abstract, the two timing models, the netlist, the SPEF, the GDS and the three mode constraints into ``build/views/`` from the final database, and then checks that no view is missing or empty and that the abstract, the netlist and both models give the same signal pins with the same directions. The SPEF is extracted from the final layout with the kit's extraction rules, and both models are timed on it. Each model is written in a layout session of its own with only the cell libraries of its corner loaded, from a copy of the functional constraints without the ``set_driving_cell`` line, so it models the functional mode only. ``make views-bad-input`` shows the check failing on an abstract whose ``span_valid`` is an input.
+
+The figures below come from ``make views`` on the final layout at 9 walkers, built from commit ``d4c2ee6``. Clock-to-output delays are read at a clock slew of 0 ps and a load of 2.88 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow model (SS)
+     - Fast model (FF)
+   * - Signal pins, the same in abstract, netlist and model
+     - 1,099
+     - 1,099
+   * - Timing arcs
+     - 1,736
+     - 1,736
+   * - Clock-to-output from ``clk``, late and early
+     - 393 to 549 ps, 364 to 525 ps
+     - 221 to 320 ps, 210 to 281 ps
+   * - Worst slack of the functional mode
+     - setup +26.3 ps
+     - hold +14.0 ps
+
+In each model the early arc of an output is the one with an ``sdf_cond``. The setup and hold tables of the inputs include the 5% derate of the constraints (about 20 ps at SS), while the clock-to-output tables include none. The 26 outputs that are tied to a constant have no arc, and neither have the 209 inputs that the functional mode does not time (``scan_en``, ``test_mode``, ``axi_rlast`` and unused data bits among them).
 
 Until every sign-off check passes, the README says that the block is not signed off, and the views come from the best routed database.
 

@@ -20,7 +20,7 @@ endif
 
 include tools/checks.mk
 
-.PHONY: equiv equiv-layout scan-sim xcheck mbist-netlist-sim slvt-check
+.PHONY: equiv equiv-layout scan-sim xcheck mbist-netlist-sim slvt-check views-bad-input
 
 # Equivalence of the synthesized netlist and of the last layout netlist with the RTL
 equiv: $(SYNTH_NETLIST)
@@ -64,3 +64,16 @@ mbist-netlist-sim: $(LAYOUT_PREREQUISITE) $(CHECKS)/cells/cells.f
 
 # The SLVT share and the utilization are checked by the floorplan check
 slvt-check: check-floorplan
+
+# Views check on a copy with one pin of the abstract turned round, which it must fail
+VIEWS_BAD_INPUT := $(BUILD)/views/bad_input
+views-bad-input: $(BUILD)/views/views.rpt
+	@rm -rf $(VIEWS_BAD_INPUT)
+	@mkdir -p $(VIEWS_BAD_INPUT)
+	@echo "views-bad-input: $(DESIGN).lef with span_valid turned into an input"
+	@for view in $(BUILD)/views/$(DESIGN)*; do ln -s $$(realpath $$view) $(VIEWS_BAD_INPUT)/; done
+	@rm $(VIEWS_BAD_INPUT)/$(DESIGN).lef
+	@sed -f tests/cases/views_pin_turned.sed $(BUILD)/views/$(DESIGN).lef > $(VIEWS_BAD_INPUT)/$(DESIGN).lef
+	@if tclsh flow/check_views.tcl $(VIEWS_BAD_INPUT) $(DESIGN); then echo "views-bad-input: FAIL, the check passed a bad abstract"; exit 1; fi
+	@echo "views-bad-input: passed, the check failed on the bad abstract"
+

@@ -52,6 +52,7 @@ Other targets:
 | `make synth` | synthesized netlist and cells per unit, `build/synth/` |
 | `make floorplan`, `make place` | floorplan with macros, pins, grid and scan flops, then the placed layout, with timing per mode |
 | `make cts`, `make route`, `make final` | clock trees and repair at both corners, routing, then fill, GDS and picture |
+| `make views`, `make views-bad-input` | hand-off views of the final layout in `build/views/` (abstract, timing models at SS and FF, netlist, SPEF, GDS, mode constraints) with a check that their pins agree, and that check on a copy with one pin turned round, which must fail |
 | `make clock-check` | insertion delay and skew of every clock at SS, macro pins included |
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized and the last layout netlist with the RTL |
 | `make scan-sim`, `make xcheck`, `make mbist-netlist-sim` | scan shift through every chain, no unknown control output after reset (four-state), and MBIST over the TAP on the layout netlist |
