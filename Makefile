@@ -54,7 +54,7 @@ CLOCK_SKEW_LIMIT ?= 60
 CLOCK_CHECK_STAGE ?= route
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place cts route final views clock-check bumps bump-sources ir-estimate check-floorplan clean-layout FORCE
+.PHONY: synth floorplan place cts route final views clock-check bumps bump-sources ir-report check-floorplan clean-layout FORCE
 FORCE:
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -183,10 +183,21 @@ bump-sources: $(BUILD)/place/$(DESIGN).odb
 	@LAYOUT_DB=$< SOURCES_FILE=$(BUILD)/place/power_sources.toml $(call run_layout,flow/bump_sources.tcl,$(BUILD)/place,bump_sources)
 	@echo "bump-sources: wrote $(BUILD)/place/power_sources.toml"
 
-# Static drop estimate of each rail, fed at its bump pads
-ir-estimate: $(BUILD)/place/$(DESIGN).odb
-	@LAYOUT_DB=$< $(call run_layout,flow/ir_estimate.tcl,$(BUILD)/place,ir_estimate)
-	@grep -h "^Net\|Total power\|Worstcase IR\|Percentage" $(BUILD)/place/ir_estimate.log
+# Static drop of each rail at 1.25 times peak power, fed at the bumps of a map
+# The macros take the specification's 3 mW each, and the logic the given activity.
+IR_POWER_SCALE ?= 1.25
+IR_LIMIT_PCT ?= 3.0
+IR_MACRO_MW ?= 3.0
+IR_ACTIVITY ?= 0.2
+IR_DIR ?= $(BUILD)/ir
+IR_BUMP_MAP ?= $(BUMP_MAP)
+ir-report: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(IR_DIR)
+	@echo "ir-report: $(BUILD)/final/$(DESIGN).odb fed at the bumps of $(IR_BUMP_MAP)"
+	@BUMP_MAP=$(IR_BUMP_MAP) LAYOUT_DB=$(BUILD)/final/$(DESIGN).odb LAYOUT_SPEF=$(BUILD)/route/$(DESIGN).spef IR_POWER_SCALE=$(IR_POWER_SCALE) \
+	IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_MACRO_MW=$(IR_MACRO_MW) IR_ACTIVITY=$(IR_ACTIVITY) \
+	$(call run_layout,flow/ir_report.tcl,$(IR_DIR),ir_report)
+	@grep -h "^ir_report" $(IR_DIR)/ir_report.log
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place/$(DESIGN).odb

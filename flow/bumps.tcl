@@ -45,6 +45,59 @@ proc read_bump_map {file} {
     return $map
 }
 
+# Collect the centre lines of a net's straps on one layer
+proc strap_centres {net layer} {
+    set centres {}
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+                continue
+            }
+            set x0 [ord::dbu_to_microns [$box xMin]]
+            set y0 [ord::dbu_to_microns [$box yMin]]
+            set x1 [ord::dbu_to_microns [$box xMax]]
+            set y1 [ord::dbu_to_microns [$box yMax]]
+            lappend centres [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $x0 $y0 $x1 $y1]
+        }
+    }
+    return $centres
+}
+
+# Find the feed points of each rail: every crossing of a bump's own M9 and M8 straps under its pad
+# Returns a dict of net to a list of {bump x y} in um. A bump that sits on no strap of its net is
+# an error.
+proc bump_feed_points {block map} {
+    set half [expr {[dict get $map pad] / 2.0}]
+    set points {VDD {} VSS {}}
+    dict for {name site} [dict get $map bumps] {
+        lassign $site net x y
+        set supply [$block findNet $net]
+        if {$supply eq "NULL"} {
+            error "bumps: the layout has no net $net for bump $name"
+        }
+        set count 0
+        foreach column [strap_centres $supply M9] {
+            lassign $column cx - - y0 - y1
+            if {abs($cx - $x) > $half} {
+                continue
+            }
+            foreach row [strap_centres $supply M8] {
+                lassign $row - cy x0 - x1 -
+                if {abs($cy - $y) > $half || $cx < $x0 || $cx > $x1 || $cy < $y0 || $cy > $y1} {
+                    continue
+                }
+                dict lappend points $net [list $name $cx $cy]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            error "bumps: bump $name ($net at $x $y) sits on no strap of its net"
+        }
+        puts "bumps: $name $net at $x $y, $count feed points"
+    }
+    return $points
+}
+
 # Write a map from the command line: tclsh flow/bumps.tcl DIE_WIDTH DIE_HEIGHT PITCH PAD FILE
 if {[info exists argv0] && [file tail $argv0] eq "bumps.tcl"} {
     lassign $argv die_width die_height pitch pad file

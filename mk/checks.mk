@@ -20,7 +20,7 @@ endif
 
 include tools/checks.mk
 
-.PHONY: equiv equiv-layout scan-sim xcheck mbist-netlist-sim slvt-check views-bad-input
+.PHONY: equiv equiv-layout scan-sim xcheck mbist-netlist-sim slvt-check views-bad-input ir-report-bad-input
 
 # Equivalence of the synthesized netlist and of the last layout netlist with the RTL
 equiv: $(SYNTH_NETLIST)
@@ -77,3 +77,11 @@ views-bad-input: $(BUILD)/views/views.rpt
 	@if tclsh flow/check_views.tcl $(VIEWS_BAD_INPUT) $(DESIGN); then echo "views-bad-input: FAIL, the check passed a bad abstract"; exit 1; fi
 	@echo "views-bad-input: passed, the check failed on the bad abstract"
 
+# Drop report with a bump map of one bump a rail, which it must fail
+ir-report-bad-input:
+	@mkdir -p $(BUILD)/ir_bad_input
+	@awk -f tests/cases/ir_bumps_one_a_rail.awk $(BUMP_MAP) > $(BUILD)/ir_bad_input/bumps.map
+	@echo "ir-report-bad-input: one bump a rail"
+	@if $(MAKE) --no-print-directory ir-report IR_BUMP_MAP=$(BUILD)/ir_bad_input/bumps.map IR_DIR=$(BUILD)/ir_bad_input; then \
+		echo "ir-report-bad-input: FAIL, the report passed a map of one bump a rail"; exit 1; fi
+	@echo "ir-report-bad-input: passed, the report failed on a map of one bump a rail"
