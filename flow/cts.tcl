@@ -41,7 +41,7 @@ report_clock_tree cts_tree $out/clocks_tree.rpt
 report_scenes cts_tree
 
 # Repair limits, then setup at the slow corner and hold at the fast one
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_test_inputs_free
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

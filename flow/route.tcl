@@ -20,7 +20,7 @@ report_scenes route_global
 
 # Repair on the global routes and route the changed nets again
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_test_inputs_free
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -50,6 +50,22 @@ proc reread_modes {} {
     set_mode [lindex $modes 0]
 }
 
+# Repair slew and load with the test inputs free
+# Every mode holds scan_en and test_mode by case analysis, so the timer gives the scan enable's
+# buffer tree no slew, and repair left an INVx1 driving 28 fF of it at 450 ps against the 320 ps
+# limit, which sign-off judges on every net.
+proc repair_design_test_inputs_free {} {
+    global modes slew_margin cap_margin
+    foreach mode $modes {
+        set_mode $mode
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
+    set_mode [lindex $modes 0]
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    report_check_types -max_slew -max_capacitance -violators
+    reread_modes
+}
+
 # Print worst setup and hold slack, and setup TNS, of every scene
 proc report_scenes {stage} {
     foreach scene [sta::scenes] {
