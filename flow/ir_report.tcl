@@ -128,6 +128,7 @@ foreach net {VDD VSS} {
     # Report with the bump map used
     set channel [open $out/$net.rpt w]
     puts $channel "Static drop of $net at $scale times peak power"
+    puts $channel "Written by flow/ir_report.tcl (make ir-report)"
     puts $channel ""
     puts $channel [format "layout           %s" $::env(LAYOUT_DB)]
     puts $channel [format "parasitics       %s" $::env(LAYOUT_SPEF)]
