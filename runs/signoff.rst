@@ -1,6 +1,79 @@
 Whole sign-off on the routed layout
 ===================================
 
+Run ``signoff_final`` was ``signoff run signoff/datolite_ptw.toml --record``, the whole sign-off in
+the modes ``func``, ``mbist`` and ``shift`` at SS, TT and FF, on the final layout that the flow of
+commit ``b881a1a`` made at 9 walkers, with gated macro clocks. It took 48 minutes, 25 of them in the
+clocks, constraint and exception checks. It wrote runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, design, bench, grid, coverage, equiv, rtl, lvs,
+         crossings, macros, gatesim, parasitics, electrical (19 of 19), corners,
+         slack (63 of 63), drc, mutants, power, routing, ir, constrained, exceptions,
+         clocks, sdc, goals
+   PASS  ir           2 of 2 items passed, 1016 s
+   PASS  drc          3 of 3 items passed, 731 s
+           note: the deck ran on 89 of the die's 441 windows; --seed draws others
+           note: 161518 markers lie in 16 rules that stock blocks break too, and are not judged
+   figures: bench_hit_cycles_per_span=1 bench_leaf_miss_cycles_per_span=35.184 bench_walkers=9
+            synth_cells=79227 die_area_um2=41225 core_area_um2=39490 cell_area_um2=14545
+            wire_length_um=7.3442e+05 power_mw=97.196 period_ns=0.833 setup_slack_ns=0.025365
+            hold_slack_ns=0.011063 leaf_miss_walk_cycles=316.66
+   SIGNOFF PASS datolite_ptw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The drop was 1.51% on VDD and 1.86% on VSS at 97.2 mW, and the clock pins' slew 42.6 ps at TT. The
+record check is not applicable in a run that writes the record. DRC ran on a sample of 89 windows,
+as the sign-off command draws them; the other windows were not checked in this run.
+
+The run before it
+-----------------
+
+Run ``signoff_gated`` was the same whole run on the layout of commit ``a0e7014``, the first with
+gated macro clocks. It failed three checks:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed, 732 s
+           fail slew/func/SS: 24 pins over; worst u_regs.arguments[58]$_DFFE_PP_/SE 0.4345 ns (at most 0.32)
+   FAIL  ir           2 of 4 items passed, 1039 s
+           fail pending/drop/VDD: nothing fails under the pending row datolite_ptw:ir:drop/VDD: remove the row
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row datolite_ptw:record: remove the row
+   figures: power_mw=97.243 setup_slack_ns=0.041043 hold_slack_ns=0.007855
+
+The drop passed (runs/ir_drop.rst), and the ir and record rows left ``signoff/pending``. The slew
+failure lay on two nets of the scan enable's buffer tree, where an INVx1 drove 28 fF. Every mode
+holds ``scan_en`` by case analysis, so the flow's timer gave those nets no slew and its repair
+passed them by. The repair after the tree and after global routing now runs with ``scan_en`` and
+``test_mode`` free and reads the modes again afterwards (commit ``b881a1a``). The table compares the
+two layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff_gated``
+     - ``signoff_final``
+   * - Setup slack at SS
+     - +41.0 ps
+     - +25.4 ps
+   * - Hold slack at FF
+     - +7.9 ps
+     - +11.1 ps
+   * - Pins over the slew limit at SS
+     - 24
+     - 0
+   * - Cell area
+     - 14,465 um2
+     - 14,545 um2
+   * - Power
+     - 97.2 mW
+     - 97.2 mW
+
+Earlier runs
+------------
+
 Run ``signoff_full`` was ``signoff run signoff/datolite_ptw.toml -D layout=build/snap2``, the whole
 sign-off in the modes ``func``, ``mbist`` and ``shift`` at SS, TT and FF, on a saved copy of the final
 layout that the flow of commit ``f6fc15d`` made at 9 walkers (written at 04:52). It took about
