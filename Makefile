@@ -199,6 +199,11 @@ ir-report: $(BUILD)/final/$(DESIGN).gds
 	$(call run_layout,flow/ir_report.tcl,$(IR_DIR),ir_report)
 	@grep -h "^ir_report" $(IR_DIR)/ir_report.log
 
+# Picture of the final layout for the README, reduced to 64 colours (ImageMagick)
+.PHONY: readme-picture
+readme-picture: $(BUILD)/final/$(DESIGN).gds
+	convert $(BUILD)/final/$(DESIGN).png -resize 640x640 -colors 64 PNG8:doc/layout.png
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	@LAYOUT_DB=$< $(call run_layout,flow/check_floorplan.tcl,$(BUILD)/place,check_floorplan)

@@ -3,7 +3,7 @@ Design review of datolite_ptw
 
 The plan of datolite_ptw was checked against its requirements by working concrete cases through it step by step, with its budgets recomputed. Each row below gives a failing case that the check showed, its severity, the fix now in the Specification of datolite_ptw (or the reason for none), and the testbench run or check that covers it. A testbench run is named by its plusargs. Every bench run named here passes in the sign-off command's bench check at 9 walkers. Figures name the run that gave them.
 
-Rows DR-15 to DR-19 come from a second pass over the fixed plan. DR-14 and DR-19 are still open.
+Rows DR-15 to DR-19 come from a second pass over the fixed plan. DR-19 is still open.
 
 .. list-table::
    :header-rows: 0
@@ -92,8 +92,8 @@ Rows DR-15 to DR-19 come from a second pass over the fixed plan. DR-14 and DR-19
    * - DR-14
      - Each macro draws 3 mW on a small footprint, up to 10.7 W/mm2 for a queue macro, so a grid sized on the average density drops most near the queue and host-cache macros.
      - medium
-     - The straps over each macro are sized from its own current, with at least two VDD and two VSS straps on M5 and M7 across every macro and multi-cut vias over the queue macros.
-     - The sign-off drop check on each rail at the workload's power with its bump map. On the first routed layout it failed: 2.94% on VDD at the west queue macro and 3.28% on VSS at the north-east host-cache macro, against 2.4% (runs/ir_drop.rst). Still open.
+     - The straps over each macro are sized from its own current, with at least two VDD and two VSS straps on M5 and M7 across every macro and multi-cut vias over the queue macros. Each macro clock is gated by the macro's access enable, because a macro draws its access energy on every clock edge.
+     - The sign-off drop check on each rail at the workload's power with its bump map, and ``make ir-report`` at 1.25 times peak. With free macro clocks sign-off failed at 2.94% on VDD and 3.28% on VSS against 2.4%. With gated macro clocks it passed at 1.51% and 1.86% (run ``signoff_gated``), and the report at 1.25 times peak gave 1.72% and 2.55% against 3% (run ``ir_report_final``, runs/ir_drop.rst).
    * - DR-15
      - Software changed the host mapping of a guest physical page and wrote ``INV_PAGE`` for the guest virtual page above it. The nested TLB entry of that guest physical page carries no guest virtual address, so it survived, and a walk of another guest page that reaches the same guest physical page used the old host page.
      - high

@@ -32,7 +32,7 @@ The Makefile builds every view below from the final routed database.
 
 ``make views`` writes the abstract, the two timing models, the netlist, the SPEF, the GDS and the three mode constraints into ``build/views/`` from the final database, and then checks that no view is missing or empty and that the abstract, the netlist and both models give the same signal pins with the same directions. The SPEF is extracted from the final layout with the kit's extraction rules, and both models are timed on it. Each model is written in a layout session of its own with only the cell libraries of its corner loaded, from a copy of the functional constraints without the ``set_driving_cell`` line, so it models the functional mode only. ``make views-bad-input`` shows the check failing on an abstract whose ``span_valid`` is an input.
 
-The figures below come from ``make views`` on the final layout at 9 walkers, built from commit ``d4c2ee6``. Clock-to-output delays are read at a clock slew of 0 ps and a load of 2.88 fF.
+The figures below come from ``make views`` on the final layout at 9 walkers that run ``signoff_final`` judged, built from commit ``b881a1a``. Clock-to-output delays are read at a clock slew of 0 ps and a load of 2.88 fF, over every rising and falling arc from ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -46,12 +46,12 @@ The figures below come from ``make views`` on the final layout at 9 walkers, bui
    * - Timing arcs
      - 1,736
      - 1,736
-   * - Clock-to-output from ``clk``, late and early
-     - 393 to 549 ps, 364 to 525 ps
-     - 221 to 320 ps, 210 to 281 ps
-   * - Worst slack of the functional mode
-     - setup +26.3 ps
-     - hold +14.0 ps
+   * - Clock-to-output from ``clk``
+     - 371 to 609 ps
+     - 217 to 344 ps
+   * - Worst slack of the functional mode, in the model's own session
+     - setup +18.6 ps
+     - hold +10.9 ps
 
 In each model the early arc of an output is the one with an ``sdf_cond``. The setup and hold tables of the inputs include the 5% derate of the constraints (about 20 ps at SS), while the clock-to-output tables include none. The 26 outputs that are tied to a constant have no arc, and neither have the 209 inputs that the functional mode does not time (``scan_en``, ``test_mode``, ``axi_rlast`` and unused data bits among them).
 

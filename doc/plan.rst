@@ -48,7 +48,7 @@ A descriptor enters on the west edge and is held by its stream. The span generat
      - IEEE 1149.1 test access port on ``tck``, one March engine for each macro group
    * - Wrappers
      - ``ptw_sram_256x64``, ``ptw_sram_128x64``, ``ptw_regfile_128x64``, ``ptw_clock_gate``, ``ptw_sync``, ``ptw_reset_sync``
-     - every macro, clock gate and synchronizer stands behind one of these, and each macro wrapper holds its macro as ``u_macro``
+     - every macro, clock gate and synchronizer stands behind one of these, and each macro wrapper holds its macro as ``u_macro`` and a clock gate for each macro clock pin
 
 The walker count is the top-level parameter ``WALKERS``. It is 16 in the planned build, and every count from 6 to 20 must build and meet the limits.
 
@@ -254,7 +254,9 @@ The ``clk`` tree must keep its insertion delay within 380 ps and its skew within
    * - Insertion delay
      - 310 ps, within 380 ps
 
-The 20 macro clock pins hang on the register tree and are balanced with the flops. A separate macro tree would let the four macro groups, spread over the die, arrive far apart from the flops that feed them. The tree is built with wire estimates for M5, since the clock is routed on M4 to M7. The ``hclk`` and ``tck`` trees are small, since their registers sit in the south band, and they keep the same limits.
+Each macro clock pin is driven by a clock gate of its own in the macro wrapper, enabled in the cycles that access that port of the macro (``ce``, or the read or write enable of a queue macro, from the function or from memory BIST). The macro draws its access energy on every clock edge, accessed or not, and the macros are accessed in 7 to 21% of the cycles of the workload run, so a free clock would cost each macro its full access power in every cycle. The gate's test enable is tied low, because no macro is in a scan chain.
+
+The 22 gated macro clock pins hang on the register tree and are balanced with the flops. After the tree is built, each macro gate is taken off the tree, given the strongest gate cell of the kit, placed beside its macro's clock pin and hung on the net above a leaf buffer near it, so that it stands where a leaf buffer would. A separate macro tree would let the four macro groups, spread over the die, arrive far apart from the flops that feed them. The tree is built with wire estimates for M5, since the clock is routed on M4 to M7. The ``hclk`` and ``tck`` trees are small, since their registers sit in the south band, and they keep the same limits.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -693,7 +695,7 @@ Scan flops replace the plain flops after the floorplan (``SDFHx1``), and the cha
      - ``hclk``
      - about 300
 
-The scan flop has only an inverted output, so a chain inverts at every stage, and the netlist gives each chain's order and parity. Clock gates take ``scan_en`` on their test enable. ``test_mode`` holds the synchronized core reset and the synchronized test reset inactive, so the shift clocks control every chained flop. The TAP, its ``trst_n`` flops and the reset synchronizers are in no chain. Scan flops add about 0.073 um2 to each flop (0.365 against 0.292 um2), about 13% of the cell area, which the starting utilization of 62% leaves room for.
+The scan flop has only an inverted output, so a chain inverts at every stage, and the netlist gives each chain's order and parity. Clock gates of registers take ``scan_en`` on their test enable, and the macro clock gates take a constant low. ``test_mode`` holds the synchronized core reset and the synchronized test reset inactive, so the shift clocks control every chained flop. The TAP, its ``trst_n`` flops and the reset synchronizers are in no chain. Scan flops add about 0.073 um2 to each flop (0.365 against 0.292 um2), about 13% of the cell area, which the starting utilization of 62% leaves room for.
 
 Power grid
 ----------
@@ -841,9 +843,14 @@ The mesh was estimated as a resistive sheet fed at the pads, with the macros' an
 
 At peak power that is 10.2 mV (1.6%) against the 2.4% limit, so the grid holds a peak power of up to about 130 x 15.1 / 10.2 = 190 mW. The rails and the vias between M1 and M6 grow with the square of the M5 and M6 pitches. At 10.8 um for both the layers below M7 would drop about 13.6 mV and the total would be over the limit, so those pitches stay near 4.32 um.
 
-The grid as built differs from this estimate in three ways, each for a reason that a run showed. The M5 straps stand at 2.16 um and the M7 straps at 5.4 um, because the placed layouts estimated over 2.4% with the wider pitches (runs/grid_sizing.rst). The M8 and M9 straps are 1.5 um wide, because 2.0 um straps at a 5.0 um pitch leave less than the 1.0 um spacing that the technology asks at that width. The rails are doubled on M2, because via stacks straight from M1 to M5 broke DRC rule V1.S.3 beside the cells' pin vias (runs/signoff.rst). Sign-off then measured 2.95% on VDD and 3.28% on VSS at the workload's power, over this estimate, because it counts each macro at about 6.4 mW and not 3 mW (runs/ir_drop.rst), and because the worst points are edge macros far from their rail's bumps.
+The grid as built differs from this estimate in three ways, each for a reason that a run showed. The M5 straps stand at 2.16 um and the M7 straps at 5.4 um, because the placed layouts estimated over 2.4% with the wider pitches (runs/grid_sizing.rst). The M8 and M9 straps are 1.5 um wide, because 2.0 um straps at a 5.0 um pitch leave less than the 1.0 um spacing that the technology asks at that width. The rails are doubled on M2, because via stacks straight from M1 to M5 broke DRC rule V1.S.3 beside the cells' pin vias (runs/signoff.rst). With free macro clocks sign-off measured 2.95% on VDD and 3.28% on VSS at the workload's power, over this estimate, because it counted each macro at about 6.4 mW and not 3 mW: the clock-pin energy of the macro's Liberty on every cycle, and 3 mW more. The macro clocks are therefore gated by their access enables (Clocks), and sign-off then measured 1.51% on VDD and 1.86% on VSS (runs/ir_drop.rst).
 
 Straps over the macros
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A macro draws its current over a small area, so the straps over it are sized from its own current. A queue macro at 1.25 times peak draws 3.75 mW / 0.63 V = 5.95 mA over 8.36 um x 33.6 um. The macro grid is placed relative to each macro, so a 2.16 um pitch puts at least three VDD and three VSS M5 straps across the 8.36 um width of the narrowest macro, and a 4.32 um pitch puts at least two M7 straps of each rail over it. The via at each crossing of an M5 and an M6 strap over a queue macro then carries about 0.2 mA, and each such via array has at least four cuts to keep its step near 0.6 mV. Over a queue macro the straps add about 2 mV to the drop of the mesh at that place, which is within the margin above.
+
+Drop reports
+~~~~~~~~~~~~
+
+``make ir-report`` gives the drop of each rail at 1.25 times peak power on the final layout, with the bump map that it used, in ``build/ir/VDD.rpt``, ``build/ir/VSS.rpt`` and ``build/ir/bumps.map``. Peak power there is each macro at 3 mW and the logic at 0.2 transitions per clock period on every input and register, which is over twice the logic power of the workload run. Each rail is fed at the crossings of its bump's own M8 and M9 straps under the pad, the same points that the sign-off configuration lists, and the report fails when a rail drops more than 3% of the 0.63 V supply.

@@ -4,36 +4,38 @@ datolite_ptw is the translation prefetcher beside one tensor DMA engine. It take
 
 ![Routed layout at 9 walkers](doc/layout.png)
 
-The picture shows metal 1 to 3 of the routed layout that the whole sign-off run `signoff_full` judged (runs/signoff.rst): queue macros on the west edge, the translation cache in two columns, the walk caches against the east edge and the host cache in the north-east corner.
+The picture shows metal 1 to 3 of the routed layout that the whole sign-off run `signoff_final` judged (runs/signoff.rst): queue macros on the west edge, the translation cache in two columns, the walk caches against the east edge and the host cache in the north-east corner.
 
-The block is **not signed off**. The whole sign-off run failed on the static IR drop, one DRC rule and the missing record of its figures. The DRC rule was then cleared by a change to the grid, on which the whole run was not repeated. The open items stand in `signoff/pending` with their figures and causes. The block is one flat level, so no hierarchy needs flat timing.
+The whole sign-off run `signoff_final` gave **SIGNOFF PASS** in the modes `func`, `mbist` and `shift` (runs/signoff.rst). Its DRC check ran on the sign-off command's sample of 89 of the die's 441 windows. One known limitation of the function stands in `signoff/pending` as a project row (a 2 MB span whose page is split after the cut, doc/design_review.rst DR-19). The block is one flat level, so no hierarchy needs flat timing.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit throughput | at most 1.01 cycles per span | 1.00 | bench `+test=hits`, in `signoff_full` |
-| Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | bench `+test=leaf_miss`, in `signoff_full` |
+| Hit throughput | at most 1.01 cycles per span | 1.00 | bench `+test=hits`, in `signoff_final` |
+| Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | bench `+test=leaf_miss`, in `signoff_final` |
 | Walkers | 6 to 20, nearest 80,000 cells | 9 (79,441 cells) | `synth_w9` (runs/sizing.rst) |
-| Synthesized cells | at most 160,000 (limits) | 78,394 by sign-off's count | `signoff_full` size |
-| SLVT share | at most 25% of cells | 2.9% of the final layout | `final_w9` (runs/routing.rst) |
+| Synthesized cells | at most 160,000 (limits) | 79,227 by sign-off's count | `signoff_final` size |
+| SLVT share | at most 25% of cells | 6.6% of the final layout's cells without fill (6,224 of 94,841), 4.2% of the placed | `final_slew_free` netlist, `make check-floorplan` |
 | Starting utilization, outline | 62%, near square | 62.0%, 198.72 um square core | `place_w9`, floorplan check |
-| Placed setup slack, func and mbist (SS, scan flops, clock gates, 5% OCV, 25 ps) | WNS no worse than -42 ps | +25.7 ps and +26.1 ps | `place_w9` in CI |
-| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +33.4 ps at SS, hold +12.6 ps at FF | `signoff_full` slack, 63 of 63 |
-| Clock insertion delay and skew at SS | at most 380 ps and 60 ps | clk 313 ps and 27 ps, hclk 109 and 2, tck 133 and 8 | `make clock-check` on `final_w9` |
-| Clock-pin slew at TT | at most 60 ps | 43.2 ps | `signoff_full` clocks |
-| Static IR drop per rail at 1.25 times peak | 3% (2.4% at peak) | VDD 2.93%, VSS 3.26% at peak, **fails** | `ir_m2_rails` (runs/ir_drop.rst) |
-| Workload power | estimate | 157.4 mW, of which macros 133.9 mW | `signoff_full` power |
-| DRC | no class of error beyond a stock block's | V1.S.3 with 137 markers on the earlier grid; none once the rails were doubled on M2 | `signoff_full` drc, then `drc_m2_rails` (runs/signoff.rst) |
-| LVS, equivalence, crossings, gate-level bench, coverage, mutants | pass | pass | `signoff_full` |
-| Sign-off | SIGNOFF PASS in every mode | not signed off: ir open, record not written | `signoff_full` |
+| Placed setup slack, func and mbist (SS, scan flops, clock gates, 5% OCV, 25 ps) | WNS no worse than -42 ps | +21.1 ps and +21.1 ps | placed layout of `final_slew_free`, in CI |
+| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +25.4 ps at SS, hold +11.1 ps at FF | `signoff_final` slack, 63 of 63 |
+| Clock insertion delay and skew at SS | at most 380 ps and 60 ps | clk 327.8 ps and 53.4 ps, hclk 147.8 and 2.4, tck 161.9 and 11.8 | `make clock-check` on `final_slew_free` |
+| Clock-pin slew at TT | at most 60 ps | 42.6 ps | `signoff_final` clocks |
+| Static IR drop per rail at peak (sign-off) | 2.4% | VDD 1.51%, VSS 1.86% at 97.2 mW | `signoff_final` ir (runs/ir_drop.rst) |
+| Static IR drop per rail at 1.25 times peak | 3% | VDD 1.72%, VSS 2.55% at 149.1 mW, macros at 3 mW each | `ir_report_final`, `make ir-report` (runs/ir/) |
+| Workload power | estimate | 97.2 mW, of which macros 73.4 mW (Liberty and the limits' 3 mW each) | `signoff_final` power |
+| DRC | no class of error beyond a stock block's | pass on 89 sampled windows | `signoff_final` drc (runs/signoff.rst) |
+| LVS, equivalence, crossings, gate-level bench, coverage, mutants | pass | pass | `signoff_final` |
+| Sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, runs/signoff.csv written | `signoff_final` |
 
 ## RTL freeze
 
-The RTL is frozen at commit `dada460` ("Fix the cut after a 2 MB span that ends inside a run"). The
-runs since then (the whole sign-off, the netlist checks and the back end) called for no RTL change:
-the open items are in the power grid. A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+The RTL is frozen at commit `dada460` ("Fix the cut after a 2 MB span that ends inside a run"). A
+later RTL change needs a reason from a report, a review or a failing test, named in its commit. One
+change followed: commit `52d6ba3` gates each macro clock by the macro's access enable, because the
+sign-off drop check failed at 2.93% and 3.26% against 2.4% while every macro's clock pin drew its
+Liberty energy on every cycle (runs/ir_drop.rst).
 
 ## Using the repository
 
@@ -54,6 +56,8 @@ Other targets:
 | `make cts`, `make route`, `make final` | clock trees and repair at both corners, routing, then fill, GDS and picture |
 | `make views`, `make views-bad-input` | hand-off views of the final layout in `build/views/` (abstract, timing models at SS and FF, netlist, SPEF, GDS, mode constraints) with a check that their pins agree, and that check on a copy with one pin turned round, which must fail |
 | `make clock-check` | insertion delay and skew of every clock at SS, macro pins included |
+| `make ir-report`, `make ir-report-bad-input` | static drop of each rail at 1.25 times peak with the bump map used, in `build/ir/`, and the same report on a map of one bump a rail, which must fail |
+| `make readme-picture` | `doc/layout.png` from the final layout's picture, reduced with ImageMagick |
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized and the last layout netlist with the RTL |
 | `make scan-sim`, `make xcheck`, `make mbist-netlist-sim` | scan shift through every chain, no unknown control output after reset (four-state), and MBIST over the TAP on the layout netlist |
 | `make check-floorplan` | utilization, outline, pin sides, macro legality and orientation, taps, grid, routing layers, SLVT share and scan chains |
