@@ -45,7 +45,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing, the floorplan and scan target check, a gate that fails on a router violation or negative slack that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the routed netlists with the RTL. It took 16 minutes on a clean checkout.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing, the floorplan and scan target check, a gate that fails on a router violation or negative slack that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the routed netlists with the RTL. It took 13.5 minutes on a fresh clone of commit `b62919f` with an empty HOME.
 
 Other targets:
 
