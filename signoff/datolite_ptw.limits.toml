@@ -92,3 +92,9 @@ max = 1.01
 figure = "leaf_miss_walk_cycles"
 value = "bench_leaf_miss_cycles_per_span * bench_walkers"
 max = 330
+
+# Outline at 62% starting utilization of the frozen RTL, a 203.04 um square die
+[[goal]]
+figure = "die_area_um2"
+min = 40800
+max = 41300
