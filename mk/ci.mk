@@ -41,6 +41,31 @@ ci: ci-function ci-early
 	$(MAKE) equiv-layout LAYOUT_NETLIST=build/route/$(DESIGN).v
 	@echo "ci: all steps passed"
 
-# Whole sign-off, outside CI
+# Whole sign-off from an empty build, outside CI
+# Every stage is built to GDS, the sign-off command judges the layout, and then each project check
+# runs on the same layout. Each result is printed as it comes, and any failure fails the target once
+# all have run. The sign-off command exits 0 on an open or partial verdict, so its last line is read.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := build/signoff_checks
+SIGNOFF_CHECKS := scan-sim xcheck clock-check check-floorplan ir-report mbist-netlist-sim equiv-layout views
 signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: layout to GDS"
+	@$(MAKE) --no-print-directory final
+	@echo "signoff: sign-off run $(SIGNOFF_FLAGS)"
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOGS)/signoff_run.log; \
+	verdict=$$(grep -a "^SIGNOFF " $(SIGNOFF_LOGS)/signoff_run.log | tail -1); \
+	if [ "$$verdict" = "SIGNOFF PASS" ]; then echo "signoff: sign-off run: pass"; \
+	else echo "signoff: sign-off run: FAIL ($${verdict:-no verdict})"; status=1; fi; \
+	for check in $(SIGNOFF_CHECKS); do \
+		echo "signoff: $$check"; \
+		if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
+			echo "signoff: $$check: pass ($$(tail -1 $(SIGNOFF_LOGS)/$$check.log))"; \
+		else \
+			echo "signoff: $$check: FAIL, see $(SIGNOFF_LOGS)/$$check.log"; tail -5 $(SIGNOFF_LOGS)/$$check.log; status=1; \
+		fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "signoff: every check passed"; else echo "signoff: FAIL"; fi; \
+	exit $$status
