@@ -55,7 +55,7 @@ Ports
      - out
      - 128
      - ``clk``
-     - span, see below
+     - span, see below; undefined while ``span_valid`` is low
    * - ``axi_arvalid``, ``axi_arready``
      - out, in
      - 1, 1
@@ -228,6 +228,8 @@ Each run is cut into spans. A span never crosses a 4 KB boundary, unless the reg
 
 The spans of one stream leave in the order of their descriptors and addresses. The interleaving of spans from different streams is free. A span that was cut at 2 MB boundaries covers bytes that all lie in one 2 MB page of the host address space, so its ``hpa`` plus its offset gives every byte. The cut a span gets depends on the region table at that moment, so you can see a run cut at 4 KB boundaries inside a 2 MB page. That is correct.
 
+While ``span_valid`` is low, ``span_data`` carries no span. Its value is undefined, it can change in any cycle, and in simulation it can read as unknown. Sample it only in a cycle with ``span_valid`` high.
+
 The block generates at most one span each cycle, and at most one span leaves each cycle. When every span hits in the translation cache, one span leaves every cycle while ``span_ready`` is high.
 
 Page tables
@@ -290,7 +292,7 @@ A span faults for one of the reasons below. When several apply, the lowest code 
      - no valid context holds the descriptor's VMID and ASID
    * - 5
      - ``page_size``
-     - the span was cut at 2 MB boundaries but its translation is a 4 KB page
+     - reserved, never reported (a span cut at 2 MB whose translation is a 4 KB page is split, see below)
    * - 6
      - ``permission``
      - the span's direction is not allowed by its translation
@@ -302,7 +304,34 @@ A faulted span stops the span port when it reaches the head of the queue: ``span
 - ``RETRY`` walks the head span's page again and then checks the span again. The spans behind it that share the walk get the new result.
 - ``ABORT`` sends the head span out with ``aborted`` set. When its walk itself faulted (codes 1 to 4), every span that waits on that walk also leaves with ``aborted`` set and raises no fault. A span of the same page generated after the abort starts a new walk, and faults again if the tables are still wrong.
 
-A 2 MB span whose page was split into 4 KB pages after the span was cut faults with code 5 on every retry, because its cut no longer fits its page. Abort it, and hand the stream the rest of the descriptor again.
+Spans split at 4 KB
+~~~~~~~~~~~~~~~~~~~
+
+A span cut at 2 MB boundaries can reach the head with a translation that is a 4 KB page. That happens when software split the 2 MB page into 4 KB pages after the span was cut, for example to mend a permission fault, and then invalidated and retried. The span is then split at the head into pieces cut at 4 KB boundaries. The pieces leave in address order, one after another and before any later span, and together they cover exactly the span's bytes. No fault is raised for the cut, so code 5 is never reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - A piece carries
+   * - ``hpa``
+     - the host physical address of the piece's first byte, from the piece's own translation
+   * - ``length``
+     - the bytes in the piece, minus one (at most 4095)
+   * - ``stream``, ``write``
+     - those of the span
+   * - ``cut_2m``
+     - 0
+   * - ``aborted``
+     - 1 only for a piece that was aborted
+   * - ``last``
+     - 1 only on the last piece, and only when the span had it
+   * - ``gva``
+     - the guest virtual address of the piece's first byte
+
+The first piece takes the translation of the span's own walk. Each later piece is translated by a walk of its own 4 KB page, which starts after the piece before it has left. That walk serves only its piece and fills no cache and no region, so every piece after the first costs a walk from memory. The spans that shared the span's own walk keep that walk's translation.
+
+Each piece is checked like a span cut at 4 KB. A piece whose walk faults (codes 1 to 4) or whose direction is not allowed (code 6) stops the port, and the fault record gives the piece's ``gva``. ``RETRY`` then walks that piece's page again, and ``ABORT`` sends that piece out with ``aborted`` set. Either way the split goes on with the next piece, and the pieces that left before keep their translations. Only when the first piece's walk faulted does an abort also abort the spans that share that walk, as for any walk fault.
 
 A retry or an abort completes only after ``fault_irq`` and the pending bit have been seen low on the ``hclk`` side. The next fault is presented after that, so every fault is reported once, and the record does not change while it reads as pending.
 
@@ -332,6 +361,10 @@ The table gives the outcome wherever two requests can meet on one address or res
      - A fill that was already on its way to a macro when the command was accepted is either written before the sweep reaches its set, so that the sweep removes it if it matches, or dropped. A walk result that arrives later is stale and fills nothing.
    * - An invalidation against the region table
      - Every command empties the region table when it is accepted. Spans cut afterwards use 4 KB cuts until a 2 MB translation that is not stale refills the table.
+   * - A span split at 4 KB against the spans that shared its walk
+     - The spans that shared the walk leave after the last piece, with the translation of the shared walk. The walks of the later pieces are never shared.
+   * - A span split at 4 KB against an invalidation
+     - A piece's walk that is in flight when the command is accepted is stale. It still serves its piece, so that piece can carry the old translation. The next piece's walk starts after the command completes.
    * - ``RETRY`` or ``ABORT`` against a new fault
      - The command acts on the fault that ``fault_irq`` presents. The next fault is presented only after the command completes, and ``fault_irq`` is low in between.
    * - ``RETRY`` written while an invalidation runs (possible only after ``hresetn`` alone)

@@ -503,10 +503,10 @@ A span faults for one of the six reasons that the Interface of datolite_ptw list
      - the context lookup at the start of the walk
      - the allocation stage, carried on the completion bus
    * - 5, 6
-     - the span's own check of its cut and direction against the translation
+     - the span's own check of its cut and direction against the translation (a span whose cut does not fit is split at the head, so code 5 is never reported)
      - the queue head for a miss, the lookup pipeline for a hit (L3 and L4, as soon as the way's data is read)
 
-At the head, a walk fault comes first, then the page size, then the permission. A hit that fails its own check (the direction is not allowed, or a span cut at 2 MB found a 4 KB entry) is not written as a hit. It is sent into the miss FIFO as a miss, whose credit was reserved when the span was generated, so it owns or shares a walker that a retry can restart. The walk gives it the same translation, and the span faults at the head with its own code.
+At the head, a walk fault comes first, then the page size, then the permission. A hit that fails its own check (the direction is not allowed, or a span cut at 2 MB found a 4 KB entry) is not written as a hit. It is sent into the miss FIFO as a miss, whose credit was reserved when the span was generated, so it owns or shares a walker that a retry can restart. The walk gives it the same translation, and at the head the span faults with its own code or, for the cut, is split.
 
 A faulted span stops the output at the head, and the queue raises its fault level with a record that stays stable while the level is high. Walks and lookups behind it go on until the queue or the miss FIFO is full.
 
@@ -532,10 +532,32 @@ A retry or an abort reaches the core only after the command before it has comple
    * - ``ABORT``
      - The head span leaves with ``aborted`` set and releases its walker. When the walk itself faulted (codes 1 to 4), every span attached to that walk also leaves aborted and raises no fault. A span of the same page allocated after the fault has a walk of its own and faults on its own. After a page-size or permission fault only the head span is aborted.
 
-Known limitation
-~~~~~~~~~~~~~~~~
+Split at the head
+~~~~~~~~~~~~~~~~~
 
-A span cut at 2 MB can fault on every retry after a correct change of the tables. Take a read-only 2 MB page. A write span cut at 2 MB faults on permission. Software splits the page into writable 4 KB pages, invalidates and retries. The walk now returns a 4 KB page, so the span, still cut at 2 MB, faults with the page-size code on every retry, and only an abort releases the stream. When a retry of a span cut at 2 MB returns the page-size code, you must abort the span and submit the descriptor again. Spans of that page generated after the invalidation are cut at 4 KB boundaries, because the invalidation emptied the region table and the page has no 2 MB translation any more.
+A span cut at 2 MB can meet a 4 KB translation at the head after a correct change of the tables. Take a read-only 2 MB page. A write span cut at 2 MB faults on permission. Software splits the page into writable 4 KB pages, invalidates and retries, and the walk now returns a 4 KB page. Without a split the span would fault with the page-size code on every retry, and only an abort would release the stream (review item DR-19). The head therefore splits such a span into 4 KB pieces, which the Interface of datolite_ptw defines in its section Spans split at 4 KB.
+
+A span cut at 2 MB holds at most 64 KB inside one 2 MB page, so it has at most 17 pieces, and only VA[20:0] changes from piece to piece. The split runs at the head in these steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What the queue and the walker do
+   * - Detect
+     - The head check finds a span cut at 2 MB whose walk ended without a walk fault on a 4 KB page. In place of a fault, the head reads the slot's low word from the queue macro through the output pipeline, without sending a span, and keeps the span's VA[20:0], its last byte and its ``last`` bit in flops.
+   * - First piece
+     - The first piece runs from the span's first byte to the end of its 4 KB page. It takes the result-table entry of the span's walker, like any span of that walk, and is checked for the walk fault and its direction.
+   * - Send
+     - A piece that passes its checks goes down the output pipeline like a span, with its own address, length, ``cut_2m`` cleared and ``last`` only on the last piece. The slot stays at the head, the walker stays held, and the dependents count does not change.
+   * - Next piece
+     - After a piece other than the last is sent, the queue restarts the span's walker through the retry path with the page of the next piece. The walker keeps its key, so merges and later retries of its dependents still name the span's first page, and walks the piece's page, given as VA[20:12]. The piece walk is marked stale, so it fills no cache and no region, and it accepts no merges. Its completion is written to one piece-result register beside the result table, and the result-table entry of the walker keeps the translation that the dependents use.
+   * - Last piece
+     - The last piece leaves like a span: the head moves on and the walker is released.
+
+A piece that fails its checks faults like a span, with the piece's address in the record. ``RETRY`` of the first piece is an ordinary retry of the walk. ``RETRY`` of a later piece restarts the piece walk with the same page. ``ABORT`` sends the piece out aborted and the split goes on. The walk-fault rule for the dependents applies to the first piece only, because only that walk is shared. The allocation stage holds a piece restart, like a retry, while an invalidation is in progress.
+
+The split adds nothing to the hit path or the merge check. It lies behind the head check, which it extends by the piece state and one more result source.
 
 Invalidation
 ------------
