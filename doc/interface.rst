@@ -315,7 +315,7 @@ A span cut at 2 MB boundaries can reach the head with a translation that is a 4 
    * - Field
      - A piece carries
    * - ``hpa``
-     - the host physical address of the piece's first byte, from the piece's own translation
+     - the host physical address of the piece's first byte, from the piece's own translation; zero when ``aborted`` is 1
    * - ``length``
      - the bytes in the piece, minus one (at most 4095)
    * - ``stream``, ``write``
@@ -328,8 +328,12 @@ A span cut at 2 MB boundaries can reach the head with a translation that is a 4 
      - 1 only on the last piece, and only when the span had it
    * - ``gva``
      - the guest virtual address of the piece's first byte
+   * - reserved
+     - 0
 
-The first piece takes the translation of the span's own walk. Each later piece is translated by a walk of its own 4 KB page, which starts after the piece before it has left. That walk serves only its piece and fills no cache and no region, so every piece after the first costs a walk from memory. The spans that shared the span's own walk keep that walk's translation.
+The first piece takes the translation of the span's own walk. Each later piece is translated by a walk of its own 4 KB page, which starts after the piece before it has left. That walk serves only its piece and fills no cache and no region, so every piece after the first costs a walk from memory (about 320 cycles with the leaf entries missing at 150 cycles of memory latency). The spans that shared the span's own walk keep that walk's translation.
+
+Once a span has begun to split, it leaves in 4 KB pieces to its end, whatever page size a later walk returns. A piece whose translation is a 2 MB page takes its ``hpa`` from that page and the piece's own address.
 
 Each piece is checked like a span cut at 4 KB. A piece whose walk faults (codes 1 to 4) or whose direction is not allowed (code 6) stops the port, and the fault record gives the piece's ``gva``. ``RETRY`` then walks that piece's page again, and ``ABORT`` sends that piece out with ``aborted`` set. Either way the split goes on with the next piece, and the pieces that left before keep their translations. Only when the first piece's walk faulted does an abort also abort the spans that share that walk, as for any walk fault.
 
@@ -362,9 +366,9 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - An invalidation against the region table
      - Every command empties the region table when it is accepted. Spans cut afterwards use 4 KB cuts until a 2 MB translation that is not stale refills the table.
    * - A span split at 4 KB against the spans that shared its walk
-     - The spans that shared the walk leave after the last piece, with the translation of the shared walk. The walks of the later pieces are never shared.
+     - The spans that shared the walk leave after the last piece. A span cut at 4 KB takes the shared walk's translation. A span cut at 2 MB is split in its turn when it reaches the head, and its first piece takes the shared walk's translation. The walks of later pieces are never shared.
    * - A span split at 4 KB against an invalidation
-     - A piece's walk that is in flight when the command is accepted is stale. It still serves its piece, so that piece can carry the old translation. The next piece's walk starts after the command completes.
+     - A piece's walk fills no cache in any case. A piece whose walk is in flight when the command is accepted can carry the old translation. The next piece's walk starts after the command completes.
    * - ``RETRY`` or ``ABORT`` against a new fault
      - The command acts on the fault that ``fault_irq`` presents. The next fault is presented only after the command completes, and ``fault_irq`` is low in between.
    * - ``RETRY`` written while an invalidation runs (possible only after ``hresetn`` alone)

@@ -528,9 +528,9 @@ A retry or an abort reaches the core only after the command before it has comple
    * - Command
      - What the queue and the walker do
    * - ``RETRY``
-     - The queue clears the walker's result-table entry in the cycle in which it sends the retry, before the restarted walk can complete. The walker restarts its walk with its own key, the stale flag cleared and merges accepted again, and its dependents count stays as it was. When the result arrives the head span is checked again.
+     - The queue clears the walker's result-table entry in the cycle in which it sends the retry, before the restarted walk can complete. The walker restarts its walk with its own key, the stale flag cleared and merges accepted again, and its dependents count stays as it was. When the result arrives the head span is checked again. A retry of a piece after the first is a piece restart (section Split at the head).
    * - ``ABORT``
-     - The head span leaves with ``aborted`` set and releases its walker. When the walk itself faulted (codes 1 to 4), every span attached to that walk also leaves aborted and raises no fault. A span of the same page allocated after the fault has a walk of its own and faults on its own. After a page-size or permission fault only the head span is aborted.
+     - The head span leaves with ``aborted`` set and releases its walker, except for a piece other than the last, which keeps it. When the walk itself faulted (codes 1 to 4), every span attached to that walk also leaves aborted and raises no fault. A span of the same page allocated after the fault has a walk of its own and faults on its own. After a page-size or permission fault only the head span is aborted.
 
 Split at the head
 ~~~~~~~~~~~~~~~~~
@@ -549,13 +549,15 @@ A span cut at 2 MB holds at most 64 KB inside one 2 MB page, so it has at most 1
    * - First piece
      - The first piece runs from the span's first byte to the end of its 4 KB page. It takes the result-table entry of the span's walker, like any span of that walk, and is checked for the walk fault and its direction.
    * - Send
-     - A piece that passes its checks goes down the output pipeline like a span, with its own address, length, ``cut_2m`` cleared and ``last`` only on the last piece. The slot stays at the head, the walker stays held, and the dependents count does not change.
+     - A piece that passes its checks goes down the output pipeline like a span, with its own address, length, ``cut_2m`` cleared and ``last`` only on the last piece. A piece other than the last, sent or aborted, leaves the slot at the head, the walker held and the dependents count unchanged. The count falls once for the span, when its last piece leaves.
    * - Next piece
-     - After a piece other than the last is sent, the queue restarts the span's walker through the retry path with the page of the next piece. The walker keeps its key, so merges and later retries of its dependents still name the span's first page, and walks the piece's page, given as VA[20:12]. The piece walk is marked stale, so it fills no cache and no region, and it accepts no merges. Its completion is written to one piece-result register beside the result table, and the result-table entry of the walker keeps the translation that the dependents use.
+     - After a piece other than the last has left, sent or aborted, the queue sends a piece restart to the span's walker with the page of the next piece, and clears the piece-result register in the same cycle. The restart takes the allocation stage's retry steps, but it is not a retry: it leaves the walker's result-table entry, its key and its dependents count as they are, sets the stale flag, so the walk fills no cache and no region, and closes merges until the walker is freed. In a piece walk, the piece's VA[20:12] replaces the key's in every walk step: the guest level 1 index, and the guest physical page under a 2 MB guest leaf, and through it the nested TLB probe and the host walk. The key serves only the merge compare, the context lookup and later retries of the dependents. The completion of a piece walk is written to the piece-result register, and the walker's result-table entry keeps the translation that its dependents use.
    * - Last piece
      - The last piece leaves like a span: the head moves on and the walker is released.
 
-A piece that fails its checks faults like a span, with the piece's address in the record. ``RETRY`` of the first piece is an ordinary retry of the walk. ``RETRY`` of a later piece restarts the piece walk with the same page. ``ABORT`` sends the piece out aborted and the split goes on. The walk-fault rule for the dependents applies to the first piece only, because only that walk is shared. The allocation stage holds a piece restart, like a retry, while an invalidation is in progress.
+A piece that fails its checks faults like a span, with the piece's address in the record. ``RETRY`` of the first piece is an ordinary retry of the walk. ``RETRY`` of a later piece sends a piece restart with the same page. ``ABORT`` sends the piece out aborted and the split goes on. The walk-fault rule for the dependents applies to the first piece only, because only that walk is shared. The allocation stage holds a piece restart, like a retry, while an invalidation is in progress. Once split, a span stays in pieces to its end, whatever page size a later walk returns. The piece state and the piece-result register are cleared by the core reset and at the end of memory BIST.
+
+A span cut at 2 MB that shared the split span's walk is split in its turn when it reaches the head, because the shared translation is a 4 KB page. The region-table entry of a split page stays until the next invalidation, since software must invalidate after it changes the tables. Without one, spans of that region are cut at 2 MB and split at the head, with correct pieces and the cost of their walks.
 
 The split adds nothing to the hit path or the merge check. It lies behind the head check, which it extends by the piece state and one more result source.
 
