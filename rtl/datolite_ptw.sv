@@ -98,6 +98,8 @@ module datolite_ptw
   logic [WALKER_ID_BITS-1:0] release_walker;
   logic retry_valid;
   logic [WALKER_ID_BITS-1:0] retry_walker;
+  logic retry_piece;
+  logic [8:0] retry_page;
   logic inv_start;
   inv_cmd_t inv_cmd;
   logic inv_active;
@@ -132,11 +134,14 @@ module datolite_ptw
   walk_key_t [WALKERS-1:0] walker_key;
   logic [WALKERS-1:0] walker_accepting;
   logic [WALKERS-1:0] walker_free;
+  logic [WALKERS-1:0] walker_idle;
   logic [WALKERS-1:0] walker_start;
   logic [WALKERS-1:0] walker_restart;
   logic [WALKERS-1:0] walker_attach;
   logic [WALKERS-1:0] walker_release;
   walk_key_t start_key;
+  logic [8:0] start_walk_low;
+  logic start_piece;
   logic start_context_valid;
   logic [35:0] start_guest_root;
   logic [35:0] start_host_root;
@@ -309,6 +314,8 @@ module datolite_ptw
     .release_walker(release_walker),
     .retry_valid(retry_valid),
     .retry_walker(retry_walker),
+    .retry_piece(retry_piece),
+    .retry_page(retry_page),
     .inv_active(inv_active),
     .head_cmd_valid(head_cmd_valid),
     .head_cmd_abort(head_cmd_abort),
@@ -356,6 +363,8 @@ module datolite_ptw
     .release_walker(release_walker),
     .retry_valid(retry_valid),
     .retry_walker(retry_walker),
+    .retry_piece(retry_piece),
+    .retry_page(retry_page),
     .inv_start(inv_start),
     .inv_active(inv_active),
     .gpsc_sweep_done(gpsc_sweep_done),
@@ -372,11 +381,14 @@ module datolite_ptw
     .walker_key(walker_key),
     .walker_accepting(walker_accepting),
     .walker_free(walker_free),
+    .walker_idle(walker_idle),
     .walker_start(walker_start),
     .walker_restart(walker_restart),
     .walker_attach(walker_attach),
     .walker_release(walker_release),
     .start_key(start_key),
+    .start_walk_low(start_walk_low),
+    .start_piece(start_piece),
     .start_context_valid(start_context_valid),
     .start_guest_root(start_guest_root),
     .start_host_root(start_host_root),
@@ -408,6 +420,8 @@ module datolite_ptw
       .attach(walker_attach[i]),
       .release_one(walker_release[i]),
       .start_key(start_key),
+      .start_walk_low(start_walk_low),
+      .start_piece(start_piece),
       .start_context_valid(start_context_valid),
       .start_guest_root(start_guest_root),
       .start_host_root(start_host_root),
@@ -416,6 +430,7 @@ module datolite_ptw
       .key(walker_key[i]),
       .accepting(walker_accepting[i]),
       .free(walker_free[i]),
+      .idle(walker_idle[i]),
       .gpsc_request(gpsc_request[i]),
       .gpsc_fill(gpsc_fill[i]),
       .gpsc_level(gpsc_level[i]),

@@ -15,12 +15,12 @@ package ptw_pkg;
   localparam int MACROS = 20;
 
   // fault codes
+  // Code 5, the page size, is reserved: a span cut at 2 MB on a 4 KB page is split at the queue head.
   localparam logic [2:0] FAULT_NONE = 3'd0;
   localparam logic [2:0] FAULT_GUEST_NOT_PRESENT = 3'd1;
   localparam logic [2:0] FAULT_HOST_NOT_PRESENT = 3'd2;
   localparam logic [2:0] FAULT_BUS_ERROR = 3'd3;
   localparam logic [2:0] FAULT_NO_CONTEXT = 3'd4;
-  localparam logic [2:0] FAULT_PAGE_SIZE = 3'd5;
   localparam logic [2:0] FAULT_PERMISSION = 3'd6;
 
   // invalidation kinds

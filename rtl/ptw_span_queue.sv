@@ -26,6 +26,8 @@ module ptw_span_queue
   output logic [WALKER_ID_BITS-1:0] release_walker,
   output logic retry_valid,
   output logic [WALKER_ID_BITS-1:0] retry_walker,
+  output logic retry_piece,
+  output logic [8:0] retry_page,
   input  logic inv_active,
 
   input  logic head_cmd_valid,
@@ -52,7 +54,8 @@ module ptw_span_queue
   typedef enum logic [1:0] {
     HEAD_RUN,
     HEAD_FAULT_READ,
-    HEAD_FAULT
+    HEAD_FAULT,
+    HEAD_SPLIT_READ
   } head_state_t;
 
   // per-slot state in flops
@@ -93,29 +96,64 @@ module ptw_span_queue
   logic retry_pending;
   logic [2:0] total;
   logic leave;
+  logic advance;
   logic fault_found;
+  logic split_found;
   logic port_leave;
+
+  // split of the head span into 4 KB pieces, offsets in its 2 MB page
+  logic splitting;
+  logic later_piece;
+  logic [20:0] piece_offset;
+  logic [20:0] end_offset;
+  logic [15:0] split_length;
+  logic split_last;
+  logic piece_final;
+  logic [11:0] piece_length;
+  logic piece_leave;
+  logic next_piece;
+
+  // piece walk and its result
+  logic piece_walk;
+  logic piece_walk_start;
+  logic piece_complete;
+  logic table_complete;
+  logic piece_valid;
+  logic [PAGE_BITS-1:0] piece_ppn;
+  logic piece_read;
+  logic piece_write;
+  logic [2:0] piece_fault;
 
   // read and data stages
   logic read_valid;
   logic read_fault;
+  logic read_split;
+  logic read_piece;
   logic read_miss;
   logic read_aborted;
   logic [PAGE_BITS-1:0] read_ppn;
   logic [2:0] read_code;
   logic [SLOT_BITS-1:0] read_slot;
+  logic [20:0] read_offset;
+  logic [11:0] read_length;
+  logic read_last;
   logic data_valid;
   logic data_fault;
+  logic data_split;
+  logic data_piece;
   logic data_miss;
   logic data_aborted;
   logic [PAGE_BITS-1:0] data_ppn;
   logic [2:0] data_code;
+  logic [20:0] data_offset;
+  logic [11:0] data_length;
+  logic data_last;
   logic [63:0] low_rdata;
   logic [63:0] high_rdata;
 
   // allocation at the tail
   assign tail_slot = tail;
-  assign count_next = count + (SLOT_BITS + 1)'(issue) - (SLOT_BITS + 1)'(leave);
+  assign count_next = count + (SLOT_BITS + 1)'(issue) - (SLOT_BITS + 1)'(advance);
   assign head_next = head + SLOT_BITS'(1);
 
   always_ff @(posedge clk) begin
@@ -128,7 +166,7 @@ module ptw_span_queue
       if (issue) begin
         tail <= tail + SLOT_BITS'(1);
       end
-      if (leave) begin
+      if (advance) begin
         head <= head_next;
       end
       count <= count_next;
@@ -153,7 +191,7 @@ module ptw_span_queue
         slot[alloc_result.slot].known <= 1'b1;
         slot[alloc_result.slot].walker <= alloc_result.walker;
       end
-      if (leave) begin
+      if (advance) begin
         slot[head].ready <= 1'b0;
         slot[head].miss <= 1'b0;
         slot[head].known <= 1'b0;
@@ -175,7 +213,7 @@ module ptw_span_queue
     end else begin
       current_sample <= current_slot;
       following_sample <= following_slot;
-      left <= leave;
+      left <= advance;
     end
   end
 
@@ -211,28 +249,100 @@ module ptw_span_queue
     end
   end
 
-  // head checks: walk fault, then cut, then direction
-  logic resolved;
-  logic abort_now;
-  logic [2:0] head_code;
+  // head checks of the walker's entry: walk fault, then cut, then direction
+  // A span cut at 2 MB on a 4 KB page is split, and its pieces have no cut to check.
+  logic table_split;
+  logic [2:0] table_code;
 
   always_comb begin
+    table_split = 1'b0;
     if (head_result_fault != FAULT_NONE) begin
-      head_code = head_result_fault;
-    end else if (head_slot.cut_2m & ~head_result_2m) begin
-      head_code = FAULT_PAGE_SIZE;
+      table_code = head_result_fault;
+    end else if (head_slot.cut_2m & ~head_result_2m & ~splitting) begin
+      table_code = FAULT_NONE;
+      table_split = 1'b1;
     end else if (head_slot.write ? ~head_result_write : ~head_result_read) begin
-      head_code = FAULT_PERMISSION;
+      table_code = FAULT_PERMISSION;
     end else begin
-      head_code = FAULT_NONE;
+      table_code = FAULT_NONE;
     end
   end
 
-  assign resolved = head_slot.miss & head_slot.known & head_result_valid;
-  assign abort_now = resolved & (head_result_abort | abort_head);
-  assign leave = (head_state == HEAD_RUN) & (total != 3'(CAPACITY)) & ~mbist_active &
-                 (head_slot.ready | (resolved & ((head_code == FAULT_NONE) | abort_now)));
+  // piece walk checks: walk fault, then direction
+  logic [2:0] piece_code;
+
+  always_comb begin
+    if (piece_fault != FAULT_NONE) begin
+      piece_code = piece_fault;
+    end else if (head_slot.write ? ~piece_write : ~piece_read) begin
+      piece_code = FAULT_PERMISSION;
+    end else begin
+      piece_code = FAULT_NONE;
+    end
+  end
+
+  // Pick the result of the span or piece at the head
+  // A whole span and the first piece take the walker's entry. A later piece takes its own walk's
+  // result, which no other span shares, so it is never aborted with the walk. Both results are checked
+  // before the pick, to keep the pick at the end of the leave decision.
+  logic head_valid;
+  logic head_abort;
+  logic [2:0] head_code;
+  logic resolved;
+  logic abort_now;
+  logic head_open;
+  logic head_pass;
+
+  assign head_valid = later_piece ? piece_valid : head_result_valid;
+  assign head_abort = head_result_abort & ~later_piece;
+  assign head_code = later_piece ? piece_code : table_code;
+  assign resolved = head_slot.miss & head_slot.known & head_valid;
+  assign abort_now = resolved & (head_abort | abort_head);
+  assign head_open = (head_state == HEAD_RUN) & (total != 3'(CAPACITY)) & ~mbist_active;
+  assign head_pass = head_slot.ready | (resolved & (((head_code == FAULT_NONE) & ~table_split) | abort_now));
+  assign leave = head_open & head_pass;
   assign fault_found = (head_state == HEAD_RUN) & resolved & (head_code != FAULT_NONE) & ~abort_now;
+  assign split_found = (head_state == HEAD_RUN) & resolved & table_split & ~abort_now;
+
+  // Move the head on after a whole span or the last piece
+  assign piece_final = piece_offset[20:12] == end_offset[20:12];
+  assign piece_leave = leave & splitting;
+  assign next_piece = piece_leave & ~piece_final;
+  assign advance = head_open & (~splitting | piece_final) & head_pass;
+
+  // Cut the piece at the end of its 4 KB page or of the span
+  assign piece_length = piece_final ? end_offset[11:0] - piece_offset[11:0] : ~piece_offset[11:0];
+
+  // Split state
+  // The span's last byte is added up in the cycle after the slot's read, from flops, so that the
+  // adder stays off the macro's read path.
+  always_ff @(posedge clk) begin
+    if (rst | mbist_clear) begin
+      splitting <= 1'b0;
+      later_piece <= 1'b0;
+    end else begin
+      if (data_valid & data_split) begin
+        splitting <= 1'b1;
+      end
+      if (next_piece) begin
+        later_piece <= 1'b1;
+      end
+      if (piece_leave & piece_final) begin
+        splitting <= 1'b0;
+        later_piece <= 1'b0;
+      end
+    end
+    if (data_valid & data_split) begin
+      piece_offset <= low_rdata[20:0];
+      split_length <= low_rdata[63:48];
+      split_last <= high_rdata[40];
+    end else if (next_piece) begin
+      piece_offset <= {piece_offset[20:12] + 9'd1, 12'd0};
+    end
+    if (head_state == HEAD_SPLIT_READ) begin
+      end_offset <= piece_offset + 21'(split_length);
+    end
+  end
 
   // Count spans from the head decision to the port
   always_ff @(posedge clk) begin
@@ -249,15 +359,20 @@ module ptw_span_queue
       read_valid <= 1'b0;
       release_valid <= 1'b0;
     end else begin
-      read_valid <= leave | fault_found;
-      release_valid <= leave & head_slot.miss;
+      read_valid <= leave | fault_found | split_found;
+      release_valid <= advance & head_slot.miss;
     end
     read_fault <= fault_found;
+    read_split <= split_found;
+    read_piece <= splitting;
     read_miss <= head_slot.miss;
     read_aborted <= abort_now;
-    read_ppn <= head_result_ppn;
+    read_ppn <= later_piece ? piece_ppn : head_result_ppn;
     read_code <= head_code;
     read_slot <= head;
+    read_offset <= piece_offset;
+    read_length <= piece_length;
+    read_last <= split_last & piece_final;
     release_walker <= head_slot.walker;
   end
 
@@ -295,26 +410,34 @@ module ptw_span_queue
       data_valid <= read_valid;
     end
     data_fault <= read_fault;
+    data_split <= read_split;
+    data_piece <= read_piece;
     data_miss <= read_miss;
     data_aborted <= read_aborted;
     data_ppn <= read_ppn;
     data_code <= read_code;
+    data_offset <= read_offset;
+    data_length <= read_length;
+    data_last <= read_last;
   end
 
   // Build the span from the slot and the walk result
+  // A piece takes its own address, length and last flag, and is cut at 4 KB.
   logic [VA_BITS-1:0] span_gva;
+  logic [15:0] span_length;
   logic [PAGE_BITS-1:0] span_ppn;
   logic [127:0] span_word;
 
-  assign span_gva = low_rdata[47:0];
+  assign span_gva = data_piece ? {low_rdata[47:21], data_offset} : low_rdata[47:0];
+  assign span_length = data_piece ? 16'(data_length) : low_rdata[63:48];
   assign span_ppn = data_miss ? data_ppn : high_rdata[35:0];
   assign span_word[47:0] = data_aborted ? 48'd0 : {span_ppn, span_gva[11:0]};
-  assign span_word[63:48] = low_rdata[63:48];
+  assign span_word[63:48] = span_length;
   assign span_word[65:64] = high_rdata[37:36];
   assign span_word[66] = high_rdata[38];
-  assign span_word[67] = high_rdata[39];
+  assign span_word[67] = high_rdata[39] & ~data_piece;
   assign span_word[68] = data_aborted;
-  assign span_word[69] = high_rdata[40];
+  assign span_word[69] = data_piece ? data_last : high_rdata[40];
   assign span_word[117:70] = span_gva;
   assign span_word[127:118] = 10'd0;
 
@@ -324,7 +447,7 @@ module ptw_span_queue
     .clk(clk),
     .rst(rst | mbist_clear),
     .hold(rst),
-    .push_valid(data_valid & ~data_fault),
+    .push_valid(data_valid & ~data_fault & ~data_split),
     .push_data(span_word),
     .span_valid(span_valid),
     .span_ready(span_ready),
@@ -339,6 +462,12 @@ module ptw_span_queue
   assign apply_retry = (head_state == HEAD_FAULT) & ~inv_active &
                        (retry_pending | (head_cmd_valid & ~head_cmd_abort));
   assign apply_abort = (head_state == HEAD_FAULT) & head_cmd_valid & head_cmd_abort;
+
+  // Walk the next piece's page, or walk a later piece's page again on a retry
+  // The walker keeps its key and its result-table entry, which its other spans still use.
+  assign piece_walk_start = next_piece | (apply_retry & later_piece);
+  assign retry_piece = later_piece;
+  assign retry_page = piece_offset[20:12];
 
   always_ff @(posedge clk) begin
     if (rst | mbist_clear) begin
@@ -356,11 +485,22 @@ module ptw_span_queue
           if (leave) begin
             abort_head <= 1'b0;
           end
+          if (next_piece) begin
+            retry_valid <= 1'b1;
+          end
           if (fault_found) begin
             head_state <= HEAD_FAULT_READ;
           end
+          if (split_found) begin
+            head_state <= HEAD_SPLIT_READ;
+          end
           if (head_cmd_valid) begin
             head_cmd_done <= 1'b1;
+          end
+        end
+        HEAD_SPLIT_READ: begin
+          if (splitting) begin
+            head_state <= HEAD_RUN;
           end
         end
         HEAD_FAULT_READ: begin
@@ -396,7 +536,34 @@ module ptw_span_queue
     end
   end
 
+  // Piece result beside the result table
+  assign piece_complete = cmp_valid & piece_walk & (cmp.walker == head_slot.walker);
+  assign table_complete = cmp_valid & ~piece_complete;
+
+  always_ff @(posedge clk) begin
+    if (rst | mbist_clear) begin
+      piece_walk <= 1'b0;
+      piece_valid <= 1'b0;
+    end else begin
+      if (piece_walk_start) begin
+        piece_walk <= 1'b1;
+        piece_valid <= 1'b0;
+      end
+      if (piece_complete) begin
+        piece_walk <= 1'b0;
+        piece_valid <= 1'b1;
+      end
+    end
+    if (piece_complete) begin
+      piece_ppn <= cmp.ppn;
+      piece_read <= cmp.perm_read;
+      piece_write <= cmp.perm_write;
+      piece_fault <= cmp.fault;
+    end
+  end
+
   // result table
+  // Only the first piece's walk is shared, so only its retry and its abort touch the entry.
   always_ff @(posedge clk) begin
     if (rst | mbist_clear) begin
       result_valid <= '0;
@@ -407,19 +574,20 @@ module ptw_span_queue
           result_valid[i] <= 1'b0;
           result_abort[i] <= 1'b0;
         end
-        if (apply_retry & (head_slot.walker == WALKER_ID_BITS'(i))) begin
+        if (apply_retry & ~later_piece & (head_slot.walker == WALKER_ID_BITS'(i))) begin
           result_valid[i] <= 1'b0;
         end
-        if (apply_abort & (head_slot.walker == WALKER_ID_BITS'(i)) & (head_result_fault != FAULT_NONE)) begin
+        if (apply_abort & ~later_piece & (head_slot.walker == WALKER_ID_BITS'(i)) &
+            (head_result_fault != FAULT_NONE)) begin
           result_abort[i] <= 1'b1;
         end
-        if (cmp_valid & (cmp.walker == WALKER_ID_BITS'(i))) begin
+        if (table_complete & (cmp.walker == WALKER_ID_BITS'(i))) begin
           result_valid[i] <= 1'b1;
         end
       end
     end
     for (int i = 0; i < WALKERS; i++) begin
-      if (cmp_valid & (cmp.walker == WALKER_ID_BITS'(i))) begin
+      if (table_complete & (cmp.walker == WALKER_ID_BITS'(i))) begin
         result_ppn[i] <= cmp.ppn;
         result_2m[i] <= cmp.page_2m;
         result_read[i] <= cmp.perm_read;
@@ -428,5 +596,13 @@ module ptw_span_queue
       end
     end
   end
+
+  // Checks
+  assert property (@(posedge clk) disable iff (rst) data_valid & data_split |->
+                   22'(low_rdata[20:0]) + 22'(low_rdata[63:48]) < 22'h20_0000);
+  assert property (@(posedge clk) disable iff (rst) piece_leave |->
+                   13'(piece_offset[11:0]) + 13'(piece_length) < 13'h1000);
+  assert property (@(posedge clk) disable iff (rst) piece_walk |-> splitting & later_piece);
+  assert property (@(posedge clk) disable iff (rst) piece_complete |-> cmp.stale);
 
 endmodule

@@ -12,6 +12,8 @@ module ptw_walker
   input  logic attach,
   input  logic release_one,
   input  walk_key_t start_key,
+  input  logic [8:0] start_walk_low,
+  input  logic start_piece,
   input  logic start_context_valid,
   input  logic [PAGE_BITS-1:0] start_guest_root,
   input  logic [PAGE_BITS-1:0] start_host_root,
@@ -20,6 +22,7 @@ module ptw_walker
   output walk_key_t key,
   output logic accepting,
   output logic free,
+  output logic idle,
   // guest paging-structure cache
   output logic gpsc_request,
   output logic gpsc_fill,
@@ -130,6 +133,8 @@ module ptw_walker
   logic host_large_next;
   logic host_read_next;
   logic host_write_next;
+  logic [8:0] walk_low;
+  logic piece_restart;
   logic [PAGE_BITS-1:0] guest_root;
   logic [PAGE_BITS-1:0] host_root;
   logic [PAGE_BITS-1:0] table_page;
@@ -165,11 +170,14 @@ module ptw_walker
   logic count_zero_next;
   logic unused_entry;
 
+  // Report an idle walk to the allocation stage
+  assign idle = state == STATE_IDLE;
+
   // Table entry fields
   assign entry_present = read_entry[0];
   assign entry_large = read_entry[7];
   assign entry_page = read_entry[47:12];
-  assign leaf_2m_page = {read_entry[47:21], key.vpn[8:0]};
+  assign leaf_2m_page = {read_entry[47:21], walk_low};
   assign host_leaf_page = (host_level == 2'd1 && entry_large) ? {read_entry[47:21], host_page[8:0]} : entry_page;
   assign unused_entry = ^{read_entry[63:48], read_entry[11:8], read_entry[6:3]};
 
@@ -179,7 +187,7 @@ module ptw_walker
       2'd3: guest_index = key.vpn[35:27];
       2'd2: guest_index = key.vpn[26:18];
       2'd1: guest_index = key.vpn[17:9];
-      default: guest_index = key.vpn[8:0];
+      default: guest_index = walk_low;
     endcase
     case (host_level)
       2'd3: host_index = host_page[35:27];
@@ -508,6 +516,9 @@ module ptw_walker
     end
   end
 
+  // A piece walk serves one piece of a split span alone, so it fills nothing and takes no merges
+  assign piece_restart = restart && start_piece;
+
   // Dependents count and merge state
   // The zero test of the next count is formed from the present count, so that a late attach or
   // release only steers a select.
@@ -528,7 +539,9 @@ module ptw_walker
     idle_next = (state == STATE_IDLE || walk_ending) && !start && !restart;
     free_next = idle_next && count_zero_next;
     accepting_next = accepting;
-    if (start || restart) begin
+    if (piece_restart) begin
+      accepting_next = 1'b0;
+    end else if (start || restart) begin
       accepting_next = 1'b1;
     end else if (inv_start || free_next || (complete_grant && fault != FAULT_NONE)) begin
       accepting_next = 1'b0;
@@ -556,7 +569,9 @@ module ptw_walker
       count <= count_next;
       free <= free_next;
       accepting <= accepting_next;
-      if (start || restart) begin
+      if (piece_restart) begin
+        stale <= 1'b1;
+      end else if (start || restart) begin
         stale <= 1'b0;
       end else if (inv_start) begin
         stale <= 1'b1;
@@ -620,7 +635,8 @@ module ptw_walker
     end
   end
 
-  // Key and roots
+  // Key, walk page and roots
+  // The walk page bits differ from the key's low page bits only in a piece walk.
   assign context_load = start || restart;
 
   ptw_clock_gate u_context_gate (
@@ -632,6 +648,7 @@ module ptw_walker
 
   always_ff @(posedge context_clock) begin
     key <= start_key;
+    walk_low <= start_walk_low;
     guest_root <= start_guest_root;
     host_root <= start_host_root;
   end

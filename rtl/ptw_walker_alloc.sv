@@ -20,6 +20,8 @@ module ptw_walker_alloc
   input  logic [WALKER_ID_BITS-1:0] release_walker,
   input  logic retry_valid,
   input  logic [WALKER_ID_BITS-1:0] retry_walker,
+  input  logic retry_piece,
+  input  logic [8:0] retry_page,
   // invalidation
   input  logic inv_start,
   input  logic inv_active,
@@ -39,12 +41,15 @@ module ptw_walker_alloc
   input  walk_key_t [WALKERS-1:0] walker_key,
   input  logic [WALKERS-1:0] walker_accepting,
   input  logic [WALKERS-1:0] walker_free,
+  input  logic [WALKERS-1:0] walker_idle,
   // walker commands
   output logic [WALKERS-1:0] walker_start,
   output logic [WALKERS-1:0] walker_restart,
   output logic [WALKERS-1:0] walker_attach,
   output logic [WALKERS-1:0] walker_release,
   output walk_key_t start_key,
+  output logic [8:0] start_walk_low,
+  output logic start_piece,
   output logic start_context_valid,
   output logic [PAGE_BITS-1:0] start_guest_root,
   output logic [PAGE_BITS-1:0] start_host_root,
@@ -93,6 +98,10 @@ module ptw_walker_alloc
   logic retry_pending;
   logic [WALKER_ID_BITS-1:0] retry_index;
   logic retry_cycle;
+  logic retry_idle;
+  logic retry_walker_idle;
+  logic retry_piece_walk;
+  logic [8:0] retry_walk_low;
   walk_key_t retry_key;
   walk_key_t retry_key_next;
   logic [CONTEXTS-1:0] retry_match;
@@ -196,11 +205,21 @@ module ptw_walker_alloc
   end
 
   // Retry in three steps: take the walker's key, look up its context, restart the walker
+  // A piece walk is a retry that keeps the walker's key and walks another 4 KB page of its 2 MB page.
   always_comb begin
     retry_key_next = '0;
     for (int i = 0; i < WALKERS; i++) begin
       if (retry_walker == WALKER_ID_BITS'(i)) begin
         retry_key_next = walker_key[i];
+      end
+    end
+  end
+
+  always_comb begin
+    retry_walker_idle = 1'b0;
+    for (int i = 0; i < WALKERS; i++) begin
+      if (retry_index == WALKER_ID_BITS'(i)) begin
+        retry_walker_idle = walker_idle[i];
       end
     end
   end
@@ -226,13 +245,20 @@ module ptw_walker_alloc
   always_ff @(posedge clk) begin
     if (retry_valid) begin
       retry_key <= retry_key_next;
+      retry_piece_walk <= retry_piece;
+      retry_walk_low <= retry_piece ? retry_page : retry_key_next.vpn[8:0];
     end
     if (retry_lookup) begin
       retry_match <= ctx_lookup_match;
     end
+    retry_idle <= retry_walker_idle;
   end
 
-  assign retry_cycle = retry_pending && !inv_block;
+  // Hold the restart until the walker is idle
+  // A piece walk follows the completion of the walk before it by a few cycles, when that walk can still
+  // wait for the grant of its nested TLB fill. A held walker stays idle once it is, so the registered
+  // look is safe.
+  assign retry_cycle = retry_pending && retry_idle && !inv_block;
 
   // Context lookup of the key that enters the head register, or of a retried walk
   assign head_source_vmid = (ring_count != 5'd0) ? ring_head.key.vmid : miss_req.key.vmid;
@@ -243,6 +269,8 @@ module ptw_walker_alloc
   // Roots of the walk that starts
   assign ctx_read_match = retry_cycle ? retry_match : head_match;
   assign start_key = retry_cycle ? retry_key : head.key;
+  assign start_walk_low = retry_cycle ? retry_walk_low : head.key.vpn[8:0];
+  assign start_piece = retry_cycle && retry_piece_walk;
   assign start_context_valid = ctx_read_hit;
   assign start_guest_root = ctx_read_guest_root;
   assign start_host_root = ctx_read_host_root;
