@@ -1882,6 +1882,38 @@ module datolite_ptw_tb;
     end
   endtask
 
+  // After an invalidation empties the region table, a 2 MB walk on one stream refills it, and every span of that
+  // region on any stream is then cut at 2 MB, whatever order the streams come in
+  task automatic check_region_refill(int space, logic [47:0] region);
+    logic [47:0] first;
+    int order [6];
+    report::info("region table refilled by a walk on each stream, then spans of the region on the other streams");
+    order = '{3, 2, 1, 1, 2, 3};
+    for (int k = 0; k < 4; k++) begin
+      first = region + 48'(64'h1_0000 * k);
+      invalidate_space_page(CMD_INV_VMID, space);
+      push(reference::make_descriptor(first, space, 2'(k), 1'b0, 64, 1, 0));
+      wait_idle();
+      for (int i = 0; i < 6; i++) begin
+        logic [47:0] address;
+        longint spans_before;
+        longint cut_before;
+        longint start;
+        address = first + 48'(64'h2000 * i + 64'h800);
+        spans_before = u_scoreboard.spans;
+        cut_before = u_scoreboard.cut_2m_spans;
+        start = cycle;
+        push(reference::make_descriptor(address, space, 2'(k + order[i]), 1'(i % 2), 6144, 1, 0));
+        wait_idle();
+        if (u_scoreboard.spans - spans_before != 1 || u_scoreboard.cut_2m_spans - cut_before != 1)
+          report::fail($sformatf("region walked on stream %0d, then 6144 bytes at %h on stream %0d from cycle %0d %s",
+                                 k, address, (k + order[i]) % 4, start,
+                                 $sformatf("left as %0d spans with %0d cut at 2 MB, expected one span cut at 2 MB",
+                                           u_scoreboard.spans - spans_before, u_scoreboard.cut_2m_spans - cut_before)));
+      end
+    end
+  endtask
+
   task automatic test_invalidation();
     int space_a;
     int space_b;
@@ -1985,6 +2017,16 @@ module datolite_ptw_tb;
       wait_idle();
       push(row(space_a, 2'd2, 1'b0, target, 128));
       wait_idle();
+    end
+
+    // region table refilled after each command and probed from the other streams
+    begin
+      int space_r;
+      space_r = new_space(16'h0073, 16'h0001);
+      reference::map_region(space_r, 27'h600, 1'b1, 1'b1);
+      set_context(10, space_r);
+      sync_reference(reference::epoch);
+      check_region_refill(space_r, {27'h600, 21'd0});
     end
   endtask
 
