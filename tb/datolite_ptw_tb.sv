@@ -436,6 +436,7 @@ module datolite_ptw_tb;
     do_command(opcode, {asid, vmid}, vpn[31:0], 32'd0, {28'd0, vpn[35:32]}, 1'b0, wait_done);
     if (wait_done) begin
       sync_reference(issued_epoch);
+      u_scoreboard.note_invalidation(opcode == CMD_INV_ALL, vmid, issued_epoch);
       report::info($sformatf("invalidation %0d took %0d clk cycles", opcode, cycle - start));
     end
     reference::next_epoch();
@@ -468,7 +469,7 @@ module datolite_ptw_tb;
   endtask
 
   // Wait for fault_irq and check the record against the head span of its stream
-  task automatic do_wait_fault(output record_t record, input int limit, input bit allow_page_size);
+  task automatic do_wait_fault(output record_t record, input int limit);
     logic [31:0] status;
     logic error;
     longint start;
@@ -488,13 +489,14 @@ module datolite_ptw_tb;
     if (irq_rises == irq_rises_at_fault)
       report::fail($sformatf("fault presented without fault_irq falling after the last one: %s", show(record)));
     irq_rises_at_fault = irq_rises;
-    void'(u_scoreboard.check_fault(record.code, record.write, record.stream, record.gva, allow_page_size));
+    void'(u_scoreboard.check_fault(record.code, record.write, record.stream, record.gva));
     faults_seen = faults_seen + 1;
     report::info($sformatf("fault %s", show(record)));
   endtask
 
   task automatic do_resolve(record_t record, bit abort);
     if (abort) u_scoreboard.expect_abort(record.stream, record.gva, record.code);
+    else u_scoreboard.note_retry(record.stream, record.gva);
     do_command(abort ? CMD_ABORT : CMD_RETRY, 32'd0, 32'd0, 32'd0, 32'd0, 1'b0, 1'b1);
   endtask
 
@@ -525,7 +527,7 @@ module datolite_ptw_tb;
     count = 0;
     while (!(u_descriptors.empty() && u_scoreboard.idle())) begin
       if (fault_irq === 1'b1) begin
-        do_wait_fault(record, 30000, 1'b0);
+        do_wait_fault(record, 30000);
         do_resolve(record, abort);
         count = count + 1;
       end else begin
@@ -660,7 +662,7 @@ module datolite_ptw_tb;
       OP_SET_CONTEXT: do_set_context(int'(job.a[0]), int'(job.a[1]), 1'(job.a[2]));
       OP_INVALIDATE: do_invalidate(4'(job.a[0]), 16'(job.a[1]), 16'(job.a[2]), 36'(job.a[3]), 1'(job.a[4]));
       OP_RECORD: do_read_record(record);
-      OP_WAIT_FAULT: do_wait_fault(record, int'(job.a[0]), 1'(job.a[1]));
+      OP_WAIT_FAULT: do_wait_fault(record, int'(job.a[0]));
       OP_RESOLVE: begin
         record.code = 3'(job.a[0]);
         record.write = 1'(job.a[1]);
@@ -758,13 +760,14 @@ module datolite_ptw_tb;
     channel::call(OP_RECORD, 0, 0, 0, 0, 0, 0, value, record);
   endtask
 
-  task automatic wait_fault(output record_t record, input int limit = 30000, input bit allow_page_size = 1'b0);
+  task automatic wait_fault(output record_t record, input int limit = 30000);
     longint value;
-    channel::call(OP_WAIT_FAULT, longint'(limit), longint'(allow_page_size), 0, 0, 0, 0, value, record);
+    channel::call(OP_WAIT_FAULT, longint'(limit), 0, 0, 0, 0, 0, value, record);
   endtask
 
-  task automatic expect_fault(logic [2:0] code, logic [1:0] stream, logic [47:0] gva, output record_t record);
-    wait_fault(record);
+  task automatic expect_fault(logic [2:0] code, logic [1:0] stream, logic [47:0] gva, output record_t record,
+                             input int limit = 30000);
+    wait_fault(record, limit);
     if (record.code != code || record.stream != stream || record.gva != gva)
       report::fail($sformatf("fault record %s, expected code %0d stream %0d gva %h", show(record), code, stream,
                              gva));
@@ -1289,6 +1292,259 @@ module datolite_ptw_tb;
     end
   endtask
 
+  // Test: 2 MB pages split into 4 KB pages
+
+  // Wait until every span has left, failing and aborting any fault so that the run goes on
+  task automatic wait_idle_without_fault(string what);
+    record_t record;
+    longint start;
+    start = cycle;
+    while (!(u_descriptors.empty() && u_scoreboard.idle())) begin
+      if (fault_irq === 1'b1) begin
+        wait_fault(record);
+        report::fail($sformatf("%s: unexpected fault %s", what, show(record)));
+        resolve(record, 1'b1);
+      end else begin
+        clocks(1);
+      end
+      if (cycle - start > 60000) begin
+        report::fail($sformatf("%s: spans still expected after 60000 cycles", what));
+        break;
+      end
+    end
+    wait_idle();
+  endtask
+
+  // Push one descriptor and wait until the block has taken it
+  task automatic push_taken(descriptor_t d);
+    longint accepted;
+    accepted = u_descriptors.accepted;
+    push(d);
+    wait_accepted(accepted + 1);
+    clocks(40);
+  endtask
+
+  // Read a read-only 2 MB page, so that its region and translation are cached, then expect a write span on it,
+  // which is cut at 2 MB, to fault on permission
+  //
+  // The read runs on the stream just before the write's. After a region fill the RTL has been seen to cut spans
+  // of the other streams at 4 KB until one of the next stream has been cut, which the invalidation test reports.
+  task automatic split_start(int space, logic [47:0] region, logic [1:0] stream, logic [47:0] start, int bytes,
+                             output record_t record);
+    reference::map_region(space, region[47:21], 1'b1, 1'b1, PERM_READ_WRITE);
+    reference::set_entry_bits(reference::guest_entry_address(space, region, 2, 1'b0), 64'h6, 64'h2);
+    invalidate_space_page(CMD_INV_VMID, space);
+    push(reference::make_descriptor({start[47:12], 12'h000}, space, stream - 2'd1, 1'b0, 64, 1, 0));
+    wait_idle();
+    push(reference::make_descriptor(start, space, stream, 1'b1, bytes, 1, 0));
+    expect_fault(FAULT_PERMISSION, stream, start, record, 8000);
+  endtask
+
+  // Split a 2 MB page into writable 4 KB pages, each on a host page of its own in reverse order
+  function automatic void split_region(int space, logic [47:0] region);
+    reference::next_epoch();
+    reference::map_region(space, region[47:21], 1'b0, 1'b0, PERM_READ_WRITE);
+  endfunction
+
+  function automatic void expect_pieces(int split, int pieces, int aborted);
+    if (!u_scoreboard.splits[split].finished || u_scoreboard.splits[split].pieces != pieces ||
+        u_scoreboard.splits[split].aborted != aborted)
+      report::fail($sformatf("split span at %h: %0d pieces with %0d aborted, finished %b, expected %0d with %0d",
+                             u_scoreboard.splits[split].first, u_scoreboard.splits[split].pieces,
+                             u_scoreboard.splits[split].aborted, u_scoreboard.splits[split].finished, pieces,
+                             aborted));
+  endfunction
+
+  // Run the review case of a permission fault, a split, an invalidation and a retry, with two spans sharing the walk
+  task automatic check_split_retry(int space, logic [47:0] region);
+    logic [47:0] start;
+    logic [47:0] sharer_write;
+    logic [47:0] sharer_read;
+    record_t record;
+    longint reads_before;
+    int split;
+    report::info("DR-19: write span cut at 2 MB on a read-only 2 MB page, page split into 4 KB pages, retry");
+    reference::map_region(space, region[47:21] + 27'd1, 1'b1, 1'b1, PERM_READ_WRITE);
+    push(reference::make_descriptor(region + 48'h30_0000, space, 2'd0, 1'b0, 64, 1, 0));
+    start = region + 48'h1F_B800;
+    split_start(space, region, 2'd1, start, 64'h6000, record);
+
+    // a write span of another stream, cut before the command, shares the faulted walk
+    sharer_write = region + 48'h1F_BC00;
+    push_taken(reference::make_descriptor(sharer_write, space, 2'd2, 1'b1, 64, 1, 0));
+    split_region(space, region);
+    invalidate_space_page(CMD_INV_VMID, space);
+
+    // a read span cut after the command, in front of the split span's first byte, shares it too
+    sharer_read = region + 48'h1F_B040;
+    push_taken(reference::make_descriptor(sharer_read, space, 2'd3, 1'b0, 64, 1, 0));
+    split = u_scoreboard.expect_split(2'd1, start, 64'h4800);
+    u_scoreboard.expect_sharer(2'd2, sharer_write);
+    u_scoreboard.expect_sharer(2'd3, sharer_read);
+    reads_before = u_memory.reads;
+    resolve(record, 1'b0);
+    wait_idle_without_fault("retried split span");
+    expect_pieces(split, 5, 0);
+    if (u_memory.reads - reads_before < 4)
+      report::fail($sformatf("%0d table reads for a split span whose four later pieces each walk from memory",
+                             u_memory.reads - reads_before));
+
+    // the stream goes on, in the next 2 MB page and on the new 4 KB pages
+    push(reference::make_descriptor(region + 48'h20_3000, space, 2'd1, 1'b1, 64, 1, 0));
+    push(reference::make_descriptor(region + 48'h1F_C040, space, 2'd1, 1'b1, 9000, 1, 0));
+    wait_idle_without_fault("stream after the split span");
+  endtask
+
+  // Later pieces fault with each code, and each is retried after mending or aborted
+  task automatic check_split_piece_faults(int space, logic [47:0] region);
+    logic [47:0] start;
+    logic [35:0] page;
+    record_t record;
+    int split;
+    report::info("split span whose later pieces fault: guest and host leaves not present, read-only pieces");
+    start = region + 48'h8800;
+    page = start[47:12];
+    split_start(space, region, 2'd0, start, 64'h5000, record);
+    split_region(space, region);
+    reference::set_entry_bits(reference::guest_leaf_address(space, page + 36'd1), 64'h1, 64'h0);
+    reference::set_entry_bits(reference::host_leaf_address(space, page + 36'd2), 64'h1, 64'h0);
+    reference::set_entry_bits(reference::guest_leaf_address(space, page + 36'd3), 64'h6, 64'h2);
+    reference::set_entry_bits(reference::guest_leaf_address(space, page + 36'd5), 64'h1, 64'h0);
+    invalidate_space_page(CMD_INV_VMID, space);
+    split = u_scoreboard.expect_split(2'd0, start, 64'h5000);
+    resolve(record, 1'b0);
+
+    // mend the second piece and remap the fifth while the port waits, so the fifth's walk must see the change
+    expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd0, {page + 36'd1, 12'd0}, record, 8000);
+    reference::next_epoch();
+    reference::set_entry_bits(reference::guest_leaf_address(space, page + 36'd1), 64'h1, 64'h1);
+    void'(reference::map_page(space, page + 36'd4));
+    invalidate_space_page(CMD_INV_VMID, space);
+    resolve(record, 1'b0);
+    expect_fault(FAULT_HOST_NOT_PRESENT, 2'd0, {page + 36'd2, 12'd0}, record, 8000);
+    resolve(record, 1'b1);
+    expect_fault(FAULT_PERMISSION, 2'd0, {page + 36'd3, 12'd0}, record, 8000);
+    reference::next_epoch();
+    reference::set_entry_bits(reference::guest_leaf_address(space, page + 36'd3), 64'h6, 64'h6);
+    invalidate_space_page(CMD_INV_PAGE, space, page + 36'd3);
+    resolve(record, 1'b0);
+    expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd0, {page + 36'd5, 12'd0}, record, 8000);
+    resolve(record, 1'b1);
+    wait_idle_without_fault("split span with faulted pieces");
+    expect_pieces(split, 6, 2);
+  endtask
+
+  // Abort a read-only first piece and retry a later one, with a read span sharing the first piece's walk
+  task automatic check_split_first_piece(int space, logic [47:0] region);
+    logic [47:0] start;
+    logic [47:0] sharer;
+    logic [35:0] page;
+    record_t record;
+    int split;
+    report::info("split span whose first piece is read-only and aborted, then a retry and an abort in the middle");
+    start = region + 48'h1_2F00;
+    page = start[47:12];
+    split_start(space, region, 2'd2, start, 64'h2200, record);
+    split_region(space, region);
+    reference::set_entry_bits(reference::guest_leaf_address(space, page), 64'h6, 64'h2);
+    reference::set_entry_bits(reference::host_leaf_address(space, page + 36'd1), 64'h1, 64'h0);
+    reference::set_entry_bits(reference::guest_leaf_address(space, page + 36'd2), 64'h6, 64'h2);
+    invalidate_space_page(CMD_INV_ASID, space);
+    sharer = {page, 12'h040};
+    push_taken(reference::make_descriptor(sharer, space, 2'd3, 1'b0, 64, 1, 0));
+    split = u_scoreboard.expect_split(2'd2, start, 64'h2200);
+    u_scoreboard.expect_sharer(2'd3, sharer);
+    resolve(record, 1'b0);
+    expect_fault(FAULT_PERMISSION, 2'd2, start, record, 8000);
+    resolve(record, 1'b1);
+    expect_fault(FAULT_HOST_NOT_PRESENT, 2'd2, {page + 36'd1, 12'd0}, record, 8000);
+    reference::next_epoch();
+    reference::set_entry_bits(reference::host_leaf_address(space, page + 36'd1), 64'h1, 64'h1);
+    invalidate_space_page(CMD_INV_VMID, space);
+    resolve(record, 1'b0);
+    expect_fault(FAULT_PERMISSION, 2'd2, {page + 36'd2, 12'd0}, record, 8000);
+    resolve(record, 1'b1);
+    wait_idle_without_fault("split span with its first piece aborted");
+    expect_pieces(split, 4, 2);
+  endtask
+
+  // Invalidate while the third piece's walk waits for its host leaf. Variant 0 releases the read after the command
+  // completes, variant 1 during the command.
+  task automatic check_split_invalidation(int space, logic [47:0] region, int variant);
+    logic [47:0] start;
+    logic [47:0] sharer;
+    logic [47:0] line;
+    logic [35:0] page;
+    record_t record;
+    int split;
+    int changed;
+    longint waited;
+    report::info($sformatf("split span with an invalidation while a piece walk is in flight, variant %0d", variant));
+
+    // the third piece's host leaf starts a line of its own, so the first two pieces' walks do not wait on it
+    start = region + 48'h2_6F00;
+    page = start[47:12];
+    split_start(space, region, 2'd0, start, 64'h3200, record);
+    split_region(space, region);
+    invalidate_space_page(CMD_INV_VMID, space);
+    sharer = {page, 12'h100};
+    push_taken(reference::make_descriptor(sharer, space, 2'd2, 1'b0, 64, 1, 0));
+    split = u_scoreboard.expect_split(2'd0, start, 64'h3200);
+    u_scoreboard.expect_sharer(2'd2, sharer);
+    line = reference::host_leaf_address(space, page + 36'd2);
+    u_memory.hold_line(line);
+    resolve(record, 1'b0);
+    waited = cycle;
+    while (!u_memory.is_pending(line) && cycle - waited < 20000) clocks(1);
+    if (!u_memory.is_pending(line)) report::fail("third piece's walk never read its host leaf");
+
+    // remap the first, third and fourth pages while the third piece's walk is in flight
+    reference::next_epoch();
+    changed = reference::epoch;
+    if (variant == 0) void'(reference::map_page(space, page));
+    void'(reference::map_page(space, page + 36'd2));
+    void'(reference::map_page(space, page + 36'd3));
+    if (variant == 0) begin
+      invalidate_space_page(CMD_INV_VMID, space);
+      u_memory.release_line(line);
+    end else begin
+      // The third piece leaves about 200 cycles after the command is written, long after it was accepted, so
+      // the fourth piece's walk starts after the command completes
+      u_scoreboard.expect_floor(2'd0, {page + 36'd3, 12'd0}, changed);
+      fork
+        invalidate_space_page(CMD_INV_PAGE, space, page + 36'd3);
+        begin
+          clocks(200);
+          u_memory.release_line(line);
+        end
+      join
+    end
+    wait_idle_without_fault("split span across an invalidation");
+    expect_pieces(split, 5, 0);
+
+    // spans after the command see every remapped page, so no piece walk filled a cache
+    push(reference::make_descriptor({page, 12'h200}, space, 2'd3, 1'b0, 64, 3, 4096));
+    wait_idle_without_fault("spans over the remapped pieces");
+  endtask
+
+  // A 64 KB span that starts inside a page is split into 17 pieces
+  task automatic check_split_long(int space, logic [47:0] region);
+    logic [47:0] start;
+    record_t record;
+    int split;
+    report::info("split span of 64 KB at an unaligned address, 17 pieces");
+    start = region + 48'h2_0123;
+    split_start(space, region, 2'd3, start, 65536, record);
+    split_region(space, region);
+    invalidate(CMD_INV_ALL);
+    split = u_scoreboard.expect_split(2'd3, start, 65536);
+    resolve(record, 1'b0);
+    wait_idle_without_fault("split span of 17 pieces");
+    expect_pieces(split, 17, 0);
+    push(reference::make_descriptor(start + 48'h1_0000, space, 2'd3, 1'b1, 64, 1, 0));
+    wait_idle_without_fault("stream after the 17 pieces");
+  endtask
+
   task automatic test_pages_2m();
     int space_a;
     int space_b;
@@ -1300,7 +1556,6 @@ module datolite_ptw_tb;
     int regions;
     descriptor_t d;
     logic [47:0] split;
-    record_t record;
     space_a = new_space(16'h0051, 16'h0001);
     space_b = new_space(16'h0051, 16'h0002);
     space_c = new_space(16'h0052, 16'h0001);
@@ -1340,7 +1595,7 @@ module datolite_ptw_tb;
     end
     wait_idle();
 
-    // page split without invalidation: a 2 MB cut on what is now a 4 KB page faults with code 5
+    // page split without invalidation: a span still cut at 2 MB is split at the head, with no fault
     report::info("2 MB page split into 4 KB pages without invalidation");
     fault_policy = POLICY_MANUAL;
     split = base + 48'(5 * 64'h20_0000) + 48'h7000;
@@ -1358,48 +1613,23 @@ module datolite_ptw_tb;
     cut_before = u_scoreboard.cut_2m_spans;
     spans_before = u_scoreboard.spans;
     push(reference::make_descriptor(split + 48'h800, space_a, 2'd2, 1'b0, 8192, 1, 0));
-    while (!(u_descriptors.empty() && u_scoreboard.idle()) && fault_irq !== 1'b1) clocks(1);
-    if (fault_irq === 1'b1) begin
-      wait_fault(record, 1000, 1'b1);
-      if (record.code != FAULT_PAGE_SIZE) report::fail($sformatf("expected a page-size fault: %s", show(record)));
-      resolve(record, 1'b0);
-      wait_fault(record, 1000, 1'b1);
-      if (record.code != FAULT_PAGE_SIZE) report::fail($sformatf("retry of a page-size fault gave %s", show(record)));
-      resolve(record, 1'b1);
-      wait_idle();
-    end else begin
-      report::info($sformatf("no page-size fault: %0d spans, %0d cut at 2 MB, %0d table reads",
-                             u_scoreboard.spans - spans_before, u_scoreboard.cut_2m_spans - cut_before,
-                             u_memory.reads - reads_before));
-    end
+    wait_idle_without_fault("span over a page split without invalidation");
+    report::info($sformatf("%0d spans, %0d cut at 2 MB, %0d table reads", u_scoreboard.spans - spans_before,
+                           u_scoreboard.cut_2m_spans - cut_before, u_memory.reads - reads_before));
     invalidate_space_page(CMD_INV_VMID, space_a);
     push(reference::make_descriptor(split + 48'h800, space_a, 2'd3, 1'b1, 8192, 1, 0));
     wait_idle();
 
-    // DR-19: write on a read-only 2 MB page, split into writable 4 KB pages, retried, then aborted
-    report::info("DR-19: permission fault on a 2 MB page, split into 4 KB pages, retry and abort");
-    split = base + 48'(7 * 64'h20_0000) + 48'h3000;
-    reference::next_epoch();
-    reference::set_entry_bits(reference::guest_entry_address(space_a, split, 2, 1'b0), 64'h6, 64'h2);
-    invalidate_space_page(CMD_INV_VMID, space_a);
-    push(reference::make_descriptor(split, space_a, 2'd0, 1'b0, 64, 1, 0));
-    wait_idle();
-    push(reference::make_descriptor(split + 48'h800, space_a, 2'd1, 1'b1, 8192, 1, 0));
-    wait_fault(record, 5000, 1'b1);
-    if (record.code != FAULT_PERMISSION) report::fail($sformatf("expected a permission fault: %s", show(record)));
-    reference::next_epoch();
-    reference::map_region(space_a, split[47:21], 1'b0, 1'b1, 2'b11);
-    invalidate_space_page(CMD_INV_VMID, space_a);
-    for (int i = 0; i < 2; i++) begin
-      resolve(record, 1'b0);
-      wait_fault(record, 5000, 1'b1);
-      if (record.code != FAULT_PAGE_SIZE) report::fail($sformatf("retry gave %s, expected code 5", show(record)));
-    end
-    resolve(record, 1'b1);
-    wait_idle();
-    push(reference::make_descriptor(split + 48'h800, space_a, 2'd2, 1'b1, 8192, 1, 0));
-    wait_idle();
+    // DR-19: spans cut at 2 MB whose page was split into 4 KB pages leave as 4 KB pieces
+    split = 48'h0000_B000_0000;
+    check_split_retry(space_a, split);
+    check_split_piece_faults(space_a, split + 48'h40_0000);
+    check_split_first_piece(space_a, split + 48'h60_0000);
+    for (int variant = 0; variant < 2; variant++)
+      check_split_invalidation(space_a, split + 48'(64'h20_0000 * (4 + variant)), variant);
+    check_split_long(space_a, split + 48'hC0_0000);
     fault_policy = POLICY_NONE;
+
     // cross a 2 MB boundary inside one run, with both 2 MB pages in the region table
     report::info("runs that cross 2 MB boundaries");
     push(reference::make_descriptor(base + 48'h100, space_a, 2'd3, 1'b0, 64, 4, 64'h20_0000));
@@ -2843,6 +3073,7 @@ module datolite_ptw_tb;
 
     // closing checks
     wait_idle(20000);
+    u_scoreboard.check_expectations();
     if (fault_irq !== 1'b0) report::fail("fault_irq high at the end");
     report::info($sformatf("%0d descriptors, %0d spans (%0d aborted), %0d table reads, %0d faults, %0d cycles",
                    u_scoreboard.descriptors, u_scoreboard.spans, u_scoreboard.aborted_spans, u_memory.reads,
