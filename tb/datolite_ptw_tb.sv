@@ -1375,7 +1375,7 @@ module datolite_ptw_tb;
     split_region(space, region);
     invalidate_space_page(CMD_INV_VMID, space);
 
-    // a read span cut after the command, in front of the split span's first byte, shares it too
+    // a read span of the first page cut after the command leaves after the pieces with the first piece's page
     sharer_read = region + 48'h1F_B040;
     push_taken(reference::make_descriptor(sharer_read, space, 2'd3, 1'b0, 64, 1, 0));
     split = u_scoreboard.expect_split(2'd1, start, 64'h4800);
@@ -1434,28 +1434,36 @@ module datolite_ptw_tb;
     expect_pieces(split, 6, 2);
   endtask
 
-  // Abort a read-only first piece and retry a later one, with a read span sharing the first piece's walk
+  // Fault the first piece on permission, retry it into a walk fault and abort it, which also aborts the write span
+  // that shares its walk, then retry a later piece and abort another
   task automatic check_split_first_piece(int space, logic [47:0] region);
     logic [47:0] start;
     logic [47:0] sharer;
     logic [35:0] page;
     record_t record;
     int split;
-    report::info("split span whose first piece is read-only and aborted, then a retry and an abort in the middle");
+    report::info("split span whose first piece faults on permission, then on its walk, and is aborted with its sharer");
     start = region + 48'h1_2F00;
     page = start[47:12];
     split_start(space, region, 2'd2, start, 64'h2200, record);
+    sharer = {page, 12'h040};
+    push_taken(reference::make_descriptor(sharer, space, 2'd3, 1'b1, 64, 1, 0));
     split_region(space, region);
     reference::set_entry_bits(reference::guest_leaf_address(space, page), 64'h6, 64'h2);
     reference::set_entry_bits(reference::host_leaf_address(space, page + 36'd1), 64'h1, 64'h0);
     reference::set_entry_bits(reference::guest_leaf_address(space, page + 36'd2), 64'h6, 64'h2);
     invalidate_space_page(CMD_INV_ASID, space);
-    sharer = {page, 12'h040};
-    push_taken(reference::make_descriptor(sharer, space, 2'd3, 1'b0, 64, 1, 0));
     split = u_scoreboard.expect_split(2'd2, start, 64'h2200);
-    u_scoreboard.expect_sharer(2'd3, sharer);
+    u_scoreboard.expect_sharer(2'd3, sharer, 1'b1);
     resolve(record, 1'b0);
     expect_fault(FAULT_PERMISSION, 2'd2, start, record, 8000);
+
+    // the first piece's walk itself faults on the retry
+    reference::next_epoch();
+    reference::set_entry_bits(reference::guest_leaf_address(space, page), 64'h1, 64'h0);
+    invalidate_space_page(CMD_INV_PAGE, space, page);
+    resolve(record, 1'b0);
+    expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd2, start, record, 8000);
     resolve(record, 1'b1);
     expect_fault(FAULT_HOST_NOT_PRESENT, 2'd2, {page + 36'd1, 12'd0}, record, 8000);
     reference::next_epoch();
@@ -1485,10 +1493,12 @@ module datolite_ptw_tb;
     start = region + 48'h2_6F00;
     page = start[47:12];
     split_start(space, region, 2'd0, start, 64'h3200, record);
+
+    // a write span of the first page, cut before the command, shares the walk and must keep its translation
+    sharer = {page, 12'h100};
+    push_taken(reference::make_descriptor(sharer, space, 2'd2, 1'b1, 64, 1, 0));
     split_region(space, region);
     invalidate_space_page(CMD_INV_VMID, space);
-    sharer = {page, 12'h100};
-    push_taken(reference::make_descriptor(sharer, space, 2'd2, 1'b0, 64, 1, 0));
     split = u_scoreboard.expect_split(2'd0, start, 64'h3200);
     u_scoreboard.expect_sharer(2'd2, sharer);
     line = reference::host_leaf_address(space, page + 36'd2);
@@ -1527,20 +1537,23 @@ module datolite_ptw_tb;
     wait_idle_without_fault("spans over the remapped pieces");
   endtask
 
-  // A 64 KB span that starts inside a page is split into 17 pieces
+  // Split a 64 KB span that starts inside a page into 17 pieces, the first read-only and aborted
   task automatic check_split_long(int space, logic [47:0] region);
     logic [47:0] start;
     record_t record;
     int split;
-    report::info("split span of 64 KB at an unaligned address, 17 pieces");
+    report::info("split span of 64 KB at an unaligned address, 17 pieces, the first aborted on permission");
     start = region + 48'h2_0123;
     split_start(space, region, 2'd3, start, 65536, record);
     split_region(space, region);
+    reference::set_entry_bits(reference::guest_leaf_address(space, start[47:12]), 64'h6, 64'h2);
     invalidate(CMD_INV_ALL);
     split = u_scoreboard.expect_split(2'd3, start, 65536);
     resolve(record, 1'b0);
+    expect_fault(FAULT_PERMISSION, 2'd3, start, record, 8000);
+    resolve(record, 1'b1);
     wait_idle_without_fault("split span of 17 pieces");
-    expect_pieces(split, 17, 0);
+    expect_pieces(split, 17, 1);
     push(reference::make_descriptor(start + 48'h1_0000, space, 2'd3, 1'b1, 64, 1, 0));
     wait_idle_without_fault("stream after the 17 pieces");
   endtask

@@ -46,6 +46,7 @@ module ptw_tb_scoreboard (
     logic [1:0] stream;
     logic [47:0] gva;
     int split;
+    bit aborted;
   } sharer_t;
 
   // settings written by the tests
@@ -151,12 +152,14 @@ module ptw_tb_scoreboard (
     return splits.size() - 1;
   endfunction
 
-  // Declare a span that shares the walk of the last declared split's first piece
-  function automatic void expect_sharer(logic [1:0] stream, logic [47:0] gva);
+  // Declare a span that shares the walk of the last declared split's first piece, and whether an abort of that
+  // walk aborts it
+  function automatic void expect_sharer(logic [1:0] stream, logic [47:0] gva, bit aborted = 1'b0);
     sharer_t entry;
     entry.stream = stream;
     entry.gva = gva;
     entry.split = splits.size() - 1;
+    entry.aborted = aborted;
     sharers.push_back(entry);
   endfunction
 
@@ -394,10 +397,10 @@ module ptw_tb_scoreboard (
       if (!splits[split].finished)
         report::fail($sformatf("span sharing the walk of the split span at %h left before its last piece: %s",
                                splits[split].first, describe(s)));
-      if (s.aborted)
-        report::fail($sformatf("span sharing the walk of the split span at %h left aborted: %s", splits[split].first,
-                               describe(s)));
-      else if (splits[split].first_translated && s.hpa != {splits[split].first_page, s.gva[11:0]})
+      if (s.aborted != sharers[i].aborted)
+        report::fail($sformatf("span sharing the walk of the split span at %h left with aborted %b, expected %b: %s",
+                               splits[split].first, s.aborted, sharers[i].aborted, describe(s)));
+      else if (!s.aborted && splits[split].first_translated && s.hpa != {splits[split].first_page, s.gva[11:0]})
         report::fail($sformatf("span sharing the walk of the split span at %h: hpa %h, the first piece's page %h",
                                splits[split].first, s.hpa, splits[split].first_page));
       sharers.delete(i);
