@@ -1365,7 +1365,6 @@ module datolite_ptw_tb;
     int split;
     report::info("DR-19: write span cut at 2 MB on a read-only 2 MB page, page split into 4 KB pages, retry");
     reference::map_region(space, region[47:21] + 27'd1, 1'b1, 1'b1, PERM_READ_WRITE);
-    push(reference::make_descriptor(region + 48'h30_0000, space, 2'd0, 1'b0, 64, 1, 0));
     start = region + 48'h1F_B800;
     split_start(space, region, 2'd1, start, 64'h6000, record);
 
