@@ -190,7 +190,7 @@ Each stream buffers two descriptors beside the one it is cutting, and processes 
 Spans
 -----
 
-Each run is cut into spans. A span never crosses a 4 KB boundary, unless the region table holds a 2 MB translation of the run's context and 2 MB region when the span is cut, in which case it never crosses a 2 MB boundary. Every span is translated separately, and it leaves the block on the span port with its host physical address.
+Each run is cut into spans. A span never crosses a 4 KB boundary, unless it is cut at 2 MB boundaries, in which case it never crosses a 2 MB boundary. A run is cut at 2 MB boundaries, up to the first 2 MB boundary inside it, only when the region table held a 2 MB translation of the run's context and first 2 MB region when the block probed the table for that run. The table is probed for each run while the run waits behind the one before it, and the four streams take the probe in turn. The first run of a descriptor that reaches an idle stream is therefore often cut at 4 KB boundaries, and a run keeps the answer of a probe made before the table was refilled. Every other span is cut at 4 KB boundaries. Every span is translated separately, and it leaves the block on the span port with its host physical address.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,7 @@ Each run is cut into spans. A span never crosses a 4 KB boundary, unless the reg
      - reserved
      - 0
 
-The spans of one stream leave in the order of their descriptors and addresses. The interleaving of spans from different streams is free. A span that was cut at 2 MB boundaries covers bytes that all lie in one 2 MB page of the host address space, so its ``hpa`` plus its offset gives every byte. The cut a span gets depends on the region table at that moment, so you can see a run cut at 4 KB boundaries inside a 2 MB page. That is correct.
+The spans of one stream leave in the order of their descriptors and addresses. The interleaving of spans from different streams is free. A span that was cut at 2 MB boundaries covers bytes that all lie in one 2 MB page of the host address space, so its ``hpa`` plus its offset gives every byte. The cut a span gets depends on when its run was probed, so you can see a run cut at 4 KB boundaries inside a 2 MB page. That is correct.
 
 While ``span_valid`` is low, ``span_data`` carries no span. Its value is undefined, it can change in any cycle, and in simulation it can read as unknown. Sample it only in a cycle with ``span_valid`` high.
 

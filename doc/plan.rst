@@ -348,7 +348,7 @@ Two ways of one set can hold the same translation. That happens when a span read
 Span cutting
 ~~~~~~~~~~~~
 
-The region table holds 16 entries of VMID, ASID and VA[47:21] in flops, shared by the four streams. A span whose context and 2 MB region match an entry is cut at the next 2 MB boundary, and any other span at the next 4 KB boundary. An entry is written by every 2 MB hit and by every 2 MB walk result that is neither stale nor faulted, and the entries are replaced in turn. Every invalidation command empties the table.
+The region table holds 16 entries of VMID, ASID and VA[47:21] in flops, shared by the four streams. Each run is probed for its first 2 MB region while it waits in its stream's generator. The shared probe serves the streams that have a run waiting in turn, one a cycle, and each answer is kept until the run enters the cutter. When the answer matched, the run's spans up to its first 2 MB boundary are cut at the next 2 MB boundary, and every other span at the next 4 KB boundary. A run that enters the cutter before its probe has answered, as the first run of a descriptor at an idle stream often does, is cut at 4 KB boundaries, which is always correct. An invalidation drops every answer held. An entry is written by every 2 MB hit and by every 2 MB walk result that is neither stale nor faulted, and the entries are replaced in turn. Every invalidation command empties the table.
 
 Walks
 -----
