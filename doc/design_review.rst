@@ -3,7 +3,7 @@ Design review of datolite_ptw
 
 The plan of datolite_ptw was checked against its requirements by working concrete cases through it step by step, with its budgets recomputed. Each row below gives a failing case that the check showed, its severity, the fix now in the Specification of datolite_ptw (or the reason for none), and the testbench run or check that covers it. A testbench run is named by its plusargs. Every bench run named here passes in the sign-off command's bench check at 9 walkers. Figures name the run that gave them.
 
-Rows DR-15 to DR-19 come from a second pass over the fixed plan. DR-19 is still open.
+Rows DR-15 to DR-19 come from a second pass over the fixed plan. Rows DR-20 to DR-28 come from a review of the split at the head (DR-19) made apart from its design, and DR-29 from the testbench written for that change.
 
 .. list-table::
    :header-rows: 0
@@ -115,7 +115,57 @@ Rows DR-15 to DR-19 come from a second pass over the fixed plan. DR-19 is still 
      - The command request from ``hclk`` passes more synchronizer stages (four) than the ``hclk`` reset state (two), so a reset of ``hclk`` alone always clears the handshake first and never issues a command. The handshake stays cleared until both domains acknowledge the reset.
      - ``+test=resets``, with ``hresetn`` pulsed after a completed command and during one, in mid-traffic, and no command run twice.
    * - DR-19
-     - A write span cut at 2 MB faults on permission on a read-only 2 MB page. Software splits the page into writable 4 KB pages, invalidates and retries. The walk returns a 4 KB page, so the span faults with the page-size code on every retry, and only an abort releases the stream.
+     - A write span cut at 2 MB faults on permission on a read-only 2 MB page. Software splits the page into writable 4 KB pages, invalidates and retries. The walk returns a 4 KB page, so the span faulted with the page-size code on every retry, and only an abort released the stream.
      - medium
-     - Open. The Specification of datolite_ptw, section Known limitation, tells software to abort the span and submit the descriptor again. No wrong translation leaves the block.
-     - ``+test=pages_2m``, with the split after a permission fault, a retry that reports the page-size code and an abort that releases the stream.
+     - The head splits such a span into 4 KB pieces, each translated by a walk of its own page (Specification of datolite_ptw, section Split at the head). Code 5 is never reported.
+     - ``+test=pages_2m``, with the split after a permission fault, an invalidation and a retry, and the span leaving as pieces that cover it exactly, each with its own host page.
+   * - DR-20
+     - A piece restart was to go through the retry path, which clears the walker's result-table entry and its stale flag. A span of the first page that shared the walk then waited for good, or the translation cache was filled under the first page's key with a later piece's host page.
+     - high
+     - A piece restart is an operation of its own. It leaves the result-table entry, the key and the dependents count as they are, sets the stale flag and closes merges, and its completion goes to a piece-result register.
+     - ``+test=pages_2m``, with a sharer of the first page, a later piece that faults and is retried, and a later span of the first page.
+   * - DR-21
+     - A piece restart reopened merges on a walker whose first walk had faulted and been aborted, so a new span of the first page attached to it and left aborted with no fault of its own.
+     - high
+     - A walker that has begun a piece walk accepts no merges until it is freed.
+     - ``+test=pages_2m``, with the first piece's walk faulting, an abort, and a new span of the first page that faults on its own.
+   * - DR-22
+     - An aborted piece other than the last released the walker, which a new walk could then take while the split still needed it.
+     - high
+     - A piece other than the last, sent or aborted, keeps the slot at the head, the walker and the dependents count. The count falls once, when the last piece leaves.
+     - ``+test=pages_2m``, with a piece aborted while the other walkers are busy.
+   * - DR-23
+     - Nothing cleared the piece-result register, so a piece could leave with the page of the piece before it.
+     - high
+     - The register is cleared in the cycle in which a piece restart is sent, by the core reset and at the end of memory BIST.
+     - ``+test=pages_2m``, with 17 pieces on scattered host pages.
+   * - DR-24
+     - A piece walk took the key's VA[20:12] for the guest physical page under a 2 MB guest leaf, so with the host page split every later piece got the first piece's page.
+     - high
+     - In a piece walk the piece's VA[20:12] replaces the key's in every walk step.
+     - ``+test=pages_2m``, with a host page split under a 2 MB guest page, and the mirror case.
+   * - DR-25
+     - The interface said that a span that shared the split walk leaves with the shared translation, which is wrong for a span that is itself cut at 2 MB.
+     - medium
+     - A sharer cut at 2 MB is split in its turn at the head, and its first piece takes the shared translation.
+     - ``+test=pages_2m``, with two spans cut at 2 MB on one first page.
+   * - DR-26
+     - Neither text said what happens when a retry inside a split returns a 2 MB page.
+     - medium
+     - Once split, a span leaves in pieces to its end, and a piece on a 2 MB page takes its host address from that page.
+     - ``+test=pages_2m``, with retries onto a 2 MB page of the first and of a later piece.
+   * - DR-27
+     - The piece table gave an aborted piece a host address and left out the reserved bits.
+     - none
+     - The table says that ``hpa`` is zero for an aborted piece and that the reserved bits are 0.
+     - ``+test=pages_2m``, with aborted pieces.
+   * - DR-28
+     - After a split without an invalidation the region entry stays, so every span of the region that is cut at 2 MB splits again, at the cost of a walk for each piece.
+     - none
+     - Software must invalidate after it changes the tables. The pieces are correct, so the block keeps the entry until the next command.
+     - ``+test=pages_2m``, with a split and no invalidation.
+   * - DR-29
+     - The plan said that a span whose region is held in the region table is cut at 2 MB, but the table is probed for each run while it waits, so the first run of a descriptor at an idle stream, or a run probed before a refill, is cut at 4 KB boundaries.
+     - none
+     - The texts now say that a run follows the answer of its own probe. A 4 KB cut is always correct, and it costs spans only.
+     - ``+test=invalidation``, with a refill and, on every stream, a run probed after it that must be cut at 2 MB.
