@@ -34,6 +34,7 @@ FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/timing.tcl flow/picture.tcl
 CTS_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/clocks.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/route.tcl
+ECO_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/eco.tcl
 FINAL_SCRIPTS := flow/settings.tcl flow/final.tcl flow/gds.py flow/picture.tcl
 VIEWS_SCRIPTS := flow/settings.tcl flow/abstract.tcl flow/timing_model.tcl flow/check_views.tcl
 export FUNC_SDC BUMP_MAP
@@ -51,10 +52,10 @@ endef
 # Specification's clock limits in ps, at the slow corner
 CLOCK_INSERTION_LIMIT ?= 380
 CLOCK_SKEW_LIMIT ?= 60
-CLOCK_CHECK_STAGE ?= route
+CLOCK_CHECK_STAGE ?= eco
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place cts route final views clock-check bumps bump-sources ir-report check-floorplan clean-layout FORCE
+.PHONY: synth floorplan place cts route eco final views clock-check bumps bump-sources ir-report check-floorplan clean-layout FORCE
 FORCE:
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -62,6 +63,7 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).gds
 views: $(BUILD)/views/views.rpt
 
@@ -89,8 +91,11 @@ $(STAMPS)/cts.sum: $(BUILD)/place/$(DESIGN).odb FORCE
 $(STAMPS)/route.sum: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,$(STAMPS)/cts.sum $(MODE_SDC) $(ROUTE_SCRIPTS) $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) tools/flow.mk,$(LAYOUT_VERSION))
 
-$(STAMPS)/final.sum: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$(STAMPS)/route.sum $(FINAL_SCRIPTS) tools/flow.mk,$(LAYOUT_VERSION) $(GDS_VERSION))
+$(STAMPS)/eco.sum: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,$(STAMPS)/route.sum $(MODE_SDC) $(ECO_SCRIPTS) tools/flow.mk,$(LAYOUT_VERSION))
+
+$(STAMPS)/final.sum: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$(STAMPS)/eco.sum $(FINAL_SCRIPTS) tools/flow.mk,$(LAYOUT_VERSION) $(GDS_VERSION))
 
 $(STAMPS)/views.sum: $(BUILD)/final/$(DESIGN).gds FORCE
 	$(call stamp,$(STAMPS)/final.sum $(MODE_SDC) $(VIEWS_SCRIPTS) tools/flow.mk,$(LAYOUT_VERSION))
@@ -141,11 +146,18 @@ $(BUILD)/route/$(DESIGN).odb: $(STAMPS)/route.sum
 	@CTS_DB=$(BUILD)/cts/$(DESIGN).odb $(call run_layout,flow/route.tcl,$(@D),route)
 	@grep -h "^route:\|^timing route \|^timing route_global \|GRT-9010" $(@D)/route.log
 
+# Repair on extracted wires at both corners, legalizing and routing only what changed
+$(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco.sum
+	@mkdir -p $(@D)
+	@echo "eco: $(DESIGN)"
+	@ROUTE_DB=$(BUILD)/route/$(DESIGN).odb $(call run_layout,flow/eco.tcl,$(@D),eco)
+	@grep -h "^eco: \|^timing eco" $(@D)/eco.log
+
 # Fill, GDS and picture
 $(BUILD)/final/$(DESIGN).gds: $(STAMPS)/final.sum
 	@mkdir -p $(@D)
 	@echo "final: $(DESIGN)"
-	@ROUTE_DB=$(BUILD)/route/$(DESIGN).odb $(call run_layout,flow/final.tcl,$(@D),final)
+	@ECO_DB=$(BUILD)/eco/$(DESIGN).odb $(call run_layout,flow/final.tcl,$(@D),final)
 	@$(call run_gds,$(@D)/$(DESIGN).def,$(@D)/$(DESIGN).gds)
 	@grep -h "^gds:" $(@D)/$(DESIGN)_gds.log
 	@PICTURE_WIDTH=800 PICTURE_LAYERS="M1 M2 M3" $(call run_picture,$(@D)/$(DESIGN).def,$(@D)/$(DESIGN).png)
@@ -194,7 +206,7 @@ IR_BUMP_MAP ?= $(BUMP_MAP)
 ir-report: $(BUILD)/final/$(DESIGN).gds
 	@mkdir -p $(IR_DIR)
 	@echo "ir-report: $(BUILD)/final/$(DESIGN).odb fed at the bumps of $(IR_BUMP_MAP)"
-	@BUMP_MAP=$(IR_BUMP_MAP) LAYOUT_DB=$(BUILD)/final/$(DESIGN).odb LAYOUT_SPEF=$(BUILD)/route/$(DESIGN).spef IR_POWER_SCALE=$(IR_POWER_SCALE) \
+	@BUMP_MAP=$(IR_BUMP_MAP) LAYOUT_DB=$(BUILD)/final/$(DESIGN).odb LAYOUT_SPEF=$(BUILD)/eco/$(DESIGN).spef IR_POWER_SCALE=$(IR_POWER_SCALE) \
 	IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_MACRO_MW=$(IR_MACRO_MW) IR_ACTIVITY=$(IR_ACTIVITY) \
 	$(call run_layout,flow/ir_report.tcl,$(IR_DIR),ir_report)
 	@grep -h "^ir_report" $(IR_DIR)/ir_report.log
@@ -210,8 +222,8 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	@grep -h "^check\|passed," $(BUILD)/place/check_floorplan.log
 
 clean-layout:
-	rm -rf $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/views
-	rm -f $(STAMPS)/floorplan.sum $(STAMPS)/place.sum $(STAMPS)/cts.sum $(STAMPS)/route.sum $(STAMPS)/final.sum $(STAMPS)/views.sum
+	rm -rf $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views
+	rm -f $(STAMPS)/floorplan.sum $(STAMPS)/place.sum $(STAMPS)/cts.sum $(STAMPS)/route.sum $(STAMPS)/eco.sum $(STAMPS)/final.sum $(STAMPS)/views.sum
 
 include mk/checks.mk
 include mk/ci.mk

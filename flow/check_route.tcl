@@ -1,9 +1,11 @@
 # Routed layout gate
-# Reads the routing log and fails on a router violation or a negative slack, unless signoff/pending
-# lists the sign-off item that stands for it (routing or slack of the block).
+# Reads the log of the routing or repair stage and fails on a router violation or a negative slack,
+# unless signoff/pending lists the sign-off item that stands for it (routing or slack of the block).
+# The stage is route unless a third argument names it.
 
 set log [lindex $argv 0]
 set pending [lindex $argv 1]
+set stage [expr {[llength $argv] > 2 ? [lindex $argv 2] : "route"}]
 set failures 0
 
 # Read the pending rows
@@ -26,21 +28,22 @@ proc is_listed {pattern} {
     return 0
 }
 
-# Read the routing log
+# Read the stage's log
 if {![file exists $log]} {
-    puts "check_route: FAIL: no routing log $log"
+    puts "check_route: FAIL: no $stage log $log"
     exit 1
 }
 set file [open $log]
 set text [read $file]
 close $file
 
-# Check the router's violations
-set routed [regexp {route: (\d+) violations after detailed routing} $text -> violations]
-if {!$routed} {
-    puts "check_route: FAIL: no count of violations after detailed routing in $log"
+# Check the router's violations, of its last count in the log
+set counts [regexp -all -line -inline "^$stage: (\\d+) violations (after detailed routing|in the router's check)\$" $text]
+if {[llength $counts] == 0} {
+    puts "check_route: FAIL: no count of router violations in $log"
     exit 1
 }
+set violations [lindex $counts end-1]
 if {$violations > 0 && ![is_listed "datolite_ptw:routing*"]} {
     puts "check_route: FAIL: $violations router violations, not listed in $pending"
     incr failures
@@ -50,7 +53,7 @@ if {$violations > 0 && ![is_listed "datolite_ptw:routing*"]} {
 
 # Check slack in every mode and corner
 set scenes 0
-foreach {line scene setup hold} [regexp -all -inline {timing route (\S+): setup wns (-?[0-9.]+) ps, tns -?[0-9.]+ ps, hold (-?[0-9.]+) ps} $text] {
+foreach {line scene setup hold} [regexp -all -line -inline "^timing $stage (\\S+): setup wns (-?\[0-9.\]+) ps, tns -?\[0-9.\]+ ps, hold (-?\[0-9.\]+) ps" $text] {
     incr scenes
     foreach {kind slack} [list setup $setup hold $hold] {
         if {$slack < 0 && ![is_listed "datolite_ptw:slack*"]} {
@@ -62,7 +65,7 @@ foreach {line scene setup hold} [regexp -all -inline {timing route (\S+): setup 
     }
 }
 if {$scenes == 0} {
-    puts "check_route: FAIL: no timing lines after routing in $log"
+    puts "check_route: FAIL: no timing lines of $stage in $log"
     exit 1
 }
 

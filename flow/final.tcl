@@ -3,8 +3,8 @@ source flow/settings.tcl
 set top $::env(DESIGN_TOP)
 set out $::env(STAGE_DIR)
 
-# Routed design
-read_db $::env(ROUTE_DB)
+# Routed design after its repair
+read_db $::env(ECO_DB)
 
 # Fill every gap in the rows, so that wells and implants run unbroken between the taps
 filler_placement $filler_masters

@@ -20,7 +20,7 @@ endif
 
 include tools/checks.mk
 
-.PHONY: equiv equiv-layout scan-sim xcheck mbist-netlist-sim slvt-check views-bad-input ir-report-bad-input
+.PHONY: equiv equiv-layout scan-sim xcheck mbist-netlist-sim slvt-check views-bad-input ir-report-bad-input eco-bad-input
 
 # Equivalence of the synthesized netlist and of the last layout netlist with the RTL
 equiv: $(SYNTH_NETLIST)
@@ -85,3 +85,19 @@ ir-report-bad-input:
 	@if $(MAKE) --no-print-directory ir-report IR_BUMP_MAP=$(BUILD)/ir_bad_input/bumps.map IR_DIR=$(BUILD)/ir_bad_input; then \
 		echo "ir-report-bad-input: FAIL, the report passed a map of one bump a rail"; exit 1; fi
 	@echo "ir-report-bad-input: passed, the report failed on a map of one bump a rail"
+
+# Repair stage on a copy of the routed layout with a ground wire below the minimum width, on which the
+# stage's own router check and the layout gate must both fail
+ECO_BAD_INPUT := $(BUILD)/eco_bad_input
+eco-bad-input: $(BUILD)/route/$(DESIGN).odb
+	@rm -rf $(ECO_BAD_INPUT)
+	@mkdir -p $(ECO_BAD_INPUT)
+	@echo "eco-bad-input: routed layout with a ground wire below the minimum width"
+	@ROUTE_DB=$< BAD_DB=$(ECO_BAD_INPUT)/route.odb $(call run_layout,tests/cases/eco_wire_broken.tcl,$(ECO_BAD_INPUT),broken)
+	@grep -h "^eco-bad-input:" $(ECO_BAD_INPUT)/broken.log
+	@if ( ROUTE_DB=$(ECO_BAD_INPUT)/route.odb $(call run_layout,flow/eco.tcl,$(ECO_BAD_INPUT),eco) ); then \
+		echo "eco-bad-input: FAIL, the repair stage passed a layout with a narrow wire"; exit 1; fi
+	@grep -h "^eco: [0-9]" $(ECO_BAD_INPUT)/eco.log || { echo "eco-bad-input: FAIL, the stage stopped before its router check"; exit 1; }
+	@if tclsh flow/check_route.tcl $(ECO_BAD_INPUT)/eco.log signoff/pending eco; then \
+		echo "eco-bad-input: FAIL, the layout gate passed the stage's log"; exit 1; fi
+	@echo "eco-bad-input: passed, the repair stage and the layout gate failed on the narrow wire"

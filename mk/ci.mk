@@ -21,13 +21,14 @@ ci-function:
 	@echo "ci: function checks"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
-# Flow at full size through detailed routing, with the floorplan and scan targets
+# Flow at full size through detailed routing and the repair on extracted wires, with the floorplan
+# and scan targets
 ci-flow:
 	@echo "ci: flow at full size"
-	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) check-floorplan
-	@echo "ci: router violations and slack after routing"
-	tclsh flow/check_route.tcl build/route/route.log signoff/pending
+	@echo "ci: router violations and slack after the repair"
+	tclsh flow/check_route.tcl build/eco/eco.log signoff/pending eco
 
 # Constraints and taps on the placed layout
 ci-early: ci-flow
@@ -37,8 +38,8 @@ ci-early: ci-flow
 ci: ci-function ci-early
 	@echo "ci: equivalence of the synthesized netlist"
 	$(MAKE) equiv
-	@echo "ci: equivalence of the routed netlist"
-	$(MAKE) equiv-layout LAYOUT_NETLIST=build/route/$(DESIGN).v
+	@echo "ci: equivalence of the repaired netlist"
+	$(MAKE) equiv-layout LAYOUT_NETLIST=build/eco/$(DESIGN).v
 	@echo "ci: all steps passed"
 
 # Whole sign-off, outside CI
