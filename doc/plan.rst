@@ -854,3 +854,35 @@ Drop reports
 ~~~~~~~~~~~~
 
 ``make ir-report`` gives the drop of each rail at 1.25 times peak power on the final layout, with the bump map that it used, in ``build/ir/VDD.rpt``, ``build/ir/VSS.rpt`` and ``build/ir/bumps.map``. Peak power there is each macro at 3 mW and the logic at 0.2 transitions per clock period on every input and register, which is over twice the logic power of the workload run. Each rail is fed at the crossings of its bump's own M8 and M9 straps under the pad, the same points that the sign-off configuration lists, and the report fails when a rail drops more than 3% of the 0.63 V supply.
+
+Layout stages
+-------------
+
+Each stage below is a make target that reads the database of the stage before it and writes its own under ``build/``. A stage runs again only when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - ``floorplan``
+     - core and die, macros, pins, power grid and scan flops
+   * - ``place``
+     - placement, scan chains stitched by location, timing in each mode
+   * - ``cts``
+     - clock trees with the macro clocks on the register tree, then repair of limits, setup and hold at SS and FF
+   * - ``route``
+     - global routing, the same repairs on the global routes, detailed routing on M2 to M7
+   * - ``eco``
+     - repair on extracted wires, where the routed layout misses timing or a limit
+   * - ``final``
+     - fill, GDS and picture
+
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The ``eco`` stage times the routed layout on wires extracted with the kit's rules, in every mode at SS and FF. Both corners take the same parasitics, since the kit has one set of rules, and each scene reads them for itself. Slew and load violations are counted with ``scan_en`` and ``test_mode`` free, as sign-off judges them on every net. When no scene misses setup or hold and no pin breaks a limit, the stage changes nothing, says so in its log and saves the routed layout as it is.
+
+Otherwise it repairs only the kinds of miss that it found: limits first, then setup, then hold, with the margins of the earlier stages (5 ps of setup, 15 ps of hold, and a tenth of every slew and load limit). The cells that the repair left alone are locked while the new, resized and moved cells are legalized, so no other cell moves. The wires of every net whose pins changed or moved are removed, and those nets are routed again, first globally and then in detail. The gaps in the rows are filled. The router's rule check then runs on the whole layout, and the stage fails on any violation that it finds. Extraction also stops the stage on an open or a short.
+
+The log gives one line for each mode and corner before the repair (``timing eco_before``) and after it (``timing eco``), with setup WNS and TNS, hold WNS and TNS, and the counts of slew and load violations. One more line counts the cells added, resized, moved and removed and the nets routed again, or says ``changes none``, and ``changes.rpt`` names each of them. CI runs the flow through this stage, and ``flow/check_route.tcl`` then fails on a router violation or a negative slack in the stage's log that ``signoff/pending`` does not list. ``make eco-bad-input`` lays a ground wire of half the minimum width on a copy of the routed layout, and the stage and that check must both fail on it.

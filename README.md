@@ -45,7 +45,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing, the floorplan and scan target check, a gate that fails on a router violation or negative slack that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the routed netlists with the RTL. It took 13.5 minutes on a fresh clone of commit `b62919f` with an empty HOME.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. It took 13.5 minutes on a fresh clone of commit `b62919f` with an empty HOME, before the repair stage was added. That stage took 4.1 minutes on 4 threads where it had nothing to repair (runs/eco.rst), so CI now takes about 17 minutes, an estimate that was not measured.
 
 Other targets:
 
@@ -53,7 +53,8 @@ Other targets:
 |---|---|
 | `make synth` | synthesized netlist and cells per unit, `build/synth/` |
 | `make floorplan`, `make place` | floorplan with macros, pins, grid and scan flops, then the placed layout, with timing per mode |
-| `make cts`, `make route`, `make final` | clock trees and repair at both corners, routing, then fill, GDS and picture |
+| `make cts`, `make route`, `make eco`, `make final` | clock trees and repair at both corners, routing, repair on extracted wires where the routed layout misses, then fill, GDS and picture |
+| `make eco-bad-input` | the repair stage and the layout gate on a routed layout with a ground wire below the minimum width, which both must fail |
 | `make views`, `make views-bad-input` | hand-off views of the final layout in `build/views/` (abstract, timing models at SS and FF, netlist, SPEF, GDS, mode constraints) with a check that their pins agree, and that check on a copy with one pin turned round, which must fail |
 | `make clock-check` | insertion delay and skew of every clock at SS, macro pins included |
 | `make ir-report`, `make ir-report-bad-input` | static drop of each rail at 1.25 times peak with the bump map used, in `build/ir/`, and the same report on a map of one bump a rail, which must fail |
