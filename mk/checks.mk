@@ -21,6 +21,7 @@ endif
 include tools/checks.mk
 
 .PHONY: equiv equiv-layout scan-sim xcheck mbist-netlist-sim slvt-check views-bad-input ir-report-bad-input
+.PHONY: bench-assert bench-assert-run bench-assert-bad-input
 
 # Equivalence of the synthesized netlist and of the last layout netlist with the RTL
 equiv: $(SYNTH_NETLIST)
@@ -85,3 +86,79 @@ ir-report-bad-input:
 	@if $(MAKE) --no-print-directory ir-report IR_BUMP_MAP=$(BUILD)/ir_bad_input/bumps.map IR_DIR=$(BUILD)/ir_bad_input; then \
 		echo "ir-report-bad-input: FAIL, the report passed a map of one bump a rail"; exit 1; fi
 	@echo "ir-report-bad-input: passed, the report failed on a map of one bump a rail"
+
+# Testbench with the RTL's assertions
+# The sign-off command builds the testbench without assertions, so this target runs every entry of
+# the bench's plusargs list in the four-state simulator, which evaluates them. The list, the bench
+# files and the clock period are read from design.json when the target runs. A run passes only when
+# the simulator exits 0 within the time limit and the last line of its log is BENCH PASS.
+read_design = python3 -c 'import json; design = json.load(open("design.json")); print(*($(1)), sep="\n")'
+BENCH_ASSERT_RTL ?= $(shell $(call read_design,design["files"]))
+BENCH_ASSERT_DIR ?= $(CHECKS)/bench_assert
+BENCH_ASSERT_TIME_LIMIT ?= 120
+bench-assert: $(CHECKS)/cells/cells.f
+	@rm -rf $(BENCH_ASSERT_DIR)
+	@mkdir -p $(BENCH_ASSERT_DIR)
+	@$(call read_design,design["bench"]["plusargs"]) > $(BENCH_ASSERT_DIR)/runs.txt
+	@$(call read_design,[design["bench"]["top"]]) > $(BENCH_ASSERT_DIR)/top.txt
+	@$(call read_design,[design["clocks"][0]["period_ns"]]) > $(BENCH_ASSERT_DIR)/period.txt
+	@{ cat $(CHECKS)/cells/cells.f; printf '%s\n' $(MACRO_MODELS) $(BENCH_ASSERT_RTL); \
+	   $(call read_design,design["bench"]["files"]); } > $(BENCH_ASSERT_DIR)/files.f
+	@total=$$(grep -c . $(BENCH_ASSERT_DIR)/runs.txt); \
+	top=$$(cat $(BENCH_ASSERT_DIR)/top.txt); \
+	period=$$(cat $(BENCH_ASSERT_DIR)/period.txt); \
+	if [ "$$total" = 0 ] || [ -z "$$top" ] || [ -z "$$period" ]; then echo "bench-assert: FAIL, no bench runs in design.json"; exit 1; fi; \
+	echo "bench-assert: $$total runs of $$top with the RTL's assertions, +period_ns=$$period"; \
+	start=$$(date +%s); failed=""; \
+	while IFS= read -r plusargs; do \
+		name=$$(echo "$$plusargs" | sed 's/^+//; s/ *+/,/g'); \
+		log=$(BENCH_ASSERT_DIR)/$$name.log; \
+		run_start=$$(date +%s); \
+		timeout $(BENCH_ASSERT_TIME_LIMIT) $(MAKE) --no-print-directory bench-assert-run BENCH_ASSERT_TOP="$$top" \
+			BENCH_ASSERT_PLUSARGS="$$plusargs +period_ns=$$period" BENCH_ASSERT_LOG=$$log < /dev/null > /dev/null 2>&1; \
+		code=$$?; \
+		exit_status=$$(cat $$log.status 2>/dev/null); \
+		seconds=$$(( $$(date +%s) - run_start )); \
+		if [ $$code = 124 ]; then reason="time-out after $(BENCH_ASSERT_TIME_LIMIT) s"; \
+		elif [ -z "$$exit_status" ]; then reason="no exit status, the run did not end"; \
+		elif [ "$$exit_status" != 0 ]; then reason="simulator exit $$exit_status (error, failed assertion or crash)"; \
+		elif [ $$code != 0 ]; then reason="exit $$code"; \
+		elif [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then reason="last line is not BENCH PASS"; \
+		elif grep -q "^BENCH FAIL" $$log; then reason="BENCH FAIL printed"; \
+		else reason=""; fi; \
+		if [ -z "$$reason" ]; then \
+			echo "bench-assert: $$name: pass in $$seconds s"; \
+		else \
+			echo "bench-assert: $$name: FAIL in $$seconds s, $$reason, see $$log"; \
+			grep -v "^\[\|^BENCH \|^FIGURE " $$log | head -n 4 | sed 's/^/    /'; \
+			failed="$$failed $$name"; \
+		fi; \
+	done < $(BENCH_ASSERT_DIR)/runs.txt; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ -n "$$failed" ]; then \
+		echo "bench-assert: FAIL, $$(echo $$failed | wc -w) of $$total runs failed in $$seconds s:$$failed"; exit 1; \
+	fi; \
+	echo "bench-assert: $$total of $$total runs passed in $$seconds s"
+
+# One bench run, called by bench-assert under its time limit
+bench-assert-run:
+	@$(call run_simulation,$(BENCH_ASSERT_DIR)/files.f,$(BENCH_ASSERT_TOP),$(BENCH_ASSERT_LOG),$(BENCH_ASSERT_PLUSARGS))
+
+# Testbench with the assertions on a copy of the RTL whose queue write is one cycle late, which it must fail
+BENCH_ASSERT_BAD_INPUT := $(BUILD)/bench_assert_bad_input
+bench-assert-bad-input:
+	@rm -rf $(BENCH_ASSERT_BAD_INPUT)
+	@mkdir -p $(BENCH_ASSERT_BAD_INPUT)/rtl
+	@cp rtl/*.sv $(BENCH_ASSERT_BAD_INPUT)/rtl/
+	@sed -i -f tests/cases/lookup_queue_write_late.sed $(BENCH_ASSERT_BAD_INPUT)/rtl/ptw_lookup.sv
+	@if cmp -s rtl/ptw_lookup.sv $(BENCH_ASSERT_BAD_INPUT)/rtl/ptw_lookup.sv; then \
+		echo "bench-assert-bad-input: FAIL, the edit changed nothing in ptw_lookup.sv"; exit 1; fi
+	@echo "bench-assert-bad-input: every queue write one cycle late, so each span reaches its slot at cycle 6"
+	@if $(MAKE) --no-print-directory bench-assert BENCH_ASSERT_DIR=$(BENCH_ASSERT_BAD_INPUT)/runs \
+		BENCH_ASSERT_RTL="$(addprefix $(BENCH_ASSERT_BAD_INPUT)/,$(BENCH_ASSERT_RTL))"; then \
+		echo "bench-assert-bad-input: FAIL, the runs passed a late queue write"; exit 1; fi
+	@line=$$(grep -n "assert property (hit_bound)" $(BENCH_ASSERT_BAD_INPUT)/rtl/ptw_lookup.sv | cut -d: -f1); \
+	failures=$$(cat $(BENCH_ASSERT_BAD_INPUT)/runs/*.log | grep -c "ptw_lookup.sv:$$line[^0-9]"); \
+	if [ -z "$$line" ] || [ "$$failures" = 0 ]; then \
+		echo "bench-assert-bad-input: FAIL, the runs failed, but not at the hit-bound assertion"; exit 1; fi; \
+	echo "bench-assert-bad-input: passed, the hit-bound assertion (ptw_lookup.sv line $$line) failed $$failures times"

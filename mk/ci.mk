@@ -16,10 +16,12 @@ mutants:
 model:
 	model/run.sh
 
-# Function: lock, design, bench, coverage and mutants
+# Function: lock, design, bench, coverage and mutants, then the bench with assertions
 ci-function:
 	@echo "ci: function checks"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	@echo "ci: testbench with the RTL's assertions"
+	$(MAKE) bench-assert
 
 # Flow at full size through detailed routing, with the floorplan and scan targets
 ci-flow:
@@ -48,7 +50,7 @@ ci: ci-function ci-early
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff_checks
-SIGNOFF_CHECKS := scan-sim xcheck clock-check check-floorplan ir-report mbist-netlist-sim equiv-layout views
+SIGNOFF_CHECKS := bench-assert scan-sim xcheck clock-check check-floorplan ir-report mbist-netlist-sim equiv-layout views
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: layout to GDS"
