@@ -28,7 +28,7 @@ Rows DR-15 to DR-19 come from a second pass over the fixed plan. DR-19 is still 
      - A fill took the single macro port in the cycle after a span entered G, so that span reached its queue slot at cycle 6 and broke the hit bound of five cycles.
      - high
      - A fill is registered one cycle early and stops the generator in the cycle whose L1 slot it takes. Nothing stalls a span between G and Q.
-     - The hit-bound assertion in the RTL, in ``+test=hits``, ``+test=leaf_miss`` and ``+test=random +seed=1``, where fills meet hits.
+     - The hit-bound assertion in the RTL, evaluated by ``make bench-assert`` in every testbench run, among them ``+test=hits``, ``+test=leaf_miss`` and ``+test=random +seed=1``, where fills meet hits.
    * - DR-2
      - A span attached to a walk in its completion cycle, or after it, waited for a completion that had already passed, so it never became ready and the span port hung.
      - high

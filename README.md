@@ -45,7 +45,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing, the floorplan and scan target check, a gate that fails on a router violation or negative slack that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the routed netlists with the RTL. It took 13.5 minutes on a fresh clone of commit `b62919f` with an empty HOME.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the testbench with the RTL's assertions, the flow at full size through detailed routing, the floorplan and scan target check, a gate that fails on a router violation or negative slack that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the routed netlists with the RTL. It took 13.5 minutes on a fresh clone of commit `b62919f` with an empty HOME.
 
 Other targets:
 
@@ -62,6 +62,7 @@ Other targets:
 | `make scan-sim`, `make xcheck`, `make mbist-netlist-sim` | scan shift through every chain, no unknown control output after reset (four-state), and MBIST over the TAP on the layout netlist |
 | `make check-floorplan` | utilization, outline, pin sides, macro legality and orientation, taps, grid, routing layers, SLVT share and scan chains |
 | `make bench` | the testbench on the RTL, as the sign-off command runs it |
+| `make bench-assert`, `make bench-assert-bad-input` | every testbench run in the four-state simulator with the RTL's assertions active, which the sign-off command's bench run leaves out (runs/bench_assert.rst), and the same on a copy of the RTL whose queue write is one cycle late, which must fail |
 | `make model` | the two protocol models (Murphi, with the Debian package rumur), outside CI |
 | `make signoff` | the whole sign-off run |
 
