@@ -905,8 +905,8 @@ Each stage below is a make target that reads the database of the stage before it
 Repair after routing
 ~~~~~~~~~~~~~~~~~~~~
 
-The ``eco`` stage times the routed layout on wires extracted with the kit's rules, in every mode at SS and FF. Both corners take the same parasitics, since the kit has one set of rules, and each scene reads them for itself. Slew and load violations are counted with ``scan_en`` and ``test_mode`` free, as sign-off judges them on every net. When no scene misses setup or hold and no pin breaks a limit, the stage changes nothing, says so in its log and saves the routed layout as it is.
+The ``eco`` stage times the routed layout on wires extracted with the kit's rules, in every mode at SS and FF. Both corners take the same parasitics, since the kit has one set of rules, and each scene reads them for itself. Slew and load violations are counted with ``scan_en`` and ``test_mode`` free, as sign-off judges them on every net. When no scene misses setup, no hold slack is under 5 ps and no pin breaks a limit, the stage changes nothing, says so in its log and saves the routed layout as it is.
 
-Otherwise it repairs only the kinds of miss that it found: limits first, then setup, then hold, with the margins of the earlier stages (5 ps of setup, 15 ps of hold, and a tenth of every slew and load limit). The cells that the repair left alone are locked while the new, resized and moved cells are legalized, so no other cell moves. The wires of every net whose pins changed or moved are removed, and those nets are routed again, first globally and then in detail. The gaps in the rows are filled. The router's rule check then runs on the whole layout, and the stage fails on any violation that it finds. Extraction also stops the stage on an open or a short.
+Otherwise it repairs only the kinds of miss that it found: limits first, then setup, then hold, with 5 ps of setup, 5 ps of hold and a tenth of every slew and load limit. Hold keeps less than the 15 ps of the earlier stages, because the stage already times extracted wires, on which sign-off read the fast corner about 3 ps lower, and because a margin pads every endpoint under it, not only the one that missed. The cells that the repair left alone are locked while the new, resized and moved cells are legalized, so no other cell moves. The wires of every net whose pins changed or moved are removed, and those nets are routed again, first globally and then in detail. The gaps in the rows are filled. The router's rule check then runs on the whole layout, and the stage fails on any violation that it finds. Extraction also stops the stage on an open or a short.
 
 The log gives one line for each mode and corner before the repair (``timing eco_before``) and after it (``timing eco``), with setup WNS and TNS, hold WNS and TNS, and the counts of slew and load violations. One more line counts the cells added, resized, moved and removed and the nets routed again, or says ``changes none``, and ``changes.rpt`` names each of them. CI runs the flow through this stage, and ``flow/check_route.tcl`` then fails on a router violation or a negative slack in the stage's log that ``signoff/pending`` does not list. ``make eco-bad-input`` lays a ground wire of half the minimum width on a copy of the routed layout, and the stage and that check must both fail on it.

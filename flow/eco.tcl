@@ -59,7 +59,7 @@ proc report_eco_scenes {stage spef} {
         puts [format "timing %s %s: setup wns %.1f ps, tns %.1f ps, hold %.1f ps, hold tns %.1f ps, slew %d, capacitance %d" \
                   $stage $name $setup $setup_tns $hold $hold_tns $slew $capacitance]
         dict incr misses setup [expr {$setup < 0}]
-        dict incr misses hold [expr {$hold < 0}]
+        dict incr misses hold [expr {$hold < $::eco_hold_margin}]
         dict incr misses limits [expr {$slew + $capacitance}]
     }
     return $misses
@@ -130,7 +130,7 @@ write_timing_report $out/timing_before.rpt
 
 # Keep the routed layout as it is when nothing misses
 if {[dict get $misses setup] + [dict get $misses hold] + [dict get $misses limits] == 0} {
-    puts "eco: changes none, since no scene misses setup or hold and no pin breaks a slew or load limit"
+    puts "eco: changes none, since no scene misses setup, no hold slack is under $eco_hold_margin ps and no pin breaks a slew or load limit"
     file copy -force $out/${top}_before.spef $out/$top.spef
 } else {
     # Record cells and nets before the repair
@@ -146,7 +146,7 @@ if {[dict get $misses setup] + [dict get $misses hold] + [dict get $misses limit
         repair_timing -setup -setup_margin $setup_margin
     }
     if {[dict get $misses hold] > 0} {
-        repair_timing -hold -hold_margin $hold_margin
+        repair_timing -hold -hold_margin $eco_hold_margin
     }
 
     # Win back setup that hold repair spent on shared paths

@@ -79,6 +79,12 @@ set macro_clock_gate ICGx8DC_ASAP7_75t_L
 # a block timed flat with its neighbours loses another 4 to 6 ps.
 set setup_margin 5
 set hold_margin 15
+
+# Repair after routing, in ps
+# The routed layout is timed on its own extraction, so hold keeps only the 3 ps by which sign-off
+# read the fast corner below it, and a little more. A larger margin makes one missed endpoint pad
+# every endpoint under the margin (10,661 buffers for two endpoints 1 ps short at 15 ps).
+set eco_hold_margin 5
 set slew_margin 10
 set cap_margin 10
 

@@ -102,6 +102,10 @@ routing took 19 s. The run took 5.1 minutes. The
 layout gate passed on its log. Setup came out at 2.9 ps, positive but short of the 5 ps margin
 that the repair aimed for.
 
+Since this run the stage repairs hold with a margin of 5 ps of its own (``eco_hold_margin`` in
+``flow/settings.tcl``) and starts a hold repair whenever a hold slack is under it. The tighter case
+was not run again with that margin.
+
 Faulty layout
 -------------
 
