@@ -1988,6 +1988,60 @@ module datolite_ptw_tb;
     end
   endtask
 
+  // Test: walk caches
+
+  // Fill both ways of one guest-cache set, then walk a page that needs the entry filled first. The set of a
+  // level 2 entry is indexed by VA[28:21] mixed with the VMID, ASID and level, so two pages 512 MB apart
+  // under one level 3 entry put their level 2 entries into the same set.
+  task automatic check_guest_cache_ways();
+    int space;
+    logic [35:0] first;
+    logic [35:0] second;
+    logic [35:0] third;
+    logic [47:0] upper;
+    logic [47:0] leaf;
+    longint upper_reads;
+    longint leaf_reads;
+    report::info("guest cache: two level 2 entries in one set, then a walk that needs the older one");
+    space = new_space(16'h00E1, 16'h0003);
+    first = 36'h0_0800_0000;
+    second = first + 36'h2_0000;
+    third = first + 36'd1;
+    void'(reference::map_page(space, first));
+    void'(reference::map_page(space, second));
+    void'(reference::map_page(space, third));
+    activate(space, 12);
+    sync_reference(reference::epoch);
+
+    // start from empty walk caches, then walk the two pages that share the set
+    invalidate(CMD_INV_ALL);
+    push(row(space, 2'd0, 1'b0, first));
+    wait_idle();
+    push(row(space, 2'd1, 1'b0, second));
+    wait_idle();
+
+    // the third page shares the first page's level 1 table, so it reads only its guest leaf
+    upper = reference::guest_entry_address(space, {third, 12'd0}, 2, 1'b0);
+    leaf = reference::guest_leaf_address(space, third);
+    u_memory.watch_line(upper);
+    u_memory.watch_line(leaf);
+    push(row(space, 2'd2, 1'b0, third));
+    wait_idle();
+    upper_reads = u_memory.line_reads[upper[47:6]];
+    leaf_reads = u_memory.line_reads[leaf[47:6]];
+    report::info($sformatf("third page read its level 2 entry %0d times and its leaf %0d times", upper_reads,
+                           leaf_reads));
+    if (upper_reads != 0 || leaf_reads != 1)
+      report::fail("the guest cache lost the older of two level 2 entries in one set");
+  endtask
+
+  task automatic test_walk_caches();
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 10;
+    u_memory.reorder = 1'b0;
+    check_guest_cache_ways();
+  endtask
+
   // Test: each reset alone in mid-traffic
 
   task automatic background_traffic(int space, logic [35:0] pages, int rows);
@@ -2789,7 +2843,10 @@ module datolite_ptw_tb;
       "hits": test_hits();
       "leaf_miss": test_leaf_miss();
       "faults": test_faults();
-      "invalidation": test_invalidation();
+      "invalidation": begin
+        test_invalidation();
+        test_walk_caches();
+      end
       "pages_2m": test_pages_2m();
       "resets": test_resets();
       "mbist": test_mbist();

@@ -47,6 +47,7 @@ module ptw_tb_axi_memory (
   longint reads = 0;
   longint error_reads = 0;
   int outstanding_count = 0;
+  longint line_reads [logic [41:0]];
 
   response_t pending [$];
   bit outstanding [32];
@@ -88,6 +89,11 @@ module ptw_tb_axi_memory (
     hold_lines[address[47:6]] = 1'b1;
   endfunction
 
+  // Count the reads of one line from now on
+  function automatic void watch_line(logic [47:0] address);
+    line_reads[address[47:6]] = 0;
+  endfunction
+
   // Check and accept one read address
   function automatic void accept_read();
     response_t entry;
@@ -116,6 +122,7 @@ module ptw_tb_axi_memory (
     outstanding[axi_arid] = 1'b1;
     outstanding_count = outstanding_count + 1;
     reads = reads + 1;
+    if (line_reads.exists(axi_araddr[47:6])) line_reads[axi_araddr[47:6]] = line_reads[axi_araddr[47:6]] + 1;
   endfunction
 
   // Pick the next response that is due
