@@ -2789,6 +2789,283 @@ module datolite_ptw_tb;
     fault_policy = POLICY_NONE;
   endtask
 
+  // Test: pipeline model counterexamples
+
+  // Every walker waits on memory and the miss FIFO is as full as the issue credit lets it be when INV_VMID
+  // is accepted, so the command completes only if no miss stalls the lookup pipeline (CREDIT_COUNTS_PIPELINE)
+  task automatic pipeline_credit(int space, logic [35:0] warm);
+    longint start;
+    report::info("CREDIT_COUNTS_PIPELINE: INV_VMID with every walker waiting on memory and the miss FIFO full");
+    u_memory.hold_all = 1'b1;
+    push(reference::make_descriptor({warm + 36'd64, 12'd0}, space, 2'd1, 1'b0, 64, walkers + 32, 4096));
+    clocks(300);
+    start = cycle;
+    invalidate(CMD_INV_VMID, vmid_of(space));
+    report::info($sformatf("command completed %0d cycles after its write, no read answered", cycle - start));
+    u_memory.hold_all = 1'b0;
+    wait_idle();
+  endtask
+
+  // Misses on every stream, four to a page, while every walker waits on memory. The generator fills the
+  // miss FIFO at its full rate up to the last entry, and again each time walkers free and the FIFO drains,
+  // so a free count that lagged one push would overflow it (MISS_FREE_EXACT).
+  task automatic pipeline_miss_free(int space, logic [35:0] warm);
+    report::info("MISS_FREE_EXACT: misses on every stream fill the miss FIFO while the walkers free one at a time");
+    u_memory.hold_all = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      push(reference::make_descriptor({warm + 36'(128 + 32 * s), 12'(64 * s)}, space, 2'(s), 1'(s % 2), 64, 128,
+                                      1024));
+    end
+    clocks(200);
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 60;
+    u_memory.reorder = 1'b1;
+    u_memory.hold_all = 1'b0;
+    wait_idle();
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 10;
+    u_memory.reorder = 1'b0;
+  endtask
+
+  // Walks complete while the generator issues a hit in every cycle, and every completed walk must still
+  // reach the translation cache (FILL_STOPS_GENERATOR)
+  task automatic pipeline_fill(int space, logic [35:0] warm);
+    logic [35:0] hits;
+    logic [35:0] misses;
+    longint reads_before;
+    report::info("FILL_STOPS_GENERATOR: walks complete while hits are generated in every cycle");
+    hits = warm + 36'd256;
+    misses = warm + 36'd320;
+    push(reference::make_descriptor({hits, 12'd0}, space, 2'd0, 1'b0, 64, 64, 4096));
+    wait_idle();
+    push(reference::make_descriptor({hits, 12'd64}, space, 2'd0, 1'b0, 64, 64, 4096, 4, 64));
+    push(reference::make_descriptor({misses, 12'd0}, space, 2'd1, 1'b1, 64, 24, 4096));
+    push(reference::make_descriptor({hits, 12'd512}, space, 2'd2, 1'b0, 64, 64, 4096, 4, 64));
+    wait_idle();
+    reads_before = u_memory.reads;
+    push(reference::make_descriptor({misses, 12'd128}, space, 2'd3, 1'b0, 64, 24, 4096));
+    wait_idle();
+    if (u_memory.reads != reads_before)
+      report::fail($sformatf("%0d table reads for pages whose walks ended among hits", u_memory.reads - reads_before));
+  endtask
+
+  // A page's hits are generated in every cycle while INV_PAGE of the remapped page is accepted. Hits leave
+  // a few cycles after they are generated, so spans that leave after the command completed were generated
+  // after it was accepted and must carry the new translation (GENERATOR_STOPS_AT_ACCEPT). The cycle of
+  // acceptance itself cannot be seen at the ports.
+  task automatic pipeline_generator_accept(int space, logic [35:0] warm);
+    logic [35:0] page;
+    logic [35:0] host_page;
+    longint done_cycle;
+    int after;
+    report::info("GENERATOR_STOPS_AT_ACCEPT: INV_PAGE of a remapped page while its hits are generated");
+    for (int k = 0; k < 8; k++) begin
+      page = warm + 36'(400 + k);
+      push(row(space, 2'd0, 1'b0, page));
+      wait_idle();
+      reference::next_epoch();
+      host_page = reference::map_page(space, page);
+      u_scoreboard.recorded_spans.delete();
+      u_scoreboard.recorded_cycles.delete();
+      u_scoreboard.record_spans = 1'b1;
+      push(reference::make_descriptor({page, 12'd0}, space, 2'd1, 1'b0, 64, 64, 64, 12, 0));
+      clocks(30 + k);
+      invalidate(CMD_INV_PAGE, vmid_of(space), asid_of(space), page);
+      done_cycle = cycle;
+      wait_idle();
+      u_scoreboard.record_spans = 1'b0;
+      after = 0;
+      foreach (u_scoreboard.recorded_spans[i]) begin
+        if (u_scoreboard.recorded_cycles[i] > done_cycle) begin
+          after = after + 1;
+          if (u_scoreboard.recorded_spans[i].hpa[47:12] != host_page)
+            report::fail($sformatf("span after the command completed left with host page %h, expected %h",
+                                   u_scoreboard.recorded_spans[i].hpa[47:12], host_page));
+        end
+      end
+      if (after == 0) report::fail("no span of the page left after the command completed");
+    end
+  endtask
+
+  // Give a page a new level 1 table in which it maps the guest physical page of its neighbour, so that the
+  // old level 1 table still holds the page's old leaf
+  function automatic void move_leaf_table(int space, logic [35:0] page, logic [35:0] neighbour);
+    int machine;
+    logic [35:0] table_page;
+    logic [63:0] leaf;
+    machine = reference::spaces[space].machine;
+    leaf = reference::read_now(reference::guest_leaf_address(space, neighbour));
+    table_page = reference::allocate_guest_table(machine);
+    reference::write_word(reference::host_address(machine, reference::entry_address(table_page, {page, 12'd0}, 1)),
+                          leaf);
+    reference::write_word(reference::host_address(machine, reference::entry_address(table_page, {neighbour, 12'd0},
+                                                                                    1)), leaf);
+    reference::write_word(reference::guest_entry_address(space, {page, 12'd0}, 2, 1'b0),
+                          reference::pointer_entry(table_page, 2));
+  endfunction
+
+  // A miss reaches the allocation stage around the acceptance of INV_VMID, after its page moved to a new
+  // level 1 table while the guest cache still names the old one. The read of the old leaf is held until the
+  // command has completed, so a walk started at acceptance would end after the command with the old
+  // translation and fill it (ALLOCATION_STOPS_AT_ACCEPT).
+  task automatic pipeline_allocation_accept(int space);
+    logic [35:0] page;
+    logic [35:0] neighbour;
+    logic [47:0] old_leaf;
+    report::info("ALLOCATION_STOPS_AT_ACCEPT: miss allocated around the acceptance of INV_VMID after a table move");
+    for (int d = 0; d < 28; d++) begin
+      page = 36'h0_0d00_0000 + 36'(512 * d);
+      neighbour = page + 36'd1;
+      map_pages(space, page, 2);
+      sync_reference(reference::epoch);
+      push(row(space, 2'd0, 1'b0, neighbour));
+      wait_idle();
+      old_leaf = reference::guest_leaf_address(space, page);
+      reference::next_epoch();
+      move_leaf_table(space, page, neighbour);
+      u_memory.hold_line(old_leaf);
+      fork
+        invalidate(CMD_INV_VMID, vmid_of(space));
+        begin
+          clocks(d);
+          push(row(space, 2'd1, 1'b0, page, 64));
+        end
+      join
+      u_memory.release_line(old_leaf);
+      wait_idle();
+      sync_reference(reference::epoch);
+      push(row(space, 2'd2, 1'b1, page, 128));
+      push(row(space, 2'd3, 1'b0, neighbour, 192));
+      wait_idle();
+    end
+  endtask
+
+  // A walk completes just before INV_VMID is accepted, while old translations sit in the first sets that
+  // the sweep reads. Whichever of the walk's fill and the sweep takes the macro port first, no old entry may
+  // survive the command (DRAIN_INCLUDES_FILL).
+  task automatic pipeline_drain_fill(int space, logic [35:0] warm);
+    logic [35:0] page;
+    logic [47:0] line;
+    report::info("DRAIN_INCLUDES_FILL: a walk completes as INV_VMID is accepted, old entries in the first sets");
+    for (int k = 0; k < 28; k++) begin
+      push(reference::make_descriptor({warm, 12'd0}, space, 2'd0, 1'b0, 64, 8, 4096));
+      wait_idle();
+      reference::next_epoch();
+      for (int j = 0; j < 8; j++) begin
+        reference::set_entry_bits(reference::host_leaf_address(space, warm + 36'(j)), 64'hFFFF_FFFF_F000,
+                                  {36'(reference::allocate_data_frame()), 12'd0});
+      end
+      page = warm + 36'(700 + k);
+      line = reference::host_leaf_address(space, page);
+      u_memory.hold_line(line);
+      push(row(space, 2'd1, 1'b0, page));
+      while (!u_memory.is_pending(line)) clocks(1);
+      fork
+        invalidate(CMD_INV_VMID, vmid_of(space));
+        begin
+          clocks(k);
+          u_memory.release_line(line);
+        end
+      join
+      wait_idle();
+      sync_reference(reference::epoch);
+      push(reference::make_descriptor({warm, 12'd64}, space, 2'd2, 1'b1, 64, 8, 4096));
+      push(row(space, 2'd3, 1'b0, page, 64));
+      wait_idle();
+    end
+  endtask
+
+  // A second span of a page reaches the allocation stage before, in and after the cycle in which the page's
+  // walk completes, while the walk's first span still waits in the queue behind eight stalled hits. It shares
+  // the walk and becomes ready without a table read of its own (READY_FROM_RESULT_TABLE).
+  task automatic pipeline_ready(int space, logic [35:0] warm);
+    logic [35:0] page;
+    logic [47:0] line;
+    longint accepted;
+    longint reads_before;
+    report::info("READY_FROM_RESULT_TABLE: a span attaches around its walk's completion while the first waits");
+    for (int offset = -8; offset <= 12; offset++) begin
+      page = warm + 36'(760 + offset + 8);
+      line = reference::host_leaf_address(space, page);
+      u_memory.hold_line(line);
+      span_stall = 1'b1;
+      push(reference::make_descriptor({warm, 12'd128}, space, 2'd3, 1'b0, 64, 8, 4096));
+      clocks(30);
+      push(row(space, 2'd0, 1'b0, page));
+      while (!u_memory.is_pending(line)) clocks(1);
+      clocks(4);
+      reads_before = u_memory.reads;
+      accepted = u_descriptors.accepted;
+      if (offset < 0) begin
+        u_memory.release_line(line);
+        clocks(-offset);
+        push(row(space, 2'd1, 1'b1, page, 256));
+      end else begin
+        push(row(space, 2'd1, 1'b1, page, 256));
+        wait_accepted(accepted + 1);
+        clocks(offset);
+        u_memory.release_line(line);
+      end
+      clocks(40);
+      span_stall = 1'b0;
+      wait_idle();
+      if (u_memory.reads != reads_before)
+        report::fail($sformatf("offset %0d: %0d table reads for a span that shares its page's walk", offset,
+                               u_memory.reads - reads_before));
+    end
+  endtask
+
+  // A short walk completes while its span waits behind a long walk at the head, then new pages take every
+  // free walker. The short walk's walker must stay held for its span (COUNT_STARTS_AT_ONE, pipeline).
+  task automatic pipeline_count(int space, logic [35:0] warm);
+    int cold;
+    logic [35:0] far;
+    report::info("COUNT_STARTS_AT_ONE, pipeline: walk ends behind a long walk, then every walker is taken");
+    far = 36'h0_0c00_0000;
+    u_memory.latency_min = 20;
+    u_memory.latency_max = 20;
+    for (int k = 0; k < 2; k++) begin
+      cold = new_space(16'(16'h00F2 + k), 16'h0001);
+      map_pages(cold, far, 1);
+      activate(cold, 9 + k);
+      sync_reference(reference::epoch);
+      push(row(cold, 2'd0, 1'b0, far));
+      push(row(space, 2'd1, 1'b1, warm + 36'(800 + k)));
+      clocks(150);
+      push(reference::make_descriptor({warm + 36'(820 + 32 * k), 12'd0}, space, 2'd2, 1'b0, 64, walkers + 4,
+                                      4096));
+      wait_idle();
+    end
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 10;
+  endtask
+
+  task automatic test_pipeline();
+    int space;
+    logic [35:0] warm;
+    space = new_space(16'h00F1, 16'h0001);
+    warm = 36'h0_0b00_0000;
+    align_guest_data(reference::spaces[space].machine);
+    map_pages(space, warm, 1024);
+    activate(space, 8);
+    sync_reference(reference::epoch);
+    u_memory.latency_min = 10;
+    u_memory.latency_max = 10;
+    u_memory.reorder = 1'b0;
+    fault_policy = POLICY_NONE;
+    invalidate(CMD_INV_ALL);
+    push(reference::make_descriptor({warm, 12'd0}, space, 2'd0, 1'b0, 64, 4, 4096));
+    wait_idle();
+    pipeline_credit(space, warm);
+    pipeline_miss_free(space, warm);
+    pipeline_fill(space, warm);
+    pipeline_generator_accept(space, warm);
+    pipeline_allocation_accept(space);
+    pipeline_drain_fill(space, warm);
+    pipeline_ready(space, warm);
+    pipeline_count(space, warm);
+  endtask
+
   // Stop a run that hangs
   initial begin
     #(600000.0);
@@ -2852,7 +3129,10 @@ module datolite_ptw_tb;
       "mbist": test_mbist();
       "random": test_random();
       "review": test_review();
-      "protocol": test_protocol();
+      "protocol": begin
+        test_protocol();
+        test_pipeline();
+      end
       default: report::fail($sformatf("unknown test %s", test));
     endcase
 

@@ -30,6 +30,7 @@ module ptw_tb_scoreboard (
   bit checking = 1'b0;
   int sync_epoch = 0;
   bit record_cycles = 1'b0;
+  bit record_spans = 1'b0;
 
   // statistics
   longint spans = 0;
@@ -38,6 +39,8 @@ module ptw_tb_scoreboard (
   longint descriptors = 0;
   longint last_span_cycle = 0;
   longint span_cycles [$];
+  span_t recorded_spans [$];
+  longint recorded_cycles [$];
 
   expect_t streams [4][$];
   bit abort_pending = 1'b0;
@@ -136,6 +139,10 @@ module ptw_tb_scoreboard (
     spans = spans + 1;
     last_span_cycle = cycle;
     if (record_cycles) span_cycles.push_back(cycle);
+    if (record_spans) begin
+      recorded_spans.push_back(s);
+      recorded_cycles.push_back(cycle);
+    end
     if (s.cut_2m) cut_2m_spans = cut_2m_spans + 1;
     if (streams[s.stream].size() == 0) begin
       report::fail($sformatf("span with no descriptor: %s", describe(s)));
