@@ -20,7 +20,8 @@ endif
 
 include tools/checks.mk
 
-.PHONY: equiv equiv-layout scan-sim xcheck mbist-netlist-sim slvt-check views-bad-input ir-report-bad-input
+.PHONY: equiv equiv-layout scan-sim xcheck mbist-netlist-sim slvt-check views-bad-input ir-report-bad-input \
+	bench-bad-input
 
 # Equivalence of the synthesized netlist and of the last layout netlist with the RTL
 equiv: $(SYNTH_NETLIST)
@@ -85,3 +86,34 @@ ir-report-bad-input:
 	@if $(MAKE) --no-print-directory ir-report IR_BUMP_MAP=$(BUILD)/ir_bad_input/bumps.map IR_DIR=$(BUILD)/ir_bad_input; then \
 		echo "ir-report-bad-input: FAIL, the report passed a map of one bump a rail"; exit 1; fi
 	@echo "ir-report-bad-input: passed, the report failed on a map of one bump a rail"
+
+# Region check of the bench on copies of the RTL with a fault in the region table or its probe
+# Each case is an edit of one RTL file, and +test=invalidation must fail it with a message of the region check.
+BENCH_BAD_INPUT := $(CHECKS)/bench_bad_input
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_BAD_CASES := region_table_never_written:ptw_region_table region_probe_never_answered:ptw_region_table \
+	region_table_never_emptied:ptw_stream_frontend
+BENCH_BAD_ARGS := +test=invalidation +period_ns=0.833
+bench-bad-input: $(CHECKS)/cells/cells.f
+	@status=0; \
+	for case in $(BENCH_BAD_CASES); do \
+		name=$${case%%:*}; module=$${case##*:}; folder=$(BENCH_BAD_INPUT)/$$name; \
+		rm -rf $$folder; mkdir -p $$folder/rtl; cp $(RTL) $$folder/rtl/; \
+		sed -f tests/cases/$$name.sed rtl/$$module.sv > $$folder/rtl/$$module.sv; \
+		if cmp -s rtl/$$module.sv $$folder/rtl/$$module.sv; then \
+			echo "bench-bad-input: $$name: FAIL, the edit changed nothing in $$module"; status=1; continue; fi; \
+		echo "bench-bad-input: $$name: +test=invalidation on a copy of the RTL"; \
+		{ cat $(CHECKS)/cells/cells.f; printf '%s\n' $(MACRO_MODELS) $(addprefix $$folder/,$(RTL)) $(BENCH_FILES); } \
+			> $$folder/files.f; \
+		( $(call run_simulation,$$folder/files.f,datolite_ptw_tb,$$folder/simulation.log,$(BENCH_BAD_ARGS)) ) \
+			> /dev/null; \
+		if grep -q "^BENCH FAIL" $$folder/simulation.log && \
+		   grep -q -E "BENCH ERROR region (refilled|not held|of VMID)" $$folder/simulation.log; then \
+			echo "bench-bad-input: $$name: failed as it must:"; \
+			grep -m 1 -E "BENCH ERROR region (refilled|not held|of VMID)" $$folder/simulation.log; \
+		else \
+			echo "bench-bad-input: $$name: FAIL, the region check did not fail, see $$folder/simulation.log"; status=1; \
+		fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "bench-bad-input: passed, the region check failed on every bad input"; fi; \
+	exit $$status

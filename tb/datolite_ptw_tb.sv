@@ -259,6 +259,7 @@ module datolite_ptw_tb;
   int context_index [int];
   semaphore command_lock = new(1);
   descriptor_t mbist_descriptor;
+  logic [47:0] lead_base [int];
 
   // Clocks
 
@@ -1249,6 +1250,62 @@ module datolite_ptw_tb;
     end
   endtask
 
+  // Runs probed for their 2 MB region
+
+  // Map 16 pages of 4 KB for the lead descriptors of an address space
+  function automatic void map_lead(int space, logic [47:0] base);
+    map_pages(space, base[47:12], 16);
+    lead_base[space] = base;
+  endfunction
+
+  // Push a descriptor behind a lead descriptor on the same stream, two runs of eight 4 KB spans each
+  // The table is probed for each run while it waits behind the run before it, and the streams take the probe
+  // in turn, one a cycle. The first run of the descriptor waits behind the lead's second run, so it is
+  // surely probed, provided that it reaches the stream before that run is loaded.
+  task automatic push_probed(int space, descriptor_t d);
+    longint accepted;
+    longint start;
+    longint lead_cycle;
+    accepted = u_descriptors.accepted;
+    start = cycle;
+    lead_cycle = -1;
+    push(reference::make_descriptor(lead_base[space], space, d.stream, 1'b0, 32768, 2, 32768));
+    push(d);
+    while (u_descriptors.accepted < accepted + 2 && cycle - start < 20000) begin
+      clocks(1);
+      if (u_descriptors.accepted == accepted + 1 && lead_cycle < 0) lead_cycle = u_descriptors.last_accept_cycle;
+    end
+    if (u_descriptors.accepted < accepted + 2) report::fail("descriptor behind a lead descriptor not accepted");
+    else if (lead_cycle >= 0 && u_descriptors.last_accept_cycle - lead_cycle > 4)
+      report::fail($sformatf("descriptor at %h accepted %0d cycles after its lead, which may not hold it back",
+                             d.base, u_descriptors.last_accept_cycle - lead_cycle));
+  endtask
+
+  // Run one descriptor of one run behind a lead, and expect its cut: one span cut at 2 MB when its region is
+  // held, else one 4 KB span for each page
+  task automatic expect_probed_cut(int space, descriptor_t d, bit held, string what);
+    longint spans_before;
+    longint cut_before;
+    longint pages;
+    longint start;
+    pages = (longint'(d.base[11:0]) + longint'(d.count0) + 64'h1000) >> 12;
+    spans_before = u_scoreboard.spans;
+    cut_before = u_scoreboard.cut_2m_spans;
+    start = cycle;
+    push_probed(space, d);
+    wait_idle();
+
+    // Leave out the lead's 16 spans of 4 KB
+    if (u_scoreboard.spans - spans_before - 16 != (held ? 1 : pages) ||
+        u_scoreboard.cut_2m_spans - cut_before != (held ? 1 : 0))
+      report::fail($sformatf("%s: %0d bytes at %h on stream %0d from cycle %0d %s, %s", what,
+                             longint'(d.count0) + 1, d.base, d.stream, start,
+                             $sformatf("left as %0d spans with %0d cut at 2 MB", u_scoreboard.spans - spans_before - 16,
+                                       u_scoreboard.cut_2m_spans - cut_before),
+                             held ? "expected one span cut at 2 MB" :
+                                    $sformatf("expected %0d spans cut at 4 KB", pages)));
+  endtask
+
   // Fill the region table from an empty start and cut the next passes at 2 MB, for contexts whose VMID and
   // ASID bits are complements of each other
   task automatic check_region_table();
@@ -2124,35 +2181,31 @@ module datolite_ptw_tb;
     end
   endtask
 
-  // After an invalidation empties the region table, a 2 MB walk on one stream refills it, and every span of that
-  // region on any stream is then cut at 2 MB, whatever order the streams come in
-  task automatic check_region_refill(int space, logic [47:0] region);
+  // After a command empties the region table, a run of the region is cut at 4 KB and its walk refills the table.
+  // A run probed after that is cut at 2 MB on every stream, and a run of another context at 4 KB.
+  task automatic check_region_refill(int space, int other_asid, int other_vmid, logic [47:0] region);
     logic [47:0] first;
     int order [6];
-    report::info("region table refilled by a walk on each stream, then spans of the region on the other streams");
+    int other;
+    report::info("region table emptied by a command, refilled by a walk on one stream, probed from every stream");
     order = '{3, 2, 1, 1, 2, 3};
     for (int k = 0; k < 4; k++) begin
-      first = region + 48'(64'h1_0000 * k);
+      first = region + 48'(64'h4_0000 * k);
+      report::info($sformatf("region table: command, then the region walked on stream %0d", k));
       invalidate_space_page(CMD_INV_VMID, space);
-      push(reference::make_descriptor(first, space, 2'(k), 1'b0, 64, 1, 0));
-      wait_idle();
+      expect_probed_cut(space, reference::make_descriptor(first + 48'h800, space, 2'(k), 1'b0, 30720, 1, 0), 1'b0,
+                        "region not held after the command");
       for (int i = 0; i < 6; i++) begin
-        logic [47:0] address;
-        longint spans_before;
-        longint cut_before;
-        longint start;
-        address = first + 48'(64'h2000 * i + 64'h800);
-        spans_before = u_scoreboard.spans;
-        cut_before = u_scoreboard.cut_2m_spans;
-        start = cycle;
-        push(reference::make_descriptor(address, space, 2'(k + order[i]), 1'(i % 2), 6144, 1, 0));
-        wait_idle();
-        if (u_scoreboard.spans - spans_before != 1 || u_scoreboard.cut_2m_spans - cut_before != 1)
-          report::fail($sformatf("region walked on stream %0d, then 6144 bytes at %h on stream %0d from cycle %0d %s",
-                                 k, address, (k + order[i]) % 4, start,
-                                 $sformatf("left as %0d spans with %0d cut at 2 MB, expected one span cut at 2 MB",
-                                           u_scoreboard.spans - spans_before, u_scoreboard.cut_2m_spans - cut_before)));
+        expect_probed_cut(space, reference::make_descriptor(first + 48'(64'h8000 * (i + 1) + 64'h800), space,
+                                                            2'(k + order[i]), 1'(i % 2), 30720, 1, 0),
+                          1'b1, $sformatf("region refilled by a walk on stream %0d", k));
       end
+
+      // the same region of another ASID or VMID is not held
+      other = (k % 2 == 0) ? other_asid : other_vmid;
+      expect_probed_cut(other, reference::make_descriptor(first + 48'h800, other, 2'(k + 2), 1'b1, 30720, 1, 0),
+                        1'b0, $sformatf("region of VMID %h ASID %h held for another context", vmid_of(other),
+                                        asid_of(other)));
     end
   endtask
 
@@ -2261,14 +2314,19 @@ module datolite_ptw_tb;
       wait_idle();
     end
 
-    // region table refilled after each command and probed from the other streams
+    // region table refilled after each command and probed from every stream
     begin
-      int space_r;
-      space_r = new_space(16'h0073, 16'h0001);
-      reference::map_region(space_r, 27'h600, 1'b1, 1'b1);
-      set_context(10, space_r);
+      int spaces_r [3];
+      spaces_r[0] = new_space(16'h0073, 16'h0001);
+      spaces_r[1] = new_space(16'h0073, 16'h0002);
+      spaces_r[2] = new_space(16'h0074, 16'h0001);
+      for (int i = 0; i < 3; i++) begin
+        reference::map_region(spaces_r[i], 27'h600, 1'b1, 1'b1);
+        map_lead(spaces_r[i], 48'h0000_C100_0000);
+        set_context(10 + i, spaces_r[i]);
+      end
       sync_reference(reference::epoch);
-      check_region_refill(space_r, {27'h600, 21'd0});
+      check_region_refill(spaces_r[0], spaces_r[1], spaces_r[2], {27'h600, 21'd0});
     end
   endtask
 
