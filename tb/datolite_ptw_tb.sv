@@ -259,7 +259,8 @@ module datolite_ptw_tb;
   int context_index [int];
   semaphore command_lock = new(1);
   descriptor_t mbist_descriptor;
-  logic [47:0] lead_base [int];
+  int lead_space = -1;
+  logic [47:0] lead_base;
 
   // Clocks
 
@@ -1252,24 +1253,29 @@ module datolite_ptw_tb;
 
   // Runs probed for their 2 MB region
 
-  // Map 16 pages of 4 KB for the lead descriptors of an address space
-  function automatic void map_lead(int space, logic [47:0] base);
-    map_pages(space, base[47:12], 16);
-    lead_base[space] = base;
-  endfunction
+  // Give the lead descriptors a context of their own with 16 pages of 4 KB
+  // Commands of the tests' own VMIDs leave the lead's translations cached, so a lead that a faulted span holds
+  // back takes no walker from the spans behind it.
+  task automatic make_lead(int index, logic [15:0] vmid, logic [47:0] base);
+    lead_space = new_space(vmid, 16'h0001);
+    lead_base = base;
+    map_pages(lead_space, base[47:12], 16);
+    activate(lead_space, index);
+    sync_reference(reference::epoch);
+  endtask
 
   // Push a descriptor behind a lead descriptor on the same stream, two runs of eight 4 KB spans each
   // The table is probed for each run while it waits behind the run before it, and the streams take the probe
   // in turn, one a cycle. The first run of the descriptor waits behind the lead's second run, so it is
   // surely probed, provided that it reaches the stream before that run is loaded.
-  task automatic push_probed(int space, descriptor_t d);
+  task automatic push_probed(descriptor_t d);
     longint accepted;
     longint start;
     longint lead_cycle;
     accepted = u_descriptors.accepted;
     start = cycle;
     lead_cycle = -1;
-    push(reference::make_descriptor(lead_base[space], space, d.stream, 1'b0, 32768, 2, 32768));
+    push(reference::make_descriptor(lead_base, lead_space, d.stream, 1'b0, 32768, 2, 32768));
     push(d);
     while (u_descriptors.accepted < accepted + 2 && cycle - start < 20000) begin
       clocks(1);
@@ -1283,7 +1289,7 @@ module datolite_ptw_tb;
 
   // Run one descriptor of one run behind a lead, and expect its cut: one span cut at 2 MB when its region is
   // held, else one 4 KB span for each page
-  task automatic expect_probed_cut(int space, descriptor_t d, bit held, string what);
+  task automatic expect_probed_cut(descriptor_t d, bit held, string what);
     longint spans_before;
     longint cut_before;
     longint pages;
@@ -1292,7 +1298,7 @@ module datolite_ptw_tb;
     spans_before = u_scoreboard.spans;
     cut_before = u_scoreboard.cut_2m_spans;
     start = cycle;
-    push_probed(space, d);
+    push_probed(d);
     wait_idle();
 
     // Leave out the lead's 16 spans of 4 KB
@@ -1381,20 +1387,23 @@ module datolite_ptw_tb;
     clocks(40);
   endtask
 
-  // Read a read-only 2 MB page, so that its region and translation are cached, then expect a write span on it,
-  // which is cut at 2 MB, to fault on permission
-  //
-  // The read runs on the stream just before the write's. After a region fill the RTL has been seen to cut spans
-  // of the other streams at 4 KB until one of the next stream has been cut, which the invalidation test reports.
+  // Read a 2 MB page after a command, so that its region is held and its translation cached, then push a write
+  // descriptor on it behind a lead, so that its first span is cut at 2 MB, and expect that span to fault on
+  // permission
+  task automatic fault_start(int space, descriptor_t d, output record_t record);
+    invalidate_space_page(CMD_INV_VMID, space);
+    push(reference::make_descriptor({d.base[47:12], 12'h000}, space, d.stream - 2'd1, 1'b0, 64, 1, 0));
+    wait_idle();
+    push_probed(d);
+    expect_fault(FAULT_PERMISSION, d.stream, d.base, record, 8000);
+  endtask
+
+  // Map a read-only 2 MB page and fault a write span of one run on it
   task automatic split_start(int space, logic [47:0] region, logic [1:0] stream, logic [47:0] start, int bytes,
                              output record_t record);
     reference::map_region(space, region[47:21], 1'b1, 1'b1, PERM_READ_WRITE);
     reference::set_entry_bits(reference::guest_entry_address(space, region, 2, 1'b0), 64'h6, 64'h2);
-    invalidate_space_page(CMD_INV_VMID, space);
-    push(reference::make_descriptor({start[47:12], 12'h000}, space, stream - 2'd1, 1'b0, 64, 1, 0));
-    wait_idle();
-    push(reference::make_descriptor(start, space, stream, 1'b1, bytes, 1, 0));
-    expect_fault(FAULT_PERMISSION, stream, start, record, 8000);
+    fault_start(space, reference::make_descriptor(start, space, stream, 1'b1, bytes, 1, 0), record);
   endtask
 
   // Split a 2 MB page into writable 4 KB pages, each on a host page of its own in reverse order
@@ -1403,6 +1412,30 @@ module datolite_ptw_tb;
     reference::map_region(space, region[47:21], 1'b0, 1'b0, PERM_READ_WRITE);
   endfunction
 
+  // Split the host's 2 MB page under a guest 2 MB page into writable 4 KB pages, on host pages in reverse order
+  function automatic void split_host_page(int space, logic [47:0] region);
+    logic [63:0] guest;
+    int machine;
+    guest = reference::read_now(reference::guest_entry_address(space, region, 2, 1'b0));
+    machine = reference::spaces[space].machine;
+    reference::next_epoch();
+    for (int i = 511; i >= 0; i--)
+      reference::host_map(reference::machines[machine].host_root, {guest[47:21], 9'(i)},
+                          reference::allocate_data_frame(), PERM_READ_WRITE, 1'b0);
+  endfunction
+
+  // Split a guest 2 MB page into writable 4 KB pages on its guest physical pages in reverse order, under the
+  // host's 2 MB page
+  function automatic void split_guest_page(int space, logic [47:0] region);
+    logic [63:0] guest;
+    guest = reference::read_now(reference::guest_entry_address(space, region, 2, 1'b0));
+    reference::next_epoch();
+    for (int i = 0; i < 512; i++)
+      reference::map_guest_page(space, {region[47:21], 9'(i)}, {guest[47:21], 9'(511 - i)}, PERM_READ_WRITE);
+  endfunction
+
+  // Check a split's pieces, and that each later piece left at least one memory latency after the one before,
+  // since its walk reads a leaf from memory and starts only after that piece has left
   function automatic void expect_pieces(int split, int pieces, int aborted);
     if (!u_scoreboard.splits[split].finished || u_scoreboard.splits[split].pieces != pieces ||
         u_scoreboard.splits[split].aborted != aborted)
@@ -1410,6 +1443,10 @@ module datolite_ptw_tb;
                              u_scoreboard.splits[split].first, u_scoreboard.splits[split].pieces,
                              u_scoreboard.splits[split].aborted, u_scoreboard.splits[split].finished, pieces,
                              aborted));
+    if (pieces > 1 && u_scoreboard.splits[split].shortest_gap < longint'(u_memory.latency_min))
+      report::fail($sformatf("split span at %h: pieces %0d cycles apart, less than a memory latency of %0d cycles",
+                             u_scoreboard.splits[split].first, u_scoreboard.splits[split].shortest_gap,
+                             u_memory.latency_min));
   endfunction
 
   // Run the review case of a permission fault, a split, an invalidation and a retry, with two spans sharing the walk
@@ -1491,13 +1528,16 @@ module datolite_ptw_tb;
   endtask
 
   // Fault the first piece on permission, retry it into a walk fault and abort it, which also aborts the write span
-  // that shares its walk, then retry a later piece and abort another
+  // that shares its walk, then retry a later piece and abort another, and fault a later span of the first page
   task automatic check_split_first_piece(int space, logic [47:0] region);
     logic [47:0] start;
     logic [47:0] sharer;
+    logic [47:0] late;
+    logic [47:0] line;
     logic [35:0] page;
     record_t record;
     int split;
+    longint waited;
     report::info("split span whose first piece faults on permission, then on its walk, and is aborted with its sharer");
     start = region + 48'h1_2F00;
     page = start[47:12];
@@ -1520,13 +1560,27 @@ module datolite_ptw_tb;
     invalidate_space_page(CMD_INV_PAGE, space, page);
     resolve(record, 1'b0);
     expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd2, start, record, 8000);
+
+    // DR-21: a span of the first page, generated after the abort while the second piece walks, gets a walk of its
+    // own and faults with a record of its own after the split span, never leaving aborted with the first walk
+    line = reference::host_leaf_address(space, page + 36'd1);
+    u_memory.hold_line(line);
     resolve(record, 1'b1);
+    waited = cycle;
+    while (!u_memory.is_pending(line) && cycle - waited < 20000) clocks(1);
+    if (!u_memory.is_pending(line)) report::fail("second piece's walk never read its host leaf");
+    late = {page, 12'h080};
+    push_taken(reference::make_descriptor(late, space, 2'd0, 1'b0, 64, 1, 0));
+    clocks(40);
+    u_memory.release_line(line);
     expect_fault(FAULT_HOST_NOT_PRESENT, 2'd2, {page + 36'd1, 12'd0}, record, 8000);
     reference::next_epoch();
     reference::set_entry_bits(reference::host_leaf_address(space, page + 36'd1), 64'h1, 64'h1);
     invalidate_space_page(CMD_INV_VMID, space);
     resolve(record, 1'b0);
     expect_fault(FAULT_PERMISSION, 2'd2, {page + 36'd2, 12'd0}, record, 8000);
+    resolve(record, 1'b1);
+    expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd0, late, record, 8000);
     resolve(record, 1'b1);
     wait_idle_without_fault("split span with its first piece aborted");
     expect_pieces(split, 4, 2);
@@ -1614,14 +1668,196 @@ module datolite_ptw_tb;
     wait_idle_without_fault("stream after the 17 pieces");
   endtask
 
+  // DR-20: a later piece faults on its host leaf, is mended, invalidated and retried while a write span of another
+  // stream shares the split walk. The sharer leaves with the first page's translation, and a later span of the first
+  // page walks to the first page's host page, since no piece walk fills the translation cache.
+  task automatic check_split_piece_sharer(int space, logic [47:0] region);
+    logic [47:0] start;
+    logic [47:0] sharer;
+    logic [35:0] page;
+    record_t record;
+    int split;
+    report::info("DR-20: later piece retried after a fault while a span of another stream shares the split walk");
+    start = region + 48'h6_0400;
+    page = start[47:12];
+    split_start(space, region, 2'd1, start, 64'h3000, record);
+    sharer = {page, 12'h040};
+    push_taken(reference::make_descriptor(sharer, space, 2'd2, 1'b1, 64, 1, 0));
+    split_region(space, region);
+    reference::set_entry_bits(reference::host_leaf_address(space, page + 36'd1), 64'h1, 64'h0);
+    invalidate_space_page(CMD_INV_VMID, space);
+    split = u_scoreboard.expect_split(2'd1, start, 64'h3000);
+    u_scoreboard.expect_sharer(2'd2, sharer);
+    resolve(record, 1'b0);
+    expect_fault(FAULT_HOST_NOT_PRESENT, 2'd1, {page + 36'd1, 12'd0}, record, 8000);
+
+    // The command removes the first page's own translation, so a retried piece walk that filled the cache
+    // under the walker's key would be the only entry for the first page
+    reference::next_epoch();
+    reference::set_entry_bits(reference::host_leaf_address(space, page + 36'd1), 64'h1, 64'h1);
+    invalidate_space_page(CMD_INV_VMID, space);
+    resolve(record, 1'b0);
+    wait_idle_without_fault("split span with a retried piece and a sharer");
+    expect_pieces(split, 4, 0);
+    push(reference::make_descriptor({page, 12'h080}, space, 2'd0, 1'b0, 64, 1, 0));
+    push(reference::make_descriptor({page, 12'h0C0}, space, 2'd3, 1'b1, 64, 2, 4096));
+    wait_idle_without_fault("spans of the first page after the split");
+  endtask
+
+  // DR-22 and DR-27: a piece before the last is aborted while every other walker holds a walk behind the split
+  // span, then the last piece is aborted, once on a span with the descriptor's last flag and once without
+  task automatic check_split_abort_busy(int space, logic [47:0] region, logic [35:0] flood_pages);
+    logic [47:0] start;
+    logic [35:0] page;
+    record_t record;
+    int split;
+    report::info("DR-22: piece aborted while every other walker holds a walk, then the last piece aborted");
+    start = region + 48'h8_0A00;
+    page = start[47:12];
+    split_start(space, region, 2'd0, start, 64'h4000, record);
+    split_region(space, region);
+    reference::set_entry_bits(reference::guest_leaf_address(space, page + 36'd1), 64'h1, 64'h0);
+    reference::set_entry_bits(reference::guest_leaf_address(space, page + 36'd4), 64'h1, 64'h0);
+    invalidate_space_page(CMD_INV_VMID, space);
+    split = u_scoreboard.expect_split(2'd0, start, 64'h4000);
+    resolve(record, 1'b0);
+    expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd0, {page + 36'd1, 12'd0}, record, 8000);
+
+    // 24 pages of other streams take every other walker and fill the miss FIFO behind the split span
+    flood(space, flood_pages, 8);
+    clocks(1500);
+    resolve(record, 1'b1);
+    expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd0, {page + 36'd4, 12'd0}, record, 8000);
+    resolve(record, 1'b1);
+    wait_idle_without_fault("split span with pieces aborted behind busy walkers");
+    expect_pieces(split, 5, 2);
+
+    // the last piece aborted in the first run of a descriptor of two runs, so without the last flag
+    report::info("DR-27: last piece aborted in a span that is not its descriptor's last");
+    region = region + 48'h20_0000;
+    start = region + 48'h9_0F00;
+    page = start[47:12];
+    reference::map_region(space, region[47:21], 1'b1, 1'b1, PERM_READ_WRITE);
+    reference::set_entry_bits(reference::guest_entry_address(space, region, 2, 1'b0), 64'h6, 64'h2);
+    fault_start(space, reference::make_descriptor(start, space, 2'd1, 1'b1, 64'h1200, 2,
+                                                   longint'({flood_pages, 12'd0}) - longint'(start)), record);
+    split_region(space, region);
+    reference::set_entry_bits(reference::guest_leaf_address(space, page + 36'd2), 64'h1, 64'h0);
+    invalidate_space_page(CMD_INV_VMID, space);
+    split = u_scoreboard.expect_split(2'd1, start, 64'h1200);
+    resolve(record, 1'b0);
+    expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd1, {page + 36'd2, 12'd0}, record, 8000);
+    resolve(record, 1'b1);
+    wait_idle_without_fault("split span with its last piece aborted");
+    expect_pieces(split, 3, 1);
+  endtask
+
+  // DR-24: a guest 2 MB page whose host page is split into 4 KB pages, and the mirror, a guest page split into 4 KB
+  // pages over a host 2 MB page. Every piece's host page comes from its own guest physical page.
+  task automatic check_split_host(int space, logic [47:0] region);
+    logic [47:0] start;
+    logic [63:0] guest;
+    record_t record;
+    int split;
+    for (int variant = 0; variant < 2; variant++) begin
+      report::info(variant == 0 ? "DR-24: guest 2 MB page over a host page split into 4 KB pages" :
+                                  "DR-24: guest page split into 4 KB pages over a host 2 MB page");
+      start = region + 48'h3_4800;
+      reference::map_region(space, region[47:21], 1'b1, 1'b1, PERM_READ_WRITE);
+      guest = reference::read_now(reference::guest_entry_address(space, region, 2, 1'b0));
+      if (variant == 0)
+        reference::set_entry_bits(reference::host_entry_address(reference::spaces[space].machine,
+                                                                {guest[47:21], 21'd0}, 2), 64'h6, 64'h2);
+      else
+        reference::set_entry_bits(reference::guest_entry_address(space, region, 2, 1'b0), 64'h6, 64'h2);
+      fault_start(space, reference::make_descriptor(start, space, 2'(variant), 1'b1, 64'h4000, 1, 0), record);
+      if (variant == 0) split_host_page(space, region);
+      else split_guest_page(space, region);
+      invalidate_space_page(CMD_INV_VMID, space);
+      split = u_scoreboard.expect_split(2'(variant), start, 64'h4000);
+      resolve(record, 1'b0);
+      wait_idle_without_fault("split span over 4 KB pages of one stage");
+      expect_pieces(split, 5, 0);
+      region = region + 48'h20_0000;
+    end
+  endtask
+
+  // DR-25: two write spans of 64 KB, cut at 2 MB on two streams, start on one page and share its walk. Both
+  // leave as 17 pieces, the second split in its turn with the shared walk's translation in its first piece.
+  task automatic check_split_shared_cut(int space, logic [47:0] region);
+    logic [47:0] start;
+    logic [47:0] second;
+    record_t record;
+    int split;
+    int second_split;
+    report::info("DR-25: two spans cut at 2 MB on two streams share the walk of their first page, both split");
+    start = region + 48'h4_0123;
+    second = region + 48'h4_0800;
+    reference::map_region(space, region[47:21], 1'b1, 1'b1, PERM_READ_WRITE);
+    reference::set_entry_bits(reference::guest_entry_address(space, region, 2, 1'b0), 64'h6, 64'h2);
+    fault_start(space, reference::make_descriptor(start, space, 2'd0, 1'b1, 65536, 1, 0), record);
+    push_probed(reference::make_descriptor(second, space, 2'd1, 1'b1, 65536, 1, 0));
+    clocks(100);
+    split_region(space, region);
+    invalidate_space_page(CMD_INV_VMID, space);
+    split = u_scoreboard.expect_split(2'd0, start, 65536);
+    u_scoreboard.expect_sharer(2'd1, second);
+    second_split = u_scoreboard.expect_split(2'd1, second, 65536);
+    resolve(record, 1'b0);
+    wait_idle_without_fault("two split spans that share a walk");
+    expect_pieces(split, 17, 0);
+    expect_pieces(second_split, 17, 0);
+  endtask
+
+  // DR-26: a split span whose first piece is retried onto a writable 2 MB page, and one whose fifth piece is. Both
+  // go on in 4 KB pieces, each piece with its host address in the 2 MB page.
+  task automatic check_split_resize(int space, logic [47:0] region);
+    logic [47:0] start;
+    logic [35:0] page;
+    record_t record;
+    int split;
+    report::info("DR-26: first piece retried onto a 2 MB page");
+    start = region + 48'h5_0C00;
+    page = start[47:12];
+    split_start(space, region, 2'd3, start, 64'h3000, record);
+    split_region(space, region);
+    reference::set_entry_bits(reference::guest_leaf_address(space, page), 64'h6, 64'h2);
+    invalidate_space_page(CMD_INV_VMID, space);
+    split = u_scoreboard.expect_split(2'd3, start, 64'h3000);
+    resolve(record, 1'b0);
+    expect_fault(FAULT_PERMISSION, 2'd3, start, record, 8000);
+    reference::next_epoch();
+    reference::map_region(space, region[47:21], 1'b1, 1'b1, PERM_READ_WRITE);
+    invalidate_space_page(CMD_INV_VMID, space);
+    resolve(record, 1'b0);
+    wait_idle_without_fault("split span whose first piece is retried onto a 2 MB page");
+    expect_pieces(split, 4, 0);
+
+    report::info("DR-26: fifth piece retried onto a 2 MB page");
+    region = region + 48'h20_0000;
+    start = region + 48'h6_0100;
+    page = start[47:12];
+    split_start(space, region, 2'd2, start, 64'h6000, record);
+    split_region(space, region);
+    reference::set_entry_bits(reference::guest_leaf_address(space, page + 36'd4), 64'h1, 64'h0);
+    invalidate_space_page(CMD_INV_VMID, space);
+    split = u_scoreboard.expect_split(2'd2, start, 64'h6000);
+    resolve(record, 1'b0);
+    expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd2, {page + 36'd4, 12'd0}, record, 8000);
+    reference::next_epoch();
+    reference::map_region(space, region[47:21], 1'b1, 1'b1, PERM_READ_WRITE);
+    invalidate_space_page(CMD_INV_VMID, space);
+    resolve(record, 1'b0);
+    wait_idle_without_fault("split span whose fifth piece is retried onto a 2 MB page");
+    expect_pieces(split, 7, 0);
+  endtask
+
   task automatic test_pages_2m();
     int space_a;
     int space_b;
     int space_c;
     logic [47:0] base;
     longint reads_before;
-    longint cut_before;
-    longint spans_before;
     int regions;
     descriptor_t d;
     logic [47:0] split;
@@ -1635,10 +1871,11 @@ module datolite_ptw_tb;
     for (int i = 0; i < 2; i++) reference::map_region(space_b, base[47:21] + 27'(i), 1'b0, 1'b1);
     reference::map_region(space_c, base[47:21], 1'b1, 1'b0);
     reference::map_region(space_c, base[47:21] + 27'd1, 1'b0, 1'b0);
+    map_pages(space_a, 36'h0_0009_2000, 32);
     activate(space_a, 0);
     activate(space_b, 1);
     activate(space_c, 2);
-    sync_reference(reference::epoch);
+    make_lead(3, 16'h005F, 48'h0000_9000_0000);
     u_memory.latency_min = 20;
     u_memory.latency_max = 20;
 
@@ -1664,8 +1901,8 @@ module datolite_ptw_tb;
     end
     wait_idle();
 
-    // page split without invalidation: a span still cut at 2 MB is split at the head, with no fault
-    report::info("2 MB page split into 4 KB pages without invalidation");
+    // DR-28: page split without invalidation, so its region stays held and spans of it cut at 2 MB split at the head
+    report::info("DR-28: 2 MB page split into 4 KB pages without invalidation");
     fault_policy = POLICY_MANUAL;
     split = base + 48'(5 * 64'h20_0000) + 48'h7000;
     invalidate_space_page(CMD_INV_VMID, space_a);
@@ -1678,13 +1915,17 @@ module datolite_ptw_tb;
     reference::map_region(space_a, split[47:21] + 27'h100, 1'b1, 1'b1);
     push(reference::make_descriptor(split + 48'h2000_0000, space_a, 2'd0, 1'b0, 64, 1, 0));
     wait_idle();
-    reads_before = u_memory.reads;
-    cut_before = u_scoreboard.cut_2m_spans;
-    spans_before = u_scoreboard.spans;
-    push(reference::make_descriptor(split + 48'h800, space_a, 2'd2, 1'b0, 8192, 1, 0));
-    wait_idle_without_fault("span over a page split without invalidation");
-    report::info($sformatf("%0d spans, %0d cut at 2 MB, %0d table reads", u_scoreboard.spans - spans_before,
-                           u_scoreboard.cut_2m_spans - cut_before, u_memory.reads - reads_before));
+    for (int k = 0; k < 2; k++) begin
+      logic [47:0] start;
+      int split_index;
+      start = k == 0 ? split + 48'h800 : split + 48'h3_0100;
+      reads_before = u_memory.reads;
+      split_index = u_scoreboard.expect_split(2'(2 + k), start, 8192);
+      push_probed(reference::make_descriptor(start, space_a, 2'(2 + k), 1'(k), 8192, 1, 0));
+      wait_idle_without_fault("span over a page split without invalidation");
+      expect_pieces(split_index, 3, 0);
+      report::info($sformatf("%0d table reads for the span and its lead", u_memory.reads - reads_before));
+    end
     invalidate_space_page(CMD_INV_VMID, space_a);
     push(reference::make_descriptor(split + 48'h800, space_a, 2'd3, 1'b1, 8192, 1, 0));
     wait_idle();
@@ -1697,6 +1938,11 @@ module datolite_ptw_tb;
     for (int variant = 0; variant < 2; variant++)
       check_split_invalidation(space_a, split + 48'(64'h20_0000 * (4 + variant)), variant);
     check_split_long(space_a, split + 48'hC0_0000);
+    check_split_piece_sharer(space_a, split + 48'hE0_0000);
+    check_split_abort_busy(space_a, split + 48'h100_0000, 36'h0_0009_2000);
+    check_split_host(space_a, split + 48'h140_0000);
+    check_split_shared_cut(space_a, split + 48'h180_0000);
+    check_split_resize(space_a, split + 48'h1A0_0000);
     fault_policy = POLICY_NONE;
 
     // cross a 2 MB boundary inside one run, with both 2 MB pages in the region table
@@ -2193,19 +2439,19 @@ module datolite_ptw_tb;
       first = region + 48'(64'h4_0000 * k);
       report::info($sformatf("region table: command, then the region walked on stream %0d", k));
       invalidate_space_page(CMD_INV_VMID, space);
-      expect_probed_cut(space, reference::make_descriptor(first + 48'h800, space, 2'(k), 1'b0, 30720, 1, 0), 1'b0,
+      expect_probed_cut(reference::make_descriptor(first + 48'h800, space, 2'(k), 1'b0, 30720, 1, 0), 1'b0,
                         "region not held after the command");
       for (int i = 0; i < 6; i++) begin
-        expect_probed_cut(space, reference::make_descriptor(first + 48'(64'h8000 * (i + 1) + 64'h800), space,
-                                                            2'(k + order[i]), 1'(i % 2), 30720, 1, 0),
+        expect_probed_cut(reference::make_descriptor(first + 48'(64'h8000 * (i + 1) + 64'h800), space,
+                                                     2'(k + order[i]), 1'(i % 2), 30720, 1, 0),
                           1'b1, $sformatf("region refilled by a walk on stream %0d", k));
       end
 
       // the same region of another ASID or VMID is not held
       other = (k % 2 == 0) ? other_asid : other_vmid;
-      expect_probed_cut(other, reference::make_descriptor(first + 48'h800, other, 2'(k + 2), 1'b1, 30720, 1, 0),
-                        1'b0, $sformatf("region of VMID %h ASID %h held for another context", vmid_of(other),
-                                        asid_of(other)));
+      expect_probed_cut(reference::make_descriptor(first + 48'h800, other, 2'(k + 2), 1'b1, 30720, 1, 0), 1'b0,
+                        $sformatf("region of VMID %h ASID %h held for another context", vmid_of(other),
+                                  asid_of(other)));
     end
   endtask
 
@@ -2322,10 +2568,9 @@ module datolite_ptw_tb;
       spaces_r[2] = new_space(16'h0074, 16'h0001);
       for (int i = 0; i < 3; i++) begin
         reference::map_region(spaces_r[i], 27'h600, 1'b1, 1'b1);
-        map_lead(spaces_r[i], 48'h0000_C100_0000);
         set_context(10 + i, spaces_r[i]);
       end
-      sync_reference(reference::epoch);
+      make_lead(13, 16'h0075, 48'h0000_C100_0000);
       check_region_refill(spaces_r[0], spaces_r[1], spaces_r[2], {27'h600, 21'd0});
     end
   endtask

@@ -39,6 +39,8 @@ module ptw_tb_scoreboard (
     int floor;
     bit first_translated;
     logic [35:0] first_page;
+    longint last_cycle;
+    longint shortest_gap;
   } split_t;
 
   // A span of another stream that shares the walk of a split span's first piece
@@ -148,6 +150,8 @@ module ptw_tb_scoreboard (
     entry.floor = 0;
     entry.first_translated = 1'b0;
     entry.first_page = '0;
+    entry.last_cycle = 0;
+    entry.shortest_gap = -1;
     splits.push_back(entry);
     return splits.size() - 1;
   endfunction
@@ -370,6 +374,11 @@ module ptw_tb_scoreboard (
       splits[split].first_translated = 1'b1;
       splits[split].first_page = s.hpa[47:12];
     end
+    // Keep the shortest time between two pieces, which the later piece's walk from memory bounds from below
+    if (splits[split].started &&
+        (splits[split].shortest_gap < 0 || cycle - splits[split].last_cycle < splits[split].shortest_gap))
+      splits[split].shortest_gap = cycle - splits[split].last_cycle;
+    splits[split].last_cycle = cycle;
     splits[split].started = 1'b1;
     splits[split].pieces = splits[split].pieces + 1;
     if (s.aborted) splits[split].aborted = splits[split].aborted + 1;
@@ -381,8 +390,9 @@ module ptw_tb_scoreboard (
     if (splits[split].next == splits[split].stop) begin
       splits[split].finished = 1'b1;
       active_split = -1;
-      report::info($sformatf("split span of stream %0d at %h left as %0d pieces, %0d aborted", splits[split].stream,
-                             splits[split].first, splits[split].pieces, splits[split].aborted));
+      report::info($sformatf("split span of stream %0d at %h left as %0d pieces, %0d aborted, %0d or more cycles apart",
+                             splits[split].stream, splits[split].first, splits[split].pieces, splits[split].aborted,
+                             splits[split].shortest_gap));
     end else begin
       active_split = split;
     end
