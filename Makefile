@@ -107,7 +107,7 @@ $(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sum
 $(BUILD)/floorplan/$(DESIGN).odb: $(STAMPS)/floorplan.sum
 	@mkdir -p $(@D)
 	@echo "floorplan: $(DESIGN)"
-	@NETLIST=$(BUILD)/synth/$(DESIGN).v $(call run_layout,flow/floorplan.tcl,$(@D),floorplan)
+	@NETLIST=$(BUILD)/synth/$(DESIGN).v WALKERS=$(WALKERS) $(call run_layout,flow/floorplan.tcl,$(@D),floorplan)
 	@grep -h "^floorplan:\|^macros:\|^pdn:\|^scan:" $(@D)/floorplan.log
 
 # Write the committed bump map from the present die
@@ -205,8 +205,10 @@ readme-picture: $(BUILD)/final/$(DESIGN).gds
 	convert $(BUILD)/final/$(DESIGN).png -resize 640x640 -colors 64 PNG8:doc/layout.png
 
 # Floorplan and scan targets on the placed design
+# The outline is held to the fixed core and to the limits' goal at the frozen walker count.
+LIMITS_FILE := signoff/$(DESIGN).limits.toml
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
-	@LAYOUT_DB=$< $(call run_layout,flow/check_floorplan.tcl,$(BUILD)/place,check_floorplan)
+	@LAYOUT_DB=$< WALKERS=$(WALKERS) LIMITS_FILE=$(LIMITS_FILE) $(call run_layout,flow/check_floorplan.tcl,$(BUILD)/place,check_floorplan)
 	@grep -h "^check\|passed," $(BUILD)/place/check_floorplan.log
 
 clean-layout:

@@ -86,9 +86,11 @@ The macro sizes are those of the kit's abstracts.
      - 20
      - 12,519.9
 
-At about 0.125 um2 for an average cell, 80,000 cells take about 10,000 um2. Utilization counts cells and macros over the core, so the core at 62% is (12,520 + 10,000) / 0.62 = 36,323 um2, which is 190.6 um on a side. Both sides are rounded up to a multiple of 2.16 um, a whole number of rows (0.27 um) and sites (0.054 um), which gives 192.24 um (89 steps) and a starting utilization of 60.9%. A margin of 2.16 um on every side holds the pins, so the die is 196.56 um on a side (0.0386 mm2). The flow sizes the core from the synthesized netlist in the same way, so these figures move with the real cell area.
+At about 0.125 um2 for an average cell, 80,000 cells take about 10,000 um2. Utilization counts cells and macros over the core, so the core at 62% is (12,520 + 10,000) / 0.62 = 36,323 um2, which is 190.6 um on a side. Both sides are rounded up to a multiple of 2.16 um, a whole number of rows (0.27 um) and sites (0.054 um), which gives 192.24 um (89 steps) and a starting utilization of 60.9%. A margin of 2.16 um on every side holds the pins, so the die is 196.56 um on a side (0.0386 mm2).
 
-The cell area depends on the walker count. One walker with its share of the merge compare and of the four arbiters that it reaches comes to about 1,500 cells (an estimate). At 6 walkers the block then has about 65,000 cells (8,125 um2), and the core is (12,520 + 8,125) / 0.62 = 33,298 um2, 182.5 um, rounded to 183.6 um. At 20 walkers it has about 86,000 cells and a core of 194.4 um.
+The outline was fixed from the synthesized netlist of the frozen RTL at 9 walkers, with the macro clock gates, which holds 79,247 cells of 11,689 um2. With the macros the core at 62% is (11,689 + 12,520) / 0.62 = 39,047 um2, which is 197.6 um on a side. Rounded up to whole 2.16 um steps, that gives a core of 92 steps, 198.72 um on a side, and a starting utilization of 61.3%. With the 2.16 um margin the die is 203.04 um on a side, 41,225 um2, within the outline goal of the limits (40,800 to 41,300 um2). The floorplan settings hold this core as a fixed figure, so a later RTL change or ECO keeps the die, and only the starting utilization moves. The floorplan check reports that utilization, and fails when the placed core differs from the fixed figure or the die leaves the goal.
+
+A build at another walker count sizes its core from its own netlist at 62% as above, because every count from 6 to 20 must build at 62% starting utilization, and the fixed core belongs to the 9-walker netlist. At 20 walkers, about 150 um2 more for each walker would start the fixed core at about 66%. Such a build has a bump map of its own die. The cell area depends on the walker count. One walker with its share of the merge compare and of the four arbiters that it reaches comes to about 1,500 cells (an estimate). At 6 walkers the block then has about 65,000 cells (8,125 um2), and the core is (12,520 + 8,125) / 0.62 = 33,298 um2, 182.5 um, rounded to 183.6 um. At 20 walkers it has about 86,000 cells and a core of 194.4 um.
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -1,5 +1,8 @@
 # Floorplan and scan targets on a placed design
 source flow/settings.tcl
+if {[info exists ::env(SETTINGS_OVERRIDE)]} {
+    source $::env(SETTINGS_OVERRIDE)
+}
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 set passed 0
@@ -19,6 +22,35 @@ proc verdict {name ok detail} {
 
 proc microns {value} {
     return [ord::dbu_to_microns $value]
+}
+
+# Read the lower and upper bound of one goal figure from a limits file
+proc goal_range {file figure} {
+    set handle [open $file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set tables {}
+    set table {}
+    foreach line $lines {
+        if {[regexp {^\s*\[} $line]} {
+            lappend tables $table
+            set table [dict create header [string trim $line]]
+        } elseif {[regexp {^\s*(\w+)\s*=\s*"?([^"#]*?)"?\s*(#.*)?$} $line -> key value]} {
+            dict set table $key $value
+        }
+    }
+    lappend tables $table
+    foreach table $tables {
+        if {[dict exists $table header] && [dict get $table header] eq {[[goal]]} &&
+            [dict exists $table figure] && [dict get $table figure] eq $figure} {
+            if {![dict exists $table min] || ![dict exists $table max] ||
+                ![string is double -strict [dict get $table min]] || ![string is double -strict [dict get $table max]]} {
+                error "goal $figure in $file has no numeric min and max"
+            }
+            return [list [dict get $table min] [dict get $table max]]
+        }
+    }
+    error "no goal $figure in $file"
 }
 
 # Gather instances
@@ -55,11 +87,50 @@ set core_width [microns [expr {[$core xMax] - [$core xMin]}]]
 set core_height [microns [expr {[$core yMax] - [$core yMin]}]]
 
 # Outline and utilization
-# The core was sized for the starting utilization; placement with scan flops and repair may add to
-# it, but must leave room for the clock tree and later repair.
+# At the frozen walker count the core is the fixed square of the settings and the die lies within
+# the limits' goal. Another walker count sizes its core from its netlist at the starting
+# utilization of the settings, and the goal does not apply to it.
+set die [$block getDieArea]
+set die_width [microns [expr {[$die xMax] - [$die xMin]}]]
+set die_height [microns [expr {[$die yMax] - [$die yMin]}]]
+set outline [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+set margins_kept [expr {abs($die_width - $core_width - 2 * $core_margin) < 1e-3 && abs($die_height - $core_height - 2 * $core_margin) < 1e-3}]
+set netlist_cell_area [odb::dbDoubleProperty_find $block netlist_cell_area]
+set netlist_macro_area [odb::dbDoubleProperty_find $block netlist_macro_area]
+if {$netlist_cell_area eq "NULL" || $netlist_macro_area eq "NULL"} {
+    set start_utilization ""
+} else {
+    set netlist_area [expr {[$netlist_cell_area getValue] + [$netlist_macro_area getValue]}]
+    set start_utilization [expr {$netlist_area / ($core_width * $core_height)}]
+}
+set walkers $::env(WALKERS)
+if {$walkers == $outline_walkers} {
+    set fixed [expr {abs($core_width - $core_side) < 1e-3 && abs($core_height - $core_side) < 1e-3 && $margins_kept}]
+    verdict outline_fixed $fixed "$outline, settings fix the core at [format %.2f $core_side] um with a [format %.2f $core_margin] um margin"
+    set settings_die_area [expr {($core_side + 2 * $core_margin) ** 2}]
+    set die_area [expr {$die_width * $die_height}]
+    if {[catch {goal_range $::env(LIMITS_FILE) die_area_um2} goal]} {
+        verdict outline_goal 0 $goal
+    } else {
+        lassign $goal least most
+        set in_goal [expr {$die_area >= $least && $die_area <= $most && $settings_die_area >= $least && $settings_die_area <= $most}]
+        verdict outline_goal $in_goal [format "die %.0f um2, settings give %.0f um2, goal %s to %s um2" $die_area $settings_die_area $least $most]
+    }
+} else {
+    set sized [expr {$start_utilization ne "" && $start_utilization <= $core_utilization + 1e-6 && $margins_kept}]
+    verdict outline_sized $sized "$outline, sized from the netlist at $walkers walkers"
+    puts "check outline_goal: not checked (the goal holds for the frozen $outline_walkers walkers, this build has $walkers)"
+}
+if {$start_utilization eq ""} {
+    verdict start_utilization 0 "the layout records no netlist area"
+} else {
+    verdict start_utilization [expr {$start_utilization <= 0.75}] \
+        [format "%.1f%% of netlist cells %.0f um2 and macros %.0f um2" [expr {100 * $start_utilization}] \
+            [$netlist_cell_area getValue] [$netlist_macro_area getValue]]
+}
 set utilization [expr {($core_cell_area + $macro_area) / ($core_width * $core_height)}]
-verdict start_utilization [expr {abs($core_utilization - 0.62) < 1e-6}] "settings ask for [expr {100 * $core_utilization}]%"
-verdict placed_utilization [expr {$utilization >= $core_utilization - 0.01 && $utilization <= 0.75}] \
+set placed_least [expr {$start_utilization eq "" ? $core_utilization : $start_utilization}]
+verdict placed_utilization [expr {$utilization >= $placed_least - 0.01 && $utilization <= 0.75}] \
     "[format %.1f [expr {100 * $utilization}]]% of [format %.1f $core_width] x [format %.1f $core_height] um"
 set aspect [expr {$core_height / $core_width}]
 verdict near_square [expr {$aspect >= 0.9 && $aspect <= 1.15}] "height over width [format %.3f $aspect]"
@@ -200,7 +271,6 @@ foreach cell $cells {
 verdict cells_placed [expr {$unplaced == 0}] "[llength $cells] cells, $unplaced unplaced"
 
 # Pin sides
-set die [$block getDieArea]
 set sides {
     left {desc_* span_* clk rst_n}
     top {axi_*}

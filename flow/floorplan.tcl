@@ -10,7 +10,7 @@ link_design $top
 read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 
-# Size the core from cells and macros
+# Sum the cell and macro areas of the netlist
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -23,24 +23,38 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
 
-# Keep a column of four 256x64 macros with its halos inside the core at any walker count
-set column_height [expr {4 * 42.0 + 3 * $macro_gap + 2 * $macro_halo}]
-set core_height [expr {max($side * sqrt($core_aspect), $column_height)}]
-set core_width [expr {($cell_area + $macro_area) / $core_utilization / $core_height}]
+# Take the fixed core, or size one from the netlist at another walker count
+set walkers $::env(WALKERS)
+if {$walkers == $outline_walkers} {
+    set core_width $core_side
+    set core_height $core_side
+    set sizing "fixed outline"
+} else {
+    # Keep a column of four 256x64 macros with its halos inside the core
+    set side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
+    set column_height [expr {4 * 42.0 + 3 * $macro_gap + 2 * $macro_halo}]
+    set core_height [expr {max($side * sqrt($core_aspect), $column_height)}]
+    set core_width [expr {($cell_area + $macro_area) / $core_utilization / $core_height}]
 
-# Snap both sides to 2.16 um, a whole number of rows and sites
-set step 2.16
-set core_width [expr {ceil($core_width / $step) * $step}]
-set core_height [expr {ceil($core_height / $step) * $step}]
+    # Snap both sides to whole rows and sites
+    set core_width [expr {ceil($core_width / $core_step) * $core_step}]
+    set core_height [expr {ceil($core_height / $core_step) * $core_step}]
+    set sizing "sized from the netlist at $walkers walkers"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.2f $core_width] x [format %.2f $core_height] um"
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%s), die %.2f x %.2f um, starting utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $sizing $die_width $die_height [expr {100 * $start_utilization}]]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
+
+# Record the netlist's areas, which later stages no longer show
+odb::dbDoubleProperty_create $block netlist_cell_area $cell_area
+odb::dbDoubleProperty_create $block netlist_macro_area $macro_area
 
 # Macros, taps, pins and grid
 source flow/macros.tcl

@@ -8,14 +8,19 @@ set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64}
 set tap_master TAPCELL_ASAP7_75t_R
 
 # Floorplan
-# The core is square, with the macros counted as cells, and every side is a whole number of
-# placement sites and rows. The margin leaves room for the pins outside the rows. A row piece
-# shorter than 14 um gets no tap, so every strip of rows beside a macro is at least that long.
-# Stacked macros stand two M4 tracks apart, since M4 needs 72 nm beside wide metal: between the
-# obstructions of two macros, and between the lowest output pin, 48 nm above a macro's lower edge,
-# and the macro below.
+# The core is fixed at the square that 62% starting utilization gave the frozen netlist at 9
+# walkers, so a later netlist keeps the die and only its utilization moves. A build at another
+# walker count sizes its square core from its own netlist at 62%, with the macros counted as cells.
+# Every side is a whole number of placement sites and rows. The margin leaves room for the pins
+# outside the rows. A row piece shorter than 14 um gets no tap, so every strip of rows beside a
+# macro is at least that long. Stacked macros stand two M4 tracks apart, since M4 needs 72 nm
+# beside wide metal: between the obstructions of two macros, and between the lowest output pin,
+# 48 nm above a macro's lower edge, and the macro below.
+set outline_walkers 9
+set core_side 198.72
 set core_utilization 0.62
 set core_aspect 1.0
+set core_step 2.16
 set core_margin 2.16
 set macro_halo 1.08
 set macro_gap 0.096

@@ -20,7 +20,7 @@ endif
 
 include tools/checks.mk
 
-.PHONY: equiv equiv-layout scan-sim xcheck mbist-netlist-sim slvt-check views-bad-input ir-report-bad-input
+.PHONY: equiv equiv-layout scan-sim xcheck mbist-netlist-sim slvt-check check-floorplan-bad-input views-bad-input ir-report-bad-input
 
 # Equivalence of the synthesized netlist and of the last layout netlist with the RTL
 equiv: $(SYNTH_NETLIST)
@@ -64,6 +64,18 @@ mbist-netlist-sim: $(LAYOUT_PREREQUISITE) $(CHECKS)/cells/cells.f
 
 # The SLVT share and the utilization are checked by the floorplan check
 slvt-check: check-floorplan
+
+# Floorplan check with settings whose fixed core is not the layout's, which it must fail
+check-floorplan-bad-input: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/check_floorplan_bad_input
+	@echo "check-floorplan-bad-input: settings with the core of tests/cases/outline_grown.tcl"
+	@if ( SETTINGS_OVERRIDE=tests/cases/outline_grown.tcl LAYOUT_DB=$< WALKERS=$(WALKERS) LIMITS_FILE=$(LIMITS_FILE) \
+		$(call run_layout,flow/check_floorplan.tcl,$(BUILD)/check_floorplan_bad_input,check_floorplan) ) > /dev/null; then \
+		echo "check-floorplan-bad-input: FAIL, the check passed settings that do not match the layout"; exit 1; fi
+	@grep -h "^check outline\|passed," $(BUILD)/check_floorplan_bad_input/check_floorplan.log
+	@grep -q "^check outline_fixed: FAIL" $(BUILD)/check_floorplan_bad_input/check_floorplan.log || \
+		{ echo "check-floorplan-bad-input: FAIL, the check did not fail on the outline"; exit 1; }
+	@echo "check-floorplan-bad-input: passed, the check failed on the outline"
 
 # Views check on a copy with one pin of the abstract turned round, which it must fail
 VIEWS_BAD_INPUT := $(BUILD)/views/bad_input

@@ -17,7 +17,7 @@ The whole sign-off run `signoff_final` gave **SIGNOFF PASS** in the modes `func`
 | Walkers | 6 to 20, nearest 80,000 cells | 9 (79,441 cells) | `synth_w9` (runs/sizing.rst) |
 | Synthesized cells | at most 160,000 (limits) | 79,227 by sign-off's count | `signoff_final` size |
 | SLVT share | at most 25% of cells | 6.6% of the final layout's cells without fill (6,224 of 94,841), 4.2% of the placed | `final_slew_free` netlist, `make check-floorplan` |
-| Starting utilization, outline | 62%, near square | 62.0%, 198.72 um square core | `place_w9`, floorplan check |
+| Starting utilization, outline | 62%, near square, die 40,800 to 41,300 um2 (limits' goal) | 61.3% on the fixed 198.72 um square core, die 203.04 um square (41,225 um2) | `make check-floorplan` |
 | Placed setup slack, func and mbist (SS, scan flops, clock gates, 5% OCV, 25 ps) | WNS no worse than -42 ps | +21.1 ps and +21.1 ps | placed layout of `final_slew_free`, in CI |
 | Setup and hold slack, routed, every mode, SS and FF | not negative | setup +25.4 ps at SS, hold +11.1 ps at FF | `signoff_final` slack, 63 of 63 |
 | Clock insertion delay and skew at SS | at most 380 ps and 60 ps | clk 327.8 ps and 53.4 ps, hclk 147.8 and 2.4, tck 161.9 and 11.8 | `make clock-check` on `final_slew_free` |
@@ -60,7 +60,7 @@ Other targets:
 | `make readme-picture` | `doc/layout.png` from the final layout's picture, reduced with ImageMagick |
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized and the last layout netlist with the RTL |
 | `make scan-sim`, `make xcheck`, `make mbist-netlist-sim` | scan shift through every chain, no unknown control output after reset (four-state), and MBIST over the TAP on the layout netlist |
-| `make check-floorplan` | utilization, outline, pin sides, macro legality and orientation, taps, grid, routing layers, SLVT share and scan chains |
+| `make check-floorplan`, `make check-floorplan-bad-input` | utilization, the fixed outline and the outline goal, pin sides, macro legality and orientation, taps, grid, routing layers, SLVT share and scan chains, and that check with settings whose core is not the layout's, which it must fail |
 | `make bench` | the testbench on the RTL, as the sign-off command runs it |
 | `make model` | the two protocol models (Murphi, with the Debian package rumur), outside CI |
 | `make signoff` | the whole sign-off run |
