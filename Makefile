@@ -32,8 +32,8 @@ include tools/flow.mk
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/bumps.tcl flow/scan.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/timing.tcl flow/picture.tcl
-CTS_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/clocks.tcl flow/cts.tcl
-ROUTE_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/route.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/scenes.tcl flow/clocks.tcl flow/cts.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/scenes.tcl flow/route.tcl
 FINAL_SCRIPTS := flow/settings.tcl flow/final.tcl flow/gds.py flow/picture.tcl
 VIEWS_SCRIPTS := flow/settings.tcl flow/abstract.tcl flow/timing_model.tcl flow/check_views.tcl
 export FUNC_SDC BUMP_MAP
@@ -48,10 +48,11 @@ define run_gds
 		-rd allow_empty='fake.*' > $(2:.gds=_gds.log) 2>&1 || { tail -20 $(2:.gds=_gds.log); exit 1; }
 endef
 
-# Specification's clock limits in ps, at the slow corner
+# Specification's clock limits in ps, at the slow corner and held at the fast one too
 CLOCK_INSERTION_LIMIT ?= 380
 CLOCK_SKEW_LIMIT ?= 60
 CLOCK_CHECK_STAGE ?= route
+CLOCK_CHECK_CORNERS ?= slow fast
 
 .DEFAULT_GOAL := place
 .PHONY: synth floorplan place cts route final views clock-check bumps bump-sources ir-report check-floorplan clean-layout FORCE
@@ -173,10 +174,13 @@ $(BUILD)/views/views.rpt: $(STAMPS)/views.sum
 	@tclsh flow/check_views.tcl $(@D) $(DESIGN) > $@.new; status=$$?; cat $@.new; [ $$status = 0 ] && mv $@.new $@
 
 # Clock insertion delay and skew of a built tree against the specification's limits
+# Each corner is timed in a session of its own, and every corner is reported before a failure ends the target.
 clock-check: $(BUILD)/$(CLOCK_CHECK_STAGE)/$(DESIGN).odb
-	@LAYOUT_DB=$< CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-	$(call run_layout,flow/clock_check.tcl,$(BUILD)/$(CLOCK_CHECK_STAGE),clock_check)
-	@grep -h "^clock_check" $(BUILD)/$(CLOCK_CHECK_STAGE)/clock_check.log
+	@status=0; for corner in $(CLOCK_CHECK_CORNERS); do \
+		( LAYOUT_DB=$< CLOCK_CORNER=$$corner CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+		$(call run_layout,flow/clock_check.tcl,$(BUILD)/$(CLOCK_CHECK_STAGE),clock_check_$$corner) ) > /dev/null || status=1; \
+		grep -h "^clock_check" $(BUILD)/$(CLOCK_CHECK_STAGE)/clock_check_$$corner.log || status=1; \
+	done; exit $$status
 
 # Supply feed points under the bumps, for the sign-off configuration
 bump-sources: $(BUILD)/place/$(DESIGN).odb

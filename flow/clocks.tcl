@@ -173,7 +173,7 @@ proc attach_macro_clocks {detached {reach 60.0}} {
 
 # Measure the late arrival of the active edge at every sink of clk, hclk and tck
 # A sink is a register or macro clock pin at the end of the tree. Clock gates drive registers of
-# their own and are left out, like every cell whose output is a clock. Each sink's latency goes
+# their own and are left out, like every cell whose output is a clock. Each sink's latency and slew go
 # into the report file, and the figures of each clock are returned as a dict.
 proc measure_clocks {report_file} {
     set report [open $report_file w]
@@ -198,7 +198,7 @@ proc measure_clocks {report_file} {
 
     foreach clock {clk hclk tck} {
         set waveform [[lindex [get_clocks $clock] 0] waveform]
-        set figures [dict create sinks 0 macros 0 insertion 0.0 skew 0.0 latest {} earliest {} macro_latest {}]
+        set figures [dict create sinks 0 macros 0 insertion 0.0 skew 0.0 latest {} earliest {} macro_latest {} slew {}]
         set rising [all_registers -clock_pins -edge_triggered -rise_clock $clock]
         if {[dict exists $macro_pins $clock]} {
             set listed {}
@@ -212,8 +212,8 @@ proc measure_clocks {report_file} {
             }
         }
         set falling [all_registers -clock_pins -edge_triggered -fall_clock $clock]
-        foreach {pins property offset} [list $rising arrival_max_rise [lindex $waveform 0] \
-                                             $falling arrival_max_fall [lindex $waveform 1]] {
+        foreach {pins property slew_property offset} [list $rising arrival_max_rise slew_max_rise [lindex $waveform 0] \
+                                                           $falling arrival_max_fall slew_max_fall [lindex $waveform 1]] {
             foreach pin $pins {
                 set gate 0
                 foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
@@ -230,8 +230,12 @@ proc measure_clocks {report_file} {
                 }
                 set latency [expr {$arrival - $offset}]
                 set name [get_full_name $pin]
-                puts $report [format "%s %s %.1f" $clock $name $latency]
+                set slew [get_property $pin $slew_property]
+                puts $report [format "%s %s %.1f %.1f" $clock $name $latency $slew]
                 dict incr figures sinks
+                if {[dict get $figures slew] eq "" || $slew > [lindex [dict get $figures slew] 0]} {
+                    dict set figures slew [list $slew $name]
+                }
                 if {[dict get $figures latest] eq "" || $latency > [lindex [dict get $figures latest] 0]} {
                     dict set figures latest [list $latency $name]
                 }
@@ -266,6 +270,7 @@ proc describe_clock {clock figures} {
     if {[dict get $figures macros]} {
         append line [format ", %d macro pins, latest %.1f ps at %s" [dict get $figures macros] {*}[dict get $figures macro_latest]]
     }
+    append line [format ", slew at most %.1f ps at %s" {*}[dict get $figures slew]]
     return $line
 }
 

@@ -1,25 +1,14 @@
 # Timing scenes of every mode at the slow and fast corners
 
 # Cell views at both corners
-# A cell library in ps and fF comes first, since the first library sets the units. The macros have a
-# typical view only, which serves both corners under its own 10% derate.
-set corner_libraries {slow {} fast {}}
-foreach {corner tag} {slow SS fast FF} {
-    foreach flavour {RVT LVT SLVT} {
-        foreach group [list INVBUF_${flavour}_${tag}_nldm_220122.lib.gz SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz \
-                           AO_${flavour}_${tag}_nldm_211120.lib.gz OA_${flavour}_${tag}_nldm_211120.lib.gz \
-                           SEQ_${flavour}_${tag}_nldm_220123.lib] {
-            set file $platform/lib/NLDM/asap7sc7p5t_$group
-            read_liberty $file
-            dict lappend corner_libraries $corner $file
-        }
+source flow/corners.tcl
+set corner_libraries [dict create slow [corner_library_files SS] fast [corner_library_files FF]]
+set libraries_read {}
+foreach file [concat [dict get $corner_libraries slow] [dict get $corner_libraries fast]] {
+    if {![dict exists $libraries_read $file]} {
+        read_liberty $file
+        dict set libraries_read $file 1
     }
-}
-foreach master $macro_masters {
-    set file $platform/lib/NLDM/$master.lib
-    read_liberty $file
-    dict lappend corner_libraries slow $file
-    dict lappend corner_libraries fast $file
 }
 
 # Read the mode constraints and pair each mode with both corners

@@ -55,7 +55,7 @@ Other targets:
 | `make floorplan`, `make place` | floorplan with macros, pins, grid and scan flops, then the placed layout, with timing per mode |
 | `make cts`, `make route`, `make final` | clock trees and repair at both corners, routing, then fill, GDS and picture |
 | `make views`, `make views-bad-input` | hand-off views of the final layout in `build/views/` (abstract, timing models at SS and FF, netlist, SPEF, GDS, mode constraints) with a check that their pins agree, and that check on a copy with one pin turned round, which must fail |
-| `make clock-check` | insertion delay and skew of every clock at SS, macro pins included |
+| `make clock-check` | insertion delay and skew of every clock at SS and at FF, each corner in a session of its own, macro pins included |
 | `make ir-report`, `make ir-report-bad-input` | static drop of each rail at 1.25 times peak with the bump map used, in `build/ir/`, and the same report on a map of one bump a rail, which must fail |
 | `make readme-picture` | `doc/layout.png` from the final layout's picture, reduced with ImageMagick |
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized and the last layout netlist with the RTL |
