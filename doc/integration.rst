@@ -82,6 +82,36 @@ All three clocks enter as pins, and none is generated or divided inside. A port 
      - asynchronous to both
      - the test clock
 
+The routed layout of the present flow gives the insertion delays and skews below, as late arrivals
+with the 5% derate on extracted wires (``make clock-check``, run ``route_gate_buffer``). Every
+register and macro clock pin counts. This layout has not yet been through sign-off. The layout of
+the signed-off views read 327.8 ps of insertion and 53.4 ps of skew on ``clk`` at SS, and 198.5 ps
+and 33.2 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS
+     - Skew at SS
+     - Insertion at FF
+     - Skew at FF
+   * - ``clk``
+     - 318.1 ps
+     - 37.6 ps
+     - 191.1 ps
+     - 24.8 ps
+   * - ``hclk``
+     - 148.2 ps
+     - 1.9 ps
+     - 97.8 ps
+     - 2.0 ps
+   * - ``tck``
+     - 161.4 ps
+     - 12.3 ps
+     - 96.4 ps
+     - 10.1 ps
+
 Resets
 ------
 
@@ -227,8 +257,6 @@ The figures below rest on estimates and are replaced by measured figures as the 
      - the macro abstracts, the assumed pads and the kit's resistances
    * - Macro timing
      - typical-only macro models, derated by 10% at both corners
-   * - Clock insertion delay, about 310 ps
-     - an estimate until the tree is built
    * - Cell count and outline at other walker counts
      - about 1,500 cells for each walker before synthesis
    * - Scan chain lengths

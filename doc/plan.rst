@@ -258,7 +258,7 @@ The ``clk`` tree must keep its insertion delay within 380 ps and its skew within
 
 Each macro clock pin is driven by a clock gate of its own in the macro wrapper, enabled in the cycles that access that port of the macro (``ce``, or the read or write enable of a queue macro, from the function or from memory BIST). The macro draws its access energy on every clock edge, accessed or not, and the macros are accessed in 7 to 21% of the cycles of the workload run, so a free clock would cost each macro its full access power in every cycle. The gate's test enable is tied low, because no macro is in a scan chain.
 
-The 22 gated macro clock pins hang on the register tree and are balanced with the flops. After the tree is built, each macro gate is taken off the tree, given the strongest gate cell of the kit, placed beside its macro's clock pin and hung on the net above a leaf buffer near it, so that it stands where a leaf buffer would. A separate macro tree would let the four macro groups, spread over the die, arrive far apart from the flops that feed them. The tree is built with wire estimates for M5, since the clock is routed on M4 to M7. The ``hclk`` and ``tck`` trees are small, since their registers sit in the south band, and they keep the same limits.
+The 22 gated macro clock pins hang on the register tree and are balanced with the flops. After the tree is built, each macro gate is taken off the tree, given the strongest gate cell of the kit and placed beside its macro's clock pin. It hangs behind a buffer that stands beside a leaf buffer near the macro, on the net above that leaf buffer, so that the buffer and the gate stand where a leaf buffer would. The buffer keeps the gate's 5.7 fF clock pin and its wire off the net above the leaves, which would slow every register below that net, and it makes up the delay by which the gate alone is faster than a leaf buffer with its registers. The gate is a super-low-threshold cell, because the two stages stand for one. The buffer is the one, of five sizes in low and in super-low threshold, that brings the macro pin nearest the median arrival at the registers, and on the present layout every buffer came out in super-low threshold. A separate macro tree would let the four macro groups, spread over the die, arrive far apart from the flops that feed them. The tree is built with wire estimates for M5, since the clock is routed on M4 to M7. The ``hclk`` and ``tck`` trees are small, since their registers sit in the south band, and they keep the same limits.
 
 Port budgets
 ~~~~~~~~~~~~

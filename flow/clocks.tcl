@@ -74,10 +74,13 @@ proc net_driver {net} {
 # Give each macro clock a driver of its own beside its clock pins
 # An ungated macro gets a buffer that copies a leaf buffer near the pins and hangs on that leaf's
 # input net, so no leaf takes the macro's load. A gated macro clock keeps its gate, which takes the
-# strong gate cell, moves beside the pin and hangs on that net in the buffer's place. The tree's leaves are not all at one
-# level, so of the leaves within reach the one whose output arrives nearest the median of all leaves
-# is taken, less 0.2 ps for each um of distance, and the macro is clocked with the registers of the
-# tree's main level.
+# strong gate cell and moves beside the pin. The gate hangs on that net behind a buffer that stands
+# beside the leaf buffer. Hung on the net itself, the gate's 5.7 fF clock pin and its wire to the
+# macro slowed the net above the leaves and every register below it by up to 30 ps, while the gate
+# was about 12 ps faster than a leaf buffer with its registers, so the macro came early. The tree's
+# leaves are not all at one level, so of the leaves within reach the one whose output arrives
+# nearest the median of all leaves is taken, less 0.2 ps for each um of distance, and the macro is
+# clocked with the registers of the tree's main level.
 proc attach_macro_clocks {detached {reach 60.0}} {
     set groups {}
     set trees {}
@@ -99,15 +102,31 @@ proc attach_macro_clocks {detached {reach 60.0}} {
             lappend arrivals $arrival
         }
         set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
-        dict set trees [$net getName] [list $leaves $median]
+
+        # Take the median arrival at the tree's registers as the macros' aim
+        set sink_arrivals {}
+        foreach entry $leaves {
+            foreach iterm [[lindex $entry 0] getITerms] {
+                if {[$iterm isOutputSignal] || [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                    continue
+                }
+                set arrival [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+                if {[string is double -strict $arrival]} {
+                    lappend sink_arrivals $arrival
+                }
+            }
+        }
+        set aim [expr {[llength $sink_arrivals] ? [lindex [lsort -real $sink_arrivals] [expr {[llength $sink_arrivals] / 2}]] : $median}]
+        dict set trees [$net getName] [list $leaves $median $aim]
     }
+    set delays {}
 
     dict for {name triples} $groups {
         lassign [lindex $triples 0] iterm net anchor
         set box [$anchor getBBox]
         set x [$box xCenter]
         set y [$box yCenter]
-        lassign [dict get $trees [$net getName]] leaves median
+        lassign [dict get $trees [$net getName]] leaves median aim
         if {![llength $leaves]} {
             foreach triple $triples {
                 lassign $triple iterm net
@@ -154,8 +173,15 @@ proc attach_macro_clocks {detached {reach 60.0}} {
             $iterm connect $parent
             $inst setLocation [ord::microns_to_dbu $bx] [ord::microns_to_dbu $by]
             $inst setPlacementStatus PLACED
-            puts [format "cts: gate %s of %s on %s, beside leaf %s (%.1f um away, leaf at %.1f ps, median %.1f ps)" \
-                $name [[$anchor getInst] getName] [$parent getName] [$leaf getName] $distance $arrival $median]
+
+            # Put the delay buffer ahead of the gate's clock pin, beside the leaf buffer
+            lassign [$leaf_buffer getLocation] lx ly
+            insert_buffer -buffer_cell [lindex $::macro_clock_delay_buffers 0] -load_pins [list $name/[[$iterm getMTerm] getName]] \
+                -location [list [ord::dbu_to_microns $lx] [ord::dbu_to_microns $ly]] -buffer_name macro_clock_delay -net_name macro_clock_delay
+            set delay_buffer [net_driver [$iterm getNet]]
+            lappend delays [list $delay_buffer $iterm [[$anchor getInst] getName]/[[$anchor getMTerm] getName] $aim]
+            puts [format "cts: gate %s of %s behind %s on %s, beside leaf %s (%.1f um away, leaf at %.1f ps, median %.1f ps)" \
+                $name [[$anchor getInst] getName] [$delay_buffer getName] [$parent getName] [$leaf getName] $distance $arrival $median]
             continue
         }
         set pins {}
@@ -169,6 +195,45 @@ proc attach_macro_clocks {detached {reach 60.0}} {
         puts [format "cts: %s clocked by a %s from %s, beside leaf %s (%.1f um away, leaf at %.1f ps, median %.1f ps)" \
             $name [[$leaf_buffer getMaster] getName] [$parent getName] [$leaf getName] $distance $arrival $median]
     }
+    if {[llength $delays]} {
+        size_macro_clock_delays $delays
+    }
+}
+
+# Size each delay buffer so that its macro clock pin arrives nearest the registers' median
+# Every buffer takes each candidate cell in turn, and keeps the one whose arrival at the macro pin
+# misses the aim least, of those that keep the slew at the gate and at the macro within the limit.
+proc size_macro_clock_delays {delays} {
+    set best {}
+    foreach master $::macro_clock_delay_buffers {
+        foreach entry $delays {
+            [lindex $entry 0] swapMaster [[ord::get_db] findMaster $master]
+        }
+        estimate_parasitics -placement
+        foreach entry $delays {
+            lassign $entry buffer gate_clock macro_pin aim
+            set gate_pin [sta::find_pin [[$gate_clock getInst] getName]/[[$gate_clock getMTerm] getName]]
+            set arrival [get_property [sta::find_pin $macro_pin] arrival_max_rise]
+            set slew [expr {max([get_property $gate_pin slew_max_rise], [get_property [sta::find_pin $macro_pin] slew_max_rise])}]
+            set miss [expr {abs($arrival - $aim)}]
+            set name [$buffer getName]
+            if {$slew <= $::clock_slew_limit && (![dict exists $best $name] || $miss < [lindex [dict get $best $name] 0])} {
+                dict set best $name [list $miss $master $arrival $slew]
+            }
+        }
+    }
+    foreach entry $delays {
+        lassign $entry buffer gate_clock macro_pin aim
+        set name [$buffer getName]
+        if {![dict exists $best $name]} {
+            error "cts: no delay buffer for $macro_pin keeps the clock slew within $::clock_slew_limit ps"
+        }
+        lassign [dict get $best $name] miss master arrival slew
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        puts [format "cts: %s takes %s, %s at %.1f ps against the registers' median %.1f ps, slew %.1f ps" \
+            $name $master $macro_pin $arrival $aim $slew]
+    }
+    estimate_parasitics -placement
 }
 
 # Measure the late arrival of the active edge at every sink of clk, hclk and tck

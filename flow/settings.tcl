@@ -75,8 +75,18 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 # A macro's own clock gate drives its clock pin in place of a leaf buffer, so it takes the strongest
-# gate (45 ps of slew into a 25 fF macro clock pin at SS, where the synthesized one gives 390 ps).
-set macro_clock_gate ICGx8DC_ASAP7_75t_L
+# gate (under 45 ps of slew into a 25 fF macro clock pin at SS, where the synthesized one gives 390 ps).
+# The gate and the buffer ahead of it are two stages where the registers have one leaf buffer, so
+# the gate is a super-low-threshold cell and the buffer may be one. In low threshold the pair came
+# 10 to 24 ps after the registers' median, in super-low threshold 0 to 14 ps. The buffer is taken
+# from the list by measured arrival.
+set macro_clock_gate ICGx8DC_ASAP7_75t_SL
+set macro_clock_delay_buffers {
+    BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+}
+# Slew at clock pins at SS, where sign-off holds it to 60 ps at the typical corner
+set clock_slew_limit 60
 
 # Timing repair after the tree, in ps
 # Slew and load keep a tenth of their limits in hand for the wires that detailed routing adds.

@@ -21,3 +21,7 @@ final_w9,elaborated,final,9,93297,14384,198.72,68.6,24.2,0.0,25.9,0.0,13.6,,0,0,
 final_m2_rails,elaborated,final,9,,,198.72,,16.0,0.0,16.0,0.0,14.0,,,0,,,signoff.rst
 final_gated,gated macro clocks,final,9,79227,14465,198.72,,30.4,0.0,30.4,0.0,7.3,,0,0,,,signoff.rst
 final_slew_free,gated macro clocks,final,9,79227,14545,198.72,,18.6,0.0,21.6,0.0,10.9,,0,0,,,signoff.rst
+cts_gate_on_net,gated macro clocks,cts,9,,,198.72,68.5,21.6,0.0,21.6,0.0,4.6,,not run,not run,,,clock_tree.rst
+cts_gate_buffer,gated macro clocks,cts,9,,,198.72,68.3,16.9,0.0,16.9,0.0,12.4,,not run,not run,,,clock_tree.rst
+route_gate_on_net,gated macro clocks,route,9,,,198.72,69.0,18.6,0.0,21.6,0.0,10.9,,0,0,,,clock_tree.rst
+route_gate_buffer,gated macro clocks,route,9,,,198.72,68.8,34.1,0.0,34.1,0.0,9.7,,0,0,,,clock_tree.rst

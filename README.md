@@ -20,7 +20,7 @@ The whole sign-off run `signoff_final` gave **SIGNOFF PASS** in the modes `func`
 | Starting utilization, outline | 62%, near square, die 40,800 to 41,300 um2 (limits' goal) | 61.3% on the fixed 198.72 um square core, die 203.04 um square (41,225 um2) | `make check-floorplan` |
 | Placed setup slack, func and mbist (SS, scan flops, clock gates, 5% OCV, 25 ps) | WNS no worse than -42 ps | +21.1 ps and +21.1 ps | placed layout of `final_slew_free`, in CI |
 | Setup and hold slack, routed, every mode, SS and FF | not negative | setup +25.4 ps at SS, hold +11.1 ps at FF | `signoff_final` slack, 63 of 63 |
-| Clock insertion delay and skew at SS | at most 380 ps and 60 ps | clk 327.8 ps and 53.4 ps, hclk 147.8 and 2.4, tck 161.9 and 11.8 | `make clock-check` on `final_slew_free` |
+| Clock insertion delay and skew at SS (FF too) | at most 380 ps and 60 ps | SS: clk 318.1 ps and 37.6 ps, hclk 148.2 and 1.9, tck 161.4 and 12.3; FF: clk 191.1 and 24.8, hclk 97.8 and 2.0, tck 96.4 and 10.1 | `make clock-check` on the routed layout of `route_gate_buffer` (runs/clock_tree.rst), not yet signed off |
 | Clock-pin slew at TT | at most 60 ps | 42.6 ps | `signoff_final` clocks |
 | Static IR drop per rail at peak (sign-off) | 2.4% | VDD 1.51%, VSS 1.86% at 97.2 mW | `signoff_final` ir (runs/ir_drop.rst) |
 | Static IR drop per rail at 1.25 times peak | 3% | VDD 1.72%, VSS 2.55% at 149.1 mW, macros at 3 mW each | `ir_report_final`, `make ir-report` (runs/ir/) |
