@@ -86,9 +86,11 @@ The macro sizes are those of the kit's abstracts.
      - 20
      - 12,519.9
 
-At about 0.125 um2 for an average cell, 80,000 cells take about 10,000 um2. Utilization counts cells and macros over the core, so the core at 62% is (12,520 + 10,000) / 0.62 = 36,323 um2, which is 190.6 um on a side. Both sides are rounded up to a multiple of 2.16 um, a whole number of rows (0.27 um) and sites (0.054 um), which gives 192.24 um (89 steps) and a starting utilization of 60.9%. A margin of 2.16 um on every side holds the pins, so the die is 196.56 um on a side (0.0386 mm2). The flow sizes the core from the synthesized netlist in the same way, so these figures move with the real cell area.
+At about 0.125 um2 for an average cell, 80,000 cells take about 10,000 um2. Utilization counts cells and macros over the core, so the core at 62% is (12,520 + 10,000) / 0.62 = 36,323 um2, which is 190.6 um on a side. Both sides are rounded up to a multiple of 2.16 um, a whole number of rows (0.27 um) and sites (0.054 um), which gives 192.24 um (89 steps) and a starting utilization of 60.9%. A margin of 2.16 um on every side holds the pins, so the die is 196.56 um on a side (0.0386 mm2).
 
-The cell area depends on the walker count. One walker with its share of the merge compare and of the four arbiters that it reaches comes to about 1,500 cells (an estimate). At 6 walkers the block then has about 65,000 cells (8,125 um2), and the core is (12,520 + 8,125) / 0.62 = 33,298 um2, 182.5 um, rounded to 183.6 um. At 20 walkers it has about 86,000 cells and a core of 194.4 um.
+The outline was fixed from the synthesized netlist of the frozen RTL at 9 walkers, with the macro clock gates, which holds 79,247 cells of 11,689 um2. With the macros the core at 62% is (11,689 + 12,520) / 0.62 = 39,047 um2, which is 197.6 um on a side. Rounded up to whole 2.16 um steps, that gives a core of 92 steps, 198.72 um on a side, and a starting utilization of 61.3%. With the 2.16 um margin the die is 203.04 um on a side, 41,225 um2, within the outline goal of the limits (40,800 to 41,300 um2). The floorplan settings hold this core as a fixed figure, so a later RTL change or ECO keeps the die, and only the starting utilization moves. The floorplan check reports that utilization, and fails when the placed core differs from the fixed figure or the die leaves the goal.
+
+A build at another walker count sizes its core from its own netlist at 62% as above, because every count from 6 to 20 must build at 62% starting utilization, and the fixed core belongs to the 9-walker netlist. At 20 walkers, about 150 um2 more for each walker would start the fixed core at about 66%. Such a build has a bump map of its own die. The cell area depends on the walker count. One walker with its share of the merge compare and of the four arbiters that it reaches comes to about 1,500 cells (an estimate). At 6 walkers the block then has about 65,000 cells (8,125 um2), and the core is (12,520 + 8,125) / 0.62 = 33,298 um2, 182.5 um, rounded to 183.6 um. At 20 walkers it has about 86,000 cells and a core of 194.4 um.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -256,7 +258,7 @@ The ``clk`` tree must keep its insertion delay within 380 ps and its skew within
 
 Each macro clock pin is driven by a clock gate of its own in the macro wrapper, enabled in the cycles that access that port of the macro (``ce``, or the read or write enable of a queue macro, from the function or from memory BIST). The macro draws its access energy on every clock edge, accessed or not, and the macros are accessed in 7 to 21% of the cycles of the workload run, so a free clock would cost each macro its full access power in every cycle. The gate's test enable is tied low, because no macro is in a scan chain.
 
-The 22 gated macro clock pins hang on the register tree and are balanced with the flops. After the tree is built, each macro gate is taken off the tree, given the strongest gate cell of the kit, placed beside its macro's clock pin and hung on the net above a leaf buffer near it, so that it stands where a leaf buffer would. A separate macro tree would let the four macro groups, spread over the die, arrive far apart from the flops that feed them. The tree is built with wire estimates for M5, since the clock is routed on M4 to M7. The ``hclk`` and ``tck`` trees are small, since their registers sit in the south band, and they keep the same limits.
+The 22 gated macro clock pins hang on the register tree and are balanced with the flops. After the tree is built, each macro gate is taken off the tree, given the strongest gate cell of the kit and placed beside its macro's clock pin. It hangs behind a buffer that stands beside a leaf buffer near the macro, on the net above that leaf buffer, so that the buffer and the gate stand where a leaf buffer would. The buffer keeps the gate's 5.7 fF clock pin and its wire off the net above the leaves, which would slow every register below that net, and it makes up the delay by which the gate alone is faster than a leaf buffer with its registers. The gate is a super-low-threshold cell, because the two stages stand for one. The buffer is the one, of five sizes in low and in super-low threshold, that brings the macro pin nearest the median arrival at the registers, and on the present layout every buffer came out in super-low threshold. A separate macro tree would let the four macro groups, spread over the die, arrive far apart from the flops that feed them. The tree is built with wire estimates for M5, since the clock is routed on M4 to M7. The ``hclk`` and ``tck`` trees are small, since their registers sit in the south band, and they keep the same limits.
 
 Port budgets
 ~~~~~~~~~~~~

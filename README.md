@@ -17,10 +17,10 @@ The whole sign-off run `signoff_final` gave **SIGNOFF PASS** in the modes `func`
 | Walkers | 6 to 20, nearest 80,000 cells | 9 (79,441 cells) | `synth_w9` (runs/sizing.rst) |
 | Synthesized cells | at most 160,000 (limits) | 79,227 by sign-off's count | `signoff_final` size |
 | SLVT share | at most 25% of cells | 6.6% of the final layout's cells without fill (6,224 of 94,841), 4.2% of the placed | `final_slew_free` netlist, `make check-floorplan` |
-| Starting utilization, outline | 62%, near square | 62.0%, 198.72 um square core | `place_w9`, floorplan check |
+| Starting utilization, outline | 62%, near square, die 40,800 to 41,300 um2 (limits' goal) | 61.3% on the fixed 198.72 um square core, die 203.04 um square (41,225 um2) | `make check-floorplan` |
 | Placed setup slack, func and mbist (SS, scan flops, clock gates, 5% OCV, 25 ps) | WNS no worse than -42 ps | +21.1 ps and +21.1 ps | placed layout of `final_slew_free`, in CI |
 | Setup and hold slack, routed, every mode, SS and FF | not negative | setup +25.4 ps at SS, hold +11.1 ps at FF | `signoff_final` slack, 63 of 63 |
-| Clock insertion delay and skew at SS | at most 380 ps and 60 ps | clk 327.8 ps and 53.4 ps, hclk 147.8 and 2.4, tck 161.9 and 11.8 | `make clock-check` on `final_slew_free` |
+| Clock insertion delay and skew at SS (FF too) | at most 380 ps and 60 ps | SS: clk 318.1 ps and 37.6 ps, hclk 148.2 and 1.9, tck 161.4 and 12.3; FF: clk 191.1 and 24.8, hclk 97.8 and 2.0, tck 96.4 and 10.1 | `make clock-check` on the routed layout of `route_gate_buffer` (runs/clock_tree.rst), not yet signed off |
 | Clock-pin slew at TT | at most 60 ps | 42.6 ps | `signoff_final` clocks |
 | Static IR drop per rail at peak (sign-off) | 2.4% | VDD 1.51%, VSS 1.86% at 97.2 mW | `signoff_final` ir (runs/ir_drop.rst) |
 | Static IR drop per rail at 1.25 times peak | 3% | VDD 1.72%, VSS 2.55% at 149.1 mW, macros at 3 mW each | `ir_report_final`, `make ir-report` (runs/ir/) |
@@ -56,12 +56,12 @@ Other targets:
 | `make cts`, `make route`, `make eco`, `make final` | clock trees and repair at both corners, routing, repair on extracted wires where the routed layout misses, then fill, GDS and picture |
 | `make eco-bad-input` | the repair stage and the layout gate on a routed layout with a ground wire below the minimum width, which both must fail |
 | `make views`, `make views-bad-input` | hand-off views of the final layout in `build/views/` (abstract, timing models at SS and FF, netlist, SPEF, GDS, mode constraints) with a check that their pins agree, and that check on a copy with one pin turned round, which must fail |
-| `make clock-check` | insertion delay and skew of every clock at SS, macro pins included |
+| `make clock-check` | insertion delay and skew of every clock at SS and at FF, each corner in a session of its own, macro pins included |
 | `make ir-report`, `make ir-report-bad-input` | static drop of each rail at 1.25 times peak with the bump map used, in `build/ir/`, and the same report on a map of one bump a rail, which must fail |
 | `make readme-picture` | `doc/layout.png` from the final layout's picture, reduced with ImageMagick |
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized and the last layout netlist with the RTL |
 | `make scan-sim`, `make xcheck`, `make mbist-netlist-sim` | scan shift through every chain, no unknown control output after reset (four-state), and MBIST over the TAP on the layout netlist |
-| `make check-floorplan` | utilization, outline, pin sides, macro legality and orientation, taps, grid, routing layers, SLVT share and scan chains |
+| `make check-floorplan`, `make check-floorplan-bad-input` | utilization, the fixed outline and the outline goal, pin sides, macro legality and orientation, taps, grid, routing layers, SLVT share and scan chains, and that check with settings whose core is not the layout's, which it must fail |
 | `make bench` | the testbench on the RTL, as the sign-off command runs it |
 | `make bench-assert`, `make bench-assert-bad-input` | every testbench run in the four-state simulator with the RTL's assertions active, which the sign-off command's bench run leaves out (runs/bench_assert.rst), and the same on a copy of the RTL whose queue write is one cycle late, which must fail |
 | `make bench-bad-input` | `+test=invalidation` on copies of the RTL whose region table is never written, never probed or never emptied, each of which must fail the region check |
