@@ -35,14 +35,16 @@ PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/timing.tcl flo
 CTS_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/clocks.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/route.tcl
 FINAL_SCRIPTS := flow/settings.tcl flow/final.tcl flow/gds.py flow/picture.tcl
-VIEWS_SCRIPTS := flow/settings.tcl flow/abstract.tcl flow/timing_model.tcl flow/check_views.tcl
+VIEWS_SCRIPTS := flow/settings.tcl flow/corner_libraries.tcl flow/abstract.tcl flow/timing_model.tcl flow/clocks.tcl \
+	flow/clock_arrivals.tcl flow/handoff_sdc.tcl flow/port_slacks.tcl flow/compare_port_slacks.tcl flow/check_views.tcl
 export FUNC_SDC BUMP_MAP
 
 # GDS of a routed DEF with the kit's cell layouts: $(1) is the DEF, $(2) the GDS
 # The SRAM models have no layout and stay empty cells.
 GDS_VERSION := $(shell klayout -v 2>/dev/null)
+GDS_TECHNOLOGY := $(PLATFORM_DIR)/KLayout/asap7.lyt
 define run_gds
-	klayout -b -r flow/gds.py -rd def=$(1) -rd out=$(2) -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	klayout -b -r flow/gds.py -rd def=$(1) -rd out=$(2) -rd lyt=$(GDS_TECHNOLOGY) \
 		-rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)" \
 		-rd cells="$(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
 		-rd allow_empty='fake.*' > $(2:.gds=_gds.log) 2>&1 || { tail -20 $(2:.gds=_gds.log); exit 1; }
@@ -156,10 +158,15 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/$(DESIGN).gds ;
 # The timing models are written from a copy of the functional constraints without the driving
 # cells, so that no arc can count the clock port's driver. Each corner gets a session of its own,
 # because with both corners loaded the fast model took the slow corner's minimum period and no
-# operating conditions of its own.
+# operating conditions of its own. The hand-off constraints of each mode and corner state the port
+# budgets as plain numbers, so they need no file of the sign-off command.
+VIEWS_MODES := $(basename $(notdir $(MODE_SDC)))
+VIEWS_CORNERS := slow fast
+VIEWS_LOGS = abstract timing_model_slow timing_model_fast $(foreach corner,$(VIEWS_CORNERS),clock_arrivals_$(corner)) \
+	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),handoff_sdc_$(mode)_$(corner)))
 $(BUILD)/views/views.rpt: $(STAMPS)/views.sum
 	@rm -rf $(@D)
-	@mkdir -p $(@D)
+	@mkdir -p $(@D)/port_slacks
 	@echo "views: $(DESIGN)"
 	@FINAL_DB=$(BUILD)/final/$(DESIGN).odb $(call run_layout,flow/abstract.tcl,$(@D),abstract)
 	@sed '/set_driving_cell/d' $(FUNC_SDC) > $(@D)/timing_model_func.sdc
@@ -167,10 +174,42 @@ $(BUILD)/views/views.rpt: $(STAMPS)/views.sum
 	$(call run_layout,flow/timing_model.tcl,$(@D),timing_model_slow)
 	@CORNER=fast FINAL_DB=$(BUILD)/final/$(DESIGN).odb MODEL_SDC=$(@D)/timing_model_func.sdc VIEWS_SPEF=$(@D)/$(DESIGN).spef \
 	$(call run_layout,flow/timing_model.tcl,$(@D),timing_model_fast)
-	@grep -h "^views" $(@D)/abstract.log $(@D)/timing_model_slow.log $(@D)/timing_model_fast.log
+	@for corner in $(VIEWS_CORNERS); do \
+		CORNER=$$corner FINAL_DB=$(BUILD)/final/$(DESIGN).odb MODE_SDC=$(FUNC_SDC) VIEWS_SPEF=$(@D)/$(DESIGN).spef \
+		CLOCK_REPORT=$(@D)/clocks_$$corner.rpt $(call run_layout,flow/clock_arrivals.tcl,$(@D),clock_arrivals_$$corner); \
+	done
+	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+		MODE=$$mode CORNER=$$corner FINAL_DB=$(BUILD)/final/$(DESIGN).odb MODE_SDC=constraints/$$mode.sdc \
+		VIEWS_SPEF=$(@D)/$(DESIGN).spef HANDOFF_SDC=$(@D)/$(DESIGN)_$${mode}_$$corner.sdc \
+		$(call run_layout,flow/handoff_sdc.tcl,$(@D),handoff_sdc_$${mode}_$$corner); \
+	done; done
+	@grep -h "^views\|^handoff_sdc" $(foreach log,$(VIEWS_LOGS),$(@D)/$(log).log) > $@.new
+	@cat $@.new
+	@$(call check_port_slacks,$(@D))
+	@cat $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(@D)/port_slacks/$(mode)_$(corner).rpt)) >> $@.new
 	@cp $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds $(@D)/
-	@for sdc in $(MODE_SDC); do cp $$sdc $(@D)/$(DESIGN)_$$(basename $$sdc); done
-	@tclsh flow/check_views.tcl $(@D) $(DESIGN) > $@.new; status=$$?; cat $@.new; [ $$status = 0 ] && mv $@.new $@
+	@tclsh flow/check_views.tcl $(@D) $(DESIGN) $(GDS_TECHNOLOGY) > $(@D)/check_views.rpt; status=$$?; \
+	cat $(@D)/check_views.rpt; cat $(@D)/check_views.rpt >> $@.new; [ $$status = 0 ] && mv $@.new $@
+
+# Port slacks of every mode and corner with the project's and with the hand-off constraints
+# $(1) is the views folder. Each mode and corner is timed in two sessions of its own, and every port's
+# setup and hold slack, rising and falling, must agree within the tolerance in ps.
+PORT_SLACK_TOLERANCE ?= 0.1
+define check_port_slacks
+	status=0; \
+	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+		for constraints in project handoff; do \
+			sdc=constraints/$$mode.sdc; [ $$constraints = handoff ] && sdc=$(1)/$(DESIGN)_$${mode}_$$corner.sdc; \
+			CORNER=$$corner PORT_SDC=$$sdc PORT_SLACKS=$(1)/port_slacks/$${mode}_$${corner}_$$constraints.tsv \
+			FINAL_DB=$(BUILD)/final/$(DESIGN).odb VIEWS_SPEF=$(1)/$(DESIGN).spef \
+			$(call run_layout,flow/port_slacks.tcl,$(1)/port_slacks,$${mode}_$${corner}_$$constraints); \
+		done; \
+		tclsh flow/compare_port_slacks.tcl "$$mode $$corner" $(PORT_SLACK_TOLERANCE) $(1)/port_slacks/$${mode}_$${corner}_project.tsv \
+			$(1)/port_slacks/$${mode}_$${corner}_handoff.tsv > $(1)/port_slacks/$${mode}_$$corner.rpt || status=1; \
+		cat $(1)/port_slacks/$${mode}_$$corner.rpt; \
+	done; done; \
+	[ $$status = 0 ]
+endef
 
 # Clock insertion delay and skew of a built tree against the specification's limits
 clock-check: $(BUILD)/$(CLOCK_CHECK_STAGE)/$(DESIGN).odb

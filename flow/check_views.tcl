@@ -2,6 +2,8 @@
 
 set folder [lindex $argv 0]
 set design [lindex $argv 1]
+set modes {func mbist shift}
+set corners {slow fast}
 set failures 0
 
 proc fail {message} {
@@ -9,9 +11,20 @@ proc fail {message} {
     incr ::failures
 }
 
+proc stop_on_failures {} {
+    if {$::failures} {
+        puts "check_views: $::failures failed"
+        exit 1
+    }
+}
+
 # Check that every view is there
-set views [list $design.lef $design.v ${design}_slow.lib ${design}_fast.lib $design.spef $design.gds \
-               ${design}_func.sdc ${design}_mbist.sdc ${design}_shift.sdc]
+set views [list $design.lef $design.v ${design}_slow.lib ${design}_fast.lib $design.spef $design.gds]
+foreach mode $modes {
+    foreach corner $corners {
+        lappend views ${design}_${mode}_$corner.sdc
+    }
+}
 foreach view $views {
     set path [file join $folder $view]
     if {![file exists $path]} {
@@ -22,9 +35,37 @@ foreach view $views {
         puts "check_views: $view, [file size $path] bytes"
     }
 }
-if {$failures} {
-    puts "check_views: $failures failed"
-    exit 1
+stop_on_failures
+
+# Check that each hand-off constraint file stands alone with plain port delays
+foreach mode $modes {
+    foreach corner $corners {
+        set view ${design}_${mode}_$corner.sdc
+        set file [open [file join $folder $view]]
+        set delays 0
+        set number 0
+        while {[gets $file line] >= 0} {
+            incr number
+            if {[regexp {^\s*#} $line]} {
+                continue
+            }
+            if {[regexp {\msource\M|at_mean_arrival|mean_clock_arrival|clock_tree_built|/opt/} $line]} {
+                fail "$view line $number needs another file or the project's session: $line"
+            } elseif {[regexp {^set_(input|output)_delay } $line]} {
+                if {[regexp {^set_(input|output)_delay -clock \w+ -(max|min) -?[0-9]+(\.[0-9]+)? \S} $line]} {
+                    incr delays
+                } else {
+                    fail "$view line $number is no plain port delay: $line"
+                }
+            }
+        }
+        close $file
+        if {!$delays} {
+            fail "$view sets no port delay"
+        } else {
+            puts "check_views: $view stands alone with $delays plain port delays"
+        }
+    }
 }
 
 # Read the signal pins of the abstract

@@ -5,26 +5,32 @@ set out $::env(STAGE_DIR)
 set corner $::env(CORNER)
 
 # Read the cell views of this corner only
-set tag [dict get {slow SS fast FF} $corner]
-foreach flavour {RVT LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavour}_${tag}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavour}_${tag}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavour}_${tag}_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
-}
-foreach master $macro_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
-}
+source flow/corner_libraries.tcl
 
 # Read the final layout in the functional mode, with its trees and extracted wires
+# The wires come first, as in sign-off, because the constraints pick the register nearest the mean
+# clock arrival when they are read.
 read_db $::env(FINAL_DB)
+read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
-read_spef $::env(VIEWS_SPEF)
+
+# Tell whether the worst path of a kind passes an SRAM macro
+# The macros have typical views only, so a slack through one is an estimate.
+proc macro_note {side} {
+    set path_end [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    foreach point [$path_end points] {
+        set cell [[$point pin] instance]
+        if {$cell ne "NULL" && [get_property $cell is_macro]} {
+            return " (through an SRAM macro, an estimate)"
+        }
+    }
+    return " (no SRAM macro on the path)"
+}
 
 # Report the slack that the model stands for
-puts [format "views %s: setup wns %.1f ps, hold %.1f ps" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "views %s: setup wns %.1f ps%s, hold %.1f ps%s" $corner [sta::worst_slack -max] [macro_note max] \
+          [sta::worst_slack -min] [macro_note min]]
 
 # Write the model
 write_timing_model -library_name ${top}_$corner $out/${top}_$corner.lib

@@ -20,7 +20,7 @@ endif
 
 include tools/checks.mk
 
-.PHONY: equiv equiv-layout scan-sim xcheck mbist-netlist-sim slvt-check views-bad-input ir-report-bad-input
+.PHONY: equiv equiv-layout scan-sim xcheck mbist-netlist-sim slvt-check views-bad-input views-sdc-bad-input ir-report-bad-input
 
 # Equivalence of the synthesized netlist and of the last layout netlist with the RTL
 equiv: $(SYNTH_NETLIST)
@@ -76,6 +76,23 @@ views-bad-input: $(BUILD)/views/views.rpt
 	@sed -f tests/cases/views_pin_turned.sed $(BUILD)/views/$(DESIGN).lef > $(VIEWS_BAD_INPUT)/$(DESIGN).lef
 	@if tclsh flow/check_views.tcl $(VIEWS_BAD_INPUT) $(DESIGN); then echo "views-bad-input: FAIL, the check passed a bad abstract"; exit 1; fi
 	@echo "views-bad-input: passed, the check failed on the bad abstract"
+
+# Port slack check on hand-off constraints with one budget changed, which it must fail
+# The project's slacks are those of the views run.
+VIEWS_SDC_BAD_INPUT := $(BUILD)/views/sdc_bad_input
+views-sdc-bad-input: $(BUILD)/views/views.rpt
+	@rm -rf $(VIEWS_SDC_BAD_INPUT)
+	@mkdir -p $(VIEWS_SDC_BAD_INPUT)
+	@echo "views-sdc-bad-input: $(DESIGN)_func_slow.sdc with the setup budget of the descriptor inputs 5 ps longer"
+	@awk -f tests/cases/handoff_budget_changed.awk $(BUILD)/views/$(DESIGN)_func_slow.sdc > $(VIEWS_SDC_BAD_INPUT)/$(DESIGN)_func_slow.sdc
+	@CORNER=slow PORT_SDC=$(VIEWS_SDC_BAD_INPUT)/$(DESIGN)_func_slow.sdc PORT_SLACKS=$(VIEWS_SDC_BAD_INPUT)/func_slow_handoff.tsv \
+	FINAL_DB=$(BUILD)/final/$(DESIGN).odb VIEWS_SPEF=$(BUILD)/views/$(DESIGN).spef \
+	$(call run_layout,flow/port_slacks.tcl,$(VIEWS_SDC_BAD_INPUT),func_slow_handoff)
+	@if tclsh flow/compare_port_slacks.tcl "func slow" $(PORT_SLACK_TOLERANCE) $(BUILD)/views/port_slacks/func_slow_project.tsv \
+		$(VIEWS_SDC_BAD_INPUT)/func_slow_handoff.tsv > $(VIEWS_SDC_BAD_INPUT)/port_slacks.rpt; then \
+		cat $(VIEWS_SDC_BAD_INPUT)/port_slacks.rpt; echo "views-sdc-bad-input: FAIL, the check passed a changed budget"; exit 1; fi
+	@cat $(VIEWS_SDC_BAD_INPUT)/port_slacks.rpt
+	@echo "views-sdc-bad-input: passed, the check failed on the changed budget"
 
 # Drop report with a bump map of one bump a rail, which it must fail
 ir-report-bad-input:
