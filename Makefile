@@ -36,7 +36,8 @@ CTS_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/clocks.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/scenes.tcl flow/route.tcl
 FINAL_SCRIPTS := flow/settings.tcl flow/final.tcl flow/gds.py flow/picture.tcl
 VIEWS_SCRIPTS := flow/settings.tcl flow/corner_libraries.tcl flow/abstract.tcl flow/timing_model.tcl flow/clocks.tcl \
-	flow/clock_arrivals.tcl flow/handoff_sdc.tcl flow/port_slacks.tcl flow/compare_port_slacks.tcl flow/check_views.tcl
+	flow/clock_arrivals.tcl flow/handoff_sdc.tcl flow/port_slacks.tcl flow/compare_port_slacks.tcl flow/check_views.tcl \
+	flow/view_pins.py
 export FUNC_SDC BUMP_MAP
 
 # GDS of a routed DEF with the kit's cell layouts: $(1) is the DEF, $(2) the GDS

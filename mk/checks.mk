@@ -65,17 +65,29 @@ mbist-netlist-sim: $(LAYOUT_PREREQUISITE) $(CHECKS)/cells/cells.f
 # The SLVT share and the utilization are checked by the floorplan check
 slvt-check: check-floorplan
 
-# Views check on a copy with one pin of the abstract turned round, which it must fail
+# Views check on copies of the views with one view spoiled, each of which it must fail
+# $(1) is the case, $(2) the spoiled view, $(3) the command that writes it from the good view, and
+# $(4) a piece of the failure that the case must give.
 VIEWS_BAD_INPUT := $(BUILD)/views/bad_input
+define views_bad_case
+	@rm -rf $(VIEWS_BAD_INPUT)/$(1)
+	@mkdir -p $(VIEWS_BAD_INPUT)/$(1)
+	@for view in $(BUILD)/views/$(DESIGN)*; do ln -s $$(realpath $$view) $(VIEWS_BAD_INPUT)/$(1)/; done
+	@rm $(VIEWS_BAD_INPUT)/$(1)/$(2)
+	@echo "views-bad-input: $(1)"
+	@$(3)
+	@if tclsh flow/check_views.tcl $(VIEWS_BAD_INPUT)/$(1) $(DESIGN) $(GDS_TECHNOLOGY) > $(VIEWS_BAD_INPUT)/$(1).log; then \
+		echo "views-bad-input: FAIL, the check passed $(1)"; exit 1; fi
+	@grep "FAIL" $(VIEWS_BAD_INPUT)/$(1).log
+	@grep -q "$(4)" $(VIEWS_BAD_INPUT)/$(1).log || { echo "views-bad-input: FAIL, $(1) failed for another reason"; exit 1; }
+endef
+
 views-bad-input: $(BUILD)/views/views.rpt
-	@rm -rf $(VIEWS_BAD_INPUT)
-	@mkdir -p $(VIEWS_BAD_INPUT)
-	@echo "views-bad-input: $(DESIGN).lef with span_valid turned into an input"
-	@for view in $(BUILD)/views/$(DESIGN)*; do ln -s $$(realpath $$view) $(VIEWS_BAD_INPUT)/; done
-	@rm $(VIEWS_BAD_INPUT)/$(DESIGN).lef
-	@sed -f tests/cases/views_pin_turned.sed $(BUILD)/views/$(DESIGN).lef > $(VIEWS_BAD_INPUT)/$(DESIGN).lef
-	@if tclsh flow/check_views.tcl $(VIEWS_BAD_INPUT) $(DESIGN); then echo "views-bad-input: FAIL, the check passed a bad abstract"; exit 1; fi
-	@echo "views-bad-input: passed, the check failed on the bad abstract"
+	$(call views_bad_case,lef_direction,$(DESIGN).lef,sed -f tests/cases/views_pin_turned.sed $(BUILD)/views/$(DESIGN).lef > $(VIEWS_BAD_INPUT)/lef_direction/$(DESIGN).lef,span_valid input against output)
+	$(call views_bad_case,lef_edge,$(DESIGN).lef,awk -f tests/cases/views_pin_east.awk $(BUILD)/views/$(DESIGN).lef > $(VIEWS_BAD_INPUT)/lef_edge/$(DESIGN).lef,span_valid is on the east edge in $(DESIGN).lef and on the west edge)
+	$(call views_bad_case,gds_layer,$(DESIGN).gds,klayout -b -r tests/cases/views_gds_pin_layer.py -rd gds=$(BUILD)/views/$(DESIGN).gds -rd out=$(VIEWS_BAD_INPUT)/gds_layer/$(DESIGN).gds,span_valid is on M4 in $(DESIGN).lef and on M5 in $(DESIGN).gds)
+	$(call views_bad_case,sdc_source,$(DESIGN)_func_slow.sdc,sed -f tests/cases/handoff_sourced.sed $(BUILD)/views/$(DESIGN)_func_slow.sdc > $(VIEWS_BAD_INPUT)/sdc_source/$(DESIGN)_func_slow.sdc,needs another file)
+	@echo "views-bad-input: passed, the check failed on each spoiled view"
 
 # Port slack check on hand-off constraints with one budget changed, which it must fail
 # The project's slacks are those of the views run.
