@@ -1,61 +1,163 @@
 Integration notes for datolite_ptw
 ==================================
 
-datolite_ptw is a hard block that stands beside one tensor DMA engine, and the chip holds sixteen copies. At 16 walkers it is a square of about 196.6 um, with signals on M1 to M7 and its power grid on M8 and M9 under the package bumps. These notes give what you need to place it, clock it, feed it and test it. The ports and registers are specified in the Interface of datolite_ptw, and the internal design in the Specification of datolite_ptw.
+datolite_ptw is a hard block that stands beside one tensor DMA engine, and the chip holds sixteen copies. At 9 walkers it is a square of 203.04 um, with its signal pins on M4 to M6, its own wiring on M1 to M7, and its power grid on M8 and M9 under the package bumps. These notes give what you need to place, clock, feed and test it. The ports and registers are specified in the Interface of datolite_ptw, and the internal design in the Specification of datolite_ptw.
+
+Every figure below comes from a report that ``make`` writes again, and the table at the end names that report and the run that gave the figure. The views were made by ``make views`` on the final layout that the flow builds at commit ``903fbd6``. Its layout scripts are those of commit ``b881a1a``, whose layout the whole sign-off run ``signoff_final`` judged (runs/signoff.rst), and it gives the same clock figures as ``make clock-check`` gave on that layout. The figures will be taken again from the final signed-off layout.
 
 Views
 -----
 
-The Makefile builds every view below from the final routed database.
+The Makefile builds every view below from the final routed database into ``build/views/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
-     - the layout, merged with the kit's cells and macros
+     - ``datolite_ptw.gds``
+     - the layout, merged with the kit's cells, with every signal pin as a named shape on its metal's pin layer and a label on its label layer
    * - LEF abstract
-     - outline, pins (M4 west, M5 north and south, M6 for ``clk`` and ``rst_n``), an obstruction over the whole die on every layer in use, and the supply pins with the shapes of the whole grid, M9 straps included
+     - ``datolite_ptw.lef``
+     - outline, signal pins, an obstruction over the whole die on every layer in use, and the supply pins ``VDD`` and ``VSS`` with the shapes of the whole grid
    * - Liberty timing models
-     - one model for each corner, slow (SS, 0.63 V, 100 C) and fast (FF), written from the routed block with extracted parasitics
+     - ``datolite_ptw_slow.lib``, ``datolite_ptw_fast.lib``
+     - the functional mode at SS (0.63 V, 100 C) and at FF, each written in a session with only its corner's libraries loaded
    * - Netlist
+     - ``datolite_ptw.v``
      - the routed netlist with scan flops and chains
    * - SPEF
+     - ``datolite_ptw.spef``
      - the block's extracted parasitics, for flat timing of the chip
-   * - SDC
-     - one set of constraints for each mode (``func``, ``mbist``, ``shift``)
+   * - Hand-off constraints
+     - ``datolite_ptw_MODE_CORNER.sdc``
+     - one file for each mode (``func``, ``mbist``, ``shift``) and corner (``slow``, ``fast``), with the port budgets as plain numbers and no file sourced
+   * - Clock arrivals
+     - ``clocks_slow.rpt``, ``clocks_fast.rpt``
+     - the arrival of each clock at every register and macro clock pin
    * - Drop reports
-     - the static drop of each rail at 1.25 times peak power, with the bump map they used
-   * - Netlist BIST simulation
-     - the log of memory BIST run on the routed netlist, with the pass bit of every macro
+     - ``runs/ir/VDD.rpt``, ``runs/ir/VSS.rpt``
+     - the static drop of each rail at 1.25 times peak power, with the bumps that fed it
 
-``make views`` writes the abstract, the two timing models, the netlist, the SPEF, the GDS and the three mode constraints into ``build/views/`` from the final database, and then checks that no view is missing or empty and that the abstract, the netlist and both models give the same signal pins with the same directions. The SPEF is extracted from the final layout with the kit's extraction rules, and both models are timed on it. Each model is written in a layout session of its own with only the cell libraries of its corner loaded, from a copy of the functional constraints without the ``set_driving_cell`` line, so it models the functional mode only. ``make views-bad-input`` shows the check failing on an abstract whose ``span_valid`` is an input.
+``make views`` checks the views before it writes ``build/views/views.rpt``. The abstract, both timing models, the netlist and the GDS must give the same 1,099 signal pins, and the first four the same directions. The GDS must give each pin the layer, edge and shape that the abstract gives it, one label of its name inside that shape, and the abstract's outline. The hand-off constraints must source no file. Every port's setup and hold slack, rising and falling, must be the same with the hand-off constraints as with the project's own constraints, within 0.1 ps, in every mode at SS and at FF (Port budgets). ``make views-bad-input`` shows the pin check failing on four spoiled copies (a pin turned round in the abstract, a pin moved to another edge in the abstract, a pin and its label one metal up in the GDS, and a constraint file that sources the sign-off command's helper). ``make views-sdc-bad-input`` shows the slack check failing on hand-off constraints whose descriptor inputs have 5 ps more setup budget. The run record is runs/handoff_views.rst.
 
-The figures below come from ``make views`` on the final layout at 9 walkers that run ``signoff_final`` judged, built from commit ``b881a1a``. Clock-to-output delays are read at a clock slew of 0 ps and a load of 2.88 fF, over every rising and falling arc from ``clk``.
+Outline and pins
+----------------
+
+The die is 203.04 um on a side, with its origin at the lower-left corner, and the pins face the units that they serve. Place the block so that its west edge faces the DMA engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - West
+     - ``desc_*`` south of the middle, ``span_*`` north of it
+     - 388
+     - M4
+   * - West, at the middle
+     - ``clk``, ``rst_n``
+     - 2
+     - M6
+   * - North
+     - ``axi_*``
+     - 597
+     - M5
+   * - South
+     - ``hclk``, ``hresetn``, ``ahb_*``, ``fault_irq``, the test port, ``scan_*``, ``test_mode``
+     - 112
+     - M5
+   * - East
+     - none
+     - 0
+     -
+
+The pins of ``axi_rdata`` are ordered by entry bit, so the eight bits among which one entry bit is selected stand side by side. Your interconnect's read data must reach them in that order. Route no chip signal across the block, because M8 and M9 above it carry its grid and M1 to M7 carry its own wiring. The GDS carries labels for the signal pins only. The supply reaches the block through its M9 straps under the bumps, and ``VDD`` and ``VSS`` are pins of the abstract alone.
+
+Power grid and bumps
+--------------------
+
+The block is fed from the package bumps directly above it, at a 50 um pitch on M9 with VDD and VSS alternating. Its map is ``flow/datolite_ptw.bumps``, which the floorplan writes from the die and holds against the committed copy. The 203.04 um die takes four rows and four columns of bumps at 26.52 um + 50 um x n from its lower-left corner, and a bump is VDD where its row and column numbers add up to an even number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (y)
+     - x = 26.52
+     - x = 76.52
+     - x = 126.52
+     - x = 176.52
+   * - 3 (176.52)
+     - VSS (B30)
+     - VDD (B31)
+     - VSS (B32)
+     - VDD (B33)
+   * - 2 (126.52)
+     - VDD (B20)
+     - VSS (B21)
+     - VDD (B22)
+     - VSS (B23)
+   * - 1 (76.52)
+     - VSS (B10)
+     - VDD (B11)
+     - VSS (B12)
+     - VDD (B13)
+   * - 0 (26.52)
+     - VDD (B00)
+     - VSS (B01)
+     - VDD (B02)
+     - VSS (B03)
+
+Each bump feeds its own rail only. The eight VDD bumps (B00, B02, B11, B13, B20, B22, B31, B33) feed ``VDD`` and the eight VSS bumps feed ``VSS``, each at the nine points where the bump's own M8 and M9 straps cross under its 16 um pad, 72 points for each rail. The drop reports list these points bump by bump.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Expectation
+   * - Position
+     - Place every copy so that a VDD bump lies 26.52 um right of and above its lower-left corner. Two copies keep the same map when the offset between their corners is m x 50 um in x and n x 50 um in y with m + n even, for example 300 um in x, or 250 um in both x and y. The die is wider than 200 um, so copies cannot stand on a 200 um pitch.
+   * - Pads
+     - The drop reports assume pads of 16 um on a side, fed at the block's M9 straps within each pad. Tell the block's owners if the package's pads differ.
+   * - Drop
+     - The block is one level and takes the whole limit, 3% of the supply at 1.25 times peak power, counted from its pads. The drop of the package and the bumps comes on top and is the chip's.
+   * - Supply pins
+     - ``VDD`` and ``VSS`` on the M9 straps under the bumps. The block has no other supply.
+
+A change of the outline, for another walker count, gives another bump map, and ``make bumps`` writes it from the die.
+
+Static drop and power
+---------------------
+
+The drop reports were made by ``make ir-report`` on the layout that ``signoff_final`` judged (run ``ir_report_final``, runs/ir_drop.rst) and are kept in ``runs/ir/``. Peak power there is each macro at the specification's 3 mW and the logic at 0.2 transitions per clock period on every input and register, which is over twice the logic power of the workload run.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Slow model (SS)
-     - Fast model (FF)
-   * - Signal pins, the same in abstract, netlist and model
-     - 1,099
-     - 1,099
-   * - Timing arcs
-     - 1,736
-     - 1,736
-   * - Clock-to-output from ``clk``
-     - 371 to 609 ps
-     - 217 to 344 ps
-   * - Worst slack of the functional mode, in the model's own session
-     - setup +18.6 ps
-     - hold +10.9 ps
+     - VDD
+     - VSS
+   * - Peak power, estimate (20 macros at 3 mW, logic 59.25 mW)
+     - 119.25 mW
+     - 119.25 mW
+   * - Analysed power, 1.25 times peak, estimate
+     - 149.06 mW
+     - 149.06 mW
+   * - Worst drop at 1.25 times peak, estimate
+     - 10.80 mV (1.715%)
+     - 16.05 mV (2.548%)
+   * - Worst place
+     - ``u_queue.u_low.u_macro`` (6.34, 84.77)
+     - ``u_hpsc.gen_direct.u_data.u_macro`` (192.52, 189.70)
+   * - Limit
+     - 3%
+     - 3%
 
-In each model the early arc of an output is the one with an ``sdf_cond``. The setup and hold tables of the inputs include the 5% derate of the constraints (about 20 ps at SS), while the clock-to-output tables include none. The 26 outputs that are tied to a constant have no arc, and neither have the 209 inputs that the functional mode does not time (``scan_en``, ``test_mode``, ``axi_rlast`` and unused data bits among them).
-
-Until every sign-off check passes, the README says that the block is not signed off, and the views come from the best routed database.
+Power at the workload is 97.2 mW at SS in mode ``func``, of which the macros take 73.4 mW. Sign-off's power check gave it in run ``signoff_final``, from the testbench's workload run (four streams walking transposed tensors, one row per 4 KB page, VMIDs alternating). It is an estimate, because the macro models carry only clock-pin energy and the limits add 3 mW to each macro. The same run measured a drop of 1.51% on VDD and 1.86% on VSS at that power, against 2.4%.
 
 Clocks
 ------
@@ -72,39 +174,80 @@ All three clocks enter as pins, and none is generated or divided inside. A port 
    * - ``clk``
      - 1.2 GHz (833 ps), 100 MHz in scan shift
      - the DMA engine's clock
-     - a tree to the engine's registers with the same mean insertion delay as the block's, which is at most 380 ps with at most 60 ps of skew
+     - a tree to the engine's registers whose mean arrival equals the block's below, within the 60 ps skew limit
    * - ``hclk``
      - 500 MHz (2.0 ns), 100 MHz in scan shift
      - asynchronous to ``clk``
-     - the fabric port's clock, with the same rule for its insertion delay
+     - the fabric port's clock, with the same rule for its arrival
    * - ``tck``
      - at most 100 MHz
      - asynchronous to both
      - the test clock
 
-Resets
-------
+The tables give each clock's arrival from its pin, with the extracted wires and the 5% derates of the constraints. Insertion is the latest late arrival at a register or macro clock pin, and skew is the spread of the late arrivals. The mean is taken over the rising-edge registers without macros and clock gates, each midway between its early and late arrival, and it is the arrival that the port budgets count from. Balance your engine's and fabric port's trees to the mean of the corner at which you time them.
 
-Each domain has its own reset, and a reset of one alone leaves the others running. The Interface of datolite_ptw, section Resets, gives what each one clears.
-
-.. list-table::
+.. list-table:: Clock arrivals at SS
    :header-rows: 1
 
-   * - Pin
-     - Rule at the boundary
-   * - ``rst_n``
-     - You can assert it at any time, and it is synchronized inside. The engine's AXI interconnect must be reset by the same ``rst_n``, because the block keeps no read response across a core reset.
-   * - ``hresetn``
-     - It must be deasserted in step with ``hclk``, as the AMBA 3 AHB-Lite Protocol Specification requires, because it is used without a synchronizer.
-   * - ``trst_n``
-     - It is asynchronous, as in IEEE 1149.1. Hold it low when the test port is not in use, so that the TAP stays in Test-Logic-Reset.
-   * - ``test_mode``, ``scan_en``
-     - Both are 0 in normal operation and in memory BIST.
+   * - Clock
+     - Sinks
+     - Mean
+     - Earliest
+     - Insertion (latest)
+     - Skew
+   * - ``clk``
+     - 18,933, 22 of them macro clock pins
+     - 271.3 ps
+     - 274.4 ps
+     - 327.8 ps
+     - 53.4 ps
+   * - ``hclk``
+     - 294
+     - 136.4 ps
+     - 145.5 ps
+     - 147.8 ps
+     - 2.4 ps
+   * - ``tck``
+     - 142
+     - 141.2 ps
+     - 150.0 ps
+     - 161.9 ps
+     - 11.8 ps
+
+.. list-table:: Clock arrivals at FF
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Mean
+     - Earliest
+     - Insertion (latest)
+     - Skew
+   * - ``clk``
+     - 18,933, 22 of them macro clock pins
+     - 165.1 ps
+     - 165.3 ps
+     - 198.5 ps
+     - 33.2 ps
+   * - ``hclk``
+     - 294
+     - 90.2 ps
+     - 95.5 ps
+     - 97.6 ps
+     - 2.0 ps
+   * - ``tck``
+     - 142
+     - 82.2 ps
+     - 86.5 ps
+     - 97.8 ps
+     - 11.3 ps
+
+The earliest and latest arrivals are late arrivals, and the mean lies between early and late, so a mean can be below the earliest late arrival. The SS figures equal those that ``make clock-check``, which measures SS only, gave on the signed-off layout. The FF figures come from ``make views`` alone (``build/views/clocks_fast.rpt``). The latest macro clock pin is reached at 310.6 ps at SS and 187.3 ps at FF, so the macros are clocked within the register tree's spread.
 
 Port budgets
 ------------
 
-Each budget counts from the mean clock arrival at the block's registers of that interface. The chip must deliver its clock to the neighbour's registers at the same mean arrival, within the skew limit, so that the insertion delays cancel. The neighbour may take up to the outside delay and must hold its data for at least 0 ps after the mean arrival.
+The specification's budgets give the neighbour a share of the period outside the block.
 
 .. list-table::
    :header-rows: 1
@@ -113,85 +256,218 @@ Each budget counts from the mean clock arrival at the block's registers of that 
      - Ports
      - Clock
      - Outside delay, max and min
-     - Left inside the block
    * - Descriptor and span
      - ``desc_*``, ``span_*``
      - ``clk``
      - 333 ps, 0 ps
-     - 475 ps
    * - AXI4 read
      - ``axi_*``
      - ``clk``
      - 458 ps, 0 ps
-     - 350 ps
    * - AHB-Lite and interrupt
      - ``ahb_*``, ``hresetn``, ``fault_irq``
      - ``hclk``
      - 1.0 ns, 0 ps
-     - 975 ps
+   * - Test port
+     - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 2.0 ns, 0 ps
+   * - Scan chains in ``func`` and ``mbist``
+     - ``scan_in``, ``scan_out``
+     - ``clk`` (chain 7 ``hclk``)
+     - as the interface of their clock
+   * - Every port in ``shift``
+     - all
+     - its shift clock
+     - 2.0 ns, 0 ps
 
-The test port's constraints take 2.0 ns of the ``tck`` period outside, and ``tdo`` changes on the falling edge of ``tck``. Every port of an interface is driven from or taken by a register within 30 ps of the interface's mean clock arrival.
+Each budget counts from the mean clock arrival at the block's registers of that clock. The project's constraints take it as the arrival at the register nearest that mean, which the timer picks when it reads them, and they need the sign-off command's helper to do so. The hand-off constraints state that register and its arrivals in a comment and add them into plain numbers. An input delay is its budget plus the reference's late arrival (``-max``) or early arrival (``-min``). An output delay is its budget less the reference's early arrival (``-max``) or late arrival (``-min``), and less the credit for the clock path that the output's register shares with the reference, which the project's timer gives back. Outputs whose registers share another part of the tree with the reference stand on lines of their own.
 
-Placement
----------
+.. list-table:: Reference arrivals
+   :header-rows: 1
 
-The pins face the units they serve. Place the block so that its west edge faces the DMA engine.
+   * - Clock
+     - Corner
+     - Reference register
+     - Early
+     - Late
+     - Output credit
+   * - ``clk``
+     - SS
+     - ``u_mbist.u_gpsc_engine.mismatch[20]$_SDFF_PP0_``
+     - 249.31 ps
+     - 293.30 ps
+     - 10.98 ps
+   * - ``clk``
+     - FF
+     - ``u_queue.u_output.entry[118]$_DFFE_PP_``
+     - 152.18 ps
+     - 177.98 ps
+     - 6.28 ps, and 14.53 to 25.48 ps on most ``span_data`` bits
+   * - ``hclk``
+     - SS
+     - ``u_regs.arguments[58]$_DFFE_PP_``
+     - 126.07 ps
+     - 146.74 ps
+     - 13.68 ps
+   * - ``hclk``
+     - FF
+     - ``u_regs.arguments[1]$_DFFE_PP_``
+     - 83.76 ps
+     - 96.58 ps
+     - 8.83 ps
+   * - ``tck``
+     - SS
+     - ``u_tap.dr_shift[6]$_DFFE_PN0P_``
+     - 130.76 ps
+     - 151.51 ps
+     - 10.82 ps
+   * - ``tck``
+     - FF
+     - ``u_mbist.u_status_sync.stage[24]$_DFF_P_``
+     - 76.51 ps
+     - 88.04 ps
+     - 6.17 ps
+
+.. list-table:: Plain port delays of the functional mode, from the ideal clock edge at the block's clock pin
+   :header-rows: 1
+
+   * - Ports
+     - SS, max and min
+     - FF, max and min
+   * - Descriptor and span inputs
+     - 626.30 ps, 249.31 ps
+     - 510.98 ps, 152.18 ps
+   * - Descriptor and span outputs
+     - 72.71 ps, -282.32 ps
+     - 174.54 ps, -171.70 ps (``span_data`` down to 155.34 ps and -152.50 ps)
+   * - AXI inputs
+     - 751.30 ps, 249.31 ps
+     - 635.98 ps, 152.18 ps
+   * - AXI outputs
+     - 197.71 ps, -282.32 ps
+     - 299.54 ps, -171.70 ps
+   * - AHB-Lite inputs
+     - 1146.74 ps, 126.07 ps
+     - 1096.58 ps, 83.76 ps
+   * - AHB-Lite outputs and ``fault_irq``
+     - 860.25 ps, -133.06 ps
+     - 907.41 ps, -87.75 ps
+   * - ``tms``, ``tdi``
+     - 2151.51 ps, 130.76 ps
+     - 2088.04 ps, 76.51 ps
+   * - ``tdo``
+     - 1858.42 ps, -140.69 ps
+     - 1917.32 ps, -81.87 ps
+
+Use the file of the corner that you time. Read with its own corner's libraries and the block's SPEF, each file gives every port the slack that the project's constraints give it in the flow's timer, within 0.01 ps (runs/handoff_views.rst). No port reaches an SRAM macro without a register between, so no port slack and no arc of the timing models rests on the macros' typical-only timing.
+
+.. list-table:: Worst port slacks in the functional mode
+   :header-rows: 1
+
+   * - Path
+     - SS
+     - FF
+   * - Input, setup
+     - 26.8 ps (``axi_arready``)
+     - 182.4 ps (``axi_arready``)
+   * - Input, hold
+     - 49.4 ps (``tdi``)
+     - 20.8 ps (``tdi``)
+   * - Output, setup
+     - 84.4 ps (``desc_ready``)
+     - 238.3 ps (``axi_araddr[14]``)
+   * - Output, hold
+     - 70.3 ps (``axi_rready``)
+     - 32.8 ps (``axi_rready``)
+
+Note that sign-off's timer reads the project's output budgets more loosely than the flow's timer and the hand-off constraints. It counts an output's setup budget from the reference register's late arrival and its hold budget from the early arrival, with no shared-path credit, so in a run of the functional mode by hand most ``clk`` outputs had about 34 ps more slack at SS than the hand-off constraints give them (19 ps at FF), every ``hclk`` output about 7 ps (4 ps) and ``tdo`` about 10 ps (5 ps). The same run read the plain hand-off constraints within 1 ps of the flow's timer on most ports, but up to 17.5 ps apart on the hold of a few inputs (runs/handoff_views.rst). The hand-off constraints keep the flow's stricter reading of the output budgets.
+
+Resets
+------
+
+Each domain has its own reset, and a reset of one alone leaves the others running. No order between the domains is required. The Interface of datolite_ptw, section Resets, gives what each one clears.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
-     - Pins
-   * - West
-     - ``desc_*`` south of the middle, ``span_*`` north of it, ``clk`` and ``rst_n`` at the middle
-     - 390
-   * - North
-     - ``axi_*``
-     - 597
-   * - South
-     - ``hclk``, ``hresetn``, ``ahb_*``, ``fault_irq``, the test port, ``scan_*``, ``test_mode``
-     - 112
-   * - East
-     - none
-     - 0
+   * - Reset
+     - To enter
+     - To leave
+     - After it
+   * - ``rst_n``
+     - Pull it low at any time. Keep ``clk`` running while it is low, because the core registers reset synchronously from its synchronizer. Reset the engine's AXI interconnect with the same ``rst_n``, because the block keeps no read response across a core reset.
+     - Raise it at any time. It takes effect two ``clk`` edges later, through the synchronizer.
+     - ``desc_ready`` and ``STATUS.core_ready`` rise a few cycles later. A descriptor presented in the first cycle waits for ``desc_ready``. Poll ``core_ready`` before you write ``CMD`` or set contexts, because the core reset clears the contexts.
+   * - ``hresetn``
+     - Pull it low with ``hclk`` running, because the ``hclk`` registers reset synchronously without a synchronizer. It is timed as an AHB-Lite input of ``hclk``.
+     - Raise it in step with ``hclk``, as the AMBA 3 AHB-Lite Protocol Specification requires.
+     - The first transfer is accepted. A ``CMD`` write right after it takes extra wait states until the core has seen the reset. A pending fault stays pending and ``fault_irq`` rises again within a few ``hclk`` cycles.
+   * - ``trst_n``
+     - Pull it low at any time. The TAP resets asynchronously to Test-Logic-Reset with IDCODE selected.
+     - Raise it only to use the test port. Hold it low in functional use and during scan shift.
+     - Functional traffic is not disturbed. A ``trst_n`` during memory BIST ends the run and clears its result, as ``rst_n`` does.
 
-The pins of ``axi_rdata`` are ordered by entry bit, so the eight bits among which one entry bit is selected stand side by side. Your interconnect's read data must reach them in that order. Route no chip signal across the block, because M8 and M9 above it carry its grid and M1 to M7 carry its own wiring.
-
-Power grid and bumps
---------------------
-
-The block is fed from the package bumps directly above it, at a 50 um pitch on M9 with VDD and VSS alternating. Its bump array is centred on its die. At 16 walkers the die takes four columns and four rows of bumps at 23.28 um + 50 um x n from its lower-left corner, and the bump at that corner is VDD.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Expectation
-   * - Position
-     - Place the block so that a VDD bump lies 23.28 um right of and above its lower-left corner, counted modulo 100 um in each direction, since the checkerboard repeats every 100 um. Blocks on a 200 um pitch then all keep the same map.
-   * - Pads
-     - The drop reports assume pads of 16 um on a side, fed at the block's M9 straps within each pad. Tell the block's owners if the package's pads differ.
-   * - Drop
-     - The block is one level and takes the whole limit, 3% of the supply at 1.25 times peak power, counted from its pads. The drop of the package and the bumps comes on top and is the chip's.
-   * - Current
-     - About 26 mA through each of the eight VDD bumps at peak power, and 32 mA at 1.25 times peak (estimates).
-   * - Supply pins
-     - VDD and VSS on the M9 straps under the bumps. The block has no other supply.
-
-A change of the outline, for another walker count, gives another bump map, and the block's flow writes it from the die.
+At power-up you can hold all three low with the clocks running, then raise ``rst_n`` and ``hresetn`` in either order and leave ``trst_n`` low. ``test_mode`` and ``scan_en`` are 0 in normal operation and in memory BIST.
 
 Memory BIST and test access
 ---------------------------
 
-The test access port follows IEEE 1149.1 with a 4-bit instruction register, and its instructions and data registers are given in the Interface of datolite_ptw, section Test access port and memory BIST. Every copy has the same IDCODE, so your chip's test controller tells the sixteen copies apart by their place in the chain. Sixteen copies in one chain give 64 instruction bits. The block has no output enable for ``tdo``, so a chip that needs one makes it from its own TAP state.
+The test access port follows IEEE 1149.1 with a 4-bit instruction register, which captures 4'b0101 in Capture-IR. Data registers shift least significant bit first, and ``tdo`` changes on the falling edge of ``tck``. Every copy has the same IDCODE, so your chip's test controller tells the sixteen copies apart by their place in the chain, and sixteen copies in one chain give 64 instruction bits. The block has no output enable for ``tdo``, so a chip that needs one makes it from its own TAP state.
 
-To run memory BIST on a copy, keep it idle (no descriptor in it, no span in its queue, no command in progress), load ``MBIST_CTRL`` and update it with 1, and then shift ``MBIST_STATUS`` until its done bit is 1. A run takes about 3,000 ``clk`` cycles (2.5 us at 1.2 GHz). Each macro then has either its pass bit or its fail bit set. A run empties every cache of the block but keeps its contexts, so the traffic after a run walks its translations again.
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+     - Expected result
+   * - 4'b0001
+     - ``IDCODE``, selected after reset
+     - 32 bits
+     - 32'h1D47A0B3
+   * - 4'b1000
+     - ``MBIST_CTRL``
+     - 1 bit, Update-DR with 1 starts memory BIST
+     - captures 1 while BIST runs
+   * - 4'b1001
+     - ``MBIST_STATUS``
+     - 42 bits, read only: 0 running, 1 done, 21:2 fail bit of each macro, 41:22 pass bit of each macro
+     - 42'h3FFFFC00002 after a clean run (done, all 20 pass bits, no fail bit)
+   * - every other code
+     - ``BYPASS``
+     - 1 bit
+     - captures 0
+
+To run memory BIST on a copy, keep it idle (no descriptor in it, no span in its queue, no command in progress). Load ``MBIST_CTRL`` and update it with 1, then load ``MBIST_STATUS`` and shift it until bit 1 (done) is 1. A run takes about 3,000 ``clk`` cycles (2.5 us at 1.2 GHz), and ``desc_ready`` is low meanwhile. Each macro then has either its pass bit or its fail bit set, numbered as the Interface gives them. A failing macro n shows fail bit 2 + n set and pass bit 22 + n clear. A run empties every cache of the block but keeps its contexts, so the traffic after a run walks its translations again.
+
+``make mbist-netlist-sim`` ran this sequence on the routed netlist of the views. It read IDCODE 32'h1D47A0B3, found done after 4 polls with every pass bit set and no fail bit, and in 20 further runs with one stuck bit in one macro each found exactly that macro failing (86 checks passed, 0 failed, ``build/checks/mbist/simulation.log``). The run has no delays.
 
 Scan
 ----
 
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6 shift on ``clk`` and chain 7 on ``hclk``.
+The block has eight scan chains, stitched by location in the routed netlist. Each chain holds flops of one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input and output
+     - Shift clock
+     - Flops
+     - Output against input
+   * - 0 to 6
+     - ``scan_in[i]``, ``scan_out[i]``
+     - ``clk``
+     - 2,701 each
+     - inverted
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``
+     - 294
+     - as shifted in
+
+That is 19,201 flops in all. Shift at 100 MHz or slower on both clocks, which is the rate that the ``shift`` constraints time (10 ns, with 2.0 ns outside on every port).
 
 .. list-table::
    :header-rows: 1
@@ -203,33 +479,76 @@ The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chain
    * - ``test_mode``
      - 1, which holds the synchronized core reset and the synchronized test reset inactive
    * - ``clk``, ``hclk``
-     - the shift clock, at most 100 MHz
+     - the shift clocks, at most 100 MHz
    * - ``hresetn``
      - 1, because it resets the ``hclk`` registers directly
    * - ``trst_n``
      - 0, because the TAP is in no chain
 
-The scan flops have only an inverted output, so every chain inverts at each stage. Take the order and parity of each chain from the delivered netlist. The TAP, its ``trst_n`` flops and the reset synchronizers are in no chain. Capture at the shift period is covered by the functional timing, which is faster.
+The scan flops have only an inverted output, so a chain inverts at each stage, and the netlist gives each chain's order. The TAP, its ``trst_n`` flops and the reset synchronizers are in no chain. Capture at the shift period is covered by the functional timing, which is faster. ``make scan-sim`` found the chains above in the routed netlist of the views and shifted a pattern through each (8 passed, 0 failed, ``build/checks/scan/simulation.log``), without delays.
 
 Estimates
 ---------
 
-The figures below rest on estimates and are replaced by measured figures as the block is signed off.
+The figures below rest on estimates and are marked as such where they appear.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Basis
-   * - Power, 130 mW at peak
-     - 3 mW for each of the 20 macros as if accessed every cycle, because the macro models carry no power, and an estimate of the logic until the workload run of the testbench gives the activity
-   * - Static drop
-     - the macro abstracts, the assumed pads and the kit's resistances
-   * - Macro timing
-     - typical-only macro models, derated by 10% at both corners
-   * - Clock insertion delay, about 310 ps
-     - an estimate until the tree is built
-   * - Cell count and outline at other walker counts
-     - about 1,500 cells for each walker before synthesis
-   * - Scan chain lengths
-     - the flop count before synthesis
+   * - Workload power, 97.2 mW, and its 73.4 mW of macros
+     - the macro models carry only clock-pin energy, and the limits add 3 mW to each macro
+   * - Peak power and the drop reports
+     - each macro at the specification's 3 mW as if accessed every cycle, the logic at an assumed activity of 0.2, the assumed pads and the kit's resistances
+   * - Slack of any path through an SRAM macro
+     - typical-only macro models, derated by 10% at both corners. No port path and no timing-model arc passes a macro, and the worst setup and hold paths inside the block at SS and FF pass none either (``build/views/views.rpt``), but the paths between registers and macros inside the block do.
+   * - Arrival at the 22 macro clock pins
+     - the clock pin capacitance of the typical-only macro models
+
+Where the figures come from
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Report
+     - Make target
+     - Run
+   * - Outline, pins by edge and layer, view check
+     - ``build/views/views.rpt``
+     - ``make views``
+     - views of commit ``903fbd6`` (runs/handoff_views.rst)
+   * - Reference arrivals, plain port delays
+     - ``build/views/datolite_ptw_MODE_CORNER.sdc`` and ``views.rpt``
+     - ``make views``
+     - the same
+   * - Port slacks and their comparison
+     - ``build/views/port_slacks/MODE_CORNER.rpt`` and ``views.rpt``
+     - ``make views``
+     - the same
+   * - Clock arrivals at SS and FF
+     - ``build/views/clocks_slow.rpt``, ``clocks_fast.rpt`` and ``views.rpt``
+     - ``make views`` (SS also ``make clock-check``)
+     - the same
+   * - Bump map
+     - ``flow/datolite_ptw.bumps``
+     - ``make bumps``, held by ``make floorplan``
+     - the committed map
+   * - Drop of each rail at 1.25 times peak
+     - ``build/ir/VDD.rpt``, ``VSS.rpt``, kept as ``runs/ir/``
+     - ``make ir-report``
+     - ``ir_report_final`` (runs/ir_drop.rst)
+   * - Workload power and drop at the workload
+     - ``build/signoff/datolite_ptw/report.json`` and ``power/instances.tsv``
+     - ``make signoff``
+     - ``signoff_final`` (runs/signoff.rst)
+   * - MBIST over the TAP
+     - ``build/checks/mbist/simulation.log``
+     - ``make mbist-netlist-sim``
+     - on the netlist of the views
+   * - Scan chains
+     - ``build/checks/scan/simulation.log``
+     - ``make scan-sim``
+     - on the netlist of the views

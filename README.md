@@ -54,7 +54,7 @@ Other targets:
 | `make synth` | synthesized netlist and cells per unit, `build/synth/` |
 | `make floorplan`, `make place` | floorplan with macros, pins, grid and scan flops, then the placed layout, with timing per mode |
 | `make cts`, `make route`, `make final` | clock trees and repair at both corners, routing, then fill, GDS and picture |
-| `make views`, `make views-bad-input` | hand-off views of the final layout in `build/views/` (abstract, timing models at SS and FF, netlist, SPEF, GDS, mode constraints) with a check that their pins agree, and that check on a copy with one pin turned round, which must fail |
+| `make views`, `make views-bad-input`, `make views-sdc-bad-input` | hand-off views of the final layout in `build/views/` (abstract, timing models at SS and FF, netlist, SPEF, GDS, stand-alone constraints of each mode at SS and FF, clock arrivals at SS and FF), with a check that pins, edges and layers agree in every view and that the hand-off constraints give every port the slack of the project's constraints, and those checks on spoiled views and on a changed budget, which must fail |
 | `make clock-check` | insertion delay and skew of every clock at SS, macro pins included |
 | `make ir-report`, `make ir-report-bad-input` | static drop of each rail at 1.25 times peak with the bump map used, in `build/ir/`, and the same report on a map of one bump a rail, which must fail |
 | `make readme-picture` | `doc/layout.png` from the final layout's picture, reduced with ImageMagick |
