@@ -33,6 +33,7 @@ module datolite_ptw_tb;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam int MBIST_EXTRA_CYCLES = 16;
   localparam logic [31:0] IDCODE = 32'h1D47A0B3;
 
   // Macros in the order of their MBIST status bits
@@ -1009,6 +1010,25 @@ module datolite_ptw_tb;
       if (figure > 1.01) report::fail("hits leave slower than one span a cycle");
     end
     check_stream_buffer(space, base);
+    check_host_root_bits();
+  endtask
+
+  // Walk under a host root whose page number has its middle and high bits set
+  task automatic check_host_root_bits();
+    int space;
+    logic [35:0] next_frame;
+    logic [35:0] pages;
+    report::info("walks under the host root 5_5A5A_5C00 in context 9");
+    next_frame = reference::next_table_frame;
+    reference::next_table_frame = 36'h5_5A5A_5C00;
+    space = new_space(16'h0A5C, 16'h0C35);
+    reference::next_table_frame = next_frame;
+    pages = 36'h0_0720_0000;
+    map_pages(space, pages, 8);
+    activate(space, 9);
+    sync_reference(reference::epoch);
+    push(reference::make_descriptor({pages, 12'd0}, space, 2'd1, 1'b0, 4096, 8, 4096));
+    wait_idle();
   endtask
 
   // Present seven descriptors to stream 1 while the span port is stalled, so that its buffer fills
@@ -2966,6 +2986,36 @@ module datolite_ptw_tb;
     mbist_run(20'h0, 1'b0, d);
     push(reference::make_descriptor({pages, 12'd256}, space, 2'd3, 1'b1, 64, 80, 4096));
     wait_idle();
+    check_mbist_length(d);
+  endtask
+
+  // Time BIST on an idle block by the cycles that desc_ready stays low
+  // March C- makes ten passes over 256 addresses in the largest groups, and the start, the compare
+  // pipeline and the clearing add a few cycles more.
+  task automatic check_mbist_length(descriptor_t d);
+    longint fall;
+    longint rise;
+    fall = -1;
+    rise = -1;
+    report::info("BIST length while the block is idle");
+    fork
+      begin
+        while (desc_ready !== 1'b0) @(posedge clk);
+        fall = cycle;
+        while (desc_ready !== 1'b1) @(posedge clk);
+        rise = cycle;
+      end
+    join_none
+    mbist_run(20'h0, 1'b0, d);
+    clocks(20);
+    if (fall < 0 || rise < 0) begin
+      report::fail("desc_ready did not fall and rise again around BIST");
+    end else begin
+      report::info($sformatf("desc_ready low for %0d clk cycles of BIST", rise - fall));
+      if (rise - fall < 2560 || rise - fall > 2560 + MBIST_EXTRA_CYCLES)
+        report::fail($sformatf("BIST took %0d clk cycles, expected 2560 to %0d", rise - fall,
+                               2560 + MBIST_EXTRA_CYCLES));
+    end
   endtask
 
   // Test: directed cases of the design review
