@@ -2647,6 +2647,31 @@ module datolite_ptw_tb;
     u_memory.latency_max = 10;
     u_memory.reorder = 1'b0;
     check_guest_cache_ways();
+    check_guest_cache_inv_all();
+  endtask
+
+  // Walk a page, invalidate all with a command VMID of 0, and expect the next walk to read its guest level 2 entry
+  task automatic check_guest_cache_inv_all();
+    int space;
+    logic [35:0] page;
+    logic [47:0] upper;
+    longint upper_reads;
+    report::info("guest cache: entries of VMID 00E2 cleared by an invalidation of all entries");
+    space = new_space(16'h00E2, 16'h0004);
+    page = 36'h0_0840_0000;
+    void'(reference::map_page(space, page));
+    activate(space, 13);
+    sync_reference(reference::epoch);
+    push(row(space, 2'd0, 1'b0, page));
+    wait_idle();
+    invalidate(CMD_INV_ALL);
+    upper = reference::guest_entry_address(space, {page, 12'd0}, 2, 1'b0);
+    u_memory.watch_line(upper);
+    push(row(space, 2'd1, 1'b0, page, 64));
+    wait_idle();
+    upper_reads = u_memory.line_reads[upper[47:6]];
+    report::info($sformatf("page read its level 2 entry %0d times after the invalidation", upper_reads));
+    if (upper_reads == 0) report::fail("the guest cache kept an entry through an invalidation of all entries");
   endtask
 
   // Test: each reset alone in mid-traffic
