@@ -1667,6 +1667,37 @@ module datolite_ptw_tb;
     wait_idle_without_fault("spans over the remapped pieces");
   endtask
 
+  // Hold later pieces at the head behind a stalled span port while walks of other streams complete, so that
+  // each piece leaves with its own walk's result and not with the last completion's
+  // The pieces that waited in the port leave back to back, so the spacing of expect_pieces does not apply.
+  task automatic check_split_piece_held(int space, logic [47:0] region, logic [35:0] pages);
+    logic [47:0] start;
+    record_t record;
+    int split;
+    report::info("split span of 16 pieces behind a stalled span port while 96 pages of other streams walk");
+    map_pages(space, pages, 96);
+    start = region + 48'h3_0000;
+    split_start(space, region, 2'd0, start, 65536, record);
+    split_region(space, region);
+    invalidate(CMD_INV_ALL);
+    split = u_scoreboard.expect_split(2'd0, start, 65536);
+    span_stall = 1'b1;
+    resolve(record, 1'b0);
+    clocks(800);
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 1; s < 4; s++)
+        push(reference::make_descriptor({pages + 36'(32 * (s - 1) + 8 * k), 12'd0}, space, 2'(s), 1'b0, 64, 8, 4096));
+    end
+    clocks(2500);
+    span_stall = 1'b0;
+    wait_idle_without_fault("split span behind a stalled span port");
+    if (!u_scoreboard.splits[split].finished || u_scoreboard.splits[split].pieces != 16 ||
+        u_scoreboard.splits[split].aborted != 0)
+      report::fail($sformatf("split span at %h: %0d pieces with %0d aborted, finished %b, expected 16 with 0", start,
+                             u_scoreboard.splits[split].pieces, u_scoreboard.splits[split].aborted,
+                             u_scoreboard.splits[split].finished));
+  endtask
+
   // Split a 64 KB span that starts inside a page into 17 pieces, the first read-only and aborted
   task automatic check_split_long(int space, logic [47:0] region);
     logic [47:0] start;
@@ -1963,6 +1994,7 @@ module datolite_ptw_tb;
     check_split_host(space_a, split + 48'h140_0000);
     check_split_shared_cut(space_a, split + 48'h180_0000);
     check_split_resize(space_a, split + 48'h1A0_0000);
+    check_split_piece_held(space_a, split + 48'h200_0000, 36'h0_00B7_0000);
     fault_policy = POLICY_NONE;
 
     // cross a 2 MB boundary inside one run, with both 2 MB pages in the region table
