@@ -107,3 +107,94 @@ response only after its grant and the walker's own assertions as assumptions, pr
 in every cycle except the read address and entry select while no read is requested, and for 107 the
 nested TLB permission outside a fill and the result's read bit outside a completion without fault.
 Without those exceptions it failed. Neither the copies nor these runs are part of the repository.
+
+Draw of seed 3
+--------------
+
+The draw of ``--seed 3`` left ten survivors: 0, 1, 2, 3, 13 and 17 over all modules, and 93, 103, 106
+and 110 in control logic. Four new cases went into existing runs, each in a task of its own. After
+them the draw was run again with the command below, and it still fails its bar over all modules.
+
+.. code-block:: text
+
+   signoff run signoff/datolite_ptw.toml --only mutants --seed 3 -j 3 --out build/mut_seed3
+   fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   103,control,caught,test=invalidation,rtl/ptw_walk_cache.sv:450: u_lookup.inv_start stuck at 0 ...
+   110,control,caught,test=mbist,rtl/ptw_mbist_engine.sv:41: 'element == ELEMENT_LAST' stuck at 0 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw of seed 3
+     - Before
+     - After
+   * - all modules
+     - 24 of 30 caught (80%), survivors 0, 1, 2, 3, 13, 17
+     - 24 of 30 caught (80%), survivors 0, 1, 2, 3, 13, 17
+   * - control logic
+     - survivors 93, 103, 106, 110
+     - survivors 93, 106
+
+The check took 933 s. The bench stays under its limit. ``make bench`` passed all twelve runs with
+``rtl_simulation_s`` at 12.0 s against 16.2 s before the change, a difference that comes from the load
+of the machine rather than from the bench. The twelve runs took 13.2 s one after another on a copy.
+
+Killed cases
+~~~~~~~~~~~~
+
+Mutant 110 makes the last March C- element of the translation cache's engine a read and a write, so
+that engine runs 256 cycles longer. The mbist run now times BIST on an idle block by the cycles that
+``desc_ready`` stays low, and expects ten passes of 256 addresses plus at most 16 cycles. The RTL
+gives 2566 cycles and a copy with the mutant 2821.
+
+Mutant 103 never loads ``sweep_all`` in the guest cache, so an invalidation of all entries sweeps only
+entries of the command's VMID. The invalidation run walks a page of VMID 00E2, invalidates all entries
+with a command VMID of 0 and walks the page again. The RTL reads the level 2 entry once, a copy with
+the mutant never.
+
+Cases that did not kill their mutant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hits run walks under a host root of page 5_5A5A_5C00 in context 9, and a copy of the RTL with bit
+10 of the host root cleared for every context failed it. Mutant 13 survived the draw all the same.
+It sits in one unrolled term of the context loop, which is not the term of context 9. The context it
+sits in was not found in the time given, so a walk under such a root in every context is still needed.
+
+The pages_2m run splits a 64 KB write span into 16 pieces, stalls the span port for 3300 cycles and
+walks 96 pages of other streams meanwhile. A copy that loads all four piece registers in every cycle
+sent a piece to another walk's page. Mutant 2 loads only ``piece_write`` in every cycle, and the other
+walks complete with write permission, as the piece's own walk does. Mapping the other streams' pages
+read-only should kill it and was not tried.
+
+Survivors without a visible change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 0 writes bit 50 of the data word of way 1 of the guest cache as 1 on functional writes, where
+the design writes 0. Functional reads use bits 35 to 0, 36 and 37 of that word. Only BIST reads bit 50,
+and BIST holds every macro on its test path from its start to its end, while March C- writes every
+address in its first element before its first read. A restart after ``rst_n`` or ``trst_n`` begins at
+that element again.
+
+Mutant 1 loads ``tdi`` into bit 41 of the TAP's shift register under every instruction, not only under
+``MBIST_STATUS``. Under ``IDCODE`` bit 31 takes ``tdi`` in place of bit 32, and under every other
+instruction but ``MBIST_STATUS`` bit 0 takes ``tdi`` in place of bit 1. So bits above 31, or above 0,
+never reach ``tdo`` or the start bit in those instructions. The instruction changes only in
+Update-IR, and Shift-DR is entered from Select-DR only through Capture-DR, which loads bit 41 from the
+status. Under ``MBIST_STATUS`` both versions load ``tdi`` into bit 41.
+
+Mutant 17 starts the region table's round-robin pointer at 4 in place of 0 after a reset or a clear.
+Both clear every valid bit, no entry is cleared alone, and every write moves the pointer by one, so
+the k-th write lands k places after the start in both, and overwrites the write of 16 places before.
+The set of regions held is the same in every cycle, and only ``probe_match`` reads it.
+
+Copies of the RTL with mutants 0, 1 and 17 applied by hand passed all twelve runs.
+
+Still open
+~~~~~~~~~~
+
+Mutant 3 lets walker 1 leave the complete state before its completion is granted, mutant 93 inverts
+the host-cache wait flop of walker 3, and mutant 106 makes walker 8 probe the guest cache at level 3
+after a miss at level 1, skipping level 2. No case was written for them. Mutant 106 needs a walk on
+walker 8, the last walker, whose level 1 probe misses while its level 2 entry is cached, so eight
+other walks must be held first. The mutants of this draw other than 2 and 13 were not built from the
+draw's own netlist, only from hand edits of a copy of the RTL outside the repository.
