@@ -33,6 +33,7 @@ module datolite_ptw_tb;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam int MBIST_EXTRA_CYCLES = 16;
   localparam logic [31:0] IDCODE = 32'h1D47A0B3;
 
   // Macros in the order of their MBIST status bits
@@ -1009,6 +1010,25 @@ module datolite_ptw_tb;
       if (figure > 1.01) report::fail("hits leave slower than one span a cycle");
     end
     check_stream_buffer(space, base);
+    check_host_root_bits();
+  endtask
+
+  // Walk under a host root whose page number has its middle and high bits set
+  task automatic check_host_root_bits();
+    int space;
+    logic [35:0] next_frame;
+    logic [35:0] pages;
+    report::info("walks under the host root 5_5A5A_5C00 in context 9");
+    next_frame = reference::next_table_frame;
+    reference::next_table_frame = 36'h5_5A5A_5C00;
+    space = new_space(16'h0A5C, 16'h0C35);
+    reference::next_table_frame = next_frame;
+    pages = 36'h0_0720_0000;
+    map_pages(space, pages, 8);
+    activate(space, 9);
+    sync_reference(reference::epoch);
+    push(reference::make_descriptor({pages, 12'd0}, space, 2'd1, 1'b0, 4096, 8, 4096));
+    wait_idle();
   endtask
 
   // Present seven descriptors to stream 1 while the span port is stalled, so that its buffer fills
@@ -1647,6 +1667,37 @@ module datolite_ptw_tb;
     wait_idle_without_fault("spans over the remapped pieces");
   endtask
 
+  // Hold later pieces at the head behind a stalled span port while walks of other streams complete, so that
+  // each piece leaves with its own walk's result and not with the last completion's
+  // The pieces that waited in the port leave back to back, so the spacing of expect_pieces does not apply.
+  task automatic check_split_piece_held(int space, logic [47:0] region, logic [35:0] pages);
+    logic [47:0] start;
+    record_t record;
+    int split;
+    report::info("split span of 16 pieces behind a stalled span port while 96 pages of other streams walk");
+    map_pages(space, pages, 96);
+    start = region + 48'h3_0000;
+    split_start(space, region, 2'd0, start, 65536, record);
+    split_region(space, region);
+    invalidate(CMD_INV_ALL);
+    split = u_scoreboard.expect_split(2'd0, start, 65536);
+    span_stall = 1'b1;
+    resolve(record, 1'b0);
+    clocks(800);
+    for (int k = 0; k < 4; k++) begin
+      for (int s = 1; s < 4; s++)
+        push(reference::make_descriptor({pages + 36'(32 * (s - 1) + 8 * k), 12'd0}, space, 2'(s), 1'b0, 64, 8, 4096));
+    end
+    clocks(2500);
+    span_stall = 1'b0;
+    wait_idle_without_fault("split span behind a stalled span port");
+    if (!u_scoreboard.splits[split].finished || u_scoreboard.splits[split].pieces != 16 ||
+        u_scoreboard.splits[split].aborted != 0)
+      report::fail($sformatf("split span at %h: %0d pieces with %0d aborted, finished %b, expected 16 with 0", start,
+                             u_scoreboard.splits[split].pieces, u_scoreboard.splits[split].aborted,
+                             u_scoreboard.splits[split].finished));
+  endtask
+
   // Split a 64 KB span that starts inside a page into 17 pieces, the first read-only and aborted
   task automatic check_split_long(int space, logic [47:0] region);
     logic [47:0] start;
@@ -1943,6 +1994,7 @@ module datolite_ptw_tb;
     check_split_host(space_a, split + 48'h140_0000);
     check_split_shared_cut(space_a, split + 48'h180_0000);
     check_split_resize(space_a, split + 48'h1A0_0000);
+    check_split_piece_held(space_a, split + 48'h200_0000, 36'h0_00B7_0000);
     fault_policy = POLICY_NONE;
 
     // cross a 2 MB boundary inside one run, with both 2 MB pages in the region table
@@ -2627,6 +2679,31 @@ module datolite_ptw_tb;
     u_memory.latency_max = 10;
     u_memory.reorder = 1'b0;
     check_guest_cache_ways();
+    check_guest_cache_inv_all();
+  endtask
+
+  // Walk a page, invalidate all with a command VMID of 0, and expect the next walk to read its guest level 2 entry
+  task automatic check_guest_cache_inv_all();
+    int space;
+    logic [35:0] page;
+    logic [47:0] upper;
+    longint upper_reads;
+    report::info("guest cache: entries of VMID 00E2 cleared by an invalidation of all entries");
+    space = new_space(16'h00E2, 16'h0004);
+    page = 36'h0_0840_0000;
+    void'(reference::map_page(space, page));
+    activate(space, 13);
+    sync_reference(reference::epoch);
+    push(row(space, 2'd0, 1'b0, page));
+    wait_idle();
+    invalidate(CMD_INV_ALL);
+    upper = reference::guest_entry_address(space, {page, 12'd0}, 2, 1'b0);
+    u_memory.watch_line(upper);
+    push(row(space, 2'd1, 1'b0, page, 64));
+    wait_idle();
+    upper_reads = u_memory.line_reads[upper[47:6]];
+    report::info($sformatf("page read its level 2 entry %0d times after the invalidation", upper_reads));
+    if (upper_reads == 0) report::fail("the guest cache kept an entry through an invalidation of all entries");
   endtask
 
   // Test: each reset alone in mid-traffic
@@ -2966,6 +3043,36 @@ module datolite_ptw_tb;
     mbist_run(20'h0, 1'b0, d);
     push(reference::make_descriptor({pages, 12'd256}, space, 2'd3, 1'b1, 64, 80, 4096));
     wait_idle();
+    check_mbist_length(d);
+  endtask
+
+  // Time BIST on an idle block by the cycles that desc_ready stays low
+  // March C- makes ten passes over 256 addresses in the largest groups, and the start, the compare
+  // pipeline and the clearing add a few cycles more.
+  task automatic check_mbist_length(descriptor_t d);
+    longint fall;
+    longint rise;
+    fall = -1;
+    rise = -1;
+    report::info("BIST length while the block is idle");
+    fork
+      begin
+        while (desc_ready !== 1'b0) @(posedge clk);
+        fall = cycle;
+        while (desc_ready !== 1'b1) @(posedge clk);
+        rise = cycle;
+      end
+    join_none
+    mbist_run(20'h0, 1'b0, d);
+    clocks(20);
+    if (fall < 0 || rise < 0) begin
+      report::fail("desc_ready did not fall and rise again around BIST");
+    end else begin
+      report::info($sformatf("desc_ready low for %0d clk cycles of BIST", rise - fall));
+      if (rise - fall < 2560 || rise - fall > 2560 + MBIST_EXTRA_CYCLES)
+        report::fail($sformatf("BIST took %0d clk cycles, expected 2560 to %0d", rise - fall,
+                               2560 + MBIST_EXTRA_CYCLES));
+    end
   endtask
 
   // Test: directed cases of the design review
