@@ -1852,6 +1852,117 @@ module datolite_ptw_tb;
     expect_pieces(split, 7, 0);
   endtask
 
+  // Walk on walker 8 behind seven held walks while the pieces of a split span walk and restart on another walker,
+  // then walk on walker 1 behind one held walk. Each walker is known by the AR ID of its reads. Walker 8's walk is
+  // not a piece walk, so it must fill the translation cache and the nested TLB. Walker 1's host walk must start
+  // from the host cache's level 2 entry that walker 8 filled.
+  task automatic check_walker_fills(int space, logic [47:0] region);
+    int blocker_space;
+    int walk_space;
+    int machine;
+    logic [35:0] blockers;
+    logic [47:0] walk_region;
+    logic [35:0] walked;
+    logic [35:0] second;
+    logic [47:0] walked_leaf;
+    logic [47:0] blocker_leaf;
+    logic [47:0] second_leaf;
+    logic [47:0] host_root_line;
+    logic [47:0] host_upper_line;
+    logic [63:0] second_entry;
+    logic [47:0] start;
+    record_t record;
+    int split;
+    longint reads_before;
+    longint waited;
+    report::info("walker 8 walks behind seven held walks while a split span's piece walks restart");
+    blocker_space = new_space(16'h00E5, 16'h0001);
+    walk_space = new_space(16'h00E6, 16'h0001);
+    machine = reference::spaces[walk_space].machine;
+    blockers = 36'h0_0A00_0000;
+    map_pages(blocker_space, blockers, 16);
+    walk_region = 48'h0000_C000_0000;
+    reference::map_region(walk_space, walk_region[47:21], 1'b0, 1'b1);
+    reference::map_region(walk_space, walk_region[47:21] + 27'd1, 1'b0, 1'b1);
+    activate(blocker_space, 4);
+    activate(walk_space, 5);
+    walked = walk_region[47:12] + 36'd16;
+    second = walk_region[47:12] + 36'd512 + 36'd16;
+
+    // fault a span cut at 2 MB and split its page, so that its retry walks three pieces
+    start = region + 48'h7_0C00;
+    split_start(space, region, 2'd1, start, 64'h2000, record);
+    split_region(space, region);
+    invalidate_space_page(CMD_INV_VMID, space);
+    split = u_scoreboard.expect_split(2'd1, start, 64'h2000);
+
+    // hold seven walks at their guest leaf line, then the walk on walker 8 at its own
+    blocker_leaf = reference::guest_leaf_address(blocker_space, blockers);
+    walked_leaf = reference::guest_leaf_address(walk_space, walked);
+    u_memory.hold_line(blocker_leaf);
+    u_memory.hold_line(walked_leaf);
+    u_memory.watch_line(walked_leaf);
+    push(reference::make_descriptor({blockers, 12'd0}, blocker_space, 2'd2, 1'b0, 64, 7, 4096));
+    clocks(300);
+    push(row(walk_space, 2'd3, 1'b0, walked));
+    waited = cycle;
+    while (!u_memory.is_pending(walked_leaf) && cycle - waited < 20000) clocks(1);
+    if (!u_memory.is_pending(walked_leaf)) report::fail("the walk behind seven held walks never read its guest leaf");
+    report::info($sformatf("the walk behind seven held walks reads on walker %0d",
+                           u_memory.line_walker[walked_leaf[47:6]]));
+    if (u_memory.line_walker[walked_leaf[47:6]] != 8)
+      report::fail("the walk behind seven held walks is not on walker 8");
+
+    // retry the split span, let its pieces walk and leave, then release the held walks
+    resolve(record, 1'b0);
+    waited = cycle;
+    while (!u_scoreboard.splits[split].finished && cycle - waited < 20000) clocks(1);
+    expect_pieces(split, 3, 0);
+    u_memory.release_line(walked_leaf);
+    u_memory.release_line(blocker_leaf);
+    wait_idle_without_fault("walks held behind a split span");
+
+    // the page walked on walker 8 hits, and the next page reads only its guest leaf
+    reads_before = u_memory.reads;
+    push(row(walk_space, 2'd3, 1'b0, walked, 256));
+    wait_idle();
+    report::info($sformatf("walker 8's page again: %0d table reads", u_memory.reads - reads_before));
+    if (u_memory.reads != reads_before)
+      report::fail("walker 8's walk filled no translation while another walker's piece walk restarted");
+    reads_before = u_memory.reads;
+    push(row(walk_space, 2'd0, 1'b0, walked + 36'd1));
+    wait_idle();
+    report::info($sformatf("next page of walker 8's page: %0d table reads", u_memory.reads - reads_before));
+    if (u_memory.reads - reads_before != 1)
+      report::fail("the next page of walker 8's page read more than its guest leaf, so walker 8 filled no nested TLB");
+
+    // hold one walk on walker 0, then walk a page of the next 2 MB region on walker 1
+    report::info("walker 1 translates a page of the next 2 MB region from the host cache's level 2 entry");
+    blocker_leaf = reference::guest_leaf_address(blocker_space, blockers + 36'd8);
+    second_leaf = reference::guest_leaf_address(walk_space, second);
+    second_entry = reference::read_now(second_leaf);
+    host_root_line = reference::host_entry_address(machine, {second_entry[47:12], 12'd0}, 4);
+    host_upper_line = reference::host_entry_address(machine, {second_entry[47:12], 12'd0}, 3);
+    u_memory.hold_line(blocker_leaf);
+    push(row(blocker_space, 2'd2, 1'b0, blockers + 36'd8));
+    clocks(300);
+    u_memory.watch_line(second_leaf);
+    u_memory.watch_line(host_root_line);
+    u_memory.watch_line(host_upper_line);
+    push(row(walk_space, 2'd1, 1'b0, second));
+    waited = cycle;
+    while (u_memory.line_reads[second_leaf[47:6]] == 0 && cycle - waited < 20000) clocks(1);
+    clocks(300);
+    u_memory.release_line(blocker_leaf);
+    wait_idle_without_fault("walk on walker 1 behind a held walk");
+    report::info($sformatf("page on walker %0d read the host root line %0d times and the level 3 line %0d times",
+                           u_memory.line_walker[second_leaf[47:6]], u_memory.line_reads[host_root_line[47:6]],
+                           u_memory.line_reads[host_upper_line[47:6]]));
+    if (u_memory.line_walker[second_leaf[47:6]] != 1) report::fail("the walk behind one held walk is not on walker 1");
+    if (u_memory.line_reads[host_root_line[47:6]] != 0 || u_memory.line_reads[host_upper_line[47:6]] != 0)
+      report::fail("walker 1 walked from the host root past a cached level 2 entry");
+  endtask
+
   task automatic test_pages_2m();
     int space_a;
     int space_b;
@@ -1943,6 +2054,7 @@ module datolite_ptw_tb;
     check_split_host(space_a, split + 48'h140_0000);
     check_split_shared_cut(space_a, split + 48'h180_0000);
     check_split_resize(space_a, split + 48'h1A0_0000);
+    check_walker_fills(space_a, split + 48'h1E0_0000);
     fault_policy = POLICY_NONE;
 
     // cross a 2 MB boundary inside one run, with both 2 MB pages in the region table

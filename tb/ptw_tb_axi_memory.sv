@@ -48,6 +48,7 @@ module ptw_tb_axi_memory (
   longint error_reads = 0;
   int outstanding_count = 0;
   longint line_reads [logic [41:0]];
+  int line_walker [logic [41:0]];
 
   response_t pending [$];
   bit outstanding [32];
@@ -92,6 +93,7 @@ module ptw_tb_axi_memory (
   // Count the reads of one line from now on
   function automatic void watch_line(logic [47:0] address);
     line_reads[address[47:6]] = 0;
+    line_walker[address[47:6]] = -1;
   endfunction
 
   // Check and accept one read address
@@ -122,7 +124,10 @@ module ptw_tb_axi_memory (
     outstanding[axi_arid] = 1'b1;
     outstanding_count = outstanding_count + 1;
     reads = reads + 1;
-    if (line_reads.exists(axi_araddr[47:6])) line_reads[axi_araddr[47:6]] = line_reads[axi_araddr[47:6]] + 1;
+    if (line_reads.exists(axi_araddr[47:6])) begin
+      line_reads[axi_araddr[47:6]] = line_reads[axi_araddr[47:6]] + 1;
+      line_walker[axi_araddr[47:6]] = int'(axi_arid);
+    end
   endfunction
 
   // Pick the next response that is due
