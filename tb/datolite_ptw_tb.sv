@@ -1587,7 +1587,10 @@ module datolite_ptw_tb;
   endtask
 
   // Invalidate while the third piece's walk waits for its host leaf. Variant 0 releases the read after the command
-  // completes, variant 1 during the command.
+  // completes, variant 1 during the command. Variants 2 and 3 release it during an INV_VMID, one cycle apart, so
+  // that the fourth piece's restart, held until the command completes, waits an even number of cycles in one of
+  // them and an odd number in the other. The command removes the first page's translation, so a fourth piece walk
+  // that filled the translation cache under the walker's key would give the first page the fourth page's address.
   task automatic check_split_invalidation(int space, logic [47:0] region, int variant);
     logic [47:0] start;
     logic [47:0] sharer;
@@ -1632,9 +1635,10 @@ module datolite_ptw_tb;
       // the fourth piece's walk starts after the command completes
       u_scoreboard.expect_floor(2'd0, {page + 36'd3, 12'd0}, changed);
       fork
-        invalidate_space_page(CMD_INV_PAGE, space, page + 36'd3);
+        if (variant == 1) invalidate_space_page(CMD_INV_PAGE, space, page + 36'd3);
+        else invalidate_space_page(CMD_INV_VMID, space);
         begin
-          clocks(200);
+          clocks(variant == 3 ? 201 : 200);
           u_memory.release_line(line);
         end
       join
@@ -2048,6 +2052,8 @@ module datolite_ptw_tb;
     check_split_first_piece(space_a, split + 48'h60_0000);
     for (int variant = 0; variant < 2; variant++)
       check_split_invalidation(space_a, split + 48'(64'h20_0000 * (4 + variant)), variant);
+    for (int variant = 2; variant < 4; variant++)
+      check_split_invalidation(space_a, split + 48'(64'h20_0000 * (14 + variant)), variant);
     check_split_long(space_a, split + 48'hC0_0000);
     check_split_piece_sharer(space_a, split + 48'hE0_0000);
     check_split_abort_busy(space_a, split + 48'h100_0000, 36'h0_0009_2000);
