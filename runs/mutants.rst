@@ -1,16 +1,176 @@
 Surviving mutants
 =================
 
-The mutant check of the sign-off command (``signoff run signoff/datolite_ptw.toml --only mutants``,
-default draw) passed its bars but left five survivors. One of them changed only which tables a walk
-reads, which the testbench did not count. The invalidation run now walks a page that needs the older
-of two entries in one set of the guest cache and counts the reads of its level 2 and leaf lines, and
-that case kills the mutant. The other four change no output of the block in any cycle. The reasons are
-given below, so that they need not be worked out again at the next run, where the check reports them
-as survivors once more.
+This record gives the survivors of the mutant check of the sign-off command and how each was judged, so that
+they need not be worked out again at the next run, where the check reports them as survivors once more. The
+first part covers the RTL that splits a span cut at 2 MB into 4 KB pieces at the queue head. The second part is
+the earlier record of the default draw on the RTL before the split.
+
+Draws on the split RTL
+----------------------
+
+Three draws on the split RTL left six survivors that this part answers. Four of them change the table reads,
+the fills or the translations that a walk leaves behind, on one walker or in one timing, and two new cases of
+the ``pages_2m`` run kill them. The other two change no output of the block, and the reasons are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+   * - default, all modules
+     - 28 of 30 caught, survivors 10, 28
+     - 29 of 30 caught (96.7%), survivor 10, one set aside
+   * - default, control logic
+     - 17 of 20 caught, survivors 99, 105, 108
+     - 18 of 20 caught (90%), survivors 105, 108
+   * - seed 2, all modules
+     - 29 of 30 caught, survivor 30
+     - 30 of 30 caught (100%), one set aside
+   * - seed 2, control logic
+     - 16 of 20 caught, survivors 101, 107, 108, 109
+     - 17 of 20 caught (85%), survivors 101, 108, 109
+   * - seed 3, all modules
+     - 24 of 30 caught, survivors 0, 1, 2, 3, 13, 17
+     - 24 of 30 caught (80%, below the bar of 85%), the same six survivors
+   * - seed 3, control logic
+     - 16 of 20 caught, survivors 93, 103, 106, 110
+     - 16 of 20 caught (80%), the same four survivors
+
+The draws were run from this branch with these commands. The default and seed 2 draws ran side by side, and
+the seed 2 draw started before the split-invalidation variants below were added.
+
+.. code-block:: text
+
+   signoff run signoff/datolite_ptw.toml --only mutants -j 3 --out build/mut_default
+   signoff run signoff/datolite_ptw.toml --only mutants -j 3 --seed 2 --out build/mut_seed2
+   signoff run signoff/datolite_ptw.toml --only mutants -j 3 --seed 3 --out build/mut_seed3
+
+.. code-block:: text
+
+   28,all,caught,test=pages_2m,rtl/ptw_walker.sv:520: gen_walker[8].u_walker.restart stuck at 1 in 'restart && start_piece'
+   99,control,caught,test=pages_2m,rtl/ptw_walker_alloc.sv:245: u_alloc.retry_piece_walk inverted
+   30,all,caught,test=pages_2m,rtl/ptw_walker.sv:442: the value after 'if (translate_start) begin' stuck at 0
+   107,control,caught,test=pages_2m,rtl/ptw_walker.sv:351: 'hpsc_level != 2'd3' stuck at 0
+
+The default draw took 958 s, the seed 2 draw 914 s and the seed 3 draw 1042 s. The twelve bench runs passed in ``make bench``, with
+``rtl_simulation_s`` at 10.9 s while both draws were running.
+
+Mutants 28, 30 and 107: walkers 8 and 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 28 lets walker 8 take the piece restart of any walker as its own, so a walk on walker 8 becomes stale
+and closes merges when another walker starts a piece walk. Mutant 30 clears the fill flag of every nested TLB
+request of walker 8, so its host leaves are sent as probes and the nested TLB never learns them. Mutant 107
+sends walker 1 from a host-cache miss at level 1 straight to the host root, past the level 2 and 3 probes.
+Each changes only the table reads of later walks, and the bench had no walk on walker 8 or walker 1 whose
+later reads it counted.
+
+The case ``check_walker_fills`` in the ``pages_2m`` run faults a span cut at 2 MB and splits its page. It holds
+seven walks of another VMID at their guest leaf line, then a walk of a third VMID at its own leaf line, and
+checks by the AR ID of that read that the walk is on walker 8. It retries the split span, whose three pieces
+walk and restart while walker 8 waits, and then releases the held lines. The page walked on walker 8 must then
+take no table read, and the next page of its 2 MB region, a guest 4 KB page on a host 2 MB page, must take one
+read, its guest leaf. The case then holds one walk on walker 0, walks a page of the next 2 MB region on walker 1
+and expects no read of the host root line or the level 3 line of that page's guest physical address. The memory
+model records the AR ID of the last read of each watched line for this case.
+
+.. code-block:: text
+
+   reference:  walker 8's page again: 0 table reads
+               next page of walker 8's page: 1 table reads
+               page on walker 1 read the host root line 0 times and the level 3 line 0 times
+   mutant 28:  walker 8's page again: 4 table reads
+               BENCH ERROR walker 8's walk filled no translation while another walker's piece walk restarted
+   mutant 30:  next page of walker 8's page: 2 table reads
+               BENCH ERROR the next page of walker 8's page read more than its guest leaf, ...
+   mutant 107: page on walker 1 read the host root line 1 times and the level 3 line 1 times
+               BENCH ERROR walker 1 walked from the host root past a cached level 2 entry
+
+Mutant 99: the piece flag of a retry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant inverts the output of the ``retry_piece_walk`` register, and the register's hold path takes that
+inverted output back, so the stored flag toggles in every cycle after it is loaded. A restart reads the flag two
+cycles after the retry when the walker is idle and no invalidation blocks it, and the flag then reads as without
+the mutant. Each further cycle of waiting inverts it, so the mutant shows only when a restart waits an odd number
+of extra cycles. A piece restart then starts an ordinary walk, which fills the translation cache under the
+walker's key with the piece's page, and an ordinary retry starts a stale walk that fills nothing.
+
+``check_split_invalidation`` now has variants 2 and 3. Like variant 1, each releases the third piece's held host
+leaf read while a command runs, so that the fourth piece's restart waits for the command. The command is
+``INV_VMID``, which also removes the first page's translation, and the release comes 200 cycles after the
+command is written in variant 2 and 201 cycles in variant 3. The spans of the first page after the command then
+find the fourth page's address if the fourth piece's walk filled the cache. On a copy of the RTL with the
+register and its hold path changed as in the mutant, both variants fail.
+
+.. code-block:: text
+
+   pages_2m: BENCH ERROR span translation: stream 3 gva 0000b2026200 length 64 hpa abc000037200 ...;
+             reference hpa 700003dd9200
+
+The same copy met the queue's assertion that a piece completion is stale already in variant 1, but the sign-off
+check builds the bench without assertions, and in variant 1 the first page keeps its own translation, which
+hides the wrong fill.
+
+Mutant 105
+~~~~~~~~~~
+
+This is the mutant 104 of the earlier draw on the same line. In the mutated netlist the bit is taken where the
+present bit of the read entry is 0, so a guest entry that is not present clears bit 1 of walker 0's
+``guest_level``. The argument given for mutant 104 below holds on the split RTL. A piece restart is a restart,
+so it passes through the same start code, which sends the walker to the guest probe state, and that state writes
+the level before any use. The level of a piece walk selects the index from the piece's page only through the
+read address, which reaches ``axi_araddr`` only while the walker requests a read.
+
+Mutant 101
+~~~~~~~~~~
+
+The reset value of ``stage2_probe`` in the guest cache becomes 1. The response register is held at 0 during
+reset, so the only effect is one response pulse, to the walker that ``stage2_walker`` names or to none, in the
+first cycle after reset. Every walker sits in its idle state in that cycle, because the reset put it there and
+a start or a restart needs the head register or a pending retry, which the same reset cleared. A walker reads
+``gpsc_response`` and ``gpsc_hit`` only in its guest probe state. The response data registers loaded in that
+cycle are read only with a response, and every real response loads them again at the edge that raises it. No
+output changes.
+
+Evidence for 105 and 101
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each was applied by hand to a copy of the RTL outside the repository and run through all twelve bench runs. Every
+run passed, and every line that the runs printed, with table-read counts, cycle counts, fault records and span
+checks, matched the unchanged RTL.
+
+Not covered on the split RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 108 of the default draw (walker 2 takes a host read response as an error) and mutants 108 (walker 5's
+fill block) and 109 (the nested TLB's victim toggle) of the seed 2 draw also survived, before and after this
+change. They were not examined.
+
+Seed 3 draw
+~~~~~~~~~~~
+
+The seed 3 draw fails the bar of all modules, before and after this change, with 24 of 30 caught, and its ten
+survivors are open. Only mutant 17 was examined. It inverts bit 2 of the next value of the region
+table's victim pointer in every cycle, so the pointer toggles between two entries while no entry is written and
+the round-robin order depends on the parity of the cycles between writes. Regions can then be overwritten while
+other entries stay empty, which shows as spans no longer cut at 2 MB. A case that walked 16 regions one at a time
+at varying cycles failed on the unchanged RTL too, because the first run of a descriptor on an idle stream is not
+probed, and it was not kept.
+
+Earlier draw
+------------
+
+The mutant check (``signoff run signoff/datolite_ptw.toml --only mutants``, default draw) passed its bars on
+the RTL before the split but left five survivors. One of them changed only which tables a walk reads, which the
+testbench did not count. The invalidation run now walks a page that needs the older of two entries in one set
+of the guest cache and counts the reads of its level 2 and leaf lines, and that case kills the mutant. The other
+four change no output of the block in any cycle.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +195,7 @@ The bench run time grew from 11.1 s to 11.6 s (``rtl_simulation_s``), and the ch
 against 445 s.
 
 Mutant 99
----------
+~~~~~~~~~
 
 The fill way of the guest paging-structure cache is inverted. A fill into a set whose way 0 is free
 then goes to way 1, so way 0 is never filled and a second entry of a set overwrites the first. Spans
@@ -45,7 +205,7 @@ apart whose level 2 entries share a set, then walks a third page under the first
 It expects no read of that level 2 entry and one read of the leaf.
 
 Mutant 10
----------
+~~~~~~~~~
 
 ``has_space`` of stream 1 becomes ``~waiting_valid`` in place of ``~(current_valid & waiting_valid)``.
 In ``ptw_stream_context`` a descriptor goes to the waiting entry only in the branch that takes a push
@@ -55,7 +215,7 @@ a pop without one leaves ``waiting_valid`` at 0. Reset clears both. So ``waiting
 ``current_valid`` in every state that can be reached, and the two expressions are equal.
 
 Mutant 104
-----------
+~~~~~~~~~~
 
 When walker 0 reads a guest entry that is not present, bit 1 of its ``guest_level`` is cleared, so a
 fault at table level 4 or 3 leaves level 1 or 0 behind. The walk then ends with fault code 1, which
@@ -68,7 +228,7 @@ walker requests a read, and its entry select is taken only at its grant. The wro
 never used.
 
 Mutant 107
-----------
+~~~~~~~~~~
 
 In the host read state, walker 2 takes the read bit of whatever entry stands on the read data path,
 another walker's beat, whenever that entry is present, has no error and would be a host leaf at walker
@@ -81,7 +241,7 @@ the walker has left the host read state, and it is granted before the walker's n
 the bit is stable while the fill can use it. A start or a retry clears the bit. No output changes.
 
 Mutant 112
-----------
+~~~~~~~~~~
 
 The guest cache loads ``sweep_vmid`` from the command's VMID in every cycle, not only in the cycle of
 ``inv_start``. ``u_lookup.inv_cmd`` is written only in the idle state of the invalidation controller,
@@ -93,7 +253,7 @@ controller takes a command only while idle and only an invalidation opcode raise
 the first command ``sweep_vmid`` is read by nothing.
 
 Not covered
------------
+~~~~~~~~~~~
 
 Only the default draw was run. Each of the four was also applied by hand to a copy of the RTL outside
 the repository and run through all twelve bench runs and a case written to provoke it: guest entries
