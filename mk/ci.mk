@@ -60,7 +60,7 @@ signoff:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOGS)/signoff_run.log; \
 	verdict=$$(grep -a "^SIGNOFF " $(SIGNOFF_LOGS)/signoff_run.log | tail -1); \
-	if [ "$$verdict" = "SIGNOFF PASS" ]; then echo "signoff: sign-off run: pass"; \
+	if [ "$${verdict%%:*}" = "SIGNOFF PASS $(DESIGN)" ]; then echo "signoff: sign-off run: pass ($$verdict)"; \
 	else echo "signoff: sign-off run: FAIL ($${verdict:-no verdict})"; status=1; fi; \
 	for check in $(SIGNOFF_CHECKS); do \
 		echo "signoff: $$check"; \
