@@ -3,7 +3,7 @@ Integration notes for datolite_ptw
 
 datolite_ptw is a hard block that stands beside one tensor DMA engine, and the chip holds sixteen copies. At 9 walkers it is a square of 203.04 um, with its signal pins on M4 to M6, its own wiring on M1 to M7, and its power grid on M8 and M9 under the package bumps. These notes give what you need to place, clock, feed and test it. The ports and registers are specified in the Interface of datolite_ptw, and the internal design in the Specification of datolite_ptw.
 
-Every figure below comes from a report that ``make`` writes again, and the table at the end names that report and the run that gave the figure. The views were made by ``make views`` on the final layout that the flow builds at commit ``903fbd6``. Its layout scripts are those of commit ``b881a1a``, whose layout the whole sign-off run ``signoff_final`` judged (runs/signoff.rst), and it gives the same clock figures as ``make clock-check`` gave on that layout. The figures will be taken again from the final signed-off layout.
+Every figure below comes from a report that ``make`` writes again, and the table at the end names that report and the run that gave the figure. The figures are those of release 1.0, whose layout ``make signoff`` built at commit ``7781290`` in a fresh clone of the repository. The views, clock checks, drop reports and netlist simulations below come from that build, and the whole sign-off run of that layout is ``signoff_release``.
 
 Views
 -----
@@ -133,7 +133,7 @@ A change of the outline, for another walker count, gives another bump map, and `
 Static drop and power
 ---------------------
 
-The drop reports were made by ``make ir-report`` on the layout that ``signoff_final`` judged (run ``ir_report_final``, runs/ir_drop.rst) and are kept in ``runs/ir/``. Peak power there is each macro at the specification's 3 mW and the logic at 0.2 transitions per clock period on every input and register, which is over twice the logic power of the workload run.
+The drop reports were made by ``make ir-report`` in the same build of release 1.0 and are kept in ``runs/ir/``. Peak power there is each macro at the specification's 3 mW and the logic at 0.2 transitions per clock period on every input and register, which is over twice the logic power of the workload run.
 
 .. list-table::
    :header-rows: 1
@@ -141,17 +141,17 @@ The drop reports were made by ``make ir-report`` on the layout that ``signoff_fi
    * - Figure
      - VDD
      - VSS
-   * - Peak power, estimate (20 macros at 3 mW, logic 59.25 mW)
-     - 119.25 mW
-     - 119.25 mW
+   * - Peak power, estimate (20 macros at 3 mW, logic 60.42 mW)
+     - 120.42 mW
+     - 120.42 mW
    * - Analysed power, 1.25 times peak, estimate
-     - 149.06 mW
-     - 149.06 mW
+     - 150.53 mW
+     - 150.53 mW
    * - Worst drop at 1.25 times peak, estimate
-     - 10.80 mV (1.715%)
-     - 16.05 mV (2.548%)
+     - 11.02 mV (1.750%)
+     - 15.62 mV (2.480%)
    * - Worst place
-     - ``u_queue.u_low.u_macro`` (6.34, 84.77)
+     - ``clkbuf_leaf_255_clk`` (169.56, 31.05)
      - ``u_hpsc.gen_direct.u_data.u_macro`` (192.52, 189.70)
    * - Limit
      - 3%
@@ -196,23 +196,23 @@ The tables give each clock's arrival from its pin, with the extracted wires and 
      - Insertion (latest)
      - Skew
    * - ``clk``
-     - 18,933, 22 of them macro clock pins
-     - 271.3 ps
-     - 274.4 ps
-     - 327.8 ps
-     - 53.4 ps
+     - 19,201, 22 of them macro clock pins
+     - 281.2 ps
+     - 291.0 ps
+     - 320.3 ps
+     - 29.3 ps
    * - ``hclk``
      - 294
-     - 136.4 ps
-     - 145.5 ps
-     - 147.8 ps
+     - 94.3 ps
+     - 100.6 ps
+     - 103.0 ps
      - 2.4 ps
    * - ``tck``
      - 142
-     - 141.2 ps
-     - 150.0 ps
-     - 161.9 ps
-     - 11.8 ps
+     - 174.5 ps
+     - 177.2 ps
+     - 188.2 ps
+     - 10.9 ps
 
 .. list-table:: Clock arrivals at FF
    :header-rows: 1
@@ -224,25 +224,25 @@ The tables give each clock's arrival from its pin, with the extracted wires and 
      - Insertion (latest)
      - Skew
    * - ``clk``
-     - 18,933, 22 of them macro clock pins
-     - 165.1 ps
-     - 165.3 ps
-     - 198.5 ps
-     - 33.2 ps
+     - 19,201, 22 of them macro clock pins
+     - 168.5 ps
+     - 172.2 ps
+     - 194.1 ps
+     - 21.9 ps
    * - ``hclk``
      - 294
-     - 90.2 ps
-     - 95.5 ps
-     - 97.6 ps
-     - 2.0 ps
+     - 54.4 ps
+     - 57.1 ps
+     - 59.9 ps
+     - 2.8 ps
    * - ``tck``
      - 142
-     - 82.2 ps
-     - 86.5 ps
-     - 97.8 ps
-     - 11.3 ps
+     - 105.9 ps
+     - 108.2 ps
+     - 116.7 ps
+     - 8.5 ps
 
-The earliest and latest arrivals are late arrivals, and the mean lies between early and late, so a mean can be below the earliest late arrival. The SS figures equal those that ``make clock-check``, which measures SS only, gave on the signed-off layout. The FF figures come from ``make views`` alone (``build/views/clocks_fast.rpt``). The latest macro clock pin is reached at 310.6 ps at SS and 187.3 ps at FF, so the macros are clocked within the register tree's spread.
+The earliest and latest arrivals are late arrivals, and the mean lies between early and late, so a mean can be below the earliest late arrival. The figures at both corners equal those that ``make clock-check`` gave on the same layout (``build/eco/clock_check_slow.log`` and ``clock_check_fast.log``). The latest macro clock pin is reached at 314.7 ps at SS and 193.9 ps at FF, so the macros are clocked within the register tree's spread.
 
 Port budgets
 ------------
@@ -294,40 +294,40 @@ Each budget counts from the mean clock arrival at the block's registers of that 
      - Output credit
    * - ``clk``
      - SS
-     - ``u_mbist.u_gpsc_engine.mismatch[20]$_SDFF_PP0_``
-     - 249.31 ps
-     - 293.30 ps
-     - 10.98 ps
+     - ``u_queue.u_output.span_data[61]$_DFFE_PP_``
+     - 259.40 ps
+     - 302.90 ps
+     - 11.63 ps, and 18.01 to 43.49 ps on the descriptor and span outputs and ``scan_out[1]``
    * - ``clk``
      - FF
-     - ``u_queue.u_output.entry[118]$_DFFE_PP_``
-     - 152.18 ps
-     - 177.98 ps
-     - 6.28 ps, and 14.53 to 25.48 ps on most ``span_data`` bits
+     - ``u_queue.slot[34][3]$_SDFFE_PP0P_``
+     - 156.48 ps
+     - 180.47 ps
+     - 6.76 ps, and 10.72 to 14.11 ps on the descriptor and span outputs and ``scan_out[1]``
    * - ``hclk``
      - SS
-     - ``u_regs.arguments[58]$_DFFE_PP_``
-     - 126.07 ps
-     - 146.74 ps
-     - 13.68 ps
+     - ``u_regs.command_held[100]$_DFFE_PP_``
+     - 86.78 ps
+     - 101.73 ps
+     - 7.96 ps
    * - ``hclk``
      - FF
-     - ``u_regs.arguments[1]$_DFFE_PP_``
-     - 83.76 ps
-     - 96.58 ps
-     - 8.83 ps
+     - ``u_regs.arguments[74]$_DFFE_PP_``
+     - 50.30 ps
+     - 58.52 ps
+     - 4.27 ps
    * - ``tck``
      - SS
-     - ``u_tap.dr_shift[6]$_DFFE_PN0P_``
-     - 130.76 ps
-     - 151.51 ps
-     - 10.82 ps
+     - ``u_tap.dr_shift[17]$_DFFE_PN0P_``
+     - 162.04 ps
+     - 186.94 ps
+     - 9.93 ps
    * - ``tck``
      - FF
-     - ``u_mbist.u_status_sync.stage[24]$_DFF_P_``
-     - 76.51 ps
-     - 88.04 ps
-     - 6.17 ps
+     - ``u_tap.dr_shift[26]$_DFFE_PN0P_``
+     - 98.99 ps
+     - 113.55 ps
+     - 5.69 ps
 
 .. list-table:: Plain port delays of the functional mode, from the ideal clock edge at the block's clock pin
    :header-rows: 1
@@ -336,29 +336,29 @@ Each budget counts from the mean clock arrival at the block's registers of that 
      - SS, max and min
      - FF, max and min
    * - Descriptor and span inputs
-     - 626.30 ps, 249.31 ps
-     - 510.98 ps, 152.18 ps
+     - 635.90 ps, 259.40 ps
+     - 513.47 ps, 156.48 ps
    * - Descriptor and span outputs
-     - 72.71 ps, -282.32 ps
-     - 174.54 ps, -171.70 ps (``span_data`` down to 155.34 ps and -152.50 ps)
+     - 55.59 ps, -284.89 ps (30.11 to 40.14 ps and -259.41 to -269.44 ps on 50 ``span_data`` bits)
+     - 165.80 ps, -169.75 ps (162.41 ps and -166.36 ps on 78 ``span_data`` bits)
    * - AXI inputs
-     - 751.30 ps, 249.31 ps
-     - 635.98 ps, 152.18 ps
+     - 760.90 ps, 259.40 ps
+     - 638.47 ps, 156.48 ps
    * - AXI outputs
-     - 197.71 ps, -282.32 ps
-     - 299.54 ps, -171.70 ps
+     - 186.97 ps, -291.27 ps
+     - 294.76 ps, -173.71 ps
    * - AHB-Lite inputs
-     - 1146.74 ps, 126.07 ps
-     - 1096.58 ps, 83.76 ps
+     - 1101.73 ps, 86.78 ps
+     - 1058.52 ps, 50.30 ps
    * - AHB-Lite outputs and ``fault_irq``
-     - 860.25 ps, -133.06 ps
-     - 907.41 ps, -87.75 ps
+     - 905.26 ps, -93.77 ps
+     - 945.43 ps, -54.25 ps
    * - ``tms``, ``tdi``
-     - 2151.51 ps, 130.76 ps
-     - 2088.04 ps, 76.51 ps
+     - 2186.94 ps, 162.04 ps
+     - 2113.55 ps, 98.99 ps
    * - ``tdo``
-     - 1858.42 ps, -140.69 ps
-     - 1917.32 ps, -81.87 ps
+     - 1828.03 ps, -177.01 ps
+     - 1895.32 ps, -107.86 ps
 
 Use the file of the corner that you time. Read with its own corner's libraries and the block's SPEF, each file gives every port the slack that the project's constraints give it in the flow's timer, within 0.01 ps (runs/handoff_views.rst). No port reaches an SRAM macro without a register between, so no port slack and no arc of the timing models rests on the macros' typical-only timing.
 
@@ -369,19 +369,19 @@ Use the file of the corner that you time. Read with its own corner's libraries a
      - SS
      - FF
    * - Input, setup
-     - 26.8 ps (``axi_arready``)
-     - 182.4 ps (``axi_arready``)
+     - 39.7 ps (``axi_rid[1]``)
+     - 171.1 ps (``axi_rid[1]``)
    * - Input, hold
-     - 49.4 ps (``tdi``)
-     - 20.8 ps (``tdi``)
+     - 38.4 ps (``scan_in[7]``)
+     - 15.3 ps (``axi_rdata[279]``)
    * - Output, setup
-     - 84.4 ps (``desc_ready``)
-     - 238.3 ps (``axi_araddr[14]``)
+     - 114.4 ps (``axi_arid[1]``)
+     - 238.6 ps (``axi_arid[1]``)
    * - Output, hold
-     - 70.3 ps (``axi_rready``)
-     - 32.8 ps (``axi_rready``)
+     - 74.7 ps (``axi_araddr[39]``)
+     - 32.6 ps (``axi_araddr[39]``)
 
-Note that sign-off's timer reads the project's output budgets more loosely than the flow's timer and the hand-off constraints. It counts an output's setup budget from the reference register's late arrival and its hold budget from the early arrival, with no shared-path credit, so in a run of the functional mode by hand most ``clk`` outputs had about 34 ps more slack at SS than the hand-off constraints give them (19 ps at FF), every ``hclk`` output about 7 ps (4 ps) and ``tdo`` about 10 ps (5 ps). The same run read the plain hand-off constraints within 1 ps of the flow's timer on most ports, but up to 17.5 ps apart on the hold of a few inputs (runs/handoff_views.rst). The hand-off constraints keep the flow's stricter reading of the output budgets.
+Note that sign-off's timer reads the project's output budgets more loosely than the flow's timer and the hand-off constraints. It counts an output's setup budget from the reference register's late arrival and its hold budget from the early arrival, with no shared-path credit, so in a run of the functional mode by hand on the earlier layout of run ``signoff_final`` most ``clk`` outputs had about 34 ps more slack at SS than the hand-off constraints give them (19 ps at FF), every ``hclk`` output about 7 ps (4 ps) and ``tdo`` about 10 ps (5 ps). The same run read the plain hand-off constraints within 1 ps of the flow's timer on most ports, but up to 17.5 ps apart on the hold of a few inputs (runs/handoff_views.rst). That run was not repeated on the layout of release 1.0. The hand-off constraints keep the flow's stricter reading of the output budgets.
 
 Resets
 ------
@@ -456,18 +456,23 @@ The block has eight scan chains, stitched by location in the routed netlist. Eac
      - Shift clock
      - Flops
      - Output against input
-   * - 0 to 6
+   * - 0, 1, 2, 4, 5
      - ``scan_in[i]``, ``scan_out[i]``
      - ``clk``
-     - 2,701 each
+     - 2,739 each
      - inverted
+   * - 3, 6
+     - ``scan_in[i]``, ``scan_out[i]``
+     - ``clk``
+     - 2,740 each
+     - as shifted in
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``hclk``
      - 294
      - as shifted in
 
-That is 19,201 flops in all. Shift at 100 MHz or slower on both clocks, which is the rate that the ``shift`` constraints time (10 ns, with 2.0 ns outside on every port).
+That is 19,469 flops in all. Shift at 100 MHz or slower on both clocks, which is the rate that the ``shift`` constraints time (10 ns, with 2.0 ns outside on every port).
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +524,7 @@ Where the figures come from
    * - Outline, pins by edge and layer, view check
      - ``build/views/views.rpt``
      - ``make views``
-     - views of commit ``903fbd6`` (runs/handoff_views.rst)
+     - release 1.0, ``make signoff`` at commit ``7781290``
    * - Reference arrivals, plain port delays
      - ``build/views/datolite_ptw_MODE_CORNER.sdc`` and ``views.rpt``
      - ``make views``
@@ -530,7 +535,7 @@ Where the figures come from
      - the same
    * - Clock arrivals at SS and FF
      - ``build/views/clocks_slow.rpt``, ``clocks_fast.rpt`` and ``views.rpt``
-     - ``make views`` (SS also ``make clock-check``)
+     - ``make views``, also ``make clock-check``
      - the same
    * - Bump map
      - ``flow/datolite_ptw.bumps``
@@ -539,16 +544,16 @@ Where the figures come from
    * - Drop of each rail at 1.25 times peak
      - ``build/ir/VDD.rpt``, ``VSS.rpt``, kept as ``runs/ir/``
      - ``make ir-report``
-     - ``ir_report_final`` (runs/ir_drop.rst)
+     - release 1.0, ``make signoff`` at commit ``7781290``
    * - Workload power and drop at the workload
      - ``build/signoff/datolite_ptw/report.json`` and ``power/instances.tsv``
      - ``make signoff``
-     - ``signoff_final`` (runs/signoff.rst)
+     - ``signoff_release``
    * - MBIST over the TAP
      - ``build/checks/mbist/simulation.log``
      - ``make mbist-netlist-sim``
-     - on the netlist of the views
+     - release 1.0, on the netlist of the views
    * - Scan chains
      - ``build/checks/scan/simulation.log``
      - ``make scan-sim``
-     - on the netlist of the views
+     - release 1.0, on the netlist of the views

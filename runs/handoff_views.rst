@@ -13,6 +13,7 @@ names and directions in the abstract, both timing models and the netlist.
 Run ``views_handoff`` was ``make views`` on the final layout that the flow of commit ``903fbd6``
 builds at 9 walkers, with 4 layout threads. It took 3.6 minutes, most of it in the 18 timing
 sessions (two models, two clock reports, six generator sessions and twelve port slack sessions).
+The figures of this record come from that layout, except those of the section Release layout.
 
 Reading order
 -------------
@@ -138,6 +139,51 @@ within 0.8 ps on most ports, but openroad gave up to 17.5 ps more hold slack at 
 on a few inputs (``ahb_wdata[1]``, ``span_ready``, ``axi_arready``). On the path from
 ``span_ready`` the two timers gave the last gate before the flop, ``AO32x1_ASAP7_75t_R``, 34.8 ps
 and 52.0 ps for the same early transition. That difference is not diagnosed.
+
+Release layout
+--------------
+
+``make signoff`` built the layout of release 1.0 at commit ``7781290`` in a fresh clone and ran
+``make views`` on it, with the generator and checks above. At SS the ``clk`` reference now also
+sits in the output queue, so the descriptor and span outputs and ``scan_out[1]`` stand on lines of
+their own at both corners. The hand-off constraints again gave every port the slack of the
+project's constraints in every mode at SS and FF.
+
+.. code-block:: text
+
+   handoff_sdc func slow: clk mean 281.15 ps over 19199 registers, reference u_queue.u_output.span_data[61]$_DFFE_PP_/CLK at 259.40 early and 302.90 late
+   handoff_sdc func slow: 223 outputs timed for setup, common-path credit 7.96, 9.93, 11.63, 18.01, 24.11, 33.46, 42.98, 43.49 ps
+   handoff_sdc func fast: clk mean 168.47 ps over 19199 registers, reference u_queue.slot[34][3]$_SDFFE_PP0P_/CLK at 156.48 early and 180.47 late
+   handoff_sdc func fast: 223 outputs timed for setup, common-path credit 4.27, 5.69, 6.76, 10.72, 14.11 ps
+   port_slacks func slow: 1099 ports, 3446 slacks compared, largest difference 0.009 ps at desc_ready slack_min_fall, tolerance 0.1 ps
+   port_slacks func fast: 1099 ports, 3446 slacks compared, largest difference 0.005 ps at span_data[23] slack_max_fall, tolerance 0.1 ps
+   check_views: datolite_ptw.gds gives every pin the layer, edge, shape and label of datolite_ptw.lef
+   check_views: passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout of commit ``903fbd6``
+     - Layout of release 1.0
+   * - ``clk`` reference at SS, early and late
+     - ``u_mbist.u_gpsc_engine.mismatch[20]``, 249.31 and 293.30 ps
+     - ``u_queue.u_output.span_data[61]``, 259.40 and 302.90 ps
+   * - ``clk`` reference at FF, early and late
+     - ``u_queue.u_output.entry[118]``, 152.18 and 177.98 ps
+     - ``u_queue.slot[34][3]``, 156.48 and 180.47 ps
+   * - Output credits at SS
+     - 10.82, 10.98 and 13.68 ps, one for each clock
+     - 7.96 to 43.49 ps, eight values
+   * - Output credits at FF
+     - 6.17 to 25.48 ps, six values
+     - 4.27 to 14.11 ps, five values
+   * - Largest port slack difference, every mode, SS and FF
+     - 0.007 ps
+     - 0.009 ps
+
+``make views-bad-input``, ``make views-sdc-bad-input`` and the comparison in openroad were not run
+on the release layout. ``make signoff`` runs neither target, and the comparison has no target.
 
 Not checked
 -----------
