@@ -3,7 +3,7 @@ Integration notes for datolite_ptw
 
 datolite_ptw is a hard block that stands beside one tensor DMA engine, and the chip holds sixteen copies. At 9 walkers it is a square of 203.04 um, with its signal pins on M4 to M6, its own wiring on M1 to M7, and its power grid on M8 and M9 under the package bumps. These notes give what you need to place, clock, feed and test it. The ports and registers are specified in the Interface of datolite_ptw, and the internal design in the Specification of datolite_ptw.
 
-Every figure below comes from a report that ``make`` writes again, and the table at the end names that report and the run that gave the figure. The figures are those of release 1.0, whose layout ``make signoff`` built at commit ``7781290`` in a fresh clone of the repository. The views, clock checks, drop reports and netlist simulations below come from that build, and the whole sign-off run of that layout is ``signoff_release``. The workload power and the drop at the workload still come from the run ``signoff_final`` on the earlier layout of commit ``b881a1a``.
+Every figure below comes from a report that ``make`` writes again, and the table at the end names that report and the run that gave the figure. The figures are those of release 1.0, whose layout ``make signoff`` built at commit ``7781290`` in a fresh clone of the repository. The views, clock checks, drop reports and netlist simulations below come from that build. The whole sign-off run of that layout with its figures recorded is ``signoff_record``, and the run with the release bars is ``signoff_release`` (runs/signoff.rst).
 
 Views
 -----
@@ -157,7 +157,7 @@ The drop reports were made by ``make ir-report`` in the same build of release 1.
      - 3%
      - 3%
 
-Power at the workload is 97.2 mW at SS in mode ``func``, of which the macros take 73.4 mW. Sign-off's power check gave it in run ``signoff_final`` on the earlier layout, from the testbench's workload run (four streams walking transposed tensors, one row per 4 KB page, VMIDs alternating). It is an estimate, because the macro models carry only clock-pin energy and the limits add 3 mW to each macro. The same run measured a drop of 1.51% on VDD and 1.86% on VSS at that power, against 2.4%.
+Power at the workload is 97.5 mW at SS in mode ``func``, of which the macros take 73.4 mW. Sign-off's power check gave it in run ``signoff_record``, from the testbench's workload run (four streams walking transposed tensors, one row per 4 KB page, VMIDs alternating). It is an estimate, because the macro models carry only clock-pin energy and the limits add 3 mW to each macro. The same run measured a drop of 1.50% on VDD and 1.85% on VSS at that power, against 2.4%.
 
 Clocks
 ------
@@ -502,7 +502,7 @@ The figures below rest on estimates and are marked as such where they appear.
 
    * - Figure
      - Basis
-   * - Workload power, 97.2 mW, and its 73.4 mW of macros
+   * - Workload power, 97.5 mW, and its 73.4 mW of macros
      - the macro models carry only clock-pin energy, and the limits add 3 mW to each macro
    * - Peak power and the drop reports
      - each macro at the specification's 3 mW as if accessed every cycle, the logic at an assumed activity of 0.2, the assumed pads and the kit's resistances
@@ -548,7 +548,7 @@ Where the figures come from
    * - Workload power and drop at the workload
      - ``build/signoff/datolite_ptw/report.json`` and ``power/instances.tsv``
      - ``make signoff``
-     - ``signoff_final`` (runs/signoff.rst), on the layout of commit ``b881a1a``
+     - ``signoff_record`` (runs/signoff.rst), release 1.0 at commit ``7781290``
    * - MBIST over the TAP
      - ``build/checks/mbist/simulation.log``
      - ``make mbist-netlist-sim``
