@@ -26,3 +26,4 @@ cts_gate_buffer,gated macro clocks,cts,9,,,198.72,68.3,16.9,0.0,16.9,0.0,12.4,,n
 route_gate_on_net,gated macro clocks,route,9,,,198.72,69.0,18.6,0.0,21.6,0.0,10.9,,0,0,,,clock_tree.rst
 route_gate_buffer,gated macro clocks,route,9,,,198.72,68.8,34.1,0.0,34.1,0.0,9.7,,0,0,,,clock_tree.rst
 eco_noop,gated macro clocks,eco,9,,,198.72,,18.6,0.0,25.1,0.0,10.9,,,0,,,eco.rst
+signoff_record,DR-19 split (7781290),final,9,95481,14646,198.72,69.3,24.7,0.0,24.7,0.0,8.9,,0,0,1.50,1.85,release.rst

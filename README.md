@@ -2,40 +2,55 @@
 
 datolite_ptw is the translation prefetcher beside one tensor DMA engine. It takes tensor descriptors in guest virtual addresses on four streams, cuts them into 4 KB and 2 MB page spans ahead of the engine, translates every span through the guest and host page tables (a two-dimensional walk with merged requests and three walk caches), and returns host physical spans in descriptor order. It is one flat ASAP7 block of about 80,000 cells and 20 SRAM macros, timed at 1.2 GHz at SS with 5% OCV, fed from a 50 um bump array on M9.
 
-![Routed layout at 9 walkers](doc/layout.png)
+![Routed layout of release 1.0](doc/layout.png)
 
-The picture shows metal 1 to 3 of the routed layout that the whole sign-off run `signoff_final` judged (runs/signoff.rst): queue macros on the west edge, the translation cache in two columns, the walk caches against the east edge and the host cache in the north-east corner.
-
-The whole sign-off run `signoff_final` gave **SIGNOFF PASS** in the modes `func`, `mbist` and `shift` (runs/signoff.rst). Its DRC check ran on the sign-off command's sample of 89 of the die's 441 windows. One known limitation of the function stands in `signoff/pending` as a project row (a 2 MB span whose page is split after the cut, doc/design_review.rst DR-19). The block is one flat level, so no hierarchy needs flat timing.
+The picture shows metal 1 to 3 of the release 1.0 layout: queue macros on the west edge, the translation cache in two columns, the walk caches against the east edge and the host cache in the north-east corner.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit throughput | at most 1.01 cycles per span | 1.00 | bench `+test=hits`, in `signoff_final` |
-| Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | bench `+test=leaf_miss`, in `signoff_final` |
-| Walkers | 6 to 20, nearest 80,000 cells | 9 (79,441 cells) | `synth_w9` (runs/sizing.rst) |
-| Synthesized cells | at most 160,000 (limits) | 79,227 by sign-off's count | `signoff_final` size |
-| SLVT share | at most 25% of cells | 6.6% of the final layout's cells without fill (6,224 of 94,841), 4.2% of the placed | `final_slew_free` netlist, `make check-floorplan` |
-| Starting utilization, outline | 62%, near square, die 40,800 to 41,300 um2 (limits' goal) | 61.3% on the fixed 198.72 um square core, die 203.04 um square (41,225 um2) | `make check-floorplan` |
-| Placed setup slack, func and mbist (SS, scan flops, clock gates, 5% OCV, 25 ps) | WNS no worse than -42 ps | +21.1 ps and +21.1 ps | placed layout of `final_slew_free`, in CI |
-| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +25.4 ps at SS, hold +11.1 ps at FF | `signoff_final` slack, 63 of 63 |
-| Clock insertion delay and skew at SS (FF too) | at most 380 ps and 60 ps | SS: clk 318.1 ps and 37.6 ps, hclk 148.2 and 1.9, tck 161.4 and 12.3; FF: clk 191.1 and 24.8, hclk 97.8 and 2.0, tck 96.4 and 10.1 | `make clock-check` on the routed layout of `route_gate_buffer` (runs/clock_tree.rst), not yet signed off |
-| Clock-pin slew at TT | at most 60 ps | 42.6 ps | `signoff_final` clocks |
-| Static IR drop per rail at peak (sign-off) | 2.4% | VDD 1.51%, VSS 1.86% at 97.2 mW | `signoff_final` ir (runs/ir_drop.rst) |
-| Static IR drop per rail at 1.25 times peak | 3% | VDD 1.72%, VSS 2.55% at 149.1 mW, macros at 3 mW each | `ir_report_final`, `make ir-report` (runs/ir/) |
-| Workload power | estimate | 97.2 mW, of which macros 73.4 mW (Liberty and the limits' 3 mW each) | `signoff_final` power |
-| DRC | no class of error beyond a stock block's | pass on 89 sampled windows | `signoff_final` drc (runs/signoff.rst) |
-| LVS, equivalence, crossings, gate-level bench, coverage, mutants | pass | pass | `signoff_final` |
-| Sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, runs/signoff.csv written | `signoff_final` |
+| Hit throughput | at most 1.01 cycles per span | 1.00 | bench `+test=hits`, in `signoff_record` |
+| Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | bench `+test=leaf_miss`, in `signoff_record` |
+| Walkers | 6 to 20, nearest 80,000 cells | 9 | `synth_w9` (runs/sizing.rst) |
+| Synthesized cells | at most 160,000 (limits) | 79,877 by sign-off's count | `signoff_record` size |
+| SLVT share | at most 25% of cells | 5.5% of 87,167 placed cells | `make check-floorplan` in `make signoff` |
+| Outline and starting utilization | die 40,800 to 41,300 um2 (limits' goal), 62% | 203.04 um square (41,225 um2), fixed; 61.7% at the start, 69.3% routed | `make check-floorplan`, `signoff_record` goals |
+| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +24.7 ps at SS, hold +8.9 ps at FF | `signoff_record` slack, 63 of 63 |
+| Clock insertion delay and skew | at most 380 ps and 60 ps at SS | SS: clk 320.3 and 29.3 ps, hclk 103.0 and 2.4, tck 188.2 and 10.9; FF: clk 194.1 and 21.9, hclk 59.9 and 2.8, tck 116.7 and 8.5 | `make clock-check` in `make signoff` |
+| Clock-pin slew at TT, port-register skew | at most 60 ps, 41.65 ps | 42.7 ps, 12.6 ps | `signoff_record` clocks |
+| Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.50%, VSS 1.85% at 97.5 mW (estimate) | `signoff_record` ir |
+| Static drop per rail at 1.25 times peak | 3% | VDD 1.750%, VSS 2.480% at 150.5 mW, macros at 3 mW each (estimate) | `make ir-report` in `make signoff` (runs/ir/) |
+| Workload power | estimate | 97.5 mW, of which macros 73.4 mW | `signoff_record` power |
+| DRC | no class of error beyond a stock block's | 0 violations in three draws of 89 windows | `signoff_record`, `--seed 2`, `--seed 3` (runs/release.rst) |
+| Coverage | 90% of lines and branches | 99.5% and 97.7% | `signoff_record` coverage |
+| Mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 (sign-off draw) | `signoff_record` mutants (runs/mutants.rst) |
+| LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_record` |
+| Repair after routing | no violation left | nothing to repair, 0 router violations | `make eco` in `make signoff` (runs/eco.rst) |
+| Hand-off constraints | the project's port slacks | within 0.009 ps on every port, SS and FF | `make views` in `make signoff` (runs/handoff_views.rst) |
+| Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS, `signoff/pending` empty | `signoff_record` |
+
+## Release 1.0
+
+Release 1.0 is the layout of commit `7781290`, built from an empty build folder by `make signoff` in a fresh clone (runs/release.rst). The whole sign-off run of that layout, `signoff_record`, gave **SIGNOFF PASS** in the modes `func`, `mbist` and `shift`, with `signoff/pending` empty, and wrote runs/signoff.csv. Every project check passed on the same layout: the testbench with the RTL's assertions, scan shift through every chain, the four-state check, clock insertion and skew at SS and FF, the floorplan, scan and SLVT check, the drop of each rail at 1.25 times peak with its bump map, the netlist MBIST simulation, equivalence of the routed netlist, and the views with their check. The run with the release bars, `signoff_release`, is recorded in runs/signoff.rst. The block is one flat level, so no hierarchy needs flat timing. The figures in the table come from that layout and commit.
+
+Closed in this release: the 2 MB span whose page is split after the cut leaves as 4 KB pieces (DR-19, with the review findings DR-20 to DR-29), a repair stage on the routed layout, the fixed outline, the clock skew of `clk` (29.3 ps against 53.4 ps), stand-alone hand-off constraints, and bench cases for the surviving mutants of three draws and the pipeline model's counterexamples.
+
+Still open, each with its reason in the record named:
+
+- The mutant draw `--seed 3` catches 24 of 30 over all modules, under the bar of 85% (runs/mutants.rst). The sign-off draw and `--seed 2` pass. Of its survivors, 103 and 110 are caught now, 0, 1 and 17 are argued equivalent, and 2, 3, 13, 93 and 106 have no killing case yet.
+- DRC ran on three draws of 89 windows each, about 185 of the die's 441 windows in all (runs/release.rst). The rest was not checked.
+- The SRAM models have typical timing only and estimated power, so the power, the drop and every path through a macro are estimates. The limits' `macro_mw` of 3 mW is added to each macro's own Liberty power, where the requirements take 3 mW in all (runs/ir_drop.rst).
 
 ## RTL freeze
 
 The RTL is frozen at commit `dada460` ("Fix the cut after a 2 MB span that ends inside a run"). A
-later RTL change needs a reason from a report, a review or a failing test, named in its commit. One
-change followed: commit `52d6ba3` gates each macro clock by the macro's access enable, because the
+later RTL change needs a reason from a report, a review or a failing test, named in its commit. Two
+changes followed. Commit `52d6ba3` gates each macro clock by the macro's access enable, because the
 sign-off drop check failed at 2.93% and 3.26% against 2.4% while every macro's clock pin drew its
-Liberty energy on every cycle (runs/ir_drop.rst).
+Liberty energy on every cycle (runs/ir_drop.rst). Commit `25578d7` splits a span cut at 2 MB whose
+translation is a 4 KB page into 4 KB pieces at the queue head, for review item DR-19 and the failing
+bench case `+test=pages_2m` (runs/dr19_split.rst).
 
 ## Using the repository
 
@@ -66,7 +81,7 @@ Other targets:
 | `make bench-assert`, `make bench-assert-bad-input` | every testbench run in the four-state simulator with the RTL's assertions active, which the sign-off command's bench run leaves out (runs/bench_assert.rst), and the same on a copy of the RTL whose queue write is one cycle late, which must fail |
 | `make bench-bad-input` | `+test=invalidation` on copies of the RTL whose region table is never written, never probed or never emptied, each of which must fail the region check |
 | `make model` | the two protocol models (Murphi, with the Debian package rumur), outside CI |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | every stage from synthesis to GDS, the whole sign-off run and every project check on that layout, each result printed as it comes; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `--release` runs in a call of its own |
 
 `build/` holds every result and is never committed. Each stage runs again only when the content of its inputs changes.
 
