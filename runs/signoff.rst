@@ -1,6 +1,38 @@
 Whole sign-off on the routed layout
 ===================================
 
+Release 1.0
+-----------
+
+Run ``signoff_record`` was ``signoff run signoff/datolite_ptw.toml --record``, called by ``make
+signoff SIGNOFF_FLAGS=--record`` in a fresh clone, on the layout of commit ``7781290`` (release 1.0,
+runs/release.rst). It took 94 minutes, 89 of them in the clocks, constraint and exception checks,
+while two mutant draws shared the machine.
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 1799 s
+   PASS  electrical   19 of 19 items passed, 1781 s
+   PASS  clocks       33 of 33 items passed, 5340 s
+   PASS  ir           2 of 2 items passed, 2636 s
+           drop/VDD 1.5005 % (at most 2.4), 9.45 mV at u_queue.u_low.u_macro (6.34, 84.768)
+           drop/VSS 1.8535 % (at most 2.4), 11.7 mV at u_hpsc.gen_direct.u_data.u_macro (192.52, 189.696)
+   PASS  mutants      2 of 2 items passed, 2117 s
+           all 93.333 % (at least 85), 28 of 30 caught; control 85 % (at least 70), 17 of 20 caught
+   PASS  drc          3 of 3 items passed, 1918 s
+           note: the deck ran on 89 of the die's 441 windows; --seed draws others
+   figures: synth_cells=79877 die_area_um2=41225 cell_area_um2=14646 power_mw=97.546
+            setup_slack_ns=0.024728 hold_slack_ns=0.008868 clock_slew_ps=42.747
+   SIGNOFF PASS datolite_ptw: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Run ``signoff_release`` is ``signoff run signoff/datolite_ptw.toml --release`` on the same layout,
+in a second clone at commit ``1495549`` with the stages copied from the first. When this record was
+written, 78 minutes in, these checks had ended and passed: lock (not applicable outside the project
+folder), design, bench, placement, size, structure, grid, coverage, crossings, equiv, rtl, lvs,
+gatesim, macros, parasitics, electrical, slack, corners, drc, mutants, power, routing and ir. The
+clocks, constraint, exception and sdc checks were still running, so its verdict under the release
+bars is not recorded here.
+
 Run ``signoff_final`` was ``signoff run signoff/datolite_ptw.toml --record``, the whole sign-off in
 the modes ``func``, ``mbist`` and ``shift`` at SS, TT and FF, on the final layout that the flow of
 commit ``b881a1a`` made at 9 walkers, with gated macro clocks. It took 48 minutes, 25 of them in the

@@ -32,7 +32,7 @@ The picture shows metal 1 to 3 of the release 1.0 layout: queue macros on the we
 
 ## Release 1.0
 
-Release 1.0 is the layout of commit `7781290`, built from an empty build folder by `make signoff` in a fresh clone (runs/release.rst). The whole sign-off run of that layout, `signoff_record`, gave **SIGNOFF PASS** in the modes `func`, `mbist` and `shift`, with `signoff/pending` empty, and wrote runs/signoff.csv. Every project check passed on the same layout: the testbench with the RTL's assertions, scan shift through every chain, the four-state check, clock insertion and skew at SS and FF, the floorplan, scan and SLVT check, the drop of each rail at 1.25 times peak with its bump map, the netlist MBIST simulation, equivalence of the routed netlist, and the views with their check. The run with the release bars, `signoff_release`, is recorded in runs/signoff.rst. The block is one flat level, so no hierarchy needs flat timing. The figures in the table come from that layout and commit.
+Release 1.0 is the layout of commit `7781290`, built from an empty build folder by `make signoff` in a fresh clone (runs/release.rst). The whole sign-off run of that layout, `signoff_record`, gave **SIGNOFF PASS** in the modes `func`, `mbist` and `shift`, with `signoff/pending` empty, and wrote runs/signoff.csv. Every project check passed on the same layout: the testbench with the RTL's assertions, scan shift through every chain, the four-state check, clock insertion and skew at SS and FF, the floorplan, scan and SLVT check, the drop of each rail at 1.25 times peak with its bump map, the netlist MBIST simulation, equivalence of the routed netlist, and the views with their check. The run with the release bars, `signoff_release`, had not finished when this was written: every check that had ended passed, and the clocks, constraint, exception and sdc checks were still running (runs/signoff.rst). Until it ends, the release-bar verdict of release 1.0 is open. The block is one flat level, so no hierarchy needs flat timing. The figures in the table come from that layout and commit.
 
 Closed in this release: the 2 MB span whose page is split after the cut leaves as 4 KB pieces (DR-19, with the review findings DR-20 to DR-29), a repair stage on the routed layout, the fixed outline, the clock skew of `clk` (29.3 ps against 53.4 ps), stand-alone hand-off constraints, and bench cases for the surviving mutants of three draws and the pipeline model's counterexamples.
 
