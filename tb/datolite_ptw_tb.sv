@@ -2475,13 +2475,22 @@ module datolite_ptw_tb;
     int spaces [16];
     int index;
     logic [35:0] pages;
+    logic [35:0] next_frame;
     report::info("all 16 contexts, written in both orders, each translating with its own roots");
     pages = 36'h0_0180_0000;
     fault_policy = POLICY_NONE;
+
+    // Build each machine's tables on frames of its own, from a host root with bit 10 set
+    // Each context drives its own term of the root select, so every context needs such a root.
+    next_frame = reference::next_table_frame;
     for (int i = 0; i < 16; i++) begin
+      reference::next_table_frame = 36'h2_0000_0400 + 36'(i) * 36'h800;
       spaces[i] = new_space(16'(16'h9E37 * (i + 1)), 16'(16'h7F4B * (i + 3)));
       map_pages(spaces[i], pages + 36'(16 * i), 2);
+      if (!reference::space_context(spaces[i]).host_root[10])
+        report::fail($sformatf("context %0d has a host root without bit 10", i));
     end
+    reference::next_table_frame = next_frame;
     for (int order = 0; order < 2; order++) begin
       for (int k = 0; k < 16; k++) begin
         index = (order == 0) ? k : 15 - k;
