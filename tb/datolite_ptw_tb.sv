@@ -1678,8 +1678,10 @@ module datolite_ptw_tb;
     logic [47:0] start;
     record_t record;
     int split;
-    report::info("split span of 16 pieces behind a stalled span port while 96 pages of other streams walk");
-    map_pages(space, pages, 96);
+    report::info("split span of 16 pieces behind a stalled span port while 96 read-only pages of other streams walk");
+
+    // Map the other pages read-only, so that a piece that takes another walk's result loses its write permission
+    map_pages(space, pages, 96, 1, 2'b01);
     start = region + 48'h3_0000;
     split_start(space, region, 2'd0, start, 65536, record);
     split_region(space, region);
