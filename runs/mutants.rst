@@ -358,3 +358,63 @@ after a miss at level 1, skipping level 2. No case was written for them. Mutant 
 walker 8, the last walker, whose level 1 probe misses while its level 2 entry is cached, so eight
 other walks must be held first. The mutants of this draw other than 2 and 13 were not built from the
 draw's own netlist, only from hand edits of a copy of the RTL outside the repository.
+
+Mutants 2, 3 and 13
+~~~~~~~~~~~~~~~~~~~
+
+Two changed cases now kill mutants 2 and 13, and mutant 3 changes no output of the block. The draw was not
+run again, so its figures above stand until the next run.
+
+Mutant 13 clears bit 10 of the host root in one term of the root select of the context table, and the term,
+that is the context, is not known from the netlist. The case ``check_all_contexts`` in the faults run already
+walks once in each of the 16 contexts. It now builds the tables of each of its 16 machines on frames of their
+own, starting at a host root of page 2_0000_0400 plus 800 (hex) per context, so every host root has bit 10
+set. The case checks that bit in every context's root before it walks. Sixteen copies of the RTL, each clearing
+the bit in the term of one context, all failed the run, at the host root with the bit cleared.
+
+.. code-block:: text
+
+   reference:   faults: all 16 contexts, written in both orders, each translating with its own roots
+                BENCH PASS
+   context 0:   faults: BENCH ERROR AR address 200000000000 lies in no table page
+   context 1:   faults: BENCH ERROR AR address 200000800000 lies in no table page
+   context 15:  faults: BENCH ERROR AR address 200007800000 lies in no table page
+
+Mutant 2 loads the write permission of a later piece from the completion register in every cycle, so the
+piece takes the write bit of whatever walk completed last. In ``check_split_piece_held`` the 96 pages that
+the other streams walk while the span port is stalled are now mapped read-only. Their read walks complete
+while a piece of the split write span waits at the head with its own result, so a copy with the mutant
+faults that piece on permission when the port is released.
+
+.. code-block:: text
+
+   reference:  pages_2m: split span of 16 pieces behind a stalled span port while 96 read-only pages ...
+               BENCH PASS
+   mutant 2:   pages_2m: BENCH ERROR fault code 6 at stream 0 gva 0000b2034000, reference code 0, epochs 84 to 85
+               pages_2m: BENCH ERROR split span at 0000b2030000: 16 pieces with 1 aborted, finished 1, expected 16 with 0
+
+Mutant 3 lets walker 1 leave its complete state while its completion request still waits for the grant. The
+request register is cleared only by the grant or by a start or a restart, so the request stays up and is
+granted in the same cycle as without the mutant, with the same result registers. After the grant both
+versions are in the idle state with no request. In between, the state is idle in place of complete, and it
+reaches other logic only through ``idle`` and through ``free``. A restart needs ``idle`` of the retried walker
+and a pending retry of walker 1. The queue asks for a retry or a piece walk only for its head span, and only
+when that span's result is valid, which is set by a completion of walker 1 after its latest start or restart,
+or for a later piece by the piece walk's own completion. A retry of walker 1 is therefore requested at least
+three cycles after the grant of its latest completion, and none is pending in the window. ``free`` also needs a
+count of zero, and the span that started or restarted the walk holds the count until it leaves, which again
+needs the completion. A split span releases its count only when its last piece leaves. No output changes.
+
+A copy of the RTL with the mutant on walker 1 alone, and with a monitor of the window, ran all twelve bench
+runs and the random run with seeds 3 to 22. Every line that the runs printed matched the unchanged RTL. The
+window occurred in one cycle of the workload run and in no other run, and no start or restart of walker 1
+came in it, so the evidence rests on the argument more than on the runs.
+
+The faults and pages_2m runs print the same table reads and cycles as before the change (1097 reads in 23024
+cycles, and 3274 reads in 72598 cycles), so the bench takes no longer. ``make bench`` passed all twelve runs
+with ``rtl_simulation_s`` at 16.7 s, on a machine with a load average of about 10, and ``make bench-assert``
+passed all twelve runs in 45 s.
+
+The copies of these three mutants were hand edits of the RTL outside the repository, run with the simulator
+from the bench's file list, not the draw's own netlists. The mutant check itself was not run, and mutants 0, 1
+and 17 remain the draw's other survivors, judged above.
