@@ -2018,6 +2018,96 @@ module datolite_ptw_tb;
       report::fail("walker 1 walked from the host root past a cached level 2 entry");
   endtask
 
+  // Hold walks at the guest leaf line of a blocker page, so that they take the walkers below the given one, then walk
+  // a page on that walker. The blocker pages share one leaf line and start a line. The walker is known by the AR ID
+  // of the page's guest leaf read.
+  task automatic walk_behind_held(int blocker_space, logic [35:0] blockers, int held, int walk_space,
+                                  logic [35:0] page);
+    logic [47:0] blocker_leaf;
+    logic [47:0] page_leaf;
+    longint waited;
+    blocker_leaf = reference::guest_leaf_address(blocker_space, blockers);
+    page_leaf = reference::guest_leaf_address(walk_space, page);
+    u_memory.hold_line(blocker_leaf);
+    push(reference::make_descriptor({blockers, 12'd0}, blocker_space, 2'd2, 1'b0, 64, held, 4096));
+    clocks(300);
+    u_memory.watch_line(page_leaf);
+    push(row(walk_space, 2'd3, 1'b0, page));
+    waited = cycle;
+    while (u_memory.line_reads[page_leaf[47:6]] == 0 && cycle - waited < 20000) clocks(1);
+    u_memory.release_line(blocker_leaf);
+    wait_idle_without_fault($sformatf("walk behind %0d held walks", held));
+    report::info($sformatf("the walk behind %0d held walks read its guest leaf on walker %0d", held,
+                           u_memory.line_walker[page_leaf[47:6]]));
+    if (u_memory.line_walker[page_leaf[47:6]] != held)
+      report::fail($sformatf("the walk behind %0d held walks is not on walker %0d", held, held));
+  endtask
+
+  // Walk pages of new 2 MB regions on walkers 3, 5 and 8 under cached upper entries. Walker 3's host walk of the
+  // final page must start from the host cache's level 2 entry after a level 1 miss. Walker 5's fills must let the
+  // next page of its region read only its guest leaf. Walker 8's guest walk must start from the guest cache's level 2
+  // entry after a level 1 miss.
+  task automatic check_walker_probes();
+    int blocker_space;
+    int walk_space;
+    int machine;
+    logic [35:0] blockers;
+    logic [47:0] walk_base;
+    logic [35:0] pages [4];
+    logic [63:0] entry;
+    logic [47:0] host_root_line;
+    logic [47:0] host_upper_line;
+    logic [47:0] guest_upper_line;
+    longint reads_before;
+    report::info("walks of new 2 MB regions behind held walks on walkers 3, 5 and 8");
+    blocker_space = new_space(16'h00E7, 16'h0001);
+    walk_space = new_space(16'h00E8, 16'h0001);
+    machine = reference::spaces[walk_space].machine;
+    blockers = 36'h0_0A10_0000;
+    map_pages(blocker_space, blockers, 24);
+    walk_base = 48'h0001_4000_0000;
+    for (int i = 0; i < 4; i++) begin
+      reference::map_region(walk_space, walk_base[47:21] + 27'(i), 1'b0, 1'b1);
+      pages[i] = {walk_base[47:21] + 27'(i), 9'd16};
+    end
+    activate(blocker_space, 6);
+    activate(walk_space, 7);
+
+    // fill the walk caches from the first region
+    push(row(walk_space, 2'd3, 1'b0, pages[0]));
+    wait_idle_without_fault("first page of the walked 1 GB");
+
+    // translate the final page on walker 3 from the host cache's level 2 entry
+    entry = reference::read_now(reference::guest_leaf_address(walk_space, pages[1]));
+    host_root_line = reference::host_entry_address(machine, {entry[47:12], 12'd0}, 4);
+    host_upper_line = reference::host_entry_address(machine, {entry[47:12], 12'd0}, 3);
+    u_memory.watch_line(host_root_line);
+    u_memory.watch_line(host_upper_line);
+    walk_behind_held(blocker_space, blockers, 3, walk_space, pages[1]);
+    report::info($sformatf("page on walker 3 read the host root line %0d times and the level 3 line %0d times",
+                           u_memory.line_reads[host_root_line[47:6]], u_memory.line_reads[host_upper_line[47:6]]));
+    if (u_memory.line_reads[host_root_line[47:6]] != 0 || u_memory.line_reads[host_upper_line[47:6]] != 0)
+      report::fail("walker 3 walked from the host root past a cached level 2 entry");
+
+    // walk a page on walker 5, then the next page of its region from walker 5's fills
+    walk_behind_held(blocker_space, blockers + 36'd8, 5, walk_space, pages[2]);
+    reads_before = u_memory.reads;
+    push(row(walk_space, 2'd0, 1'b0, pages[2] + 36'd1));
+    wait_idle_without_fault("next page of walker 5's page");
+    report::info($sformatf("next page of walker 5's page: %0d table reads", u_memory.reads - reads_before));
+    if (u_memory.reads - reads_before != 1)
+      report::fail("the next page of walker 5's page read more than its guest leaf, so walker 5 filled no walk cache");
+
+    // probe the guest cache on walker 8 at level 2 after a miss at level 1
+    guest_upper_line = reference::guest_entry_address(walk_space, {pages[3], 12'd0}, 3, 1'b0);
+    u_memory.watch_line(guest_upper_line);
+    walk_behind_held(blocker_space, blockers + 36'd16, 8, walk_space, pages[3]);
+    report::info($sformatf("page on walker 8 read its guest level 3 line %0d times",
+                           u_memory.line_reads[guest_upper_line[47:6]]));
+    if (u_memory.line_reads[guest_upper_line[47:6]] != 0)
+      report::fail("walker 8 read a guest level 3 entry past a cached level 2 entry");
+  endtask
+
   task automatic test_pages_2m();
     int space_a;
     int space_b;
@@ -2113,6 +2203,7 @@ module datolite_ptw_tb;
     check_split_resize(space_a, split + 48'h1A0_0000);
     check_walker_fills(space_a, split + 48'h1E0_0000);
     check_split_piece_held(space_a, split + 48'h200_0000, 36'h0_00B7_0000);
+    check_walker_probes();
     fault_policy = POLICY_NONE;
 
     // cross a 2 MB boundary inside one run, with both 2 MB pages in the region table
@@ -2798,6 +2889,7 @@ module datolite_ptw_tb;
     u_memory.reorder = 1'b0;
     check_guest_cache_ways();
     check_guest_cache_inv_all();
+    check_nested_tlb_ways();
   endtask
 
   // Walk a page, invalidate all with a command VMID of 0, and expect the next walk to read its guest level 2 entry
@@ -2822,6 +2914,50 @@ module datolite_ptw_tb;
     upper_reads = u_memory.line_reads[upper[47:6]];
     report::info($sformatf("page read its level 2 entry %0d times after the invalidation", upper_reads));
     if (upper_reads == 0) report::fail("the guest cache kept an entry through an invalidation of all entries");
+  endtask
+
+  // Fill one nested TLB set with five 4 KB guest physical pages in turn, then translate the fourth again from
+  // another guest page. The way 0 set of a 4 KB entry is indexed by its guest physical page bits 7:0 and the way 1
+  // set by bits 16:9, each mixed with the VMID, so pages 512 MB apart share both sets. With both ways valid the
+  // victim alternates between the ways, so the two newest entries of a set are both kept.
+  task automatic check_nested_tlb_ways();
+    int space;
+    int machine;
+    logic [35:0] first;
+    logic [35:0] guest_pages [5];
+    logic [35:0] again;
+    logic [47:0] host_leaf;
+    longint leaf_reads;
+    report::info("nested TLB: five guest physical pages in one set, then the fourth again");
+    space = new_space(16'h00E3, 16'h0005);
+    machine = reference::spaces[space].machine;
+    first = 36'h0_0880_0000;
+    for (int k = 0; k < 5; k++) begin
+      guest_pages[k] = 36'h0_2000_0080 + 36'(k) * 36'h2_0000;
+      reference::host_map(reference::machines[machine].host_root, guest_pages[k], reference::allocate_data_frame(),
+                          2'b11, 1'b0);
+      reference::map_guest_page(space, first + 36'(k), guest_pages[k], 2'b11);
+    end
+    again = first + 36'd8;
+    reference::map_guest_page(space, again, guest_pages[3], 2'b11);
+    activate(space, 14);
+    sync_reference(reference::epoch);
+
+    // start from empty walk caches and walk the five pages one after another
+    invalidate(CMD_INV_ALL);
+    for (int k = 0; k < 5; k++) begin
+      push(row(space, 2'(k % 4), 1'b0, first + 36'(k)));
+      wait_idle();
+    end
+
+    // translate the fourth guest physical page again, which must hit in the nested TLB
+    host_leaf = reference::host_entry_address(machine, {guest_pages[3], 12'd0}, 1);
+    u_memory.watch_line(host_leaf);
+    push(row(space, 2'd0, 1'b0, again));
+    wait_idle();
+    leaf_reads = u_memory.line_reads[host_leaf[47:6]];
+    report::info($sformatf("fourth guest physical page read its host leaf %0d times", leaf_reads));
+    if (leaf_reads != 0) report::fail("the nested TLB lost the newer of its two entries of one set");
   endtask
 
   // Test: each reset alone in mid-traffic
