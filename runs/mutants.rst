@@ -358,3 +358,149 @@ after a miss at level 1, skipping level 2. No case was written for them. Mutant 
 walker 8, the last walker, whose level 1 probe misses while its level 2 entry is cached, so eight
 other walks must be held first. The mutants of this draw other than 2 and 13 were not built from the
 draw's own netlist, only from hand edits of a copy of the RTL outside the repository.
+
+Control-logic survivors on walkers 3, 5 and 8 and in the nested TLB
+--------------------------------------------------------------------
+
+This part answers six control-logic survivors of the draws on the split RTL: mutants 93 and 106 of the seed 3
+draw, 108 and 109 of the seed 2 draw, and 108 and 113 of the default draw. Four of them change only the table
+reads of later walks, and two new cases kill them. The other two are mutants of the earlier draw on the same
+lines, and they change no output of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw and mutant
+     - Change
+     - Answer
+   * - seed 3, 93
+     - walker 3 reads its ``hpsc_wait`` register inverted
+     - killed in ``pages_2m``
+   * - seed 3, 106
+     - walker 8 probes the guest cache at level 3 after a miss at level 1
+     - killed in ``pages_2m``
+   * - seed 2, 108
+     - walker 5 fills no walk cache except in the cycle of an invalidation start
+     - killed in ``pages_2m``
+   * - seed 2, 109
+     - the nested TLB's victim toggle stays at 1
+     - killed in ``invalidation``
+   * - default, 108
+     - walker 2 takes the read bit of another walker's host leaf in its host read state
+     - no output changes (mutant 107 of the earlier draw)
+   * - default, 113
+     - the guest cache loads ``sweep_vmid`` in every cycle
+     - no output changes (mutant 112 of the earlier draw)
+
+Mutants 93 and 106 of seed 3 and 108 of seed 2: walkers 3, 8 and 5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 93 inverts the output of walker 3's ``hpsc_wait`` register, so the register toggles in every cycle in
+which it holds. The first host-cache probe of a translation still waits, because the nested TLB probe holds it.
+After a miss at level 1 the register is set for the level 2 probe and reads as 0 in the next cycle, so the
+walker takes the level 2 and level 3 probes as misses before their responses and walks from the host root.
+Mutant 106 sends walker 8 from a guest-cache miss at level 1 to a probe at level 3, so a walk whose level 2
+entry is cached reads the guest level 3 entry as well. Mutant 108 of seed 2 inverts ``inv_start`` in walker 5's
+``fill_blocked``, so walker 5 fills none of the walk caches outside the cycle of an invalidation start. Each walk
+keeps its translation, and only later walks read more. The bench had no walk on these walkers with such cache
+states, because the lowest free walker takes each new walk.
+
+The case ``check_walker_probes`` in the ``pages_2m`` run maps four 2 MB regions of a new VMID in one 1 GB, with
+guest 4 KB pages on host 2 MB pages, and walks a page of the first region to fill the walk caches. It then walks
+a page of each other region behind held walks, whose blocker pages share one guest leaf line that the memory
+model holds: behind three walks on walker 3, five on walker 5 and eight on walker 8. The AR ID of the page's
+guest leaf read gives its walker. The page on walker 3 must read neither the host root line nor the host level 3
+line of its final guest physical page. The next page of walker 5's region must take one read, its guest leaf.
+The page on walker 8 must not read its guest level 3 line.
+
+.. code-block:: text
+
+   reference:  page on walker 3 read the host root line 0 times and the level 3 line 0 times
+               next page of walker 5's page: 1 table reads
+               page on walker 8 read its guest level 3 line 0 times
+   mutant 93:  page on walker 3 read the host root line 1 times and the level 3 line 1 times
+               BENCH ERROR walker 3 walked from the host root past a cached level 2 entry
+   mutant 106: page on walker 8 read its guest level 3 line 1 times
+               BENCH ERROR walker 8 read a guest level 3 entry past a cached level 2 entry
+   mutant 108: next page of walker 5's page: 4 table reads
+               BENCH ERROR the next page of walker 5's page read more than its guest leaf, so walker 5 filled
+               no walk cache
+
+Mutant 109 of seed 2: nested TLB replacement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A nested TLB fill takes a free way first, and with both ways valid it takes the way that ``victim_toggle`` names
+and inverts the toggle. The mutant sets the toggle to 1 at every such fill, so after the first one every fill
+into a full set replaces way 1, and the entry filled just before it is lost.
+
+The case ``check_nested_tlb_ways`` in the walk-cache part of the ``invalidation`` run empties the walk caches
+with ``INV_ALL``. It maps five guest pages of a new VMID onto guest physical pages 512 MB apart, each on a host
+4 KB page, so that all five share the way 0 set (guest physical page bits 7:0) and the way 1 set (bits 16:9). It
+walks the five pages in turn and then translates the fourth guest physical page again through another guest
+page. The RTL keeps the fourth and fifth entries whatever the toggle was before, so the last walk reads no host
+leaf. The plan leaves this replacement to the RTL, and any policy that keeps the two newest entries of a set
+passes the case.
+
+.. code-block:: text
+
+   reference:  fourth guest physical page read its host leaf 0 times
+   mutant 109: fourth guest physical page read its host leaf 1 times
+               BENCH ERROR the nested TLB lost the newer of its two entries of one set
+
+Mutant 108 of the default draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw names the mutant as ``u_axi.read_response[2]`` stuck at 1 as the condition of ``if (read_error)``. In
+the mutated netlist the stuck signal is the select that chooses, for walker 2's ``host_read_next`` in the host
+read state, between the response branch and the held value. Walker 2 then takes the read bit of whatever entry
+stands on the read data path whenever that entry is present, has no error and would be a host leaf at its level.
+That is mutant 107 of the earlier draw, and its argument holds on the split RTL. A host read phase ends only
+with the walker's own response, which either is a leaf and writes the bit again or faults the walk, and the span
+queue checks a walk fault before the direction. A piece restart
+or a retry starts from the idle state and clears the bit. The nested TLB fill that a leaf requests is granted
+before the walker's next read leaves, and the walker enters the host read state again only after such a read,
+or after a start or a restart. A hand copy of the RTL that updates the bit in this way passed all twelve runs,
+and every line that the runs printed matched the unchanged RTL.
+
+Mutant 113 of the default draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is mutant 112 of the earlier draw, and its argument holds on the split RTL. ``u_lookup.inv_cmd`` is still
+written only in the idle state of the invalidation controller, at the edge that raises ``inv_start``, so a
+command whose VMID changes while a sweep runs never reaches ``inv_cmd``. Loading ``sweep_vmid`` in every cycle
+then gives the value that the load in the ``inv_start`` cycle gives, from the first command on, and before it
+nothing reads ``sweep_vmid``. No case was written. The check proved the mutant equivalent in one default draw
+and left it undecided in another.
+
+Runs and results
+~~~~~~~~~~~~~~~~
+
+Each killed mutant was shown twice. A hand copy of the RTL outside the repository, gated on the walker index,
+failed its run in the simulator, and the unchanged RTL passed. The mutated netlists of the seed 3 and seed 2
+draws, which were made from this RTL, were also built with the new bench as the mutant check builds it and run
+with ``+signoff_mutant=N``. Mutants 93, 106 and 108 failed ``pages_2m`` and mutant 109 failed ``invalidation``
+with the lines above, and both runs passed with no mutant on.
+
+``make bench`` passed all twelve runs with ``rtl_simulation_s`` at 18.2 s, with the machine's load average
+between 6 and 8. The cases add about 1,600 cycles to ``pages_2m`` (72,896 to 74,502) and about 750 to
+``invalidation``, under 1% of the 515,000 cycles of the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, control logic
+     - Survivors before
+     - Survivors after, expected
+   * - default
+     - 105, 108, and 113 in one run
+     - 105, 108 and 113, none with a visible change
+   * - seed 2
+     - 101, 108, 109
+     - 101, which changes no output
+   * - seed 3
+     - 93, 106
+     - none
+
+The mutant check itself was not run after this change, so the column after is expected and not measured. The
+default draw's netlist was not built with the new bench, and mutants 108 and 113 of that draw were judged by
+the arguments above and by the hand copy of mutant 108.
