@@ -315,6 +315,9 @@ the mutant never.
 Cases that did not kill their mutant
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+This paragraph and the paragraph "Still open" give the state before the cases of "Mutants 2, 3 and 13"
+and of the next part, which answer mutants 2, 3, 13, 93 and 106.
+
 The hits run walks under a host root of page 5_5A5A_5C00 in context 9, and a copy of the RTL with bit
 10 of the host root cleared for every context failed it. Mutant 13 survived the draw all the same.
 It sits in one unrolled term of the context loop, which is not the term of context 9. The context it
