@@ -567,3 +567,58 @@ between 6 and 8. The cases add about 1,600 cycles to ``pages_2m`` (72,896 to 74,
 The mutant check itself was not run after this change, so the column after is expected and not measured. The
 default draw's netlist was not built with the new bench, and mutants 108 and 113 of that draw were judged by
 the arguments above and by the hand copy of mutant 108.
+
+Draws after these cases
+-----------------------
+
+The three draws ran again on commit ``7fbe49d``, which holds the cases of the two parts above, each with its
+own output folder, while a whole sign-off run shared the machine.
+
+.. code-block:: text
+
+   signoff run signoff/datolite_ptw.toml --only mutants -j 2 --out build/mut_default
+   signoff run signoff/datolite_ptw.toml --only mutants --seed 2 -j 2 --out build/mut_seed2
+   signoff run signoff/datolite_ptw.toml --only mutants --seed 3 -j 2 --out build/mut_seed3
+
+Every draw now passes both bars. Each survivor left is one that this record argues to change no output of the
+block: 10, 105 and 108 of the default draw, 101 of seed 2, and 0, 1, 3 and 17 of seed 3. The draws catch
+mutants 2 and 13 of seed 3 in the faults and pages_2m runs, 93 and 106 of seed 3 in pages_2m, 108 of seed 2 in
+pages_2m and 109 of seed 2 in invalidation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules (bar 85%)
+     - Control logic (bar 70%)
+     - Survivors
+     - Time
+   * - default
+     - 29 of 30 (96.7%), one set aside
+     - 18 of 20 (90%), 5 proved equivalent
+     - 10, 105, 108
+     - 1405 s
+   * - seed 2
+     - 30 of 30 (100%), one set aside
+     - 19 of 20 (95%)
+     - 101
+     - 1170 s
+   * - seed 3
+     - 26 of 30 (86.7%)
+     - 20 of 20 (100%), one set aside
+     - 0, 1, 3, 17
+     - 1298 s
+
+.. code-block:: text
+
+   default  pass all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+            pass control: 90 % (at least 70), 18 of 20 caught (5 others proved equivalent)
+   seed 2   pass all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+            pass control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+   seed 3   pass all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+            pass control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 1 set aside)
+
+The check proved mutant 113 of the default draw equivalent in this run, as it did in one earlier run. Seed 3
+passes its bar over all modules by one mutant: a further survivor there would fail it again. The arguments for
+mutants 0, 1, 3, 17, 10, 101, 105 and 108 rest on reading the RTL and on runs of hand copies, not on a proof,
+except where a property check is named above.
