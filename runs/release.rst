@@ -51,7 +51,34 @@ constraint and exception checks, which shared the machine with two mutant draws.
 
 The target itself ended with ``signoff: FAIL`` in that call, although every step passed. It
 compared the whole verdict line with ``SIGNOFF PASS``, and the line goes on with the counts. Commit
-``530276e`` reads the verdict up to its colon. The target was not run again in full after that fix.
+``530276e`` reads the verdict up to its colon.
+
+A third fresh clone, of commit ``721408f``, ran the fixed target once more from an empty build
+folder, with ``make signoff SIGNOFF_FLAGS=--release``. The clone stood in the project's own folder,
+so the sign-off command compared the lock. Its final DEF was byte for byte the DEF of the first
+clone, so this call judged the release 1.0 layout. The GDS files have the same size and differ in
+1,698 bytes; the differences that were looked at are the dates that each structure record carries.
+The call took 1 hour 50 minutes, with DRC and mutant draws sharing the machine: 23 minutes from
+synthesis to GDS, 81 minutes in the sign-off run and 6 minutes in the project checks. The repair
+stage again found nothing to mend (``eco: changes none``), and the target ended with ``signoff:
+every check passed`` and exit 0.
+
+.. code-block:: text
+
+   signoff: sign-off run: pass (SIGNOFF PASS datolite_ptw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults)
+   signoff: bench-assert: pass (bench-assert: 12 of 12 runs passed in 25 s)
+   signoff: scan-sim: pass (scan shift: 8 passed, 0 failed)
+   signoff: xcheck: pass (xcheck: 4 passed, 0 failed)
+   signoff: clock-check: pass (clock_check fast: passed)
+   signoff: check-floorplan: pass (24 passed, 0 failed)
+   signoff: ir-report: pass (ir_report: every rail within 3.0 %)
+   signoff: mbist-netlist-sim: pass (mbist netlist: 86 passed, 0 failed)
+   signoff: equiv-layout: pass (equiv: exit 0 after 35 s)
+   signoff: views: pass (check_views: passed)
+   signoff: every check passed
+
+The clock insertion delays and skews, the drop of each rail at 1.25 times peak (VDD 1.750%, VSS
+2.480% at 150.53 mW) and the netlist MBIST results were the same as in the second call.
 
 Sign-off
 --------
@@ -105,9 +132,11 @@ The lock check is not applicable in a clone outside the project's own folder, wh
 command finds no lock to compare. The lock was compared in the working folder (``make bench``,
 lock passed).
 
-The run ``signoff_release``, ``signoff run signoff/datolite_ptw.toml --release``, judged the same
-layout in a second clone at commit ``1495549``, which adds the record of ``signoff_record`` and
-bench cases, with the stages copied from the first clone. Its result is given in runs/signoff.rst.
+The run ``signoff_release``, ``signoff run signoff/datolite_ptw.toml --release`` in the third call
+above, gave **SIGNOFF PASS** with 29 checks passed, the lock and the record among them, and nothing
+open (runs/signoff.rst). An earlier attempt of the same run in a second clone, at commit
+``1495549``, ended unfinished with its session, after every check but the clocks, constraint,
+exception and sdc checks had passed.
 
 DRC draws
 ---------

@@ -25,13 +25,33 @@ while two mutant draws shared the machine.
             setup_slack_ns=0.024728 hold_slack_ns=0.008868 clock_slew_ps=42.747
    SIGNOFF PASS datolite_ptw: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-Run ``signoff_release`` is ``signoff run signoff/datolite_ptw.toml --release`` on the same layout,
-in a second clone at commit ``1495549`` with the stages copied from the first. When this record was
-written, 78 minutes in, these checks had ended and passed: lock (not applicable outside the project
-folder), design, bench, placement, size, structure, grid, coverage, crossings, equiv, rtl, lvs,
-gatesim, macros, parasitics, electrical, slack, corners, drc, mutants, power, routing and ir. The
-clocks, constraint, exception and sdc checks were still running, so its verdict under the release
-bars is not recorded here.
+Run ``signoff_release`` was ``signoff run signoff/datolite_ptw.toml --release``, called by ``make
+signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit ``721408f`` with an empty build folder
+(runs/release.rst). That commit holds the layout of ``7781290``: its final DEF was byte for byte the
+DEF of the ``signoff_record`` clone. The clone stood in the project's own folder, so the lock check
+compared the locked limits, and the record check compared the main figures with runs/signoff.csv.
+The sign-off run took 81 minutes, 48 of them in the clocks, constraint, exception and sdc checks
+after every other check had ended, with DRC and mutant draws sharing the machine.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        63 of 63 items passed, 1395 s
+   PASS  drc          3 of 3 items passed, 1406 s
+   PASS  mutants      2 of 2 items passed, 1514 s
+   PASS  ir           2 of 2 items passed, 1996 s
+   PASS  clocks       33 of 33 items passed, 4865 s
+   PASS  sdc          31 of 31 items passed, 4867 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS datolite_ptw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 19 figures of runs/signoff.csv came out equal to ``signoff_record`` up to the record's rounding:
+setup +24.7 ps at SS, hold +8.9 ps at FF, 97.5 mW, 79,877 synthesized cells. So did the drop, 1.85%
+on VSS, the clock-pin slew, 42.7 ps, and coverage, 99.5% and 97.7%. The mutant check caught 29 of 30
+and 18 of 20 in the same default draw, against 28 of 30 and 17 of 20 in ``signoff_record``, because
+commit ``721408f`` holds bench cases added after the record. The report marks the run as a release
+(``"release": true``).
 
 Run ``signoff_final`` was ``signoff run signoff/datolite_ptw.toml --record``, the whole sign-off in
 the modes ``func``, ``mbist`` and ``shift`` at SS, TT and FF, on the final layout that the flow of

@@ -24,21 +24,21 @@ The picture shows metal 1 to 3 of the release 1.0 layout: queue macros on the we
 | Workload power | estimate | 97.5 mW, of which macros 73.4 mW | `signoff_record` power |
 | DRC | no class of error beyond a stock block's | 0 violations in three draws of 89 windows | `signoff_record`, `--seed 2`, `--seed 3` (runs/release.rst) |
 | Coverage | 90% of lines and branches | 99.5% and 97.7% | `signoff_record` coverage |
-| Mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 (sign-off draw) | `signoff_record` mutants (runs/mutants.rst) |
+| Mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 (sign-off draw); after later bench cases 29 of 30 and 18 of 20, `--seed 2` 30 of 30 and 19 of 20, `--seed 3` 26 of 30 and 20 of 20 | `signoff_record` mutants; draws of commit `7fbe49d` (runs/mutants.rst) |
 | LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_record` |
 | Repair after routing | no violation left | nothing to repair, 0 router violations | `make eco` in `make signoff` (runs/eco.rst) |
 | Hand-off constraints | the project's port slacks | within 0.009 ps on every port, SS and FF | `make views` in `make signoff` (runs/handoff_views.rst) |
-| Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS, `signoff/pending` empty | `signoff_record` |
+| Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS, `signoff/pending` empty; SIGNOFF PASS under the release bars | `signoff_record`, `signoff_release` |
 
 ## Release 1.0
 
-Release 1.0 is the layout of commit `7781290`, built from an empty build folder by `make signoff` in a fresh clone (runs/release.rst). The whole sign-off run of that layout, `signoff_record`, gave **SIGNOFF PASS** in the modes `func`, `mbist` and `shift`, with `signoff/pending` empty, and wrote runs/signoff.csv. Every project check passed on the same layout: the testbench with the RTL's assertions, scan shift through every chain, the four-state check, clock insertion and skew at SS and FF, the floorplan, scan and SLVT check, the drop of each rail at 1.25 times peak with its bump map, the netlist MBIST simulation, equivalence of the routed netlist, and the views with their check. The run with the release bars, `signoff_release`, had not finished when this was written: every check that had ended passed, and the clocks, constraint, exception and sdc checks were still running (runs/signoff.rst). Until it ends, the release-bar verdict of release 1.0 is open. The block is one flat level, so no hierarchy needs flat timing. The figures in the table come from that layout and commit.
+Release 1.0 is the layout of commit `7781290`, built from an empty build folder by `make signoff` in a fresh clone (runs/release.rst). The whole sign-off run of that layout, `signoff_record`, gave **SIGNOFF PASS** in the modes `func`, `mbist` and `shift`, with `signoff/pending` empty, and wrote runs/signoff.csv. Every project check passed on the same layout: the testbench with the RTL's assertions, scan shift through every chain, the four-state check, clock insertion and skew at SS and FF, the floorplan, scan and SLVT check, the drop of each rail at 1.25 times peak with its bump map, the netlist MBIST simulation, equivalence of the routed netlist, and the views with their check. A third fresh clone, of commit `721408f`, which holds the same layout, ran `make signoff SIGNOFF_FLAGS=--release` from an empty build folder: the run with the release bars, `signoff_release`, gave **SIGNOFF PASS** with 29 checks passed, the lock and the record among them, and nothing open, and every project check passed again (runs/release.rst, runs/signoff.rst). The block is one flat level, so no hierarchy needs flat timing. The figures in the table come from that layout and commit.
 
 Closed in this release: the 2 MB span whose page is split after the cut leaves as 4 KB pieces (DR-19, with the review findings DR-20 to DR-29), a repair stage on the routed layout, the fixed outline, the clock skew of `clk` (29.3 ps against 53.4 ps), stand-alone hand-off constraints, and bench cases for the surviving mutants of three draws and the pipeline model's counterexamples.
 
 Still open, each with its reason in the record named:
 
-- The mutant draw `--seed 3` catches 24 of 30 over all modules, under the bar of 85% (runs/mutants.rst). The sign-off draw and `--seed 2` pass. Of its survivors, 103 and 110 are caught now, 0, 1 and 17 are argued equivalent, and 2, 3, 13, 93 and 106 have no killing case yet.
+- Every mutant that survives the three draws (10, 105 and 108 of the sign-off draw, 101 of `--seed 2`, and 0, 1, 3 and 17 of `--seed 3`) is argued in runs/mutants.rst to change no output of the block, from the RTL and from runs of hand copies, not from a proof. The draw `--seed 3` passes its bar of 85% over all modules by one mutant.
 - DRC ran on three draws of 89 windows each, about 185 of the die's 441 windows in all (runs/release.rst). The rest was not checked.
 - The SRAM models have typical timing only and estimated power, so the power, the drop and every path through a macro are estimates. The limits' `macro_mw` of 3 mW is added to each macro's own Liberty power, where the requirements take 3 mW in all (runs/ir_drop.rst).
 
