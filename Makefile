@@ -70,6 +70,8 @@ route: $(BUILD)/route/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).gds
 views: $(BUILD)/views/views.rpt
+	@echo "views: the report of the views check on the present inputs"
+	@tail -n 1 $<
 
 # Hash stamps
 # A stamp holds the sum of a stage's inputs and is rewritten only when that sum changes, so a stage

@@ -80,6 +80,14 @@ every check passed`` and exit 0.
 The clock insertion delays and skews, the drop of each rail at 1.25 times peak (VDD 1.750%, VSS
 2.480% at 150.53 mW) and the netlist MBIST results were the same as in the second call.
 
+The same clone, brought to commit ``38222b4`` with the bench cases of runs/mutants.rst, ran ``make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff_release2`` once more in 1 hour 28 minutes.
+No stage was rebuilt. The sign-off run ``signoff_release2`` gave SIGNOFF PASS with 29 checks passed
+and every project check passed. The views were up to date, so ``make views`` ran nothing and printed
+nothing, and the target showed ``views: pass ()``; the views check had passed on the same files in
+the call before. The ``views`` target now prints the last line of the check's report, which the
+rule writes only when the check passes.
+
 Sign-off
 --------
 
@@ -142,8 +150,9 @@ DRC draws
 ---------
 
 The sign-off command checks a sample of 89 of the die's 441 windows (a 21 by 21 grid) with the kit's
-deck. Two further draws ran on the release layout with ``signoff run signoff/datolite_ptw.toml --only
-drc --seed 2`` and ``--seed 3``, each with its own ``--out``.
+deck. Seven further draws ran on the release layout with ``signoff run signoff/datolite_ptw.toml --only
+drc --seed N`` for N from 2 to 8, each with its own ``--out``. Seeds 4 to 8 ran in the build folder of
+the first clone, at commit ``7781290``.
 
 .. list-table::
    :header-rows: 1
@@ -164,11 +173,36 @@ drc --seed 2`` and ``--seed 3``, each with its own ``--out``.
      - 89
      - pass, 0 violations
      - 155,287 in 16 rules
+   * - ``--seed 4``
+     - 89
+     - pass, 0 violations
+     - 158,048 in 15 rules
+   * - ``--seed 5``
+     - 89
+     - pass, 0 violations
+     - 156,952 in 15 rules
+   * - ``--seed 6``
+     - 89
+     - pass, 0 violations
+     - 154,744 in 16 rules
+   * - ``--seed 7``
+     - 89
+     - pass, 0 violations
+     - 156,837 in 16 rules
+   * - ``--seed 8``
+     - 89
+     - pass, 0 violations
+     - 155,574 in 15 rules
 
-The drawn windows are the ``drc/window*.gds`` files of each run folder. Placing each by the centre of
-its shapes on the grid gives 185 distinct windows over the three draws, about 42% of the die; this
-placement is an estimate made outside the sign-off command. The other windows were not checked. No
-marker fell in a judged rule, so nothing was mended. The unjudged markers are mostly via enclosure
+The drawn windows are the ``drc/window*.gds`` files of each run folder. The first record placed each
+window by the centre of its shapes and counted 185 distinct windows over the first three draws. A
+second count placed each window on the grid by the median centre of its shapes, leaving out shapes
+wider or taller than three windows, and found 189 distinct windows after three draws and 277 after
+all eight, about 63% of the die. Each of the last two draws added fewer than ten new windows, so
+further draws were not run. Both counts are estimates made outside the sign-off command. The second
+is ``flow/drc_window_count.py``, run with KLayout's Python module on the eight run folders in order;
+given a folder with no window files it fails. The other windows were not checked. No marker
+fell in a judged rule, so nothing was mended. The unjudged markers are mostly via enclosure
 rules of the power grid (V7.M8.AUX.2 about 81,000, V4.M5.AUX.2 about 26,000), with M1 and LIG
 spacing of the cells. The same two draws ran earlier on the layout of commit ``903fbd6``, also with
 no judged marker, but the second of them overlapped a rebuild of the layout in the same folder, so

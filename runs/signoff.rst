@@ -53,6 +53,21 @@ and 18 of 20 in the same default draw, against 28 of 30 and 17 of 20 in ``signof
 commit ``721408f`` holds bench cases added after the record. The report marks the run as a release
 (``"release": true``).
 
+Run ``signoff_release2`` was the same call in the same clone after it was brought to commit
+``38222b4``, which adds the bench cases of runs/mutants.rst and no change to RTL, constraints or flow.
+Every stage was up to date, so it judged the same layout. It gave **SIGNOFF PASS** with 29 checks
+passed, the lock and the record among them, in 84 minutes while a CI run shared the machine, and
+every project check passed after it. The figures were those of ``signoff_release``, with
+``rtl_simulation_s`` at 16.2 s.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 174 s
+   PASS  mutants      2 of 2 items passed, 1940 s
+   PASS  clocks       33 of 33 items passed, 5060 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS datolite_ptw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Run ``signoff_final`` was ``signoff run signoff/datolite_ptw.toml --record``, the whole sign-off in
 the modes ``func``, ``mbist`` and ``shift`` at SS, TT and FF, on the final layout that the flow of
 commit ``b881a1a`` made at 9 walkers, with gated macro clocks. It took 48 minutes, 25 of them in the

@@ -22,7 +22,7 @@ The picture shows metal 1 to 3 of the release 1.0 layout: queue macros on the we
 | Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.50%, VSS 1.85% at 97.5 mW (estimate) | `signoff_record` ir |
 | Static drop per rail at 1.25 times peak | 3% | VDD 1.750%, VSS 2.480% at 150.5 mW, macros at 3 mW each (estimate) | `make ir-report` in `make signoff` (runs/ir/) |
 | Workload power | estimate | 97.5 mW, of which macros 73.4 mW | `signoff_record` power |
-| DRC | no class of error beyond a stock block's | 0 violations in three draws of 89 windows | `signoff_record`, `--seed 2`, `--seed 3` (runs/release.rst) |
+| DRC | no class of error beyond a stock block's | 0 violations in eight draws of 89 windows | `signoff_record`, `--seed 2` to `--seed 8` (runs/release.rst) |
 | Coverage | 90% of lines and branches | 99.5% and 97.7% | `signoff_record` coverage |
 | Mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 (sign-off draw); after later bench cases 29 of 30 and 18 of 20, `--seed 2` 30 of 30 and 19 of 20, `--seed 3` 26 of 30 and 20 of 20 | `signoff_record` mutants; draws of commit `7fbe49d` (runs/mutants.rst) |
 | LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_record` |
@@ -32,14 +32,14 @@ The picture shows metal 1 to 3 of the release 1.0 layout: queue macros on the we
 
 ## Release 1.0
 
-Release 1.0 is the layout of commit `7781290`, built from an empty build folder by `make signoff` in a fresh clone (runs/release.rst). The whole sign-off run of that layout, `signoff_record`, gave **SIGNOFF PASS** in the modes `func`, `mbist` and `shift`, with `signoff/pending` empty, and wrote runs/signoff.csv. Every project check passed on the same layout: the testbench with the RTL's assertions, scan shift through every chain, the four-state check, clock insertion and skew at SS and FF, the floorplan, scan and SLVT check, the drop of each rail at 1.25 times peak with its bump map, the netlist MBIST simulation, equivalence of the routed netlist, and the views with their check. A third fresh clone, of commit `721408f`, which holds the same layout, ran `make signoff SIGNOFF_FLAGS=--release` from an empty build folder: the run with the release bars, `signoff_release`, gave **SIGNOFF PASS** with 29 checks passed, the lock and the record among them, and nothing open, and every project check passed again (runs/release.rst, runs/signoff.rst). The block is one flat level, so no hierarchy needs flat timing. The figures in the table come from that layout and commit.
+Release 1.0 is the layout of commit `7781290`, built from an empty build folder by `make signoff` in a fresh clone (runs/release.rst). The whole sign-off run of that layout, `signoff_record`, gave **SIGNOFF PASS** in the modes `func`, `mbist` and `shift`, with `signoff/pending` empty, and wrote runs/signoff.csv. Every project check passed on the same layout: the testbench with the RTL's assertions, scan shift through every chain, the four-state check, clock insertion and skew at SS and FF, the floorplan, scan and SLVT check, the drop of each rail at 1.25 times peak with its bump map, the netlist MBIST simulation, equivalence of the routed netlist, and the views with their check. A third fresh clone, of commit `721408f`, which holds the same layout, ran `make signoff SIGNOFF_FLAGS=--release` from an empty build folder: the run with the release bars, `signoff_release`, gave **SIGNOFF PASS** with 29 checks passed, the lock and the record among them, and nothing open, and every project check passed again (runs/release.rst, runs/signoff.rst). The same call on commit `38222b4`, which adds only bench cases for surviving mutants, gave SIGNOFF PASS under the release bars as well (`signoff_release2`). The block is one flat level, so no hierarchy needs flat timing. The figures in the table come from that layout and commit.
 
 Closed in this release: the 2 MB span whose page is split after the cut leaves as 4 KB pieces (DR-19, with the review findings DR-20 to DR-29), a repair stage on the routed layout, the fixed outline, the clock skew of `clk` (29.3 ps against 53.4 ps), stand-alone hand-off constraints, and bench cases for the surviving mutants of three draws and the pipeline model's counterexamples.
 
 Still open, each with its reason in the record named:
 
 - Every mutant that survives the three draws (10, 105 and 108 of the sign-off draw, 101 of `--seed 2`, and 0, 1, 3 and 17 of `--seed 3`) is argued in runs/mutants.rst to change no output of the block, from the RTL and from runs of hand copies, not from a proof. The draw `--seed 3` passes its bar of 85% over all modules by one mutant.
-- DRC ran on three draws of 89 windows each, about 185 of the die's 441 windows in all (runs/release.rst). The rest was not checked.
+- DRC ran on eight draws of 89 windows each, about 277 of the die's 441 windows in all by an estimate of where each window lies (runs/release.rst). The rest was not checked.
 - The SRAM models have typical timing only and estimated power, so the power, the drop and every path through a macro are estimates. The limits' `macro_mw` of 3 mW is added to each macro's own Liberty power, where the requirements take 3 mW in all (runs/ir_drop.rst).
 
 ## RTL freeze
@@ -60,7 +60,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the testbench with the RTL's assertions, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. It passed on a fresh clone of commit `1495549` with an empty HOME in 56 minutes, run at the lowest priority while a whole sign-off run shared the machine; the mutant check alone took 33 of them.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the testbench with the RTL's assertions, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. It passed on a fresh clone of commit `38222b4` with an empty HOME in 58 minutes, run at low priority while a whole sign-off run and DRC draws shared the machine; the mutant check alone took 33 of them.
 
 Other targets:
 
