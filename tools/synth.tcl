@@ -46,6 +46,12 @@ set_keep_hierarchy -all -across -min_size 200
 # feeds only the next.
 set_keep_hierarchy ptw_sram_256x64 ptw_sram_128x64 ptw_regfile_128x64 ptw_clock_gate ptw_sync ptw_reset_sync
 
+# Revision ties kept apart
+# Constants do not pass out of a kept module, so the register read logic keeps a real input for each
+# bit of the metal revision, and moving a bit's loads to a tie of the other value changes what is read.
+# With -ports the whole netlist grew by 8,000 cells.
+set_keep_hierarchy ptw_metal_revision
+
 # Design
 read_rtl -top $top -parameter WALKERS=$::env(WALKERS) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
