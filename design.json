@@ -9,6 +9,7 @@
   "rtl/ptw_lookup.sv",
   "rtl/ptw_mbist.sv",
   "rtl/ptw_mbist_engine.sv",
+  "rtl/ptw_metal_revision.sv",
   "rtl/ptw_regfile_128x64.sv",
   "rtl/ptw_region_table.sv",
   "rtl/ptw_regs.sv",

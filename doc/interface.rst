@@ -397,7 +397,7 @@ The register port is an AHB-Lite slave with a 12-bit address. Only 32-bit transf
    * - 0x000
      - ``ID``
      - RO
-     - 7:0 walker count, 15:8 version (0x01), 31:16 0xD47A
+     - 7:0 walker count, 11:8 metal revision (0 in release 1.1), 15:12 version (1), 31:16 0xD47A
    * - 0x004
      - ``STATUS``
      - RO

@@ -3,7 +3,8 @@
 module datolite_ptw
   import ptw_pkg::*;
 #(
-  parameter int WALKERS = 9
+  parameter int WALKERS = 9,
+  parameter logic [3:0] METAL_REVISION = 4'd0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -617,6 +618,15 @@ module datolite_ptw
     .axi_rlast(axi_rlast)
   );
 
+  // metal revision of the layout
+  logic [3:0] metal_revision;
+
+  ptw_metal_revision #(
+    .REVISION(METAL_REVISION)
+  ) u_metal_revision (
+    .revision(metal_revision)
+  );
+
   // register block
   ptw_regs u_regs (
     .hclk(hclk),
@@ -635,6 +645,7 @@ module datolite_ptw
     .clk(clk),
     .rst(rst),
     .walkers(8'(WALKERS)),
+    .metal_revision(metal_revision),
     .ctx_write_valid(ctx_write_valid),
     .ctx_write(ctx_write),
     .inv_req_valid(inv_req_valid),

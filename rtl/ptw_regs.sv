@@ -20,6 +20,7 @@ module ptw_regs
   input  logic          clk,
   input  logic          rst,
   input  logic [7:0]    walkers,
+  input  logic [3:0]    metal_revision,
   output logic          ctx_write_valid,
   output ctx_write_t    ctx_write,
   output logic          inv_req_valid,
@@ -58,7 +59,7 @@ module ptw_regs
   localparam logic [1:0] TRANS_SEQ = 2'b11;
 
   localparam logic [15:0] ID_PART = 16'hD47A;
-  localparam logic [7:0] ID_VERSION = 8'h01;
+  localparam logic [3:0] ID_VERSION = 4'h1;
 
   // command as it crosses, ARG3 cut to the bits that commands use
   typedef struct packed {
@@ -210,7 +211,7 @@ module ptw_regs
 
   always_comb begin
     case (ahb_addr[5:2])
-      ADDRESS_ID[5:2]: read_word = {ID_PART, ID_VERSION, walkers};
+      ADDRESS_ID[5:2]: read_word = {ID_PART, ID_VERSION, metal_revision, walkers};
       ADDRESS_STATUS[5:2]: read_word = {29'b0, pending_host, cmd_busy, core_ready_host};
       ADDRESS_ARG0[5:2]: read_word = argument_write[0] ? ahb_wdata : arguments[0];
       ADDRESS_ARG1[5:2]: read_word = argument_write[1] ? ahb_wdata : arguments[1];
