@@ -30,7 +30,7 @@ STAMPS := $(BUILD)/stamps
 include tools/flow.mk
 
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
-FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/bumps.tcl flow/scan.tcl
+FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/spares.tcl flow/bumps.tcl flow/scan.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/timing.tcl flow/picture.tcl
 CTS_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/scenes.tcl flow/clocks.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/scenes.tcl flow/route.tcl
@@ -119,7 +119,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(STAMPS)/floorplan.sum
 	@mkdir -p $(@D)
 	@echo "floorplan: $(DESIGN)"
 	@NETLIST=$(BUILD)/synth/$(DESIGN).v WALKERS=$(WALKERS) $(call run_layout,flow/floorplan.tcl,$(@D),floorplan)
-	@grep -h "^floorplan:\|^macros:\|^pdn:\|^scan:" $(@D)/floorplan.log
+	@grep -h "^floorplan:\|^macros:\|^pdn:\|^spares:\|^scan:" $(@D)/floorplan.log
 
 # Write the committed bump map from the present die
 bumps:

@@ -723,6 +723,85 @@ Scan flops replace the plain flops after the floorplan (``SDFHx1``), and the cha
 
 The scan flop has only an inverted output, so a chain inverts at every stage, and the netlist gives each chain's order and parity. Clock gates of registers take ``scan_en`` on their test enable, and the macro clock gates take a constant low. ``test_mode`` holds the synchronized core reset and the synchronized test reset inactive, so the shift clocks control every chained flop. The TAP, its ``trst_n`` flops and the reset synchronizers are in no chain. Scan flops add about 0.073 um2 to each flop (0.365 against 0.292 um2), about 13% of the cell area, which the starting utilization of 62% leaves room for.
 
+Spare cells and metal revision
+------------------------------
+
+A fault found after the base layers are fixed is mended by a change of the signal metal alone (M1 to M7 and their vias), with gates taken from spare cells that the base layers already hold. Each copy of the block on the chip also reports its metal revision in ``ID``, so that software can tell two metal revisions of one base apart.
+
+Spare groups
+~~~~~~~~~~~~
+
+Spares come in groups, and every group holds every kind below. The cells are regular-threshold flavours of kinds that the synthesized netlist already uses, so the SLVT share does not grow. The kit has no 2:1 multiplexer cell, so an ``AO22x1`` with one of the inverters on its select serves as one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Area in a group (um2)
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 4
+     - 0.350
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 4
+     - 0.350
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 4
+     - 0.233
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 2
+     - 0.233
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 2
+     - 0.233
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 2
+     - 0.262
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_R``
+     - 2
+     - 0.204
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 0.729
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - 0.087
+   * - hold ties
+     - ``TIELOx1_ASAP7_75t_R``, one for each of the 22 spares with inputs
+     - 22
+     - 0.962
+
+A group thus holds 24 spares and 22 hold ties in 3.65 um2. Groups are placed on a 30 um grid over the core, each at the point of the rows nearest to its grid point. A point of a 30 um square lies at most 21.2 um from its centre, but a grid point that falls on a macro moves its group to the nearest row, so groups are then added at the point of the rows farthest from any group until no point of the rows is more than 20 um from a group's centre. The cells of a group take the free sites nearest to its centre, within eight rows of it, which spreads a group over about 2 um up and down and 3 um along the rows. No standard cell is therefore more than about 25 um from a spare of each kind. Every region of rows holds groups: the west strip, the lookup and walk-cache channels, the band above the columns and the strip between the host-cache macros.
+
+On the 198.72 um core the grid gives 49 groups and the farthest-point step two more, 51 groups with 1,224 spares and 1,122 hold ties, 186 um2 with the revision ties' partners. That is 1.6% of the synthesized standard-cell area (11,838 um2) and about 1.3% of the cell area after placement and repair. The spare report gives the figures of the placed layout.
+
+Holding spares inert
+~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare, the clock, data, scan input and scan enable of a spare flop too, is tied low by a ``TIELOx1`` of its own beside it, and every output is left open. A spare flop is therefore on no clock tree, and the scan stitching leaves every instance named ``spare_*`` out of the chains. The spares and their ties are inserted in the floorplan stage, after the taps and the power grid and before global placement, and are placed ``LOCKED``, so that no later stage moves them. Each spare but the flops, each hold tie and each hold net is marked do-not-touch, so that no repair resizes, buffers or removes them. The flops are not marked, because the clock tree builder stops on a flop that is.
+
+Names follow ``spare_gNN_KIND_I`` for a spare, with ``_hold`` appended for its tie and ``_low`` for its tie net, and ``spare_revision_B`` for the partner of revision bit B. A query for ``spare_*`` finds them all.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+``ID[11:8]`` holds the metal revision and ``ID[15:12]`` the version, which stays 1. Each revision bit is driven by its own tie cell in the revision wrapper (``u_metal_revision``), chosen by the top's ``METAL_REVISION`` parameter. Synthesis keeps the wrapper as a module of its own, so no constant passes its port and the register read logic keeps a real input for each bit. The floorplan stage places the four ties side by side near the ``ahb_rdata`` pins, each with a tie cell of the other value (``spare_revision_B``) beside it, so that setting a bit to the other value moves the loads of its net from one tie to its neighbour. That is a change of wires only. Release 1.0 read ``0x01`` in ``ID[15:8]`` and has no revision field, and release 1.1 reads metal revision 0.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change is a short script of rewiring commands, applied by a stage of its own to the final routed database of a release. It may connect and disconnect pins and take the free spare of a kind nearest to a given cell, and it stops with an error on any change that would add, remove, move or resize a cell. The stage removes the wires of each net whose pins changed, routes those nets again, runs the router's rule check, fills and writes the GDS, its own database and netlist. A change that needs a kind which no spare provides, or a spare farther away than the nearest group, is a new base. Equivalence is judged against the RTL synthesized with the change, and sign-off compares the layout with the release database, which keeps the base layers, the pins, the outline and the supply layers M8 and M9 with their vias.
+
 Power grid
 ----------
 
@@ -892,7 +971,7 @@ Each stage below is a make target that reads the database of the stage before it
    * - Stage
      - Work
    * - ``floorplan``
-     - core and die, macros, pins, power grid and scan flops
+     - core and die, macros, pins, power grid, spare cells with the metal revision ties, and scan flops
    * - ``place``
      - placement, scan chains stitched by location, timing in each mode
    * - ``cts``

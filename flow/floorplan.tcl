@@ -63,6 +63,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 source flow/pins.tcl
 source flow/pdn.tcl
 
+# Spare cells and metal revision ties, fixed before placement
+source flow/spares.tcl
+
 # Scan flops in place of plain flops
 source flow/scan.tcl
 scan_swap

@@ -217,14 +217,14 @@ proc scan_stitch_chain {index flops} {
 
 # Stitch every chain by location
 # The clk flops are cut into slabs from west to east, one chain to a slab, each with its share of
-# the flops; a unit is never split between two chains.
+# the flops; a unit is never split between two chains. Spare flops stay out of every chain.
 proc scan_stitch {} {
     global scan_chains_clk scan_chain_hclk
     set block [ord::get_db_block]
     set clk_flops {}
     set hclk_flops {}
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
             continue
         }
         switch [clock_source [$inst findITerm CLK]] {

@@ -28,6 +28,30 @@ set tap_distance 25
 set shortest_row 14.0
 set local_density 0.6
 
+# Spares
+# Groups stand on a 30 um grid over the rows, and more are added until no point of the rows lies over
+# 20 um from a group's centre, which leaves about 5 um for the spread of a group within the plan's
+# 25 um. Every group holds every kind. The plan derives the mix and its area.
+set spare_pitch 30.0
+set spare_group_reach 20.0
+set spare_sample_step 2.16
+set spare_sample_rows 4
+set spare_kinds {
+    nand2 NAND2x1_ASAP7_75t_R 4
+    nor2 NOR2x1_ASAP7_75t_R 4
+    inv INVx2_ASAP7_75t_R 4
+    aoi21 AOI21x1_ASAP7_75t_R 2
+    oai21 OAI21x1_ASAP7_75t_R 2
+    ao22 AO22x1_ASAP7_75t_R 2
+    buf BUFx4_ASAP7_75t_R 2
+    flop SDFHx1_ASAP7_75t_R 2
+    tiehi TIEHIx1_ASAP7_75t_R 1
+    tielo TIELOx1_ASAP7_75t_R 1
+}
+set spare_hold_master TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_low TIELOx1_ASAP7_75t_R
+
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
