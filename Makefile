@@ -59,7 +59,7 @@ CLOCK_CHECK_STAGE ?= eco
 CLOCK_CHECK_CORNERS ?= slow fast
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place cts route eco final views clock-check bumps bump-sources ir-report check-floorplan clean-layout FORCE
+.PHONY: synth floorplan place cts route eco final views clock-check bumps bump-sources ir-report check-floorplan spare-report spare-report-bad-input clean-layout FORCE
 FORCE:
 
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -268,6 +268,31 @@ LIMITS_FILE := signoff/$(DESIGN).limits.toml
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	@LAYOUT_DB=$< WALKERS=$(WALKERS) LIMITS_FILE=$(LIMITS_FILE) $(call run_layout,flow/check_floorplan.tcl,$(BUILD)/place,check_floorplan)
 	@grep -h "^check\|passed," $(BUILD)/place/check_floorplan.log
+
+# Spare cells: count, area and the farthest standard cell from a spare of each kind
+# The kinds are read from the flow settings. The plan's figures are 1 to 2% of the standard-cell
+# area and about 25 um from any cell to a spare of each kind.
+SPARE_STAGE ?= final
+SPARE_REACH ?= 25.0
+SPARE_AREA_PCT ?= 1.0 2.0
+SPARE_DEF ?= $(BUILD)/$(SPARE_STAGE)/$(DESIGN).def
+SPARE_KINDS := $(shell sed -n '/^set spare_kinds {/,/^}/{/^ /p}' flow/settings.tcl | awk '{print $$1}')
+SPARE_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+spare-report: $(SPARE_DEF)
+	@python3 flow/spare_report.py --def $(SPARE_DEF) --lef $(SPARE_LEFS) --kinds "$(SPARE_KINDS)" --reach $(SPARE_REACH) \
+		--area-min $(word 1,$(SPARE_AREA_PCT)) --area-max $(word 2,$(SPARE_AREA_PCT)) --picture $(dir $(SPARE_DEF))spares.png
+
+# Spare report on a copy of the layout without the west strip's groups, which it must fail
+spare-report-bad-input: $(SPARE_DEF)
+	@mkdir -p $(BUILD)/spare_bad_input
+	@sed -f tests/cases/spares_west_dropped.sed $(SPARE_DEF) > $(BUILD)/spare_bad_input/$(DESIGN).def
+	@echo "spare-report-bad-input: $(SPARE_DEF) with groups 0 to 6 renamed"
+	@if $(MAKE) --no-print-directory spare-report SPARE_DEF=$(BUILD)/spare_bad_input/$(DESIGN).def > $(BUILD)/spare_bad_input/report.log; then \
+		echo "spare-report-bad-input: FAIL, the report passed a layout without the west strip's spares"; exit 1; fi
+	@grep "FAIL" $(BUILD)/spare_bad_input/report.log | head -3
+	@grep -q "over $(SPARE_REACH) um" $(BUILD)/spare_bad_input/report.log || \
+		{ echo "spare-report-bad-input: FAIL, the report failed for another reason"; exit 1; }
+	@echo "spare-report-bad-input: passed, the report failed on the missing spares"
 
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views

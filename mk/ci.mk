@@ -23,12 +23,14 @@ ci-function:
 	@echo "ci: testbench with the RTL's assertions"
 	$(MAKE) bench-assert
 
-# Flow at full size through detailed routing and the repair on extracted wires, with the floorplan
-# and scan targets
+# Flow at full size through detailed routing and the repair on extracted wires, with the floorplan,
+# scan and spare targets
 ci-flow:
 	@echo "ci: flow at full size"
 	$(MAKE) eco
 	$(MAKE) check-floorplan
+	@echo "ci: spare cells on the repaired layout"
+	$(MAKE) spare-report SPARE_STAGE=eco
 	@echo "ci: router violations and slack after the repair"
 	tclsh flow/check_route.tcl build/eco/eco.log signoff/pending eco
 
@@ -51,7 +53,7 @@ ci: ci-function ci-early
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff_checks
-SIGNOFF_CHECKS := bench-assert scan-sim xcheck clock-check check-floorplan ir-report mbist-netlist-sim equiv-layout views
+SIGNOFF_CHECKS := bench-assert scan-sim xcheck clock-check check-floorplan spare-report ir-report mbist-netlist-sim equiv-layout views
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: layout to GDS"

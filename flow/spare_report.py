@@ -1,0 +1,177 @@
+#!/usr/bin/env python3
+# Spare cell report
+
+import argparse
+import re
+import struct
+import sys
+import zlib
+
+import numpy
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--lef", nargs="+", required=True)
+parser.add_argument("--reach", type=float, required=True)
+parser.add_argument("--area-min", type=float, required=True)
+parser.add_argument("--area-max", type=float, required=True)
+parser.add_argument("--kinds", required=True)
+parser.add_argument("--picture")
+arguments = parser.parse_args()
+failures = []
+
+
+def fail(message):
+    print(f"spare_report: FAIL {message}")
+    failures.append(message)
+
+
+# Read the cell sizes from the abstracts
+sizes = {}
+macro_masters = set()
+for path in arguments.lef:
+    master = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 4 and words[0] == "SIZE":
+                sizes[master] = (float(words[1]), float(words[3]))
+            elif master and len(words) >= 2 and words[0] == "CLASS" and words[1] == "BLOCK":
+                macro_masters.add(master)
+print(f"spare_report: {len(sizes)} cell sizes from {len(arguments.lef)} abstracts")
+
+# Read the placed components of the layout
+units = None
+die = None
+components = []
+component_pattern = re.compile(r"^-\s+(\S+)\s+(\S+)\s.*\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+with open(arguments.def_file) as layout:
+    inside = False
+    pending = ""
+    for line in layout:
+        if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        elif die is None and line.startswith("DIEAREA"):
+            numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+            die = (numbers[0], numbers[1], numbers[2], numbers[3])
+        elif line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside:
+            pending += " " + line.strip()
+            if pending.rstrip().endswith(";"):
+                match = component_pattern.match(pending.strip())
+                if match:
+                    components.append(match.groups())
+                pending = ""
+if units is None or die is None or not components:
+    print("spare_report: FAIL the layout has no units, die area or placed components")
+    sys.exit(1)
+print(f"spare_report: {len(components)} placed components in {arguments.def_file}")
+
+# Sort the components into spares, their hold ties, logic cells and the rest
+kinds = arguments.kinds.split()
+spares = {kind: [] for kind in kinds}
+revision_partners = []
+cells = []
+macros = []
+spare_area = 0.0
+cell_area = 0.0
+hold_ties = 0
+for name, master, status, x, y, orient in components:
+    if master not in sizes:
+        fail(f"no abstract for {master} ({name})")
+        continue
+    width, height = sizes[master]
+    left = float(x) / units
+    bottom = float(y) / units
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    centre = (left + width / 2, bottom + height / 2)
+    area = width * height
+    if master in macro_masters:
+        macros.append((left, bottom, width, height))
+        continue
+    if master.startswith(("FILLER", "TAPCELL", "DECAP")):
+        continue
+    if name.startswith("spare_"):
+        spare_area += area
+        if status != "FIXED":
+            fail(f"{name} is {status}, not fixed")
+        if name.endswith("_hold"):
+            hold_ties += 1
+            continue
+        if name.startswith("spare_revision_"):
+            revision_partners.append(centre)
+            continue
+        kind = name.split("_")[2]
+        if kind not in spares:
+            fail(f"{name} is of no listed kind")
+            continue
+        spares[kind].append(centre)
+        continue
+    cell_area += area
+    cells.append(centre)
+cells = numpy.array(cells)
+spare_count = sum(len(places) for places in spares.values()) + len(revision_partners)
+share = 100.0 * spare_area / cell_area
+print(f"spare_report: {spare_count} spares ({len(revision_partners)} revision partners) and {hold_ties} hold ties, "
+      f"{spare_area:.1f} um2, {share:.2f}% of the {cell_area:.1f} um2 of the other standard cells")
+if not arguments.area_min <= share <= arguments.area_max:
+    fail(f"spare area {share:.2f}% outside {arguments.area_min} to {arguments.area_max}%")
+
+# Measure from every standard cell to the nearest spare of each kind
+for kind in kinds:
+    places = numpy.array(spares[kind])
+    if not len(places):
+        fail(f"no spare of kind {kind}")
+        continue
+    straight = numpy.full(len(cells), numpy.inf)
+    manhattan = numpy.full(len(cells), numpy.inf)
+    for start in range(0, len(cells), 4096):
+        block = cells[start:start + 4096, None, :] - places[None, :, :]
+        straight[start:start + 4096] = numpy.sqrt((block ** 2).sum(axis=2)).min(axis=1)
+        manhattan[start:start + 4096] = numpy.abs(block).sum(axis=2).min(axis=1)
+    farthest = int(straight.argmax())
+    print(f"spare_report: {kind:6s} {len(places):4d} spares, farthest cell {straight.max():5.1f} um straight "
+          f"({manhattan.max():5.1f} um along the axes) at ({cells[farthest][0]:.1f}, {cells[farthest][1]:.1f})")
+    if straight.max() > arguments.reach:
+        fail(f"a cell lies {straight.max():.1f} um from the nearest {kind} spare, over {arguments.reach} um")
+
+
+# Draw the spares over the macros, one dot a spare
+def write_png(path, pixels):
+    height, width, _ = pixels.shape
+    raw = b"".join(b"\x00" + pixels[row].tobytes() for row in range(height))
+    chunks = [(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)), (b"IDAT", zlib.compress(raw, 9)), (b"IEND", b"")]
+    with open(path, "wb") as picture:
+        picture.write(b"\x89PNG\r\n\x1a\n")
+        for tag, data in chunks:
+            picture.write(struct.pack(">I", len(data)) + tag + data + struct.pack(">I", zlib.crc32(tag + data) & 0xFFFFFFFF))
+
+
+if arguments.picture:
+    size = 480
+    scale = size / ((die[2] - die[0]) / units)
+    pixels = numpy.full((size, size, 3), 255, dtype=numpy.uint8)
+    for left, bottom, width, height in macros:
+        x0, x1 = int(left * scale), int((left + width) * scale)
+        y0, y1 = int(size - (bottom + height) * scale), int(size - bottom * scale)
+        pixels[max(y0, 0):y1, max(x0, 0):x1] = (190, 190, 190)
+    for x, y in cells[::4]:
+        pixels[min(int(size - y * scale), size - 1), min(int(x * scale), size - 1)] = (200, 220, 255)
+    for places, colour in [(numpy.concatenate([numpy.array(spares[kind]) for kind in kinds if spares[kind]]), (0, 110, 0)),
+                           (numpy.array(revision_partners), (220, 0, 0))]:
+        for x, y in places:
+            column, row = int(x * scale), int(size - y * scale)
+            pixels[max(row - 1, 0):row + 2, max(column - 1, 0):column + 2] = colour
+    write_png(arguments.picture, pixels)
+    print(f"spare_report: picture {arguments.picture}")
+
+if failures:
+    print(f"spare_report: FAIL, {len(failures)} failures")
+    sys.exit(1)
+print("spare_report: passed")
