@@ -21,6 +21,11 @@ module datolite_ptw_tb;
   localparam logic [11:0] REG_FAULT_VA_LO = 12'h034;
   localparam logic [11:0] REG_FAULT_VA_HI = 12'h038;
 
+  // Fields of ID
+  localparam logic [15:0] ID_PART = 16'hD47A;
+  localparam logic [3:0] ID_VERSION = 4'd1;
+  localparam logic [3:0] METAL_REVISION = 4'd0;
+
   localparam logic [3:0] CMD_SET_CONTEXT = 4'd1;
   localparam logic [3:0] CMD_INV_ALL = 4'd2;
   localparam logic [3:0] CMD_INV_VMID = 4'd3;
@@ -723,6 +728,18 @@ module datolite_ptw_tb;
   task automatic read_status(output logic [31:0] status);
     reg_read(REG_STATUS, status);
   endtask
+
+  // Check every field of ID, the walker count against the count read after the first reset
+  function automatic void check_id(logic [31:0] data, string when);
+    if (data[31:16] !== ID_PART)
+      report::fail($sformatf("ID part number (31:16) %h %s, expected %h", data[31:16], when, ID_PART));
+    if (data[15:12] !== ID_VERSION)
+      report::fail($sformatf("ID version (15:12) %h %s, expected %h", data[15:12], when, ID_VERSION));
+    if (data[11:8] !== METAL_REVISION)
+      report::fail($sformatf("ID metal revision (11:8) %h %s, expected %h", data[11:8], when, METAL_REVISION));
+    if (data[7:0] !== 8'(walkers))
+      report::fail($sformatf("ID walker count (7:0) %h %s, expected %h", data[7:0], when, 8'(walkers)));
+  endfunction
 
   task automatic command(logic [3:0] opcode, logic [31:0] arg0, logic [31:0] arg1, logic [31:0] arg2,
                          logic [31:0] arg3, bit expect_error = 1'b0, bit wait_done = 1'b1);
@@ -2226,12 +2243,22 @@ module datolite_ptw_tb;
 
   task automatic test_registers();
     logic [31:0] data;
+    logic [31:0] again;
+    logic [31:0] patterns [3];
     logic error;
     int id;
     report::info("register port responses");
     reg_read(REG_ID, data);
-    if (data[31:8] != 24'hD47A01) report::fail($sformatf("ID %h", data));
-    reg_write(REG_ID, 32'h0, 1'b1);
+    check_id(data, "in the register test");
+
+    // Write ID with zeros, ones and its own complement, each of which must end with ERROR and change no field
+    patterns = '{32'h0, 32'hFFFF_FFFF, ~data};
+    foreach (patterns[i]) begin
+      reg_write(REG_ID, patterns[i], 1'b1);
+      reg_read(REG_ID, again);
+      check_id(again, $sformatf("after a write of %h", patterns[i]));
+    end
+    report::info($sformatf("ID %h unchanged by writes of 00000000, ffffffff and %h", data, ~data));
     reg_write(REG_STATUS, 32'h0, 1'b1);
     reg_write(REG_FAULT_INFO, 32'h0, 1'b1);
     reg_write(REG_FAULT_VA_LO, 32'h0, 1'b1);
@@ -3055,6 +3082,7 @@ module datolite_ptw_tb;
         read_status(status);
         if (status[0] || status[1]) report::fail($sformatf("STATUS %h during the core reset", status));
         reg_read(REG_ID, data);
+        check_id(data, "during the core reset");
         reg_write(REG_ARG2, 32'h1234_5678);
         reg_read(REG_ARG2, data);
         if (data != 32'h1234_5678) report::fail("ARG2 lost during the core reset");
@@ -3099,6 +3127,8 @@ module datolite_ptw_tb;
     if (data != 32'd0) report::fail("ARG0 not cleared by hresetn");
     reg_read(REG_ARG3, data);
     if (data != 32'd0) report::fail("ARG3 not cleared by hresetn");
+    reg_read(REG_ID, data);
+    check_id(data, "after hresetn");
     read_status(status);
     if (!status[0] || status[1]) report::fail($sformatf("STATUS %h after hresetn", status));
     wait_idle();
@@ -4070,9 +4100,10 @@ module datolite_ptw_tb;
     reg_read(REG_ID, data);
     walkers = int'(data[7:0]);
     u_memory.walkers = walkers;
-    if (data[31:16] != 16'hD47A || data[15:8] != 8'h01) report::fail($sformatf("ID register %h", data));
-    if (walkers < 6 || walkers > 20) report::fail($sformatf("walker count %0d outside 6 to 20", walkers));
-    report::info($sformatf("ID %h, %0d walkers", data, walkers));
+    if (walkers < 6 || walkers > 20) report::fail($sformatf("ID walker count (7:0) %0d outside 6 to 20", walkers));
+    check_id(data, "after reset");
+    report::info($sformatf("ID %h: part %h, version %0d, metal revision %0d, %0d walkers", data, data[31:16],
+                           data[15:12], data[11:8], data[7:0]));
 
     case (test)
       "workload": test_workload();
