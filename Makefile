@@ -282,17 +282,23 @@ spare-report: $(SPARE_DEF)
 	@python3 flow/spare_report.py --def $(SPARE_DEF) --lef $(SPARE_LEFS) --kinds "$(SPARE_KINDS)" --reach $(SPARE_REACH) \
 		--area-min $(word 1,$(SPARE_AREA_PCT)) --area-max $(word 2,$(SPARE_AREA_PCT)) --picture $(dir $(SPARE_DEF))spares.png
 
-# Spare report on a copy of the layout without the west strip's groups, which it must fail
+# Spare report on spoiled copies of the layout, each of which it must fail: $(1) is the case, $(2) a
+# piece of the failure that the case must give
+define spare_bad_case
+	@mkdir -p $(BUILD)/spare_bad_input/$(1)
+	@sed -f tests/cases/$(1).sed $(SPARE_DEF) > $(BUILD)/spare_bad_input/$(1)/$(DESIGN).def
+	@echo "spare-report-bad-input: $(1)"
+	@if $(MAKE) --no-print-directory spare-report SPARE_DEF=$(BUILD)/spare_bad_input/$(1)/$(DESIGN).def > $(BUILD)/spare_bad_input/$(1)/report.log 2>&1; then \
+		echo "spare-report-bad-input: FAIL, the report passed $(1)"; exit 1; fi
+	@grep "FAIL [a-z]" $(BUILD)/spare_bad_input/$(1)/report.log | head -3
+	@grep -q "$(2)" $(BUILD)/spare_bad_input/$(1)/report.log || \
+		{ echo "spare-report-bad-input: FAIL, $(1) failed for another reason"; exit 1; }
+endef
+
 spare-report-bad-input: $(SPARE_DEF)
-	@mkdir -p $(BUILD)/spare_bad_input
-	@sed -f tests/cases/spares_west_dropped.sed $(SPARE_DEF) > $(BUILD)/spare_bad_input/$(DESIGN).def
-	@echo "spare-report-bad-input: $(SPARE_DEF) with groups 0 to 6 renamed"
-	@if $(MAKE) --no-print-directory spare-report SPARE_DEF=$(BUILD)/spare_bad_input/$(DESIGN).def > $(BUILD)/spare_bad_input/report.log; then \
-		echo "spare-report-bad-input: FAIL, the report passed a layout without the west strip's spares"; exit 1; fi
-	@grep "FAIL" $(BUILD)/spare_bad_input/report.log | head -3
-	@grep -q "over $(SPARE_REACH) um" $(BUILD)/spare_bad_input/report.log || \
-		{ echo "spare-report-bad-input: FAIL, the report failed for another reason"; exit 1; }
-	@echo "spare-report-bad-input: passed, the report failed on the missing spares"
+	$(call spare_bad_case,spares_west_dropped,over $(SPARE_REACH) um)
+	$(call spare_bad_case,spares_revision_partner_dropped,bit 0 lacks its tie or its partner)
+	@echo "spare-report-bad-input: passed, the report failed on each spoiled layout"
 
 clean-layout:
 	rm -rf $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/views

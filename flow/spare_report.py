@@ -47,8 +47,12 @@ units = None
 die = None
 components = []
 component_pattern = re.compile(r"^-\s+(\S+)\s+(\S+)\s.*\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+revision_nets = []
 with open(arguments.def_file) as layout:
     inside = False
+    in_nets = False
+    net_pins = None
+    net_ended = True
     pending = ""
     for line in layout:
         if units is None and line.startswith("UNITS DISTANCE MICRONS"):
@@ -59,7 +63,21 @@ with open(arguments.def_file) as layout:
         elif line.startswith("COMPONENTS"):
             inside = True
         elif line.startswith("END COMPONENTS"):
+            inside = False
+        elif line.startswith("NETS"):
+            in_nets = True
+        elif line.startswith("END NETS"):
             break
+        elif in_nets:
+            # Keep the pins of every net that a metal revision tie or its partner drives
+            if line.lstrip().startswith("- "):
+                net_pins = [] if "u_metal_revision" in line or "spare_revision_" in line else None
+                net_ended = False
+                if net_pins is not None:
+                    revision_nets.append(net_pins)
+            if net_pins is not None and not net_ended:
+                net_pins.extend(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", line.split("+")[0].split(";")[0]))
+            net_ended = net_ended or "+" in line or ";" in line
         elif inside:
             pending += " " + line.strip()
             if pending.rstrip().endswith(";"):
@@ -81,6 +99,9 @@ macros = []
 spare_area = 0.0
 cell_area = 0.0
 hold_ties = 0
+revision_ties = {}
+partners = {}
+flavours = {"all": {}, "without spares": {}}
 for name, master, status, x, y, orient in components:
     if master not in sizes:
         fail(f"no abstract for {master} ({name})")
@@ -97,6 +118,15 @@ for name, master, status, x, y, orient in components:
         continue
     if master.startswith(("FILLER", "TAPCELL", "DECAP")):
         continue
+    flavour = master.rsplit("_", 1)[-1]
+    flavours["all"][flavour] = flavours["all"].get(flavour, 0) + 1
+    if not name.startswith("spare_"):
+        flavours["without spares"][flavour] = flavours["without spares"].get(flavour, 0) + 1
+    bit = re.match(r"u_metal_revision\.g_bit\\?\[(\d)\\?\]\..*u_tie$", name)
+    if bit:
+        revision_ties[int(bit.group(1))] = (name, master, status, centre)
+    if name.startswith("spare_revision_"):
+        partners[int(name.rsplit("_", 1)[-1])] = (name, master, status, centre)
     if name.startswith("spare_"):
         spare_area += area
         if status != "FIXED":
@@ -122,6 +152,34 @@ print(f"spare_report: {spare_count} spares ({len(revision_partners)} revision pa
       f"{spare_area:.1f} um2, {share:.2f}% of the {cell_area:.1f} um2 of the other standard cells")
 if not arguments.area_min <= share <= arguments.area_max:
     fail(f"spare area {share:.2f}% outside {arguments.area_min} to {arguments.area_max}%")
+
+# Report the SLVT share with and without the spares and their ties
+for group, counts in flavours.items():
+    total = sum(counts.values())
+    print(f"spare_report: SLVT {100.0 * counts.get('SL', 0) / total:.2f}% of {total} cells, {group}")
+
+# Check that each metal revision bit has a tie of its own, fixed, with a tie of the other value beside it
+for bit in range(4):
+    if bit not in revision_ties or bit not in partners:
+        fail(f"metal revision bit {bit} lacks its tie or its partner")
+        continue
+    tie_name, tie_master, tie_status, tie_centre = revision_ties[bit]
+    partner_name, partner_master, partner_status, partner_centre = partners[bit]
+    pair = {tie_name.replace("\\", ""), partner_name}
+    nets = [pins for pins in revision_nets if sum(instance.replace("\\", "") in pair for instance, pin in pins) >= 1]
+    gap = abs(tie_centre[0] - partner_centre[0]) + abs(tie_centre[1] - partner_centre[1])
+    values = {tie_master[:5], partner_master[:5]}
+    loads = [len(pins) - 1 for pins in nets]
+    print(f"spare_report: metal revision bit {bit} on {tie_master}, partner {partner_master} {gap:.2f} um away, "
+          f"loads of the nets they drive {loads}")
+    if len(nets) != 1 or loads[0] < 1 or sum(instance.replace("\\", "") in pair for instance, pin in nets[0]) != 1:
+        fail(f"metal revision bit {bit}: not exactly one of its tie and partner drives a net with loads")
+    if values != {"TIEHI", "TIELO"}:
+        fail(f"metal revision bit {bit}: tie and partner are not of opposite values")
+    if gap > 1.0:
+        fail(f"metal revision bit {bit}: partner {gap:.2f} um from the tie")
+    if tie_status != "FIXED" or partner_status != "FIXED":
+        fail(f"metal revision bit {bit}: tie or partner not fixed")
 
 # Measure from every standard cell to the nearest spare of each kind
 for kind in kinds:
