@@ -781,9 +781,9 @@ Spares come in groups, and every group holds every kind below. The cells are reg
      - 22
      - 0.962
 
-A group thus holds 24 spares and 22 hold ties in 3.65 um2. Groups are placed on a 30 um grid over the core, each at the point of the rows nearest to its grid point. A point of a 30 um square lies at most 21.2 um from its centre, but a grid point that falls on a macro moves its group to the nearest row, so groups are then added at the point of the rows farthest from any group until no point of the rows is more than 20 um from a group's centre. The cells of a group take the free sites nearest to its centre, within eight rows of it, which spreads a group over about 2 um up and down and 3 um along the rows. No standard cell is therefore more than about 25 um from a spare of each kind. Every region of rows holds groups: the west strip, the lookup and walk-cache channels, the band above the columns and the strip between the host-cache macros.
+A group thus holds 24 spares and 22 hold ties in 3.65 um2. Groups start on a grid of seven by seven points over the 198.72 um core, 28.39 um apart, which is the fewest points that keep them within 30 um of each other. Each group goes to the point of the rows nearest to its grid point within the grid point's own square, so a grid point over a macro moves its group to the rows beside that macro. A point of the rows can then lie more than 20 um from every group, where a square is mostly macro or at the corners of the core, so groups are added at the point of the rows farthest from any group until none is more than 20 um from a group's centre. The cells of a group take the free sites nearest to its centre, within eight rows of it, which spreads a group over about 2 um up and down and 3 um along the rows. No standard cell is therefore more than about 25 um in a straight line from a spare of each kind, which is about 30 um along the axes that wires follow. Every region of rows holds groups: the west strip, the lookup and walk-cache channels, the band above the columns and the strip between the host-cache macros.
 
-On the 198.72 um core the grid gives 49 groups and the farthest-point step two more, 51 groups with 1,224 spares and 1,122 hold ties, 186 um2 with the revision ties' partners. That is 1.6% of the synthesized standard-cell area (11,838 um2) and about 1.3% of the cell area after placement and repair. The spare report gives the figures of the placed layout.
+On the release 1.1 netlist (79,911 cells of 11,838 um2) the grid gives 49 groups and the farthest-point step two more, 51 groups with 1,224 spares and 1,122 hold ties, 186 um2 with the revision ties' partners. That is 1.6% of the synthesized standard-cell area and 1.27% of the other standard cells of the final layout. The spares raise the starting utilization from 61.3% to 61.8%. They are regular-threshold cells, so they lower the SLVT share that the floorplan check judges by about a tenth of a point, and the spare report gives the share with and without them. ``make spare-report`` gives the count, the area and the farthest standard cell from a spare of each kind, and fails when a cell lies over 25 um from a kind or the area leaves 1 to 2%.
 
 Holding spares inert
 ~~~~~~~~~~~~~~~~~~~~
@@ -795,12 +795,12 @@ Names follow ``spare_gNN_KIND_I`` for a spare, with ``_hold`` appended for its t
 Metal revision
 ~~~~~~~~~~~~~~
 
-``ID[11:8]`` holds the metal revision and ``ID[15:12]`` the version, which stays 1. Each revision bit is driven by its own tie cell in the revision wrapper (``u_metal_revision``), chosen by the top's ``METAL_REVISION`` parameter. Synthesis keeps the wrapper as a module of its own, so no constant passes its port and the register read logic keeps a real input for each bit. The floorplan stage places the four ties side by side near the ``ahb_rdata`` pins, each with a tie cell of the other value (``spare_revision_B``) beside it, so that setting a bit to the other value moves the loads of its net from one tie to its neighbour. That is a change of wires only. Release 1.0 read ``0x01`` in ``ID[15:8]`` and has no revision field, and release 1.1 reads metal revision 0.
+``ID[11:8]`` holds the metal revision and ``ID[15:12]`` the version, which stays 1. Each revision bit is driven by its own tie cell in the revision wrapper (``u_metal_revision``), chosen by the top's ``METAL_REVISION`` parameter. Synthesis keeps the wrapper as a module of its own, so no constant passes its port and the register read logic keeps a real input for each bit. Each bit is a tie cell instance of its own in the wrapper, so no two bits can share a tie. The floorplan stage places the four ties side by side near the ``ahb_rdata`` pins, ``LOCKED`` and marked do-not-touch, each with a tie cell of the other value (``spare_revision_B``) beside it, so that setting a bit to the other value moves the loads of its net from one tie to its neighbour. The spare report fails unless each bit has its tie and partner of opposite values within 1 um, both fixed, and exactly one of the two drives the read logic. That is a change of wires only. Release 1.0 read ``0x01`` in ``ID[15:8]`` and has no revision field, and release 1.1 reads metal revision 0. The interface gives the values of ``ID[15:8]`` by release.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A metal-only change is a short script of rewiring commands, applied by a stage of its own to the final routed database of a release. It may connect and disconnect pins and take the free spare of a kind nearest to a given cell, and it stops with an error on any change that would add, remove, move or resize a cell. The stage removes the wires of each net whose pins changed, routes those nets again, runs the router's rule check, fills and writes the GDS, its own database and netlist. A change that needs a kind which no spare provides, or a spare farther away than the nearest group, is a new base. Equivalence is judged against the RTL synthesized with the change, and sign-off compares the layout with the release database, which keeps the base layers, the pins, the outline and the supply layers M8 and M9 with their vias.
+A metal-only change is a short script of rewiring commands, applied by a stage of its own to the final routed database of a release. It may connect and disconnect pins and take the free spare of a kind nearest to a given cell, and it stops with an error on any change that would add, remove, move or resize a cell. The stage removes the wires of each net whose pins changed, routes those nets again, runs the router's rule check, fills and writes the GDS, its own database and netlist. The stage takes the nearest free spare of a kind from whichever group holds one, so a change that needs more of a kind than the nearest group holds takes the next group's. A change that needs a kind which no spare provides, a new or resized cell, or gates whose timing misses on the nearest free spares, is a new base, and a new base raises the version in ``ID[15:12]``. A spare flop that a change uses stays out of the scan chains, so scan does not test it. Equivalence is judged against the RTL synthesized with the change, and sign-off compares the layout with the release database, which keeps the base layers, the pins, the outline and the supply layers M8 and M9 with their vias.
 
 Power grid
 ----------
