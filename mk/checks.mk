@@ -20,7 +20,7 @@ endif
 
 include tools/checks.mk
 
-.PHONY: equiv equiv-layout scan-sim xcheck mbist-netlist-sim slvt-check check-floorplan-bad-input views-bad-input views-sdc-bad-input ir-report-bad-input eco-bad-input
+.PHONY: equiv equiv-layout scan-sim scan-sim-bad-input xcheck mbist-netlist-sim slvt-check check-floorplan-bad-input views-bad-input views-sdc-bad-input ir-report-bad-input eco-bad-input
 .PHONY: bench-assert bench-assert-run bench-assert-bad-input bench-bad-input
 
 # Equivalence of the synthesized netlist and of the last layout netlist with the RTL
@@ -36,14 +36,37 @@ equiv-layout: $(LAYOUT_PREREQUISITE)
 $(CHECKS)/cells/cells.f: tests/cell_models.tcl
 	@tclsh tests/cell_models.tcl $(PLATFORM_DIR)/verilog/stdcell $(@D)
 
-# Scan shift through every chain of the last layout netlist
+# Scan shift through every chain of the last layout netlist, with every spare flop off the chains
+SCAN_DIR ?= $(CHECKS)/scan
 scan-sim: $(LAYOUT_PREREQUISITE) $(CHECKS)/cells/cells.f
-	@mkdir -p $(CHECKS)/scan
+	@mkdir -p $(SCAN_DIR)
 	@echo "scan-sim: chains of $(LAYOUT_NETLIST)"
-	@tclsh tests/scan_chains.tcl $(LAYOUT_NETLIST) $(CHECKS)/scan/chains.f
+	@tclsh tests/scan_chains.tcl $(LAYOUT_NETLIST) $(SCAN_DIR)/chains.f
 	@{ cat $(CHECKS)/cells/cells.f; printf '%s\n' $(MACRO_MODELS) $(LAYOUT_NETLIST) tests/scan_shift_tb.sv; \
-	   cat $(CHECKS)/scan/chains.f; } > $(CHECKS)/scan/files.f
-	@$(call run_simulation,$(CHECKS)/scan/files.f,scan_shift_tb,$(CHECKS)/scan/simulation.log,)
+	   cat $(SCAN_DIR)/chains.f; } > $(SCAN_DIR)/files.f
+	@$(call run_simulation,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/simulation.log,)
+
+# Scan shift on a copy of the last layout netlist with one spare flop stitched into a chain and clocked
+# like the flop before it, which it must fail on that spare alone
+SCAN_BAD_INPUT := $(BUILD)/scan_bad_input
+scan-sim-bad-input: $(LAYOUT_PREREQUISITE) $(CHECKS)/cells/cells.f
+	@rm -rf $(SCAN_BAD_INPUT)
+	@mkdir -p $(SCAN_BAD_INPUT)
+	@echo "scan-sim-bad-input: $(LAYOUT_NETLIST) with a spare flop in a chain"
+	@awk -f tests/cases/scan_spare_on_chain.awk $(LAYOUT_NETLIST) $(LAYOUT_NETLIST) > $(SCAN_BAD_INPUT)/$(DESIGN).v \
+		2> $(SCAN_BAD_INPUT)/edit.log || { cat $(SCAN_BAD_INPUT)/edit.log; exit 1; }
+	@sed 's/^/scan-sim-bad-input: /' $(SCAN_BAD_INPUT)/edit.log
+	@if $(MAKE) --no-print-directory scan-sim LAYOUT_NETLIST=$(SCAN_BAD_INPUT)/$(DESIGN).v SCAN_DIR=$(SCAN_BAD_INPUT)/scan \
+		> $(SCAN_BAD_INPUT)/scan_sim.log 2>&1; then \
+		echo "scan-sim-bad-input: FAIL, scan-sim passed a spare flop in a chain"; exit 1; fi
+	@grep -h "^scan chains: spare\|^scan chains: [0-9]* faults" $(SCAN_BAD_INPUT)/scan_sim.log
+	@grep -q "^scan chains: spare flop spare_[^ ]* stands in chain" $(SCAN_BAD_INPUT)/scan_sim.log || \
+		{ echo "scan-sim-bad-input: FAIL, scan-sim failed, but not on the spare flop in a chain"; exit 1; }
+	@grep -q "^scan chains: spare flop spare_[^ ]* has its clock pin on" $(SCAN_BAD_INPUT)/scan_sim.log || \
+		{ echo "scan-sim-bad-input: FAIL, scan-sim did not fail on the spare flop's clock pin"; exit 1; }
+	@if grep -q "^scan chains: .*\(breaks after\|comes back to\|mixes the clocks\|ends at scan_out\|scan flops are in no chain\)" \
+		$(SCAN_BAD_INPUT)/scan_sim.log; then echo "scan-sim-bad-input: FAIL, the copy also broke a chain"; exit 1; fi
+	@echo "scan-sim-bad-input: passed, scan-sim failed on the spare flop in a chain and on its clock pin alone"
 
 # Unknown control outputs after each reset, in the RTL and in the synthesized netlist
 xcheck: $(SYNTH_NETLIST) $(CHECKS)/cells/cells.f

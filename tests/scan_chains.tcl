@@ -18,6 +18,7 @@ proc net_name {word} {
 }
 
 set flops {}
+set spare_flops {}
 set drivers [dict create]
 set loads [dict create]
 set scan_in_width 0
@@ -59,10 +60,14 @@ foreach statement [split $text ";"] {
         }
     }
     if {[string match SDFH* $master]} {
-        lappend flops $name
+        if {[string match spare_* $name]} {
+            lappend spare_flops $name
+        } else {
+            lappend flops $name
+        }
     }
 }
-puts "scan chains: read $cells cells, [llength $flops] scan flops, $scan_in_width chains"
+puts "scan chains: read $cells cells, [llength $flops] scan flops and [llength $spare_flops] spare flops, $scan_in_width chains"
 if {$scan_in_width == 0 || [llength $flops] == 0} {
     puts stderr "scan chains: no scan port or no scan flop in $netlist_file"
     exit 1
@@ -191,11 +196,61 @@ for {set chain 0} {$chain < $scan_in_width} {incr chain} {
 }
 
 # Every scan flop stands in one chain
-set outside [expr {[llength $flops] - [dict size $visited]}]
+set outside 0
+foreach flop $flops {
+    if {![dict exists $visited $flop]} {
+        incr outside
+    }
+}
 if {$outside != 0} {
     puts "scan chains: $outside scan flops are in no chain"
     incr failures
 }
+
+# Keep every spare flop off the chains, with its clock pin on its own tie net
+# The floorplan stage ties each spare flop's inputs to a net named after it with _low appended.
+set spare_faults 0
+if {[llength $spare_flops] == 0} {
+    puts "scan chains: no spare flop (spare_*) in $netlist_file"
+    incr spare_faults
+}
+foreach spare $spare_flops {
+    if {[dict exists $visited $spare]} {
+        puts "scan chains: spare flop $spare stands in chain [dict get $visited $spare]"
+        incr spare_faults
+    }
+    if {[dict exists $cell_pins $spare QN]} {
+        set ends [chain_ends [dict get $cell_pins $spare QN]]
+        if {[llength $ends]} {
+            puts "scan chains: spare flop $spare passes a chain on to [llength $ends] scan inputs or scan outputs"
+            incr spare_faults
+        }
+    }
+    set tie_net "${spare}_low"
+    if {![dict exists $cell_pins $spare CLK]} {
+        puts "scan chains: spare flop $spare has no net on its clock pin"
+        incr spare_faults
+        continue
+    }
+    set clock_net [dict get $cell_pins $spare CLK]
+    set driver_master ""
+    if {[dict exists $drivers $clock_net]} {
+        set driver_master [dict get $cell_master [lindex [dict get $drivers $clock_net] 0]]
+    }
+    if {$clock_net ne $tie_net || ![string match TIELO* $driver_master]} {
+        set source [clock_port $clock_net]
+        set driven_by [expr {$driver_master eq "" ? "no cell" : $driver_master}]
+        if {$source ne ""} {
+            append driven_by ", from $source"
+        }
+        puts "scan chains: spare flop $spare has its clock pin on $clock_net ($driven_by), not on its tie net $tie_net"
+        incr spare_faults
+    }
+}
+if {$spare_faults == 0} {
+    puts "scan chains: [llength $spare_flops] spare flops stand in no chain, each clock pin tied low on its own net"
+}
+incr failures $spare_faults
 if {$failures} {
     puts "scan chains: $failures faults"
     exit 1
