@@ -3,7 +3,7 @@ Design review of datolite_ptw
 
 The plan of datolite_ptw was checked against its requirements by working concrete cases through it step by step, with its budgets recomputed. Each row below gives a failing case that the check showed, its severity, the fix now in the Specification of datolite_ptw (or the reason for none), and the testbench run or check that covers it. A testbench run is named by its plusargs. Every bench run named here passes in the sign-off command's bench check at 9 walkers. Figures name the run that gave them.
 
-Rows DR-15 to DR-19 come from a second pass over the fixed plan. Rows DR-20 to DR-28 come from a review of the split at the head (DR-19) made apart from its design, and DR-29 from the testbench written for that change.
+Rows DR-15 to DR-19 come from a second pass over the fixed plan. Rows DR-20 to DR-28 come from a review of the split at the head (DR-19) made apart from its design, and DR-29 from the testbench written for that change. Rows DR-30 to DR-38 come from a review of the plan's section on spare cells and the metal revision, made apart from its design, before the release 1.1 layout was signed off.
 
 .. list-table::
    :header-rows: 0
@@ -169,3 +169,48 @@ Rows DR-15 to DR-19 come from a second pass over the fixed plan. Rows DR-20 to D
      - none
      - The texts now say that a run follows the answer of its own probe. A 4 KB cut is always correct, and it costs spans only.
      - ``+test=invalidation``, with a refill and, on every stream, a run probed after it that must be cut at 2 MB.
+   * - DR-30
+     - The plan placed groups on a 30 um grid, whose squares leave points of the rows 21.2 um from every grid point, so its farthest-point step would add many more than the two groups it stated, with about 2.2% of the cell area in spares.
+     - medium
+     - The grid is seven by seven points, 28.39 um apart, and the plan states the figures of the release 1.1 floorplan: 49 grid groups and 2 added, 1.27% of the other standard cells, with the reach given in a straight line and along the axes.
+     - ``make spare-report`` on the release 1.1 layout: 51 groups, farthest cell 19.5 to 20.8 um in a straight line (27.5 to 29.4 um along the axes) from each kind.
+   * - DR-31
+     - A change that needs three flops, or a mux where an earlier revision used both of the nearest group's, was a new base, because the plan allowed spares from the nearest group only.
+     - medium
+     - The stage takes the nearest free spare of a kind from any group, and sign-off of the changed layout judges its timing.
+     - The metal-only change stage's spare command, which skips used spares (runs/metal_eco.rst).
+   * - DR-32
+     - The metal-only stage checked only the router's rules, so a change that loads a clock leaf or a slow path could leave negative hold or setup slack unseen until later.
+     - high
+     - The stage times every mode at SS and FF on extracted wires and fails on negative slack, and the change has a sign-off configuration of its own with the block's limits, whose slack, electrical and frozen checks run on the changed layout.
+     - ``make metal-eco`` and the run ``signoff_metal_eco`` (runs/metal_eco.rst).
+   * - DR-33
+     - A do-not-touch spare or hold net cannot be rewired (the layout database refuses the connection), so every change, the revision change too, would stop at its first connection.
+     - medium
+     - The stage clears the mark only on the spares and nets that the change rewires, and marks them again.
+     - ``make metal-eco``, which takes revision bit 0 to 1 through ``spare_revision_0``.
+   * - DR-34
+     - Nothing held each revision bit to a tie of its own or kept a revision tie beside its partner, so a shared tie or a moved tie would turn a one-bit change into a wrong value or a longer wire.
+     - medium
+     - Each bit is its own tie instance in the wrapper, the ties are placed ``LOCKED`` and marked, and the spare report fails unless each bit has a fixed tie and partner of opposite values within 1 um and exactly one of them drives the read logic.
+     - ``make spare-report`` and ``make spare-report-bad-input``, whose second case drops the partner of bit 0.
+   * - DR-35
+     - The interface gave the fields of ``ID`` but no rule to tell release 1.0 (``0x01`` in 15:8) from a release 1.1 layout, and software reading 11:8 alone would take release 1.0 for metal revision 1.
+     - medium
+     - The interface gives ``ID[15:8]`` by release and the rule that 11:8 is a revision only when 15:12 is not 0. A new base raises the version.
+     - The testbench checks every field of ``ID`` in the register and reset runs (``+test=faults``, ``+test=resets``) and after writes to it, and reads revision 1 on the metal-only trial.
+   * - DR-36
+     - Groups whose grid point falls on a macro move to the rows at the macro's halo, some beside pin faces of the lookup and walk-cache channels, where the plan keeps room for hold buffers and pin escapes.
+     - medium
+     - None in release 1.1. The layout routed with no overflow and no router violation, and hold and setup are met at sign-off, so the sites taken did not block the channels (runs/release_1_1.rst).
+     - The release 1.1 layout and its sign-off run ``signoff_record``.
+   * - DR-37
+     - A spare flop that a change uses stays out of the scan chains, so scan does not test the new register, and its name does not match the register of the changed RTL.
+     - medium
+     - None in the base. The plan and the integration notes state the loss of scan coverage, and the sign-off command's equivalence matches renamed registers.
+     - Not covered: the metal-only trial uses no spare flop.
+   * - DR-38
+     - 2,350 regular-threshold spares and ties lower the SLVT share that the floorplan check judges, so a netlist over 25% could read under it.
+     - medium
+     - The spare report gives the share with and without the spares (4.87% and 4.99% on release 1.1), far under 25%.
+     - ``make spare-report``.
