@@ -239,10 +239,17 @@ foreach spare $spare_flops {
     }
     if {$clock_net ne $tie_net || ![string match TIELO* $driver_master]} {
         set source [clock_port $clock_net]
-        set driven_by [expr {$driver_master eq "" ? "no cell" : $driver_master}]
-        if {$source ne ""} {
-            append driven_by ", from $source"
+        set driven_by {}
+        if {$driver_master ne ""} {
+            lappend driven_by $driver_master
         }
+        if {$source ne ""} {
+            lappend driven_by "from $source"
+        }
+        if {$driven_by eq ""} {
+            lappend driven_by undriven
+        }
+        set driven_by [join $driven_by ", "]
         puts "scan chains: spare flop $spare has its clock pin on $clock_net ($driven_by), not on its tie net $tie_net"
         incr spare_faults
     }
