@@ -3,8 +3,68 @@ Surviving mutants
 
 This record gives the survivors of the mutant check of the sign-off command and how each was judged, so that
 they need not be worked out again at the next run, where the check reports them as survivors once more. The
-first part covers the RTL that splits a span cut at 2 MB into 4 KB pieces at the queue head. The second part is
-the earlier record of the default draw on the RTL before the split.
+first part covers the metal revision field of release 1.1. The parts after it cover the RTL that splits a span
+cut at 2 MB into 4 KB pieces at the queue head, and the earlier record of the default draw on the RTL before the
+split.
+
+Draw on the RTL with the metal revision
+---------------------------------------
+
+Release 1.1 adds the revision wrapper ``ptw_metal_revision`` and moves the version in ``ID`` from 15:8 to
+15:12, with the metal revision in 11:8. The bench now checks each field of ``ID`` after reset, during the core
+reset and after ``hresetn``, and checks that writes of zeros, ones and the complement of ``ID`` end with ERROR
+and leave every field as it was. The bench command of ``make bench``, run with ``-j 4``, passed all twelve runs
+with ``rtl_simulation_s`` at 12.8 s, and ``make bench-assert`` passed 12 of 12 runs in 36 s. The default draw then
+ran once on commit ``8aeb485``, which holds those checks:
+
+.. code-block:: text
+
+   signoff run signoff/datolite_ptw.toml --only mutants -j 4 --out build/signoff_mutants
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 790 s
+   pass all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   pass control: 90 % (at least 70), 18 of 20 caught (5 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Default draw
+     - Before the revision field (``7fbe49d``)
+     - With the revision field (``8aeb485``)
+   * - all modules
+     - 29 of 30 (96.7%), survivor 10, one set aside
+     - 29 of 30 (96.7%), survivor 10, one set aside
+   * - control logic
+     - 18 of 20 (90%), survivors 105, 108, 5 proved equivalent
+     - 18 of 20 (90%), survivors 105, 108, 5 proved equivalent
+   * - time
+     - 1405 s with ``-j 2``
+     - 790 s with ``-j 4``
+
+The draw is the same 56 mutants as before, with the lines of ``ptw_regs.sv`` one further down. Mutant 21 hung
+before and is now caught by a failing run, and both count as caught. The survivors are mutants 10, 105 and 108,
+which this record argues to change no output of the block (Mutant 10, Mutant 105 and Mutant 108 of the default
+draw below). No mutant of this draw lies in ``ptw_metal_revision`` or in the read of ``ID``, so no survivor
+called for a new test there.
+
+The draw therefore says nothing about the new field. The bench cases were tried on hand copies of the RTL
+outside the repository instead, with the ``resets`` run in the four-state simulator. The RTL of release 1.0
+failed on the version and the revision, and a copy built with ``METAL_REVISION`` at 1 failed on the revision
+alone:
+
+.. code-block:: text
+
+   release 1.0:       resets: BENCH ERROR ID version (15:12) 0 after reset, expected 1
+                      resets: BENCH ERROR ID metal revision (11:8) 1 after reset, expected 0
+   METAL_REVISION 1:  resets: BENCH ERROR ID metal revision (11:8) 1 after reset, expected 0
+                      resets: BENCH ERROR ID metal revision (11:8) 1 during the core reset, expected 0
+                      resets: BENCH ERROR ID metal revision (11:8) 1 after hresetn, expected 0
+
+The revision bits are 0 in release 1.1, so a revision bit stuck at 0 changes no output, and the check would
+prove it equivalent. Such a mutant becomes visible only in a revision that sets the bit. The seed 2 and seed 3
+draws were not run on this RTL.
 
 Draws on the split RTL
 ----------------------

@@ -75,7 +75,8 @@ Other targets:
 | `make ir-report`, `make ir-report-bad-input` | static drop of each rail at 1.25 times peak with the bump map used, in `build/ir/`, and the same report on a map of one bump a rail, which must fail |
 | `make readme-picture` | `doc/layout.png` from the final layout's picture, reduced with ImageMagick |
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized and the last layout netlist with the RTL |
-| `make scan-sim`, `make xcheck`, `make mbist-netlist-sim` | scan shift through every chain, no unknown control output after reset (four-state), and MBIST over the TAP on the layout netlist |
+| `make scan-sim`, `make xcheck`, `make mbist-netlist-sim` | scan shift through every chain with the spare flops off the chains, no unknown control output after reset (four-state), and MBIST over the TAP on the layout netlist |
+| `make scan-sim-bad-input` | scan shift on a copy of the layout netlist with a spare flop stitched into a chain, which must fail on that flop (runs/scan_shift.rst) |
 | `make check-floorplan`, `make check-floorplan-bad-input` | utilization, the fixed outline and the outline goal, pin sides, macro legality and orientation, taps, grid, routing layers, SLVT share and scan chains, and that check with settings whose core is not the layout's, which it must fail |
 | `make bench` | the testbench on the RTL, as the sign-off command runs it |
 | `make bench-assert`, `make bench-assert-bad-input` | every testbench run in the four-state simulator with the RTL's assertions active, which the sign-off command's bench run leaves out (runs/bench_assert.rst), and the same on a copy of the RTL whose queue write is one cycle late, which must fail |
