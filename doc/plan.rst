@@ -783,7 +783,7 @@ Spares come in groups, and every group holds every kind below. The cells are reg
 
 A group thus holds 24 spares and 22 hold ties in 3.65 um2. Groups start on a grid of seven by seven points over the 198.72 um core, 28.39 um apart, which is the fewest points that keep them within 30 um of each other. Each group goes to the point of the rows nearest to its grid point within the grid point's own square, so a grid point over a macro moves its group to the rows beside that macro. A point of the rows can then lie more than 20 um from every group, where a square is mostly macro or at the corners of the core, so groups are added at the point of the rows farthest from any group until none is more than 20 um from a group's centre. The cells of a group take the free sites nearest to its centre, within eight rows of it, which spreads a group over about 2 um up and down and 3 um along the rows. No standard cell is therefore more than about 25 um in a straight line from a spare of each kind, which is about 30 um along the axes that wires follow. Every region of rows holds groups: the west strip, the lookup and walk-cache channels, the band above the columns and the strip between the host-cache macros.
 
-On the release 1.1 netlist (79,911 cells of 11,838 um2) the grid gives 49 groups and the farthest-point step two more, 51 groups with 1,224 spares and 1,122 hold ties, 186 um2 with the revision ties' partners. That is 1.6% of the synthesized standard-cell area and 1.27% of the other standard cells of the final layout. The spares raise the starting utilization from 61.3% to 61.8%. They are regular-threshold cells, so they lower the SLVT share that the floorplan check judges by about a tenth of a point, and the spare report gives the share with and without them. ``make spare-report`` gives the count, the area and the farthest standard cell from a spare of each kind, and fails when a cell lies over 25 um from a kind or the area leaves 1 to 2%.
+On the release 1.1 netlist (79,911 cells of 11,838 um2) the grid gives 49 groups and the farthest-point step two more, 51 groups with 1,224 spares and 1,122 hold ties, 186 um2 with the revision ties' partners. That is 1.6% of the synthesized standard-cell area and 1.27% of the other standard cells of the final layout. The spares raise the starting utilization of the netlist from 61.7% to 62.2%. They are regular-threshold cells, so they lower the SLVT share that the floorplan check judges by about a tenth of a point, and the spare report gives the share with and without them. ``make spare-report`` gives the count, the area and the farthest standard cell from a spare of each kind, and fails when a cell lies over 25 um from a kind or the area leaves 1 to 2%.
 
 Holding spares inert
 ~~~~~~~~~~~~~~~~~~~~

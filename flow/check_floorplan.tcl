@@ -496,12 +496,23 @@ dict for {name chain} $chained {
 }
 verdict scan_followers [expr {![llength $strays]}] "[llength $strays] flops not followed by the flop they feed: [lrange $strays 0 4]"
 
-# Every flop of clk and hclk is a scan flop in a chain, but the reset synchronizers and the TAP
+# Every flop of clk and hclk is a scan flop in a chain, but the reset synchronizers and the TAP,
+# and no spare flop is in one
 set plain {}
 set loose {}
+set spare_flops 0
 foreach cell $cells {
     set master [[$cell getMaster] getName]
     set name [$cell getName]
+    if {[string match spare_* $name]} {
+        if {[string match SDFH* $master]} {
+            incr spare_flops
+            if {[dict exists $chained $name]} {
+                lappend plain "$name spare in a chain"
+            }
+        }
+        continue
+    }
     if {[string match SDFH* $master]} {
         if {![dict exists $chained $name]} {
             lappend loose $name
@@ -515,7 +526,7 @@ foreach cell $cells {
     }
 }
 verdict scan_coverage [expr {![llength $plain] && ![llength $loose]}] \
-    "[dict size $chained] flops in chains; plain: [lrange $plain 0 4]; outside chains: [lrange $loose 0 4]"
+    "[dict size $chained] flops in chains, $spare_flops spare flops out of them; plain: [lrange $plain 0 4]; outside chains: [lrange $loose 0 4]"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]
