@@ -1,6 +1,43 @@
 Whole sign-off on the routed layout
 ===================================
 
+Release 1.1
+-----------
+
+Run ``signoff_record`` of release 1.1 was ``signoff run signoff/datolite_ptw.toml --record --out
+build/signoff/datolite_ptw`` on the layout built from commit ``f980078`` (spares and the metal
+revision ties in the base layers, runs/release_1_1.rst), in the working build folder. Later commits
+changed no input of any layout stage, which the stage sums confirm. It took 108 minutes, 64 of them
+in the clocks, constraint, exception and sdc checks after the others had ended, while seven DRC
+draws and for a while a second sign-off run shared the machine. An earlier start of the same run was killed by
+the kernel when memory ran out under three DRC draws and another sign-off run, and left no result.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 81 s
+           note: the design has 79676 of the 160000 cells planned
+   PASS  bench        17 of 17 items passed, 189 s
+   PASS  equiv        6 of 6 items passed, 393 s
+   PASS  lvs          7 of 7 items passed, 1079 s
+   PASS  drc          3 of 3 items passed, 2020 s
+           note: the deck ran on 89 of the die's 441 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 2136 s
+           all 96.667 % (at least 85), 29 of 30 caught; control 85 % (at least 70), 17 of 20 caught
+   PASS  slack        63 of 63 items passed, 2160 s
+           setup/func/SS 0.020818 ns (at least 0)
+           hold/func/FF 0.010719 ns (at least 0)
+   PASS  ir           2 of 2 items passed, 2576 s
+           drop/VDD 1.491 % (at most 2.4), 9.39 mV at u_queue.u_low.u_macro (6.34, 84.768)
+           drop/VSS 1.8871 % (at most 2.4), 11.9 mV at u_hpsc.gen_direct.u_data.u_macro (192.52, 189.696)
+   PASS  clocks       33 of 33 items passed, 6484 s
+           slew/func/TT 41.862 ps (at most 60)
+   figures: synth_cells=79891 cell_area_um2=14833 power_mw=97.752 setup_slack_ns=0.020818 hold_slack_ns=0.010719
+   SIGNOFF PASS datolite_ptw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lock passed, and ``signoff/pending`` was empty. The record check is not applicable under
+``--record``, which wrote the 19 figures of runs/signoff.csv from this run. The structure and
+equivalence checks needed no entry for the spares.
+
 Release 1.0
 -----------
 
