@@ -1,7 +1,10 @@
 # Count of the DRC windows that sign-off draws cover
 # Each argument is a run folder of the sign-off command's DRC check. Every drawn window file is placed
-# on the die's 21 by 21 grid by the median centre of its shapes, so the count is an estimate.
+# on the die's 21 by 21 grid by the median centre of its shapes, so the count is an estimate. With a
+# DEF and the macros' abstracts, the windows never drawn are split into those wholly over macros and the rest.
+import argparse
 import glob
+import re
 import statistics
 import sys
 
@@ -34,8 +37,56 @@ def window_of(path):
     return int(statistics.median(xs) // STEP_UM), int(statistics.median(ys) // STEP_UM)
 
 
+def macro_boxes(def_path, lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        master = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                elif master and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[master] = (float(words[1]), float(words[3]))
+    boxes = []
+    units = None
+    with open(def_path) as layout:
+        for line in layout:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = re.match(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
+            if match and match.group(2) in sizes:
+                width, height = sizes[match.group(2)]
+                if match.group(5) in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                left, bottom = float(match.group(3)) / units, float(match.group(4)) / units
+                boxes.append((left, bottom, left + width, bottom + height))
+            if line.startswith("END COMPONENTS"):
+                break
+    if not boxes:
+        sys.exit(f"drc_window_count: FAIL, no macro found in {def_path}")
+    return boxes
+
+
+def over_macros(column, row, boxes):
+    # Sample the window on a fine grid; every point must lie in some macro
+    for i in range(11):
+        for j in range(11):
+            x = (column + i / 10) * STEP_UM
+            y = (row + j / 10) * STEP_UM
+            if not any(left <= x <= right and bottom <= y <= top for left, bottom, right, top in boxes):
+                return False
+    return True
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("folders", nargs="+")
+parser.add_argument("--def", dest="def_file")
+parser.add_argument("--lef", nargs="*", default=[])
+arguments = parser.parse_args()
+
 covered = set()
-for folder in sys.argv[1:]:
+for folder in arguments.folders:
     files = sorted(glob.glob(f"{folder}/drc/window*.gds"))
     if not files:
         sys.exit(f"drc_window_count: FAIL, no window files in {folder}/drc")
@@ -44,3 +95,8 @@ for folder in sys.argv[1:]:
     print(f"drc_window_count: {folder}: {len(files)} files, {len(windows)} windows, {len(covered)} in all so far",
           flush=True)
 print(f"drc_window_count: {len(covered)} of {GRID * GRID} windows")
+if arguments.def_file:
+    boxes = macro_boxes(arguments.def_file, arguments.lef)
+    missed = [(column, row) for column in range(GRID) for row in range(GRID) if (column, row) not in covered]
+    hidden = [window for window in missed if over_macros(*window, boxes)]
+    print(f"drc_window_count: {len(missed)} windows never drawn, {len(hidden)} of them wholly over the {len(boxes)} macros")
