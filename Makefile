@@ -306,3 +306,4 @@ clean-layout:
 
 include mk/checks.mk
 include mk/ci.mk
+include mk/metal_eco.mk

@@ -60,6 +60,13 @@ proc net_pins {} {
     return $pins
 }
 
+# Read extracted wires into every scene
+proc read_parasitics {spef} {
+    foreach scene [sta::scenes] {
+        read_spef -corner [$scene name] $spef
+    }
+}
+
 # Read the released database
 # Only the final database of a release holds fill, so a database without it is an earlier stage.
 read_db $::env(RELEASE_DB)
@@ -85,7 +92,7 @@ set pins_before [net_pins]
 global_route -start_incremental
 puts "metal_eco: change $change"
 if {[catch {source $change} message]} {
-    eco_fail $message
+    eco_fail [regsub {^metal_eco: } $message {}]
 }
 
 # Refuse any change of a cell
@@ -200,12 +207,14 @@ if {[llength $changes]} {
 puts "metal_eco: every cell as in the release, [llength [$block getInsts]] cells"
 
 # Time every mode at SS and FF on extracted wires
+# The port budgets count from the clock arrivals when the constraints are read, so they are read
+# again once the wires are, and reading them resets the port loads, so the wires are read once more.
 read_modes 1
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/$top.spef
-foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $out/$top.spef
-}
+read_parasitics $out/$top.spef
+reread_modes
+read_parasitics $out/$top.spef
 foreach scene [sta::scenes] {
     set name [$scene name]
     puts [format "timing metal_eco %s: setup wns %.1f ps, tns %.1f ps, hold %.1f ps, hold tns %.1f ps" $name \

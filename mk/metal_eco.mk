@@ -1,0 +1,107 @@
+# Metal-only change of the release
+
+METAL_ECO ?= metal_revision_1
+METAL_ECO_DIR := $(BUILD)/$(METAL_ECO)
+METAL_ECO_SOURCES := $(METAL_ECO_DIR)/src
+METAL_ECO_CONFIG := signoff/$(DESIGN)_metal_eco.toml
+METAL_ECO_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/scenes.tcl flow/metal_eco.tcl flow/metal_eco_commands.tcl \
+	flow/gds.py flow/picture.tcl
+METAL_ECO_BENCH := $(BENCH_FILES)
+
+# The release's final database, taken as it stands
+# Its base layers are fixed once the release is out, so a later change of the sources does not rebuild
+# it under the change. It is built only when it is missing.
+RELEASE_DB := $(BUILD)/final/$(DESIGN).odb
+RELEASE_PREREQUISITE := $(if $(wildcard $(RELEASE_DB)),,$(BUILD)/final/$(DESIGN).gds)
+
+.PHONY: metal-eco metal-eco-bad-input frozen-bad-input
+
+metal-eco: $(METAL_ECO_DIR)/$(DESIGN).gds $(METAL_ECO_DIR)/synth/$(DESIGN).v
+
+$(STAMPS)/$(METAL_ECO)_sources.sum: FORCE
+	$(call stamp,$(RTL) $(METAL_ECO_BENCH) design.json eco/$(METAL_ECO).patch,)
+
+$(STAMPS)/$(METAL_ECO)_synth.sum: $(METAL_ECO_SOURCES)/design.json FORCE
+	$(call stamp,$(addprefix $(METAL_ECO_SOURCES)/,$(RTL)) $(FUNC_SDC) tools/synth.tcl tools/flow.mk,$(WALKERS) $(SYNTH_EFFORT) $(SYNTH_VERSION))
+
+$(STAMPS)/$(METAL_ECO).sum: $(RELEASE_PREREQUISITE) FORCE
+	$(call stamp,$(RELEASE_DB) eco/$(METAL_ECO).tcl $(MODE_SDC) $(METAL_ECO_SCRIPTS) tools/flow.mk,$(LAYOUT_VERSION) $(GDS_VERSION))
+
+# Patched copy of the RTL and the testbench, with a design file that names the copy
+# The patch never touches rtl/ or tb/ themselves, so make still rebuilds the release from them.
+$(METAL_ECO_SOURCES)/design.json: $(STAMPS)/$(METAL_ECO)_sources.sum
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@echo "metal-eco: eco/$(METAL_ECO).patch on a copy of the RTL and the testbench in $(@D)"
+	@cp --parents $(RTL) $(METAL_ECO_BENCH) $(@D)/
+	@patch -p1 --batch --forward -d $(@D) < eco/$(METAL_ECO).patch > $(@D)/patch.log 2>&1 || \
+		{ cat $(@D)/patch.log; echo "metal-eco: FAIL, eco/$(METAL_ECO).patch does not apply"; exit 1; }
+	@sed 's/^/    /' $(@D)/patch.log
+	@python3 -c 'import json, sys; design = json.load(open("design.json")); prefix = sys.argv[1] + "/"; \
+		design["files"] = [prefix + name for name in design["files"]]; \
+		design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+		design["model"] = prefix + design["model"]; \
+		json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=1)' $(@D)
+
+# Synthesis of the patched RTL, the reference of the change's equivalence
+# The copy is synthesized as make synth does the RTL, with the copied files in place of rtl/.
+$(METAL_ECO_DIR)/synth/$(DESIGN).v: private RTL := $(addprefix $(METAL_ECO_SOURCES)/,$(RTL))
+$(METAL_ECO_DIR)/synth/$(DESIGN).v: $(STAMPS)/$(METAL_ECO)_synth.sum
+	@mkdir -p $(@D)
+	@echo "metal-eco: synthesis of the patched RTL with $(WALKERS) walkers"
+	@$(call run_synthesis,$(@D))
+	@tclsh flow/count_cells.tcl $@ > $(@D)/units.rpt
+	@tail -n 1 $(@D)/units.rpt
+
+# Change of the release's wires, routed, checked and filled, then GDS and picture
+$(METAL_ECO_DIR)/$(DESIGN).gds: $(STAMPS)/$(METAL_ECO).sum
+	@mkdir -p $(@D)
+	@echo "metal-eco: eco/$(METAL_ECO).tcl on $(RELEASE_DB)"
+	@RELEASE_DB=$(RELEASE_DB) METAL_ECO_CHANGE=eco/$(METAL_ECO).tcl $(call run_layout,flow/metal_eco.tcl,$(@D),metal_eco)
+	@grep -h "^metal_eco: \|^timing metal_eco" $(@D)/metal_eco.log
+	@$(call run_gds,$(@D)/$(DESIGN).def,$(@D)/$(DESIGN).gds)
+	@grep -h "^gds:" $(@D)/$(DESIGN)_gds.log
+	@PICTURE_WIDTH=800 PICTURE_LAYERS="M1 M2 M3" $(call run_picture,$(@D)/$(DESIGN).def,$(@D)/$(DESIGN).png)
+
+# The stage on changes that it must refuse: one needs a kind that no spare provides, one moves a cell
+# $(1) is the case, $(2) a piece of the failure that the case must give.
+METAL_ECO_BAD_INPUT := $(BUILD)/metal_eco_bad_input
+define metal_eco_bad_case
+	@mkdir -p $(METAL_ECO_BAD_INPUT)/$(1)
+	@echo "metal-eco-bad-input: tests/cases/$(1).tcl"
+	@if ( RELEASE_DB=$(RELEASE_DB) METAL_ECO_CHANGE=tests/cases/$(1).tcl \
+		$(call run_layout,flow/metal_eco.tcl,$(METAL_ECO_BAD_INPUT)/$(1),metal_eco) ) > /dev/null; then \
+		echo "metal-eco-bad-input: FAIL, the stage passed tests/cases/$(1).tcl"; exit 1; fi
+	@grep -h "^metal_eco: FAIL" $(METAL_ECO_BAD_INPUT)/$(1)/metal_eco.log
+	@grep -q "^metal_eco: FAIL: .*$(2)" $(METAL_ECO_BAD_INPUT)/$(1)/metal_eco.log || \
+		{ echo "metal-eco-bad-input: FAIL, $(1) failed for another reason"; exit 1; }
+	@if [ -e $(METAL_ECO_BAD_INPUT)/$(1)/$(DESIGN).odb ]; then \
+		echo "metal-eco-bad-input: FAIL, the stage saved a database for $(1)"; exit 1; fi
+endef
+
+metal-eco-bad-input: $(RELEASE_PREREQUISITE)
+	@rm -rf $(METAL_ECO_BAD_INPUT)
+	$(call metal_eco_bad_case,metal_eco_xor2,no spare of kind xor2)
+	$(call metal_eco_bad_case,metal_eco_cell_moved,moves or resizes 1 cells)
+	@echo "metal-eco-bad-input: passed, the stage refused both changes"
+
+# Frozen check on a copy of the change's layout with one cell moved, which it must fail
+FROZEN_BAD_INPUT := $(METAL_ECO_DIR)/frozen_bad_input
+frozen-bad-input: $(METAL_ECO_DIR)/$(DESIGN).gds
+	@rm -rf $(FROZEN_BAD_INPUT)
+	@mkdir -p $(FROZEN_BAD_INPUT)
+	@echo "frozen-bad-input: $(METAL_ECO_DIR)/$(DESIGN).def with one cell moved"
+	@awk -f tests/cases/frozen_cell_moved.awk $(METAL_ECO_DIR)/$(DESIGN).def > $(FROZEN_BAD_INPUT)/$(DESIGN).def
+	@if cmp -s $(METAL_ECO_DIR)/$(DESIGN).def $(FROZEN_BAD_INPUT)/$(DESIGN).def; then \
+		echo "frozen-bad-input: FAIL, the edit moved no cell"; exit 1; fi
+	@diff $(METAL_ECO_DIR)/$(DESIGN).def $(FROZEN_BAD_INPUT)/$(DESIGN).def | grep "^[<>]" | sed 's/^/    /'
+	@ln -s $$(realpath $(METAL_ECO_DIR)/$(DESIGN).gds) $(FROZEN_BAD_INPUT)/$(DESIGN).gds
+	@signoff run $(METAL_ECO_CONFIG) --only frozen -D layout=$(FROZEN_BAD_INPUT) --out $(FROZEN_BAD_INPUT)/signoff \
+		> $(FROZEN_BAD_INPUT)/signoff.log 2>&1; tail -n 2 $(FROZEN_BAD_INPUT)/signoff.log | sed 's/^/    /'
+	@python3 -c 'import json, sys; frozen = json.load(open(sys.argv[1]))["checks"]["frozen"]; \
+		failed = [item for item in frozen["items"] if item["status"] == "fail"]; \
+		[print("    " + item["name"] + ": " + item["text"]) for item in failed]; \
+		sys.exit(0 if frozen["status"] == "fail" and [item for item in failed if item["name"] == "base_layers"] else 1)' \
+		$(FROZEN_BAD_INPUT)/signoff/report.json || \
+		{ echo "frozen-bad-input: FAIL, the frozen check did not fail on the base layers"; exit 1; }
+	@echo "frozen-bad-input: passed, the frozen check failed on the moved cell"
