@@ -108,8 +108,7 @@ proc eco_connect {pin name} {
 }
 
 # Take the free spare of a kind nearest to a cell, and return its name
-# A spare is free while none of its outputs is on a net. The spare must come from the group nearest
-# to the cell among those that hold the kind, because a spare farther away belongs to a new base.
+# A spare is free while none of its outputs is on a net and no earlier command of the change took it.
 proc eco_spare {kind cell} {
     global eco_spares_taken
     set block [ord::get_db_block]
@@ -118,36 +117,43 @@ proc eco_spare {kind cell} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-    # Rank every spare of the kind by distance, and note whether each is free
-    set spares {}
+    # Measure every free spare of the kind along the axes, as wires run
+    set spares 0
+    set best {}
     foreach inst [$block getInsts] {
-        if {![regexp "^spare_g(\[0-9\]+)_${kind}_\[0-9\]+\$" [$inst getName] -> group]} {
+        if {![regexp "^spare_g\[0-9\]+_${kind}_\[0-9\]+\$" [$inst getName]]} {
             continue
         }
-        set free [expr {![info exists eco_spares_taken] || [lsearch -exact $eco_spares_taken [$inst getName]] < 0}]
+        incr spares
+        if {[info exists eco_spares_taken] && [$inst getName] in $eco_spares_taken} {
+            continue
+        }
+        set free 1
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
                 set free 0
             }
         }
+        if {!$free} {
+            continue
+        }
         set spare_box [$inst getBBox]
         set distance [expr {abs(([$spare_box xMin] + [$spare_box xMax]) / 2 - $x) + abs(([$spare_box yMin] + [$spare_box yMax]) / 2 - $y)}]
-        lappend spares [list $distance [$inst getName] $group $free]
-    }
-    if {![llength $spares]} {
-        error "metal_eco: no spare of kind $kind in this base, so the change needs a new base"
-    }
-    set spares [lsort -integer -index 0 $spares]
-    set nearest_group [lindex $spares 0 2]
-
-    # Take the nearest free one of that group
-    foreach spare $spares {
-        lassign $spare distance name group free
-        if {$group eq $nearest_group && $free} {
-            lappend eco_spares_taken $name
-            puts [format "metal_eco: spare %s (%s) for %s, %.2f um away" $name [[[$block findInst $name] getMaster] getName] $cell [ord::dbu_to_microns $distance]]
-            return $name
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $inst]
         }
     }
-    error "metal_eco: every $kind spare of group $nearest_group, the nearest to $cell, is in use, so the change needs a new base"
+    if {!$spares} {
+        error "metal_eco: no spare of kind $kind in this base, so the change needs a new base"
+    }
+    if {$best eq ""} {
+        error "metal_eco: all $spares spares of kind $kind are in use, so the change needs a new base"
+    }
+
+    # Take the nearest one
+    lassign $best distance inst
+    lappend eco_spares_taken [$inst getName]
+    puts [format "metal_eco: spare %s (%s) for %s, %.2f um away along the axes" [$inst getName] \
+              [[$inst getMaster] getName] $cell [ord::dbu_to_microns $distance]]
+    return [$inst getName]
 }

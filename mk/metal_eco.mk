@@ -5,7 +5,7 @@ METAL_ECO_DIR := $(BUILD)/$(METAL_ECO)
 METAL_ECO_SOURCES := $(METAL_ECO_DIR)/src
 METAL_ECO_CONFIG := signoff/$(DESIGN)_metal_eco.toml
 METAL_ECO_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/scenes.tcl flow/metal_eco.tcl flow/metal_eco_commands.tcl \
-	flow/gds.py flow/picture.tcl
+	flow/check_route.tcl flow/gds.py flow/picture.tcl
 METAL_ECO_BENCH := $(BENCH_FILES)
 
 # The release's final database, taken as it stands
@@ -54,17 +54,22 @@ $(METAL_ECO_DIR)/synth/$(DESIGN).v: $(STAMPS)/$(METAL_ECO)_synth.sum
 	@tail -n 1 $(@D)/units.rpt
 
 # Change of the release's wires, routed, checked and filled, then GDS and picture
+# The layout gate of the flow fails on a router violation or a negative slack in the stage's log.
 $(METAL_ECO_DIR)/$(DESIGN).gds: $(STAMPS)/$(METAL_ECO).sum
 	@mkdir -p $(@D)
 	@echo "metal-eco: eco/$(METAL_ECO).tcl on $(RELEASE_DB)"
 	@RELEASE_DB=$(RELEASE_DB) METAL_ECO_CHANGE=eco/$(METAL_ECO).tcl $(call run_layout,flow/metal_eco.tcl,$(@D),metal_eco)
 	@grep -h "^metal_eco: \|^timing metal_eco" $(@D)/metal_eco.log
+	@tclsh flow/check_route.tcl $(@D)/metal_eco.log signoff/pending metal_eco > $(@D)/check_route.log || \
+		{ grep FAIL $(@D)/check_route.log; exit 1; }
+	@tail -n 1 $(@D)/check_route.log
 	@$(call run_gds,$(@D)/$(DESIGN).def,$(@D)/$(DESIGN).gds)
 	@grep -h "^gds:" $(@D)/$(DESIGN)_gds.log
 	@PICTURE_WIDTH=800 PICTURE_LAYERS="M1 M2 M3" $(call run_picture,$(@D)/$(DESIGN).def,$(@D)/$(DESIGN).png)
 
-# The stage on changes that it must refuse: one needs a kind that no spare provides, one moves a cell
-# $(1) is the case, $(2) a piece of the failure that the case must give.
+# The stage on changes that it must refuse
+# The cases need a kind that no spare provides, move a cell, leave two drivers on a net, and lay a wire
+# that breaks the router's rules. $(1) is the case, $(2) a piece of the failure that the case must give.
 METAL_ECO_BAD_INPUT := $(BUILD)/metal_eco_bad_input
 define metal_eco_bad_case
 	@mkdir -p $(METAL_ECO_BAD_INPUT)/$(1)
@@ -83,7 +88,9 @@ metal-eco-bad-input: $(RELEASE_PREREQUISITE)
 	@rm -rf $(METAL_ECO_BAD_INPUT)
 	$(call metal_eco_bad_case,metal_eco_xor2,no spare of kind xor2)
 	$(call metal_eco_bad_case,metal_eco_cell_moved,moves or resizes 1 cells)
-	@echo "metal-eco-bad-input: passed, the stage refused both changes"
+	$(call metal_eco_bad_case,metal_eco_two_drivers,has 2 drivers for 1 loads)
+	$(call metal_eco_bad_case,metal_eco_wire_narrow,router violations)
+	@echo "metal-eco-bad-input: passed, the stage refused every change"
 
 # Frozen check on a copy of the change's layout with one cell moved, which it must fail
 FROZEN_BAD_INPUT := $(METAL_ECO_DIR)/frozen_bad_input
