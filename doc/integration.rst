@@ -492,6 +492,140 @@ That is 19,469 flops in all. Shift at 100 MHz or slower on both clocks, which is
 
 The scan flops have only an inverted output, so a chain inverts at each stage, and the netlist gives each chain's order. The TAP, its ``trst_n`` flops and the reset synchronizers are in no chain. Capture at the shift period is covered by the functional timing, which is faster. ``make scan-sim`` found the chains above in the routed netlist of the views and shifted a pattern through each (8 passed, 0 failed, ``build/checks/scan/simulation.log``), without delays.
 
+Spare cells and metal revisions
+-------------------------------
+
+From release 1.1 the base layers hold spare cells, so that a fault found after the base masks are made can be mended by a change of M1 to M7 and their vias alone. Each copy also reports its metal revision in ``ID[11:8]`` (the Interface of datolite_ptw, section Registers), so that your software can tell two metal revisions of one base apart. Release 1.1 reads metal revision 0, which gives an ``ID`` of 0xD47A1009 at 9 walkers.
+
+Spares
+~~~~~~
+
+The spares stand in 51 groups spread over the rows, so that no standard cell is more than about 25 um in a straight line from a spare of each kind, and every group holds every kind below. All are regular-threshold cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 4
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 4
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 4
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+     - 2
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+     - 2
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``, which also serves as a 2:1 multiplexer with an inverter on its select
+     - 2
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_R``
+     - 2
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+
+A spare is named ``spare_gNN_KIND_I`` for group NN. Each spare with inputs has a tie cell of its own, ``spare_gNN_KIND_I_hold``, which holds every input low through the net ``spare_gNN_KIND_I_low``, and every output is left open. The spare flops are thus on no clock tree and in no scan chain. The spares and their ties are placed ``LOCKED`` and, but for the flops, marked do-not-touch, as are the tie nets.
+
+Each bit B of the metal revision is driven by a tie cell in the revision wrapper, and a tie of the other value stands beside it with its output open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID`` bit
+     - Driver in release 1.1
+     - Partner beside it
+   * - 8 + B, for B = 0 to 3
+     - ``u_metal_revision.g_bit[B].g_low.u_tie`` (``TIELOx1_ASAP7_75t_R``, output ``L``)
+     - ``spare_revision_B`` (``TIEHIx1_ASAP7_75t_R``, output ``H``)
+
+To set a bit to 1 in a metal revision, you move its net from the tie to the partner, which changes one short net.
+
+Writing a change
+~~~~~~~~~~~~~~~~
+
+A metal-only change is a Tcl script, ``eco/NAME.tcl``, of the commands below. The stage applies it to the final database of the release. It names a pin as ``INSTANCE/PIN``, with the instance as the netlist writes it. Put the name in braces, and write its brackets with or without backslashes. The commands lift and restore the do-not-touch marks of the spares and ties themselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Action
+   * - ``eco_net PIN``
+     - returns the name of the net on the pin
+   * - ``eco_create_net NAME``
+     - makes a new signal net and returns its name
+   * - ``eco_disconnect PIN``
+     - takes the pin off its net
+   * - ``eco_connect PIN NET``
+     - puts a pin that is on no net onto the net
+   * - ``eco_spare KIND CELL``
+     - returns the name of the free spare of the kind nearest to the cell, measured along the axes, from whichever group holds it
+
+A spare is free while none of its outputs is on a net and no earlier ``eco_spare`` of the change took it, so a change that needs more of a kind than the nearest group holds takes the next group's. To use a spare with inputs, disconnect each input from its ``_low`` net before you connect it. Plain Tcl may stand between the commands. Metal revision 1 sets bit 0 of the revision and reads:
+
+.. code-block:: tcl
+
+   set bit_0 [eco_net {u_metal_revision.g_bit[0].g_low.u_tie/L}]
+   eco_disconnect {u_metal_revision.g_bit[0].g_low.u_tie/L}
+   eco_connect spare_revision_0/H $bit_0
+
+The RTL and testbench change that the metal change stands for is a patch, ``eco/NAME.patch``, which applies with ``patch -p1`` to ``rtl/`` and ``tb/``. The patch of metal revision 1 sets ``METAL_REVISION`` to 1 in the RTL and in the testbench. Make applies it to a copy in ``build/NAME/src/``, so ``rtl/`` and ``tb/`` keep the release's source and make can still rebuild its database.
+
+``make metal-eco`` builds metal revision 1 in ``build/metal_revision_1/``, and ``make metal-eco METAL_ECO=NAME`` builds another change in ``build/NAME/``. The target copies and patches the sources, synthesizes the copy as ``make synth`` does the RTL, and runs the stage on ``build/final/datolite_ptw.odb``. The stage lists every pin change, every cell used and every net routed again in its log and in ``changes.rpt``. It removes the wires of each changed net, routes those nets again on M2 to M7, runs the router's rule check, fills the rows and times every mode at SS and FF on extracted wires. It writes its own database, DEF, netlist, SPEF and timing report, and make adds the GDS and a picture. The release database is taken as it stands and is built only when it is missing, because its base layers are fixed.
+
+What the stage refuses
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stage stops with ``metal_eco: FAIL`` and saves no database in each case below. Such a change needs a new base, or a correction of the script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reason
+   * - A database without fill
+     - only the final database of a release holds fill, so any other is an earlier stage
+   * - A cell added, removed, moved, resized or turned
+     - the base layers would change. Every cell's master, place and orientation is compared before and after the script, and again after routing and fill
+   * - A kind that no spare provides, such as an exclusive-or gate
+     - the base has no such cell
+   * - Every spare of the kind in use
+     - the base has no more such cells
+   * - A pin that is already on a net, or a supply pin
+     - each move is written as a disconnection and a connection, so the script shows it
+   * - A changed net with loads and not exactly one driver
+     - two drivers would short, and none would leave the loads floating
+   * - A net removed, or no net changed
+     - the script did something other than rewiring
+   * - A router violation after detailed routing or in the rule check
+     - the change does not route clean
+
+``make metal-eco-bad-input`` runs the stage on two changes that it must refuse, one that asks for an xor2 spare (``tests/cases/metal_eco_xor2.tcl``) and one that moves the partner of revision bit 0 (``tests/cases/metal_eco_cell_moved.tcl``), and passes only when the stage fails on each for that reason.
+
+Signing off a change
+~~~~~~~~~~~~~~~~~~~~
+
+A changed layout has a sign-off configuration of its own, with the same limits. For metal revision 1 it is ``signoff/datolite_ptw_metal_eco.toml``, which you run with ``--only`` and a folder of its own, for example:
+
+.. code-block:: sh
+
+   signoff run signoff/datolite_ptw_metal_eco.toml --only frozen,equiv,rtl,structure,routing,lvs,drc,slack,bench \
+       --out build/signoff_metal_eco
+
+Its ``[frozen]`` table compares the changed layout with the release's final DEF. The base layers (every cell in its place, fill too), the pins, the outline, and the supply layers M8 and M9 with the vias V7 and V8 must be unchanged, so only M1 to M7 and their vias can differ. Equivalence takes the synthesized patched RTL as its reference, and the RTL check and the testbench use the patched copy through ``build/metal_revision_1/src/design.json``. The modes, macros, scan, ports, supply feed points, allowed structures and crossings repeat those of ``signoff/datolite_ptw.toml``, so a change to one of them there must be made in both. ``make frozen-bad-input`` moves one cell in a copy of the changed DEF and passes only when the frozen check fails on the base layers. Another change needs a copy of the configuration that names its own folder. The trial of metal revision 1 on release 1.1, with its sign-off run, is recorded in runs/metal_eco.rst.
+
 Estimates
 ---------
 

@@ -982,6 +982,8 @@ Each stage below is a make target that reads the database of the stage before it
      - repair on extracted wires, where the routed layout misses timing or a limit
    * - ``final``
      - fill, GDS and picture
+   * - ``metal-eco``
+     - a metal-only change of a release, which reads the release's final database: the change script, the changed nets routed again, the router's rule check, fill, GDS and picture
 
 Repair after routing
 ~~~~~~~~~~~~~~~~~~~~

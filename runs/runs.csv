@@ -27,3 +27,4 @@ route_gate_on_net,gated macro clocks,route,9,,,198.72,69.0,18.6,0.0,21.6,0.0,10.
 route_gate_buffer,gated macro clocks,route,9,,,198.72,68.8,34.1,0.0,34.1,0.0,9.7,,0,0,,,clock_tree.rst
 eco_noop,gated macro clocks,eco,9,,,198.72,,18.6,0.0,25.1,0.0,10.9,,,0,,,eco.rst
 signoff_record,DR-19 split (7781290),final,9,95481,14646,198.72,69.3,24.7,0.0,24.7,0.0,8.9,,0,0,1.50,1.85,release.rst
+metal_revision_1,metal revision 1 patch,metal-eco,9,,,198.72,,20.8,0.0,27.8,0.0,10.7,,,0,,,metal_eco.rst

@@ -1,0 +1,132 @@
+Metal revision 1
+================
+
+Metal revision 1 is the first metal-only change of release 1.1 and the trial of the ``metal-eco``
+stage. It sets bit 0 of the metal revision in ``ID[11:8]`` by moving the bit's net from its low tie,
+``u_metal_revision.g_bit[0].g_low.u_tie``, to the high partner beside it, ``spare_revision_0``. The
+patch ``eco/metal_revision_1.patch`` sets ``METAL_REVISION`` to 1 in the RTL and in the testbench.
+The base was the final database of release 1.1, whose DEF (sha256 ``adf1fe0e...``) is the DEF of the
+release's own sign-off run. Its synthesis and floorplan stamps match the sources of commit
+``e80dc24``. Every run below used 4 synthesis and 4 layout threads.
+
+The stage
+---------
+
+``make metal-eco SYNTH_THREADS=4 LAYOUT_THREADS=4`` copied and patched the sources, synthesized the
+copy in 47 s (79,936 cells), and ran the stage on the release database::
+
+    metal_eco: release database build/final/datolite_ptw.odb, 471284 cells of which 367054 fill
+    metal_eco: disconnect u_metal_revision.g_bit[0].g_low.u_tie/L from _07103_
+    metal_eco: connect spare_revision_0/H to _07103_
+    metal_eco: net rerouted _07103_ (2 pins: spare_revision_0/H, u_regs._2108_/C2)
+    metal_eco: changes 2 cells used, 1 nets rerouted, listed in build/metal_revision_1/changes.rpt
+    metal_eco: 0 violations after detailed routing
+    metal_eco: 0 violations in the router's check
+    metal_eco: every cell as in the release, 471284 cells
+    timing metal_eco func_slow: setup wns 12.7 ps, tns 0.0 ps, hold 30.4 ps, hold tns 0.0 ps
+    timing metal_eco func_fast: setup wns 169.6 ps, tns 0.0 ps, hold 12.0 ps, hold tns 0.0 ps
+    check_route: passed
+
+The stage took 2.1 minutes. Reading the database, the change, routing and the rule check took
+13 s, extraction 21 s, and timing the six scenes and saving the rest. The GDS took 2 minutes 39 s
+and the picture 19 s, 5.1 minutes in all. The timing step peaked at 11.5 GB. Every scene's figures equal those that
+the release's repair stage printed for the same layout. A second run with the final scripts wrote
+the same DEF and netlist byte for byte.
+
+The first run read the mode constraints before the extracted wires and gave 9.6 ps of hold and
+171.8 ps of setup at FF, against 12.0 and 169.6 ps from the repair stage. The port budgets count
+from the clock arrivals that the timer has when the constraints are read, so the stage now reads
+them again once the wires are in, and then the wires once more, as the repair stage does. After
+that change the figures agreed. Two runs were stopped by the machine's memory limit while whole
+sign-off runs of other layouts shared it: one stage run at that second reading of the constraints,
+and the first sign-off run below after its frozen check had passed. Both were run again alone.
+
+Sign-off
+--------
+
+The changed layout was judged with::
+
+    signoff run signoff/datolite_ptw_metal_eco.toml --only frozen,equiv,rtl,structure,routing,lvs,drc,slack,bench \
+        --out build/signoff_metal_eco
+
+It gave SIGNOFF PARTIAL with 9 of 9 checks passed, in 33.0 minutes::
+
+    PASS  structure    7 of 7 items passed, 97 s
+    PASS  bench        17 of 17 items passed, 177 s
+    PASS  equiv        6 of 6 items passed, 291 s
+    PASS  frozen       7 of 7 items passed, 518 s
+    PASS  rtl          6 of 6 items passed, 685 s
+    PASS  lvs          7 of 7 items passed, 833 s
+    PASS  slack        63 of 63 items passed, 1186 s
+    PASS  drc          3 of 3 items passed, 1495 s
+    PASS  routing      6 of 6 items passed, 1945 s
+
+The frozen check found 0 changes in the base layers, the pins, the outline and M8, M9, V7 and V8.
+Its figures give 1 net rerouted, 0 cells moved or resized, and 1 cell added and 1 removed, which the
+report does not name. Equivalence took the synthesized patched RTL as its reference, and the bench
+ran the patched testbench, whose checks of ``ID`` expect 1 in ``ID[11:8]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Metal revision 1
+   * - Setup slack, ``func`` at SS
+     - 20.818 ps
+     - 20.817 ps
+   * - Setup slack, ``mbist`` at SS
+     - 27.792 ps
+     - 27.792 ps
+   * - Hold slack at FF, every mode
+     - 10.719 ps
+     - 10.719 ps
+   * - Wire length
+     - 710,644.1 um
+     - 710,644.7 um
+   * - Vias
+     - 1,070,438
+     - 1,070,452
+   * - Router violations, DRC violations in 89 windows
+     - 0, 0
+     - 0, 0
+   * - Markers in rules that stock blocks break
+     - 157,688
+     - 157,688
+
+The release figures are those of the release's own sign-off run on the same base DEF.
+
+Refused changes
+---------------
+
+``make metal-eco-bad-input`` ran the stage on four changes, and each stopped it before it saved a
+database, in 37 s in all::
+
+    metal_eco: FAIL: no spare of kind xor2 in this base, so the change needs a new base
+    metal_eco: FAIL: the change adds, removes, moves or resizes 1 cells, which a metal-only change cannot
+    metal_eco: FAIL: net _07103_ has 2 drivers for 1 loads
+    metal_eco: FAIL: router violations, see .../drc_route.rpt and .../drc.rpt
+    metal-eco-bad-input: passed, the stage refused every change
+
+The first version of the moved-cell case moved the locked partner, which the database itself
+refused, so the case unlocks it first and only the stage's cell guard stops it. The narrow wire
+gave ``Min Width`` on M1 of ``VSS`` in both of the router's reports.
+
+``make frozen-bad-input`` moved ``spare_revision_3`` one site east in a copy of the changed DEF,
+and the frozen check failed on it in 5.2 minutes::
+
+    base_layers: 2 changes: spare_revision_3 (TIEHIx1_ASAP7_75t_R gone from 106.272 2.97 MX), spare_revision_3 (TIEHIx1_ASAP7_75t_R new at 106.326 2.97 MX)
+    frozen-bad-input: passed, the frozen check failed on the moved cell
+
+Not run or not checked
+----------------------
+
+The sign-off run left out lock, design, coverage, mutants, gate simulation, size, crossings,
+placement, macros, grid, antenna, power, drop, corners, parasitics, clocks, electrical limits,
+constraints, exceptions, goals and the record, so the changed layout is not signed off. DRC ran on
+89 of the die's 441 windows. The project's own checks (scan shift, netlist MBIST, clock check, drop
+at 1.25 times peak, equivalence of the layout netlist, hand-off views) were not run on the changed
+layout, and no views were written for it. ``make signoff`` and CI do not build the change. The
+stage's refusal of a database without fill has no bad input. The stage was first exercised on the
+release 1.0 database, which has no spares, with an input swap of one gate (2 nets rerouted, 0
+violations, 45 s), and that run is not kept.
