@@ -51,7 +51,7 @@ $(METAL_ECO_DIR)/synth/$(DESIGN).v: $(STAMPS)/$(METAL_ECO)_synth.sum
 	@echo "metal-eco: synthesis of the patched RTL with $(WALKERS) walkers"
 	@$(call run_synthesis,$(@D))
 	@tclsh flow/count_cells.tcl $@ > $(@D)/units.rpt
-	@tail -n 1 $(@D)/units.rpt
+	@grep -h "^total" $(@D)/units.rpt
 
 # Change of the release's wires, routed, checked and filled, then GDS and picture
 # The layout gate of the flow fails on a router violation or a negative slack in the stage's log.
