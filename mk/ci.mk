@@ -48,12 +48,13 @@ ci: ci-function ci-early
 
 # Whole sign-off from an empty build, outside CI
 # Every stage is built to GDS, the sign-off command judges the layout, and then each project check
-# runs on the same layout. Each result is printed as it comes, and any failure fails the target once
-# all have run. The sign-off command exits 0 on an open or partial verdict, so its last line is read.
+# runs on the same layout, the metal-only change of eco/ last, built and gated on the release's
+# database. Each result is printed as it comes, and any failure fails the target once all have run.
+# The sign-off command exits 0 on an open or partial verdict, so its last line is read.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := build/signoff_checks
-SIGNOFF_CHECKS := bench-assert scan-sim xcheck clock-check check-floorplan spare-report ir-report mbist-netlist-sim equiv-layout views
+SIGNOFF_CHECKS := bench-assert scan-sim xcheck clock-check check-floorplan spare-report ir-report mbist-netlist-sim equiv-layout views metal-eco
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: layout to GDS"
