@@ -28,3 +28,4 @@ route_gate_buffer,gated macro clocks,route,9,,,198.72,68.8,34.1,0.0,34.1,0.0,9.7
 eco_noop,gated macro clocks,eco,9,,,198.72,,18.6,0.0,25.1,0.0,10.9,,,0,,,eco.rst
 signoff_record,DR-19 split (7781290),final,9,95481,14646,198.72,69.3,24.7,0.0,24.7,0.0,8.9,,0,0,1.50,1.85,release.rst
 metal_revision_1,metal revision 1 patch,metal-eco,9,,,198.72,,20.8,0.0,27.8,0.0,10.7,,,0,,,metal_eco.rst
+signoff_record_1_1,spares and metal revision (f980078),final,9,97869,14833,198.72,69.7,20.8,0.0,27.8,0.0,10.7,,0,0,1.49,1.89,release_1_1.rst

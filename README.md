@@ -2,55 +2,67 @@
 
 datolite_ptw is the translation prefetcher beside one tensor DMA engine. It takes tensor descriptors in guest virtual addresses on four streams, cuts them into 4 KB and 2 MB page spans ahead of the engine, translates every span through the guest and host page tables (a two-dimensional walk with merged requests and three walk caches), and returns host physical spans in descriptor order. It is one flat ASAP7 block of about 80,000 cells and 20 SRAM macros, timed at 1.2 GHz at SS with 5% OCV, fed from a 50 um bump array on M9.
 
-![Routed layout of release 1.0](doc/layout.png)
+![Routed layout of release 1.1](doc/layout.png)
 
-The picture shows metal 1 to 3 of the release 1.0 layout: queue macros on the west edge, the translation cache in two columns, the walk caches against the east edge and the host cache in the north-east corner.
+The picture shows metal 1 to 3 of the release 1.1 layout: queue macros on the west edge, the translation cache in two columns, the walk caches against the east edge and the host cache in the north-east corner. `doc/spares.png` shows its 51 groups of spare cells.
 
 ## Targets and results
+
+The figures are those of release 1.1, the layout of commit `f980078`, and name the run that gave them (runs/release_1_1.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Hit throughput | at most 1.01 cycles per span | 1.00 | bench `+test=hits`, in `signoff_record` |
 | Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | bench `+test=leaf_miss`, in `signoff_record` |
 | Walkers | 6 to 20, nearest 80,000 cells | 9 | `synth_w9` (runs/sizing.rst) |
-| Synthesized cells | at most 160,000 (limits) | 79,877 by sign-off's count | `signoff_record` size |
-| SLVT share | at most 25% of cells | 5.5% of 87,167 placed cells | `make check-floorplan` in `make signoff` |
-| Outline and starting utilization | die 40,800 to 41,300 um2 (limits' goal), 62% | 203.04 um square (41,225 um2), fixed; 61.7% at the start, 69.3% routed | `make check-floorplan`, `signoff_record` goals |
-| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +24.7 ps at SS, hold +8.9 ps at FF | `signoff_record` slack, 63 of 63 |
-| Clock insertion delay and skew | at most 380 ps and 60 ps at SS | SS: clk 320.3 and 29.3 ps, hclk 103.0 and 2.4, tck 188.2 and 10.9; FF: clk 194.1 and 21.9, hclk 59.9 and 2.8, tck 116.7 and 8.5 | `make clock-check` in `make signoff` |
-| Clock-pin slew at TT, port-register skew | at most 60 ps, 41.65 ps | 42.7 ps, 12.6 ps | `signoff_record` clocks |
-| Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.50%, VSS 1.85% at 97.5 mW (estimate) | `signoff_record` ir |
-| Static drop per rail at 1.25 times peak | 3% | VDD 1.750%, VSS 2.480% at 150.5 mW, macros at 3 mW each (estimate) | `make ir-report` in `make signoff` (runs/ir/) |
-| Workload power | estimate | 97.5 mW, of which macros 73.4 mW | `signoff_record` power |
-| DRC | no class of error beyond a stock block's | 0 violations in eight draws of 89 windows | `signoff_record`, `--seed 2` to `--seed 8` (runs/release.rst) |
+| Synthesized cells | at most 160,000 (limits) | 79,891 by sign-off's count | `signoff_record` size |
+| SLVT share | at most 25% of cells | 5.5% of 89,545 placed cells | `make check-floorplan` |
+| Outline and starting utilization | die 40,800 to 41,300 um2 (limits' goal), 62% | 203.04 um square (41,225 um2), fixed; 61.7% at the start, 62.2% with the spares | `make check-floorplan`, `signoff_record` goals |
+| Spare cells | about 1 to 2% of the cell area, every cell within about 25 um of each kind | 1,228 spares and 1,122 hold ties, 186.1 um2, 1.27%; farthest cell 20.8 um | `make spare-report` (runs/spares.rst) |
+| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +20.8 ps at SS, hold +10.7 ps at FF | `signoff_record` slack, 63 of 63 |
+| Clock insertion delay and skew | at most 380 ps and 60 ps at SS | SS: clk 315.0 and 27.3 ps, hclk 109.7 and 1.7, tck 149.9 and 7.7; FF: clk 179.5 and 15.8, hclk 63.0 and 1.9, tck 88.0 and 5.7 | `make clock-check` |
+| Clock-pin slew at TT, port-register skew | at most 60 ps, 41.65 ps | 41.9 ps, 6.5 ps | `signoff_record` clocks |
+| Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.49%, VSS 1.89% at 97.75 mW (estimate) | `signoff_record` ir |
+| Static drop per rail at 1.25 times peak | 3% | VDD 1.818%, VSS 2.605% at 151.5 mW, macros at 3 mW each (estimate) | `make ir-report` (runs/ir/) |
+| DRC | no class of error beyond a stock block's | 0 violations in eight draws of 89 windows, about 279 of the 441 windows; 46 of the 162 never drawn lie wholly over macros | `signoff_record`, `--seed 2` to `--seed 8` (runs/release_1_1.rst) |
 | Coverage | 90% of lines and branches | 99.5% and 97.7% | `signoff_record` coverage |
-| Mutants | 85% of all, 70% of control | 28 of 30, 17 of 20 (sign-off draw); after later bench cases 29 of 30 and 18 of 20, `--seed 2` 30 of 30 and 19 of 20, `--seed 3` 26 of 30 and 20 of 20 | `signoff_record` mutants; draws of commit `7fbe49d` (runs/mutants.rst) |
+| Mutants | 85% of all, 70% of control | 29 of 30, 17 of 20 | `signoff_record` mutants (runs/mutants.rst) |
 | LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_record` |
-| Repair after routing | no violation left | nothing to repair, 0 router violations | `make eco` in `make signoff` (runs/eco.rst) |
-| Hand-off constraints | the project's port slacks | within 0.009 ps on every port, SS and FF | `make views` in `make signoff` (runs/handoff_views.rst) |
-| Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS, `signoff/pending` empty; SIGNOFF PASS under the release bars | `signoff_record`, `signoff_release` |
+| Metal-only change | frozen base, equivalence, routing, LVS, DRC and slack of the changed layout | metal revision 1: one net moved to `spare_revision_0`, 0 router violations, slack as in the release; frozen, equivalence, RTL, structure, routing, LVS, DRC, slack and the bench reading revision 1 passed (9 of 9, SIGNOFF PARTIAL) | `make metal-eco`, `signoff_metal_eco` (runs/metal_eco.rst) |
+| Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 28 checks, `signoff/pending` empty | `signoff_record` |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of commit `7781290`, built from an empty build folder by `make signoff` in a fresh clone (runs/release.rst). The whole sign-off run of that layout, `signoff_record`, gave **SIGNOFF PASS** in the modes `func`, `mbist` and `shift`, with `signoff/pending` empty, and wrote runs/signoff.csv. Every project check passed on the same layout: the testbench with the RTL's assertions, scan shift through every chain, the four-state check, clock insertion and skew at SS and FF, the floorplan, scan and SLVT check, the drop of each rail at 1.25 times peak with its bump map, the netlist MBIST simulation, equivalence of the routed netlist, and the views with their check. A third fresh clone, of commit `721408f`, which holds the same layout, ran `make signoff SIGNOFF_FLAGS=--release` from an empty build folder: the run with the release bars, `signoff_release`, gave **SIGNOFF PASS** with 29 checks passed, the lock and the record among them, and nothing open, and every project check passed again (runs/release.rst, runs/signoff.rst). The same call on commit `38222b4`, which adds only bench cases for surviving mutants, gave SIGNOFF PASS under the release bars as well (`signoff_release2`). The block is one flat level, so no hierarchy needs flat timing. The figures in the table come from that layout and commit.
+Release 1.1 is the layout of commit `f980078`, built from synthesis with the fixed outline. Its base layers hold 51 groups of spare cells and a metal revision in `ID[11:8]`, driven by one tie cell a bit with a tie of the other value beside it, so that a fault found after the base layers are fixed can be mended, and told apart by software, with signal metal alone. Nothing else in the function changed. Later commits change no input of any layout stage, which the stage sums confirm, so `make final` on any later commit of this release rebuilds the same layout. The whole sign-off run of that layout, `signoff_record`, gave **SIGNOFF PASS** in the modes `func`, `mbist` and `shift`, with `signoff/pending` empty, and wrote runs/signoff.csv. Every project check passed on the same layout: the testbench with the RTL's assertions, scan shift through every chain (with no spare flop on one), the four-state check, clock insertion and skew at SS and FF, the floorplan, scan and SLVT check, the spare report, the drop of each rail at 1.25 times peak with its bump map, the netlist MBIST simulation, equivalence of the routed netlist, and the views with their check. That layout was signed off in the working build folder, not from a fresh clone.
 
-Closed in this release: the 2 MB span whose page is split after the cut leaves as 4 KB pieces (DR-19, with the review findings DR-20 to DR-29), a repair stage on the routed layout, the fixed outline, the clock skew of `clk` (29.3 ps against 53.4 ps), stand-alone hand-off constraints, and bench cases for the surviving mutants of three draws and the pipeline model's counterexamples.
+The metal-only change stage (`make metal-eco`) starts from the final database of the release and applies a change script in `eco/`. Its trial took release 1.1 to metal revision 1 in a build folder of its own (runs/metal_eco.rst). Release 1.1 itself reads metal revision 0.
+
+Closed in this release: spare cells and the revision field in the base layers, the spare report, the metal-only change stage with its sign-off configuration, and the review rows DR-30 to DR-38 on the spare plan.
 
 Still open, each with its reason in the record named:
 
-- Every mutant that survives the three draws (10, 105 and 108 of the sign-off draw, 101 of `--seed 2`, and 0, 1, 3 and 17 of `--seed 3`) is argued in runs/mutants.rst to change no output of the block, from the RTL and from runs of hand copies, not from a proof. The draw `--seed 3` passes its bar of 85% over all modules by one mutant.
-- DRC ran on eight draws of 89 windows each, about 277 of the die's 441 windows in all by an estimate of where each window lies (runs/release.rst). The rest was not checked.
+- The metal-only trial ran only the nine checks named, as the sign-off run of the changed layout (SIGNOFF PARTIAL). Crossings, electrical limits, power and drop, gate-level simulation and the project's own checks were not run on it (runs/metal_eco.rst). Its configuration repeats much of the release's and names the trial's build folder.
+- A change that uses a spare flop leaves it out of the scan chains, and the scan shift check, which fails on a spare flop that is clocked, must then be told which spares are in use. No trial used a flop (DR-37).
+- DRC ran on eight draws of 89 windows each, about 279 of the die's 441 windows by an estimate of where each window lies. Of the 162 never drawn, 46 lie wholly over macros and 116 at least partly over rows, and were not checked (runs/release_1_1.rst).
+- The release 1.1 layout was signed off in the working build folder, not from a fresh clone, and the run under the release bars (`--release`) was not made for it.
+- Every mutant that survives the default draw (10, 105 and 108) is argued in runs/mutants.rst to change no output of the block, not proved. The draws `--seed 2` and `--seed 3` were not run again on the release 1.1 RTL. No drawn mutant fell in the revision field, and a revision bit stuck at 0 is seen only by the metal-only trial's bench, for bit 0.
 - The SRAM models have typical timing only and estimated power, so the power, the drop and every path through a macro are estimates. The limits' `macro_mw` of 3 mW is added to each macro's own Liberty power, where the requirements take 3 mW in all (runs/ir_drop.rst).
+
+## Release 1.0
+
+Release 1.0 is the layout of commit `7781290` (runs/release.rst), signed off by `signoff_record` and, under the release bars, by `signoff_release` of a fresh clone of commit `721408f`, which holds the same layout. It has no spares and no metal revision, and reads `0x01` in `ID[15:8]`. To build it, check out that commit in a clone of its own, with an empty `build/`, and run `make signoff` there, or `make final` for the layout alone.
 
 ## RTL freeze
 
 The RTL is frozen at commit `dada460` ("Fix the cut after a 2 MB span that ends inside a run"). A
-later RTL change needs a reason from a report, a review or a failing test, named in its commit. Two
+later RTL change needs a reason from a report, a review or a failing test, named in its commit. Three
 changes followed. Commit `52d6ba3` gates each macro clock by the macro's access enable, because the
 sign-off drop check failed at 2.93% and 3.26% against 2.4% while every macro's clock pin drew its
 Liberty energy on every cycle (runs/ir_drop.rst). Commit `25578d7` splits a span cut at 2 MB whose
 translation is a 4 KB page into 4 KB pieces at the queue head, for review item DR-19 and the failing
-bench case `+test=pages_2m` (runs/dr19_split.rst).
+bench case `+test=pages_2m` (runs/dr19_split.rst). Commit `13cbd30` adds the metal revision field
+to `ID` behind its own tie cells, for release 1.1, because release 1.0 had no way for software to
+tell two metal revisions of one base apart.
 
 ## Using the repository
 
@@ -60,14 +72,14 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the testbench with the RTL's assertions, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. It passed on a fresh clone of commit `ed9a2a6` with an empty HOME in 30 minutes on an otherwise idle machine, the mutant check taking 7 of them, and on commit `38222b4` in 58 minutes at low priority while a whole sign-off run and DRC draws shared the machine.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the testbench with the RTL's assertions, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. It passed on a fresh clone of commit `ed9a2a6` with an empty HOME in 30 minutes on an otherwise idle machine, the mutant check taking 7 of them, and on commit `38222b4` in 58 minutes at low priority while a whole sign-off run and DRC draws shared the machine.
 
 Other targets:
 
 | Target | What it builds or checks |
 |---|---|
 | `make synth` | synthesized netlist and cells per unit, `build/synth/` |
-| `make floorplan`, `make place` | floorplan with macros, pins, grid and scan flops, then the placed layout, with timing per mode |
+| `make floorplan`, `make place` | floorplan with macros, pins, grid, spare cells with the revision ties, and scan flops, then the placed layout, with timing per mode |
 | `make cts`, `make route`, `make eco`, `make final` | clock trees and repair at both corners, routing, repair on extracted wires where the routed layout misses, then fill, GDS and picture |
 | `make eco-bad-input` | the repair stage and the layout gate on a routed layout with a ground wire below the minimum width, which both must fail |
 | `make views`, `make views-bad-input`, `make views-sdc-bad-input` | hand-off views of the final layout in `build/views/` (abstract, timing models at SS and FF, netlist, SPEF, GDS, stand-alone constraints of each mode at SS and FF, clock arrivals at SS and FF), with a check that pins, edges and layers agree in every view and that the hand-off constraints give every port the slack of the project's constraints, and those checks on spoiled views and on a changed budget, which must fail |
@@ -77,6 +89,8 @@ Other targets:
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized and the last layout netlist with the RTL |
 | `make scan-sim`, `make xcheck`, `make mbist-netlist-sim` | scan shift through every chain with the spare flops off the chains, no unknown control output after reset (four-state), and MBIST over the TAP on the layout netlist |
 | `make scan-sim-bad-input` | scan shift on a copy of the layout netlist with a spare flop stitched into a chain, which must fail on that flop (runs/scan_shift.rst) |
+| `make spare-report`, `make spare-report-bad-input` | count, area and reach of the spare cells on the final layout (`SPARE_STAGE` picks another stage), the revision ties and their partners, the SLVT share with and without spares, a picture in the stage's folder, and the same report on copies without the west strip's groups or without a revision partner, which must fail |
+| `make metal-eco`, `make metal-eco-bad-input`, `make frozen-bad-input` | the metal-only change of `eco/metal_revision_1.tcl` on the release's final database, in `build/metal_revision_1/` with its patched and synthesized RTL, changes that the stage must refuse, and a changed layout with one cell moved, which the sign-off command's frozen check must fail (runs/metal_eco.rst) |
 | `make check-floorplan`, `make check-floorplan-bad-input` | utilization, the fixed outline and the outline goal, pin sides, macro legality and orientation, taps, grid, routing layers, SLVT share and scan chains, and that check with settings whose core is not the layout's, which it must fail |
 | `make bench` | the testbench on the RTL, as the sign-off command runs it |
 | `make bench-assert`, `make bench-assert-bad-input` | every testbench run in the four-state simulator with the RTL's assertions active, which the sign-off command's bench run leaves out (runs/bench_assert.rst), and the same on a copy of the RTL whose queue write is one cycle late, which must fail |
