@@ -178,7 +178,7 @@ Rows DR-15 to DR-19 come from a second pass over the fixed plan. Rows DR-20 to D
      - A change that needs three flops, or a mux where an earlier revision used both of the nearest group's, was a new base, because the plan allowed spares from the nearest group only.
      - medium
      - The stage takes the nearest free spare of a kind from any group, and sign-off of the changed layout judges its timing.
-     - The metal-only change stage's spare command, which skips used spares (runs/metal_eco.rst).
+     - Not covered by a kept run. The stage's spare command was tried once by hand with five ``nand2`` taken near one cell, and the fifth came from the next group, 60 um away. No make target repeats it.
    * - DR-32
      - The metal-only stage checked only the router's rules, so a change that loads a clock leaf or a slow path could leave negative hold or setup slack unseen until later.
      - high
