@@ -72,7 +72,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the testbench with the RTL's assertions, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. It passed on a fresh clone of commit `ed9a2a6` with an empty HOME in 30 minutes on an otherwise idle machine, the mutant check taking 7 of them, and on commit `38222b4` in 58 minutes at low priority while a whole sign-off run and DRC draws shared the machine.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the testbench with the RTL's assertions, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. It passed on a fresh clone of commit `606e278` (release 1.1, with the spare report in the flow run) with an empty HOME in 33 minutes, while a sign-off run of the metal-only change shared the machine. Earlier it passed on commit `ed9a2a6` in 30 minutes on an otherwise idle machine, the mutant check taking 7 of them.
 
 Other targets:
 
