@@ -3,7 +3,7 @@ Design review of datolite_ptw
 
 The plan of datolite_ptw was checked against its requirements by working concrete cases through it step by step, with its budgets recomputed. Each row below gives a failing case that the check showed, its severity, the fix now in the Specification of datolite_ptw (or the reason for none), and the testbench run or check that covers it. A testbench run is named by its plusargs. Every bench run named here passes in the sign-off command's bench check at 9 walkers. Figures name the run that gave them.
 
-Rows DR-15 to DR-19 come from a second pass over the fixed plan. Rows DR-20 to DR-28 come from a review of the split at the head (DR-19) made apart from its design, and DR-29 from the testbench written for that change. Rows DR-30 to DR-38 come from a review of the plan's section on spare cells and the metal revision, made apart from its design, before the release 1.1 layout was signed off.
+Rows DR-15 to DR-19 come from a second pass over the fixed plan. Rows DR-20 to DR-28 come from a review of the split at the head (DR-19) made apart from its design, and DR-29 from the testbench written for that change. Rows DR-30 to DR-40 come from a review of the plan's section on spare cells and the metal revision, made apart from its design, before the release 1.1 layout was signed off.
 
 .. list-table::
    :header-rows: 0
@@ -214,3 +214,13 @@ Rows DR-15 to DR-19 come from a second pass over the fixed plan. Rows DR-20 to D
      - medium
      - The spare report gives the share with and without the spares (4.87% and 4.99% on release 1.1), far under 25%.
      - ``make spare-report``.
+   * - DR-39
+     - A spare that a later placement, legalization or repair moves, resizes or removes would leave a hole where the plan counts a spare.
+     - none
+     - The spares and their ties are placed ``LOCKED`` before global placement, which every later placement keeps, and all but the flops are marked do-not-touch, so no repair resizes, buffers or removes them. The flops have no clock and no timed path, so no repair reaches them.
+     - ``make spare-report`` on the final layout, which finds every spare and tie fixed at its place, and the sign-off command's frozen check of the metal-only trial, which found no base-layer change.
+   * - DR-40
+     - A spare flop on a scan chain or on a clock net would shift or clock a register that no function uses.
+     - none
+     - Every input of a spare flop, its clock too, is tied low by a tie of its own, and scan stitching leaves every ``spare_*`` instance out of the chains.
+     - ``make scan-sim``, which fails on a spare flop in a chain or with its clock off its tie net, and ``make scan-sim-bad-input``, and the floorplan check's scan coverage (102 spare flops out of the chains).

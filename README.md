@@ -37,7 +37,7 @@ Release 1.1 is the layout of commit `f980078`, built from synthesis with the fix
 
 The metal-only change stage (`make metal-eco`) starts from the final database of the release and applies a change script in `eco/`. Its trial took release 1.1 to metal revision 1 in a build folder of its own (runs/metal_eco.rst). Release 1.1 itself reads metal revision 0.
 
-Closed in this release: spare cells and the revision field in the base layers, the spare report, the metal-only change stage with its sign-off configuration, and the review rows DR-30 to DR-38 on the spare plan.
+Closed in this release: spare cells and the revision field in the base layers, the spare report, the metal-only change stage with its sign-off configuration, and the review rows DR-30 to DR-40 on the spare plan.
 
 Still open, each with its reason in the record named:
 
