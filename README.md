@@ -26,7 +26,7 @@ The figures are those of release 1.1, the layout of commit `f980078`, and name t
 | Static drop per rail at 1.25 times peak | 3% | VDD 1.818%, VSS 2.605% at 151.5 mW, macros at 3 mW each (estimate) | `make ir-report` (runs/ir/) |
 | DRC | no class of error beyond a stock block's | 0 violations in eight draws of 89 windows, about 279 of the 441 windows; 46 of the 162 never drawn lie wholly over macros | `signoff_record`, `--seed 2` to `--seed 8` (runs/release_1_1.rst) |
 | Coverage | 90% of lines and branches | 99.5% and 97.7% | `signoff_record` coverage |
-| Mutants | 85% of all, 70% of control | 29 of 30, 17 of 20 | `signoff_record` mutants (runs/mutants.rst) |
+| Mutants | 85% of all, 70% of control | 29 of 30, 17 of 20 (sign-off draw); `--seed 2` 30 of 30 and 19 of 20, `--seed 3` 26 of 30 and 20 of 20 | `signoff_record` mutants, `--seed` draws on the release 1.1 RTL (runs/mutants.rst) |
 | LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_record` |
 | Metal-only change | frozen base, equivalence, routing, LVS, DRC and slack of the changed layout | metal revision 1: one net moved to `spare_revision_0`, 0 router violations, slack as in the release; frozen, equivalence, RTL, structure, routing, LVS, DRC, slack and the bench reading revision 1 passed (9 of 9, SIGNOFF PARTIAL) | `make metal-eco`, `signoff_metal_eco` (runs/metal_eco.rst) |
 | Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 28 checks, `signoff/pending` empty | `signoff_record` |
@@ -45,7 +45,7 @@ Still open, each with its reason in the record named:
 - A change that uses a spare flop leaves it out of the scan chains, and the scan shift check, which fails on a spare flop that is clocked, must then be told which spares are in use. No trial used a flop (DR-37).
 - DRC ran on eight draws of 89 windows each, about 279 of the die's 441 windows by an estimate of where each window lies. Of the 162 never drawn, 46 lie wholly over macros and 116 at least partly over rows, and were not checked (runs/release_1_1.rst).
 - The release 1.1 layout was signed off in the working build folder, not from a fresh clone, and the run under the release bars (`--release`) was not made for it.
-- Every mutant that survives the default draw (10, 105 and 108) is argued in runs/mutants.rst to change no output of the block, not proved. The draws `--seed 2` and `--seed 3` were not run again on the release 1.1 RTL. No drawn mutant fell in the revision field, and a revision bit stuck at 0 is seen only by the metal-only trial's bench, for bit 0.
+- Every mutant that survives the three draws on the release 1.1 RTL (10, 105 and 108 of the sign-off draw, 101 of `--seed 2`, and 0, 1, 3 and 17 of `--seed 3`, the same as on release 1.0) is argued in runs/mutants.rst to change no output of the block, not proved. The draw `--seed 3` passes its bar of 85% over all modules by one mutant. No drawn mutant fell in the revision field, and a revision bit stuck at 0 is seen only by the metal-only trial's bench, for bit 0.
 - The SRAM models have typical timing only and estimated power, so the power, the drop and every path through a macro are estimates. The limits' `macro_mw` of 3 mW is added to each macro's own Liberty power, where the requirements take 3 mW in all (runs/ir_drop.rst).
 
 ## Release 1.0
