@@ -118,15 +118,45 @@ and the frozen check failed on it in 5.2 minutes::
     base_layers: 2 changes: spare_revision_3 (TIEHIx1_ASAP7_75t_R gone from 106.272 2.97 MX), spare_revision_3 (TIEHIx1_ASAP7_75t_R new at 106.326 2.97 MX)
     frozen-bad-input: passed, the frozen check failed on the moved cell
 
+More checks on the changed layout
+---------------------------------
+
+The stage was built again in the working build folder of the release with ``make metal-eco
+SYNTH_THREADS=4 LAYOUT_THREADS=4`` in 5.7 minutes, and wrote the same DEF byte for byte (sha256
+``3af31aab...``). The other checks of the sign-off command then ran on it with::
+
+    signoff run signoff/datolite_ptw_metal_eco.toml --only design,size,bench,goals,placement,grid,macros,crossings,gatesim,corners,parasitics,electrical,power,ir,clocks,sdc,constrained,exceptions \
+        --out build/signoff_metal_eco_more
+
+.. code-block:: text
+
+   MORE_RESULTS
+
+Three project checks ran on the changed netlist or database as well, with the make variables that
+name another layout:
+
+.. code-block:: text
+
+   make scan-sim LAYOUT_NETLIST=build/metal_revision_1/datolite_ptw.v SCAN_DIR=build/checks/scan_metal_eco
+       scan shift: 8 passed, 0 failed
+   make mbist-netlist-sim LAYOUT_NETLIST=build/metal_revision_1/datolite_ptw.v
+       mbist netlist: 86 passed, 0 failed
+   make clock-check CLOCK_CHECK_STAGE=metal_revision_1
+       clock_check slow clk: pass (19201 sinks, insertion 315.0 ps ..., skew 27.3 ps, ...)
+       clock_check fast: passed
+
+The clock figures equal those of the release.
+
 Not run or not checked
 ----------------------
 
-The sign-off run left out lock, design, coverage, mutants, gate simulation, size, crossings,
-placement, macros, grid, antenna, power, drop, corners, parasitics, clocks, electrical limits,
-constraints, exceptions, goals and the record, so the changed layout is not signed off. DRC ran on
-89 of the die's 441 windows. The project's own checks (scan shift, netlist MBIST, clock check, drop
-at 1.25 times peak, equivalence of the layout netlist, hand-off views) were not run on the changed
-layout, and no views were written for it. ``make signoff`` and CI do not build the change. The
+With the two runs above, every check of the sign-off command but lock, coverage, mutants, antenna
+(the kit has no antenna rules) and the record ran on the changed layout, in two runs rather than one
+whole run, so the layout has no SIGNOFF PASS of its own. Coverage and mutants judge the RTL and the
+bench, which the patch changes in one constant each. DRC ran on 89 of the die's 441 windows. The
+project's drop at 1.25 times peak, equivalence of the layout netlist against the unpatched RTL and
+the hand-off views were not run on the changed layout, and no views were written for it. CI does
+not build the change; ``make signoff`` builds it and its layout gate after the release's checks. The
 stage's refusal of a database without fill has no bad input. The stage was first exercised on the
 release 1.0 database, which has no spares, with an input swap of one gate (2 nets rerouted, 0
 violations, 45 s), and that run is not kept.
