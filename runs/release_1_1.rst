@@ -143,6 +143,10 @@ the same layout, each with its make target:
    signoff: equiv-layout: pass (equiv: exit 0 after 46 s)
    signoff: views: pass (check_views: passed)
 
+In the views check, the hand-off constraints gave every port's slack within 0.010 ps of the
+project's constraints, in every mode at SS and FF (``port_slacks func fast: 1099 ports, 3446 slacks
+compared, largest difference 0.010 ps at ahb_rdata[0] slack_min_fall, tolerance 0.1 ps``).
+
 The first pass of these checks failed in ``check-floorplan``, whose scan coverage counted the 102
 spare flops as flops outside the chains. The check now leaves spares out of the count and fails if
 one stands in a chain, and it passed on the same layout, as did ``scan-sim`` with the spare check of

@@ -29,7 +29,7 @@ The figures are those of release 1.1, the layout of commit `f980078`, and name t
 | Mutants | 85% of all, 70% of control | 29 of 30, 17 of 20 (sign-off draw); `--seed 2` 30 of 30 and 19 of 20, `--seed 3` 26 of 30 and 20 of 20 | `signoff_record` mutants, `--seed` draws on the release 1.1 RTL (runs/mutants.rst) |
 | LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_record` |
 | Repair after routing | no violation left | nothing to repair, 0 router violations | `make eco` (runs/release_1_1.rst) |
-| Hand-off constraints | the project's port slacks | within 0.010 ps on every port, SS and FF | `make views` (runs/handoff_views.rst) |
+| Hand-off constraints | the project's port slacks | within 0.010 ps on every port, SS and FF | `make views` among the project checks of runs/release_1_1.rst |
 | Metal-only change | frozen base, equivalence, routing, LVS, DRC and slack of the changed layout | metal revision 1: one net moved to `spare_revision_0`, 0 router violations, slack as in the release; frozen, equivalence, RTL, structure, routing, LVS, DRC, slack and the bench reading revision 1 passed (9 of 9, SIGNOFF PARTIAL) | `make metal-eco`, `signoff_metal_eco` (runs/metal_eco.rst) |
 | Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 28 checks, `signoff/pending` empty | `signoff_record` |
 
