@@ -123,14 +123,36 @@ More checks on the changed layout
 
 The stage was built again in the working build folder of the release with ``make metal-eco
 SYNTH_THREADS=4 LAYOUT_THREADS=4`` in 5.7 minutes, and wrote the same DEF byte for byte (sha256
-``3af31aab...``). The other checks of the sign-off command then ran on it with::
+``3af31aab...``). The other checks of the sign-off command then ran on it in 69 minutes, 38 of them
+in the clocks, constraint, exception and sdc checks, while CI and two mutant draws shared the
+machine, with::
 
     signoff run signoff/datolite_ptw_metal_eco.toml --only design,size,bench,goals,placement,grid,macros,crossings,gatesim,corners,parasitics,electrical,power,ir,clocks,sdc,constrained,exceptions \
         --out build/signoff_metal_eco_more
 
 .. code-block:: text
 
-   MORE_RESULTS
+   PASS  size         2 of 2 items passed, 73 s
+   PASS  placement    4 of 4 items passed, 100 s
+   PASS  design       14 of 14 items passed, 120 s
+   PASS  bench        17 of 17 items passed, 191 s
+   PASS  grid         7 of 7 items passed, 195 s
+   PASS  crossings    10 of 10 items passed, 248 s
+   PASS  macros       15 of 15 items passed, 762 s
+   PASS  gatesim      24 of 24 items passed, 764 s
+   PASS  electrical   19 of 19 items passed, 1149 s
+   PASS  parasitics   3 of 3 items passed, 1151 s
+   PASS  corners      14 of 14 items passed, 1155 s
+   PASS  power        5 of 5 items passed, 1434 s
+   PASS  ir           2 of 2 items passed, 1851 s
+           drop/VDD 1.491 % (at most 2.4), drop/VSS 1.8871 % (at most 2.4)
+   PASS  exceptions   3 of 3 items passed, 4148 s
+   PASS  clocks       33 of 33 items passed, 4148 s
+           slew/func/TT 41.862 ps (at most 60)
+   PASS  constrained  26 of 26 items passed, 4148 s
+   PASS  sdc          31 of 31 items passed, 4150 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PARTIAL datolite_ptw_metal_eco (not signed off): 18 passed; not run: lock, coverage, mutants, equiv, rtl, structure, frozen, routing, antenna, drc, lvs, slack, rebuilt, levels, faults, record
 
 Three project checks ran on the changed netlist or database as well, with the make variables that
 name another layout:

@@ -30,7 +30,7 @@ The figures are those of release 1.1, the layout of commit `f980078`, and name t
 | LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_record` |
 | Repair after routing | no violation left | nothing to repair, 0 router violations | `make eco` (runs/release_1_1.rst) |
 | Hand-off constraints | the project's port slacks | within 0.010 ps on every port, SS and FF | `make views` among the project checks of runs/release_1_1.rst |
-| Metal-only change | frozen base, equivalence, routing, LVS, DRC and slack of the changed layout | metal revision 1: one net moved to `spare_revision_0`, 0 router violations, slack as in the release; frozen, equivalence, RTL, structure, routing, LVS, DRC, slack and the bench reading revision 1 passed (9 of 9, SIGNOFF PARTIAL) | `make metal-eco`, `signoff_metal_eco` (runs/metal_eco.rst) |
+| Metal-only change | frozen base, equivalence, routing, LVS, DRC and slack of the changed layout | metal revision 1: one net moved to `spare_revision_0`, 0 router violations, slack as in the release; frozen, equivalence, RTL, structure, routing, LVS, DRC, slack and the bench reading revision 1 passed (9 of 9), and in a second run the other 18 applicable checks (both SIGNOFF PARTIAL) | `make metal-eco`, `signoff_metal_eco` and `signoff_metal_eco_more` (runs/metal_eco.rst) |
 | Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 28 checks, `signoff/pending` empty | `signoff_record` |
 
 ## Release 1.1
@@ -43,7 +43,7 @@ Closed in this release: spare cells and the revision field in the base layers, t
 
 Still open, each with its reason in the record named:
 
-- The metal-only trial ran only the nine checks named, as the sign-off run of the changed layout (SIGNOFF PARTIAL). Crossings, electrical limits, power and drop, gate-level simulation and the project's own checks were not run on it (runs/metal_eco.rst). Its configuration repeats much of the release's and names the trial's build folder.
+- The metal-only trial passed every applicable check of the sign-off command but coverage and mutants, in two runs of its configuration rather than one whole run, so it has no SIGNOFF PASS of its own. Scan shift, netlist MBIST and the clock check passed on it, but not the drop at 1.25 times peak or the views (runs/metal_eco.rst). Its configuration repeats much of the release's and names the trial's build folder.
 - A change that uses a spare flop leaves it out of the scan chains, and the scan shift check, which fails on a spare flop that is clocked, must then be told which spares are in use. No trial used a flop (DR-37).
 - DRC ran on eight draws of 89 windows each, about 279 of the die's 441 windows by an estimate of where each window lies. Of the 162 never drawn, 46 lie wholly over macros and 116 at least partly over rows, and were not checked (runs/release_1_1.rst).
 - The release 1.1 layout was signed off in the working build folder, not from a fresh clone, and the run under the release bars (`--release`) was not made for it.
