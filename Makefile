@@ -5,10 +5,37 @@ DEFAULT_WALKERS := 9
 WALKERS ?= $(DEFAULT_WALKERS)
 MACROS := fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
 
+# Speed grades
+# GRADE=1200 (the default) is the 1.2 GHz grade of releases 1.0 and 1.1, GRADE=1400 the 1.4 GHz grade
+# of release 1.2, in the same outline with the same pins and bump map. A grade has its own functional
+# and MBIST constraints, design description (the bench's clock period), sign-off configuration, flow
+# settings and build folder. The 1.4 GHz grade's settings, flow/grade1400.tcl, are read at the end
+# of flow/settings.tcl and replace only the values that the plan's section on the grade gives reasons for.
+GRADE ?= 1200
+GRADES := 1200 1400
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE is $(GRADE); the grades are $(GRADES))
+endif
+
 # Sources
 RTL := rtl/ptw_pkg.sv $(filter-out rtl/ptw_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ifeq ($(GRADE),1200)
 FUNC_SDC := constraints/func.sdc
 MODE_SDC := constraints/func.sdc constraints/mbist.sdc constraints/shift.sdc
+DESIGN_JSON := design.json
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+LIMITS_FILE := signoff/$(DESIGN).limits.toml
+GRADE_SETTINGS :=
+GRADE_FILES :=
+else
+FUNC_SDC := constraints/grade$(GRADE)/func.sdc
+MODE_SDC := constraints/grade$(GRADE)/func.sdc constraints/grade$(GRADE)/mbist.sdc constraints/shift.sdc
+DESIGN_JSON := design_$(GRADE).json
+SIGNOFF_CONFIG := signoff/$(DESIGN)_$(GRADE).toml
+LIMITS_FILE := signoff/$(DESIGN)_$(GRADE).limits.toml
+GRADE_SETTINGS := flow/grade$(GRADE).tcl
+GRADE_FILES := $(GRADE_SETTINGS)
+endif
 BUMP_MAP_FILE := flow/$(DESIGN).bumps
 
 # Build folders
@@ -19,8 +46,10 @@ ifneq ($(RTL_WALKERS),$(DEFAULT_WALKERS))
 $(error DEFAULT_WALKERS is $(DEFAULT_WALKERS), but rtl/datolite_ptw.sv has $(RTL_WALKERS))
 endif
 ifeq ($(WALKERS),$(DEFAULT_WALKERS))
-BUILD := build
+BUILD := $(if $(filter 1200,$(GRADE)),build,build/grade$(GRADE))
 BUMP_MAP := $(BUMP_MAP_FILE)
+else ifneq ($(GRADE),1200)
+$(error a walker count other than $(DEFAULT_WALKERS) is built in the 1.2 GHz grade only)
 else
 BUILD := build/walkers$(WALKERS)
 BUMP_MAP := $(BUILD)/floorplan/bumps.map
@@ -28,6 +57,7 @@ endif
 STAMPS := $(BUILD)/stamps
 
 include tools/flow.mk
+
 
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/spares.tcl flow/bumps.tcl flow/scan.tcl
@@ -39,7 +69,8 @@ FINAL_SCRIPTS := flow/settings.tcl flow/final.tcl flow/gds.py flow/picture.tcl
 VIEWS_SCRIPTS := flow/settings.tcl flow/corner_libraries.tcl flow/abstract.tcl flow/timing_model.tcl flow/clocks.tcl \
 	flow/clock_arrivals.tcl flow/handoff_sdc.tcl flow/port_slacks.tcl flow/compare_port_slacks.tcl flow/check_views.tcl \
 	flow/view_pins.py
-export FUNC_SDC BUMP_MAP
+MODE_SDCS := $(MODE_SDC)
+export FUNC_SDC MODE_SDCS BUMP_MAP GRADE_SETTINGS
 
 # GDS of a routed DEF with the kit's cell layouts: $(1) is the DEF, $(2) the GDS
 # The SRAM models have no layout and stay empty cells.
@@ -86,25 +117,25 @@ $(STAMPS)/synth.sum: FORCE
 	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/flow.mk,$(WALKERS) $(SYNTH_EFFORT) $(SYNTH_VERSION))
 
 $(STAMPS)/floorplan.sum: $(BUILD)/synth/$(DESIGN).v FORCE
-	$(call stamp,$(BUILD)/synth/$(DESIGN).v $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $(wildcard $(BUMP_MAP)) tools/flow.mk,$(LAYOUT_VERSION))
+	$(call stamp,$(BUILD)/synth/$(DESIGN).v $(FUNC_SDC) $(FLOORPLAN_SCRIPTS) $(wildcard $(BUMP_MAP)) tools/flow.mk $(GRADE_FILES),$(LAYOUT_VERSION))
 
 $(STAMPS)/place.sum: $(BUILD)/floorplan/$(DESIGN).odb FORCE
-	$(call stamp,$(STAMPS)/floorplan.sum $(MODE_SDC) $(PLACE_SCRIPTS) $(PRE_GLOBAL_PLACE_TCL) tools/flow.mk,$(LAYOUT_VERSION))
+	$(call stamp,$(STAMPS)/floorplan.sum $(MODE_SDC) $(PLACE_SCRIPTS) $(PRE_GLOBAL_PLACE_TCL) tools/flow.mk $(GRADE_FILES),$(LAYOUT_VERSION))
 
 $(STAMPS)/cts.sum: $(BUILD)/place/$(DESIGN).odb FORCE
-	$(call stamp,$(STAMPS)/place.sum $(MODE_SDC) $(CTS_SCRIPTS) $(POST_CTS_TCL) tools/flow.mk,$(LAYOUT_VERSION) $(CTS_ARGS))
+	$(call stamp,$(STAMPS)/place.sum $(MODE_SDC) $(CTS_SCRIPTS) $(POST_CTS_TCL) tools/flow.mk $(GRADE_FILES),$(LAYOUT_VERSION) $(CTS_ARGS))
 
 $(STAMPS)/route.sum: $(BUILD)/cts/$(DESIGN).odb FORCE
-	$(call stamp,$(STAMPS)/cts.sum $(MODE_SDC) $(ROUTE_SCRIPTS) $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) tools/flow.mk,$(LAYOUT_VERSION))
+	$(call stamp,$(STAMPS)/cts.sum $(MODE_SDC) $(ROUTE_SCRIPTS) $(PRE_DETAIL_ROUTE_TCL) $(POST_DETAIL_ROUTE_TCL) tools/flow.mk $(GRADE_FILES),$(LAYOUT_VERSION))
 
 $(STAMPS)/eco.sum: $(BUILD)/route/$(DESIGN).odb FORCE
-	$(call stamp,$(STAMPS)/route.sum $(MODE_SDC) $(ECO_SCRIPTS) tools/flow.mk,$(LAYOUT_VERSION))
+	$(call stamp,$(STAMPS)/route.sum $(MODE_SDC) $(ECO_SCRIPTS) tools/flow.mk $(GRADE_FILES),$(LAYOUT_VERSION))
 
 $(STAMPS)/final.sum: $(BUILD)/eco/$(DESIGN).odb FORCE
-	$(call stamp,$(STAMPS)/eco.sum $(FINAL_SCRIPTS) tools/flow.mk,$(LAYOUT_VERSION) $(GDS_VERSION))
+	$(call stamp,$(STAMPS)/eco.sum $(FINAL_SCRIPTS) tools/flow.mk $(GRADE_FILES),$(LAYOUT_VERSION) $(GDS_VERSION))
 
 $(STAMPS)/views.sum: $(BUILD)/final/$(DESIGN).gds FORCE
-	$(call stamp,$(STAMPS)/final.sum $(MODE_SDC) $(VIEWS_SCRIPTS) tools/flow.mk,$(LAYOUT_VERSION))
+	$(call stamp,$(STAMPS)/final.sum $(MODE_SDC) $(VIEWS_SCRIPTS) tools/flow.mk $(GRADE_FILES),$(LAYOUT_VERSION))
 
 # Synthesis
 $(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth.sum
@@ -132,9 +163,8 @@ $(BUILD)/place/$(DESIGN).odb: $(STAMPS)/place.sum
 	@echo "place: $(DESIGN)"
 	@FLOORPLAN_DB=$(BUILD)/floorplan/$(DESIGN).odb $(call run_layout,flow/place.tcl,$(@D),place)
 	@grep -h "^scan:" $(@D)/place.log
-	@MODE=func MODE_SDC=constraints/func.sdc LAYOUT_DB=$@ $(call run_layout,flow/timing.tcl,$(@D),timing_func)
-	@MODE=mbist MODE_SDC=constraints/mbist.sdc LAYOUT_DB=$@ $(call run_layout,flow/timing.tcl,$(@D),timing_mbist)
-	@MODE=shift MODE_SDC=constraints/shift.sdc LAYOUT_DB=$@ $(call run_layout,flow/timing.tcl,$(@D),timing_shift)
+	@for sdc in $(MODE_SDC); do mode=$$(basename $$sdc .sdc); \
+		MODE=$$mode MODE_SDC=$$sdc LAYOUT_DB=$@ $(call run_layout,flow/timing.tcl,$(@D),timing_$$mode) || exit 1; done
 	@grep -h "^timing" $(@D)/timing_func.log $(@D)/timing_mbist.log $(@D)/timing_shift.log
 	@$(call run_picture,$(@D)/$(DESIGN).def,$(@D)/$(DESIGN).png)
 
@@ -177,6 +207,7 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/$(DESIGN).gds ;
 # operating conditions of its own. The hand-off constraints of each mode and corner state the port
 # budgets as plain numbers, so they need no file of the sign-off command.
 VIEWS_MODES := $(basename $(notdir $(MODE_SDC)))
+mode_sdc = $$(for sdc in $(MODE_SDC); do [ $$(basename $$sdc .sdc) = $(1) ] && echo $$sdc; done)
 VIEWS_CORNERS := slow fast
 VIEWS_LOGS = abstract timing_model_slow timing_model_fast $(foreach corner,$(VIEWS_CORNERS),clock_arrivals_$(corner)) \
 	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),handoff_sdc_$(mode)_$(corner)))
@@ -195,7 +226,7 @@ $(BUILD)/views/views.rpt: $(STAMPS)/views.sum
 		CLOCK_REPORT=$(@D)/clocks_$$corner.rpt $(call run_layout,flow/clock_arrivals.tcl,$(@D),clock_arrivals_$$corner); \
 	done
 	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
-		MODE=$$mode CORNER=$$corner FINAL_DB=$(BUILD)/final/$(DESIGN).odb MODE_SDC=constraints/$$mode.sdc \
+		MODE=$$mode CORNER=$$corner FINAL_DB=$(BUILD)/final/$(DESIGN).odb MODE_SDC=$(call mode_sdc,$$mode) \
 		VIEWS_SPEF=$(@D)/$(DESIGN).spef HANDOFF_SDC=$(@D)/$(DESIGN)_$${mode}_$$corner.sdc \
 		$(call run_layout,flow/handoff_sdc.tcl,$(@D),handoff_sdc_$${mode}_$$corner); \
 	done; done
@@ -215,7 +246,7 @@ define check_port_slacks
 	status=0; \
 	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 		for constraints in project handoff; do \
-			sdc=constraints/$$mode.sdc; [ $$constraints = handoff ] && sdc=$(1)/$(DESIGN)_$${mode}_$$corner.sdc; \
+			sdc=$(call mode_sdc,$$mode); [ $$constraints = handoff ] && sdc=$(1)/$(DESIGN)_$${mode}_$$corner.sdc; \
 			CORNER=$$corner PORT_SDC=$$sdc PORT_SLACKS=$(1)/port_slacks/$${mode}_$${corner}_$$constraints.tsv \
 			FINAL_DB=$(BUILD)/final/$(DESIGN).odb VIEWS_SPEF=$(1)/$(DESIGN).spef \
 			$(call run_layout,flow/port_slacks.tcl,$(1)/port_slacks,$${mode}_$${corner}_$$constraints); \
@@ -264,7 +295,6 @@ readme-picture: $(BUILD)/final/$(DESIGN).gds
 
 # Floorplan and scan targets on the placed design
 # The outline is held to the fixed core and to the limits' goal at the frozen walker count.
-LIMITS_FILE := signoff/$(DESIGN).limits.toml
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	@LAYOUT_DB=$< WALKERS=$(WALKERS) LIMITS_FILE=$(LIMITS_FILE) $(call run_layout,flow/check_floorplan.tcl,$(BUILD)/place,check_floorplan)
 	@grep -h "^check\|passed," $(BUILD)/place/check_floorplan.log

@@ -16,7 +16,7 @@ foreach file [corner_library_files [dict get {slow SS fast FF} $corner]] {
 # Built tree in the functional mode, wires extracted once routed
 read_db $::env(LAYOUT_DB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]

@@ -11,6 +11,16 @@ foreach file [concat [dict get $corner_libraries slow] [dict get $corner_librari
     }
 }
 
+# Constraints file of a mode, from the grade's list that make passes in MODE_SDCS
+proc mode_constraints {mode} {
+    foreach sdc $::env(MODE_SDCS) {
+        if {[file rootname [file tail $sdc]] eq $mode} {
+            return $sdc
+        }
+    }
+    error "scenes: MODE_SDCS names no constraints of mode $mode"
+}
+
 # Read the mode constraints and pair each mode with both corners
 # Commands that name no scene take the first, functional at the slow corner. Behind the tree, the
 # constraints propagate the clocks and count port budgets from the tree.
@@ -18,7 +28,7 @@ proc read_modes {{tree_built 0}} {
     global modes corner_libraries
     set ::clock_tree_built $tree_built
     foreach mode $modes {
-        read_sdc -mode $mode constraints/$mode.sdc
+        read_sdc -mode $mode [mode_constraints $mode]
     }
     foreach mode $modes {
         foreach corner {slow fast} {
@@ -34,7 +44,7 @@ proc reread_modes {} {
     global modes
     set ::clock_tree_built 1
     foreach mode $modes {
-        read_sdc -mode $mode constraints/$mode.sdc
+        read_sdc -mode $mode [mode_constraints $mode]
     }
     set_mode [lindex $modes 0]
 }

@@ -135,3 +135,10 @@ set signal_top_layer M7
 
 # Fill
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Speed grade
+# A grade other than the 1.2 GHz one replaces some of the values above with those of its own settings
+# file, which make names in GRADE_SETTINGS.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}
