@@ -56,6 +56,14 @@ BUMP_MAP := $(BUILD)/floorplan/bumps.map
 endif
 STAMPS := $(BUILD)/stamps
 
+# Synthesis effort of the grade
+# At 714 ps and medium effort, synthesis's own estimate missed the clock by 96 ps (FLOW-040) and the
+# placed netlist by 62.8 ps, on the stream contexts' 48-bit address sums. High effort builds at both
+# efforts and keeps the better.
+ifeq ($(GRADE),1400)
+SYNTH_EFFORT ?= high
+endif
+
 include tools/flow.mk
 
 
@@ -273,10 +281,11 @@ bump-sources: $(BUILD)/place/$(DESIGN).odb
 	@echo "bump-sources: wrote $(BUILD)/place/power_sources.toml"
 
 # Static drop of each rail at 1.25 times peak power, fed at the bumps of a map
-# The macros take the specification's 3 mW each, and the logic the given activity.
+# The macros take the specification's 3 mW each at 1.2 GHz and 3.5 mW at 1.4 GHz, the same energy a
+# read, and the logic the given activity.
 IR_POWER_SCALE ?= 1.25
 IR_LIMIT_PCT ?= 3.0
-IR_MACRO_MW ?= 3.0
+IR_MACRO_MW ?= $(if $(filter 1400,$(GRADE)),3.5,3.0)
 IR_ACTIVITY ?= 0.2
 IR_DIR ?= $(BUILD)/ir
 IR_BUMP_MAP ?= $(BUMP_MAP)

@@ -78,13 +78,14 @@ xcheck: $(SYNTH_NETLIST) $(CHECKS)/cells/cells.f
 	@{ cat $(CHECKS)/cells/cells.f; printf '%s\n' $(MACRO_MODELS) $(SYNTH_NETLIST) tests/xcheck_tb.sv; } > $(CHECKS)/xcheck/netlist.f
 	@$(call run_simulation,$(CHECKS)/xcheck/netlist.f,xcheck_tb,$(CHECKS)/xcheck/netlist.log,)
 
-# Memory BIST through the TAP on the last layout netlist, clean and with a stuck bit in each macro
+# Memory BIST through the TAP on the last layout netlist, clean and with a stuck bit in each macro, at
+# the grade's clk period
 MBIST_FAULTY_MACROS ?= all
 mbist-netlist-sim: $(LAYOUT_PREREQUISITE) $(CHECKS)/cells/cells.f
 	@mkdir -p $(CHECKS)/mbist
 	@echo "mbist-netlist-sim: $(LAYOUT_NETLIST)"
 	@{ cat $(CHECKS)/cells/cells.f; printf '%s\n' $(MACRO_MODELS) $(LAYOUT_NETLIST) tests/mbist_netlist_tb.sv; } > $(CHECKS)/mbist/files.f
-	@$(call run_simulation,$(CHECKS)/mbist/files.f,mbist_netlist_tb,$(CHECKS)/mbist/simulation.log,+faulty_macros=$(MBIST_FAULTY_MACROS))
+	@$(call run_simulation,$(CHECKS)/mbist/files.f,mbist_netlist_tb,$(CHECKS)/mbist/simulation.log,+faulty_macros=$(MBIST_FAULTY_MACROS) +period_ns=$(CLK_PERIOD_NS))
 
 # The SLVT share and the utilization are checked by the floorplan check
 slvt-check: check-floorplan
@@ -170,9 +171,10 @@ eco-bad-input: $(BUILD)/route/$(DESIGN).odb
 # Testbench with the RTL's assertions
 # The sign-off command builds the testbench without assertions, so this target runs every entry of
 # the bench's plusargs list in the four-state simulator, which evaluates them. The list, the bench
-# files and the clock period are read from design.json when the target runs. A run passes only when
+# files and the clock period are read from the grade's design description when the target runs. A run passes only when
 # the simulator exits 0 within the time limit and the last line of its log is BENCH PASS.
-read_design = python3 -c 'import json; design = json.load(open("design.json")); print(*($(1)), sep="\n")'
+read_design = python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); print(*($(1)), sep="\n")'
+CLK_PERIOD_NS = $(shell $(call read_design,[design["clocks"][0]["period_ns"]]))
 BENCH_ASSERT_RTL ?= $(shell $(call read_design,design["files"]))
 BENCH_ASSERT_DIR ?= $(CHECKS)/bench_assert
 BENCH_ASSERT_TIME_LIMIT ?= 120
@@ -187,7 +189,7 @@ bench-assert: $(CHECKS)/cells/cells.f
 	@total=$$(grep -c . $(BENCH_ASSERT_DIR)/runs.txt); \
 	top=$$(cat $(BENCH_ASSERT_DIR)/top.txt); \
 	period=$$(cat $(BENCH_ASSERT_DIR)/period.txt); \
-	if [ "$$total" = 0 ] || [ -z "$$top" ] || [ -z "$$period" ]; then echo "bench-assert: FAIL, no bench runs in design.json"; exit 1; fi; \
+	if [ "$$total" = 0 ] || [ -z "$$top" ] || [ -z "$$period" ]; then echo "bench-assert: FAIL, no bench runs in $(DESIGN_JSON)"; exit 1; fi; \
 	echo "bench-assert: $$total runs of $$top with the RTL's assertions, +period_ns=$$period"; \
 	start=$$(date +%s); failed=""; \
 	while IFS= read -r plusargs; do \
@@ -246,10 +248,10 @@ bench-assert-bad-input:
 # Region check of the bench on copies of the RTL with a fault in the region table or its probe
 # Each case is an edit of one RTL file, and +test=invalidation must fail it with a message of the region check.
 BENCH_BAD_INPUT := $(CHECKS)/bench_bad_input
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 BENCH_BAD_CASES := region_table_never_written:ptw_region_table region_probe_never_answered:ptw_region_table \
 	region_table_never_emptied:ptw_stream_frontend
-BENCH_BAD_ARGS := +test=invalidation +period_ns=0.833
+BENCH_BAD_ARGS = +test=invalidation +period_ns=$(CLK_PERIOD_NS)
 bench-bad-input: $(CHECKS)/cells/cells.f
 	@status=0; \
 	for case in $(BENCH_BAD_CASES); do \

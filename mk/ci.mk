@@ -1,16 +1,16 @@
 # Continuous integration and sign-off targets
 
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_OUT := build/ci
+SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
+CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-flow ci-early bench mutants model signoff
 
 # Bench on the RTL, as the sign-off command runs it
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff_mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff_mutants
 
 # Protocol models, outside CI
 model:
@@ -32,18 +32,18 @@ ci-flow:
 	@echo "ci: spare cells on the repaired layout"
 	$(MAKE) spare-report SPARE_STAGE=eco
 	@echo "ci: router violations and slack after the repair"
-	tclsh flow/check_route.tcl build/eco/eco.log signoff/pending eco
+	tclsh flow/check_route.tcl $(BUILD)/eco/eco.log signoff/pending eco
 
 # Constraints and taps on the placed layout
 ci-early: ci-flow
 	@echo "ci: early sign-off on the placed layout"
-	signoff run $(SIGNOFF_CONFIG) --early build/place/$(DESIGN).def --out $(CI_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(CI_OUT)/early
 
 ci: ci-function ci-early
 	@echo "ci: equivalence of the synthesized netlist"
 	$(MAKE) equiv
 	@echo "ci: equivalence of the repaired netlist"
-	$(MAKE) equiv-layout LAYOUT_NETLIST=build/eco/$(DESIGN).v
+	$(MAKE) equiv-layout LAYOUT_NETLIST=$(BUILD)/eco/$(DESIGN).v
 	@echo "ci: all steps passed"
 
 # Whole sign-off from an empty build, outside CI
@@ -51,10 +51,11 @@ ci: ci-function ci-early
 # runs on the same layout, the metal-only change of eco/ last, built and gated on the release's
 # database. Each result is printed as it comes, and any failure fails the target once all have run.
 # The sign-off command exits 0 on an open or partial verdict, so its last line is read.
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 SIGNOFF_FLAGS ?=
-SIGNOFF_LOGS := build/signoff_checks
-SIGNOFF_CHECKS := bench-assert scan-sim xcheck clock-check check-floorplan spare-report ir-report mbist-netlist-sim equiv-layout views metal-eco
+SIGNOFF_LOGS := $(BUILD)/signoff_checks
+SIGNOFF_CHECKS := bench-assert scan-sim xcheck clock-check check-floorplan spare-report ir-report mbist-netlist-sim equiv-layout views \
+	$(if $(filter 1200,$(GRADE)),metal-eco)
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: layout to GDS"
@@ -63,7 +64,7 @@ signoff:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOGS)/signoff_run.log; \
 	verdict=$$(grep -a "^SIGNOFF " $(SIGNOFF_LOGS)/signoff_run.log | tail -1); \
-	if [ "$${verdict%%:*}" = "SIGNOFF PASS $(DESIGN)" ]; then echo "signoff: sign-off run: pass ($$verdict)"; \
+	if [ "$${verdict%%:*}" = "SIGNOFF PASS $(SIGNOFF_NAME)" ]; then echo "signoff: sign-off run: pass ($$verdict)"; \
 	else echo "signoff: sign-off run: FAIL ($${verdict:-no verdict})"; status=1; fi; \
 	for check in $(SIGNOFF_CHECKS); do \
 		echo "signoff: $$check"; \

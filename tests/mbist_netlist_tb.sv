@@ -55,8 +55,13 @@ module mbist_netlist_tb;
   int failures = 0;
   int checks = 0;
 
-  // Clocks at their functional periods, clk rounded to 834 ps
-  always #0.417 clk = ~clk;
+  // Clocks at their functional periods, clk from +period_ns (834 ps when not given)
+  real clk_period_ns = 0.834;
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    $display("mbist netlist: clk period %0.3f ns", clk_period_ns);
+  end
+  always #(clk_period_ns / 2.0) clk = ~clk;
   always #1.0 hclk = ~hclk;
   always #5.0 tck = ~tck;
 
