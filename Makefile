@@ -337,3 +337,4 @@ clean-layout:
 include mk/checks.mk
 include mk/ci.mk
 include mk/metal_eco.mk
+include mk/grid_study.mk
