@@ -29,3 +29,5 @@ eco_noop,gated macro clocks,eco,9,,,198.72,,18.6,0.0,25.1,0.0,10.9,,,0,,,eco.rst
 signoff_record,DR-19 split (7781290),final,9,95481,14646,198.72,69.3,24.7,0.0,24.7,0.0,8.9,,0,0,1.50,1.85,release.rst
 metal_revision_1,metal revision 1 patch,metal-eco,9,,,198.72,,20.8,0.0,27.8,0.0,10.7,,,0,,,metal_eco.rst
 signoff_record_1_1,spares and metal revision (f980078),final,9,97869,14833,198.72,69.7,20.8,0.0,27.8,0.0,10.7,,0,0,1.49,1.89,release_1_1.rst
+grid1400_baseline,spares and metal revision (f980078),final,9,97869,,198.72,,,,,,,,,,2.12,3.04,grid_1400.rst
+grid1400_m7_macro_m5_m6,spares and metal revision (f980078),final,9,97869,,198.72,,,,,,,,,,1.99,2.70,grid_1400.rst

@@ -87,6 +87,7 @@ Other targets:
 | `make views`, `make views-bad-input`, `make views-sdc-bad-input` | hand-off views of the final layout in `build/views/` (abstract, timing models at SS and FF, netlist, SPEF, GDS, stand-alone constraints of each mode at SS and FF, clock arrivals at SS and FF), with a check that pins, edges and layers agree in every view and that the hand-off constraints give every port the slack of the project's constraints, and those checks on spoiled views and on a changed budget, which must fail |
 | `make clock-check` | insertion delay and skew of every clock at SS and at FF, each corner in a session of its own, macro pins included |
 | `make ir-report`, `make ir-report-bad-input` | static drop of each rail at 1.25 times peak with the bump map used, in `build/ir/`, and the same report on a map of one bump a rail, which must fail |
+| `make grid-study`, `make grid-study-bad-input` | the 1.2 GHz layout with its grid rebuilt from each variant of `flow/grid_variants/` and the drop of each rail at the 1.4 GHz grade's power, in `build/grid_study/` with the track share of every strap, and the study on an M7 strap wider than the deck allows, which it must refuse (runs/grid_1400.rst) |
 | `make readme-picture` | `doc/layout.png` from the final layout's picture, reduced with ImageMagick |
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized and the last layout netlist with the RTL |
 | `make scan-sim`, `make xcheck`, `make mbist-netlist-sim` | scan shift through every chain with the spare flops off the chains, no unknown control output after reset (four-state), and MBIST over the TAP on the layout netlist |
