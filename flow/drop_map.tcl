@@ -1,5 +1,6 @@
 # Map of the worst drop of a rail
-# Usage: tclsh flow/drop_map.tcl VOLTAGE_CSV NET SUPPLY_VOLTS TILE_UM
+
+# Take the solver's voltage file, the net, the supply in volts and the tile side in um
 lassign $argv voltages net supply tile
 
 # Read the solver's voltage at every pin and keep the worst drop of each tile and of each instance
