@@ -993,3 +993,344 @@ The ``eco`` stage times the routed layout on wires extracted with the kit's rule
 Otherwise it repairs only the kinds of miss that it found: limits first, then setup, then hold, with 5 ps of setup, 5 ps of hold and a tenth of every slew and load limit. Hold keeps less than the 15 ps of the earlier stages, because the stage already times extracted wires, on which sign-off read the fast corner about 3 ps lower, and because a margin pads every endpoint under it, not only the one that missed. The cells that the repair left alone are locked while the new, resized and moved cells are legalized, so no other cell moves. The wires of every net whose pins changed or moved are removed, and those nets are routed again, first globally and then in detail. The gaps in the rows are filled. The router's rule check then runs on the whole layout, and the stage fails on any violation that it finds. Extraction also stops the stage on an open or a short.
 
 The log gives one line for each mode and corner before the repair (``timing eco_before``) and after it (``timing eco``), with setup WNS and TNS, hold WNS and TNS, and the counts of slew and load violations. One more line counts the cells added, resized, moved and removed and the nets routed again, or says ``changes none``, and ``changes.rpt`` names each of them. CI runs the flow through this stage, and ``flow/check_route.tcl`` then fails on a router violation or a negative slack in the stage's log that ``signoff/pending`` does not list. ``make eco-bad-input`` lays a ground wire of half the minimum width on a copy of the routed layout, and the stage and that check must both fail on it.
+
+Speed grade at 1.4 GHz
+----------------------
+
+A second grade of the block runs ``clk`` at 1.4 GHz (714 ps) for a faster part of the chip. It has the same function, cycle for cycle wherever the ports and registers show it, in the same outline (203.04 um square), with the same pins, bump map, level name, clocks, modes and ports, so the chip floorplan takes either grade in the same slot. ``ID`` reads the same in both grades, so software cannot tell them apart, and the chip knows which grade stands in which slot. The grade is a configuration of the same flow and RTL, built with ``make GRADE=1400`` into ``build/grade1400``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.2 GHz grade
+     - 1.4 GHz grade
+   * - ``clk`` period, ``func`` and ``mbist``
+     - 833 ps
+     - 714 ps
+   * - Outside delay of the descriptor and span ports (40% of the period)
+     - 333 ps
+     - 286 ps
+   * - Outside delay of the AXI ports (55% of the period)
+     - 458 ps
+     - 393 ps
+   * - Bound of every crossing and of ``rst_n``
+     - 833 ps
+     - 714 ps
+   * - Power of each macro, accessed every cycle
+     - 3 mW
+     - 3.5 mW, the same energy a read
+   * - Constraints
+     - ``constraints/func.sdc``, ``mbist.sdc``
+     - ``constraints/grade1400/func.sdc``, ``mbist.sdc``
+   * - Design description, with the bench's period
+     - ``design.json``
+     - ``design_1400.json`` (``+period_ns=0.714``)
+   * - Sign-off configuration and limits
+     - ``signoff/datolite_ptw.toml``
+     - ``signoff/datolite_ptw_1400.toml``
+   * - Flow settings
+     - ``flow/settings.tcl``
+     - ``flow/settings.tcl``, then ``flow/grade1400.tcl``
+   * - Build folder
+     - ``build``
+     - ``build/grade1400``
+
+Everything else stays as in the 1.2 GHz grade: ``hclk``, ``tck`` and scan shift, the setup and hold uncertainty of 25 ps and 8 ps (jitter does not scale with the period), the AHB-Lite and ``fault_irq`` budgets of 1.0 ns, the scan constraints, the drop limit, the outline goal and the throughput goals. ``flow/grade1400.tcl`` holds only the settings that a section below gives a reason for. The testbench is the same, run at ``+period_ns=0.714``. It counts in cycles, with a memory latency of 150 cycles, so you should see the same figures as in the 1.2 GHz grade (1.00 cycle per span on hits and 316.7 cycle-walkers on leaf misses at 9 walkers).
+
+Timing at 714 ps
+~~~~~~~~~~~~~~~~
+
+The figures below come from two timing runs on the routed database of release 1.1 with the extracted wires of its repair stage, at SS in the ``func`` mode with the propagated tree. Run ``timing_833`` used the 1.2 GHz constraints and run ``timing_714`` the grade's. ``timing_833`` read a worst slack of +12.7 ps where sign-off (``signoff_record``) read +20.8 ps, so both runs err about 8 ps low. Paths that start or end at a macro rest on the typical-only SRAM models and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Worst path
+     - ``timing_833``
+     - ``timing_714``
+   * - Span cutter, 48-bit address
+     - ``gen_stream[0].u_context.cut_address[23]`` to ``cut_address[47]``
+     - +12.7 ps
+     - -106.3 ps
+   * - Run and row address
+     - ``gen_stream[0].u_context.current[113]`` to ``row_address[23]``
+     - +23.2 ps
+     - -95.8 ps
+   * - Merge compare and pick
+     - ``u_alloc.ring_read[3]`` to ``head_match[2]``
+     - +50.8 ps
+     - -68.2 ps
+   * - Walk-cache read
+     - ``u_ntlb`` tag macro of way 0 to ``response_data[0]``
+     - +54.2 ps
+     - -64.8 ps
+   * - Lookup fill
+     - ``u_lookup.fill_a_key[3]`` to ``fill_b_way[3]``
+     - +59.1 ps
+     - -59.9 ps
+   * - L3 cycle, worst end
+     - ``u_lookup.u_tag3`` to ``l3_clear[3]``
+     - +87.0 ps
+     - -32.0 ps
+   * - L3 cycle, hit
+     - ``u_lookup.u_tag1`` to ``l3_hit[1]``
+     - +110.0 ps
+     - -9.0 ps
+   * - Descriptor input
+     - ``desc_valid`` to ``u_frontend.input_entry[76]``
+     - +41.6 ps
+     - -30.4 ps
+   * - AXI input
+     - ``axi_rid[4]`` to ``u_axi.beat_select[0]``
+     - +27.0 ps
+     - -27.0 ps
+   * - Span input
+     - ``span_ready`` to ``u_queue.total[2]``
+     - +89.0 ps
+     - +17.0 ps
+   * - Descriptor and span outputs
+     - ``u_reset_sync.stage[1]`` to ``desc_ready``
+     - +120.7 ps
+     - +48.7 ps
+   * - AXI output
+     - ``u_axi.address_line[18]`` to ``axi_araddr[24]``
+     - +151.1 ps
+     - +97.1 ps
+   * - Crossings and core reset, worst of five bounds
+     - ``u_regs.record_core[35]`` (``clk``) to ``rdata_q[3]`` (``hclk``)
+     - +430.5 ps
+     - +311.5 ps
+   * - Whole block
+     - 2,634 of about 40,600 endpoints miss, TNS -57.1 ns
+     - +12.7 ps
+     - -106.3 ps
+
+A path inside ``clk`` loses the 119 ps by which the period shrinks. A port path loses less, because the neighbour's share shrinks with it: 475 - 403 = 72 ps for the descriptor and span ports, and 350 - 296 = 54 ps for AXI. Of the 2,634 endpoints that miss, 1,099 miss by more than 20 ps, 130 by more than 60 ps and 20 by more than 80 ps. Those 20 all lie in the front end, 17 of them in the cutter and address registers of the stream contexts and 3 in the generator's span length.
+
+The L3 cycle keeps its macro read, wire and 62-bit tag compare in one cycle, because the hit bound of five cycles leaves no room for another stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the L3 cycle
+     - 1.2 GHz grade
+     - 1.4 GHz grade
+   * - Period
+     - 833 ps
+     - 714 ps
+   * - Setup uncertainty
+     - -25 ps
+     - -25 ps
+   * - Macro clock-to-output with its 10% derate
+     - -240 ps
+     - -240 ps
+   * - Offset between the macro clock pin and the L3 register, half the skew limit
+     - -30 ps
+     - -30 ps
+   * - Setup of the L3 register (estimate)
+     - -25 ps
+     - -25 ps
+   * - Left for the wire, the compare and the hit logic
+     - 513 ps
+     - 394 ps
+
+In ``timing_714`` the hit path of way 1 takes 390.5 ps from the macro output to the ``l3_hit[1]`` register, within the 394 ps. It misses by 9.0 ps because that register's clock arrives 51 ps before the macro's (41 ps after the reconvergence credit) and its setup is 26.5 ps. The compare runs through seven regular-threshold cells of the smallest size, so sizing and threshold choice can mend it.
+
+An AXI output has 714 - 393 - 25 - 30 = 266 ps for its register and buffer, which is why every AXI output leaves from a register in the north band. ``axi_araddr[24]`` takes 172.4 ps from the clock pin of ``u_axi.address_line[18]`` to the pin (clock-to-output 82.3 ps, an inverter and the output buffer), so the AXI outputs keep 97.1 ps at 714 ps. The AXI input that misses decodes ``axi_rid`` into ``beat_select`` through its input buffer and five gates, four of them already super-low threshold, and has to be mended by sizing and placement near its pins.
+
+The span cutter's 48-bit address arithmetic and the run address, which set the period of the 1.2 GHz grade after placement (runs/placement.rst), set this one first. The cutter path has 24 stages, 15 of them already super-low threshold, and it misses by 106.3 ps, which threshold choice can no longer give. It needs synthesis aimed at 714 ps, which builds the adder for that period, and sizing after it. The lookup fill path, which was the worst ``mbist`` path after placement, misses by 59.9 ps. The crossings keep their bound of one ``clk`` period, now 714 ps. That is still far less than the two ``hclk`` edges of their handshakes, and the worst of them keeps 311.5 ps.
+
+Closure
+~~~~~~~
+
+The grade is closed by implementation first, in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What changes for 714 ps
+   * - Synthesis
+     - aims at 714 ps with the grade's functional constraints, mixes the regular, low and super-low thresholds as in the 1.2 GHz grade, and keeps the same registers and wrappers
+   * - Threshold choice
+     - SLVT stays at most 25% of the cells, which the floorplan check judges (5.5% of 89,545 placed cells in release 1.1)
+   * - Placement
+     - at high effort with setup repair, as in the 1.2 GHz grade
+   * - Clock tree
+     - the same tree and bounds, insertion at most 380 ps and skew at most 60 ps at SS, as the neighbours' trees fix them
+   * - Hold
+     - repaired at FF with the same margins, 15 ps after the tree and 5 ps after routing, for more fast cells
+
+``timing_714`` found 10,587 cells on the 2,634 failing paths, 8,752 of them regular or low threshold. Even if every one of them became super-low threshold, SLVT would rise from 4.87% of the 97,869 cells of the release 1.1 layout (``make spare-report``), about 4,770 cells, to (4,770 + 8,752) / 97,869 = 13.8%, about half of the limit. The threshold limit therefore leaves synthesis and repair free to use super-low threshold on every path that needs it.
+
+The tree does not depend on the period. Release 1.1 gave 315.0 ps of insertion and 27.3 ps of skew at SS, and 179.5 ps and 15.8 ps at FF (``make clock-check``), and the grade builds it with the same bound of 25 ps for the tree builder and the same macro clock gates. Only the share of the period that the skew takes grows, from 3.3% to 3.8%.
+
+Hold does not depend on the period either, but faster cells shorten the short paths too. Release 1.1 held +10.7 ps at FF (``signoff_record``) with 7,213 hold buffers in its final netlist (4,681 ``BUFx2`` and 2,532 ``BUFx4``, both regular threshold, 599 um2). The grade is planned with up to half as many again.
+
+An RTL change is made only for a path that a timing report shows no implementation step can mend. The change must keep the hit within five cycles of its generation and the merge check in one cycle, keep the throughput goals and leave ``ID`` unchanged. Of the paths above, only the cutter and the run address lie ahead of G, where a stage of their own would not lengthen the hit bound. The merge compare and the L3 cycle have no such room. Because both grades share the RTL, both are then built again and signed off.
+
+Power and grid
+~~~~~~~~~~~~~~
+
+Power scales with the clock. The macros' allowance and the dynamic power of the libraries grow by 1400 / 1200 = 7/6, and leakage stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 GHz grade, measured
+     - 1.4 GHz grade, derived
+   * - Macro allowance of the limits, 20 macros
+     - 60.0 mW
+     - 70.0 mW
+   * - Dynamic library power at the workload, macros and logic
+     - 34.48 mW
+     - 40.23 mW
+   * - Leakage
+     - 3.27 mW
+     - 3.27 mW
+   * - Workload (``signoff_record`` power)
+     - 97.75 mW
+     - 113.5 mW
+   * - Peak logic, 0.2 transitions per clock period (``make ir-report``)
+     - 61.18 mW
+     - 71.38 mW
+   * - 1.25 times peak with the macros
+     - 151.47 mW
+     - 176.7 mW
+
+The larger and faster cells of the grade add leakage, upsized loads and hold buffers. With about 5% more logic power the workload comes near 115 mW and 1.25 times peak near 181 mW, and the drop below is taken at those figures. Peak logic is scaled whole, leakage with it, which errs high.
+
+Macros and logic scale by the same factor, so the current keeps its map over the die and the drop scales with the total power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail and case
+     - 1.2 GHz grade, measured
+     - 1.4 GHz grade on the 1.2 GHz grid
+     - Limit
+   * - VSS at 1.25 times peak (``make ir-report``)
+     - 16.41 mV, 2.605% at 151.47 mW
+     - 19.63 mV, 3.12% at 181 mW
+     - 3%, 18.9 mV
+   * - VDD at 1.25 times peak
+     - 11.45 mV, 1.818%
+     - 13.70 mV, 2.17%
+     - 3%
+   * - VSS at the workload (``signoff_record`` ir)
+     - 11.89 mV, 1.887% at 97.75 mW
+     - 13.99 mV, 2.22% at 115 mW
+     - 2.4%, 15.1 mV
+   * - VDD at the workload
+     - 9.39 mV, 1.491%
+     - 11.05 mV, 1.75%
+     - 2.4%
+
+At 176.7 mW alone the VSS drop already reaches 2.605 x 7/6 = 3.04%. The worst point is the host-cache data macro in the north-east corner, about 55 um from its nearest VSS bumps. The grid must cut the drop there by at least 3.7% (from 19.63 to 18.9 mV), and it is sized for about 10% (17.6 mV, 2.8%) to leave room for the grade's measured power. The sign-off check at the workload keeps its limit of 2.4% per rail, and the project's drop report keeps 3% at 1.25 times peak.
+
+The bumps stay where the package puts them, and the feed points with them. The M8 and M9 meshes already take 30% of their layers for each rail, against the 33% that the spacing rules allow, and a wider mesh gained nothing in runs/grid_sizing.rst. The change is therefore below M8, in straps that take signal tracks on M5 to M7. The gains below were estimated on the 213.84 um die of the elaborated design, whose worst point lay in the south-west corner, so they are only a guide to this die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change below M8
+     - Signal tracks taken
+     - Gain in runs/grid_sizing.rst
+   * - M7 straps of the core grid at 4.32 um in place of 5.4 um
+     - M7 from 24% to 30%, vertical
+     - VSS 17.2 to 16.6 mV (3.5%), VDD 13.2 to 12.9 mV
+   * - M5 straps 0.216 um wide in place of 0.12 um, at 2.16 um
+     - M5 from 21% to about 30%, vertical
+     - 0.8 mV on each rail (VSS 4.7%, VDD 6%)
+   * - M6 straps at 2.16 um in place of 4.32 um
+     - M6 from 19% to 38%, horizontal
+     - VSS 19.1 to 17.7 mV (7%), VDD 15.0 to 13.8 mV
+   * - More M5 and M7 straps over the macros at the die edge
+     - M5 and M7 over those macros only
+     - not measured (runs/ir_drop.rst)
+   * - M8 and M9 straps of 2.0 um at 6.25 um
+     - none
+     - none
+
+The vertical options come first. After repair, release 1.1 left 15 gcell edges over their adjusted capacity, every one of them horizontal and beside the translation-cache columns (x near 63 um and 85 um), so M6 is the costliest layer to take tracks from. The straps over a macro grow with its current. A queue macro at 1.25 times peak now draws 4.375 mW / 0.63 V = 6.94 mA in place of 5.95 mA, and each via array of an M5 and M6 crossing over it carries about 0.23 mA in place of 0.2 mA, which its four cuts still carry. The options are measured on the placement of the 1.2 GHz grade.
+
+.. note::
+
+   The straps of the 1.4 GHz grade are given by runs/grid_1400.rst.
+
+The chosen straps go into ``flow/grade1400.tcl``, so the 1.2 GHz grade keeps its own grid.
+
+Area and routing
+~~~~~~~~~~~~~~~~
+
+The outline is the 1.2 GHz grade's, so upsized cells, hold buffers and straps must fit in the same core of 198.72 um (39,490 um2). The straps take no sites, only tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 GHz grade, release 1.1
+     - 1.4 GHz grade, expected
+   * - Macros
+     - 12,520 um2
+     - 12,520 um2
+   * - Synthesized cells at the floorplan
+     - 11,838 um2, 61.7% starting utilization
+     - about 12,190 um2, 62.6%
+   * - Repair of the paths that miss 714 ps
+     -
+     - about 500 um2
+   * - Hold buffers
+     - 599 um2
+     - about 900 um2
+   * - Routed standard cells
+     - 15,018 um2
+     - about 16,170 um2
+   * - Routed utilization
+     - 27,538 um2, 69.7%
+     - about 28,690 um2, 72.6%
+   * - Standard cells over the core outside the macros
+     - 55.7%
+     - about 60%
+
+The 1.2 GHz grade grew by 3,180 um2 from its start to the routed layout, with scan flops, spares, taps, the tree, repair and hold buffers. Those stay the same in the grade except for three estimates. Synthesis at 714 ps adds about 3% (350 um2). Sizing and buffering of the 10,587 cells on the failing paths, about 1,320 um2 at 0.125 um2 a cell, adds about 40% of their area (500 um2). Hold buffers grow by half (300 um2). That is about 1,150 um2, so the grade is expected to route at about 73%. At about 60% outside the macros, the standard cells reach on average the local density for which the west strip was sized (Strips and channels). The west strip holds the front end, where most of the repair falls, so it is the first place to watch. The measured utilization comes from the grade's runs and goes into runs/.
+
+Routing demand is taken to grow with the cell area, by 8%. The table gives the signal wire of release 1.1 (``signoff_record`` routing) as a share of the tracks that the straps leave free over the whole core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tracks per um
+     - Straps
+     - Release 1.1
+     - Grade, straps as today
+     - Grade, with the option on that layer
+   * - M5
+     - 20.8
+     - 21%
+     - 132,667 um, 20.4%
+     - 22.1%
+     - 24.9% (0.216 um straps)
+   * - M6
+     - 15.6
+     - 19%
+     - 88,494 um, 17.7%
+     - 19.2%
+     - 25.0% (2.16 um pitch)
+   * - M7
+     - 15.6
+     - 24%, 30% over the macros
+     - 62,375 um, 13.7%
+     - 14.8%
+     - 15.6% (4.32 um pitch)
+
+Global routing keeps back a quarter of every layer, so on average every option leaves room to spare. The limit is local, in the channels. The lookup channel carries about 300 wires along it on M3, M5 and M7. With 0.216 um M5 straps and M7 at 4.32 um those layers leave 27.8 + 14.6 + 10.9 = 53.3 tracks per um free, so 8% more wires at half use need 324 / 26.7 = 12.2 um of the channel's 16.16 um.
+
+Spares and metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade has the spares and the metal revision ties of release 1.1, inserted by the same floorplan stage on the same outline: 51 groups with 1,228 spares and 1,122 hold ties (186.1 um2) and the four revision ties beside the ``ahb_rdata`` pins. The spares are regular-threshold cells, so they lower the SLVT share. A metal-only change runs on the grade's own final database in ``build/grade1400``. Since ``ID`` does not tell the grades apart, a change is made in both grades with the same revision number, so that one value of ``ID[15:8]`` names one function in either grade. A spare gate is slower than the cell that repair would choose, and a path at 714 ps has less slack to give, so a change whose timing misses on the nearest free spares is a new base, as in the 1.2 GHz grade.
