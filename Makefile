@@ -347,3 +347,15 @@ include mk/checks.mk
 include mk/ci.mk
 include mk/metal_eco.mk
 include mk/grid_study.mk
+
+# Worst path of each group that the plan names, on a layout of the grade
+# The placed layout is timed on estimated wires; name a routed one with SURVEY_STAGE=eco and its
+# extracted wires are read.
+SURVEY_STAGE ?= place
+SURVEY_DIR ?= $(BUILD)/path_survey_$(SURVEY_STAGE)
+.PHONY: path-survey
+path-survey: $(BUILD)/$(SURVEY_STAGE)/$(DESIGN).odb
+	@mkdir -p $(SURVEY_DIR)
+	@LAYOUT_DB=$< $(if $(filter place,$(SURVEY_STAGE)),,LAYOUT_SPEF=$(BUILD)/$(SURVEY_STAGE)/$(DESIGN).spef) \
+	$(call run_layout,flow/path_survey.tcl,$(SURVEY_DIR),path_survey)
+	@grep -h "^path_survey" $(SURVEY_DIR)/path_survey.log

@@ -1153,11 +1153,11 @@ The grade is closed by implementation first, in this order.
    * - Step
      - What changes for 714 ps
    * - Synthesis
-     - aims at 714 ps with the grade's functional constraints, mixes the regular, low and super-low thresholds as in the 1.2 GHz grade, and keeps the same registers and wrappers
+     - aims at 714 ps with the grade's functional constraints at high effort, which also builds at medium and keeps the better, mixes the regular, low and super-low thresholds as in the 1.2 GHz grade, and keeps the same registers and wrappers
    * - Threshold choice
      - SLVT stays at most 25% of the cells, which the floorplan check judges (5.5% of 89,545 placed cells in release 1.1)
    * - Placement
-     - at high effort with setup repair, as in the 1.2 GHz grade
+     - timing-driven, with setup repair, as in the 1.2 GHz grade
    * - Clock tree
      - the same tree and bounds, insertion at most 380 ps and skew at most 60 ps at SS, as the neighbours' trees fix them
    * - Hold
@@ -1257,11 +1257,40 @@ The bumps stay where the package puts them, and the feed points with them. The M
 
 The vertical options come first. After repair, release 1.1 left 15 gcell edges over their adjusted capacity, every one of them horizontal and beside the translation-cache columns (x near 63 um and 85 um), so M6 is the costliest layer to take tracks from. The straps over a macro grow with its current. A queue macro at 1.25 times peak now draws 4.375 mW / 0.63 V = 6.94 mA in place of 5.95 mA, and each via array of an M5 and M6 crossing over it carries about 0.23 mA in place of 0.2 mA, which its four cuts still carry. The options are measured on the placement of the 1.2 GHz grade.
 
-.. note::
+The options were then measured on this die (runs/grid_1400.rst, ``make grid-study``): the grid of
+release 1.1 was rebuilt with each variant on the routed layout of release 1.1 and solved at the
+grade's power, 176.59 mW at 1.25 times peak. No single change gained more than 0.93 mV on VSS, and
+about 2.1 mV are needed, so the grade takes three changes whose gains add.
 
-   The straps of the 1.4 GHz grade are given by runs/grid_1400.rst.
+.. list-table::
+   :header-rows: 1
 
-The chosen straps go into ``flow/grade1400.tcl``, so the 1.2 GHz grade keeps its own grid.
+   * - Straps
+     - 1.2 GHz grade
+     - 1.4 GHz grade
+     - Tracks taken
+   * - M7 of the core grid
+     - 0.544 um at 5.4 um
+     - 0.544 um at 4.32 um
+     - 28.5% of M7 in place of 22.8%, over the whole core
+   * - M5 of the macro grid
+     - 0.12 um at 2.16 um
+     - 0.12 um at 1.08 um
+     - 35.6% of M5 in place of 17.8%, over the macros only
+   * - M6 of the macro grid
+     - 0.288 um at 4.32 um
+     - 0.544 um at 4.32 um
+     - 28.5% of M6 in place of 16.7%, over the macros only
+   * - Drop at 1.25 times peak, VDD and VSS
+     - 13.36 mV (2.120%), 19.14 mV (3.038%)
+     - 12.53 mV (1.988%), 17.00 mV (2.699%)
+     -
+
+Over the rows only M7 gives up tracks, and M2 to M6 keep theirs, so the horizontal M6 over the
+translation-cache columns is untouched there. The estimate leaves 0.3 points under the 3% limit, a
+little less than the 10% aimed at, so the grade's own layout is judged by ``make ir-report`` and
+by sign-off at the workload. The chosen straps go into ``flow/grade1400.tcl``, so the 1.2 GHz grade
+keeps its own grid.
 
 Area and routing
 ~~~~~~~~~~~~~~~~
