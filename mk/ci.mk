@@ -3,7 +3,7 @@
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-flow ci-early bench mutants model signoff
+.PHONY: ci ci-function ci-bench-grade ci-layout ci-flow ci-early bench mutants model signoff
 
 # Bench on the RTL, as the sign-off command runs it
 bench:
@@ -39,11 +39,23 @@ ci-early: ci-flow
 	@echo "ci: early sign-off on the placed layout"
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(CI_OUT)/early
 
-ci: ci-function ci-early
+# Bench of the 1.4 GHz grade: lock, design and the same testbench at +period_ns=0.714
+ci-bench-grade:
+	@echo "ci: bench of the 1.4 GHz grade"
+	signoff run signoff/$(DESIGN)_1400.toml --only lock,design,bench --out build/grade1400/ci/bench
+
+# Layout of one grade through the repair stage, with the early sign-off and both equivalences
+ci-layout: ci-early
 	@echo "ci: equivalence of the synthesized netlist"
 	$(MAKE) equiv
 	@echo "ci: equivalence of the repaired netlist"
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(BUILD)/eco/$(DESIGN).v
+
+# The function checks and the bench at 833 ps in the 1.2 GHz grade's configuration, the bench at
+# 714 ps, and the flow of the 1.4 GHz grade, the one in work. The 1.2 GHz grade's layout is built
+# by make signoff only.
+ci: ci-function ci-bench-grade
+	$(MAKE) --no-print-directory GRADE=1400 ci-layout
 	@echo "ci: all steps passed"
 
 # Whole sign-off from an empty build, outside CI
