@@ -1287,9 +1287,10 @@ about 2.1 mV are needed, so the grade takes three changes whose gains add.
      -
 
 Over the rows only M7 gives up tracks, and M2 to M6 keep theirs, so the horizontal M6 over the
-translation-cache columns is untouched there. The estimate leaves 0.3 points under the 3% limit, a
-little less than the 10% aimed at, so the grade's own layout is judged by ``make ir-report`` and
-by sign-off at the workload. The chosen straps go into ``flow/grade1400.tcl``, so the 1.2 GHz grade
+translation-cache columns is untouched there. The estimate was solved at 176.59 mW. Scaled to the
+181 mW that this section takes for the grade, it reads 17.00 x 181 / 176.59 = 17.42 mV (2.77%),
+within the 17.6 mV aimed at and 0.23 points under the 3% limit, so the grade's own layout is judged
+by ``make ir-report`` and by sign-off at the workload. The chosen straps go into ``flow/grade1400.tcl``, so the 1.2 GHz grade
 keeps its own grid.
 
 Area and routing
