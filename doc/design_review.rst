@@ -227,7 +227,7 @@ Rows DR-15 to DR-19 come from a second pass over the fixed plan. Rows DR-20 to D
    * - DR-41
      - An L3 read from the farthest tag macro of its column (``u_lookup.u_tag3``, at the top, about 60 um from its ``l3_clear[3]`` register) missed 714 ps by 32.0 ps on the release 1.1 layout at SS. Its path from the macro output took 413.2 ps, 19.2 ps over the 394 ps that the L3 budget leaves, and both estimates of the budget fell short. The register was clocked 40.9 ps before the macro, 30.8 ps after the reconvergence credit (41 ps for way 1), against the 30 ps of half the skew limit, and its scan flop needed 37.2 ps of setup against 25 ps. Two sinks of one tree can stand the whole skew limit apart, and the derates widen that on the branches that they do not share. The section explained only the hit path of way 1.
      - medium
-     - Open in the section. The L3 budget must take the offset and the setup as measured, up to 41 ps each, which leaves 714 - 25 - 240 - 41 - 41 = 367 ps for the wire, the compare and the hit logic (486 ps at 833 ps), and it must name way 3 as the worst end. The grade's first routed layout meets that: way 3 takes 323.7 ps from the macro output and keeps +58.9 ps, with an offset of 37.4 ps after the credit and 29.3 ps of setup.
+     - The section's L3 budget now takes the offset and the setup as measured, 41 ps each, which leaves 714 - 25 - 240 - 41 - 41 = 367 ps for the wire, the compare and the hit logic (486 ps at 833 ps), and names way 3 as the worst end. The grade's first routed layout meets that: way 3 takes 323.7 ps from the macro output and keeps +58.9 ps, with an offset of 37.4 ps after the credit and 29.3 ps of setup.
      - ``make path-survey GRADE=1400 SURVEY_STAGE=eco`` (groups ``l3_tag`` and ``l3_hit``) and the sign-off slack check of the grade's configuration (setup in ``func`` at SS).
    * - DR-42
      - The section takes the grade's drop at 181 mW, 1.25 times its expected peak, but judged the chosen grid by the study's solve at 176.59 mW. It said that the estimate left 0.3 points under the 3% limit, a little less than the 10% cut aimed at. At 181 mW the estimate reads 17.00 x 181 / 176.59 = 17.42 mV (2.77%), 0.23 points under the limit, and the cut from 19.14 to 17.00 mV is 11.2%.

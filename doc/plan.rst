@@ -1126,17 +1126,26 @@ The L3 cycle keeps its macro read, wire and 62-bit tag compare in one cycle, bec
    * - Macro clock-to-output with its 10% derate
      - -240 ps
      - -240 ps
-   * - Offset between the macro clock pin and the L3 register, half the skew limit
-     - -30 ps
-     - -30 ps
-   * - Setup of the L3 register (estimate)
-     - -25 ps
-     - -25 ps
+   * - Offset between the macro clock pin and the L3 register, as measured after the reconvergence credit
+     - -41 ps
+     - -41 ps
+   * - Setup of the L3 register, a scan flop, as measured
+     - -41 ps
+     - -41 ps
    * - Left for the wire, the compare and the hit logic
-     - 513 ps
-     - 394 ps
+     - 486 ps
+     - 367 ps
 
-In ``timing_714`` the hit path of way 1 takes 390.5 ps from the macro output to the ``l3_hit[1]`` register, within the 394 ps. It misses by 9.0 ps because that register's clock arrives 51 ps before the macro's (41 ps after the reconvergence credit) and its setup is 26.5 ps. The compare runs through seven regular-threshold cells of the smallest size, so sizing and threshold choice can mend it.
+The offset is not half the skew limit: two sinks of one tree can stand the whole limit apart, and
+the derates widen that on the branches that they do not share. On the release 1.1 layout at
+714 ps the register of way 1 was clocked 41 ps before its macro after the credit, and the scan
+flop of ``l3_clear[3]`` needed 37.2 ps of setup, so both are taken at 41 ps (DR-41). The worst L3
+end is way 3, whose tag macro ``u_lookup.u_tag3`` stands at the top of its column about 60 um from
+its ``l3_clear[3]`` register: its path from the macro output took 413.2 ps there and missed by
+32.0 ps. On the grade's routed layout the same path takes 323.7 ps and keeps +58.9 ps (``make
+path-survey GRADE=1400 SURVEY_STAGE=eco``, group ``l3_tag``).
+
+In ``timing_714`` the hit path of way 1 takes 390.5 ps from the macro output to the ``l3_hit[1]`` register, 23.5 ps over the 367 ps. It misses by 9.0 ps only, because its register's setup is 26.5 ps, not 41, while its clock arrives 51 ps before the macro's (41 ps after the reconvergence credit). The compare runs through seven regular-threshold cells of the smallest size, so sizing and threshold choice can mend it.
 
 An AXI output has 714 - 393 - 25 - 30 = 266 ps for its register and buffer, which is why every AXI output leaves from a register in the north band. ``axi_araddr[24]`` takes 172.4 ps from the clock pin of ``u_axi.address_line[18]`` to the pin (clock-to-output 82.3 ps, an inverter and the output buffer), so the AXI outputs keep 97.1 ps at 714 ps. The AXI input that misses decodes ``axi_rid`` into ``beat_select`` through its input buffer and five gates, four of them already super-low threshold, and has to be mended by sizing and placement near its pins.
 
