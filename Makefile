@@ -350,12 +350,14 @@ include mk/grid_study.mk
 
 # Worst path of each group that the plan names, on a layout of the grade
 # The placed layout is timed on estimated wires; name a routed one with SURVEY_STAGE=eco and its
-# extracted wires are read.
+# extracted wires are read. SURVEY_SDC times the layout against other functional constraints, such
+# as the 1.4 GHz grade's on the 1.2 GHz layout, without changing the layout's own inputs.
 SURVEY_STAGE ?= place
+SURVEY_SDC ?= $(FUNC_SDC)
 SURVEY_DIR ?= $(BUILD)/path_survey_$(SURVEY_STAGE)
 .PHONY: path-survey
 path-survey: $(BUILD)/$(SURVEY_STAGE)/$(DESIGN).odb
 	@mkdir -p $(SURVEY_DIR)
-	@LAYOUT_DB=$< $(if $(filter place,$(SURVEY_STAGE)),,LAYOUT_SPEF=$(BUILD)/$(SURVEY_STAGE)/$(DESIGN).spef) \
+	@LAYOUT_DB=$< SURVEY_SDC=$(SURVEY_SDC) $(if $(filter place,$(SURVEY_STAGE)),,LAYOUT_SPEF=$(BUILD)/$(SURVEY_STAGE)/$(DESIGN).spef) \
 	$(call run_layout,flow/path_survey.tcl,$(SURVEY_DIR),path_survey)
 	@grep -h "^path_survey" $(SURVEY_DIR)/path_survey.log

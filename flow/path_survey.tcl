@@ -12,7 +12,7 @@ foreach file [corner_library_files SS] {
 read_db $::env(LAYOUT_DB)
 set spef [expr {[info exists ::env(LAYOUT_SPEF)] ? $::env(LAYOUT_SPEF) : ""}]
 set ::clock_tree_built [expr {$spef ne ""}]
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(SURVEY_SDC)
 if {$spef ne ""} {
     read_spef $spef
     puts "path_survey: $::env(LAYOUT_DB) with $spef, propagated clocks"
