@@ -59,9 +59,12 @@ STAMPS := $(BUILD)/stamps
 # Synthesis effort of the grade
 # At 714 ps and medium effort, synthesis's own estimate missed the clock by 96 ps (FLOW-040) and the
 # placed netlist by 62.8 ps, on the stream contexts' 48-bit address sums. High effort builds at both
-# efforts and keeps the better.
+# efforts and keeps the better. An effort that a calling make exports (medium, from the 1.2 GHz
+# grade's make ci) does not count; one given on the command line does.
 ifeq ($(GRADE),1400)
-SYNTH_EFFORT ?= high
+ifneq ($(origin SYNTH_EFFORT),command line)
+SYNTH_EFFORT := high
+endif
 endif
 
 include tools/flow.mk
@@ -299,8 +302,9 @@ ir-report: $(BUILD)/final/$(DESIGN).gds
 
 # Picture of the final layout for the README, reduced to 64 colours (ImageMagick)
 .PHONY: readme-picture
+README_PICTURE := doc/layout$(if $(filter 1200,$(GRADE)),,_$(GRADE)).png
 readme-picture: $(BUILD)/final/$(DESIGN).gds
-	convert $(BUILD)/final/$(DESIGN).png -resize 640x640 -colors 64 PNG8:doc/layout.png
+	convert $(BUILD)/final/$(DESIGN).png -resize 640x640 -colors 64 PNG8:$(README_PICTURE)
 
 # Floorplan and scan targets on the placed design
 # The outline is held to the fixed core and to the limits' goal at the frozen walker count.
