@@ -626,6 +626,54 @@ A changed layout has a sign-off configuration of its own, with the same limits. 
 
 Its ``[frozen]`` table compares the changed layout with the release's final DEF. The base layers (every cell in its place, fill too), the pins, the outline, and the supply layers M8 and M9 with the vias V7 and V8 must be unchanged, so only M1 to M7 and their vias can differ. Equivalence takes the synthesized patched RTL as its reference, and the RTL check and the testbench use the patched copy through ``build/metal_revision_1/src/design.json``. The modes, macros, scan, ports, supply feed points, allowed structures and crossings repeat those of ``signoff/datolite_ptw.toml``, so a change to one of them there must be made in both. ``make frozen-bad-input`` moves one cell in a copy of the changed DEF and passes only when the frozen check fails on the base layers. Another change needs a copy of the configuration that names its own folder. The trial of metal revision 1 on release 1.1, with its sign-off run, is recorded in runs/metal_eco.rst.
 
+Speed grades
+------------
+
+Release 1.2 comes in two grades of the same block: the 1.2 GHz grade, whose layout is that of
+release 1.1, and the 1.4 GHz grade, which runs ``clk`` at 714 ps for a faster part of the chip. Both
+have the same outline of 203.04 um, the same 1,099 signal pins on the same edges and layers, the same
+bump map and supply pins, the same ports, modes and clocks, and the same function cycle for cycle, so
+your floorplan takes either grade in the same slot. ``ID`` reads the same in both, so the chip must
+know which grade stands in which slot (Interface of datolite_ptw, register ``ID``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.2 GHz grade
+     - 1.4 GHz grade
+   * - ``clk`` period in ``func`` and ``mbist``
+     - 833 ps
+     - 714 ps
+   * - Descriptor, span and ``clk`` scan port budgets
+     - 333 ps
+     - 286 ps
+   * - AXI port budgets
+     - 458 ps
+     - 393 ps
+   * - ``hclk``, ``tck``, scan shift, AHB-Lite and ``fault_irq``
+     - as in this document
+     - the same
+   * - Views
+     - ``build/views/``, from ``make views``
+     - ``build/grade1400/views/``, from ``make GRADE=1400 views``
+   * - Sign-off configuration
+     - ``signoff/datolite_ptw.toml``
+     - ``signoff/datolite_ptw_1400.toml``
+   * - Each macro's power in the drop reports
+     - 3 mW
+     - 3.5 mW, the same energy a read
+
+Take every view of a grade from that grade's build folder: the timing models, the hand-off
+constraints, the SPEF and the clock arrivals differ, and the GDS and netlist differ inside the
+outline, since the grade was synthesized and laid out for 714 ps with denser M7 straps over the
+core and denser M5 and wider M6 straps over the macros. The pins and the abstract's outline are the
+same, and the supply pins on M8 and M9 under the bumps are the same. Give a slot the budgets of the
+grade that you place in it: a 1.2 GHz grade in a slot timed for 714 ps misses.
+
+The figures of this document are those of the 1.2 GHz grade. The 1.4 GHz grade's figures, with a
+table of both grades, are in runs/grade_1400.rst.
+
 Estimates
 ---------
 

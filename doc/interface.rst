@@ -423,7 +423,7 @@ The register port is an AHB-Lite slave with a 12-bit address. Only 32-bit transf
      - RO, core
      - 15:0 bits 47:32 of that address
 
-``ID[15:8]`` tells the layouts apart. The version in ``ID[15:12]`` counts base layers and the metal revision in ``ID[11:8]`` counts metal-only changes of one base. Read ``ID[11:8]`` as a metal revision only when ``ID[15:12]`` is not 0.
+``ID[15:8]`` tells the base layers and their metal revisions apart, but not the speed grades: the 1.2 GHz and the 1.4 GHz grade of release 1.2 read the same ``ID``, and the chip knows which grade stands in which slot. The version in ``ID[15:12]`` counts base layers and the metal revision in ``ID[11:8]`` counts metal-only changes of one base. Read ``ID[11:8]`` as a metal revision only when ``ID[15:12]`` is not 0.
 
 .. list-table::
    :header-rows: 1
@@ -433,9 +433,9 @@ The register port is an AHB-Lite slave with a 12-bit address. Only 32-bit transf
    * - ``0x01``
      - release 1.0, which has no metal revision field
    * - ``0x10``
-     - release 1.1, metal revision 0
+     - release 1.1, metal revision 0, which release 1.2 keeps as its 1.2 GHz grade, and the 1.4 GHz grade of release 1.2
    * - ``0x1R``
-     - release 1.1 after metal-only change R
+     - either after metal-only change R, which is made in both grades with the same R
 
 While ``fault_pending`` is 0 the three fault registers read as 0. While the core is in reset, a write to ``CMD`` and a read of a fault register end with ERROR. A write to ``CMD`` while ``cmd_busy`` is 1, or with an opcode that is not listed, also ends with ERROR and starts nothing. ``STATUS`` and ``ID`` can always be read.
 

@@ -31,3 +31,7 @@ metal_revision_1,metal revision 1 patch,metal-eco,9,,,198.72,,20.8,0.0,27.8,0.0,
 signoff_record_1_1,spares and metal revision (f980078),final,9,97869,14833,198.72,69.7,20.8,0.0,27.8,0.0,10.7,,0,0,1.49,1.89,release_1_1.rst
 grid1400_baseline,spares and metal revision (f980078),final,9,97869,,198.72,,,,,,,,,,2.12,3.04,grid_1400.rst
 grid1400_m7_macro_m5_m6,spares and metal revision (f980078),final,9,97869,,198.72,,,,,,,,,,1.99,2.70,grid_1400.rst
+place_1400_medium,release 1.1 RTL at 714 ps,place,9,81409,11988,198.72,62.1,-62.8,-2654.0,-62.8,-2651.8,21.0,,,,,,grade_1400.rst
+place_1400_high,release 1.1 RTL at 714 ps,place,9,81095,11956,198.72,62.0,14.1,0.0,14.1,0.0,9.6,,,,,,grade_1400.rst
+place_1400_grid,release 1.1 RTL at 714 ps (8ec9c89),place,9,81095,11956,198.72,62.0,-13.1,-17.6,-13.1,-17.6,9.3,,,,,,grade_1400.rst
+signoff_1400,release 1.1 RTL at 714 ps (8ec9c89),final,9,99362,14986,198.72,70.1,29.9,0.0,29.9,0.0,11.0,,0,0,1.49,1.88,grade_1400.rst

@@ -1,13 +1,23 @@
 Whole sign-off on the routed layout
 ===================================
 
+Release 1.2, 1.4 GHz grade
+--------------------------
+
+Run ``signoff_1400`` was ``signoff run signoff/datolite_ptw_1400.toml --record --out
+build/grade1400/signoff/datolite_ptw_1400`` on the 1.4 GHz grade's layout of commit ``8ec9c89``. It
+gave **SIGNOFF PASS datolite_ptw_1400** with 28 checks passed and ``signoff/pending`` empty, and
+appended the grade's figures to runs/signoff.csv under the name ``datolite_ptw_1400``, beside those
+of release 1.1. Its figures and the project checks on the same layout are in runs/grade_1400.rst.
+The 1.2 GHz grade of release 1.2 is the layout of release 1.1 below, rebuilt byte for byte.
+
 Release 1.1
 -----------
 
 Run ``signoff_record`` of release 1.1 was ``signoff run signoff/datolite_ptw.toml --record --out
 build/signoff/datolite_ptw`` on the layout built from commit ``f980078`` (spares and the metal
-revision ties in the base layers, runs/release_1_1.rst), in the working build folder. Later commits
-changed no input of any layout stage, which the stage sums confirm. It took 108 minutes, 64 of them
+revision ties in the base layers, runs/release_1_1.rst), in the working build folder. Commits up to release 1.2 changed no input of any layout stage, and
+release 1.2's scripts rebuild the same layout (runs/grade_1400.rst). It took 108 minutes, 64 of them
 in the clocks, constraint, exception and sdc checks after the others had ended, while seven DRC
 draws and for a while a second sign-off run shared the machine. An earlier start of the same run was killed by
 the kernel when memory ran out under three DRC draws and another sign-off run, and left no result.

@@ -1,14 +1,16 @@
 # datolite_ptw
 
-datolite_ptw is the translation prefetcher beside one tensor DMA engine. It takes tensor descriptors in guest virtual addresses on four streams, cuts them into 4 KB and 2 MB page spans ahead of the engine, translates every span through the guest and host page tables (a two-dimensional walk with merged requests and three walk caches), and returns host physical spans in descriptor order. It is one flat ASAP7 block of about 80,000 cells and 20 SRAM macros, timed at 1.2 GHz at SS with 5% OCV, fed from a 50 um bump array on M9.
+datolite_ptw is the translation prefetcher beside one tensor DMA engine. It takes tensor descriptors in guest virtual addresses on four streams, cuts them into 4 KB and 2 MB page spans ahead of the engine, translates every span through the guest and host page tables (a two-dimensional walk with merged requests and three walk caches), and returns host physical spans in descriptor order. It is one flat ASAP7 block of about 80,000 cells and 20 SRAM macros, fed from a 50 um bump array on M9. Release 1.2 comes in two speed grades of the same function, outline, pins and bump map: the 1.2 GHz grade (`clk` at 833 ps at SS with 5% OCV), whose layout is that of release 1.1, and the 1.4 GHz grade (`clk` at 714 ps).
 
 ![Routed layout of release 1.1](doc/layout.png)
 
-The picture shows metal 1 to 3 of the release 1.1 layout: queue macros on the west edge, the translation cache in two columns, the walk caches against the east edge and the host cache in the north-east corner. `doc/spares.png` shows its 51 groups of spare cells.
+The picture shows metal 1 to 3 of the release 1.1 layout, the 1.2 GHz grade: queue macros on the west edge, the translation cache in two columns, the walk caches against the east edge and the host cache in the north-east corner. `doc/layout_1400.png` shows the 1.4 GHz grade, with the same macro places, and `doc/spares.png` the 51 groups of spare cells.
 
 ## Targets and results
 
-The figures are those of release 1.1, the layout of commit `f980078`, and name the run that gave them (runs/release_1_1.rst).
+### 1.2 GHz grade
+
+The figures are those of release 1.1, the layout of commit `f980078`, and name the run that gave them (runs/release_1_1.rst). Release 1.2 keeps that layout as its 1.2 GHz grade (see Release 1.2).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,9 +35,54 @@ The figures are those of release 1.1, the layout of commit `f980078`, and name t
 | Metal-only change | frozen base, equivalence, routing, LVS, DRC and slack of the changed layout | metal revision 1: one net moved to `spare_revision_0`, 0 router violations, slack as in the release; frozen, equivalence, RTL, structure, routing, LVS, DRC, slack and the bench reading revision 1 passed (9 of 9), and in a second run the other 18 applicable checks (both SIGNOFF PARTIAL) | `make metal-eco`, `signoff_metal_eco` and `signoff_metal_eco_more` (runs/metal_eco.rst) |
 | Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 28 checks, `signoff/pending` empty | `signoff_record` |
 
+### 1.4 GHz grade
+
+The figures are those of the 1.4 GHz grade of release 1.2, the layout of commit `8ec9c89` (later commits change no input of its layout stages), and name the run that gave them (runs/grade_1400.rst). Limits are those of `signoff/datolite_ptw_1400.limits.toml`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Hit throughput | at most 1.01 cycles per span | 1.00 | bench `+test=hits +period_ns=0.714`, in `signoff_1400` |
+| Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | bench `+test=leaf_miss +period_ns=0.714`, in `signoff_1400` |
+| Synthesized cells | at most 160,000 (limits) | 81,075 by sign-off's count (81,095 by synthesis's) | `signoff_1400` size |
+| SLVT share | at most 25% of cells | 8.2% of 90,898 placed cells | `make GRADE=1400 check-floorplan` |
+| Outline and utilization | die 40,800 to 41,300 um2, the 1.2 GHz grade's outline | 203.04 um square (41,225 um2); 62.0% at the start, 70.1% routed (27,691 um2) | `make GRADE=1400 check-floorplan`, `signoff_1400` goals |
+| Spare cells | as in release 1.1 | 1,228 spares and 1,122 hold ties, 186.1 um2, 1.26%; farthest cell 20.8 um | `make GRADE=1400 spare-report` |
+| Placed timing before the tree | within about 5% of 714 ps | -13.1 ps (1.8%), the stream contexts' run address | `make GRADE=1400 place`, `make GRADE=1400 path-survey` |
+| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +29.9 ps at SS in `func` and `mbist`, hold +11.0 ps at FF in every mode | `signoff_1400` slack |
+| Clock insertion delay and skew | at most 380 ps and 60 ps at SS | SS: clk 313.6 and 33.5 ps, hclk 111.2 and 2.4, tck 193.7 and 16.6; FF: clk 199.7 and 31.1, hclk 62.8 and 2.0, tck 122.9 and 12.0 | `make GRADE=1400 clock-check` |
+| Clock-pin slew at TT | at most 60 ps | 42.6 ps | `signoff_1400` clocks |
+| Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.49%, VSS 1.88% at 114.15 mW (estimate) | `signoff_1400` ir |
+| Static drop per rail at 1.25 times peak | 3% | VDD 1.985%, VSS 2.589% at 177.3 mW, macros at 3.5 mW each (estimate) | `make GRADE=1400 ir-report` |
+| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` and `--seed 3`, 89 windows each, about 189 of the 441 windows | `signoff_1400` drc, `--seed` draws (runs/grade_1400.rst) |
+| Coverage, mutants | 90%; 85% and 70% | 99.5% of lines and 97.7% of branches; 29 of 30 and 16 of 20 mutants | `signoff_1400` coverage, mutants |
+| LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_1400` |
+| Repair after routing | no violation left | nothing to repair, 0 router violations | `make GRADE=1400 eco` |
+| Hand-off constraints | the project's port slacks | within 0.009 ps on every port, SS and FF | `make GRADE=1400 views` |
+| Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 28 checks, `signoff/pending` empty | `signoff_1400` |
+
+## Release 1.2
+
+Release 1.2 holds two grades of the same RTL (that of release 1.1), with the same outline, pins, bump map, ports, modes and `ID`. The 1.2 GHz grade is the layout of release 1.1, built with `make` as before into `build/`. The 1.4 GHz grade runs `clk` at 714 ps and is built with `make GRADE=1400` into `build/grade1400/`, from its own constraints (`constraints/grade1400/`, with `constraints/shift.sdc`), design description (`design_1400.json`, the same testbench at `+period_ns=0.714`), sign-off configuration (`signoff/datolite_ptw_1400.toml` with the locked `signoff/datolite_ptw_1400.limits.toml`) and flow settings (`flow/grade1400.tcl`, read at the end of `flow/settings.tcl`). It differs from the 1.2 GHz grade in three settings, each with its reason in doc/plan.rst (Speed grade at 1.4 GHz): synthesis at high effort, M7 straps at 4.32 um over the core, and M5 straps at 1.08 um and M6 straps 0.544 um wide over the macros. No RTL change was needed.
+
+To build either grade, run `make signoff` (1.2 GHz) or `make GRADE=1400 signoff` (1.4 GHz) in a clone with an empty `build/`, or `make final` and `make GRADE=1400 final` for the layouts alone. Each grade's whole sign-off runs with its own configuration, and every project target takes `GRADE=1400`.
+
+The 1.4 GHz grade's layout was built from commit `8ec9c89` in the working build folder. Its whole sign-off run, `signoff_1400` (`signoff run signoff/datolite_ptw_1400.toml --record`), gave **SIGNOFF PASS** in the modes `func`, `mbist` and `shift` with `signoff/pending` empty, and every project check passed on the same layout with `GRADE=1400`: the testbench with the RTL's assertions at 714 ps, scan shift with no spare flop on a chain, the four-state check, clock insertion and skew at SS and FF, the floorplan check with the SLVT share, the spare report, the drop at 1.25 times peak with 3.5 mW a macro, the netlist MBIST simulation at 714 ps, equivalence of the routed netlist, and the views with their check (runs/grade_1400.rst). The 1.2 GHz grade's layout, rebuilt from this release's scripts, is byte for byte that of release 1.1, whose sign-off stands.
+
+Closed in this release: the 1.4 GHz grade's plan section with its review rows DR-41 and DR-42, its configuration of the flow, its grid (runs/grid_1400.rst), its layout and sign-off, and CI on the grade.
+
+Still open:
+
+- The release run, `make signoff` and `make GRADE=1400 signoff` with `SIGNOFF_FLAGS=--release` from a fresh clone, was not made for either grade. The 1.4 GHz grade was signed off in the working build folder, and release 1.1 has still never been signed off from a fresh clone or under the release bars.
+- DRC of the 1.4 GHz grade: three draws of 89 windows each covered about 189 of the die's 441 windows, by an estimate of where each window lies. Of the 252 never drawn, 32 lie wholly over macros and 220 at least partly over rows, and were not checked (runs/grade_1400.rst).
+- The mutant draw of the grade's configuration left two control survivors that no earlier draw showed, 99 (`u_alloc.retry_piece_walk` inverted) and 113 (`u_lookup.inv_start` stuck at 1 into `u_gpsc.sweep_vmid`). Neither has a better test nor an argument yet.
+- No metal-only change was tried on the 1.4 GHz grade's database, and `make metal-eco` runs in the 1.2 GHz grade only.
+- CI builds the 1.4 GHz grade's layout only; the 1.2 GHz grade's layout is built by `make signoff` and `make final`.
+- The grid of the grade was chosen on an estimate made on the 1.2 GHz placement (2.699%); the grade's own layout read 2.589% on VSS at 1.25 times peak.
+- Every item still open for release 1.1 below holds for the 1.2 GHz grade.
+
 ## Release 1.1
 
-Release 1.1 is the layout of commit `f980078`, built from synthesis with the fixed outline. Its base layers hold 51 groups of spare cells and a metal revision in `ID[11:8]`, driven by one tie cell a bit with a tie of the other value beside it, so that a fault found after the base layers are fixed can be mended, and told apart by software, with signal metal alone. Nothing else in the function changed. Later commits change no input of any layout stage, which the stage sums confirm, so `make final` on any later commit of this release rebuilds the same layout. The whole sign-off run of that layout, `signoff_record`, gave **SIGNOFF PASS** in the modes `func`, `mbist` and `shift`, with `signoff/pending` empty, and wrote runs/signoff.csv. Every project check passed on the same layout: the testbench with the RTL's assertions, scan shift through every chain (with no spare flop on one), the four-state check, clock insertion and skew at SS and FF, the floorplan, scan and SLVT check, the spare report, the drop of each rail at 1.25 times peak with its bump map, the netlist MBIST simulation, equivalence of the routed netlist, and the views with their check. That layout was signed off in the working build folder, not from a fresh clone.
+Release 1.1 is the layout of commit `f980078`, built from synthesis with the fixed outline. Its base layers hold 51 groups of spare cells and a metal revision in `ID[11:8]`, driven by one tie cell a bit with a tie of the other value beside it, so that a fault found after the base layers are fixed can be mended, and told apart by software, with signal metal alone. Nothing else in the function changed. Release 1.2 changed two common layout scripts, so the 1.2 GHz grade's stage sums changed from synthesis's on; `make final` at commit `9855a07` in a fresh clone rebuilt a layout whose DEF and netlist are byte for byte those of release 1.1, and whose GDS holds the same layout (only the file's date differs), so the layout of release 1.1 stands. The whole sign-off run of that layout, `signoff_record`, gave **SIGNOFF PASS** in the modes `func`, `mbist` and `shift`, with `signoff/pending` empty, and wrote runs/signoff.csv. Every project check passed on the same layout: the testbench with the RTL's assertions, scan shift through every chain (with no spare flop on one), the four-state check, clock insertion and skew at SS and FF, the floorplan, scan and SLVT check, the spare report, the drop of each rail at 1.25 times peak with its bump map, the netlist MBIST simulation, equivalence of the routed netlist, and the views with their check. That layout was signed off in the working build folder, not from a fresh clone.
 
 The metal-only change stage (`make metal-eco`) starts from the final database of the release and applies a change script in `eco/`. Its trial took release 1.1 to metal revision 1 in a build folder of its own (runs/metal_eco.rst). Release 1.1 itself reads metal revision 0.
 
@@ -74,7 +121,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the testbench with the RTL's assertions, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. It passed on a fresh clone of commit `606e278` (release 1.1, with the spare report in the flow run) with an empty HOME in 33 minutes, while a sign-off run of the metal-only change shared the machine. Earlier it passed on commit `ed9a2a6` in 30 minutes on an otherwise idle machine, the mutant check taking 7 of them.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks in the 1.2 GHz grade's configuration and the testbench with the RTL's assertions, then the lock, design and bench checks of the 1.4 GHz grade's configuration (the same testbench at 714 ps), and then, with `GRADE=1400`, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. The 1.2 GHz grade's layout is no longer built in CI. With the 1.2 GHz grade's flow in its place, it passed on a fresh clone of commit `606e278` (release 1.1) with an empty HOME in 33 minutes.
 
 Other targets:
 
@@ -88,7 +135,9 @@ Other targets:
 | `make clock-check` | insertion delay and skew of every clock at SS and at FF, each corner in a session of its own, macro pins included |
 | `make ir-report`, `make ir-report-bad-input` | static drop of each rail at 1.25 times peak with the bump map used, in `build/ir/`, and the same report on a map of one bump a rail, which must fail |
 | `make grid-study`, `make grid-study-bad-input` | the 1.2 GHz layout with its grid rebuilt from each variant of `flow/grid_variants/` and the drop of each rail at the 1.4 GHz grade's power, in `build/grid_study/` with the track share of every strap, and the study on an M7 strap wider than the deck allows, which it must refuse (runs/grid_1400.rst) |
-| `make readme-picture` | `doc/layout.png` from the final layout's picture, reduced with ImageMagick |
+| `make GRADE=1400 TARGET` | any target of this table in the 1.4 GHz grade, in `build/grade1400/` with the grade's constraints, design description, configuration and settings (`make metal-eco` excepted) |
+| `make path-survey` | the worst path of each group that the plan names, on the placed layout or, with `SURVEY_STAGE=eco`, on the repaired one with its extracted wires; `SURVEY_SDC` times it against other constraints (runs/grade_1400.rst) |
+| `make readme-picture` | `doc/layout.png` (`doc/layout_1400.png` with `GRADE=1400`) from the final layout's picture, reduced with ImageMagick |
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized and the last layout netlist with the RTL |
 | `make scan-sim`, `make xcheck`, `make mbist-netlist-sim` | scan shift through every chain with the spare flops off the chains, no unknown control output after reset (four-state), and MBIST over the TAP on the layout netlist |
 | `make scan-sim-bad-input` | scan shift on a copy of the layout netlist with a spare flop stitched into a chain, which must fail on that flop (runs/scan_shift.rst) |
