@@ -57,7 +57,7 @@ endif
 STAMPS := $(BUILD)/stamps
 
 # Synthesis effort of the grade
-# At 714 ps and medium effort, synthesis's own estimate missed the clock by 96 ps (FLOW-040) and the
+# At 714 ps and medium effort, synthesis's own estimate missed the clock by 96 ps and the
 # placed netlist by 62.8 ps, on the stream contexts' 48-bit address sums. High effort builds at both
 # efforts and keeps the better. An effort that a calling make exports (medium, from the 1.2 GHz
 # grade's make ci) does not count; one given on the command line does.

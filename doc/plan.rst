@@ -1041,7 +1041,7 @@ Everything else stays as in the 1.2 GHz grade: ``hclk``, ``tck`` and scan shift,
 Timing at 714 ps
 ~~~~~~~~~~~~~~~~
 
-The figures below come from two timing runs on the routed database of release 1.1 with the extracted wires of its repair stage, at SS in the ``func`` mode with the propagated tree. Run ``timing_833`` (``make path-survey SURVEY_STAGE=eco``) used the 1.2 GHz constraints and run ``timing_714`` (the same with ``SURVEY_SDC=constraints/grade1400/func.sdc``) the grade's. The endpoint counts and the cell counts by threshold below came from a script of the same session that was not kept. ``timing_833`` read a worst slack of +12.7 ps where sign-off (``signoff_record``) read +20.8 ps, so both runs err about 8 ps low. Paths that start or end at a macro rest on the typical-only SRAM models and are estimates.
+The figures below come from two timing runs on the routed database of release 1.1 with the extracted wires of its repair stage, at SS in the ``func`` mode with the propagated tree. Run ``timing_833`` (``make path-survey SURVEY_STAGE=eco``) used the 1.2 GHz constraints and run ``timing_714`` (the same with ``SURVEY_SDC=constraints/grade1400/func.sdc``) the grade's. The endpoint counts and the cell counts by threshold below came from a one-off script on the same layout, which is not in the repository. ``timing_833`` read a worst slack of +12.7 ps where sign-off (``signoff_record``) read +20.8 ps, so both runs err about 8 ps low. Paths that start or end at a macro rest on the typical-only SRAM models and are estimates.
 
 .. list-table::
    :header-rows: 1

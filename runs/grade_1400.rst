@@ -11,7 +11,7 @@ Synthesis and placement
 -----------------------
 
 The first build synthesized at medium effort, as the 1.2 GHz grade does. Synthesis's own estimate
-missed 714 ps by 96 ps (FLOW-040), and placement with its setup repair ended at -62.8 ps in
+missed 714 ps by 96 ps, and placement with its setup repair ended at -62.8 ps in
 ``func`` and ``mbist``, 8.8% of the period, on the stream contexts' 48-bit address sums::
 
     timing func: wns -62.8 ps, tns -2654.0 ps, hold 21.0 ps
