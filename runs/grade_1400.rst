@@ -90,7 +90,8 @@ with 0 violations. The repair stage found nothing to mend::
     eco: 0 violations in the router's check
 
 The whole flow from synthesis to GDS took 18 minutes 20 seconds on 8 threads, with a peak of
-14.4 GB in routing.
+14.4 GB in routing. The CI run of commit ``6feb0ba`` in a fresh clone rebuilt the synthesized
+netlist and the repaired DEF byte for byte.
 
 The 1.2 GHz grade against the 1.4 GHz grade
 -------------------------------------------
@@ -220,17 +221,21 @@ itself, which would have run the whole sign-off again.
 DRC
 ---
 
-The sign-off draw and the draws ``--seed 2`` and ``--seed 3`` (``signoff run
+The sign-off draw and the draws ``--seed 2`` to ``--seed 6`` (``signoff run
 signoff/datolite_ptw_1400.toml --only drc --seed N -j 3``, each with its own ``--out``) each passed
-on 89 windows with 0 violations. A first start of ``--seed 2`` beside the whole sign-off was stopped
-when memory ran low and was run again. ``flow/drc_window_count.py`` on the three folders, with the
-final DEF and the macros' abstracts::
+on 89 windows with 0 violations, with 185,851 to 188,516 markers in 15 to 17 rules that stock blocks
+break too, which the check does not judge. A first start of ``--seed 2`` beside the whole sign-off
+was stopped when memory ran low and was run again. ``--seed 7`` and ``--seed 8`` (``-j 2``) were
+started and had not ended when this record was written, so five of the seven seed draws that the
+release asks for are done. ``flow/drc_window_count.py`` on the six folders in order, with the final
+DEF and the macros' abstracts::
 
-    drc_window_count: build/grade1400/drc_seed3: 89 files, 89 windows, 189 in all so far
-    drc_window_count: 189 of 441 windows
-    drc_window_count: 252 windows never drawn, 32 of them wholly over the 20 macros
+    drc_window_count: build/grade1400/drc_seed6: 89 files, 89 windows, 260 in all so far
+    drc_window_count: 260 of 441 windows
+    drc_window_count: 181 windows never drawn, 31 of them wholly over the 20 macros
 
-So about 189 windows were drawn, and of the 252 never drawn 220 lie at least partly over rows.
+So about 260 windows were drawn, and of the 181 never drawn 150 lie at least partly over rows and
+were not checked.
 
 The 1.2 GHz grade
 -----------------
@@ -250,3 +255,4 @@ Not run
 - The metal-only change stage on the grade's database. The grade has the spares and revision ties
   of release 1.1 (``make GRADE=1400 spare-report``), but no trial change was routed on it.
 - Further tests for the new mutant survivors 99 and 113.
+- DRC draws ``--seed 7`` and ``--seed 8`` to their end, and the windows that no draw reached.

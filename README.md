@@ -53,7 +53,7 @@ The figures are those of the 1.4 GHz grade of release 1.2, the layout of commit 
 | Clock-pin slew at TT | at most 60 ps | 42.6 ps | `signoff_1400` clocks |
 | Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.49%, VSS 1.88% at 114.15 mW (estimate) | `signoff_1400` ir |
 | Static drop per rail at 1.25 times peak | 3% | VDD 1.985%, VSS 2.589% at 177.3 mW, macros at 3.5 mW each (estimate) | `make GRADE=1400 ir-report` |
-| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` and `--seed 3`, 89 windows each, about 189 of the 441 windows | `signoff_1400` drc, `--seed` draws (runs/grade_1400.rst) |
+| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` to `--seed 6`, 89 windows each, about 260 of the 441 windows; `--seed 7` and `--seed 8` had not ended | `signoff_1400` drc, `--seed` draws (runs/grade_1400.rst) |
 | Coverage, mutants | 90%; 85% and 70% | 99.5% of lines and 97.7% of branches; 29 of 30 and 16 of 20 mutants | `signoff_1400` coverage, mutants |
 | LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_1400` |
 | Repair after routing | no violation left | nothing to repair, 0 router violations | `make GRADE=1400 eco` |
@@ -68,12 +68,12 @@ To build either grade, run `make signoff` (1.2 GHz) or `make GRADE=1400 signoff`
 
 The 1.4 GHz grade's layout was built from commit `8ec9c89` in the working build folder. Its whole sign-off run, `signoff_1400` (`signoff run signoff/datolite_ptw_1400.toml --record`), gave **SIGNOFF PASS** in the modes `func`, `mbist` and `shift` with `signoff/pending` empty, and every project check passed on the same layout with `GRADE=1400`: the testbench with the RTL's assertions at 714 ps, scan shift with no spare flop on a chain, the four-state check, clock insertion and skew at SS and FF, the floorplan check with the SLVT share, the spare report, the drop at 1.25 times peak with 3.5 mW a macro, the netlist MBIST simulation at 714 ps, equivalence of the routed netlist, and the views with their check (runs/grade_1400.rst). The 1.2 GHz grade's layout, rebuilt from this release's scripts, is byte for byte that of release 1.1, whose sign-off stands.
 
-Closed in this release: the 1.4 GHz grade's plan section with its review rows DR-41 and DR-42, its configuration of the flow, its grid (runs/grid_1400.rst), its layout and sign-off, and CI on the grade.
+Closed in this release: the 1.4 GHz grade's plan section with its review rows DR-41 and DR-42, its configuration of the flow, its grid (runs/grid_1400.rst), its layout and sign-off, and CI on the grade (passed on a fresh clone of `6feb0ba`).
 
 Still open:
 
 - The release run, `make signoff` and `make GRADE=1400 signoff` with `SIGNOFF_FLAGS=--release` from a fresh clone, was not made for either grade. The 1.4 GHz grade was signed off in the working build folder, and release 1.1 has still never been signed off from a fresh clone or under the release bars.
-- DRC of the 1.4 GHz grade: three draws of 89 windows each covered about 189 of the die's 441 windows, by an estimate of where each window lies. Of the 252 never drawn, 32 lie wholly over macros and 220 at least partly over rows, and were not checked (runs/grade_1400.rst).
+- DRC of the 1.4 GHz grade: six draws of 89 windows each (the sign-off draw and `--seed 2` to `--seed 6`) covered about 260 of the die's 441 windows, by an estimate of where each window lies. Of the 181 never drawn, 31 lie wholly over macros and 150 at least partly over rows, and were not checked. The draws `--seed 7` and `--seed 8` were started but had not ended when this release was written, so the issue's seven seed draws are not complete (runs/grade_1400.rst).
 - The mutant draw of the grade's configuration left two control survivors that no earlier draw showed, 99 (`u_alloc.retry_piece_walk` inverted) and 113 (`u_lookup.inv_start` stuck at 1 into `u_gpsc.sweep_vmid`). Neither has a better test nor an argument yet.
 - No metal-only change was tried on the 1.4 GHz grade's database, and `make metal-eco` runs in the 1.2 GHz grade only.
 - CI builds the 1.4 GHz grade's layout only; the 1.2 GHz grade's layout is built by `make signoff` and `make final`.
@@ -121,7 +121,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks in the 1.2 GHz grade's configuration and the testbench with the RTL's assertions, then the lock, design and bench checks of the 1.4 GHz grade's configuration (the same testbench at 714 ps), and then, with `GRADE=1400`, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. The 1.2 GHz grade's layout is no longer built in CI. With the 1.2 GHz grade's flow in its place, it passed on a fresh clone of commit `606e278` (release 1.1) with an empty HOME in 33 minutes.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks in the 1.2 GHz grade's configuration and the testbench with the RTL's assertions, then the lock, design and bench checks of the 1.4 GHz grade's configuration (the same testbench at 714 ps), and then, with `GRADE=1400`, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. The 1.2 GHz grade's layout is no longer built in CI. It passed on a fresh clone of commit `6feb0ba` with an empty HOME in 53 minutes, while DRC draws shared the machine, and rebuilt the 1.4 GHz grade's netlist and repaired layout byte for byte; later commits change only documents and comments. With the 1.2 GHz grade's flow in its place, it had passed on commit `606e278` (release 1.1) in 33 minutes.
 
 Other targets:
 
