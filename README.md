@@ -62,7 +62,7 @@ The figures are those of the 1.4 GHz grade of release 1.2, the layout of commit 
 
 ## Release 1.2
 
-Release 1.2 holds two grades of the same RTL (that of release 1.1), with the same outline, pins, bump map, ports, modes and `ID`. The 1.2 GHz grade is the layout of release 1.1, built with `make` as before into `build/`. The 1.4 GHz grade runs `clk` at 714 ps and is built with `make GRADE=1400` into `build/grade1400/`, from its own constraints (`constraints/grade1400/`, with `constraints/shift.sdc`), design description (`design_1400.json`, the same testbench at `+period_ns=0.714`), sign-off configuration (`signoff/datolite_ptw_1400.toml` with the locked `signoff/datolite_ptw_1400.limits.toml`) and flow settings (`flow/grade1400.tcl`, read at the end of `flow/settings.tcl`). It differs from the 1.2 GHz grade in three settings, each with its reason in doc/plan.rst (Speed grade at 1.4 GHz): synthesis at high effort, M7 straps at 4.32 um over the core, and M5 straps at 1.08 um and M6 straps 0.544 um wide over the macros. No RTL change was needed.
+Release 1.2 is the state of main that holds this README. It has two grades of the same RTL (that of release 1.1), the 1.4 GHz layout built from commit `8ec9c89` and the 1.2 GHz layout from commit `f980078`, with the same outline, pins, bump map, ports, modes and `ID`. The 1.2 GHz grade is the layout of release 1.1, built with `make` as before into `build/`. The 1.4 GHz grade runs `clk` at 714 ps and is built with `make GRADE=1400` into `build/grade1400/`, from its own constraints (`constraints/grade1400/`, with `constraints/shift.sdc`), design description (`design_1400.json`, the same testbench at `+period_ns=0.714`), sign-off configuration (`signoff/datolite_ptw_1400.toml` with the locked `signoff/datolite_ptw_1400.limits.toml`) and flow settings (`flow/grade1400.tcl`, read at the end of `flow/settings.tcl`). It differs from the 1.2 GHz grade in three settings, each with its reason in doc/plan.rst (Speed grade at 1.4 GHz): synthesis at high effort, M7 straps at 4.32 um over the core, and M5 straps at 1.08 um and M6 straps 0.544 um wide over the macros. No RTL change was needed.
 
 To build either grade, run `make signoff` (1.2 GHz) or `make GRADE=1400 signoff` (1.4 GHz) in a clone with an empty `build/`, or `make final` and `make GRADE=1400 final` for the layouts alone. Each grade's whole sign-off runs with its own configuration, and every project target takes `GRADE=1400`.
 
@@ -73,7 +73,7 @@ Closed in this release: the 1.4 GHz grade's plan section with its review rows DR
 Still open:
 
 - The release run, `make signoff` and `make GRADE=1400 signoff` with `SIGNOFF_FLAGS=--release` from a fresh clone, was not made for either grade. The 1.4 GHz grade was signed off in the working build folder, and release 1.1 has still never been signed off from a fresh clone or under the release bars.
-- DRC of the 1.4 GHz grade: six draws of 89 windows each (the sign-off draw and `--seed 2` to `--seed 6`) covered about 260 of the die's 441 windows, by an estimate of where each window lies. Of the 181 never drawn, 31 lie wholly over macros and 150 at least partly over rows, and were not checked. The draws `--seed 7` and `--seed 8` were started but had not ended when this release was written, so the issue's seven seed draws are not complete (runs/grade_1400.rst).
+- DRC of the 1.4 GHz grade: six draws of 89 windows each (the sign-off draw and `--seed 2` to `--seed 6`) covered about 260 of the die's 441 windows, by an estimate of where each window lies. Of the 181 never drawn, 31 lie wholly over macros and 150 at least partly over rows, and were not checked. The draws `--seed 7` and `--seed 8` were started but had not ended when this release was written, so the seven seed draws asked of the release are not complete (runs/grade_1400.rst).
 - The mutant draw of the grade's configuration left two control survivors that no earlier draw showed, 99 (`u_alloc.retry_piece_walk` inverted) and 113 (`u_lookup.inv_start` stuck at 1 into `u_gpsc.sweep_vmid`). Neither has a better test nor an argument yet.
 - No metal-only change was tried on the 1.4 GHz grade's database, and `make metal-eco` runs in the 1.2 GHz grade only.
 - CI builds the 1.4 GHz grade's layout only; the 1.2 GHz grade's layout is built by `make signoff` and `make final`.
