@@ -226,7 +226,7 @@ signoff/datolite_ptw_1400.toml --only drc --seed N -j 3``, each with its own ``-
 on 89 windows with 0 violations, with 185,851 to 188,516 markers in 15 to 17 rules that stock blocks
 break too, which the check does not judge. A first start of ``--seed 2`` beside the whole sign-off
 was stopped when memory ran low and was run again. ``--seed 7`` and ``--seed 8`` (``-j 2``) were
-started and had not ended when this record was written, so five of the seven seed draws that the
+started and stopped unfinished after 37 minutes to leave the machine to CI, so five of the seven seed draws that the
 release asks for are done. ``flow/drc_window_count.py`` on the six folders in order, with the final
 DEF and the macros' abstracts::
 

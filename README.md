@@ -53,7 +53,7 @@ The figures are those of the 1.4 GHz grade of release 1.2, the layout of commit 
 | Clock-pin slew at TT | at most 60 ps | 42.6 ps | `signoff_1400` clocks |
 | Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.49%, VSS 1.88% at 114.15 mW (estimate) | `signoff_1400` ir |
 | Static drop per rail at 1.25 times peak | 3% | VDD 1.985%, VSS 2.589% at 177.3 mW, macros at 3.5 mW each (estimate) | `make GRADE=1400 ir-report` |
-| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` to `--seed 6`, 89 windows each, about 260 of the 441 windows; `--seed 7` and `--seed 8` had not ended | `signoff_1400` drc, `--seed` draws (runs/grade_1400.rst) |
+| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` to `--seed 6`, 89 windows each, about 260 of the 441 windows; `--seed 7` and `--seed 8` stopped unfinished | `signoff_1400` drc, `--seed` draws (runs/grade_1400.rst) |
 | Coverage, mutants | 90%; 85% and 70% | 99.5% of lines and 97.7% of branches; 29 of 30 and 16 of 20 mutants | `signoff_1400` coverage, mutants |
 | LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_1400` |
 | Repair after routing | no violation left | nothing to repair, 0 router violations | `make GRADE=1400 eco` |
@@ -73,7 +73,7 @@ Closed in this release: the 1.4 GHz grade's plan section with its review rows DR
 Still open:
 
 - The release run, `make signoff` and `make GRADE=1400 signoff` with `SIGNOFF_FLAGS=--release` from a fresh clone, was not made for either grade. The 1.4 GHz grade was signed off in the working build folder, and release 1.1 has still never been signed off from a fresh clone or under the release bars.
-- DRC of the 1.4 GHz grade: six draws of 89 windows each (the sign-off draw and `--seed 2` to `--seed 6`) covered about 260 of the die's 441 windows, by an estimate of where each window lies. Of the 181 never drawn, 31 lie wholly over macros and 150 at least partly over rows, and were not checked. The draws `--seed 7` and `--seed 8` were started but had not ended when this release was written, so the seven seed draws asked of the release are not complete (runs/grade_1400.rst).
+- DRC of the 1.4 GHz grade: six draws of 89 windows each (the sign-off draw and `--seed 2` to `--seed 6`) covered about 260 of the die's 441 windows, by an estimate of where each window lies. Of the 181 never drawn, 31 lie wholly over macros and 150 at least partly over rows, and were not checked. The draws `--seed 7` and `--seed 8` were started, and stopped unfinished after 37 minutes to leave the machine to CI, so the seven seed draws asked of the release are not complete (runs/grade_1400.rst).
 - The mutant draw of the grade's configuration left two control survivors that no earlier draw showed, 99 (`u_alloc.retry_piece_walk` inverted) and 113 (`u_lookup.inv_start` stuck at 1 into `u_gpsc.sweep_vmid`). Neither has a better test nor an argument yet.
 - No metal-only change was tried on the 1.4 GHz grade's database, and `make metal-eco` runs in the 1.2 GHz grade only.
 - CI builds the 1.4 GHz grade's layout only; the 1.2 GHz grade's layout is built by `make signoff` and `make final`.
