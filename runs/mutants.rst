@@ -5,7 +5,7 @@ This record gives the survivors of the mutant check of the sign-off command and 
 they need not be worked out again at the next run, where the check reports them as survivors once more. The
 first part covers the metal revision field of release 1.1. The parts after it cover the RTL that splits a span
 cut at 2 MB into 4 KB pieces at the queue head, and the earlier record of the default draw on the RTL before the
-split.
+split. The last part covers the default draw of the 1.4 GHz grade.
 
 Draw on the RTL with the metal revision
 ---------------------------------------
@@ -705,3 +705,150 @@ The check proved mutant 113 of the default draw equivalent in this run, as it di
 passes its bar over all modules by one mutant: a further survivor there would fail it again. The arguments for
 mutants 0, 1, 3, 17, 10, 101, 105 and 108 rest on reading the RTL and on runs of hand copies, not on a proof,
 except where a property check is named above.
+
+Draw of the 1.4 GHz grade
+-------------------------
+
+The 1.4 GHz grade runs the same RTL and the same testbench as the 1.2 GHz grade, with ``+period_ns=0.714`` in
+each of its twelve bench runs. The default draw of its whole sign-off caught 29 of 30 mutants over all modules
+and 16 of 20 in control logic. The survivors were 10, 105 and 108, which the parts above argue, and 99 and 113.
+Mutant 99 is caught at 833 ps and survives at 714 ps because of where the bench's invalidation command falls
+against ``clk``. No run that the locked testbench accepts reaches it at 714 ps, so no run was added. The
+argument for mutant 113 holds unchanged.
+
+Mutant 99 at 714 ps
+~~~~~~~~~~~~~~~~~~~
+
+The mutant is the one of the 1.2 GHz grade's draw on the same line (Mutant 99: the piece flag of a retry). The
+flag reads right when the restart of a piece comes an even number of cycles after its retry, and inverted when
+it comes an odd number. Only variants 1, 2 and 3 of ``check_split_invalidation`` in the ``pages_2m`` run hold a
+piece restart behind a command, and the command holds restarts for 261 clk cycles from its start at both
+periods. The parity of the wait is therefore set by the cycle in which the third piece's retry arrives, counted
+from the start of the command.
+
+The bench forks the command and releases the third piece's held host leaf 200 clk cycles later in variant 2 and
+201 in variant 3. The retry follows the release by a fixed number of cycles. The command is written over
+AHB-Lite on ``hclk`` and enters the core through the request toggle's synchronizer, so the cycle in which it
+starts, counted from the fork, depends on where the fork falls in the 2 ns period of ``hclk``. At 833 ps the
+command started in the same cycle after the fork in both variants, the release one cycle later moved the retry
+by one cycle, and variant 3 waited an odd number of cycles. At 714 ps the request toggle came 14.80 ns after
+the fork in variant 2 and 15.51 ns after it in variant 3, and the command of variant 3 started one clk cycle
+later. That cancels the extra cycle of the release. Both retries then come 179 cycles after the command start
+and wait 82 cycles, the mutated flag reads right, and no span gets a wrong translation.
+
+.. list-table:: Unchanged RTL, third piece's retry and restart counted in clk cycles from the command start
+   :header-rows: 1
+
+   * - Variant
+     - Retry at 833 ps
+     - Wait at 833 ps
+     - Retry at 714 ps
+     - Wait at 714 ps
+   * - 1, ``INV_PAGE``, release after 200
+     - 180
+     - 81, odd
+     - 178
+     - 83, odd
+   * - 2, ``INV_VMID``, release after 200
+     - 181
+     - 80, even
+     - 179
+     - 82, even
+   * - 3, ``INV_VMID``, release after 201
+     - 182
+     - 79, odd
+     - 179
+     - 82, even
+
+Variant 1 waits an odd number of cycles at both periods, and the mutant then starts an ordinary walk for the
+fourth piece. Its command invalidates only the fourth page, so the first page keeps its translation and the
+wrong fill shows at no port. The queue's assertion that a piece completion is stale fails there at both
+periods, but the mutant check builds the bench without assertions. The comment of ``check_split_invalidation``,
+which says that variants 2 and 3 wait an even and an odd number of cycles, holds at 833 ps and not at 714 ps.
+
+These cycles come from copies of the RTL outside the repository, built and run in the simulator as the bench
+check builds it, with a monitor that prints each retry, restart, command toggle and held read. One copy has
+the monitor alone. In the other the register drives its inverted output and its hold path takes that output back, as
+in the mutant. The draw's own mutated netlist, run with ``+signoff_mutant=99``, gave the same results as the
+copy.
+
+.. code-block:: text
+
+   unchanged RTL, 833 ps and 714 ps:  pages_2m: BENCH PASS
+   mutant copy and draw netlist, 833 ps:
+     pages_2m: BENCH ERROR span translation: stream 3 gva 0000b2026200 length 64 hpa abc000037200 ...;
+               reference hpa 700003dd9200 fault 0 page_2m 0 perm r1 w1 over epochs 38 to 39
+     pages_2m: BENCH ERROR span translation: stream 3 gva 0000b2226200 length 64 hpa abc000039200 ...;
+               reference hpa 7000041d9200 fault 0 page_2m 0 perm r1 w1 over epochs 43 to 44
+   mutant copy and draw netlist, 714 ps:  pages_2m: BENCH PASS
+
+Why no run was added
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench reads three plusargs, ``+test``, ``+seed`` and ``+period_ns``, and has no define or parameter.
+The period of the grade is 0.714 ns in every run. Pieces are walked only in the ``pages_2m`` run, and that run
+does not depend on ``+seed``: with seeds 2 to 10 the mutant copy printed every retry, restart and command in
+the same cycle as with seed 1. In the other runs restarts occur only in ``faults``, ``resets``, ``review`` and
+``protocol``, never behind a command, and with seeds 1 to 3 each came two cycles after its retry, where the flag
+reads right. The ``random`` run aborts every fault and splits no page, so it restarts no walker at any seed. In
+all twelve runs of the grade at 714 ps the only odd wait is that of variant 1 above. No plusargs entry of the
+locked testbench therefore kills mutant 99 at 714 ps. The grade's list also holds twelve runs already, the most
+that the sign-off command accepts (``design bench/runs pass 12 runs (at most 12)``), so a new run would first
+take the place of an existing one, which was not done.
+
+A case that kills the mutant at any period needs a change to the testbench, for example a release timed from
+an event in the ``clk`` domain after the command starts, or releases at enough offsets that both parities
+occur. The testbench is locked, so mutant 99 stays a survivor of the grade's draw.
+
+Mutant 113
+~~~~~~~~~~
+
+The grade's design description names the same RTL files as the 1.2 GHz grade's, and the argument in Mutant 113
+of the default draw depends on no period. ``u_lookup.inv_cmd`` is still written only at the edge that raises
+``inv_start``, and ``sweep_vmid`` is read only by a sweep, which starts with ``inv_start``. The argument holds
+unchanged for the grade. The check left the mutant undecided in the sign-off draw and again in the run below,
+so it stays a survivor without a proof. No case was written, because no output can differ.
+
+Runs and results
+~~~~~~~~~~~~~~~~
+
+Both runs were made on commit ``a8a7f4b``, whose RTL, testbench and design description are those of the
+grade's sign-off draw (the same file hashes). This part adds nothing that either run reads.
+
+.. code-block:: text
+
+   signoff run signoff/datolite_ptw_1400.toml --only mutants -j 2 --out build/mut99_mutants
+   PASS  mutants      2 of 2 items passed, 1516 s
+   pass all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   pass control: 80 % (at least 70), 16 of 20 caught (4 others proved equivalent)
+
+   signoff run signoff/datolite_ptw_1400.toml --only lock,design,bench -j 1 --out build/mut99_bench
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 9 s
+   PASS  bench        17 of 17 items passed, 187 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Default draw of the 1.4 GHz grade
+     - In the whole sign-off
+     - This run
+   * - all modules
+     - 29 of 30 (96.7%), survivor 10, one set aside
+     - 29 of 30 (96.7%), survivor 10, one set aside
+   * - control logic
+     - 16 of 20 (80%), survivors 99, 105, 108, 113, 4 proved equivalent
+     - 16 of 20 (80%), survivors 99, 105, 108, 113, 4 proved equivalent
+   * - time
+     - 2711 s
+     - 1516 s with ``-j 2``
+
+Every mutant has the same verdict and the same catching run as in the sign-off draw. The mutant run took
+25 minutes of wall time, and the bench run 190 s. The twelve bench runs printed the same FIGURE lines as in
+the grade's sign-off (``hit_cycles_per_span 1.0000``, ``leaf_miss_cycles_per_span 35.184``, ``walkers 9``,
+``workload_start_ns 549.3``, ``workload_end_ns 44987.7``).
+
+Mutant 99 remains open. The grade's control bar of 70% is met with it surviving (80%), and a case that killed
+it would give 85%. The copies ran in the two-state simulator only. Seeds above 10 of ``pages_2m`` and above 3 of the other runs were
+not tried, and the argument above rests on the bench reading no other knob. The 1.2 GHz grade's draws were not
+run again.
