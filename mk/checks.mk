@@ -21,7 +21,7 @@ endif
 include tools/checks.mk
 
 .PHONY: equiv equiv-layout scan-sim scan-sim-bad-input xcheck mbist-netlist-sim slvt-check check-floorplan-bad-input views-bad-input views-sdc-bad-input ir-report-bad-input eco-bad-input
-.PHONY: bench-assert bench-assert-run bench-assert-bad-input bench-bad-input
+.PHONY: bench-assert bench-assert-run bench-assert-bad-input bench-bad-input mutant-99-assert mutant-99-assert-bad-input
 
 # Equivalence of the synthesized netlist and of the last layout netlist with the RTL
 equiv: $(SYNTH_NETLIST)
@@ -244,6 +244,38 @@ bench-assert-bad-input:
 	if [ -z "$$line" ] || [ "$$failures" = 0 ]; then \
 		echo "bench-assert-bad-input: FAIL, the runs failed, but not at the hit-bound assertion"; exit 1; fi; \
 	echo "bench-assert-bad-input: passed, the hit-bound assertion (ptw_lookup.sv line $$line) failed $$failures times"
+
+# Testbench with the assertions on a copy of the RTL with mutant 99 of the mutant draw, which it must fail
+# The bench's outputs miss this mutant at 714 ps (runs/mutants.rst), and the span queue's assertion that a
+# completed piece is stale catches it.
+MUTANT_99_ASSERT ?= $(BUILD)/mutant_99_assert
+MUTANT_99_EDIT ?= tests/cases/alloc_retry_piece_inverted.sed
+mutant-99-assert:
+	@rm -rf $(MUTANT_99_ASSERT)
+	@mkdir -p $(MUTANT_99_ASSERT)/rtl
+	@cp rtl/*.sv $(MUTANT_99_ASSERT)/rtl/
+	@sed -i -f $(MUTANT_99_EDIT) $(MUTANT_99_ASSERT)/rtl/ptw_walker_alloc.sv
+	@if [ $$(diff rtl/ptw_walker_alloc.sv $(MUTANT_99_ASSERT)/rtl/ptw_walker_alloc.sv | grep -c "^[<>]") != 8 ]; then \
+		echo "mutant-99-assert: FAIL, the edit of ptw_walker_alloc.sv did not change the eight lines it should"; exit 1; fi
+	@echo "mutant-99-assert: the piece flag of a retry inverted, with the RTL's assertions, +period_ns=$(CLK_PERIOD_NS)"
+	@if $(MAKE) --no-print-directory bench-assert BENCH_ASSERT_DIR=$(MUTANT_99_ASSERT)/runs \
+		BENCH_ASSERT_RTL="$(addprefix $(MUTANT_99_ASSERT)/,$(BENCH_ASSERT_RTL))"; then \
+		echo "mutant-99-assert: FAIL, every run passed the mutant"; exit 1; fi
+	@line=$$(grep -n "piece_complete |-> cmp.stale" rtl/ptw_span_queue.sv | cut -d: -f1); \
+	failures=$$(cat $(MUTANT_99_ASSERT)/runs/*.log | grep -c "ptw_span_queue.sv:$$line[^0-9]"); \
+	if [ -z "$$line" ] || [ "$$failures" = 0 ]; then \
+		echo "mutant-99-assert: FAIL, the runs failed, but not at the stale-piece assertion"; exit 1; fi; \
+	echo "mutant-99-assert: passed, the stale-piece assertion (ptw_span_queue.sv line $$line) failed $$failures times"
+
+# The same check on a copy whose flag is moved but read unchanged, which it must fail
+mutant-99-assert-bad-input:
+	@if $(MAKE) --no-print-directory mutant-99-assert MUTANT_99_EDIT=tests/cases/alloc_retry_piece_held.sed \
+		MUTANT_99_ASSERT=$(BUILD)/mutant_99_assert_bad_input > $(BUILD)/mutant_99_assert_bad_input.log 2>&1; then \
+		echo "mutant-99-assert-bad-input: FAIL, the check passed an RTL copy that is not the mutant"; exit 1; fi
+	@grep "^mutant-99-assert: FAIL" $(BUILD)/mutant_99_assert_bad_input.log | sed 's/^/    /'
+	@grep -q "mutant-99-assert: FAIL, every run passed the mutant" $(BUILD)/mutant_99_assert_bad_input.log || \
+		{ echo "mutant-99-assert-bad-input: FAIL, the check failed for another reason"; exit 1; }
+	@echo "mutant-99-assert-bad-input: passed, the check failed on the unchanged flag"
 
 # Region check of the bench on copies of the RTL with a fault in the region table or its probe
 # Each case is an edit of one RTL file, and +test=invalidation must fail it with a message of the region check.

@@ -39,10 +39,13 @@ ci-early: ci-flow
 	@echo "ci: early sign-off on the placed layout"
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(CI_OUT)/early
 
-# Bench of the 1.4 GHz grade: lock, design and the same testbench at +period_ns=0.714
+# Bench of the 1.4 GHz grade: lock, design and the same testbench at +period_ns=0.714, and mutant 99,
+# which only the RTL's assertions catch at that period
 ci-bench-grade:
 	@echo "ci: bench of the 1.4 GHz grade"
 	signoff run signoff/$(DESIGN)_1400.toml --only lock,design,bench --out build/grade1400/ci/bench
+	@echo "ci: mutant 99 against the RTL's assertions at 714 ps"
+	$(MAKE) --no-print-directory GRADE=1400 mutant-99-assert
 
 # Layout of one grade through the repair stage, with the early sign-off and both equivalences
 ci-layout: ci-early

@@ -146,6 +146,7 @@ Other targets:
 | `make check-floorplan`, `make check-floorplan-bad-input` | utilization, the fixed outline and the outline goal, pin sides, macro legality and orientation, taps, grid, routing layers, SLVT share and scan chains, and that check with settings whose core is not the layout's, which it must fail |
 | `make bench` | the testbench on the RTL, as the sign-off command runs it |
 | `make bench-assert`, `make bench-assert-bad-input` | every testbench run in the four-state simulator with the RTL's assertions active, which the sign-off command's bench run leaves out (runs/bench_assert.rst), and the same on a copy of the RTL whose queue write is one cycle late, which must fail |
+| `make mutant-99-assert`, `make mutant-99-assert-bad-input` | the testbench with the RTL's assertions on a copy of the RTL with mutant 99 of the mutant draw (a retry's piece flag inverted), which must fail at the span queue's stale-piece assertion, since the bench's outputs miss it at 714 ps (runs/mutants.rst), and the same on a copy whose flag is moved but read unchanged, which the check must fail |
 | `make bench-bad-input` | `+test=invalidation` on copies of the RTL whose region table is never written, never probed or never emptied, each of which must fail the region check |
 | `make model` | the two protocol models (Murphi, with the Debian package rumur), outside CI |
 | `make signoff` | every stage from synthesis to GDS, the whole sign-off run and every project check on that layout, each result printed as it comes; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `--release` runs in a call of its own |
