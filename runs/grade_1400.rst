@@ -197,8 +197,9 @@ The worst setup path at SS is the cutter's ``run_address[0]`` to ``cut_end[15]``
 (+29.9 ps), and the worst hold path at FF a scan input (+11.0 ps). The mutant draw of this
 configuration caught 29 of 30 and 16 of 20 control mutants. Its survivors are 10, 105 and 108, as
 on release 1.1 (runs/mutants.rst), and two new ones, 99 (``u_alloc.retry_piece_walk`` inverted) and
-113 (``u_lookup.inv_start`` stuck at 1 into ``u_gpsc.sweep_vmid``), which were neither tested further
-nor argued.
+113 (``u_lookup.inv_start`` stuck at 1 into ``u_gpsc.sweep_vmid``). runs/mutants.rst (Draw of the 1.4 GHz
+grade) gives the cause of 99, which the bench's outputs miss at 714 ps and ``make mutant-99-assert`` catches
+by the RTL's assertions, and finds the argument for 113 of the default draw unchanged for the grade.
 
 Every project check then passed on the same layout with ``GRADE=1400``:
 
@@ -221,21 +222,32 @@ itself, which would have run the whole sign-off again.
 DRC
 ---
 
-The sign-off draw and the draws ``--seed 2`` to ``--seed 6`` (``signoff run
-signoff/datolite_ptw_1400.toml --only drc --seed N -j 3``, each with its own ``--out``) each passed
-on 89 windows with 0 violations, with 185,851 to 188,516 markers in 15 to 17 rules that stock blocks
-break too, which the check does not judge. A first start of ``--seed 2`` beside the whole sign-off
-was stopped when memory ran low and was run again. ``--seed 7`` and ``--seed 8`` (``-j 2``) were
-started and stopped unfinished after 37 minutes to leave the machine to CI, so five of the seven seed draws that the
-release asks for are done. ``flow/drc_window_count.py`` on the six folders in order, with the final
-DEF and the macros' abstracts::
+The sign-off draw and the draws ``--seed 2`` to ``--seed 8`` (``signoff run
+signoff/datolite_ptw_1400.toml --only drc --seed N``, ``-j 3`` for seeds 2 to 6 and ``-j 2`` for 7
+and 8, each with its own ``--out``) each passed on 89 windows with 0 violations, with 184,943 to
+189,131 markers in 15 to 17 rules that stock blocks break too, which the check does not judge. A
+first start of ``--seed 2`` beside the whole sign-off was stopped when memory ran low and was run
+again. A first start of ``--seed 7`` and ``--seed 8`` was stopped unfinished after 37 minutes to
+leave the machine to CI. Both ran again to their end in a later session, beside the release run of
+both grades, in 70 and 66 minutes::
+
+    PASS  drc          3 of 3 items passed, 4173 s     (--seed 7)
+            note: 184943 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  drc          3 of 3 items passed, 3983 s     (--seed 8)
+            note: 189131 markers lie in 16 rules that stock blocks break too, and are not judged
+
+``flow/drc_window_count.py`` on the eight folders in order, with the final DEF and the macros'
+abstracts::
 
     drc_window_count: build/grade1400/drc_seed6: 89 files, 89 windows, 260 in all so far
-    drc_window_count: 260 of 441 windows
-    drc_window_count: 181 windows never drawn, 31 of them wholly over the 20 macros
+    drc_window_count: build/grade1400/drc_seed7: 89 files, 89 windows, 271 in all so far
+    drc_window_count: build/grade1400/drc_seed8: 89 files, 89 windows, 280 in all so far
+    drc_window_count: 280 of 441 windows
+    drc_window_count: 161 windows never drawn, 31 of them wholly over the 20 macros
 
-So about 260 windows were drawn, and of the 181 never drawn 150 lie at least partly over rows and
-were not checked.
+So about 280 windows were drawn, and of the 161 never drawn 130 lie at least partly over rows and
+were not checked. The count places each window by the median centre of its shapes, so it is an
+estimate.
 
 The 1.2 GHz grade
 -----------------
@@ -254,5 +266,6 @@ Not run
   clone. The release run of both grades is still to be made.
 - The metal-only change stage on the grade's database. The grade has the spares and revision ties
   of release 1.1 (``make GRADE=1400 spare-report``), but no trial change was routed on it.
-- Further tests for the new mutant survivors 99 and 113.
-- DRC draws ``--seed 7`` and ``--seed 8`` to their end, and the windows that no draw reached.
+- A bench case that kills mutant 99 by the outputs at 714 ps, which needs a change to the locked
+  testbench, and a proof for mutant 113, which the check left undecided.
+- DRC on the 161 windows that no draw reached.
