@@ -262,8 +262,8 @@ The release 1.1 layout and its sign-off therefore stand for the 1.2 GHz grade of
 Not run
 -------
 
-- ``make GRADE=1400 signoff`` as one target, and the ``--release`` run of either grade from a fresh
-  clone. The release run of both grades is still to be made.
+- ``make GRADE=1400 signoff`` as one target, and the ``--release`` run from a fresh clone, in this
+  record's sessions. Both were made later, and passed (runs/release_1_2.rst).
 - The metal-only change stage on the grade's database. The grade has the spares and revision ties
   of release 1.1 (``make GRADE=1400 spare-report``), but no trial change was routed on it.
 - A bench case that kills mutant 99 by the outputs at 714 ps, which needs a change to the locked

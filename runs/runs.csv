@@ -35,3 +35,5 @@ place_1400_medium,release 1.1 RTL at 714 ps,place,9,81409,11988,198.72,62.1,-62.
 place_1400_high,release 1.1 RTL at 714 ps,place,9,81095,11956,198.72,62.0,14.1,0.0,14.1,0.0,9.6,,,,,,grade_1400.rst
 place_1400_grid,release 1.1 RTL at 714 ps (8ec9c89),place,9,81095,11956,198.72,62.0,-13.1,-17.6,-13.1,-17.6,9.3,,,,,,grade_1400.rst
 signoff_1400,release 1.1 RTL at 714 ps (8ec9c89),final,9,99362,14986,198.72,70.1,29.9,0.0,29.9,0.0,11.0,,0,0,1.49,1.88,grade_1400.rst
+release_1_2_1200,spares and metal revision (a8a7f4b),final,9,97869,14833,198.72,69.7,20.8,0.0,27.8,0.0,10.7,,0,0,1.49,1.89,release_1_2.rst
+release_1_2_1400,release 1.1 RTL at 714 ps (a8a7f4b),final,9,99362,14986,198.72,70.1,29.9,0.0,29.9,0.0,11.0,,0,0,1.49,1.88,release_1_2.rst

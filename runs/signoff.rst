@@ -1,6 +1,15 @@
 Whole sign-off on the routed layout
 ===================================
 
+Release 1.2, release run
+------------------------
+
+The release run of both grades, ``make signoff SIGNOFF_FLAGS=--release`` and ``make GRADE=1400
+signoff SIGNOFF_FLAGS=--release`` in one fresh clone of commit ``a8a7f4b``, rebuilt both layouts byte
+for byte and gave **SIGNOFF PASS datolite_ptw** and **SIGNOFF PASS datolite_ptw_1400**, each with 29
+checks passed under the release bars, the lock and the record among them. Every project check
+passed on each layout. The report lines and timings are in runs/release_1_2.rst.
+
 Release 1.2, 1.4 GHz grade
 --------------------------
 

@@ -33,7 +33,7 @@ The figures are those of release 1.1, the layout of commit `f980078`, and name t
 | Repair after routing | no violation left | nothing to repair, 0 router violations | `make eco` (runs/release_1_1.rst) |
 | Hand-off constraints | the project's port slacks | within 0.010 ps on every port, SS and FF | `make views` among the project checks of runs/release_1_1.rst |
 | Metal-only change | frozen base, equivalence, routing, LVS, DRC and slack of the changed layout | metal revision 1: one net moved to `spare_revision_0`, 0 router violations, slack as in the release; frozen, equivalence, RTL, structure, routing, LVS, DRC, slack and the bench reading revision 1 passed (9 of 9), and in a second run the other 18 applicable checks (both SIGNOFF PARTIAL) | `make metal-eco`, `signoff_metal_eco` and `signoff_metal_eco_more` (runs/metal_eco.rst) |
-| Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 28 checks, `signoff/pending` empty | `signoff_record` |
+| Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 28 checks, `signoff/pending` empty; under the release bars from a fresh clone, SIGNOFF PASS with 29 checks and every project check passed | `signoff_record`; `make signoff SIGNOFF_FLAGS=--release` (runs/release_1_2.rst) |
 
 ### 1.4 GHz grade
 
@@ -53,12 +53,12 @@ The figures are those of the 1.4 GHz grade of release 1.2, the layout of commit 
 | Clock-pin slew at TT | at most 60 ps | 42.6 ps | `signoff_1400` clocks |
 | Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.49%, VSS 1.88% at 114.15 mW (estimate) | `signoff_1400` ir |
 | Static drop per rail at 1.25 times peak | 3% | VDD 1.985%, VSS 2.589% at 177.3 mW, macros at 3.5 mW each (estimate) | `make GRADE=1400 ir-report` |
-| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` to `--seed 6`, 89 windows each, about 260 of the 441 windows; `--seed 7` and `--seed 8` stopped unfinished | `signoff_1400` drc, `--seed` draws (runs/grade_1400.rst) |
-| Coverage, mutants | 90%; 85% and 70% | 99.5% of lines and 97.7% of branches; 29 of 30 and 16 of 20 mutants | `signoff_1400` coverage, mutants |
+| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` to `--seed 8`, 89 windows each, about 280 of the 441 windows; 31 of the 161 never drawn lie wholly over macros | `signoff_1400` drc, `--seed` draws (runs/grade_1400.rst) |
+| Coverage, mutants | 90%; 85% and 70% | 99.5% of lines and 97.7% of branches; 29 of 30 and 16 of 20 mutants (17 of 20 in the release run); mutant 99 caught by the RTL's assertions | `signoff_1400` coverage, mutants; `make GRADE=1400 mutant-99-assert` (runs/mutants.rst) |
 | LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_1400` |
 | Repair after routing | no violation left | nothing to repair, 0 router violations | `make GRADE=1400 eco` |
 | Hand-off constraints | the project's port slacks | within 0.009 ps on every port, SS and FF | `make GRADE=1400 views` |
-| Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 28 checks, `signoff/pending` empty | `signoff_1400` |
+| Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 28 checks, `signoff/pending` empty; under the release bars from a fresh clone, SIGNOFF PASS with 29 checks and every project check passed | `signoff_1400`; `make GRADE=1400 signoff SIGNOFF_FLAGS=--release` (runs/release_1_2.rst) |
 
 ## Release 1.2
 
@@ -68,13 +68,15 @@ To build either grade, run `make signoff` (1.2 GHz) or `make GRADE=1400 signoff`
 
 The 1.4 GHz grade's layout was built from commit `8ec9c89` in the working build folder. Its whole sign-off run, `signoff_1400` (`signoff run signoff/datolite_ptw_1400.toml --record`), gave **SIGNOFF PASS** in the modes `func`, `mbist` and `shift` with `signoff/pending` empty, and every project check passed on the same layout with `GRADE=1400`: the testbench with the RTL's assertions at 714 ps, scan shift with no spare flop on a chain, the four-state check, clock insertion and skew at SS and FF, the floorplan check with the SLVT share, the spare report, the drop at 1.25 times peak with 3.5 mW a macro, the netlist MBIST simulation at 714 ps, equivalence of the routed netlist, and the views with their check (runs/grade_1400.rst). The 1.2 GHz grade's layout, rebuilt from this release's scripts, is byte for byte that of release 1.1, whose sign-off stands.
 
-Closed in this release: the 1.4 GHz grade's plan section with its review rows DR-41 and DR-42, its configuration of the flow, its grid (runs/grid_1400.rst), its layout and sign-off, and CI on the grade (passed on a fresh clone of `6feb0ba`).
+The release run was then made for both grades from one fresh clone of commit `a8a7f4b` in the project's folder, with an empty `build/`: `make signoff SIGNOFF_FLAGS=--release` and `make GRADE=1400 signoff SIGNOFF_FLAGS=--release`. Both rebuilt their layouts byte for byte, both sign-off runs gave **SIGNOFF PASS** under the release bars with 29 checks (the lock and the record among them), and every project check passed on each layout, the metal-only change stage on the 1.2 GHz grade among them (runs/release_1_2.rst). Later commits add the check of mutant 99 and documents, and change no input of either layout or sign-off run.
+
+Closed in this release: the 1.4 GHz grade's plan section with its review rows DR-41 and DR-42, its configuration of the flow, its grid (runs/grid_1400.rst), its layout and sign-off, the release run of both grades, the DRC draws `--seed 2` to `--seed 8` of the grade, a project check that catches mutant 99, and CI on the grade (passed on a fresh clone of `9ea4c20` in 42 minutes).
 
 Still open:
 
-- The release run, `make signoff` and `make GRADE=1400 signoff` with `SIGNOFF_FLAGS=--release` from a fresh clone, was not made for either grade. The 1.4 GHz grade was signed off in the working build folder, and release 1.1 has still never been signed off from a fresh clone or under the release bars.
-- DRC of the 1.4 GHz grade: six draws of 89 windows each (the sign-off draw and `--seed 2` to `--seed 6`) covered about 260 of the die's 441 windows, by an estimate of where each window lies. Of the 181 never drawn, 31 lie wholly over macros and 150 at least partly over rows, and were not checked. The draws `--seed 7` and `--seed 8` were started, and stopped unfinished after 37 minutes to leave the machine to CI, so the seven seed draws asked of the release are not complete (runs/grade_1400.rst).
-- The mutant draw of the grade's configuration left two control survivors that no earlier draw showed, 99 (`u_alloc.retry_piece_walk` inverted) and 113 (`u_lookup.inv_start` stuck at 1 into `u_gpsc.sweep_vmid`). Neither has a better test nor an argument yet.
+- DRC of the 1.4 GHz grade: eight draws of 89 windows each (the sign-off draw and `--seed 2` to `--seed 8`) covered about 280 of the die's 441 windows, by an estimate of where each window lies. Of the 161 never drawn, 31 lie wholly over macros and 130 at least partly over rows, and were not checked (runs/grade_1400.rst).
+- Mutant 99 (`u_alloc.retry_piece_walk` inverted) survives the grade's draw: at 714 ps no run of the locked testbench makes the held restart wait an odd number of cycles, so the outputs never differ. `make mutant-99-assert` catches it by the span queue's assertion, which the sign-off command's mutant check does not run. A case that kills it by the outputs needs a change to the testbench (runs/mutants.rst). Mutant 113 of the same draw was proved equivalent in the release run and left undecided in two other runs; runs/mutants.rst argues that it changes no output.
+- The two whole sign-off runs of the release run overlapped for a while, and memory fell to 1.6 GB available for about a minute (runs/release_1_2.rst).
 - No metal-only change was tried on the 1.4 GHz grade's database, and `make metal-eco` runs in the 1.2 GHz grade only.
 - CI builds the 1.4 GHz grade's layout only; the 1.2 GHz grade's layout is built by `make signoff` and `make final`.
 - The grid of the grade was chosen on an estimate made on the 1.2 GHz placement (2.699%); the grade's own layout read 2.589% on VSS at 1.25 times peak.
@@ -93,7 +95,7 @@ Still open, each with its reason in the record named:
 - The metal-only trial passed every applicable check of the sign-off command but coverage and mutants, in two runs of its configuration rather than one whole run, so it has no SIGNOFF PASS of its own. Scan shift, netlist MBIST and the clock check passed on it, but not the drop at 1.25 times peak or the views (runs/metal_eco.rst). Its configuration repeats much of the release's and names the trial's build folder.
 - A change that uses a spare flop leaves it out of the scan chains, and the scan shift check, which fails on a spare flop that is clocked, must then be told which spares are in use. No trial used a flop (DR-37).
 - DRC ran on eight draws of 89 windows each, about 279 of the die's 441 windows by an estimate of where each window lies. Of the 162 never drawn, 46 lie wholly over macros and 116 at least partly over rows, and were not checked (runs/release_1_1.rst).
-- The release 1.1 layout was signed off in the working build folder, not from a fresh clone, and the run under the release bars (`--release`) was not made for it.
+- The release 1.1 layout was signed off in the working build folder. Its run under the release bars from a fresh clone was made in release 1.2, as the 1.2 GHz grade (runs/release_1_2.rst).
 - Every mutant that survives the three draws on the release 1.1 RTL (10, 105 and 108 of the sign-off draw, 101 of `--seed 2`, and 0, 1, 3 and 17 of `--seed 3`, the same as on release 1.0) is argued in runs/mutants.rst to change no output of the block, not proved. The draw `--seed 3` passes its bar of 85% over all modules by one mutant. No drawn mutant fell in the revision field, and a revision bit stuck at 0 is seen only by the metal-only trial's bench, for bit 0.
 - The SRAM models have typical timing only and estimated power, so the power, the drop and every path through a macro are estimates. The limits' `macro_mw` of 3 mW is added to each macro's own Liberty power, where the requirements take 3 mW in all (runs/ir_drop.rst).
 
@@ -121,7 +123,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks in the 1.2 GHz grade's configuration and the testbench with the RTL's assertions, then the lock, design and bench checks of the 1.4 GHz grade's configuration (the same testbench at 714 ps), and then, with `GRADE=1400`, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. The 1.2 GHz grade's layout is no longer built in CI. It passed on a fresh clone of commit `6feb0ba` with an empty HOME in 53 minutes, while DRC draws shared the machine, and rebuilt the 1.4 GHz grade's netlist and repaired layout byte for byte; later commits change only documents and comments. With the 1.2 GHz grade's flow in its place, it had passed on commit `606e278` (release 1.1) in 33 minutes.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks in the 1.2 GHz grade's configuration and the testbench with the RTL's assertions, then the lock, design and bench checks of the 1.4 GHz grade's configuration (the same testbench at 714 ps) and the check of mutant 99 at 714 ps, and then, with `GRADE=1400`, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. The 1.2 GHz grade's layout is no longer built in CI. It passed on a fresh clone of commit `9ea4c20` with an empty HOME in 42 minutes, while the release run's second sign-off shared the machine, and rebuilt the 1.4 GHz grade's netlist and repaired layout byte for byte; later commits change only documents. Before the check of mutant 99 was added, it had passed on commit `6feb0ba` in 53 minutes. With the 1.2 GHz grade's flow in its place, it had passed on commit `606e278` (release 1.1) in 33 minutes.
 
 Other targets:
 
