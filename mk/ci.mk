@@ -70,7 +70,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_checks
 SIGNOFF_CHECKS := bench-assert scan-sim xcheck clock-check check-floorplan spare-report ir-report mbist-netlist-sim equiv-layout views \
-	$(if $(filter 1200,$(GRADE)),metal-eco)
+	metal-eco
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: layout to GDS"

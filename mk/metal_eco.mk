@@ -3,7 +3,7 @@
 METAL_ECO ?= metal_revision_1
 METAL_ECO_DIR := $(BUILD)/$(METAL_ECO)
 METAL_ECO_SOURCES := $(METAL_ECO_DIR)/src
-METAL_ECO_CONFIG := signoff/$(DESIGN)_metal_eco.toml
+METAL_ECO_CONFIG := $(SIGNOFF_CONFIG:.toml=_metal_eco.toml)
 METAL_ECO_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/scenes.tcl flow/metal_eco.tcl flow/metal_eco_commands.tcl \
 	flow/check_route.tcl flow/gds.py flow/picture.tcl
 METAL_ECO_BENCH := $(BENCH_FILES)
@@ -19,7 +19,7 @@ RELEASE_PREREQUISITE := $(if $(wildcard $(RELEASE_DB)),,$(BUILD)/final/$(DESIGN)
 metal-eco: $(METAL_ECO_DIR)/$(DESIGN).gds $(METAL_ECO_DIR)/synth/$(DESIGN).v
 
 $(STAMPS)/$(METAL_ECO)_sources.sum: FORCE
-	$(call stamp,$(RTL) $(METAL_ECO_BENCH) design.json eco/$(METAL_ECO).patch,)
+	$(call stamp,$(RTL) $(METAL_ECO_BENCH) $(DESIGN_JSON) eco/$(METAL_ECO).patch,)
 
 $(STAMPS)/$(METAL_ECO)_synth.sum: $(METAL_ECO_SOURCES)/design.json FORCE
 	$(call stamp,$(addprefix $(METAL_ECO_SOURCES)/,$(RTL)) $(FUNC_SDC) tools/synth.tcl tools/flow.mk,$(WALKERS) $(SYNTH_EFFORT) $(SYNTH_VERSION))
@@ -37,7 +37,7 @@ $(METAL_ECO_SOURCES)/design.json: $(STAMPS)/$(METAL_ECO)_sources.sum
 	@patch -p1 --batch --forward -d $(@D) < eco/$(METAL_ECO).patch > $(@D)/patch.log 2>&1 || \
 		{ cat $(@D)/patch.log; echo "metal-eco: FAIL, eco/$(METAL_ECO).patch does not apply"; exit 1; }
 	@sed 's/^/    /' $(@D)/patch.log
-	@python3 -c 'import json, sys; design = json.load(open("design.json")); prefix = sys.argv[1] + "/"; \
+	@python3 -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); prefix = sys.argv[1] + "/"; \
 		design["files"] = [prefix + name for name in design["files"]]; \
 		design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 		design["model"] = prefix + design["model"]; \
