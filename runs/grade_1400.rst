@@ -264,8 +264,8 @@ Not run
 
 - ``make GRADE=1400 signoff`` as one target, and the ``--release`` run from a fresh clone, in this
   record's sessions. Both were made later, and passed (runs/release_1_2.rst).
-- The metal-only change stage on the grade's database. The grade has the spares and revision ties
-  of release 1.1 (``make GRADE=1400 spare-report``), but no trial change was routed on it.
+- The whole set of the metal-only trial's checks on the grade: runs/metal_eco.rst (The 1.4 GHz
+  grade) gives the nine sign-off checks and the project checks that ran, and what did not.
 - A bench case that kills mutant 99 by the outputs at 714 ps, which needs a change to the locked
   testbench, and a proof for mutant 113, which the check left undecided.
 - DRC on the 161 windows that no draw reached.

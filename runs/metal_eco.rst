@@ -169,6 +169,70 @@ name another layout:
 
 The clock figures equal those of the release.
 
+The 1.4 GHz grade
+-----------------
+
+The stage ran unchanged on the 1.4 GHz grade's final database (``make GRADE=1400 metal-eco``, into
+``build/grade1400/metal_revision_1``), with the same change script and patch. Its configuration now
+follows the grade: ``signoff/datolite_ptw_1400_metal_eco.toml`` is the grade's sign-off configuration
+with the frozen section of ``signoff/datolite_ptw_metal_eco.toml``, and the patched sources take the
+grade's design description, so that the bench runs at 714 ps. The 1.2 GHz grade's stamps of the
+patched sources and of its synthesis read the same as before.
+
+.. code-block:: text
+
+   metal_eco: disconnect u_metal_revision.g_bit[0].g_low.u_tie/L from _06859_
+   metal_eco: connect spare_revision_0/H to _06859_
+   metal_eco: changes 2 cells used, 1 nets rerouted, listed in build/grade1400/metal_revision_1/changes.rpt
+   metal_eco: 0 violations after detailed routing
+   metal_eco: every cell as in the release, 468312 cells
+   timing metal_eco func_slow: setup wns 25.1 ps, tns 0.0 ps, hold 27.4 ps, hold tns 0.0 ps
+   timing metal_eco func_fast: setup wns 145.0 ps, tns 0.0 ps, hold 11.5 ps, hold tns 0.0 ps
+   check_route: passed
+
+The layout stage took 5.3 minutes with the synthesis of the patched RTL. The grade's netlist names the
+revision net differently, and on the grade it drives two pins of one gate. The changed layout was
+then judged with the same checks as the 1.2 GHz grade's first run::
+
+    signoff run signoff/datolite_ptw_1400_metal_eco.toml --only frozen,equiv,rtl,structure,routing,lvs,drc,slack,bench \
+        --out build/grade1400/signoff_metal_eco
+
+It gave SIGNOFF PARTIAL with 9 of 9 checks passed, in 30.2 minutes, while a CI run shared the
+machine::
+
+    PASS  structure    7 of 7 items passed, 79 s
+    PASS  bench        17 of 17 items passed, 167 s
+    PASS  equiv        6 of 6 items passed, 274 s
+    PASS  frozen       7 of 7 items passed, 582 s
+    PASS  rtl          6 of 6 items passed, 637 s
+    PASS  lvs          7 of 7 items passed, 848 s
+    PASS  slack        63 of 63 items passed, 1195 s
+    PASS  drc          3 of 3 items passed, 1342 s
+    PASS  routing      6 of 6 items passed, 1778 s
+
+The frozen check found 0 changes in the base layers, the pins, the outline and M8, M9, V7 and V8, with
+1 net rerouted, 0 cells moved or resized, and 1 cell added and 1 removed. Setup slack at SS was
++29.9 ps and hold slack at FF +11.0 ps, as in the grade's release. The router's check and the routing
+check found 0 violations, and the DRC deck 0 violations on its 89 windows.
+``make GRADE=1400 frozen-bad-input`` made the frozen check of the grade's configuration fail on the
+base layers, with one revision tie moved by 0.054 um.
+
+.. code-block:: text
+
+   make GRADE=1400 scan-sim LAYOUT_NETLIST=build/grade1400/metal_revision_1/datolite_ptw.v SCAN_DIR=build/grade1400/checks/scan_metal_eco
+       scan shift: 8 passed, 0 failed
+   make GRADE=1400 mbist-netlist-sim LAYOUT_NETLIST=build/grade1400/metal_revision_1/datolite_ptw.v
+       mbist netlist: clk period 0.714 ns
+       mbist netlist: 86 passed, 0 failed
+   make GRADE=1400 clock-check CLOCK_CHECK_STAGE=metal_revision_1
+       clock_check slow clk: pass (19201 sinks, insertion 313.6 ps ..., skew 33.5 ps, ...)
+       clock_check fast: passed
+
+The second run of the 1.2 GHz grade's trial (design, size, clocks, constraints, drop and the rest)
+was not made on the grade, and neither were the project's drop at 1.25 times peak and the views.
+The release run of the grade (runs/release_1_2.rst) was made before ``make GRADE=1400 signoff``
+included the stage.
+
 Not run or not checked
 ----------------------
 

@@ -58,6 +58,7 @@ The figures are those of the 1.4 GHz grade of release 1.2, the layout of commit 
 | LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_1400` |
 | Repair after routing | no violation left | nothing to repair, 0 router violations | `make GRADE=1400 eco` |
 | Hand-off constraints | the project's port slacks | within 0.009 ps on every port, SS and FF | `make GRADE=1400 views` |
+| Metal-only change | frozen base, equivalence, routing, LVS, DRC and slack of the changed layout | metal revision 1: one net moved to `spare_revision_0`, 0 router violations; frozen, equivalence, RTL, structure, routing, LVS, DRC, slack and the bench at 714 ps passed (9 of 9, SIGNOFF PARTIAL), setup +29.9 ps, hold +11.0 ps | `make GRADE=1400 metal-eco`, `signoff run signoff/datolite_ptw_1400_metal_eco.toml --only ...` (runs/metal_eco.rst) |
 | Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 28 checks, `signoff/pending` empty; under the release bars from a fresh clone, SIGNOFF PASS with 29 checks and every project check passed | `signoff_1400`; `make GRADE=1400 signoff SIGNOFF_FLAGS=--release` (runs/release_1_2.rst) |
 
 ## Release 1.2
@@ -77,7 +78,7 @@ Still open:
 - DRC of the 1.4 GHz grade: eight draws of 89 windows each (the sign-off draw and `--seed 2` to `--seed 8`) covered about 280 of the die's 441 windows, by an estimate of where each window lies. Of the 161 never drawn, 31 lie wholly over macros and 130 at least partly over rows, and were not checked (runs/grade_1400.rst).
 - Mutant 99 (`u_alloc.retry_piece_walk` inverted) survives the grade's draw: at 714 ps no run of the locked testbench makes the held restart wait an odd number of cycles, so the outputs never differ. `make mutant-99-assert` catches it by the span queue's assertion, which the sign-off command's mutant check does not run. A case that kills it by the outputs needs a change to the testbench (runs/mutants.rst). Mutant 113 of the same draw was proved equivalent in the release run and left undecided in two other runs; runs/mutants.rst argues that it changes no output.
 - The two whole sign-off runs of the release run overlapped for a while, and memory fell to 1.6 GB available for about a minute (runs/release_1_2.rst).
-- No metal-only change was tried on the 1.4 GHz grade's database, and `make metal-eco` runs in the 1.2 GHz grade only.
+- The metal-only trial on the 1.4 GHz grade's database passed nine checks of the sign-off command (frozen, equivalence, RTL, structure, routing, LVS, DRC, slack, bench), scan shift, netlist MBIST and the clock check, but the rest of the sign-off command's checks, the drop at 1.25 times peak and the views were not run on it (runs/metal_eco.rst). The release run of the grade was made before `make GRADE=1400 signoff` included the stage.
 - CI builds the 1.4 GHz grade's layout only; the 1.2 GHz grade's layout is built by `make signoff` and `make final`.
 - The grid of the grade was chosen on an estimate made on the 1.2 GHz placement (2.699%); the grade's own layout read 2.589% on VSS at 1.25 times peak.
 - Every item still open for release 1.1 below holds for the 1.2 GHz grade.
@@ -137,7 +138,7 @@ Other targets:
 | `make clock-check` | insertion delay and skew of every clock at SS and at FF, each corner in a session of its own, macro pins included |
 | `make ir-report`, `make ir-report-bad-input` | static drop of each rail at 1.25 times peak with the bump map used, in `build/ir/`, and the same report on a map of one bump a rail, which must fail |
 | `make grid-study`, `make grid-study-bad-input` | the 1.2 GHz layout with its grid rebuilt from each variant of `flow/grid_variants/` and the drop of each rail at the 1.4 GHz grade's power, in `build/grid_study/` with the track share of every strap, and the study on an M7 strap wider than the deck allows, which it must refuse (runs/grid_1400.rst) |
-| `make GRADE=1400 TARGET` | any target of this table in the 1.4 GHz grade, in `build/grade1400/` with the grade's constraints, design description, configuration and settings (`make metal-eco` excepted) |
+| `make GRADE=1400 TARGET` | any target of this table in the 1.4 GHz grade, in `build/grade1400/` with the grade's constraints, design description, configuration and settings |
 | `make path-survey` | the worst path of each group that the plan names, on the placed layout or, with `SURVEY_STAGE=eco`, on the repaired one with its extracted wires; `SURVEY_SDC` times it against other constraints (runs/grade_1400.rst) |
 | `make readme-picture` | `doc/layout.png` (`doc/layout_1400.png` with `GRADE=1400`) from the final layout's picture, reduced with ImageMagick |
 | `make equiv`, `make equiv-layout` | equivalence of the synthesized and the last layout netlist with the RTL |
