@@ -71,7 +71,7 @@ The 1.4 GHz grade's layout was built from commit `8ec9c89` in the working build 
 
 The release run was then made for both grades from one fresh clone of commit `a8a7f4b` in the project's folder, with an empty `build/`: `make signoff SIGNOFF_FLAGS=--release` and `make GRADE=1400 signoff SIGNOFF_FLAGS=--release`. Both rebuilt their layouts byte for byte, both sign-off runs gave **SIGNOFF PASS** under the release bars with 29 checks (the lock and the record among them), and every project check passed on each layout, the metal-only change stage on the 1.2 GHz grade among them (runs/release_1_2.rst). Later commits add the check of mutant 99 and documents, and change no input of either layout or sign-off run.
 
-Closed in this release: the 1.4 GHz grade's plan section with its review rows DR-41 and DR-42, its configuration of the flow, its grid (runs/grid_1400.rst), its layout and sign-off, the release run of both grades, the DRC draws `--seed 2` to `--seed 8` of the grade, a project check that catches mutant 99, and CI on the grade (passed on a fresh clone of `9ea4c20` in 42 minutes).
+Closed in this release: the 1.4 GHz grade's plan section with its review rows DR-41 and DR-42, its configuration of the flow, its grid (runs/grid_1400.rst), its layout and sign-off, the release run of both grades, the DRC draws `--seed 2` to `--seed 8` of the grade, a project check that catches mutant 99, the metal-only stage on the grade with its trial, and CI on the grade (passed on a fresh clone of `b2aec11` in 37 minutes).
 
 Still open:
 
@@ -124,7 +124,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks in the 1.2 GHz grade's configuration and the testbench with the RTL's assertions, then the lock, design and bench checks of the 1.4 GHz grade's configuration (the same testbench at 714 ps) and the check of mutant 99 at 714 ps, and then, with `GRADE=1400`, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. The 1.2 GHz grade's layout is no longer built in CI. It passed on a fresh clone of commit `9ea4c20` with an empty HOME in 42 minutes, while the release run's second sign-off shared the machine, and rebuilt the 1.4 GHz grade's netlist and repaired layout byte for byte; later commits change only documents. Before the check of mutant 99 was added, it had passed on commit `6feb0ba` in 53 minutes. With the 1.2 GHz grade's flow in its place, it had passed on commit `606e278` (release 1.1) in 33 minutes.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks in the 1.2 GHz grade's configuration and the testbench with the RTL's assertions, then the lock, design and bench checks of the 1.4 GHz grade's configuration (the same testbench at 714 ps) and the check of mutant 99 at 714 ps, and then, with `GRADE=1400`, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. The 1.2 GHz grade's layout is no longer built in CI. It passed on a fresh clone of commit `b2aec11` with an empty HOME in 37 minutes, while a metal-only trial's sign-off checks shared the machine; later commits change only documents. It had passed on commit `9ea4c20` in 42 minutes beside the release run, and rebuilt the 1.4 GHz grade's netlist and repaired layout byte for byte there. Before the check of mutant 99 was added, it had passed on commit `6feb0ba` in 53 minutes. With the 1.2 GHz grade's flow in its place, it had passed on commit `606e278` (release 1.1) in 33 minutes.
 
 Other targets:
 
