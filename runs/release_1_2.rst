@@ -5,8 +5,9 @@ Release 1.2 is the 1.2 GHz grade (the layout of release 1.1) and the 1.4 GHz gra
 commit ``8ec9c89``'s inputs). Both were built and signed off under the release bars from one fresh
 clone of commit ``a8a7f4b`` in the project's own folder, with an empty build folder and 8 layout
 threads, so that the sign-off command compared the lock. The commits after ``a8a7f4b`` add the check of mutant
-99 (a make target, two RTL edit scripts in tests/cases and a CI step) and documents; they change no
-input of a layout stage or of either sign-off run.
+99 (a make target, two RTL edit scripts in tests/cases and a CI step), the metal-only stage on the
+1.4 GHz grade (which ``make GRADE=1400 signoff`` now runs after the other project checks) and
+documents; they change no input of a layout stage or of either sign-off run.
 
 Calls
 -----

@@ -69,7 +69,7 @@ To build either grade, run `make signoff` (1.2 GHz) or `make GRADE=1400 signoff`
 
 The 1.4 GHz grade's layout was built from commit `8ec9c89` in the working build folder. Its whole sign-off run, `signoff_1400` (`signoff run signoff/datolite_ptw_1400.toml --record`), gave **SIGNOFF PASS** in the modes `func`, `mbist` and `shift` with `signoff/pending` empty, and every project check passed on the same layout with `GRADE=1400`: the testbench with the RTL's assertions at 714 ps, scan shift with no spare flop on a chain, the four-state check, clock insertion and skew at SS and FF, the floorplan check with the SLVT share, the spare report, the drop at 1.25 times peak with 3.5 mW a macro, the netlist MBIST simulation at 714 ps, equivalence of the routed netlist, and the views with their check (runs/grade_1400.rst). The 1.2 GHz grade's layout, rebuilt from this release's scripts, is byte for byte that of release 1.1, whose sign-off stands.
 
-The release run was then made for both grades from one fresh clone of commit `a8a7f4b` in the project's folder, with an empty `build/`: `make signoff SIGNOFF_FLAGS=--release` and `make GRADE=1400 signoff SIGNOFF_FLAGS=--release`. Both rebuilt their layouts byte for byte, both sign-off runs gave **SIGNOFF PASS** under the release bars with 29 checks (the lock and the record among them), and every project check passed on each layout, the metal-only change stage on the 1.2 GHz grade among them (runs/release_1_2.rst). Later commits add the check of mutant 99 and documents, and change no input of either layout or sign-off run.
+The release run was then made for both grades from one fresh clone of commit `a8a7f4b` in the project's folder, with an empty `build/`: `make signoff SIGNOFF_FLAGS=--release` and `make GRADE=1400 signoff SIGNOFF_FLAGS=--release`. Both rebuilt their layouts byte for byte, both sign-off runs gave **SIGNOFF PASS** under the release bars with 29 checks (the lock and the record among them), and every project check passed on each layout, the metal-only change stage on the 1.2 GHz grade among them (runs/release_1_2.rst). Later commits add the check of mutant 99, the metal-only stage on the 1.4 GHz grade (which `make GRADE=1400 signoff` now runs last) and documents, and change no input of either layout or of either sign-off run.
 
 Closed in this release: the 1.4 GHz grade's plan section with its review rows DR-41 and DR-42, its configuration of the flow, its grid (runs/grid_1400.rst), its layout and sign-off, the release run of both grades, the DRC draws `--seed 2` to `--seed 8` of the grade, a project check that catches mutant 99, the metal-only stage on the grade with its trial, and CI on the grade (passed on a fresh clone of `b2aec11` in 37 minutes).
 
