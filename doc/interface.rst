@@ -125,7 +125,7 @@ Ports
      - out
      - 1
      - ``hclk``
-     - fault interrupt, level, high while a fault is pending
+     - fault interrupt, level, high while a fault is pending and interrupts are enabled (``IRQ_ENABLE``)
    * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
      - in, in, in, out, in
      - 1 each
@@ -371,6 +371,10 @@ The table gives the outcome wherever two requests can meet on one address or res
      - A piece's walk fills no cache in any case. A piece whose walk is in flight when the command is accepted can carry the old translation. The next piece's walk starts after the command completes.
    * - ``RETRY`` or ``ABORT`` against a new fault
      - The command acts on the fault that ``fault_irq`` presents. The next fault is presented only after the command completes, and ``fault_irq`` is low in between.
+   * - A write to ``IRQ_ENABLE`` in the ``hclk`` cycle in which the fault interrupt register rises or falls (metal revision 1)
+     - Both registers take their new values at the same rising edge, and ``fault_irq`` is their AND from that edge on. A write of 0 at the edge where a fault's level rises keeps ``fault_irq`` low in every cycle. A write of 1 at the edge where the level falls after a retry or abort leaves ``fault_irq`` low from that edge on. The fault is reported once in either case, in ``STATUS.fault_pending``.
+   * - ``RETRY`` or ``ABORT`` while ``fault_enable`` is 0 (metal revision 1)
+     - As with the enable at 1. The pending level falls, the command completes, and the next fault is presented in ``STATUS.fault_pending`` and the fault registers with ``fault_irq`` low. Writing 1 to the enable then raises ``fault_irq`` for the fault now pending.
    * - ``RETRY`` written while an invalidation runs (possible only after ``hresetn`` alone)
      - The retry waits until the invalidation completes.
    * - An AHB command during a core reset
@@ -402,6 +406,10 @@ The register port is an AHB-Lite slave with a 12-bit address. Only 32-bit transf
      - ``STATUS``
      - RO
      - 0 ``core_ready`` (the core is out of reset), 1 ``cmd_busy``, 2 ``fault_pending``
+   * - 0x008
+     - ``IRQ_ENABLE``
+     - RW
+     - 0 ``fault_enable``, set to 1 by ``hresetn``; 31:1 read 0, writes to them are ignored (metal revision 1 on)
    * - 0x010 to 0x01C
      - ``ARG0`` to ``ARG3``
      - RW
@@ -434,6 +442,8 @@ The register port is an AHB-Lite slave with a 12-bit address. Only 32-bit transf
      - release 1.0, which has no metal revision field
    * - ``0x10``
      - release 1.1, metal revision 0, which release 1.2 keeps as its 1.2 GHz grade, and the 1.4 GHz grade of release 1.2
+   * - ``0x11``
+     - release 1.3, metal revision 1 of either grade, which adds ``IRQ_ENABLE``
    * - ``0x1R``
      - either after metal-only change R, which is made in both grades with the same R
 
@@ -468,6 +478,15 @@ While ``fault_pending`` is 0 the three fault registers read as 0. While the core
      - none
 
 Here ``A & B`` is the concatenation of A above B, so ARG3[3:0] & ARG1 is a 36-bit page number. ``cmd_busy`` rises in the cycle after the write to ``CMD`` and falls when the command completes. ``RETRY`` and ``ABORT`` with no fault pending complete with no effect.
+
+Fault interrupt enable
+~~~~~~~~~~~~~~~~~~~~~~
+
+From metal revision 1 (``ID[15:8]`` = 0x11), ``fault_irq`` is the fault interrupt register AND ``IRQ_ENABLE.fault_enable``. The interrupt register is the pending level as ``hclk`` has seen it, and it is also the acknowledge of that level to the core, so it goes on following the pending level while the enable is 0. With the enable at 0 you poll ``STATUS.fault_pending`` and read the fault registers as usual, and ``RETRY`` and ``ABORT`` act, complete and present the next fault exactly as with the enable at 1. Every fault is still reported once: it sets ``STATUS.fault_pending`` once, and raises ``fault_irq`` once if the enable is 1 while it is pending.
+
+``fault_enable`` is an ``hclk`` register. A write to ``IRQ_ENABLE`` completes with OKAY and no wait state, and the new value is taken from ``ahb_wdata[0]`` at the end of the write's data phase, so ``fault_irq`` follows it from the next rising edge of ``hclk``. A read of ``IRQ_ENABLE`` whose address phase falls in the data phase of a write to it returns the value being written, as for the argument registers. A transfer to 0x008 of another size ends with the two-cycle ERROR response and leaves the enable unchanged. In release 1.0 to 1.2 every transfer to 0x008 ends with ERROR.
+
+Both inputs of the gate in front of ``fault_irq`` are ``hclk`` registers, so ``fault_irq`` settles within the 1.0 ns output budget of each ``hclk`` cycle. When both registers change at the same edge the output can pulse briefly before it settles, so ``fault_irq`` must be sampled on ``hclk``, never taken as an edge or an asynchronous input.
 
 The block holds 16 contexts. The context of a descriptor is the lowest-numbered valid context whose VMID and ASID equal the descriptor's, looked up when a walk starts. Contexts are cleared by ``rst_n``. You must change a context only while no stream uses it, and then invalidate its VMID.
 
@@ -512,13 +531,13 @@ Each clock domain has its own reset, and a reset of one domain alone leaves the 
      - What you see
    * - ``rst_n``
      - the whole core: descriptors, spans, walks, caches, contexts, the fault record, a command in progress
-     - ``desc_ready``, ``span_valid``, ``axi_arvalid`` and ``axi_rready`` low, ``STATUS.core_ready`` 0, ERROR on ``CMD`` writes and fault reads. ``cmd_busy`` falls. The engine's AXI interconnect shares ``rst_n``, so no read response survives it.
+     - ``desc_ready``, ``span_valid``, ``axi_arvalid`` and ``axi_rready`` low, ``STATUS.core_ready`` 0, ERROR on ``CMD`` writes and fault reads. ``cmd_busy`` falls. A pending fault is dropped, so ``fault_irq`` falls. ``IRQ_ENABLE`` keeps its value. The engine's AXI interconnect shares ``rst_n``, so no read response survives it.
    * - ``hresetn``
-     - ``ARG0`` to ``ARG3`` and the ``hclk`` side of the command handshake
-     - ``cmd_busy`` reads 0. A command that was written just before the reset either completes or is dropped, and no command is started by the reset itself. A pending fault stays pending: ``fault_irq`` rises again within a few ``hclk`` cycles and the record reads back unchanged. The first transfer after ``hresetn`` rises is accepted.
+     - ``ARG0`` to ``ARG3``, the ``hclk`` side of the command handshake, and from metal revision 1 ``IRQ_ENABLE``, which it sets to 1
+     - ``cmd_busy`` reads 0. A command that was written just before the reset either completes or is dropped, and no command is started by the reset itself. A pending fault stays pending: ``fault_irq`` rises again within a few ``hclk`` cycles and the record reads back unchanged. The first transfer after ``hresetn`` rises is accepted, and a read of ``IRQ_ENABLE`` then returns 1, so the pending fault raises ``fault_irq`` again even where the enable was 0 before the reset.
    * - ``trst_n``
      - the TAP (to Test-Logic-Reset, instruction IDCODE) and the memory BIST control and status
-     - functional traffic is not disturbed
+     - functional traffic is not disturbed, and ``IRQ_ENABLE`` keeps its value
 
 After ``rst_n`` rises the core needs a few cycles before ``desc_ready`` and ``core_ready`` rise. A descriptor that is presented in the first cycle after the reset waits for ``desc_ready``.
 

@@ -1373,3 +1373,52 @@ Spares and metal revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade has the spares and the metal revision ties of release 1.1, inserted by the same floorplan stage on the same outline: 51 groups with 1,228 spares and 1,122 hold ties (186.1 um2) and the four revision ties beside the ``ahb_rdata`` pins. The spares are regular-threshold cells, so they lower the SLVT share. A metal-only change runs on the grade's own final database in ``build/grade1400``. Since ``ID`` does not tell the grades apart, a change is made in both grades with the same revision number, so that one value of ``ID[15:8]`` names one function in either grade. A spare gate is slower than the cell that repair would choose, and a path at 714 ps has less slack to give, so a change whose timing misses on the nearest free spares is a new base, as in the 1.2 GHz grade.
+
+Metal revision 1: fault interrupt enable
+----------------------------------------
+
+Release 1.3 adds ``IRQ_ENABLE`` (doc/interface.rst, Fault interrupt enable), so that software can poll ``STATUS`` for faults with ``fault_irq`` held low, for example while it mends the tables of several streams. The base layers of release 1.2 are fixed in both grades, so the change is made in signal metal alone, on the spare cells of each grade's base, and both grades read ``ID[15:8]`` = 0x11. Nothing else in the function changes.
+
+Logic
+~~~~~
+
+The change is written as RTL in ``eco/metal_revision_1.patch``, which make applies to a copy of ``rtl/``. The mask acts at the port: ``fault_irq`` is ``fault_irq_q`` AND ``fault_enable``. ``fault_irq_q`` stays as it is, because it is also the acknowledge of the pending level that the core synchronizes back. Gating its input would hold that acknowledge low, so a retry or abort with the enable at 0 would never complete. ``STATUS``, the fault registers, retry, abort and the rule that every fault is reported once are unchanged.
+
+The register port decodes the address phase and registers its response, read data and write strobes, and it keeps no copy of the address. A write to ``IRQ_ENABLE`` therefore needs a register of its own that marks the data phase (``irq_enable_write``), as ``argument_write`` does for the arguments, besides ``fault_enable`` itself. The change uses two flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or pin
+     - Next state or value
+   * - ``irq_enable_write``
+     - ``hresetn`` AND ``readyout_q`` AND NOT ``command_wait`` AND a 32-bit write transfer to 0x008
+   * - ``fault_enable``
+     - 1 while ``hresetn`` is low, else ``ahb_wdata[0]`` when ``irq_enable_write``, else itself
+   * - ``readyout_q``, ``resp_q``
+     - as before, except OKAY with no wait state for a 32-bit transfer to 0x008
+   * - ``rdata_q[0]``
+     - as before, OR ``fault_enable`` (or ``ahb_wdata[0]`` during the data phase of a write to it) on a read of 0x008
+   * - ``fault_irq``
+     - ``fault_irq_q`` AND ``fault_enable``
+
+For a 32-bit transfer to 0x008 the released logic gives ERROR, so its ``readyout_q`` input is 0 and its ``resp_q`` input is 1, and its read data is 0. The change therefore ORs the acceptance into the first, masks the second with it and ORs the enable into ``rdata_q[0]``, in front of the three flops, and leaves the released logic as it is. The spare flops are SDFHx1 scan flops without reset, so the value that ``hresetn`` gives ``fault_enable`` is formed in logic, synchronously, as every ``hclk`` register of the block takes ``hresetn``.
+
+Spare mapping
+~~~~~~~~~~~~~
+
+The change script, ``eco/metal_revision_1.tcl``, serves both grades. It finds its nets by query: the ports, the register instances of ``u_regs`` and their pins, the buffer trees that the ports and ``hclk`` drive, and the driver of ``fault_irq``. It never names a synthesized net. It builds the logic above from the spare kinds that the base holds (``nand2``, ``nor2``, ``inv``, ``ao22`` and ``flop``; an ``ao22`` with its second pair left on its tie serves as an AND, and one with each pair on one net as an OR), taking for each gate the nearest free spare to the register that the gate feeds. The stage refuses a change that adds, removes, moves or resizes a cell or needs a spare that the base lacks (Metal-only changes). The decode of the address phase is an AND of 22 terms of the AHB inputs and of the response registers, so most of the spares are its tree. The counts of each grade and the places of its spares are in runs/metal_eco.rst.
+
+Each input is taken from the net of its buffer tree whose driver is nearest to the register logic, so that the new gates get the delay that hold repair gave the released paths from the same port. The data path from the AHB inputs to the five flops is then the released path or a few spare gates longer.
+
+Clock and test
+~~~~~~~~~~~~~~
+
+The two flops' clock pins join the ``hclk`` tree at the leaf net whose driver is nearest to each flop, so their arrival is within a few picoseconds of the other ``hclk`` registers around them. ``fault_enable`` becomes a port register of ``fault_irq``, and its skew to the other port registers of ``hclk`` is judged by the sign-off command. Hold is judged at FF on the changed layout.
+
+Their scan enable and scan input stay on their ties, and they stay off the scan chains, so the two flops and the gates of the change are not tested by scan. The scan shift check is told which spare flops the change uses, and fails on any other spare flop that is clocked. Memory BIST does not use ``hclk`` registers, so it is unchanged.
+
+Timing
+~~~~~~
+
+The new paths are on ``hclk`` at 2.0 ns, with the 1.0 ns budgets of the AHB-Lite ports and ``fault_irq``. The longest starts at an AHB input, 1.0 ns after the edge, and runs through the decode tree into ``readyout_q``, ``resp_q`` or ``irq_enable_write``, about ten spare gates with wires of up to about 30 um each. At about 30 ps a gate and 10 ps a hop at SS, that is about 0.4 ns of the 0.975 ns left after the uncertainty. ``fault_irq`` adds one ``nor2`` to the released path from ``fault_irq_q``, whose ``hclk`` insertion of about 110 ps and clock-to-output take a fraction of its 1.0 ns budget. runs/metal_eco.rst gives the slack of each path at SS and FF in both grades.
