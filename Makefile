@@ -223,34 +223,39 @@ VIEWS_CORNERS := slow fast
 VIEWS_LOGS = abstract timing_model_slow timing_model_fast $(foreach corner,$(VIEWS_CORNERS),clock_arrivals_$(corner)) \
 	$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),handoff_sdc_$(mode)_$(corner)))
 $(BUILD)/views/views.rpt: $(STAMPS)/views.sum
-	@rm -rf $(@D)
-	@mkdir -p $(@D)/port_slacks
+	$(call write_views,$(BUILD)/final,$(@D))
+
+# Views of a layout and their checks: $(1) is the folder of the layout, $(2) that of the views
+define write_views
+	@rm -rf $(2)
+	@mkdir -p $(2)/port_slacks
 	@echo "views: $(DESIGN)"
-	@FINAL_DB=$(BUILD)/final/$(DESIGN).odb $(call run_layout,flow/abstract.tcl,$(@D),abstract)
-	@sed '/set_driving_cell/d' $(FUNC_SDC) > $(@D)/timing_model_func.sdc
-	@CORNER=slow FINAL_DB=$(BUILD)/final/$(DESIGN).odb MODEL_SDC=$(@D)/timing_model_func.sdc VIEWS_SPEF=$(@D)/$(DESIGN).spef \
-	$(call run_layout,flow/timing_model.tcl,$(@D),timing_model_slow)
-	@CORNER=fast FINAL_DB=$(BUILD)/final/$(DESIGN).odb MODEL_SDC=$(@D)/timing_model_func.sdc VIEWS_SPEF=$(@D)/$(DESIGN).spef \
-	$(call run_layout,flow/timing_model.tcl,$(@D),timing_model_fast)
+	@FINAL_DB=$(1)/$(DESIGN).odb $(call run_layout,flow/abstract.tcl,$(2),abstract)
+	@sed '/set_driving_cell/d' $(FUNC_SDC) > $(2)/timing_model_func.sdc
+	@CORNER=slow FINAL_DB=$(1)/$(DESIGN).odb MODEL_SDC=$(2)/timing_model_func.sdc VIEWS_SPEF=$(2)/$(DESIGN).spef \
+	$(call run_layout,flow/timing_model.tcl,$(2),timing_model_slow)
+	@CORNER=fast FINAL_DB=$(1)/$(DESIGN).odb MODEL_SDC=$(2)/timing_model_func.sdc VIEWS_SPEF=$(2)/$(DESIGN).spef \
+	$(call run_layout,flow/timing_model.tcl,$(2),timing_model_fast)
 	@for corner in $(VIEWS_CORNERS); do \
-		CORNER=$$corner FINAL_DB=$(BUILD)/final/$(DESIGN).odb MODE_SDC=$(FUNC_SDC) VIEWS_SPEF=$(@D)/$(DESIGN).spef \
-		CLOCK_REPORT=$(@D)/clocks_$$corner.rpt $(call run_layout,flow/clock_arrivals.tcl,$(@D),clock_arrivals_$$corner); \
+		CORNER=$$corner FINAL_DB=$(1)/$(DESIGN).odb MODE_SDC=$(FUNC_SDC) VIEWS_SPEF=$(2)/$(DESIGN).spef \
+		CLOCK_REPORT=$(2)/clocks_$$corner.rpt $(call run_layout,flow/clock_arrivals.tcl,$(2),clock_arrivals_$$corner); \
 	done
 	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
-		MODE=$$mode CORNER=$$corner FINAL_DB=$(BUILD)/final/$(DESIGN).odb MODE_SDC=$(call mode_sdc,$$mode) \
-		VIEWS_SPEF=$(@D)/$(DESIGN).spef HANDOFF_SDC=$(@D)/$(DESIGN)_$${mode}_$$corner.sdc \
-		$(call run_layout,flow/handoff_sdc.tcl,$(@D),handoff_sdc_$${mode}_$$corner); \
+		MODE=$$mode CORNER=$$corner FINAL_DB=$(1)/$(DESIGN).odb MODE_SDC=$(call mode_sdc,$$mode) \
+		VIEWS_SPEF=$(2)/$(DESIGN).spef HANDOFF_SDC=$(2)/$(DESIGN)_$${mode}_$$corner.sdc \
+		$(call run_layout,flow/handoff_sdc.tcl,$(2),handoff_sdc_$${mode}_$$corner); \
 	done; done
-	@grep -h "^views\|^handoff_sdc" $(foreach log,$(VIEWS_LOGS),$(@D)/$(log).log) > $@.new
-	@cat $@.new
-	@$(call check_port_slacks,$(@D))
-	@cat $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(@D)/port_slacks/$(mode)_$(corner).rpt)) >> $@.new
-	@cp $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).gds $(@D)/
-	@tclsh flow/check_views.tcl $(@D) $(DESIGN) $(GDS_TECHNOLOGY) > $(@D)/check_views.rpt; status=$$?; \
-	cat $(@D)/check_views.rpt; cat $(@D)/check_views.rpt >> $@.new; [ $$status = 0 ] && mv $@.new $@
+	@grep -h "^views\|^handoff_sdc" $(foreach log,$(VIEWS_LOGS),$(2)/$(log).log) > $(2)/views.rpt.new
+	@cat $(2)/views.rpt.new
+	@$(call check_port_slacks,$(2),$(1))
+	@cat $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(2)/port_slacks/$(mode)_$(corner).rpt)) >> $(2)/views.rpt.new
+	@cp $(1)/$(DESIGN).v $(1)/$(DESIGN).gds $(2)/
+	@tclsh flow/check_views.tcl $(2) $(DESIGN) $(GDS_TECHNOLOGY) > $(2)/check_views.rpt; status=$$?; \
+	cat $(2)/check_views.rpt; cat $(2)/check_views.rpt >> $(2)/views.rpt.new; [ $$status = 0 ] && mv $(2)/views.rpt.new $(2)/views.rpt
+endef
 
 # Port slacks of every mode and corner with the project's and with the hand-off constraints
-# $(1) is the views folder. Each mode and corner is timed in two sessions of its own, and every port's
+# $(1) is the views folder and $(2) that of the layout. Each mode and corner is timed in two sessions of its own, and every port's
 # setup and hold slack, rising and falling, must agree within the tolerance in ps.
 PORT_SLACK_TOLERANCE ?= 0.1
 define check_port_slacks
@@ -259,7 +264,7 @@ define check_port_slacks
 		for constraints in project handoff; do \
 			sdc=$(call mode_sdc,$$mode); [ $$constraints = handoff ] && sdc=$(1)/$(DESIGN)_$${mode}_$$corner.sdc; \
 			CORNER=$$corner PORT_SDC=$$sdc PORT_SLACKS=$(1)/port_slacks/$${mode}_$${corner}_$$constraints.tsv \
-			FINAL_DB=$(BUILD)/final/$(DESIGN).odb VIEWS_SPEF=$(1)/$(DESIGN).spef \
+			FINAL_DB=$(2)/$(DESIGN).odb VIEWS_SPEF=$(1)/$(DESIGN).spef \
 			$(call run_layout,flow/port_slacks.tcl,$(1)/port_slacks,$${mode}_$${corner}_$$constraints); \
 		done; \
 		tclsh flow/compare_port_slacks.tcl "$$mode $$corner" $(PORT_SLACK_TOLERANCE) $(1)/port_slacks/$${mode}_$${corner}_project.tsv \
@@ -292,10 +297,12 @@ IR_MACRO_MW ?= $(if $(filter 1400,$(GRADE)),3.5,3.0)
 IR_ACTIVITY ?= 0.2
 IR_DIR ?= $(BUILD)/ir
 IR_BUMP_MAP ?= $(BUMP_MAP)
-ir-report: $(BUILD)/final/$(DESIGN).gds
+IR_LAYOUT ?= $(BUILD)/final
+IR_SPEF ?= $(BUILD)/eco/$(DESIGN).spef
+ir-report: $(IR_LAYOUT)/$(DESIGN).gds
 	@mkdir -p $(IR_DIR)
-	@echo "ir-report: $(BUILD)/final/$(DESIGN).odb fed at the bumps of $(IR_BUMP_MAP)"
-	@BUMP_MAP=$(IR_BUMP_MAP) LAYOUT_DB=$(BUILD)/final/$(DESIGN).odb LAYOUT_SPEF=$(BUILD)/eco/$(DESIGN).spef IR_POWER_SCALE=$(IR_POWER_SCALE) \
+	@echo "ir-report: $(IR_LAYOUT)/$(DESIGN).odb fed at the bumps of $(IR_BUMP_MAP)"
+	@BUMP_MAP=$(IR_BUMP_MAP) LAYOUT_DB=$(IR_LAYOUT)/$(DESIGN).odb LAYOUT_SPEF=$(IR_SPEF) IR_POWER_SCALE=$(IR_POWER_SCALE) \
 	IR_LIMIT_PCT=$(IR_LIMIT_PCT) IR_MACRO_MW=$(IR_MACRO_MW) IR_ACTIVITY=$(IR_ACTIVITY) \
 	$(call run_layout,flow/ir_report.tcl,$(IR_DIR),ir_report)
 	@grep -h "^ir_report" $(IR_DIR)/ir_report.log
@@ -308,9 +315,10 @@ readme-picture: $(BUILD)/final/$(DESIGN).gds
 
 # Floorplan and scan targets on the placed design
 # The outline is held to the fixed core and to the limits' goal at the frozen walker count.
-check-floorplan: $(BUILD)/place/$(DESIGN).odb
-	@LAYOUT_DB=$< WALKERS=$(WALKERS) LIMITS_FILE=$(LIMITS_FILE) $(call run_layout,flow/check_floorplan.tcl,$(BUILD)/place,check_floorplan)
-	@grep -h "^check\|passed," $(BUILD)/place/check_floorplan.log
+CHECK_FLOORPLAN_DB ?= $(BUILD)/place/$(DESIGN).odb
+check-floorplan: $(CHECK_FLOORPLAN_DB)
+	@LAYOUT_DB=$< WALKERS=$(WALKERS) LIMITS_FILE=$(LIMITS_FILE) $(call run_layout,flow/check_floorplan.tcl,$(dir $<),check_floorplan)
+	@grep -h "^check\|passed," $(dir $<)check_floorplan.log
 
 # Spare cells: count, area and the farthest standard cell from a spare of each kind
 # The kinds are read from the flow settings. The plan's figures are 1 to 2% of the standard-cell
@@ -321,9 +329,11 @@ SPARE_AREA_PCT ?= 1.0 2.0
 SPARE_DEF ?= $(BUILD)/$(SPARE_STAGE)/$(DESIGN).def
 SPARE_KINDS := $(shell sed -n '/^set spare_kinds {/,/^}/{/^ /p}' flow/settings.tcl | awk '{print $$1}')
 SPARE_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SPARE_USED ?=
 spare-report: $(SPARE_DEF)
 	@python3 flow/spare_report.py --def $(SPARE_DEF) --lef $(SPARE_LEFS) --kinds "$(SPARE_KINDS)" --reach $(SPARE_REACH) \
-		--area-min $(word 1,$(SPARE_AREA_PCT)) --area-max $(word 2,$(SPARE_AREA_PCT)) --picture $(dir $(SPARE_DEF))spares.png
+		--area-min $(word 1,$(SPARE_AREA_PCT)) --area-max $(word 2,$(SPARE_AREA_PCT)) --picture $(dir $(SPARE_DEF))spares.png \
+		$(if $(SPARE_USED),--used $(SPARE_USED))
 
 # Spare report on spoiled copies of the layout, each of which it must fail: $(1) is the case, $(2) a
 # piece of the failure that the case must give

@@ -53,7 +53,8 @@ if {$violations > 0 && ![is_listed "datolite_ptw:routing*"]} {
 
 # Check slack in every mode and corner
 set scenes 0
-foreach {line scene setup hold} [regexp -all -line -inline "^timing $stage (\\S+): setup wns (-?\[0-9.\]+) ps, tns -?\[0-9.\]+ ps, hold (-?\[0-9.\]+) ps" $text] {
+# A metal-only change also reports the paths through its changed nets, under "changed nets SCENE".
+foreach {line scene setup hold} [regexp -all -line -inline "^timing $stage ((?:changed nets )?\\S+): setup wns (-?\[0-9.\]+) ps, (?:tns -?\[0-9.\]+ ps, )?hold (-?\[0-9.\]+) ps" $text] {
     incr scenes
     foreach {kind slack} [list setup $setup hold $hold] {
         if {$slack < 0 && ![is_listed "datolite_ptw:slack*"]} {

@@ -223,6 +223,35 @@ foreach scene [sta::scenes] {
 }
 write_timing_report $out/timing.rpt
 
+# Time the paths through the changed nets, apart from the spares' tie nets
+set changed_nets {}
+foreach name [dict keys $touched] {
+    if {![string match spare_*_low $name]} {
+        lappend changed_nets [string map {\[ \\\[ \] \\\]} $name]
+    }
+}
+set changed [get_nets $changed_nets]
+foreach scene [sta::scenes] {
+    set name [$scene name]
+    set slacks {}
+    foreach delay {max min} {
+        set worst {}
+        foreach path_end [find_timing_paths -through $changed -path_delay $delay -scenes $name] {
+            set slack [expr {[$path_end slack] * 1e12}]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        if {$worst eq ""} {
+            eco_fail "no $delay path through the changed nets in $name"
+        }
+        lappend slacks $worst
+    }
+    puts [format "timing metal_eco changed nets %s: setup wns %.1f ps, hold %.1f ps" $name {*}$slacks]
+}
+report_checks -scenes func_slow -path_delay max -through $changed -group_path_count 5 -digits 1 > $out/timing_changes.rpt
+report_checks -scenes func_fast -path_delay min -through $changed -group_path_count 5 -digits 1 >> $out/timing_changes.rpt
+
 # Save the stage
 report_design_area
 write_db $out/$top.odb

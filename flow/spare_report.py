@@ -17,6 +17,7 @@ parser.add_argument("--area-min", type=float, required=True)
 parser.add_argument("--area-max", type=float, required=True)
 parser.add_argument("--kinds", required=True)
 parser.add_argument("--picture")
+parser.add_argument("--used")
 arguments = parser.parse_args()
 failures = []
 
@@ -90,9 +91,21 @@ if units is None or die is None or not components:
     sys.exit(1)
 print(f"spare_report: {len(components)} placed components in {arguments.def_file}")
 
+# Read the spares that a metal-only change uses, from the lines "cell used NAME (MASTER)" of its list
+used = set()
+if arguments.used:
+    with open(arguments.used) as changes:
+        for line in changes:
+            match = re.match(r"^cell used (spare_g\S+) \(", line)
+            if match:
+                used.add(match.group(1))
+    print(f"spare_report: {len(used)} spares in use by the change in {arguments.used}")
+
 # Sort the components into spares, their hold ties, logic cells and the rest
 kinds = arguments.kinds.split()
 spares = {kind: [] for kind in kinds}
+free_spares = {kind: [] for kind in kinds}
+found_used = set()
 revision_partners = []
 cells = []
 macros = []
@@ -142,6 +155,10 @@ for name, master, status, x, y, orient in components:
             fail(f"{name} is of no listed kind")
             continue
         spares[kind].append(centre)
+        if name in used:
+            found_used.add(name)
+        else:
+            free_spares[kind].append(centre)
         continue
     cell_area += area
     cells.append(centre)
@@ -181,18 +198,39 @@ for bit in range(4):
     if tie_status != "FIXED" or partner_status != "FIXED":
         fail(f"metal revision bit {bit}: tie or partner not fixed")
 
-# Measure from every standard cell to the nearest spare of each kind
-for kind in kinds:
-    places = numpy.array(spares[kind])
-    if not len(places):
-        fail(f"no spare of kind {kind}")
-        continue
+for name in sorted(used - found_used):
+    fail(f"{name}, in use by the change, is no spare of a listed kind in the layout")
+
+
+# Measure from every standard cell to the nearest of some places, straight and along the axes
+def reach(places):
     straight = numpy.full(len(cells), numpy.inf)
     manhattan = numpy.full(len(cells), numpy.inf)
     for start in range(0, len(cells), 4096):
         block = cells[start:start + 4096, None, :] - places[None, :, :]
         straight[start:start + 4096] = numpy.sqrt((block ** 2).sum(axis=2)).min(axis=1)
         manhattan[start:start + 4096] = numpy.abs(block).sum(axis=2).min(axis=1)
+    return straight, manhattan
+
+
+# Measure from every standard cell to the nearest spare of each kind
+# The base's spares are judged all together. The reach left to free spares after a change is
+# reported and not judged, since a change uses the spares nearest to its logic.
+for kind in kinds:
+    places = numpy.array(spares[kind])
+    if not len(places):
+        fail(f"no spare of kind {kind}")
+        continue
+    if used:
+        free = numpy.array(free_spares[kind])
+        in_use = len(places) - len(free)
+        if len(free):
+            straight, manhattan = reach(free)
+            print(f"spare_report: {kind:6s} {in_use:4d} in use, {len(free):4d} free, farthest cell from a free one "
+                  f"{straight.max():5.1f} um straight ({manhattan.max():5.1f} um along the axes)")
+        else:
+            print(f"spare_report: {kind:6s} {in_use:4d} in use, none free")
+    straight, manhattan = reach(places)
     farthest = int(straight.argmax())
     print(f"spare_report: {kind:6s} {len(places):4d} spares, farthest cell {straight.max():5.1f} um straight "
           f"({manhattan.max():5.1f} um along the axes) at ({cells[farthest][0]:.1f}, {cells[farthest][1]:.1f})")

@@ -37,11 +37,13 @@ $(CHECKS)/cells/cells.f: tests/cell_models.tcl
 	@tclsh tests/cell_models.tcl $(PLATFORM_DIR)/verilog/stdcell $(@D)
 
 # Scan shift through every chain of the last layout netlist, with every spare flop off the chains
+# A metal-only change names the spare flops that it uses in SCAN_USED_SPARES, its list of changes.
 SCAN_DIR ?= $(CHECKS)/scan
+SCAN_USED_SPARES ?=
 scan-sim: $(LAYOUT_PREREQUISITE) $(CHECKS)/cells/cells.f
 	@mkdir -p $(SCAN_DIR)
 	@echo "scan-sim: chains of $(LAYOUT_NETLIST)"
-	@tclsh tests/scan_chains.tcl $(LAYOUT_NETLIST) $(SCAN_DIR)/chains.f
+	@tclsh tests/scan_chains.tcl $(LAYOUT_NETLIST) $(SCAN_DIR)/chains.f $(SCAN_USED_SPARES)
 	@{ cat $(CHECKS)/cells/cells.f; printf '%s\n' $(MACRO_MODELS) $(LAYOUT_NETLIST) tests/scan_shift_tb.sv; \
 	   cat $(SCAN_DIR)/chains.f; } > $(SCAN_DIR)/files.f
 	@$(call run_simulation,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR)/simulation.log,)

@@ -63,24 +63,32 @@ ci: ci-function ci-bench-grade
 
 # Whole sign-off from an empty build, outside CI
 # Every stage is built to GDS, the sign-off command judges the layout, and then each project check
-# runs on the same layout, the metal-only change of eco/ last, built and gated on the release's
-# database. Each result is printed as it comes, and any failure fails the target once all have run.
-# The sign-off command exits 0 on an open or partial verdict, so its last line is read.
+# runs on the same layout. The metal-only change of eco/ follows: its stage builds the changed layout
+# on the release's database, the sign-off command judges it with its own configuration, and each
+# project check runs on it. Each result is printed as it comes, and any failure fails the target once
+# all have run. The sign-off command exits 0 on an open or partial verdict, so its last line is read.
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_checks
-SIGNOFF_CHECKS := bench-assert scan-sim xcheck clock-check check-floorplan spare-report ir-report mbist-netlist-sim equiv-layout views \
-	metal-eco
+SIGNOFF_CHECKS := bench-assert scan-sim xcheck clock-check check-floorplan spare-report ir-report mbist-netlist-sim equiv-layout views
+METAL_ECO_NAME = $(basename $(notdir $(METAL_ECO_CONFIG)))
+METAL_ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(METAL_ECO_NAME)
+
+# One sign-off run: $(1) is the configuration, $(2) its name, $(3) the output folder and $(4) the log
+define signoff_run
+	signoff run $(1) $(SIGNOFF_FLAGS) --out $(3) 2>&1 | tee $(4); \
+	verdict=$$(grep -a "^SIGNOFF " $(4) | tail -1); \
+	if [ "$${verdict%%:*}" = "SIGNOFF PASS $(2)" ]; then echo "signoff: sign-off run of $(2): pass ($$verdict)"; \
+	else echo "signoff: sign-off run of $(2): FAIL ($${verdict:-no verdict})"; status=1; fi
+endef
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: layout to GDS"
 	@$(MAKE) --no-print-directory final
 	@echo "signoff: sign-off run $(SIGNOFF_FLAGS)"
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOGS)/signoff_run.log; \
-	verdict=$$(grep -a "^SIGNOFF " $(SIGNOFF_LOGS)/signoff_run.log | tail -1); \
-	if [ "$${verdict%%:*}" = "SIGNOFF PASS $(SIGNOFF_NAME)" ]; then echo "signoff: sign-off run: pass ($$verdict)"; \
-	else echo "signoff: sign-off run: FAIL ($${verdict:-no verdict})"; status=1; fi; \
+	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_NAME),$(SIGNOFF_OUT),$(SIGNOFF_LOGS)/signoff_run.log); \
 	for check in $(SIGNOFF_CHECKS); do \
 		echo "signoff: $$check"; \
 		if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then \
@@ -89,5 +97,14 @@ signoff:
 			echo "signoff: $$check: FAIL, see $(SIGNOFF_LOGS)/$$check.log"; tail -5 $(SIGNOFF_LOGS)/$$check.log; status=1; \
 		fi; \
 	done; \
+	echo "signoff: metal-only change $(METAL_ECO)"; \
+	if $(MAKE) --no-print-directory metal-eco > $(SIGNOFF_LOGS)/metal-eco.log 2>&1; then \
+		echo "signoff: metal-eco: pass ($$(tail -1 $(SIGNOFF_LOGS)/metal-eco.log))"; \
+		$(call signoff_run,$(METAL_ECO_CONFIG),$(METAL_ECO_NAME),$(METAL_ECO_SIGNOFF_OUT),$(SIGNOFF_LOGS)/signoff_run_metal_eco.log); \
+		$(MAKE) --no-print-directory metal-eco-checks > $(SIGNOFF_LOGS)/metal-eco-checks.log 2>&1 || status=1; \
+		sed 's/^metal-eco-checks: /signoff: /' $(SIGNOFF_LOGS)/metal-eco-checks.log; \
+	else \
+		echo "signoff: metal-eco: FAIL, see $(SIGNOFF_LOGS)/metal-eco.log"; tail -5 $(SIGNOFF_LOGS)/metal-eco.log; status=1; \
+	fi; \
 	if [ $$status = 0 ]; then echo "signoff: every check passed"; else echo "signoff: FAIL"; fi; \
 	exit $$status

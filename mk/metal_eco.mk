@@ -8,18 +8,23 @@ METAL_ECO_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/scenes.tcl flow/met
 	flow/check_route.tcl flow/gds.py flow/picture.tcl
 METAL_ECO_BENCH := $(BENCH_FILES)
 
+# Patches of the change, applied in name order: the RTL's, then the testbench's and reference model's
+METAL_ECO_PATCHES := $(sort $(wildcard eco/$(METAL_ECO)*.patch))
+
 # The release's final database, taken as it stands
 # Its base layers are fixed once the release is out, so a later change of the sources does not rebuild
 # it under the change. It is built only when it is missing.
 RELEASE_DB := $(BUILD)/final/$(DESIGN).odb
 RELEASE_PREREQUISITE := $(if $(wildcard $(RELEASE_DB)),,$(BUILD)/final/$(DESIGN).gds)
 
-.PHONY: metal-eco metal-eco-bad-input frozen-bad-input
+.PHONY: metal-eco metal-eco-sources metal-eco-bad-input frozen-bad-input
 
 metal-eco: $(METAL_ECO_DIR)/$(DESIGN).gds $(METAL_ECO_DIR)/synth/$(DESIGN).v
 
+metal-eco-sources: $(METAL_ECO_SOURCES)/design.json
+
 $(STAMPS)/$(METAL_ECO)_sources.sum: FORCE
-	$(call stamp,$(RTL) $(METAL_ECO_BENCH) $(DESIGN_JSON) eco/$(METAL_ECO).patch,)
+	$(call stamp,$(RTL) $(METAL_ECO_BENCH) $(DESIGN_JSON) $(METAL_ECO_PATCHES),)
 
 $(STAMPS)/$(METAL_ECO)_synth.sum: $(METAL_ECO_SOURCES)/design.json FORCE
 	$(call stamp,$(addprefix $(METAL_ECO_SOURCES)/,$(RTL)) $(FUNC_SDC) tools/synth.tcl tools/flow.mk,$(WALKERS) $(SYNTH_EFFORT) $(SYNTH_VERSION))
@@ -32,11 +37,14 @@ $(STAMPS)/$(METAL_ECO).sum: $(RELEASE_PREREQUISITE) FORCE
 $(METAL_ECO_SOURCES)/design.json: $(STAMPS)/$(METAL_ECO)_sources.sum
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	@echo "metal-eco: eco/$(METAL_ECO).patch on a copy of the RTL and the testbench in $(@D)"
+	@if [ -z "$(METAL_ECO_PATCHES)" ]; then echo "metal-eco: FAIL, no patch eco/$(METAL_ECO)*.patch"; exit 1; fi
+	@echo "metal-eco: $(METAL_ECO_PATCHES) on a copy of the RTL and the testbench in $(@D)"
 	@cp --parents $(RTL) $(METAL_ECO_BENCH) $(@D)/
-	@patch -p1 --batch --forward -d $(@D) < eco/$(METAL_ECO).patch > $(@D)/patch.log 2>&1 || \
-		{ cat $(@D)/patch.log; echo "metal-eco: FAIL, eco/$(METAL_ECO).patch does not apply"; exit 1; }
-	@sed 's/^/    /' $(@D)/patch.log
+	@for patch in $(METAL_ECO_PATCHES); do \
+		patch -p1 --batch --forward -d $(@D) < $$patch > $(@D)/patch.log 2>&1 || \
+			{ cat $(@D)/patch.log; echo "metal-eco: FAIL, $$patch does not apply"; exit 1; }; \
+		sed 's/^/    /' $(@D)/patch.log; \
+	done
 	@python3 -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); prefix = sys.argv[1] + "/"; \
 		design["files"] = [prefix + name for name in design["files"]]; \
 		design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
@@ -112,3 +120,68 @@ frozen-bad-input: $(METAL_ECO_DIR)/$(DESIGN).gds
 		$(FROZEN_BAD_INPUT)/signoff/report.json || \
 		{ echo "frozen-bad-input: FAIL, the frozen check did not fail on the base layers"; exit 1; }
 	@echo "frozen-bad-input: passed, the frozen check failed on the moved cell"
+
+# Views of the changed layout, written as for the release
+$(STAMPS)/$(METAL_ECO)_views.sum: $(METAL_ECO_DIR)/$(DESIGN).gds FORCE
+	$(call stamp,$(STAMPS)/$(METAL_ECO).sum $(MODE_SDC) $(VIEWS_SCRIPTS) tools/flow.mk $(GRADE_FILES),$(LAYOUT_VERSION))
+
+$(METAL_ECO_DIR)/views/views.rpt: $(STAMPS)/$(METAL_ECO)_views.sum
+	$(call write_views,$(METAL_ECO_DIR),$(@D))
+
+# Project checks of the changed layout
+# Each is the release's check with the changed layout, its netlist and the patched sources, and
+# writes into the change's own folder. scan-sim and spare-report read the spares in use from the
+# stage's list of changes.
+METAL_ECO_RTL = $(addprefix $(METAL_ECO_SOURCES)/,$(RTL))
+METAL_ECO_CHECKS_DIR := $(METAL_ECO_DIR)/checks
+METAL_ECO_CHECK_NAMES := bench-assert scan-sim xcheck clock-check check-floorplan spare-report ir-report \
+	mbist-netlist-sim equiv-layout views
+METAL_ECO_CHECKS := $(addprefix metal-eco-,$(METAL_ECO_CHECK_NAMES))
+METAL_ECO_LAYOUT := $(METAL_ECO_DIR)/$(DESIGN).gds $(METAL_ECO_SOURCES)/design.json
+SUB_MAKE := $(MAKE) --no-print-directory CHECKS=$(METAL_ECO_CHECKS_DIR)
+
+.PHONY: metal-eco-checks $(METAL_ECO_CHECKS)
+
+metal-eco-bench-assert: $(METAL_ECO_SOURCES)/design.json
+	@$(SUB_MAKE) bench-assert DESIGN_JSON=$(METAL_ECO_SOURCES)/design.json BENCH_ASSERT_DIR=$(METAL_ECO_CHECKS_DIR)/bench_assert
+
+metal-eco-scan-sim: $(METAL_ECO_LAYOUT)
+	@$(SUB_MAKE) scan-sim LAYOUT_NETLIST=$(METAL_ECO_DIR)/$(DESIGN).v SCAN_DIR=$(METAL_ECO_CHECKS_DIR)/scan \
+		SCAN_USED_SPARES=$(METAL_ECO_DIR)/changes.rpt
+
+metal-eco-xcheck: $(METAL_ECO_LAYOUT)
+	@$(SUB_MAKE) xcheck XCHECK_RTL="$(METAL_ECO_RTL)" SYNTH_NETLIST=$(METAL_ECO_DIR)/$(DESIGN).v
+
+metal-eco-clock-check: $(METAL_ECO_LAYOUT)
+	@$(SUB_MAKE) clock-check CLOCK_CHECK_STAGE=$(METAL_ECO)
+
+metal-eco-check-floorplan: $(METAL_ECO_LAYOUT)
+	@$(SUB_MAKE) check-floorplan CHECK_FLOORPLAN_DB=$(METAL_ECO_DIR)/$(DESIGN).odb
+
+metal-eco-spare-report: $(METAL_ECO_LAYOUT)
+	@$(SUB_MAKE) spare-report SPARE_DEF=$(METAL_ECO_DIR)/$(DESIGN).def SPARE_USED=$(METAL_ECO_DIR)/changes.rpt
+
+metal-eco-ir-report: $(METAL_ECO_LAYOUT)
+	@$(SUB_MAKE) ir-report IR_LAYOUT=$(METAL_ECO_DIR) IR_SPEF=$(METAL_ECO_DIR)/$(DESIGN).spef IR_DIR=$(METAL_ECO_DIR)/ir
+
+metal-eco-mbist-netlist-sim: $(METAL_ECO_LAYOUT)
+	@$(SUB_MAKE) mbist-netlist-sim LAYOUT_NETLIST=$(METAL_ECO_DIR)/$(DESIGN).v
+
+metal-eco-equiv-layout: $(METAL_ECO_LAYOUT) $(METAL_ECO_DIR)/synth/$(DESIGN).v
+	@$(SUB_MAKE) equiv-layout LAYOUT_NETLIST=$(METAL_ECO_DIR)/$(DESIGN).v RTL="$(METAL_ECO_RTL)" \
+		SYNTH_STAGES=$(METAL_ECO_DIR)/synth/stages
+
+metal-eco-views: $(METAL_ECO_DIR)/views/views.rpt
+	@tail -n 1 $<
+
+# Every project check of the changed layout, each reported as it ends
+metal-eco-checks:
+	@status=0; for check in $(METAL_ECO_CHECKS); do \
+		mkdir -p $(METAL_ECO_CHECKS_DIR); \
+		if $(MAKE) --no-print-directory $$check > $(METAL_ECO_CHECKS_DIR)/$$check.log 2>&1; then \
+			echo "metal-eco-checks: $$check: pass ($$(tail -1 $(METAL_ECO_CHECKS_DIR)/$$check.log))"; \
+		else \
+			echo "metal-eco-checks: $$check: FAIL, see $(METAL_ECO_CHECKS_DIR)/$$check.log"; \
+			tail -5 $(METAL_ECO_CHECKS_DIR)/$$check.log; status=1; \
+		fi; \
+	done; exit $$status

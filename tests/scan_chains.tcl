@@ -1,9 +1,22 @@
 # Scan chains of a netlist
 
-lassign $argv netlist_file plusargs_file
+lassign $argv netlist_file plusargs_file used_file
 if {$netlist_file eq "" || $plusargs_file eq ""} {
-    puts stderr "usage: tclsh scan_chains.tcl NETLIST PLUSARGS_FILE"
+    puts stderr "usage: tclsh scan_chains.tcl NETLIST PLUSARGS_FILE ?USED_SPARES?"
     exit 2
+}
+
+# Read the spares that a metal-only change uses, from the lines "cell used NAME (MASTER)" of its list
+set used_spares {}
+if {$used_file ne ""} {
+    set handle [open $used_file r]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^cell used (spare_\S+) \((SDFH\S*)\)} $line -> name]} {
+            lappend used_spares $name
+        }
+    }
+    close $handle
+    puts "scan chains: [llength $used_spares] spare flops in use by the change in $used_file: [join $used_spares {, }]"
 }
 
 # Read the netlist
@@ -208,8 +221,15 @@ if {$outside != 0} {
 }
 
 # Keep every spare flop off the chains, with its clock pin on its own tie net
-# The floorplan stage ties each spare flop's inputs to a net named after it with _low appended.
+# The floorplan stage ties each spare flop's inputs to a net named after it with _low appended. A flop
+# that a change uses has its clock on a clock tree, and keeps its scan enable on its tie net.
 set spare_faults 0
+foreach spare $used_spares {
+    if {$spare ni $spare_flops} {
+        puts "scan chains: spare flop $spare in use by the change is not in $netlist_file"
+        incr spare_faults
+    }
+}
 if {[llength $spare_flops] == 0} {
     puts "scan chains: no spare flop (spare_*) in $netlist_file"
     incr spare_faults
@@ -227,6 +247,17 @@ foreach spare $spare_flops {
         }
     }
     set tie_net "${spare}_low"
+    if {$spare in $used_spares} {
+        if {![dict exists $cell_pins $spare SE] || [dict get $cell_pins $spare SE] ne $tie_net} {
+            puts "scan chains: spare flop $spare in use has its scan enable off its tie net $tie_net"
+            incr spare_faults
+        }
+        if {![dict exists $cell_pins $spare CLK] || [clock_port [dict get $cell_pins $spare CLK]] ni {clk hclk tck}} {
+            puts "scan chains: spare flop $spare in use has its clock pin on no clock tree"
+            incr spare_faults
+        }
+        continue
+    }
     if {![dict exists $cell_pins $spare CLK]} {
         puts "scan chains: spare flop $spare has no net on its clock pin"
         incr spare_faults
@@ -255,7 +286,7 @@ foreach spare $spare_flops {
     }
 }
 if {$spare_faults == 0} {
-    puts "scan chains: [llength $spare_flops] spare flops stand in no chain, each clock pin tied low on its own net"
+    puts "scan chains: [llength $spare_flops] spare flops stand in no chain, [llength $used_spares] in use on a clock tree with the scan enable tied low, each other clock pin tied low on its own net"
 }
 incr failures $spare_faults
 if {$failures} {
