@@ -3,7 +3,7 @@ Design review of datolite_ptw
 
 The plan of datolite_ptw was checked against its requirements by working concrete cases through it step by step, with its budgets recomputed. Each row below gives a failing case that the check showed, its severity, the fix now in the Specification of datolite_ptw (or the reason for none), and the testbench run or check that covers it. A testbench run is named by its plusargs. Every bench run named here passes in the sign-off command's bench check at 9 walkers. Figures name the run that gave them.
 
-Rows DR-15 to DR-19 come from a second pass over the fixed plan. Rows DR-20 to DR-28 come from a review of the split at the head (DR-19) made apart from its design, and DR-29 from the testbench written for that change. Rows DR-30 to DR-40 come from a review of the plan's section on spare cells and the metal revision, made apart from its design, before the release 1.1 layout was signed off. Rows DR-41 and DR-42 come from a review of the plan's section on the 1.4 GHz grade, made apart from its design, on the release 1.1 layout timed at 714 ps and on the grade's first routed layout.
+Rows DR-15 to DR-19 come from a second pass over the fixed plan. Rows DR-20 to DR-28 come from a review of the split at the head (DR-19) made apart from its design, and DR-29 from the testbench written for that change. Rows DR-30 to DR-40 come from a review of the plan's section on spare cells and the metal revision, made apart from its design, before the release 1.1 layout was signed off. Rows DR-41 and DR-42 come from a review of the plan's section on the 1.4 GHz grade, made apart from its design, on the release 1.1 layout timed at 714 ps and on the grade's first routed layout. Rows DR-43 to DR-52 come from a review of the plan's section on metal revision 1 (the fault interrupt enable), made apart from its design on the patched RTL in a register-block bench of its own and on the spare places of the 1.2 GHz grade's tree database, and from the testbench written for that change from the interface alone. Their bench runs are those of the patched testbench in the metal-only configurations of both grades.
 
 .. list-table::
    :header-rows: 0
@@ -234,3 +234,53 @@ Rows DR-15 to DR-19 come from a second pass over the fixed plan. Rows DR-20 to D
      - none
      - The section now gives the estimate at 181 mW, within the 17.6 mV aimed at. No limit is missed. On the grade's first routed layout the script of ``make ir-report`` read VSS 16.31 mV (2.589%) at the host-cache data macro and VDD 12.51 mV (1.985%) at 177.27 mW.
      - ``make ir-report GRADE=1400`` against 3% at 1.25 times peak, and the sign-off drop check of the grade's configuration against 2.4% at the workload, which this review did not run.
+   * - DR-43
+     - With the RTL patch applied and the released testbench, every bench run failed on ``ID`` (metal revision 1 against 0) and ``+test=faults`` on the read of 0x008 (OKAY against ERROR), and no case tested the enable.
+     - high
+     - The testbench patch, written from the interface alone, expects ``ID[15:8]`` = 0x11, gives the reference model the enable, checks ``fault_irq`` against the pending level AND the enable in every ``hclk`` cycle, and adds the cases of the issue: reset value, mask and unmask with a fault pending, ``STATUS`` and the fault registers while masked, ``RETRY`` and ``ABORT`` while masked, each reset alone with the enable at 0, the first access after ``hresetn``, other sizes, bits 31:1 and reads in a write's data phase. Ten edits of the patched RTL each failed at least one run.
+     - ``+test=faults``, ``+test=resets``, ``+test=review`` and ``+test=protocol`` of the patched bench at 833 and 714 ps (``make metal-eco-bench-assert`` and the sign-off bench check of each metal-only configuration).
+   * - DR-44
+     - With one fault pending, writes of 1, 0, 1 to ``IRQ_ENABLE`` raised ``fault_irq`` twice for that fault, where the interface said that a fault raises it once.
+     - medium
+     - The interface now counts a fault once by ``STATUS.fault_pending`` and gives ``fault_irq`` as a level that rises again when the enable goes from 0 to 1 while a fault is pending.
+     - ``+test=faults`` (mask and unmask twice with one fault pending).
+   * - DR-45
+     - A write of 1 that lands at the edge where the pending level falls: the enable's inverted output falls straight from its flop while the interrupt register's inverted output comes two inverters later, so the ``nor2`` at the port pulses high for a few tens of picoseconds. The released port came straight from a register.
+     - medium
+     - None in the logic. The plan keeps the gate, because the chip samples ``fault_irq`` on ``hclk`` and the 1.0 ns budget covers the settled level. The interface now requires ``fault_irq`` to be sampled on ``hclk`` and never taken as an edge or an asynchronous input. A registered AND needs a third spare flop.
+     - The sign-off slack check of ``fault_irq`` against its 1.0 ns output budget. The pulse itself is not simulated (the bench and the netlist runs have no gate delays).
+   * - DR-46
+     - A byte or halfword read of 0x008 with the enable at 1: the patched RTL answers ERROR with ``ahb_rdata`` = 1, since read data ignores the size. A change script that built the read decode from the size-qualified acceptance would read 0 there and fail equivalence at ``rdata_q[0]``.
+     - none
+     - The change script builds the read select from the decode without the size terms, as the RTL has it, and the size terms only for the acceptance.
+     - The sign-off equivalence check of each metal-only configuration and ``make metal-eco-equiv-layout``.
+   * - DR-47
+     - The section gave the longest new path as about ten gates at about 30 ps and 10 ps a hop, about 0.4 ns. At SS a spare ``NAND2x1`` or ``NOR2x1`` driving 30 um takes about 77 ps in a chain, and the decode needs about 30 two-input gates, more than three groups hold near the register block, so the path takes about 0.8 ns of the 0.975 ns.
+     - medium
+     - The section now budgets from the measured path. The changed layouts keep +118.9 ps (1.2 GHz grade, from ``ahb_addr[7]`` through nine spare gates over groups 21, 22, 23 and 29 into ``rdata_q[0]``) and +226.9 ps (1.4 GHz grade) of setup through the changed nets at SS.
+     - The stage's timing of the changed nets (``timing metal_eco changed nets``) and the sign-off slack check of each metal-only configuration.
+   * - DR-48
+     - Registers stored in spare flops carry the spares' names (``spare_g22_flop_0`` and ``_1``) and have only an inverted output, where the patched RTL has ``u_regs.fault_enable`` and ``u_regs.irq_enable_write``. An equivalence check that pairs registers by name would leave them unpaired.
+     - medium
+     - The flops store the registers' own values (their inputs are the next states, the inverted outputs feed the logic), so they can be paired by function. The sign-off equivalence check matches renamed registers.
+     - The sign-off equivalence check of each metal-only configuration and ``make metal-eco-equiv-layout``.
+   * - DR-49
+     - The README, the integration notes and the record of the metal-only trial give metal revision 1 (``ID[15:8]`` = 0x11) as the trial that only moved the revision bit, so one value of ``ID`` would name two functions.
+     - medium
+     - The trial was never released and stays in the records as history. Metal revision 1 is now the fault interrupt enable with the revision bit, and the README, the interface and the integration notes say so.
+     - ``+test=protocol`` and every other run of the patched bench check ``ID`` at 0x11.
+   * - DR-50
+     - The section said that scan tests none of the gates of the change and that memory BIST is unchanged.
+     - none
+     - The gates in front of ``readyout_q``, ``resp_q`` and ``rdata_q[0]`` feed scan flops and are tested with them, and the ``mbist`` mode times the new ``hclk`` paths as ``func`` does. The section now says so.
+     - ``make metal-eco-scan-sim`` (chains and the two flops in use) and the sign-off slack check in ``mbist``.
+   * - DR-51
+     - After ``hresetn`` alone the enable is 1, so a fault that was kept masked before the reset drives ``fault_irq`` high for at least one ``hclk`` cycle before software can write 0 again.
+     - none
+     - The interface now says that a pending fault cannot be kept masked through ``hresetn``, as the plan decides (``hresetn`` sets the enable so that software that never writes it sees release 1.2).
+     - ``+test=resets`` (``hresetn`` with a masked fault pending, then a first write of 0).
+   * - DR-52
+     - The spare flops' clock pins join ``clknet_leaf_3_hclk``, whose 24 sinks include the port registers of ``ahb_readyout`` and ``ahb_resp``. An added sink moves that leaf by a few picoseconds against the skew limit of the port registers, and the stage reroutes the whole leaf net.
+     - none
+     - Both flops take the leaf nearest to them, about 8 and 10 um from its buffer. On the changed layout of the 1.4 GHz grade ``hclk`` has 296 sinks with 3.6 ps of skew and 112.4 ps of insertion at SS (2.9 and 63.7 ps at FF), the latest sink being a spare flop.
+     - ``make metal-eco-clock-check`` in each grade and the sign-off clocks check of each metal-only configuration.

@@ -497,6 +497,8 @@ Spare cells and metal revisions
 
 From release 1.1 the base layers hold spare cells, so that a fault found after the base masks are made can be mended by a change of M1 to M7 and their vias alone. Each copy also reports its metal revision in ``ID[11:8]`` (the Interface of datolite_ptw, section Registers), so that your software can tell two metal revisions of one base apart. Release 1.1 reads metal revision 0, which gives an ``ID`` of 0xD47A1009 at 9 walkers.
 
+Release 1.3 is metal revision 1 of both grades, ``ID`` 0xD47A1109. It adds ``IRQ_ENABLE`` at 0x008 (the Interface of datolite_ptw, section Fault interrupt enable), so that your software can poll ``STATUS`` for faults with ``fault_irq`` held low. The enable is 1 after ``hresetn``, so software that never writes it sees release 1.2. ``fault_irq`` is then the AND of two ``hclk`` registers and can pulse briefly when both change at one edge, so sample it on ``hclk`` only, as the chip does. Of the hand-off views, the GDS, the netlist, the SPEF and both timing models change: the models gain the paths from the AHB inputs through the new decode and the arc to ``fault_irq`` from the enable's register. The abstract's pins, the outline, the bump map and the hand-off constraints are those of release 1.2, and the views' check compares them as before.
+
 Spares
 ~~~~~~
 
@@ -572,8 +574,18 @@ A metal-only change is a Tcl script, ``eco/NAME.tcl``, of the commands below. Th
      - puts a pin that is on no net onto the net
    * - ``eco_spare KIND CELL``
      - returns the name of the free spare of the kind nearest to the cell, measured along the axes, from whichever group holds it
+   * - ``eco_gate KIND CELL NET INPUTS``
+     - takes the nearest free spare of the kind, moves the inputs named in the dictionary INPUTS (pin and net) off its tie, puts its output on a new net NET and returns it
+   * - ``eco_register PATTERN``
+     - returns the one register whose name, without escapes, matches the regular expression
+   * - ``eco_port_net PORT``, ``eco_port_tap PORT CELL``
+     - return the net of a port, and the net of its buffer tree whose driver is nearest to the cell
+   * - ``eco_clock_leaf CLOCK CELL``
+     - returns the leaf net of the clock's tree whose driver is nearest to the cell
+   * - ``eco_chain_head PIN``
+     - returns the first pin of the buffer chain that ends at the pin, so that a gate put there keeps hold repair's buffers on its path
 
-A spare is free while none of its outputs is on a net and no earlier ``eco_spare`` of the change took it, so a change that needs more of a kind than the nearest group holds takes the next group's. To use a spare with inputs, disconnect each input from its ``_low`` net before you connect it. Plain Tcl may stand between the commands. Metal revision 1 sets bit 0 of the revision and reads:
+A spare is free while none of its outputs is on a net and no earlier ``eco_spare`` of the change took it, so a change that needs more of a kind than the nearest group holds takes the next group's. To use a spare with inputs, disconnect each input from its ``_low`` net before you connect it. Plain Tcl may stand between the commands. A change that sets bit 0 of the revision, as every metal revision 1 must, reads:
 
 .. code-block:: tcl
 
@@ -581,7 +593,7 @@ A spare is free while none of its outputs is on a net and no earlier ``eco_spare
    eco_disconnect {u_metal_revision.g_bit[0].g_low.u_tie/L}
    eco_connect spare_revision_0/H $bit_0
 
-The RTL and testbench change that the metal change stands for is a patch, ``eco/NAME.patch``, which applies with ``patch -p1`` to ``rtl/`` and ``tb/``. The patch of metal revision 1 sets ``METAL_REVISION`` to 1 in the RTL and in the testbench. Make applies it to a copy in ``build/NAME/src/``, so ``rtl/`` and ``tb/`` keep the release's source and make can still rebuild its database.
+The RTL and testbench change that the metal change stands for is a patch, ``eco/NAME.patch``, which applies with ``patch -p1`` to ``rtl/`` and ``tb/``. Every patch ``eco/NAME*.patch`` applies, in name order. Metal revision 1 has two: ``eco/metal_revision_1.patch`` adds ``IRQ_ENABLE`` to the register block and sets ``METAL_REVISION`` to 1, and ``eco/metal_revision_1_bench.patch`` gives the testbench and its reference model the enable, its cases and ``ID`` 0x11. Its change script, ``eco/metal_revision_1.tcl``, serves both grades and maps the change onto 37 spares of each (doc/plan.rst, Metal revision 1). Make applies it to a copy in ``build/NAME/src/``, so ``rtl/`` and ``tb/`` keep the release's source and make can still rebuild its database.
 
 ``make metal-eco`` builds metal revision 1 in ``build/metal_revision_1/``, and ``make metal-eco METAL_ECO=NAME`` builds another change in ``build/NAME/``. The target copies and patches the sources, synthesizes the copy as ``make synth`` does the RTL, and runs the stage on ``build/final/datolite_ptw.odb``. The stage lists every pin change, every cell used and every net routed again in its log and in ``changes.rpt``. It removes the wires of each changed net, routes those nets again on M2 to M7, runs the router's rule check, fills the rows and times every mode at SS and FF on extracted wires. It writes its own database, DEF, netlist, SPEF and timing report, and make adds the GDS and a picture. The release database is taken as it stands and is built only when it is missing, because its base layers are fixed.
 
@@ -617,7 +629,7 @@ The stage stops with ``metal_eco: FAIL`` and saves no database in each case belo
 Signing off a change
 ~~~~~~~~~~~~~~~~~~~~
 
-A changed layout has a sign-off configuration of its own, with the same limits. For metal revision 1 it is ``signoff/datolite_ptw_metal_eco.toml``, which you run with ``--only`` and a folder of its own, for example:
+A changed layout has a sign-off configuration of its own, with the same limits. For metal revision 1 it is ``signoff/datolite_ptw_metal_eco.toml`` (``signoff/datolite_ptw_1400_metal_eco.toml`` for the 1.4 GHz grade). ``make signoff`` runs it whole after the release's own run and checks, and then runs every project check on the changed layout (``make metal-eco-checks``, each check also as ``make metal-eco-CHECK``). While you work, run it with ``--only`` and a folder of its own, for example:
 
 .. code-block:: sh
 

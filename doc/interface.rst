@@ -482,7 +482,7 @@ Here ``A & B`` is the concatenation of A above B, so ARG3[3:0] & ARG1 is a 36-bi
 Fault interrupt enable
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From metal revision 1 (``ID[15:8]`` = 0x11), ``fault_irq`` is the fault interrupt register AND ``IRQ_ENABLE.fault_enable``. The interrupt register is the pending level as ``hclk`` has seen it, and it is also the acknowledge of that level to the core, so it goes on following the pending level while the enable is 0. With the enable at 0 you poll ``STATUS.fault_pending`` and read the fault registers as usual, and ``RETRY`` and ``ABORT`` act, complete and present the next fault exactly as with the enable at 1. Every fault is still reported once: it sets ``STATUS.fault_pending`` once, and raises ``fault_irq`` once if the enable is 1 while it is pending.
+From metal revision 1 (``ID[15:8]`` = 0x11), ``fault_irq`` is the fault interrupt register AND ``IRQ_ENABLE.fault_enable``. The interrupt register is the pending level as ``hclk`` has seen it, and it is also the acknowledge of that level to the core, so it goes on following the pending level while the enable is 0. With the enable at 0 you poll ``STATUS.fault_pending`` and read the fault registers as usual, and ``RETRY`` and ``ABORT`` act, complete and present the next fault exactly as with the enable at 1. Every fault is still reported once, by one rise of ``STATUS.fault_pending``. ``fault_irq`` is a level: it is high in each cycle in which a fault is pending and the enable is 1, so a fault raises it again when the enable goes from 0 to 1 while that fault is pending, and a fault that is retried or aborted with the enable at 0 never raises it.
 
 ``fault_enable`` is an ``hclk`` register. A write to ``IRQ_ENABLE`` completes with OKAY and no wait state, and the new value is taken from ``ahb_wdata[0]`` at the end of the write's data phase, so ``fault_irq`` follows it from the next rising edge of ``hclk``. A read of ``IRQ_ENABLE`` whose address phase falls in the data phase of a write to it returns the value being written, as for the argument registers. A transfer to 0x008 of another size ends with the two-cycle ERROR response and leaves the enable unchanged. In release 1.0 to 1.2 every transfer to 0x008 ends with ERROR.
 
@@ -534,7 +534,7 @@ Each clock domain has its own reset, and a reset of one domain alone leaves the 
      - ``desc_ready``, ``span_valid``, ``axi_arvalid`` and ``axi_rready`` low, ``STATUS.core_ready`` 0, ERROR on ``CMD`` writes and fault reads. ``cmd_busy`` falls. A pending fault is dropped, so ``fault_irq`` falls. ``IRQ_ENABLE`` keeps its value. The engine's AXI interconnect shares ``rst_n``, so no read response survives it.
    * - ``hresetn``
      - ``ARG0`` to ``ARG3``, the ``hclk`` side of the command handshake, and from metal revision 1 ``IRQ_ENABLE``, which it sets to 1
-     - ``cmd_busy`` reads 0. A command that was written just before the reset either completes or is dropped, and no command is started by the reset itself. A pending fault stays pending: ``fault_irq`` rises again within a few ``hclk`` cycles and the record reads back unchanged. The first transfer after ``hresetn`` rises is accepted, and a read of ``IRQ_ENABLE`` then returns 1, so the pending fault raises ``fault_irq`` again even where the enable was 0 before the reset.
+     - ``cmd_busy`` reads 0. A command that was written just before the reset either completes or is dropped, and no command is started by the reset itself. A pending fault stays pending: ``fault_irq`` rises again within a few ``hclk`` cycles and the record reads back unchanged. The first transfer after ``hresetn`` rises is accepted, and a read of ``IRQ_ENABLE`` then returns 1, so the pending fault raises ``fault_irq`` again even where the enable was 0 before the reset. A write of 0 as the first transfer masks it again from the end of its data phase, so a pending fault cannot be kept masked through ``hresetn``.
    * - ``trst_n``
      - the TAP (to Test-Logic-Reset, instruction IDCODE) and the memory BIST control and status
      - functional traffic is not disturbed, and ``IRQ_ENABLE`` keeps its value

@@ -1382,7 +1382,7 @@ Release 1.3 adds ``IRQ_ENABLE`` (doc/interface.rst, Fault interrupt enable), so 
 Logic
 ~~~~~
 
-The change is written as RTL in ``eco/metal_revision_1.patch``, which make applies to a copy of ``rtl/``. The mask acts at the port: ``fault_irq`` is ``fault_irq_q`` AND ``fault_enable``. ``fault_irq_q`` stays as it is, because it is also the acknowledge of the pending level that the core synchronizes back. Gating its input would hold that acknowledge low, so a retry or abort with the enable at 0 would never complete. ``STATUS``, the fault registers, retry, abort and the rule that every fault is reported once are unchanged.
+The change is written as RTL in ``eco/metal_revision_1.patch``, which make applies to a copy of ``rtl/``. The mask acts at the port: ``fault_irq`` is ``fault_irq_q`` AND ``fault_enable``. ``fault_irq_q`` stays as it is, because it is also the acknowledge of the pending level that the core synchronizes back. Gating its input would hold that acknowledge low, so a retry or abort with the enable at 0 would never complete. ``STATUS``, the fault registers, retry, abort and the rule that every fault is reported once are unchanged. The gate can pulse briefly when both registers change at the same edge, because the enable's output comes straight from its flop and the interrupt register's through the released inverters. The chip samples ``fault_irq`` on ``hclk`` and the port's 1.0 ns budget covers the settled level, so the interface requires it to be sampled on ``hclk``. A third flop that registers the AND would remove the pulse, at the cost of a third spare flop and a register that the plan does not otherwise need.
 
 The register port decodes the address phase and registers its response, read data and write strobes, and it keeps no copy of the address. A write to ``IRQ_ENABLE`` therefore needs a register of its own that marks the data phase (``irq_enable_write``), as ``argument_write`` does for the arguments, besides ``fault_enable`` itself. The change uses two flops.
 
@@ -1416,9 +1416,9 @@ Clock and test
 
 The two flops' clock pins join the ``hclk`` tree at the leaf net whose driver is nearest to each flop, so their arrival is within a few picoseconds of the other ``hclk`` registers around them. ``fault_enable`` becomes a port register of ``fault_irq``, and its skew to the other port registers of ``hclk`` is judged by the sign-off command. Hold is judged at FF on the changed layout.
 
-Their scan enable and scan input stay on their ties, and they stay off the scan chains, so the two flops and the gates of the change are not tested by scan. The scan shift check is told which spare flops the change uses, and fails on any other spare flop that is clocked. Memory BIST does not use ``hclk`` registers, so it is unchanged.
+Their scan enable and scan input stay on their ties, and they stay off the scan chains, so scan does not test the two flops, the gates in front of them or the gate at ``fault_irq``. The gates in front of ``readyout_q``, ``resp_q`` and ``rdata_q[0]`` feed scan flops and are tested with them. The scan shift check is told which spare flops the change uses, and fails on any other spare flop that is clocked. Memory BIST does not use the ``hclk`` registers, so its function is unchanged, and the ``mbist`` mode times the new paths as ``func`` does.
 
 Timing
 ~~~~~~
 
-The new paths are on ``hclk`` at 2.0 ns, with the 1.0 ns budgets of the AHB-Lite ports and ``fault_irq``. The longest starts at an AHB input, 1.0 ns after the edge, and runs through the decode tree into ``readyout_q``, ``resp_q`` or ``irq_enable_write``, about ten spare gates with wires of up to about 30 um each. At about 30 ps a gate and 10 ps a hop at SS, that is about 0.4 ns of the 0.975 ns left after the uncertainty. ``fault_irq`` adds one ``nor2`` to the released path from ``fault_irq_q``, whose ``hclk`` insertion of about 110 ps and clock-to-output take a fraction of its 1.0 ns budget. runs/metal_eco.rst gives the slack of each path at SS and FF in both grades.
+The new paths are on ``hclk`` at 2.0 ns, with the 1.0 ns budgets of the AHB-Lite ports and ``fault_irq``. The longest starts at an AHB input, 1.0 ns after the edge, and runs from the input buffer at the south edge through the decode tree into ``rdata_q[0]``, ``readyout_q``, ``resp_q`` or ``irq_enable_write``. The tree of 18 terms is five two-input levels deep, and with the inverters that join terms of unlike sense, the size and read terms and the final ``ao22`` a path passes about nine spare gates. The nearest groups hold four ``nand2`` and four ``nor2`` each, so the tree spreads over three or four groups about 26 um apart. A spare ``NAND2x1`` or ``NOR2x1`` driving such a hop takes about 80 to 120 ps at SS, so the path takes about 0.8 ns of the 0.975 ns left after the uncertainty, the input buffer and the clock insertion, and its slack is under 0.2 ns rather than the 0.6 ns that a gate delay without the wire would suggest. ``fault_irq`` adds one ``nor2`` to the released path from ``fault_irq_q``, whose ``hclk`` insertion of about 110 ps and clock-to-output take a fraction of its 1.0 ns budget. runs/metal_eco.rst gives the slack of each path at SS and FF in both grades.

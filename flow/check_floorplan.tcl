@@ -61,8 +61,15 @@ set cells {}
 set taps {}
 set core_cell_area 0.0
 set flavour_counts {}
+set fill 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+
+    # Leave out fill, so that a filled final layout is judged by its placement
+    if {[$master getName] in $filler_masters} {
+        incr fill
+        continue
+    }
     set box [$inst getBBox]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {

@@ -3,7 +3,7 @@
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-bench-grade ci-layout ci-flow ci-early bench mutants model signoff
+.PHONY: ci ci-function ci-bench-grade ci-bench-metal-eco ci-layout ci-flow ci-early bench mutants model signoff
 
 # Bench on the RTL, as the sign-off command runs it
 bench:
@@ -47,6 +47,12 @@ ci-bench-grade:
 	@echo "ci: mutant 99 against the RTL's assertions at 714 ps"
 	$(MAKE) --no-print-directory GRADE=1400 mutant-99-assert
 
+# Bench of the metal-only change in the grade's configuration: lock, design and the patched testbench
+ci-bench-metal-eco:
+	@echo "ci: bench of $(METAL_ECO) in $(METAL_ECO_CONFIG)"
+	$(MAKE) --no-print-directory metal-eco-sources
+	signoff run $(METAL_ECO_CONFIG) --only lock,design,bench --out $(CI_OUT)/metal_eco_bench
+
 # Layout of one grade through the repair stage, with the early sign-off and both equivalences
 ci-layout: ci-early
 	@echo "ci: equivalence of the synthesized netlist"
@@ -55,9 +61,12 @@ ci-layout: ci-early
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(BUILD)/eco/$(DESIGN).v
 
 # The function checks and the bench at 833 ps in the 1.2 GHz grade's configuration, the bench at
-# 714 ps, and the flow of the 1.4 GHz grade, the one in work. The 1.2 GHz grade's layout is built
+# 714 ps, the patched bench of the metal-only change in both grades' configurations, and the flow of
+# the 1.4 GHz grade, the one in work. The 1.2 GHz grade's layout is built
 # by make signoff only.
 ci: ci-function ci-bench-grade
+	$(MAKE) --no-print-directory ci-bench-metal-eco
+	$(MAKE) --no-print-directory GRADE=1400 ci-bench-metal-eco
 	$(MAKE) --no-print-directory GRADE=1400 ci-layout
 	@echo "ci: all steps passed"
 

@@ -169,7 +169,7 @@ metal-eco-mbist-netlist-sim: $(METAL_ECO_LAYOUT)
 
 metal-eco-equiv-layout: $(METAL_ECO_LAYOUT) $(METAL_ECO_DIR)/synth/$(DESIGN).v
 	@$(SUB_MAKE) equiv-layout LAYOUT_NETLIST=$(METAL_ECO_DIR)/$(DESIGN).v RTL="$(METAL_ECO_RTL)" \
-		SYNTH_STAGES=$(METAL_ECO_DIR)/synth/stages
+		SYNTH_STAGES=$(BUILD)/synth/stages
 
 metal-eco-views: $(METAL_ECO_DIR)/views/views.rpt
 	@tail -n 1 $<
@@ -185,3 +185,23 @@ metal-eco-checks:
 			tail -5 $(METAL_ECO_CHECKS_DIR)/$$check.log; status=1; \
 		fi; \
 	done; exit $$status
+
+# Scan shift of the changed netlist told of only the first spare flop in use, which it must fail on
+# the other, and the spare report told of a spare that the layout lacks, which it must fail
+.PHONY: metal-eco-checks-bad-input
+METAL_ECO_BAD_CHECKS := $(METAL_ECO_DIR)/checks_bad_input
+metal-eco-checks-bad-input: $(METAL_ECO_LAYOUT)
+	@rm -rf $(METAL_ECO_BAD_CHECKS)
+	@mkdir -p $(METAL_ECO_BAD_CHECKS)
+	@awk '/^cell used spare_.*\(SDFH/ { if (seen++) next } { print }' $(METAL_ECO_DIR)/changes.rpt > $(METAL_ECO_BAD_CHECKS)/one_flop.rpt
+	@echo "metal-eco-checks-bad-input: scan-sim told of $$(grep -c '^cell used spare_.*(SDFH' $(METAL_ECO_BAD_CHECKS)/one_flop.rpt) of $$(grep -c '^cell used spare_.*(SDFH' $(METAL_ECO_DIR)/changes.rpt) spare flops in use"
+	@if tclsh tests/scan_chains.tcl $(METAL_ECO_DIR)/$(DESIGN).v $(METAL_ECO_BAD_CHECKS)/chains.f $(METAL_ECO_BAD_CHECKS)/one_flop.rpt \
+		> $(METAL_ECO_BAD_CHECKS)/scan_chains.log 2>&1; then \
+		echo "metal-eco-checks-bad-input: FAIL, the scan chain check passed a clocked spare flop that it was not told of"; exit 1; fi
+	@grep -h "has its clock pin on" $(METAL_ECO_BAD_CHECKS)/scan_chains.log
+	@sed 's/^cell used spare_g\([0-9]*\)_nand2_\([0-9]*\) /cell used spare_g\1_nand2_9\2 /' $(METAL_ECO_DIR)/changes.rpt > $(METAL_ECO_BAD_CHECKS)/missing_spare.rpt
+	@if $(MAKE) --no-print-directory spare-report SPARE_DEF=$(METAL_ECO_DIR)/$(DESIGN).def SPARE_USED=$(METAL_ECO_BAD_CHECKS)/missing_spare.rpt \
+		> $(METAL_ECO_BAD_CHECKS)/spare_report.log 2>&1; then \
+		echo "metal-eco-checks-bad-input: FAIL, the spare report passed spares that the layout lacks"; exit 1; fi
+	@grep -h "FAIL .*in use by the change" $(METAL_ECO_BAD_CHECKS)/spare_report.log | head -2
+	@echo "metal-eco-checks-bad-input: passed, scan-sim failed on the flop left out and spare-report on the missing spares"
