@@ -7,7 +7,7 @@ export CHECK_THREADS EQUIV_BUDGET_S
 
 # Equivalence with the RTL: $(1) synthesis or layout, $(2) the netlist, $(3) the work folder
 define run_equivalence
-	DESIGN_TOP=$(DESIGN) WALKERS=$(WALKERS) MACROS="$(MACROS)" RTL_FILES="$(RTL)" \
+	DESIGN_TOP=$(DESIGN) WALKERS=$(WALKERS) MACROS="$(MACROS)" RTL_FILES="$(EQUIV_RTL)" \
 	STAGES_DIR=$(SYNTH_STAGES) bash tools/equiv.sh $(1) $(2) $(3)
 endef
 

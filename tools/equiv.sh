@@ -41,10 +41,26 @@ if [ "$kind" = layout ]; then
 fi
 
 # Write the reference from the RTL
+# With GOLDEN_NETLIST set, the reference is that netlist instead, with its scan outputs made wires;
+# the macros' boxes still come from the RTL's reference.
 echo "equiv: writing the reference"
 gatesyn ref --top "$DESIGN_TOP" -G "WALKERS=$WALKERS" $(printf -- '--lib %s ' "${libraries[@]}") \
     "${removed[@]}" --findings "$work/inputs/findings.txt" -o "$work/inputs/reference.v" $RTL_FILES \
     > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }
+golden=reference.v
+coarse=true
+if [ -n "${GOLDEN_NETLIST:-}" ]; then
+    sed -e '0,/);/{/^\s*scan_out,$/d;s/,\s*scan_out);/);/}' \
+        -e 's/^\(\s*\)output \[\([0-9]*\):0\] scan_out;/\1wire [\2:0] scan_out;/' \
+        "$GOLDEN_NETLIST" > "$work/inputs/golden.v"
+    if grep -q 'output .*scan_out;' "$work/inputs/golden.v"; then
+        echo "equiv: could not take scan_out off $GOLDEN_NETLIST"
+        exit 1
+    fi
+    golden=golden.v
+    coarse=false
+    echo "equiv: the reference is the netlist $GOLDEN_NETLIST"
+fi
 
 # Copy the netlist
 # A layout copy loses its scan outputs and its fill and tap cells, which have no pins.
@@ -63,7 +79,7 @@ fi
 
 # Guide the search by the stages of synthesis, when they are there
 hints=""
-if [ -d "${STAGES_DIR:-}" ]; then
+if [ -d "${STAGES_DIR:-}" ] && [ -z "${GOLDEN_NETLIST:-}" ]; then
     hints="hints: ['$(realpath "$STAGES_DIR")']"
 fi
 
@@ -74,14 +90,14 @@ fi
 # and such an x may take any value.
 {
     echo "input_paths:"
-    echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"
+    echo "  - ['inputs/$golden', 'inputs/reference.v.boxes']"
     echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"
     echo "verilog_design1_top: '$DESIGN_TOP'"
     echo "verilog_design2_top: '$DESIGN_TOP'"
     echo "liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]"
     echo "mode: replace"
     echo "golden_x: dont_care"
-    echo "coarse_cells: true"
+    echo "coarse_cells: $coarse"
     echo "clock: ['clk', 'hclk', 'tck']"
     echo "control_rule: off"
     echo "constants: {scan_en: 0, test_mode: 0}"
