@@ -4,6 +4,7 @@ CHECKS := $(BUILD)/checks
 SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 SYNTH_STAGES := $(BUILD)/synth/stages
 XCHECK_RTL ?= $(RTL)
+EQUIV_RTL ?= $(RTL)
 MACRO_MODELS := tb/models/ptw_macro_fault_pkg.sv $(sort $(filter-out %_pkg.sv,$(wildcard tb/models/*.sv)))
 
 # The last layout netlist: the final one once it exists, else the placed one, rebuilt when stale

@@ -167,9 +167,15 @@ metal-eco-ir-report: $(METAL_ECO_LAYOUT)
 metal-eco-mbist-netlist-sim: $(METAL_ECO_LAYOUT)
 	@$(SUB_MAKE) mbist-netlist-sim LAYOUT_NETLIST=$(METAL_ECO_DIR)/$(DESIGN).v
 
+# Equivalence in two proofs: the patched RTL with its synthesized netlist, guided by that synthesis's
+# stages, and that netlist with the changed layout's. The changed layout descends from the release's
+# synthesis, so no stages guide a proof of it against the patched RTL in one step, and such a proof
+# gave no answer within its budget.
 metal-eco-equiv-layout: $(METAL_ECO_LAYOUT) $(METAL_ECO_DIR)/synth/$(DESIGN).v
-	@$(SUB_MAKE) equiv-layout LAYOUT_NETLIST=$(METAL_ECO_DIR)/$(DESIGN).v RTL="$(METAL_ECO_RTL)" \
-		SYNTH_STAGES=$(BUILD)/synth/stages
+	@$(SUB_MAKE) equiv SYNTH_NETLIST=$(METAL_ECO_DIR)/synth/$(DESIGN).v EQUIV_RTL="$(METAL_ECO_RTL)" \
+		SYNTH_STAGES=$(METAL_ECO_DIR)/synth/stages
+	@GOLDEN_NETLIST=$(METAL_ECO_DIR)/synth/$(DESIGN).v $(SUB_MAKE) equiv-layout LAYOUT_NETLIST=$(METAL_ECO_DIR)/$(DESIGN).v \
+		EQUIV_RTL="$(METAL_ECO_RTL)"
 
 metal-eco-views: $(METAL_ECO_DIR)/views/views.rpt
 	@tail -n 1 $<
@@ -205,3 +211,24 @@ metal-eco-checks-bad-input: $(METAL_ECO_LAYOUT)
 		echo "metal-eco-checks-bad-input: FAIL, the spare report passed spares that the layout lacks"; exit 1; fi
 	@grep -h "FAIL .*in use by the change" $(METAL_ECO_BAD_CHECKS)/spare_report.log | head -2
 	@echo "metal-eco-checks-bad-input: passed, scan-sim failed on the flop left out and spare-report on the missing spares"
+
+# Second proof of the change's equivalence on a copy of the changed netlist whose gate at fault_irq
+# is a nand2 instead of a nor2, which it must fail
+.PHONY: metal-eco-equiv-bad-input
+metal-eco-equiv-bad-input: private EQUIV_RTL = $(METAL_ECO_RTL)
+metal-eco-equiv-bad-input: $(METAL_ECO_LAYOUT) $(METAL_ECO_DIR)/synth/$(DESIGN).v
+	@rm -rf $(METAL_ECO_BAD_CHECKS)/equiv
+	@mkdir -p $(METAL_ECO_BAD_CHECKS)/equiv
+	@awk -f tests/cases/metal_eco_gate_swapped.awk $(METAL_ECO_DIR)/$(DESIGN).v > $(METAL_ECO_BAD_CHECKS)/equiv/$(DESIGN).v \
+		2> $(METAL_ECO_BAD_CHECKS)/equiv/edit.log
+	@if ! grep -q "swapped gate" $(METAL_ECO_BAD_CHECKS)/equiv/edit.log; then \
+		echo "metal-eco-equiv-bad-input: FAIL, the edit found no gate at fault_irq"; exit 1; fi
+	@sed 's/^/metal-eco-equiv-bad-input: /' $(METAL_ECO_BAD_CHECKS)/equiv/edit.log
+	@if ( GOLDEN_NETLIST=$(METAL_ECO_DIR)/synth/$(DESIGN).v \
+		$(call run_equivalence,layout,$(METAL_ECO_BAD_CHECKS)/equiv/$(DESIGN).v,$(METAL_ECO_BAD_CHECKS)/equiv/work) ) \
+		> $(METAL_ECO_BAD_CHECKS)/equiv/equiv.log 2>&1; then \
+		echo "metal-eco-equiv-bad-input: FAIL, the proof passed a swapped gate"; exit 1; fi
+	@grep -h "Verdict" $(METAL_ECO_BAD_CHECKS)/equiv/equiv.log | cut -c1-200
+	@grep -q "Verdict: NOT-EQUIVALENT" $(METAL_ECO_BAD_CHECKS)/equiv/equiv.log || \
+		{ echo "metal-eco-equiv-bad-input: FAIL, the proof gave no answer rather than a difference"; exit 1; }
+	@echo "metal-eco-equiv-bad-input: passed, the proof failed on the swapped gate"
