@@ -83,6 +83,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("folders", nargs="+")
 parser.add_argument("--def", dest="def_file")
 parser.add_argument("--lef", nargs="*", default=[])
+parser.add_argument("--box", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                    help="also count the windows that touch this box in um, such as a change's cells")
 arguments = parser.parse_args()
 
 covered = set()
@@ -100,3 +102,9 @@ if arguments.def_file:
     missed = [(column, row) for column in range(GRID) for row in range(GRID) if (column, row) not in covered]
     hidden = [window for window in missed if over_macros(*window, boxes)]
     print(f"drc_window_count: {len(missed)} windows never drawn, {len(hidden)} of them wholly over the {len(boxes)} macros")
+if arguments.box:
+    x0, y0, x1, y1 = arguments.box
+    inside = [(column, row) for column in range(GRID) for row in range(GRID)
+              if column * STEP_UM < x1 and (column + 1) * STEP_UM > x0 and row * STEP_UM < y1 and (row + 1) * STEP_UM > y0]
+    drawn = [window for window in inside if window in covered]
+    print(f"drc_window_count: {len(drawn)} of the {len(inside)} windows that touch {x0:g} {y0:g} {x1:g} {y1:g} were drawn")

@@ -1,16 +1,245 @@
-Metal revision 1
-================
+Metal-only changes
+==================
 
-Metal revision 1 is the first metal-only change of release 1.1 and the trial of the ``metal-eco``
-stage. It sets bit 0 of the metal revision in ``ID[11:8]`` by moving the bit's net from its low tie,
-``u_metal_revision.g_bit[0].g_low.u_tie``, to the high partner beside it, ``spare_revision_0``. The
-patch ``eco/metal_revision_1.patch`` sets ``METAL_REVISION`` to 1 in the RTL and in the testbench.
+Metal revision 1 of release 1.3
+-------------------------------
+
+Metal revision 1 adds ``IRQ_ENABLE`` (doc/plan.rst, Metal revision 1: fault interrupt enable) to
+both grades of release 1.2 by a change of M1 to M7 and their vias alone. The bases are the final
+databases that ``make final`` and ``make GRADE=1400 final`` rebuilt in this session's build folder,
+on 8 layout threads, from commit ``6d51f80``. The 1.2 GHz grade's DEF has the sha256 ``adf1fe0e...``
+of release 1.1 and 1.2. The 1.4 GHz grade's DEF (``169ef42e...``) and netlist (``95217e6c...``)
+gave the same timing lines as the grade's release run; the earlier records keep no sum of them. The
+stage ran on commit ``1530272`` and later commits that changed only checks and documents.
+
+Mapping
+~~~~~~~
+
+One script, ``eco/metal_revision_1.tcl``, serves both grades (``make metal-eco`` and ``make
+GRADE=1400 metal-eco``, about one minute each). It took its inputs from the input buffers of the AHB
+ports, about 50 um south of the register block, and ``ahb_wdata[0]`` from a repair buffer 3.5 um
+from ``readyout_q``. No hold buffer stood in front of ``readyout_q``, ``resp_q`` or ``rdata_q[0]``,
+so each new gate went in at the register's own input. Both flops hang on ``clknet_leaf_3_hclk``,
+the leaf that clocks the response registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Spares used
+     - Groups
+     - Nets rerouted
+     - Router violations
+   * - 1.2 GHz
+     - 9 nand2, 14 nor2, 7 inv, 5 ao22, 2 flop (37)
+     - 21, 22, 23, 29
+     - 104, 67 of them outside the spares' tie nets
+     - 0
+   * - 1.4 GHz
+     - 9 nand2, 14 nor2, 7 inv, 5 ao22, 2 flop (37)
+     - 21, 22, 23, 24, 29
+     - 104
+     - 0
+
+Besides the spares, the change moved pins of ``u_regs.readyout_q``, ``u_regs.resp_q``,
+``u_regs.rdata_q[0]``, the ``fault_irq`` output buffer and the revision tie with its partner. The
+spare report of each changed layout lists the spares in use and the reach left: the farthest cell
+from a free ``flop`` is 26.8 um in a straight line and from a free ``ao22`` 27.4 um in the 1.4 GHz
+grade, against 19.6 and 20.3 um with every spare free.
+
+Timing before and after
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage's timing of every scene equals the release's repair stage to 0.1 ps in both grades (1.2
+GHz: setup +12.7 ps at SS, hold +12.0 ps at FF; 1.4 GHz: +25.1 and +11.5 ps). Through the changed
+nets alone::
+
+    timing metal_eco changed nets func_slow: setup wns 118.9 ps, hold 61.1 ps     (1.2 GHz)
+    timing metal_eco changed nets func_fast: setup wns 566.4 ps, hold 22.7 ps
+    timing metal_eco changed nets func_slow: setup wns 226.9 ps, hold 39.5 ps     (1.4 GHz)
+    timing metal_eco changed nets func_fast: setup wns 505.8 ps, hold 14.7 ps
+
+The worst path of the 1.2 GHz grade runs from ``ahb_addr[7]`` through nine spare gates in groups
+21, 22, 23 and 29 into ``rdata_q[0]``. Its gates take 58 to 118 ps each at SS, most of it in the
+hops of about 26 um between groups, so the plan's first estimate of 30 ps a gate was low (DR-47).
+The port slacks of ``make views`` on each base and each changed layout (``func``, the worse of
+rise and fall, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - 1.2 GHz before
+     - 1.2 GHz after
+     - 1.4 GHz before
+     - 1.4 GHz after
+   * - ``ahb_addr[7]`` setup at SS
+     - 477.1
+     - 118.9
+     - 413.1
+     - 226.9
+   * - ``hresetn`` hold at FF
+     - 51.1
+     - 22.7
+     - 39.9
+     - 14.7
+   * - ``ahb_wdata[0]`` hold at FF
+     - 40.5
+     - 50.1
+     - 28.0
+     - 25.7
+   * - ``fault_irq`` setup at SS
+     - 695.4
+     - 713.5
+     - 709.1
+     - 720.8
+   * - ``fault_irq`` hold at FF
+     - 91.8
+     - 79.1
+     - 89.8
+     - 79.9
+
+Sign-off
+~~~~~~~~
+
+Each changed layout had one whole run of its grade's metal-only configuration with ``--record``,
+which wrote its figures to runs/signoff.csv. ``signoff run signoff/datolite_ptw_metal_eco.toml
+--record --out build/signoff/datolite_ptw_metal_eco`` took 40.5 minutes::
+
+    PASS  frozen       7 of 7 items passed, 383 s
+    PASS  equiv        6 of 6 items passed, 809 s
+    PASS  rtl          6 of 6 items passed, 764 s
+    PASS  slack        63 of 63 items passed, 635 s
+    PASS  clocks       (port skew of hclk 1.6 ps at SS, the latest port register spare_g22_flop_0)
+    SIGNOFF PASS datolite_ptw_metal_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check found 0 changes in the base layers, pins, outline and the layers M8, M9, V7 and
+V8, and gave 105 nets rerouted. Its figures also count 1 cell added and 1 removed, which the check's
+own lists of instances do not show; their source was not traced. Setup +20.8 ps at SS and hold
++10.8 ps at FF, the drop 1.49% on VDD and 1.89% on VSS at 97.75 mW, and coverage 99.5% of lines and
+97.7% of branches are those of the release within 0.1 ps and 0.01 point. Mutants gave 29 of 30 and
+18 of 20 (17 of 20 in the release's draw), with survivors 10, 105 and 108, as on the release RTL. DRC passed on 89 windows with 0
+violations.
+
+``signoff run signoff/datolite_ptw_1400_metal_eco.toml --record --out
+build/grade1400/signoff/datolite_ptw_1400_metal_eco`` took 59 minutes, the last 20 beside four DRC
+draws::
+
+    PASS  frozen       7 of 7 items passed, 402 s
+    PASS  rtl          6 of 6 items passed, 644 s
+    PASS  equiv        6 of 6 items passed, 835 s
+    PASS  sdc          31 of 31 items passed, 3509 s
+    SIGNOFF PASS datolite_ptw_1400_metal_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check found 0 changes in the base layers, pins, outline and supply layers, with 110 nets
+rerouted and again 1 cell added and 1 removed in its figures. Setup +29.9 ps at SS in ``func`` and
+``mbist``, hold +11.1 ps at FF, port-register skew 12.7 ps, clock-pin slew 42.6 ps, the drop 1.49%
+on VDD and 1.88% on VSS at 114.15 mW, coverage 99.5% and 97.7%, and mutants 29 of 30 and 17 of 20
+(survivors 10, 99, 105 and 108, as in the grade's release run) match the grade's release 1.2
+figures within 0.1 ps and 0.01 point. No drawn mutant fell in the lines that the patch adds in either grade. DRC passed on 89
+windows with 0 violations. ``signoff/pending`` was empty for both runs.
+
+Project checks
+~~~~~~~~~~~~~~
+
+``make metal-eco-checks`` and ``make GRADE=1400 metal-eco-checks`` run every project check on the
+changed layout. On both grades every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1.2 GHz
+     - 1.4 GHz
+   * - ``bench-assert``, patched bench with the RTL's assertions
+     - 12 of 12 at 833 ps
+     - 12 of 12 at 714 ps
+   * - ``scan-sim``, told of the two flops in use
+     - 8 chains passed
+     - 8 chains passed
+   * - ``xcheck``, patched RTL and changed netlist
+     - 4 passed
+     - 4 passed
+   * - ``clock-check``, ``hclk`` at SS and FF
+     - 110.7 and 63.4 ps insertion, 2.6 and 2.3 ps skew
+     - 112.4 and 63.7 ps, 3.6 and 2.9 ps
+   * - ``check-floorplan`` on the changed database, fill left out
+     - 24 passed
+     - 24 passed
+   * - ``spare-report`` with the spares in use
+     - passed, 37 in use
+     - passed, 37 in use
+   * - ``ir-report`` at 1.25 times peak
+     - VDD 1.818%, VSS 2.605%
+     - VDD 1.985%, VSS 2.589%
+   * - ``mbist-netlist-sim``
+     - 86 passed
+     - 86 passed
+   * - ``equiv-layout``, two proofs
+     - 17 s and 40 s
+     - 16 s and 35 s
+   * - ``views`` with their check
+     - passed
+     - passed
+
+The first form of ``equiv-layout`` proved the changed netlist against the patched RTL in one step,
+guided by the patched synthesis's stages. On the 1.4 GHz grade it gave no answer within its 600 s
+(``INCONCLUSIVE``, 502 registers without a partner), and also not with the release's stages or with
+both. The changed layout descends from the release's synthesis, so no stages guide that step. The
+check now makes two proofs, the patched RTL against its synthesized netlist and that netlist
+against the changed netlist, and passes. ``make metal-eco-equiv-bad-input`` turns the gate at
+``fault_irq`` into a nand2 and the second proof fails (``NOT-EQUIVALENT``). ``make
+metal-eco-checks-bad-input`` shows scan-sim failing when told of only one of the two flops and the
+spare report failing on spares that the layout lacks. The stage's check of the changed nets' slack
+fails on a log line with -1.0 ps of setup.
+
+While the project's equivalence was tried, a sub-make given the patched RTL in ``RTL`` took it for
+new sources and removed the patched copy of the 1.4 GHz grade while its sign-off run was reading it.
+The copy was rebuilt at once, with the same content. Its bench, coverage and rtl checks
+had passed before then. Its mutant check ran across that moment and passed; whether it read the copy in
+those seconds was not traced. The targets now pass the patched files in ``EQUIV_RTL``.
+
+DRC
+~~~
+
+The sign-off draw of each whole run and the draws ``--seed 2`` to ``--seed 4`` (``signoff run
+CONFIG --only drc --seed N -j 2``, each with its own ``--out``) passed with 0 violations on 89
+windows each, in 26 to 28 minutes, with 156,142 to 157,794 (1.2 GHz) and 187,644 to 188,557 (1.4
+GHz) markers in 15 to 17 rules that stock blocks break too, which the check does not judge.
+``flow/drc_window_count.py`` on the four folders of each grade, with ``--box`` around the cells that
+the change uses::
+
+    drc_window_count: 219 of 441 windows                                              (1.2 GHz)
+    drc_window_count: 222 windows never drawn, 48 of them wholly over the 20 macros
+    drc_window_count: 22 of the 32 windows that touch 101.9 2.1 129.1 74 were drawn
+    drc_window_count: 219 of 441 windows                                              (1.4 GHz)
+    drc_window_count: 222 windows never drawn, 31 of them wholly over the 20 macros
+    drc_window_count: 34 of the 44 windows that touch 102.7 2.1 129.8 101 were drawn
+
+The count places each window by the median of its shapes, so it is an estimate. The rest of each
+die, and 10 windows around each change, were not checked.
+
+Not run
+~~~~~~~
+
+The release run of release 1.3 from a fresh clone was not part of these runs (README, Release 1.3).
+The glitch that DR-45 describes at ``fault_irq`` was not simulated, since no simulation of the
+project has gate delays.
+
+Trial of the stage
+------------------
+
+The trial of the ``metal-eco`` stage was the first metal-only change of release 1.1, made before
+release 1.3 gave metal revision 1 its function. It kept the name metal revision 1 and was never released. It sets bit 0 of the metal revision in ``ID[11:8]`` by moving the bit's net from its low tie,
+``u_metal_revision.g_bit[0].g_low.u_tie``, to the high partner beside it, ``spare_revision_0``. Its
+patch, the version of ``eco/metal_revision_1.patch`` before release 1.3, set ``METAL_REVISION`` to 1
+in the RTL and in the testbench.
 The base was the final database of release 1.1, whose DEF (sha256 ``adf1fe0e...``) is the DEF of the
 release's own sign-off run. Its synthesis and floorplan stamps match the sources of commit
 ``e80dc24``. Every run below used 4 synthesis and 4 layout threads.
 
 The stage
----------
+~~~~~~~~~
 
 ``make metal-eco SYNTH_THREADS=4 LAYOUT_THREADS=4`` copied and patched the sources, synthesized the
 copy in 47 s (79,936 cells), and ran the stage on the release database::
@@ -42,7 +271,7 @@ sign-off runs of other layouts shared it: one stage run at that second reading o
 and the first sign-off run below after its frozen check had passed. Both were run again alone.
 
 Sign-off
---------
+~~~~~~~~
 
 The changed layout was judged with::
 
@@ -97,7 +326,7 @@ ran the patched testbench, whose checks of ``ID`` expect 1 in ``ID[11:8]``.
 The release figures are those of the release's own sign-off run on the same base DEF.
 
 Refused changes
----------------
+~~~~~~~~~~~~~~~
 
 ``make metal-eco-bad-input`` ran the stage on four changes, and each stopped it before it saved a
 database, in 37 s in all::
@@ -119,7 +348,7 @@ and the frozen check failed on it in 5.2 minutes::
     frozen-bad-input: passed, the frozen check failed on the moved cell
 
 More checks on the changed layout
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stage was built again in the working build folder of the release with ``make metal-eco
 SYNTH_THREADS=4 LAYOUT_THREADS=4`` in 5.7 minutes, and wrote the same DEF byte for byte (sha256
@@ -170,7 +399,7 @@ name another layout:
 The clock figures equal those of the release.
 
 The 1.4 GHz grade
------------------
+~~~~~~~~~~~~~~~~~
 
 The stage ran unchanged on the 1.4 GHz grade's final database (``make GRADE=1400 metal-eco``, into
 ``build/grade1400/metal_revision_1``), with the same change script and patch. Its configuration now
@@ -234,7 +463,7 @@ The release run of the grade (runs/release_1_2.rst) was made before ``make GRADE
 included the stage.
 
 Not run or not checked
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 With the two runs above, every check of the sign-off command but lock, coverage, mutants, antenna
 (the kit has no antenna rules) and the record ran on the changed layout, in two runs rather than one

@@ -37,6 +37,25 @@ datolite_ptw_1400,setup_slack_ns,0.029938
 datolite_ptw_1400,synth_cells,81075
 datolite_ptw_1400,timed_endpoints,122309
 datolite_ptw_1400,wire_length_um,734861
+datolite_ptw_1400_metal_eco,bench_hit_cycles_per_span,1
+datolite_ptw_1400_metal_eco,bench_leaf_miss_cycles_per_span,35.184
+datolite_ptw_1400_metal_eco,bench_walkers,9
+datolite_ptw_1400_metal_eco,bench_workload_end_ns,44987.7
+datolite_ptw_1400_metal_eco,bench_workload_start_ns,549.3
+datolite_ptw_1400_metal_eco,cell_area_um2,14986.5
+datolite_ptw_1400_metal_eco,core_area_um2,39489.6
+datolite_ptw_1400_metal_eco,die_area_um2,41225.2
+datolite_ptw_1400_metal_eco,excepted_endpoints,1542
+datolite_ptw_1400_metal_eco,exceptions,43
+datolite_ptw_1400_metal_eco,hold_slack_ns,0.011068
+datolite_ptw_1400_metal_eco,leaf_miss_walk_cycles,316.656
+datolite_ptw_1400_metal_eco,max_delays_ns,10.714
+datolite_ptw_1400_metal_eco,period_ns,0.714
+datolite_ptw_1400_metal_eco,power_mw,114.15
+datolite_ptw_1400_metal_eco,setup_slack_ns,0.029938
+datolite_ptw_1400_metal_eco,synth_cells,76946
+datolite_ptw_1400_metal_eco,timed_endpoints,122315
+datolite_ptw_1400_metal_eco,wire_length_um,736791
 datolite_ptw_metal_eco,bench_hit_cycles_per_span,1
 datolite_ptw_metal_eco,bench_leaf_miss_cycles_per_span,35.184
 datolite_ptw_metal_eco,bench_walkers,9

@@ -1,6 +1,17 @@
 Whole sign-off on the routed layout
 ===================================
 
+Release 1.3, metal revision 1 of both grades
+--------------------------------------------
+
+Runs ``signoff_metal_eco`` and ``signoff_1400_metal_eco`` were ``signoff run
+signoff/datolite_ptw_metal_eco.toml --record`` and ``signoff run
+signoff/datolite_ptw_1400_metal_eco.toml --record`` on the changed layouts of metal revision 1, in the
+working build folder, from commit ``1530272``. They gave **SIGNOFF PASS datolite_ptw_metal_eco** in
+40.5 minutes and **SIGNOFF PASS datolite_ptw_1400_metal_eco** in 59 minutes, each with 29 checks
+passed and ``signoff/pending`` empty, and appended their figures to runs/signoff.csv under those
+names. The report lines, the project checks and the DRC draws are in runs/metal_eco.rst.
+
 Release 1.2, release run
 ------------------------
 

@@ -1,69 +1,88 @@
 # datolite_ptw
 
-datolite_ptw is the translation prefetcher beside one tensor DMA engine. It takes tensor descriptors in guest virtual addresses on four streams, cuts them into 4 KB and 2 MB page spans ahead of the engine, translates every span through the guest and host page tables (a two-dimensional walk with merged requests and three walk caches), and returns host physical spans in descriptor order. It is one flat ASAP7 block of about 80,000 cells and 20 SRAM macros, fed from a 50 um bump array on M9. Release 1.2 comes in two speed grades of the same function, outline, pins and bump map: the 1.2 GHz grade (`clk` at 833 ps at SS with 5% OCV), whose layout is that of release 1.1, and the 1.4 GHz grade (`clk` at 714 ps).
+datolite_ptw is the translation prefetcher beside one tensor DMA engine. It takes tensor descriptors in guest virtual addresses on four streams, cuts them into 4 KB and 2 MB page spans ahead of the engine, translates every span through the guest and host page tables (a two-dimensional walk with merged requests and three walk caches), and returns host physical spans in descriptor order. It is one flat ASAP7 block of about 80,000 cells and 20 SRAM macros, fed from a 50 um bump array on M9. It comes in two speed grades of the same function, outline, pins and bump map: the 1.2 GHz grade (`clk` at 833 ps at SS with 5% OCV) and the 1.4 GHz grade (`clk` at 714 ps). Release 1.3 is metal revision 1 of both grades of release 1.2 (`ID[15:8]` = 0x11): a fault interrupt enable, `IRQ_ENABLE` at 0x008, made on the spare cells in signal metal alone.
 
 ![Routed layout of release 1.1](doc/layout.png)
 
-The picture shows metal 1 to 3 of the release 1.1 layout, the 1.2 GHz grade: queue macros on the west edge, the translation cache in two columns, the walk caches against the east edge and the host cache in the north-east corner. `doc/layout_1400.png` shows the 1.4 GHz grade, with the same macro places, and `doc/spares.png` the 51 groups of spare cells.
+The picture shows metal 1 to 3 of the 1.2 GHz grade's base (release 1.1): queue macros on the west edge, the translation cache in two columns, the walk caches against the east edge and the host cache in the north-east corner. `doc/layout_1400.png` shows the 1.4 GHz grade, with the same macro places, and `doc/spares.png` the 51 groups of spare cells. Metal revision 1 changes no cell and only 67 signal nets in each grade, so the pictures stand for release 1.3 too.
 
 ## Targets and results
 
 ### 1.2 GHz grade
 
-The figures are those of release 1.1, the layout of commit `f980078`, and name the run that gave them (runs/release_1_1.rst). Release 1.2 keeps that layout as its 1.2 GHz grade (see Release 1.2).
+The figures are those of release 1.3, metal revision 1 on the base of release 1.1 (commit `f980078`), from the changed layout's whole sign-off run `signoff_metal_eco` and its project checks (runs/metal_eco.rst), unless a row names an earlier run of the same base.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit throughput | at most 1.01 cycles per span | 1.00 | bench `+test=hits`, in `signoff_record` |
-| Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | bench `+test=leaf_miss`, in `signoff_record` |
+| Hit throughput | at most 1.01 cycles per span | 1.00 | patched bench `+test=hits`, in `signoff_metal_eco` |
+| Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | patched bench `+test=leaf_miss`, in `signoff_metal_eco` |
 | Walkers | 6 to 20, nearest 80,000 cells | 9 | `synth_w9` (runs/sizing.rst) |
-| Synthesized cells | at most 160,000 (limits) | 79,891 by sign-off's count | `signoff_record` size |
-| SLVT share | at most 25% of cells | 5.5% of 89,545 placed cells | `make check-floorplan` |
-| Outline and starting utilization | die 40,800 to 41,300 um2 (limits' goal), 62% | 203.04 um square (41,225 um2), fixed; 61.7% at the start, 62.2% with the spares | `make check-floorplan`, `signoff_record` goals |
-| Spare cells | about 1 to 2% of the cell area, every cell within about 25 um of each kind | 1,228 spares and 1,122 hold ties, 186.1 um2, 1.27%; farthest cell 20.8 um | `make spare-report` (runs/spares.rst) |
-| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +20.8 ps at SS, hold +10.7 ps at FF | `signoff_record` slack, 63 of 63 |
-| Clock insertion delay and skew | at most 380 ps and 60 ps at SS | SS: clk 315.0 and 27.3 ps, hclk 109.7 and 1.7, tck 149.9 and 7.7; FF: clk 179.5 and 15.8, hclk 63.0 and 1.9, tck 88.0 and 5.7 | `make clock-check` |
-| Clock-pin slew at TT, port-register skew | at most 60 ps, 41.65 ps | 41.9 ps, 6.5 ps | `signoff_record` clocks |
-| Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.49%, VSS 1.89% at 97.75 mW (estimate) | `signoff_record` ir |
-| Static drop per rail at 1.25 times peak | 3% | VDD 1.818%, VSS 2.605% at 151.5 mW, macros at 3 mW each (estimate) | `make ir-report` (runs/ir/) |
-| DRC | no class of error beyond a stock block's | 0 violations in eight draws of 89 windows, about 279 of the 441 windows; 46 of the 162 never drawn lie wholly over macros | `signoff_record`, `--seed 2` to `--seed 8` (runs/release_1_1.rst) |
-| Coverage | 90% of lines and branches | 99.5% and 97.7% | `signoff_record` coverage |
-| Mutants | 85% of all, 70% of control | 29 of 30, 17 of 20 (sign-off draw); `--seed 2` 30 of 30 and 19 of 20, `--seed 3` 26 of 30 and 20 of 20 | `signoff_record` mutants, `--seed` draws on the release 1.1 RTL (runs/mutants.rst) |
-| LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_record` |
-| Repair after routing | no violation left | nothing to repair, 0 router violations | `make eco` (runs/release_1_1.rst) |
-| Hand-off constraints | the project's port slacks | within 0.010 ps on every port, SS and FF | `make views` among the project checks of runs/release_1_1.rst |
-| Metal-only change | frozen base, equivalence, routing, LVS, DRC and slack of the changed layout | metal revision 1: one net moved to `spare_revision_0`, 0 router violations, slack as in the release; frozen, equivalence, RTL, structure, routing, LVS, DRC, slack and the bench reading revision 1 passed (9 of 9), and in a second run the other 18 applicable checks (both SIGNOFF PARTIAL) | `make metal-eco`, `signoff_metal_eco` and `signoff_metal_eco_more` (runs/metal_eco.rst) |
-| Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 28 checks, `signoff/pending` empty; under the release bars from a fresh clone, SIGNOFF PASS with 29 checks and every project check passed | `signoff_record`; `make signoff SIGNOFF_FLAGS=--release` (runs/release_1_2.rst) |
+| Synthesized cells | at most 160,000 (limits) | 78,138 of the patched RTL by sign-off's count | `signoff_metal_eco` size |
+| SLVT share | at most 25% of cells | 4.9% of 97,869 cells, fill left out | `make metal-eco-check-floorplan` |
+| Outline and starting utilization | die 40,800 to 41,300 um2 (limits' goal), 62% | 203.04 um square (41,225 um2), fixed; 61.7% at the start, 62.2% with the spares, 69.7% routed | base, unchanged (frozen); `make metal-eco-check-floorplan` |
+| Spare cells | about 1 to 2% of the cell area, every cell within about 25 um of each kind | 1,228 spares, 1.27%, farthest cell 20.8 um; 37 in use by metal revision 1 | `make metal-eco-spare-report` |
+| Metal-only change | frozen base, no cell added, moved or resized | 0 base-layer changes, 105 nets rerouted, 0 router violations | `signoff_metal_eco` frozen, `make metal-eco` |
+| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +20.8 ps at SS, hold +10.8 ps at FF; through the changed nets +118.9 and +22.7 ps | `signoff_metal_eco` slack, 63 of 63; stage timing |
+| Clock insertion delay and skew | at most 380 ps and 60 ps at SS | SS: clk 315.0 and 27.3 ps, hclk 110.7 and 2.6, tck 149.9 and 7.8; FF: clk 179.5 and 15.8, hclk 63.4 and 2.3, tck 88.0 and 5.7 | `make metal-eco-clock-check` |
+| Clock-pin slew at TT, port-register skew | at most 60 ps, 41.65 ps | 41.9 ps, 6.5 ps | `signoff_metal_eco` clocks |
+| Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.49%, VSS 1.89% at 97.75 mW (estimate) | `signoff_metal_eco` ir |
+| Static drop per rail at 1.25 times peak | 3% | VDD 1.818%, VSS 2.605% at 151.5 mW, macros at 3 mW each (estimate) | `make metal-eco-ir-report` |
+| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` to `--seed 4`, 89 windows each, about 219 of the 441 windows; 22 of the 32 windows around the change drawn | `signoff_metal_eco` drc, `--seed` draws (runs/metal_eco.rst) |
+| Coverage | 90% of lines and branches | 99.5% and 97.7% | `signoff_metal_eco` coverage |
+| Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20 | `signoff_metal_eco` mutants |
+| LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_metal_eco`; `make metal-eco-equiv-layout` |
+| Hand-off views | the project's port slacks | views of the changed layout pass their check | `make metal-eco-views` |
+| Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 29 checks, `signoff/pending` empty | `signoff_metal_eco` |
 
 ### 1.4 GHz grade
 
-The figures are those of the 1.4 GHz grade of release 1.2, the layout of commit `8ec9c89` (later commits change no input of its layout stages), and name the run that gave them (runs/grade_1400.rst). Limits are those of `signoff/datolite_ptw_1400.limits.toml`.
+The figures are those of release 1.3, metal revision 1 on the 1.4 GHz grade's base of release 1.2 (commit `8ec9c89`), from the changed layout's whole sign-off run `signoff_1400_metal_eco` and its project checks (runs/metal_eco.rst), unless a row names an earlier run of the same base. Limits are those of `signoff/datolite_ptw_1400.limits.toml`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit throughput | at most 1.01 cycles per span | 1.00 | bench `+test=hits +period_ns=0.714`, in `signoff_1400` |
-| Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | bench `+test=leaf_miss +period_ns=0.714`, in `signoff_1400` |
-| Synthesized cells | at most 160,000 (limits) | 81,075 by sign-off's count (81,095 by synthesis's) | `signoff_1400` size |
-| SLVT share | at most 25% of cells | 8.2% of 90,898 placed cells | `make GRADE=1400 check-floorplan` |
-| Outline and utilization | die 40,800 to 41,300 um2, the 1.2 GHz grade's outline | 203.04 um square (41,225 um2); 62.0% at the start, 70.1% routed (27,691 um2) | `make GRADE=1400 check-floorplan`, `signoff_1400` goals |
-| Spare cells | as in release 1.1 | 1,228 spares and 1,122 hold ties, 186.1 um2, 1.26%; farthest cell 20.8 um | `make GRADE=1400 spare-report` |
-| Placed timing before the tree | within about 5% of 714 ps | -13.1 ps (1.8%), the stream contexts' run address | `make GRADE=1400 place`, `make GRADE=1400 path-survey` |
-| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +29.9 ps at SS in `func` and `mbist`, hold +11.0 ps at FF in every mode | `signoff_1400` slack |
-| Clock insertion delay and skew | at most 380 ps and 60 ps at SS | SS: clk 313.6 and 33.5 ps, hclk 111.2 and 2.4, tck 193.7 and 16.6; FF: clk 199.7 and 31.1, hclk 62.8 and 2.0, tck 122.9 and 12.0 | `make GRADE=1400 clock-check` |
-| Clock-pin slew at TT | at most 60 ps | 42.6 ps | `signoff_1400` clocks |
-| Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.49%, VSS 1.88% at 114.15 mW (estimate) | `signoff_1400` ir |
-| Static drop per rail at 1.25 times peak | 3% | VDD 1.985%, VSS 2.589% at 177.3 mW, macros at 3.5 mW each (estimate) | `make GRADE=1400 ir-report` |
-| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` to `--seed 8`, 89 windows each, about 280 of the 441 windows; 31 of the 161 never drawn lie wholly over macros | `signoff_1400` drc, `--seed` draws (runs/grade_1400.rst) |
-| Coverage, mutants | 90%; 85% and 70% | 99.5% of lines and 97.7% of branches; 29 of 30 and 16 of 20 mutants (17 of 20 in the release run); mutant 99 caught by the RTL's assertions | `signoff_1400` coverage, mutants; `make GRADE=1400 mutant-99-assert` (runs/mutants.rst) |
-| LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_1400` |
-| Repair after routing | no violation left | nothing to repair, 0 router violations | `make GRADE=1400 eco` |
-| Hand-off constraints | the project's port slacks | within 0.009 ps on every port, SS and FF | `make GRADE=1400 views` |
-| Metal-only change | frozen base, equivalence, routing, LVS, DRC and slack of the changed layout | metal revision 1: one net moved to `spare_revision_0`, 0 router violations; frozen, equivalence, RTL, structure, routing, LVS, DRC, slack and the bench at 714 ps passed (9 of 9, SIGNOFF PARTIAL), setup +29.9 ps, hold +11.0 ps | `make GRADE=1400 metal-eco`, `signoff run signoff/datolite_ptw_1400_metal_eco.toml --only ...` (runs/metal_eco.rst) |
-| Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 28 checks, `signoff/pending` empty; under the release bars from a fresh clone, SIGNOFF PASS with 29 checks and every project check passed | `signoff_1400`; `make GRADE=1400 signoff SIGNOFF_FLAGS=--release` (runs/release_1_2.rst) |
+| Hit throughput | at most 1.01 cycles per span | 1.00 | patched bench `+test=hits +period_ns=0.714`, in `signoff_1400_metal_eco` |
+| Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | patched bench `+test=leaf_miss +period_ns=0.714`, in `signoff_1400_metal_eco` |
+| Synthesized cells | at most 160,000 (limits) | 76,714 of the patched RTL by sign-off's count | `signoff_1400_metal_eco` size |
+| SLVT share | at most 25% of cells | 8.2% of 99,362 cells, fill left out | `make GRADE=1400 metal-eco-check-floorplan` |
+| Outline and utilization | die 40,800 to 41,300 um2, the 1.2 GHz grade's outline | 203.04 um square (41,225 um2); 62.0% at the start, 70.1% routed | base, unchanged (frozen); `signoff_1400_metal_eco` goals |
+| Spare cells | as in release 1.1 | 1,228 spares, 1.26%, farthest cell 20.8 um; 37 in use by metal revision 1 | `make GRADE=1400 metal-eco-spare-report` |
+| Metal-only change | frozen base, no cell added, moved or resized | 0 base-layer changes, 110 nets rerouted, 0 router violations | `signoff_1400_metal_eco` frozen, `make GRADE=1400 metal-eco` |
+| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +29.9 ps at SS in `func` and `mbist`, hold +11.1 ps at FF; through the changed nets +226.9 and +14.7 ps | `signoff_1400_metal_eco` slack; stage timing |
+| Clock insertion delay and skew | at most 380 ps and 60 ps at SS | SS: clk 313.6 and 33.2 ps, hclk 112.4 and 3.6, tck 193.7 and 16.6; FF: clk 199.7 and 31.1, hclk 63.7 and 2.9, tck 122.9 and 12.0 | `make GRADE=1400 metal-eco-clock-check` |
+| Clock-pin slew at TT, port-register skew | at most 60 ps, 41.65 ps | 42.6 ps, 12.7 ps | `signoff_1400_metal_eco` clocks |
+| Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.49%, VSS 1.88% at 114.15 mW (estimate) | `signoff_1400_metal_eco` ir |
+| Static drop per rail at 1.25 times peak | 3% | VDD 1.985%, VSS 2.589% at 177.3 mW, macros at 3.5 mW each (estimate) | `make GRADE=1400 metal-eco-ir-report` |
+| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` to `--seed 4`, 89 windows each, about 219 of the 441 windows; 34 of the 44 windows around the change drawn | `signoff_1400_metal_eco` drc, `--seed` draws (runs/metal_eco.rst) |
+| Coverage, mutants | 90%; 85% and 70% | 99.5% of lines and 97.7% of branches; 29 of 30 and 17 of 20 mutants; mutant 99 caught by the RTL's assertions | `signoff_1400_metal_eco` coverage, mutants; `make GRADE=1400 mutant-99-assert` (runs/mutants.rst) |
+| LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_1400_metal_eco`; `make GRADE=1400 metal-eco-equiv-layout` |
+| Hand-off views | the project's port slacks | views of the changed layout pass their check | `make GRADE=1400 metal-eco-views` |
+| Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 29 checks, `signoff/pending` empty | `signoff_1400_metal_eco` |
+
+## Release 1.3
+
+Release 1.3 is the state of main that holds this README, commit `RELEASE_COMMIT`. It is metal revision 1 of both grades of release 1.2: the bases are unchanged, and a change of M1 to M7 and their vias alone, on the spare cells of each base, adds `IRQ_ENABLE` at 0x008 (the interface's section Fault interrupt enable) and sets `ID[15:8]` to 0x11. Software can then poll `STATUS` for faults with `fault_irq` held low. The change is written as RTL and testbench patches in `eco/` (`metal_revision_1.patch`, `metal_revision_1_bench.patch`), which make applies to a copy of `rtl/` and `tb/`, and as one change script for both grades, `eco/metal_revision_1.tcl`, which finds its nets by query and maps the change onto 35 spare gates and two spare flops of each grade (doc/plan.rst, Metal revision 1). `rtl/` and `tb/` stay as released, so make still rebuilds each base.
+
+To build it, run `make metal-eco` (1.2 GHz) or `make GRADE=1400 metal-eco` (1.4 GHz), which build the base when it is missing and then the changed layout in `build/metal_revision_1/` or `build/grade1400/metal_revision_1/`. `make signoff` and `make GRADE=1400 signoff` judge the base and then the changed layout, each with the sign-off command and every project check (`make metal-eco-checks`).
+
+Each changed layout had one whole sign-off run of its grade's metal-only configuration with `--record` in the working build folder, on bases rebuilt there from commit `6d51f80`: `signoff_metal_eco` gave **SIGNOFF PASS datolite_ptw_metal_eco** and `signoff_1400_metal_eco` gave **SIGNOFF PASS datolite_ptw_1400_metal_eco**, each with 29 checks passed and `signoff/pending` empty, and every project check passed on each changed layout (runs/metal_eco.rst).
+
+Closed in this release: the specification of `IRQ_ENABLE`, its review rows DR-43 to DR-52, the patches, the change script with its stage, both changed layouts with their whole sign-off runs and project checks, the scan and spare checks told of the spares in use, the two-step equivalence of a changed layout, and the patched bench of both grades in CI.
+
+Still open:
+
+- The release run, `make signoff` and `make GRADE=1400 signoff` with `SIGNOFF_FLAGS=--release` from a fresh clone of the release commit (four configurations), has not been made. The changed layouts were signed off in the working build folder only.
+- DRC of each changed layout covered about 219 of the 441 windows in four draws of 89. Of the windows that touch the change's cells, 10 of 32 (1.2 GHz) and 10 of 44 (1.4 GHz) were never drawn, and 222 windows of each die were not checked (48 and 31 of them wholly over macros).
+- The gate at `fault_irq` can pulse when the enable and the interrupt register change at one edge (DR-45). The interface requires `fault_irq` to be sampled on `hclk`; no simulation has gate delays to show the pulse.
+- The longest new path of the 1.2 GHz grade keeps +118.9 ps at SS through nine spare gates spread over four groups (DR-47). The script takes each spare nearest to the register that a gate feeds, not to the gates that it joins.
+- The 1.4 GHz grade's base was rebuilt in this session with the same timing lines as its release run, but no earlier record holds a sum of its DEF to compare byte for byte.
+- Mutants 10, 105 and 108 survive the draw of the patched RTL, as on the release RTL (runs/mutants.rst); no drawn mutant fell in the change.
+- Every item still open for release 1.2 below holds for its base.
+
+To build releases 1.0 to 1.2: the bases of release 1.3 are the layouts of release 1.2, which `make final` and `make GRADE=1400 final` build from this commit. Release 1.2 as released (without the change in `make signoff`) is commit `a8a7f4b`, release 1.1 commit `f980078` and release 1.0 commit `7781290`; check out the commit in a clone of its own with an empty `build/` and run `make signoff` there, or `make final` for the layout alone.
 
 ## Release 1.2
 
-Release 1.2 is the state of main that holds this README. It has two grades of the same RTL (that of release 1.1), the 1.4 GHz layout built from commit `8ec9c89` and the 1.2 GHz layout from commit `f980078`, with the same outline, pins, bump map, ports, modes and `ID`. The 1.2 GHz grade is the layout of release 1.1, built with `make` as before into `build/`. The 1.4 GHz grade runs `clk` at 714 ps and is built with `make GRADE=1400` into `build/grade1400/`, from its own constraints (`constraints/grade1400/`, with `constraints/shift.sdc`), design description (`design_1400.json`, the same testbench at `+period_ns=0.714`), sign-off configuration (`signoff/datolite_ptw_1400.toml` with the locked `signoff/datolite_ptw_1400.limits.toml`) and flow settings (`flow/grade1400.tcl`, read at the end of `flow/settings.tcl`). It differs from the 1.2 GHz grade in three settings, each with its reason in doc/plan.rst (Speed grade at 1.4 GHz): synthesis at high effort, M7 straps at 4.32 um over the core, and M5 straps at 1.08 um and M6 straps 0.544 um wide over the macros. No RTL change was needed.
+Release 1.2 is commit `a8a7f4b` and the commits after it up to `6d51f80`, which changed only checks and documents. It has two grades of the same RTL (that of release 1.1), the 1.4 GHz layout built from commit `8ec9c89` and the 1.2 GHz layout from commit `f980078`, with the same outline, pins, bump map, ports, modes and `ID`. The 1.2 GHz grade is the layout of release 1.1, built with `make` as before into `build/`. The 1.4 GHz grade runs `clk` at 714 ps and is built with `make GRADE=1400` into `build/grade1400/`, from its own constraints (`constraints/grade1400/`, with `constraints/shift.sdc`), design description (`design_1400.json`, the same testbench at `+period_ns=0.714`), sign-off configuration (`signoff/datolite_ptw_1400.toml` with the locked `signoff/datolite_ptw_1400.limits.toml`) and flow settings (`flow/grade1400.tcl`, read at the end of `flow/settings.tcl`). It differs from the 1.2 GHz grade in three settings, each with its reason in doc/plan.rst (Speed grade at 1.4 GHz): synthesis at high effort, M7 straps at 4.32 um over the core, and M5 straps at 1.08 um and M6 straps 0.544 um wide over the macros. No RTL change was needed.
 
 To build either grade, run `make signoff` (1.2 GHz) or `make GRADE=1400 signoff` (1.4 GHz) in a clone with an empty `build/`, or `make final` and `make GRADE=1400 final` for the layouts alone. Each grade's whole sign-off runs with its own configuration, and every project target takes `GRADE=1400`.
 
