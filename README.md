@@ -60,7 +60,7 @@ The figures are those of release 1.3, metal revision 1 on the 1.4 GHz grade's ba
 
 ## Release 1.3
 
-Release 1.3 is the state of main that holds this README, commit `RELEASE_COMMIT`. It is metal revision 1 of both grades of release 1.2: the bases are unchanged, and a change of M1 to M7 and their vias alone, on the spare cells of each base, adds `IRQ_ENABLE` at 0x008 (the interface's section Fault interrupt enable) and sets `ID[15:8]` to 0x11. Software can then poll `STATUS` for faults with `fault_irq` held low. The change is written as RTL and testbench patches in `eco/` (`metal_revision_1.patch`, `metal_revision_1_bench.patch`), which make applies to a copy of `rtl/` and `tb/`, and as one change script for both grades, `eco/metal_revision_1.tcl`, which finds its nets by query and maps the change onto 35 spare gates and two spare flops of each grade (doc/plan.rst, Metal revision 1). `rtl/` and `tb/` stay as released, so make still rebuilds each base.
+Release 1.3 is commit `97a4dfc` and the later commits of main up to this README, which change only documents. It is metal revision 1 of both grades of release 1.2: the bases are unchanged, and a change of M1 to M7 and their vias alone, on the spare cells of each base, adds `IRQ_ENABLE` at 0x008 (the interface's section Fault interrupt enable) and sets `ID[15:8]` to 0x11. Software can then poll `STATUS` for faults with `fault_irq` held low. The change is written as RTL and testbench patches in `eco/` (`metal_revision_1.patch`, `metal_revision_1_bench.patch`), which make applies to a copy of `rtl/` and `tb/`, and as one change script for both grades, `eco/metal_revision_1.tcl`, which finds its nets by query and maps the change onto 35 spare gates and two spare flops of each grade (doc/plan.rst, Metal revision 1). `rtl/` and `tb/` stay as released, so make still rebuilds each base.
 
 To build it, run `make metal-eco` (1.2 GHz) or `make GRADE=1400 metal-eco` (1.4 GHz), which build the base when it is missing and then the changed layout in `build/metal_revision_1/` or `build/grade1400/metal_revision_1/`. `make signoff` and `make GRADE=1400 signoff` judge the base and then the changed layout, each with the sign-off command and every project check (`make metal-eco-checks`).
 
@@ -143,7 +143,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks in the 1.2 GHz grade's configuration and the testbench with the RTL's assertions, then the lock, design and bench checks of the 1.4 GHz grade's configuration (the same testbench at 714 ps) and the check of mutant 99 at 714 ps, and then, with `GRADE=1400`, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. The 1.2 GHz grade's layout is no longer built in CI. It passed on a fresh clone of commit `b2aec11` with an empty HOME in 37 minutes, while a metal-only trial's sign-off checks shared the machine; later commits change only documents. It had passed on commit `9ea4c20` in 42 minutes beside the release run, and rebuilt the 1.4 GHz grade's netlist and repaired layout byte for byte there. Before the check of mutant 99 was added, it had passed on commit `6feb0ba` in 53 minutes. With the 1.2 GHz grade's flow in its place, it had passed on commit `606e278` (release 1.1) in 33 minutes.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks in the 1.2 GHz grade's configuration and the testbench with the RTL's assertions, then the lock, design and bench checks of the 1.4 GHz grade's configuration (the same testbench at 714 ps) and the check of mutant 99 at 714 ps, then the lock, design and bench checks of both grades' metal-only configurations with the patches of `eco/` applied (the patched testbench at 833 and 714 ps), and then, with `GRADE=1400`, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. The 1.2 GHz grade's layout is not built in CI. It passed on a fresh clone of commit `4aaf5a2` with an empty HOME in 23 minutes; the later commit `97a4dfc` changes only a report script and documents. It had passed on commit `b2aec11` (release 1.2) in 37 minutes and on commit `606e278` (release 1.1) in 33 minutes.
 
 Other targets:
 
@@ -164,14 +164,16 @@ Other targets:
 | `make scan-sim`, `make xcheck`, `make mbist-netlist-sim` | scan shift through every chain with the spare flops off the chains, no unknown control output after reset (four-state), and MBIST over the TAP on the layout netlist |
 | `make scan-sim-bad-input` | scan shift on a copy of the layout netlist with a spare flop stitched into a chain, which must fail on that flop (runs/scan_shift.rst) |
 | `make spare-report`, `make spare-report-bad-input` | count, area and reach of the spare cells on the final layout (`SPARE_STAGE` picks another stage), the revision ties and their partners, the SLVT share with and without spares, a picture in the stage's folder, and the same report on copies without the west strip's groups or without a revision partner, which must fail |
-| `make metal-eco`, `make metal-eco-bad-input`, `make frozen-bad-input` | the metal-only change of `eco/metal_revision_1.tcl` on the release's final database, in `build/metal_revision_1/` with its patched and synthesized RTL, changes that the stage must refuse, and a changed layout with one cell moved, which the sign-off command's frozen check must fail (runs/metal_eco.rst) |
+| `make metal-eco`, `make metal-eco-bad-input`, `make frozen-bad-input` | the metal-only change of `eco/metal_revision_1.tcl` with the patches `eco/metal_revision_1*.patch` on the release's final database, in `build/metal_revision_1/` with its patched and synthesized RTL, changes that the stage must refuse, and a changed layout with one cell moved, which the sign-off command's frozen check must fail (runs/metal_eco.rst) |
+| `make metal-eco-checks`, `make metal-eco-CHECK` | every project check on the changed layout, or one of them (bench-assert, scan-sim, xcheck, clock-check, check-floorplan, spare-report, ir-report, mbist-netlist-sim, equiv-layout, views), with the patched sources and the spares in use |
+| `make metal-eco-checks-bad-input`, `make metal-eco-equiv-bad-input` | scan-sim told of only one of the two spare flops in use and the spare report told of spares that the layout lacks, and the change's equivalence on a copy whose gate at `fault_irq` is swapped, each of which must fail |
 | `make check-floorplan`, `make check-floorplan-bad-input` | utilization, the fixed outline and the outline goal, pin sides, macro legality and orientation, taps, grid, routing layers, SLVT share and scan chains, and that check with settings whose core is not the layout's, which it must fail |
 | `make bench` | the testbench on the RTL, as the sign-off command runs it |
 | `make bench-assert`, `make bench-assert-bad-input` | every testbench run in the four-state simulator with the RTL's assertions active, which the sign-off command's bench run leaves out (runs/bench_assert.rst), and the same on a copy of the RTL whose queue write is one cycle late, which must fail |
 | `make mutant-99-assert`, `make mutant-99-assert-bad-input` | the testbench with the RTL's assertions on a copy of the RTL with mutant 99 of the mutant draw (a retry's piece flag inverted), which must fail at the span queue's stale-piece assertion, since the bench's outputs miss it at 714 ps (runs/mutants.rst), and the same on a copy whose flag is moved but read unchanged, which the check must fail |
 | `make bench-bad-input` | `+test=invalidation` on copies of the RTL whose region table is never written, never probed or never emptied, each of which must fail the region check |
 | `make model` | the two protocol models (Murphi, with the Debian package rumur), outside CI |
-| `make signoff` | every stage from synthesis to GDS, the whole sign-off run and every project check on that layout, each result printed as it comes; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `--release` runs in a call of its own |
+| `make signoff` | every stage from synthesis to GDS, the whole sign-off run and every project check on that layout, then the metal-only change's layout, its whole sign-off run and every project check on it, each result printed as it comes; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `--release` runs in a call of its own |
 
 `build/` holds every result and is never committed. Each stage runs again only when the content of its inputs changes.
 
