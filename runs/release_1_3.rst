@@ -1,0 +1,53 @@
+Release run of release 1.3
+==========================
+
+The release run of release 1.3 builds each grade's base and metal revision 1 from a fresh clone of
+the release commit and judges both under the release bars. The 1.2 GHz grade was run in this
+record. The 1.4 GHz grade has not been run yet.
+
+1.2 GHz grade
+-------------
+
+A fresh clone of commit ``97a4dfc`` in the project's folder, with the lock beside it and an empty
+``build/`` (a link to a folder of its own under ``/var/cache``), ran ``make signoff
+SIGNOFF_FLAGS=--release`` on 8 layout threads in 115.8 minutes. No other whole sign-off run or DRC
+draw shared the machine. CI of the working folder shared its first 25 minutes, which were the
+layout stages.
+
+The base was rebuilt byte for byte: its DEF and netlist have the sums of the working build
+folder's (``adf1fe0e...`` and ``269e5c87...``), the DEF that of release 1.1. So was the changed
+layout: DEF ``02333b05...``, netlist ``e3960e14...`` and the patched synthesis ``8678ce2b...``
+equal those that the whole sign-off runs of runs/metal_eco.rst judged.
+
+The summary lines of the run::
+
+    SIGNOFF PASS datolite_ptw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: bench-assert: pass (bench-assert: 12 of 12 runs passed in 20 s)
+    signoff: equiv-layout: pass (equiv: exit 0 after 19 s)
+    signoff: views: pass (check_views: passed)
+    signoff: metal-only change metal_revision_1
+    SIGNOFF PASS datolite_ptw_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: metal-eco-bench-assert: pass (bench-assert: 12 of 12 runs passed in 22 s)
+    signoff: metal-eco-scan-sim: pass (scan shift: 8 passed, 0 failed)
+    signoff: metal-eco-equiv-layout: pass (equiv: exit 0 after 40 s)
+    signoff: metal-eco-views: pass (check_views: passed)
+    signoff: every check passed
+
+Both sign-off runs passed the lock and their record check (every figure within its margin of
+runs/signoff.csv), and every project check passed on the base and on the changed layout: the
+bench with the RTL's assertions, scan shift, the four-state check, clock insertion and skew at SS
+and FF, the floorplan check, the spare report, the drop at 1.25 times peak, the netlist MBIST
+simulation, equivalence and the views, each on the base and then on the changed layout with the
+patched sources. The base's sign-off report was written 53 minutes into the run, the change's
+110.6 minutes into it, and the change's checks ended at 115.8 minutes.
+
+Figures of the run, equal to those of runs/metal_eco.rst within 0.1 ps and 0.01 point: setup +20.8
+ps at SS in both configurations, hold +10.7 ps (base) and +10.8 ps (change) at FF, drop 1.89% on
+VSS, mutants 29 of 30 and 18 of 20 in both.
+
+Not run
+-------
+
+The 1.4 GHz grade's release run, ``make GRADE=1400 signoff SIGNOFF_FLAGS=--release`` from a fresh
+clone of the release commit, has not been made. It takes about as long, and two whole sign-off
+runs do not share this machine's memory, so it was left for a session of its own.

@@ -66,11 +66,13 @@ To build it, run `make metal-eco` (1.2 GHz) or `make GRADE=1400 metal-eco` (1.4 
 
 Each changed layout had one whole sign-off run of its grade's metal-only configuration with `--record` in the working build folder, on bases rebuilt there from commit `6d51f80`: `signoff_metal_eco` gave **SIGNOFF PASS datolite_ptw_metal_eco** and `signoff_1400_metal_eco` gave **SIGNOFF PASS datolite_ptw_1400_metal_eco**, each with 29 checks passed and `signoff/pending` empty, and every project check passed on each changed layout (runs/metal_eco.rst).
 
-Closed in this release: the specification of `IRQ_ENABLE`, its review rows DR-43 to DR-52, the patches, the change script with its stage, both changed layouts with their whole sign-off runs and project checks, the scan and spare checks told of the spares in use, the two-step equivalence of a changed layout, and the patched bench of both grades in CI.
+The release run of the 1.2 GHz grade was made from a fresh clone of commit `97a4dfc` with the lock beside it and an empty `build/`: `make signoff SIGNOFF_FLAGS=--release` (115.8 minutes) rebuilt the base and the changed layout byte for byte, gave **SIGNOFF PASS datolite_ptw** (29 checks) and **SIGNOFF PASS datolite_ptw_metal_eco** (30 checks) under the release bars, and every project check passed on both layouts (runs/release_1_3.rst).
+
+Closed in this release: the specification of `IRQ_ENABLE`, its review rows DR-43 to DR-52, the patches, the change script with its stage, both changed layouts with their whole sign-off runs and project checks, the scan and spare checks told of the spares in use, the two-step equivalence of a changed layout, the patched bench of both grades in CI, and the release run of the 1.2 GHz grade.
 
 Still open:
 
-- The release run, `make signoff` and `make GRADE=1400 signoff` with `SIGNOFF_FLAGS=--release` from a fresh clone of the release commit (four configurations), has not been made. The changed layouts were signed off in the working build folder only.
+- The release run of the 1.4 GHz grade, `make GRADE=1400 signoff SIGNOFF_FLAGS=--release` from a fresh clone of the release commit, has not been made; the grade's base and changed layout were signed off in the working build folder only. The 1.2 GHz grade's release run is done (above).
 - DRC of each changed layout covered about 219 of the 441 windows in four draws of 89. Of the windows that touch the change's cells, 10 of 32 (1.2 GHz) and 10 of 44 (1.4 GHz) were never drawn, and 222 windows of each die were not checked (48 and 31 of them wholly over macros).
 - The gate at `fault_irq` can pulse when the enable and the interrupt register change at one edge (DR-45). The interface requires `fault_irq` to be sampled on `hclk`; no simulation has gate delays to show the pulse.
 - The longest new path of the 1.2 GHz grade keeps +118.9 ps at SS through nine spare gates spread over four groups (DR-47). The script takes each spare nearest to the register that a gate feeds, not to the gates that it joins.
