@@ -11,6 +11,13 @@ define run_equivalence
 	STAGES_DIR=$(SYNTH_STAGES) bash tools/equiv.sh $(1) $(2) $(3)
 endef
 
+# Report on a layout, on the checks' thread count: $(1) is the script, $(2) the output folder, $(3)
+# the log's name
+define run_layout_report
+	DESIGN_TOP=$(DESIGN) STAGE_DIR=$(2) \
+	laypnr -threads $(CHECK_THREADS) -no_splash -exit -log $(2)/$(3).log $(1) > /dev/null 2>&1 || { tail -30 $(2)/$(3).log; exit 1; }
+endef
+
 # Four-state simulation that prints as it runs
 # $(1) is the file list, $(2) the bench, $(3) the log and $(4) more arguments. The simulator exits 1
 # on an error or a failed assertion.
