@@ -180,6 +180,29 @@ metal-eco-equiv-layout: $(METAL_ECO_LAYOUT) $(METAL_ECO_DIR)/synth/$(DESIGN).v
 metal-eco-views: $(METAL_ECO_DIR)/views/views.rpt
 	@tail -n 1 $<
 
+# Window in which the gate in front of fault_irq can pulse, at SS and FF (doc/design_review.rst, DR-45)
+# A report, not a check: the interface requires fault_irq to be sampled on hclk. Each corner is timed
+# in a session of its own on the checks' thread count. The script fails where fault_irq's buffer is not driven
+# by a NOR2, as on the base layout (metal-eco-pulse-report-bad-input).
+PULSE_CORNERS ?= slow fast
+PULSE_DB ?= $(METAL_ECO_DIR)/$(DESIGN).odb
+PULSE_DIR ?= $(METAL_ECO_DIR)/pulse
+.PHONY: metal-eco-pulse-report metal-eco-pulse-report-bad-input
+metal-eco-pulse-report: $(METAL_ECO_LAYOUT)
+	@mkdir -p $(PULSE_DIR)
+	@status=0; for corner in $(PULSE_CORNERS); do \
+		( LAYOUT_DB=$(PULSE_DB) PULSE_CORNER=$$corner \
+		$(call run_layout_report,flow/pulse_report.tcl,$(PULSE_DIR),pulse_report_$$corner) ) > /dev/null || status=1; \
+		grep -h "^pulse_report\|^Error\|ERROR" $(PULSE_DIR)/pulse_report_$$corner.log || status=1; \
+	done; exit $$status
+
+metal-eco-pulse-report-bad-input: $(RELEASE_DB)
+	@if $(MAKE) --no-print-directory metal-eco-pulse-report PULSE_DB=$(RELEASE_DB) PULSE_CORNERS=slow \
+		PULSE_DIR=$(METAL_ECO_DIR)/pulse_bad_input > /dev/null 2>&1; then \
+		echo "metal-eco-pulse-report-bad-input: FAIL, the report found a NOR2 in front of fault_irq on the base layout"; exit 1; fi
+	@grep -h "pulse_report:" $(METAL_ECO_DIR)/pulse_bad_input/pulse_report_slow.log | head -1
+	@echo "metal-eco-pulse-report-bad-input: passed, the report failed on the base layout"
+
 # Every project check of the changed layout, each reported as it ends
 metal-eco-checks:
 	@status=0; for check in $(METAL_ECO_CHECKS); do \

@@ -199,6 +199,55 @@ The copy was rebuilt at once, with the same content. Its bench, coverage and rtl
 had passed before then. Its mutant check ran across that moment and passed; whether it read the copy in
 those seconds was not traced. The targets now pass the patched files in ``EQUIV_RTL``.
 
+Window of a pulse at fault_irq
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+DR-45 finds that the gate in front of ``fault_irq`` can pulse when the enable and the interrupt
+register change the other way at one ``hclk`` edge. ``make metal-eco-pulse-report`` and ``make
+GRADE=1400 metal-eco-pulse-report`` (``flow/pulse_report.tcl``, one session a corner, wires
+extracted from the changed layout, the ``func`` constraints) find the ``NOR2`` that drives
+``fault_irq``'s buffer and bound the time in which both of its inputs can be low: the later input at
+its late arrival less the earlier input at its early arrival, first with the constraints' 5% derates
+and then with none. Both inputs come straight from a flop's QN: ``A`` from ``u_regs.fault_irq_q``
+and ``B`` from the enable's spare flop (``spare_g22_flop_0``) in both grades. The runs of this
+session printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade, corner
+     - A falls, B rises (write of 0 as the level rises)
+     - B falls, A rises (write of 1 as the level falls)
+     - Widest without derates
+   * - 1.2 GHz, SS
+     - 24.8 ps
+     - 44.3 ps
+     - 21.2 ps
+   * - 1.2 GHz, FF
+     - 13.0 ps
+     - 23.8 ps
+     - 11.9 ps
+   * - 1.4 GHz, SS
+     - 27.9 ps
+     - 39.6 ps
+     - 16.7 ps
+   * - 1.4 GHz, FF
+     - 15.4 ps
+     - 21.2 ps
+     - 9.4 ps
+
+Each window is an upper bound on how long both inputs can be low, not a pulse at the port: the derates
+act on the whole clock path that both flops share, and even without them each input's early and late
+arrivals differ by about 10 ps at SS, a spread whose source was not traced. The wider order is a
+write of 1 at the edge where the pending level falls, since the enable's flop is the earlier of the
+two by about 11 ps at SS in the 1.2 GHz grade. A pulse, if the gate passes one, ends within 45 ps of the inputs'
+arrival, while the port's settled level has 713.5 ps (1.2 GHz) and 720.8 ps (1.4 GHz) to spare
+against its 1.0 ns budget at SS, so a receiver that samples ``fault_irq`` on ``hclk``, as the
+interface requires, does not see it. No simulation with gate delays was run: the report bounds the
+window and does not show the waveform at the port. ``make metal-eco-pulse-report-bad-input`` runs
+the report on the base layout, where an inverter drives the port's buffer, and must see it fail; it
+did.
+
 DRC
 ~~~
 
@@ -224,7 +273,7 @@ Not run
 
 The release run from a fresh clone is recorded in runs/release_1_3.rst; the 1.4 GHz grade's has not been made.
 The glitch that DR-45 describes at ``fault_irq`` was not simulated, since no simulation of the
-project has gate delays.
+project has gate delays; its window is bounded by timing above.
 
 Trial of the stage
 ------------------

@@ -74,7 +74,7 @@ Still open:
 
 - The release run of the 1.4 GHz grade, `make GRADE=1400 signoff SIGNOFF_FLAGS=--release` from a fresh clone of the release commit, has not been made; the grade's base and changed layout were signed off in the working build folder only. The 1.2 GHz grade's release run is done (above).
 - DRC of each changed layout covered about 219 of the 441 windows in four draws of 89. Of the windows that touch the change's cells, 10 of 32 (1.2 GHz) and 10 of 44 (1.4 GHz) were never drawn, and 222 windows of each die were not checked (48 and 31 of them wholly over macros).
-- The gate at `fault_irq` can pulse when the enable and the interrupt register change at one edge (DR-45). The interface requires `fault_irq` to be sampled on `hclk`; no simulation has gate delays to show the pulse.
+- The gate at `fault_irq` can pulse when the enable and the interrupt register change at one edge (DR-45). The interface requires `fault_irq` to be sampled on `hclk`. `make metal-eco-pulse-report` bounds the time in which both of the gate's inputs are low at 44.3 ps at SS (1.2 GHz) and 39.6 ps (1.4 GHz) with the sign-off derates, and the port's settled level keeps over 0.7 ns of its budget (runs/metal_eco.rst); no simulation has gate delays to show the pulse itself.
 - The longest new path of the 1.2 GHz grade keeps +118.9 ps at SS through nine spare gates spread over four groups (DR-47). The script takes each spare nearest to the register that a gate feeds, not to the gates that it joins.
 - The 1.4 GHz grade's base was rebuilt in this session with the same timing lines as its release run, but no earlier record holds a sum of its DEF to compare byte for byte.
 - Mutants 10, 105 and 108 survive the draw of the patched RTL, as on the release RTL (runs/mutants.rst); no drawn mutant fell in the change.
@@ -169,6 +169,7 @@ Other targets:
 | `make metal-eco`, `make metal-eco-bad-input`, `make frozen-bad-input` | the metal-only change of `eco/metal_revision_1.tcl` with the patches `eco/metal_revision_1*.patch` on the release's final database, in `build/metal_revision_1/` with its patched and synthesized RTL, changes that the stage must refuse, and a changed layout with one cell moved, which the sign-off command's frozen check must fail (runs/metal_eco.rst) |
 | `make metal-eco-checks`, `make metal-eco-CHECK` | every project check on the changed layout, or one of them (bench-assert, scan-sim, xcheck, clock-check, check-floorplan, spare-report, ir-report, mbist-netlist-sim, equiv-layout, views), with the patched sources and the spares in use |
 | `make metal-eco-checks-bad-input`, `make metal-eco-equiv-bad-input` | scan-sim told of only one of the two spare flops in use and the spare report told of spares that the layout lacks, and the change's equivalence on a copy whose gate at `fault_irq` is swapped, each of which must fail |
+| `make metal-eco-pulse-report`, `make metal-eco-pulse-report-bad-input` | the time in which both inputs of the gate in front of `fault_irq` can be low, at SS and FF with and without the sign-off derates, from the changed layout with extracted wires (a report, which judges nothing: DR-45), and the same on the base layout, where the report must fail since no `NOR2` drives the port's buffer |
 | `make check-floorplan`, `make check-floorplan-bad-input` | utilization, the fixed outline and the outline goal, pin sides, macro legality and orientation, taps, grid, routing layers, SLVT share and scan chains, and that check with settings whose core is not the layout's, which it must fail |
 | `make bench` | the testbench on the RTL, as the sign-off command runs it |
 | `make bench-assert`, `make bench-assert-bad-input` | every testbench run in the four-state simulator with the RTL's assertions active, which the sign-off command's bench run leaves out (runs/bench_assert.rst), and the same on a copy of the RTL whose queue write is one cycle late, which must fail |
