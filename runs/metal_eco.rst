@@ -115,7 +115,10 @@ which wrote its figures to runs/signoff.csv. ``signoff run signoff/datolite_ptw_
 
 The frozen check found 0 changes in the base layers, pins, outline and the layers M8, M9, V7 and
 V8, and gave 105 nets rerouted. Its figures also count 1 cell added and 1 removed, which the check's
-own lists of instances do not show; their source was not traced. Setup +20.8 ps at SS and hold
+own lists of instances do not show: in this session its start and final lists (``frozen/start.txt``
+and ``frozen/final.txt`` of the run's folder) held the same 471,284 instances with the same masters,
+places and orientations, and its start and final netlists the same instance names and masters. Their
+source inside the command was not traced. Setup +20.8 ps at SS and hold
 +10.8 ps at FF, the drop 1.49% on VDD and 1.89% on VSS at 97.75 mW, and coverage 99.5% of lines and
 97.7% of branches are those of the release within 0.1 ps and 0.01 point. Mutants gave 29 of 30 and
 18 of 20 (17 of 20 in the release's draw), with survivors 10, 105 and 108, as on the release RTL. DRC passed on 89 windows with 0
