@@ -241,7 +241,9 @@ session printed:
 
 Each window is an upper bound on how long both inputs can be low, not a pulse at the port: the derates
 act on the whole clock path that both flops share, and even without them each input's early and late
-arrivals differ by about 10 ps at SS, a spread whose source was not traced. The wider order is a
+arrivals differ by about 10 ps at SS, since the early and late analyses take different loads along
+the ``hclk`` tree (at SS in the 1.2 GHz grade, 12.9 against 16.1 fF on ``clkbuf_leaf_3_hclk``, in
+``report_checks`` through the gate's input ``A`` with the derates removed). The wider order is a
 write of 1 at the edge where the pending level falls, since the enable's flop is the earlier of the
 two by about 11 ps at SS in the 1.2 GHz grade. A pulse, if the gate passes one, ends within 45 ps of the inputs'
 arrival, while the port's settled level has 713.5 ps (1.2 GHz) and 720.8 ps (1.4 GHz) to spare
