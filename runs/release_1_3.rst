@@ -2,8 +2,8 @@ Release run of release 1.3
 ==========================
 
 The release run of release 1.3 builds each grade's base and metal revision 1 from a fresh clone of
-the release commit and judges both under the release bars. The 1.2 GHz grade was run in this
-record. The 1.4 GHz grade has not been run yet.
+the release commit and judges both under the release bars. Both grades were run, each in a session of its own, from the
+same commit.
 
 1.2 GHz grade
 -------------
@@ -45,9 +45,51 @@ Figures of the run, equal to those of runs/metal_eco.rst within 0.1 ps and 0.01 
 ps at SS in both configurations, hold +10.7 ps (base) and +10.8 ps (change) at FF, drop 1.89% on
 VSS, mutants 29 of 30 and 18 of 20 in both.
 
+1.4 GHz grade
+-------------
+
+A fresh clone of the same commit, ``97a4dfc``, in the project's folder, with the lock beside it and
+an empty ``build/`` (a link to a folder of its own under ``/var/cache``), ran ``make GRADE=1400
+signoff SIGNOFF_FLAGS=--release`` on 8 layout threads in 136.0 minutes (06:06 to 08:22 UTC on
+2026-12-24). No other whole sign-off run, DRC draw or CI run shared the machine; short reports of
+four threads on the working build folder (``make metal-eco-pulse-report`` and its bad input, 10 to
+20 s each) ran in its first 45 minutes.
+
+The base was rebuilt byte for byte: its DEF and netlist have the sums of the working build folder's
+(``169ef42e...`` and ``95217e6c...``). So was the changed layout: DEF ``4191dd3b...``, netlist
+``572e074f...`` and the patched synthesis ``b7c78218...`` equal those that the whole sign-off run
+``signoff_1400_metal_eco`` of runs/metal_eco.rst judged.
+
+The summary lines of the run::
+
+    SIGNOFF PASS datolite_ptw_1400: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: bench-assert: pass (bench-assert: 12 of 12 runs passed in 19 s)
+    signoff: equiv-layout: pass (equiv: exit 0 after 19 s)
+    signoff: views: pass (check_views: passed)
+    signoff: metal-only change metal_revision_1
+    SIGNOFF PASS datolite_ptw_1400_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: metal-eco-bench-assert: pass (bench-assert: 12 of 12 runs passed in 15 s)
+    signoff: metal-eco-scan-sim: pass (scan shift: 8 passed, 0 failed)
+    signoff: metal-eco-equiv-layout: pass (equiv: exit 0 after 30 s)
+    signoff: metal-eco-views: pass (check_views: passed)
+    signoff: every check passed
+
+Both sign-off runs passed the lock and their record check (21 of 21 figures within their margins
+of runs/signoff.csv), and every project check passed on the base and on the changed layout, as in
+the 1.2 GHz grade's run. The base's sign-off report was written 73 minutes into the run, the
+change's 132 minutes into it, and the change's checks ended at 136.0 minutes.
+
+Figures of the run: setup +29.9 ps at SS in ``func`` and ``mbist`` in both configurations, hold
++11.0 ps (base) and +11.1 ps (change) at FF, drop 1.49% on VDD and 1.88% on VSS at 114.15 mW,
+coverage 99.5% of lines and 97.7% of branches, mutants 29 of 30 and 17 of 20 in both, with
+survivors 10, 99, 105 and 108 as in runs/mutants.rst (mutant 113 did not survive in either), DRC 0
+violations on the draw of each, and the frozen check of the change 0 base-layer changes with 110
+nets rerouted. These equal the figures of ``signoff_1400`` and ``signoff_1400_metal_eco`` within
+0.1 ps and 0.01 point.
+
 Not run
 -------
 
-The 1.4 GHz grade's release run, ``make GRADE=1400 signoff SIGNOFF_FLAGS=--release`` from a fresh
-clone of the release commit, has not been made. It takes about as long, and two whole sign-off
-runs do not share this machine's memory, so it was left for a session of its own.
+Nothing of the release run was left out: both grades' bases and changed layouts were built and
+judged. DRC in each sign-off run covers a draw of 89 of the 441 windows of each die; the other
+draws are in runs/metal_eco.rst.

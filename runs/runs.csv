@@ -42,3 +42,5 @@ signoff_metal_eco,metal revision 1 of release 1.3 (1530272),metal-eco,9,97869,14
 signoff_1400_metal_eco,metal revision 1 of release 1.3 (1530272),metal-eco,9,99362,14986,198.72,70.1,29.9,0.0,29.9,0.0,11.1,,0,0,1.49,1.88,metal_eco.rst
 release_1_3_1200,spares and metal revision (97a4dfc),final,9,97869,14833,198.72,69.7,20.8,0.0,27.8,0.0,10.7,,0,0,1.49,1.89,release_1_3.rst
 release_1_3_1200_metal_eco,metal revision 1 of release 1.3 (97a4dfc),metal-eco,9,97869,14833,198.72,69.7,20.8,0.0,27.8,0.0,10.8,,0,0,1.49,1.89,release_1_3.rst
+release_1_3_1400,release 1.1 RTL at 714 ps (97a4dfc),final,9,99362,14986,198.72,70.1,29.9,0.0,29.9,0.0,11.0,,0,0,1.49,1.88,release_1_3.rst
+release_1_3_1400_metal_eco,metal revision 1 of release 1.3 (97a4dfc),metal-eco,9,99362,14986,198.72,70.1,29.9,0.0,29.9,0.0,11.1,,0,0,1.49,1.88,release_1_3.rst

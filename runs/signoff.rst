@@ -1,13 +1,15 @@
 Whole sign-off on the routed layout
 ===================================
 
-Release 1.3, release run of the 1.2 GHz grade
----------------------------------------------
+Release 1.3, release run
+------------------------
 
-``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of commit ``97a4dfc`` rebuilt the base and
-metal revision 1 byte for byte and gave **SIGNOFF PASS datolite_ptw** (29 checks) and **SIGNOFF PASS
-datolite_ptw_metal_eco** (30 checks) under the release bars; every project check passed on both
-(runs/release_1_3.rst). The 1.4 GHz grade's release run has not been made.
+``make signoff SIGNOFF_FLAGS=--release`` and, in a session of its own, ``make GRADE=1400 signoff
+SIGNOFF_FLAGS=--release``, each in a fresh clone of commit ``97a4dfc``, rebuilt each base and its
+metal revision 1 byte for byte and gave **SIGNOFF PASS datolite_ptw** and **SIGNOFF PASS
+datolite_ptw_1400** (29 checks each), and **SIGNOFF PASS datolite_ptw_metal_eco** and **SIGNOFF PASS
+datolite_ptw_1400_metal_eco** (30 checks each) under the release bars; every project check passed on
+all four layouts (runs/release_1_3.rst).
 
 Release 1.3, metal revision 1 of both grades
 --------------------------------------------

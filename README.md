@@ -60,23 +60,22 @@ The figures are those of release 1.3, metal revision 1 on the 1.4 GHz grade's ba
 
 ## Release 1.3
 
-Release 1.3 is commit `97a4dfc` and the later commits of main up to this README, which change only documents. It is metal revision 1 of both grades of release 1.2: the bases are unchanged, and a change of M1 to M7 and their vias alone, on the spare cells of each base, adds `IRQ_ENABLE` at 0x008 (the interface's section Fault interrupt enable) and sets `ID[15:8]` to 0x11. Software can then poll `STATUS` for faults with `fault_irq` held low. The change is written as RTL and testbench patches in `eco/` (`metal_revision_1.patch`, `metal_revision_1_bench.patch`), which make applies to a copy of `rtl/` and `tb/`, and as one change script for both grades, `eco/metal_revision_1.tcl`, which finds its nets by query and maps the change onto 35 spare gates and two spare flops of each grade (doc/plan.rst, Metal revision 1). `rtl/` and `tb/` stay as released, so make still rebuilds each base.
+Release 1.3 is commit `97a4dfc` and the later commits of main up to this README, which add documents and a report of the window in which the gate at `fault_irq` can pulse (`make metal-eco-pulse-report`, with a define for it in `tools/checks.mk`), and change no input of either layout or of what `make signoff` runs. It is metal revision 1 of both grades of release 1.2: the bases are unchanged, and a change of M1 to M7 and their vias alone, on the spare cells of each base, adds `IRQ_ENABLE` at 0x008 (the interface's section Fault interrupt enable) and sets `ID[15:8]` to 0x11. Software can then poll `STATUS` for faults with `fault_irq` held low. The change is written as RTL and testbench patches in `eco/` (`metal_revision_1.patch`, `metal_revision_1_bench.patch`), which make applies to a copy of `rtl/` and `tb/`, and as one change script for both grades, `eco/metal_revision_1.tcl`, which finds its nets by query and maps the change onto 35 spare gates and two spare flops of each grade (doc/plan.rst, Metal revision 1). `rtl/` and `tb/` stay as released, so make still rebuilds each base.
 
 To build it, run `make metal-eco` (1.2 GHz) or `make GRADE=1400 metal-eco` (1.4 GHz), which build the base when it is missing and then the changed layout in `build/metal_revision_1/` or `build/grade1400/metal_revision_1/`. `make signoff` and `make GRADE=1400 signoff` judge the base and then the changed layout, each with the sign-off command and every project check (`make metal-eco-checks`).
 
 Each changed layout had one whole sign-off run of its grade's metal-only configuration with `--record` in the working build folder, on bases rebuilt there from commit `6d51f80`: `signoff_metal_eco` gave **SIGNOFF PASS datolite_ptw_metal_eco** and `signoff_1400_metal_eco` gave **SIGNOFF PASS datolite_ptw_1400_metal_eco**, each with 29 checks passed and `signoff/pending` empty, and every project check passed on each changed layout (runs/metal_eco.rst).
 
-The release run of the 1.2 GHz grade was made from a fresh clone of commit `97a4dfc` with the lock beside it and an empty `build/`: `make signoff SIGNOFF_FLAGS=--release` (115.8 minutes) rebuilt the base and the changed layout byte for byte, gave **SIGNOFF PASS datolite_ptw** (29 checks) and **SIGNOFF PASS datolite_ptw_metal_eco** (30 checks) under the release bars, and every project check passed on both layouts (runs/release_1_3.rst).
+The release run was made for each grade, in a session of its own, from a fresh clone of commit `97a4dfc` with the lock beside it and an empty `build/`: `make signoff SIGNOFF_FLAGS=--release` (115.8 minutes) and `make GRADE=1400 signoff SIGNOFF_FLAGS=--release` (136.0 minutes). Each rebuilt its base and changed layout byte for byte and gave **SIGNOFF PASS datolite_ptw** and **SIGNOFF PASS datolite_ptw_1400** (29 checks each) and **SIGNOFF PASS datolite_ptw_metal_eco** and **SIGNOFF PASS datolite_ptw_1400_metal_eco** (30 checks each) under the release bars, and every project check passed on all four layouts (runs/release_1_3.rst).
 
-Closed in this release: the specification of `IRQ_ENABLE`, its review rows DR-43 to DR-52, the patches, the change script with its stage, both changed layouts with their whole sign-off runs and project checks, the scan and spare checks told of the spares in use, the two-step equivalence of a changed layout, the patched bench of both grades in CI, and the release run of the 1.2 GHz grade.
+Closed in this release: the specification of `IRQ_ENABLE`, its review rows DR-43 to DR-52, the patches, the change script with its stage, both changed layouts with their whole sign-off runs and project checks, the scan and spare checks told of the spares in use, the two-step equivalence of a changed layout, the patched bench of both grades in CI, the release run of both grades, and a bound on the window of a pulse at `fault_irq` (DR-45).
 
 Still open:
 
-- The release run of the 1.4 GHz grade, `make GRADE=1400 signoff SIGNOFF_FLAGS=--release` from a fresh clone of the release commit, has not been made; the grade's base and changed layout were signed off in the working build folder only. The 1.2 GHz grade's release run is done (above).
 - DRC of each changed layout covered about 219 of the 441 windows in four draws of 89. Of the windows that touch the change's cells, 10 of 32 (1.2 GHz) and 10 of 44 (1.4 GHz) were never drawn, and 222 windows of each die were not checked (48 and 31 of them wholly over macros).
 - The gate at `fault_irq` can pulse when the enable and the interrupt register change at one edge (DR-45). The interface requires `fault_irq` to be sampled on `hclk`. `make metal-eco-pulse-report` bounds the time in which both of the gate's inputs are low at 44.3 ps at SS (1.2 GHz) and 39.6 ps (1.4 GHz) with the sign-off derates, and the port's settled level keeps over 0.7 ns of its budget (runs/metal_eco.rst); no simulation has gate delays to show the pulse itself.
 - The longest new path of the 1.2 GHz grade keeps +118.9 ps at SS through nine spare gates spread over four groups (DR-47). The script takes each spare nearest to the register that a gate feeds, not to the gates that it joins.
-- The 1.4 GHz grade's base was rebuilt in this session with the same timing lines as its release run, but no earlier record holds a sum of its DEF to compare byte for byte.
+- The 1.4 GHz grade's base was rebuilt for release 1.3 with the same timing lines as release 1.2's release run, and the release run of release 1.3 rebuilt it byte for byte (DEF `169ef42e...`), but no record of release 1.2 holds a sum of its DEF to compare with.
 - Mutants 10, 105 and 108 survive the draw of the patched RTL, as on the release RTL (runs/mutants.rst); no drawn mutant fell in the change.
 - Every item still open for release 1.2 below holds for its base.
 
