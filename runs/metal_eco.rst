@@ -276,7 +276,7 @@ die, and 10 windows around each change, were not checked.
 Not run
 ~~~~~~~
 
-The release run from a fresh clone is recorded in runs/release_1_3.rst; the 1.4 GHz grade's has not been made.
+The release run from a fresh clone is recorded in runs/release_1_3.rst for both grades.
 The glitch that DR-45 describes at ``fault_irq`` was not simulated, since no simulation of the
 project has gate delays; its window is bounded by timing above.
 
