@@ -144,7 +144,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks in the 1.2 GHz grade's configuration and the testbench with the RTL's assertions, then the lock, design and bench checks of the 1.4 GHz grade's configuration (the same testbench at 714 ps) and the check of mutant 99 at 714 ps, then the lock, design and bench checks of both grades' metal-only configurations with the patches of `eco/` applied (the patched testbench at 833 and 714 ps), and then, with `GRADE=1400`, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. The 1.2 GHz grade's layout is not built in CI. It passed on a fresh clone of commit `4aaf5a2` with an empty HOME in 23 minutes; the later commit `97a4dfc` changes only a report script and documents. It had passed on commit `b2aec11` (release 1.2) in 37 minutes and on commit `606e278` (release 1.1) in 33 minutes.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks in the 1.2 GHz grade's configuration and the testbench with the RTL's assertions, then the lock, design and bench checks of the 1.4 GHz grade's configuration (the same testbench at 714 ps) and the check of mutant 99 at 714 ps, then the lock, design and bench checks of both grades' metal-only configurations with the patches of `eco/` applied (the patched testbench at 833 and 714 ps), and then, with `GRADE=1400`, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. The 1.2 GHz grade's layout is not built in CI. It passed on a fresh clone of commit `b4d79f3` in 21.7 minutes, run with an emptied environment (`env -i PATH=$PATH HOME= .ci/run`), after a first run of that kind on commit `4145500` stopped at the cell models because `FLOW_HOME` was unset, which `.ci/run` now defaults. It had passed on commit `4aaf5a2` with an empty HOME in 23 minutes. It had passed on commit `b2aec11` (release 1.2) in 37 minutes and on commit `606e278` (release 1.1) in 33 minutes.
 
 Other targets:
 
