@@ -270,8 +270,23 @@ the change uses::
     drc_window_count: 222 windows never drawn, 31 of them wholly over the 20 macros
     drc_window_count: 34 of the 44 windows that touch 102.7 2.1 129.8 101 were drawn
 
-The count places each window by the median of its shapes, so it is an estimate. The rest of each
-die, and 10 windows around each change, were not checked.
+The count places each window by the median of its shapes, so it is an estimate.
+
+In a later session, with the release runs done, the draws ``--seed 5`` to ``--seed 10`` (1.2 GHz)
+and ``--seed 5`` to ``--seed 9`` (1.4 GHz) were run the same way, four at a time, each with its own
+``--out``. Each passed with 0 violations on 89 windows, in 25 to 31 minutes, with 153,206 to
+158,851 (1.2 GHz) and 184,967 to 189,164 (1.4 GHz) markers in rules that stock blocks break too.
+The count on the ten and nine folders::
+
+    drc_window_count: 290 of 441 windows                                              (1.2 GHz)
+    drc_window_count: 151 windows never drawn, 46 of them wholly over the 20 macros
+    drc_window_count: 26 of the 32 windows that touch 101.9 2.1 129.1 74 were drawn
+    drc_window_count: 289 of 441 windows                                              (1.4 GHz)
+    drc_window_count: 152 windows never drawn, 31 of them wholly over the 20 macros
+    drc_window_count: 39 of the 44 windows that touch 102.7 2.1 129.8 101 were drawn
+
+Each further draw added fewer new windows (24 to 4 for the 1.2 GHz grade). The rest of each die,
+and 6 (1.2 GHz) and 5 (1.4 GHz) windows around the change, were not checked.
 
 Not run
 ~~~~~~~

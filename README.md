@@ -27,7 +27,7 @@ The figures are those of release 1.3, metal revision 1 on the base of release 1.
 | Clock-pin slew at TT, port-register skew | at most 60 ps, 41.65 ps | 41.9 ps, 6.5 ps | `signoff_metal_eco` clocks |
 | Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.49%, VSS 1.89% at 97.75 mW (estimate) | `signoff_metal_eco` ir |
 | Static drop per rail at 1.25 times peak | 3% | VDD 1.818%, VSS 2.605% at 151.5 mW, macros at 3 mW each (estimate) | `make metal-eco-ir-report` |
-| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` to `--seed 4`, 89 windows each, about 219 of the 441 windows; 22 of the 32 windows around the change drawn | `signoff_metal_eco` drc, `--seed` draws (runs/metal_eco.rst) |
+| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` to `--seed 10`, 89 windows each, about 290 of the 441 windows; 26 of the 32 windows around the change drawn | `signoff_metal_eco` drc, `--seed` draws (runs/metal_eco.rst) |
 | Coverage | 90% of lines and branches | 99.5% and 97.7% | `signoff_metal_eco` coverage |
 | Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20 | `signoff_metal_eco` mutants |
 | LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_metal_eco`; `make metal-eco-equiv-layout` |
@@ -52,7 +52,7 @@ The figures are those of release 1.3, metal revision 1 on the 1.4 GHz grade's ba
 | Clock-pin slew at TT, port-register skew | at most 60 ps, 41.65 ps | 42.6 ps, 12.7 ps | `signoff_1400_metal_eco` clocks |
 | Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.49%, VSS 1.88% at 114.15 mW (estimate) | `signoff_1400_metal_eco` ir |
 | Static drop per rail at 1.25 times peak | 3% | VDD 1.985%, VSS 2.589% at 177.3 mW, macros at 3.5 mW each (estimate) | `make GRADE=1400 metal-eco-ir-report` |
-| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` to `--seed 4`, 89 windows each, about 219 of the 441 windows; 34 of the 44 windows around the change drawn | `signoff_1400_metal_eco` drc, `--seed` draws (runs/metal_eco.rst) |
+| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` to `--seed 9`, 89 windows each, about 289 of the 441 windows; 39 of the 44 windows around the change drawn | `signoff_1400_metal_eco` drc, `--seed` draws (runs/metal_eco.rst) |
 | Coverage, mutants | 90%; 85% and 70% | 99.5% of lines and 97.7% of branches; 29 of 30 and 17 of 20 mutants; mutant 99 caught by the RTL's assertions | `signoff_1400_metal_eco` coverage, mutants; `make GRADE=1400 mutant-99-assert` (runs/mutants.rst) |
 | LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_1400_metal_eco`; `make GRADE=1400 metal-eco-equiv-layout` |
 | Hand-off views | the project's port slacks | views of the changed layout pass their check | `make GRADE=1400 metal-eco-views` |
@@ -72,7 +72,7 @@ Closed in this release: the specification of `IRQ_ENABLE`, its review rows DR-43
 
 Still open:
 
-- DRC of each changed layout covered about 219 of the 441 windows in four draws of 89. Of the windows that touch the change's cells, 10 of 32 (1.2 GHz) and 10 of 44 (1.4 GHz) were never drawn, and 222 windows of each die were not checked (48 and 31 of them wholly over macros).
+- DRC of each changed layout covered about 290 (1.2 GHz, ten draws of 89) and 289 (1.4 GHz, nine draws) of the 441 windows. Of the windows that touch the change's cells, 6 of 32 (1.2 GHz) and 5 of 44 (1.4 GHz) were never drawn, and 151 and 152 windows of each die were not checked (46 and 31 of them wholly over macros).
 - The gate at `fault_irq` can pulse when the enable and the interrupt register change at one edge (DR-45). The interface requires `fault_irq` to be sampled on `hclk`. `make metal-eco-pulse-report` bounds the time in which both of the gate's inputs are low at 44.3 ps at SS (1.2 GHz) and 39.6 ps (1.4 GHz) with the sign-off derates, and the port's settled level keeps over 0.7 ns of its budget (runs/metal_eco.rst); no simulation has gate delays to show the pulse itself.
 - The longest new path of the 1.2 GHz grade keeps +118.9 ps at SS through nine spare gates spread over four groups (DR-47). The script takes each spare nearest to the register that a gate feeds, not to the gates that it joins.
 - The 1.4 GHz grade's base was rebuilt for release 1.3 with the same timing lines as release 1.2's release run, and the release run of release 1.3 rebuilt it byte for byte (DEF `169ef42e...`), but no record of release 1.2 holds a sum of its DEF to compare with.
