@@ -76,7 +76,7 @@ Still open:
 - The gate at `fault_irq` can pulse when the enable and the interrupt register change at one edge (DR-45). The interface requires `fault_irq` to be sampled on `hclk`. `make metal-eco-pulse-report` bounds the time in which both of the gate's inputs are low at 44.3 ps at SS (1.2 GHz) and 39.6 ps (1.4 GHz) with the sign-off derates, and the port's settled level keeps over 0.7 ns of its budget (runs/metal_eco.rst); no simulation has gate delays to show the pulse itself.
 - The longest new path of the 1.2 GHz grade keeps +118.9 ps at SS through nine spare gates spread over four groups (DR-47). The script takes each spare nearest to the register that a gate feeds, not to the gates that it joins.
 - The 1.4 GHz grade's base was rebuilt for release 1.3 with the same timing lines as release 1.2's release run, and the release run of release 1.3 rebuilt it byte for byte (DEF `169ef42e...`), but no record of release 1.2 holds a sum of its DEF to compare with.
-- Mutants 10, 105 and 108 survive the draw of the patched RTL, as on the release RTL (runs/mutants.rst); no drawn mutant fell in the change.
+- Mutants 10, 105 and 108 survive the draw of the patched RTL in both grades, and mutant 99 in the 1.4 GHz grade's draw (at 714 ps), as on the release RTL; no drawn mutant fell in the change. The issue of release 1.3 asks for a better test in the bench patch for each survivor, and none was written: runs/mutants.rst argues that 10, 105 and 108 change no output, and 99, which `make GRADE=1400 mutant-99-assert` catches by the RTL's assertions, still needs a bench case at 714 ps that shows it at the outputs. Such a case changes the bench patch, and with it the inputs of both metal-only sign-off runs and their release runs.
 - Every item still open for release 1.2 below holds for its base.
 
 To build releases 1.0 to 1.2: the bases of release 1.3 are the layouts of release 1.2, which `make final` and `make GRADE=1400 final` build from this commit. Release 1.2 as released (without the change in `make signoff`) is commit `a8a7f4b`, release 1.1 commit `f980078` and release 1.0 commit `7781290`; check out the commit in a clone of its own with an empty `build/` and run `make signoff` there, or `make final` for the layout alone.
