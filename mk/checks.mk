@@ -22,7 +22,8 @@ endif
 include tools/checks.mk
 
 .PHONY: equiv equiv-layout scan-sim scan-sim-bad-input xcheck mbist-netlist-sim slvt-check check-floorplan-bad-input views-bad-input views-sdc-bad-input ir-report-bad-input eco-bad-input
-.PHONY: bench-assert bench-assert-run bench-assert-bad-input bench-bad-input mutant-99-assert mutant-99-assert-bad-input
+.PHONY: bench-assert bench-assert-run bench-assert-bad-input bench-bad-input mutant-99-assert mutant-99-assert-bad-input \
+	mutant-10-proof mutant-10-proof-bad-input
 
 # Equivalence of the synthesized netlist and of the last layout netlist with the RTL
 equiv: $(SYNTH_NETLIST)
@@ -279,6 +280,40 @@ mutant-99-assert-bad-input:
 	@grep -q "mutant-99-assert: FAIL, every run passed the mutant" $(BUILD)/mutant_99_assert_bad_input.log || \
 		{ echo "mutant-99-assert-bad-input: FAIL, the check failed for another reason"; exit 1; }
 	@echo "mutant-99-assert-bad-input: passed, the check failed on the unchanged flag"
+
+# Property check that mutant 10 of the mutant draw changes no output
+# The mutant gives stream 1's has_space as ~waiting_valid. The check proves, by induction from the first
+# reset, that a waiting descriptor implies a current one in every stream context, so both forms are equal.
+MUTANT_10_PROOF ?= $(BUILD)/mutant_10_proof
+MUTANT_10_RTL ?= rtl/ptw_stream_context.sv
+mutant-10-proof:
+	@rm -rf $(MUTANT_10_PROOF)
+	@mkdir -p $(MUTANT_10_PROOF)
+	@sed -e "s|RTL_FILE|$(abspath $(MUTANT_10_RTL))|" -e "s|PROOF_FILE|$(abspath tests/proofs/stream_context_space.sv)|" \
+		tests/proofs/stream_context_space.sby > $(MUTANT_10_PROOF)/space.sby
+	@echo "mutant-10-proof: $(MUTANT_10_RTL), a waiting descriptor implies a current one after reset"
+	@cd $(MUTANT_10_PROOF) && if ! timeout 600 sby -f space.sby > proof.log 2>&1; then \
+		grep -E "Assert failed|DONE|ERROR" proof.log | sed 's/^/    /'; \
+		echo "mutant-10-proof: FAIL, the property check did not prove the space flag ($(MUTANT_10_PROOF)/proof.log)"; exit 1; fi
+	@grep -q "successful proof by k-induction" $(MUTANT_10_PROOF)/proof.log || \
+		{ echo "mutant-10-proof: FAIL, no proof by induction in $(MUTANT_10_PROOF)/proof.log"; exit 1; }
+	@echo "mutant-10-proof: passed, has_space equals ~waiting_valid in every reachable state (proof by induction)"
+
+# The same check on a copy whose waiting entry is valid at reset, which it must fail
+mutant-10-proof-bad-input:
+	@mkdir -p $(BUILD)/mutant_10_proof_bad_input
+	@sed -f tests/cases/stream_context_waiting_at_reset.sed rtl/ptw_stream_context.sv \
+		> $(BUILD)/mutant_10_proof_bad_input/ptw_stream_context.sv
+	@if cmp -s rtl/ptw_stream_context.sv $(BUILD)/mutant_10_proof_bad_input/ptw_stream_context.sv; then \
+		echo "mutant-10-proof-bad-input: FAIL, the edit changed nothing in ptw_stream_context.sv"; exit 1; fi
+	@if $(MAKE) --no-print-directory mutant-10-proof MUTANT_10_PROOF=$(BUILD)/mutant_10_proof_bad_input/proof \
+		MUTANT_10_RTL=$(BUILD)/mutant_10_proof_bad_input/ptw_stream_context.sv \
+		> $(BUILD)/mutant_10_proof_bad_input/check.log 2>&1; then \
+		echo "mutant-10-proof-bad-input: FAIL, the check proved a copy whose waiting entry is valid at reset"; exit 1; fi
+	@grep -q "Assert failed" $(BUILD)/mutant_10_proof_bad_input/proof/proof.log || \
+		{ echo "mutant-10-proof-bad-input: FAIL, the check failed for another reason"; exit 1; }
+	@grep "Assert failed" $(BUILD)/mutant_10_proof_bad_input/proof/proof.log | sed 's/^.*Assert/    Assert/' | sort -u
+	@echo "mutant-10-proof-bad-input: passed, the check failed on a waiting entry valid at reset"
 
 # Region check of the bench on copies of the RTL with a fault in the region table or its probe
 # Each case is an edit of one RTL file, and +test=invalidation must fail it with a message of the region check.

@@ -22,6 +22,9 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	@echo "ci: testbench with the RTL's assertions"
 	$(MAKE) bench-assert
+	@echo "ci: property check of mutant 10, and the same on a bad input"
+	$(MAKE) --no-print-directory mutant-10-proof
+	$(MAKE) --no-print-directory mutant-10-proof-bad-input
 
 # Flow at full size through detailed routing and the repair on extracted wires, with the floorplan,
 # scan and spare targets
