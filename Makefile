@@ -360,6 +360,7 @@ clean-layout:
 include mk/checks.mk
 include mk/ci.mk
 include mk/metal_eco.mk
+include mk/walker_proofs.mk
 include mk/grid_study.mk
 
 # Worst path of each group that the plan names, on a layout of the grade

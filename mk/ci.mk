@@ -25,6 +25,11 @@ ci-function:
 	@echo "ci: property check of mutant 10, and the same on a bad input"
 	$(MAKE) --no-print-directory mutant-10-proof
 	$(MAKE) --no-print-directory mutant-10-proof-bad-input
+	@echo "ci: property checks of mutants 105 and 108, and the same on bad inputs"
+	$(MAKE) --no-print-directory mutant-105-proof
+	$(MAKE) --no-print-directory mutant-105-proof-bad-input
+	$(MAKE) --no-print-directory mutant-108-proof
+	$(MAKE) --no-print-directory mutant-108-proof-bad-input
 
 # Flow at full size through detailed routing and the repair on extracted wires, with the floorplan,
 # scan and spare targets
