@@ -243,7 +243,42 @@ Metal revision 1: testbench and reference model for the fault interrupt enable (
    task automatic expect_no_fault();
      longint value;
      record_t record;
-@@ -2241,6 +2369,81 @@
+@@ -1623,11 +1751,18 @@
+     expect_pieces(split, 4, 2);
+   endtask
+ 
++  // Wait for a falling edge of clk at a whole number of hclk periods (2000 ps)
++  task automatic wait_hclk_phase();
++    do clocks(1);
++    while ((cycle * longint'(period_ns * 1000.0)) % 2000 != 0);
++  endtask
++
+   // Invalidate while the third piece's walk waits for its host leaf. Variant 0 releases the read after the command
+-  // completes, variant 1 during the command. Variants 2 and 3 release it during an INV_VMID, one cycle apart, so
+-  // that the fourth piece's restart, held until the command completes, waits an even number of cycles in one of
+-  // them and an odd number in the other. The command removes the first page's translation, so a fourth piece walk
+-  // that filled the translation cache under the walker's key would give the first page the fourth page's address.
++  // completes, variant 1 during the command. Variants 2 and 3 release it during an INV_VMID, one cycle apart, and
++  // fork the command at the same phase of hclk, so that the fourth piece's restart, held until the command
++  // completes, waits an even number of cycles in one of them and an odd number in the other at any clk period.
++  // The command removes the first page's translation, so a fourth piece walk that filled the translation cache
++  // under the walker's key would give the first page the fourth page's address.
+   task automatic check_split_invalidation(int space, logic [47:0] region, int variant);
+     logic [47:0] start;
+     logic [47:0] sharer;
+@@ -1671,6 +1806,11 @@
+       // The third piece leaves about 200 cycles after the command is written, long after it was accepted, so
+       // the fourth piece's walk starts after the command completes
+       u_scoreboard.expect_floor(2'd0, {page + 36'd3, 12'd0}, changed);
++
++      // Fork variants 2 and 3 at one phase of hclk
++      // The command crosses from hclk, so its first cycle, counted from the fork, moves with the phase of hclk at
++      // the fork and can cancel the extra cycle of variant 3's release.
++      if (variant >= 2) wait_hclk_phase();
+       fork
+         if (variant == 1) invalidate_space_page(CMD_INV_PAGE, space, page + 36'd3);
+         else invalidate_space_page(CMD_INV_VMID, space);
+@@ -2241,6 +2381,81 @@
  
    // Test: register port, faults, retry and abort
  
@@ -325,7 +360,7 @@ Metal revision 1: testbench and reference model for the fault interrupt enable (
    task automatic test_registers();
      logic [31:0] data;
      logic [31:0] again;
-@@ -2250,6 +2453,7 @@
+@@ -2250,6 +2465,7 @@
      report::info("register port responses");
      reg_read(REG_ID, data);
      check_id(data, "in the register test");
@@ -333,7 +368,7 @@ Metal revision 1: testbench and reference model for the fault interrupt enable (
  
      // Write ID with zeros, ones and its own complement, each of which must end with ERROR and change no field
      patterns = '{32'h0, 32'hFFFF_FFFF, ~data};
-@@ -2264,7 +2468,8 @@
+@@ -2264,7 +2480,8 @@
      reg_write(REG_FAULT_VA_LO, 32'h0, 1'b1);
      reg_write(REG_FAULT_VA_HI, 32'h0, 1'b1);
      reg_read(REG_CMD, data, 1'b1);
@@ -343,7 +378,7 @@ Metal revision 1: testbench and reference model for the fault interrupt enable (
      reg_read(12'h040, data, 1'b1);
      reg_write(12'h024, 32'h0, 1'b1);
      reg_read(12'hFFC, data, 1'b1);
-@@ -2342,7 +2547,8 @@
+@@ -2342,7 +2559,8 @@
      push(reference::make_descriptor({page, 12'h100}, space_a, 2'd0, 1'b0, 64, 3, 512));
      push(row(space_a, 2'd1, 1'b1, page + 36'd1));
      expect_fault(FAULT_GUEST_NOT_PRESENT, 2'd0, {page, 12'h100}, record);
@@ -353,7 +388,7 @@ Metal revision 1: testbench and reference model for the fault interrupt enable (
      hclocks(50);
      if (fault_irq !== 1'b1) report::fail("fault_irq fell before the fault was served");
      reference::next_epoch();
-@@ -2542,18 +2748,20 @@
+@@ -2542,18 +2760,20 @@
      expect_no_fault();
      check_permission_mix(space_a, pool + 36'h800);
      check_all_contexts();
@@ -376,7 +411,7 @@ Metal revision 1: testbench and reference model for the fault interrupt enable (
  
      // Pick the kinds at random, so that walks ending one after another carry unrelated permissions
      for (int i = 0; i < 64; i++) begin
-@@ -2584,7 +2792,8 @@
+@@ -2584,7 +2804,8 @@
        end
        push(streams[s]);
      end
@@ -386,7 +421,7 @@ Metal revision 1: testbench and reference model for the fault interrupt enable (
      report::info($sformatf("%0d permission faults aborted", seen));
      if (seen != denied) report::fail($sformatf("%0d faults, expected %0d spans whose direction is denied", seen, denied));
      expect_no_fault();
-@@ -2625,6 +2834,124 @@
+@@ -2625,6 +2846,124 @@
      fault_policy = POLICY_MANUAL;
    endtask
  
@@ -511,7 +546,7 @@ Metal revision 1: testbench and reference model for the fault interrupt enable (
    // Test: invalidation of each kind in mid-traffic
  
    // Invalidate a changed page with each command while another VMID misses, then check what each command kept
-@@ -3036,6 +3363,195 @@
+@@ -3036,6 +3375,195 @@
      end
    endtask
  
@@ -707,7 +742,7 @@ Metal revision 1: testbench and reference model for the fault interrupt enable (
    task automatic test_resets();
      int space_a;
      int space_b;
-@@ -3240,6 +3756,7 @@
+@@ -3240,6 +3768,7 @@
      u_tap.idle_from_reset();
      tap_check_idcode(3);
      wait_idle();
@@ -715,7 +750,7 @@ Metal revision 1: testbench and reference model for the fault interrupt enable (
      fault_policy = POLICY_NONE;
    endtask
  
-@@ -3379,6 +3896,132 @@
+@@ -3379,6 +3908,132 @@
      end
    endtask
  
@@ -848,7 +883,7 @@ Metal revision 1: testbench and reference model for the fault interrupt enable (
    task automatic test_review();
      int space_a;
      int space_b;
-@@ -3600,6 +4243,7 @@
+@@ -3600,6 +4255,7 @@
        hclocks(20);
        expect_no_fault();
      end
