@@ -142,6 +142,49 @@ on VDD and 1.88% on VSS at 114.15 mW, coverage 99.5% and 97.7%, and mutants 29 o
 figures within 0.1 ps and 0.01 point. No drawn mutant fell in the lines that the patch adds in either grade. DRC passed on 89
 windows with 0 violations. ``signoff/pending`` was empty for both runs.
 
+Sign-off with the bench case of mutant 99
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench patch then gained the case that kills mutant 99 by the outputs at both periods (runs/mutants.rst,
+Mutant 99 in the bench patch), which changes the testbench of both metal-only configurations and nothing
+that either layout reads. Each configuration had a new whole run with ``--record`` on the same changed
+layouts, one at a time with nothing heavy beside it, on commit ``b506cbc``.
+
+``signoff run signoff/datolite_ptw_metal_eco.toml --record --out build/signoff/datolite_ptw_metal_eco``
+took 42.4 minutes::
+
+    PASS  bench        17 of 17 items passed, 182 s
+    PASS  frozen       7 of 7 items passed, 443 s
+    PASS  mutants      2 of 2 items passed, 1087 s
+    PASS  sdc          31 of 31 items passed, 2538 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS datolite_ptw_metal_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every figure that it wrote to runs/signoff.csv equals the earlier run's. Setup +20.8 ps at SS, hold +10.8
+ps at FF, the drop at 97.75 mW, coverage 99.5% and 97.7%, port-register skew 6.5 ps on ``clk`` and 1.6 ps
+on ``hclk``, clock-pin slew 41.9 ps, and the frozen figures (0 base-layer changes, 105 nets rerouted) are
+unchanged. Mutants gave 29 of 30 and 18 of 20, with survivors 10, 105 and 108; mutant 99 was caught by
+``pages_2m``, as before at this period.
+
+``signoff run signoff/datolite_ptw_1400_metal_eco.toml --record --out
+build/grade1400/signoff/datolite_ptw_1400_metal_eco`` took 49.7 minutes::
+
+    PASS  bench        17 of 17 items passed, 146 s
+    PASS  frozen       7 of 7 items passed, 359 s
+    PASS  mutants      2 of 2 items passed, 925 s
+    PASS  sdc          31 of 31 items passed, 2980 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS datolite_ptw_1400_metal_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every figure that it wrote to runs/signoff.csv equals the earlier run's: setup +29.9 ps at SS, hold +11.1
+ps at FF, 114.15 mW. Coverage is 99.5% and 97.7%, and the frozen check again found 0 base-layer changes
+with 110 nets rerouted. Mutants gave 29 of 30 and 18 of 20, where the earlier run gave 17 of 20: mutant
+99 was caught by ``pages_2m`` at 714 ps, and 10, 105 and 108 survived. ``signoff/pending`` was empty for
+both runs. Mutants 10, 105 and 108 have property checks that prove they change no output that the block
+reads (runs/mutants.rst), which the sign-off command's draw does not read. The project checks below were
+not made again, since none reads the testbench but ``metal-eco-bench-assert``, which passed 12 of 12 runs
+in each grade with the new patch.
+
 Project checks
 ~~~~~~~~~~~~~~
 

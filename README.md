@@ -29,7 +29,7 @@ The figures are those of release 1.3, metal revision 1 on the base of release 1.
 | Static drop per rail at 1.25 times peak | 3% | VDD 1.818%, VSS 2.605% at 151.5 mW, macros at 3 mW each (estimate) | `make metal-eco-ir-report` |
 | DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` to `--seed 10`, 89 windows each, about 290 of the 441 windows; 26 of the 32 windows around the change drawn | `signoff_metal_eco` drc, `--seed` draws (runs/metal_eco.rst) |
 | Coverage | 90% of lines and branches | 99.5% and 97.7% | `signoff_metal_eco` coverage |
-| Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20 | `signoff_metal_eco` mutants |
+| Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20; survivors 10, 105 and 108 proved to change no output that the block reads | `signoff_metal_eco` mutants; `make mutant-10-proof`, `mutant-105-proof`, `mutant-108-proof` (runs/mutants.rst) |
 | LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_metal_eco`; `make metal-eco-equiv-layout` |
 | Hand-off views | the project's port slacks | views of the changed layout pass their check | `make metal-eco-views` |
 | Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 29 checks, `signoff/pending` empty | `signoff_metal_eco` |
@@ -53,20 +53,20 @@ The figures are those of release 1.3, metal revision 1 on the 1.4 GHz grade's ba
 | Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.49%, VSS 1.88% at 114.15 mW (estimate) | `signoff_1400_metal_eco` ir |
 | Static drop per rail at 1.25 times peak | 3% | VDD 1.985%, VSS 2.589% at 177.3 mW, macros at 3.5 mW each (estimate) | `make GRADE=1400 metal-eco-ir-report` |
 | DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` to `--seed 9`, 89 windows each, about 289 of the 441 windows; 39 of the 44 windows around the change drawn | `signoff_1400_metal_eco` drc, `--seed` draws (runs/metal_eco.rst) |
-| Coverage, mutants | 90%; 85% and 70% | 99.5% of lines and 97.7% of branches; 29 of 30 and 17 of 20 mutants; mutant 99 caught by the RTL's assertions | `signoff_1400_metal_eco` coverage, mutants; `make GRADE=1400 mutant-99-assert` (runs/mutants.rst) |
+| Coverage, mutants | 90%; 85% and 70% | 99.5% of lines and 97.7% of branches; 29 of 30 and 18 of 20 mutants, mutant 99 caught by the patched bench at 714 ps; survivors 10, 105 and 108 proved to change no output that the block reads | `signoff_1400_metal_eco` coverage, mutants; `make mutant-10-proof`, `mutant-105-proof`, `mutant-108-proof` (runs/mutants.rst) |
 | LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_1400_metal_eco`; `make GRADE=1400 metal-eco-equiv-layout` |
 | Hand-off views | the project's port slacks | views of the changed layout pass their check | `make GRADE=1400 metal-eco-views` |
 | Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 29 checks, `signoff/pending` empty | `signoff_1400_metal_eco` |
 
 ## Release 1.3
 
-Release 1.3 is commit `97a4dfc` and the later commits of main up to this README, which add documents and a report of the window in which the gate at `fault_irq` can pulse (`make metal-eco-pulse-report`, with a define for it in `tools/checks.mk`), and change no input of either layout or of what `make signoff` runs. It is metal revision 1 of both grades of release 1.2: the bases are unchanged, and a change of M1 to M7 and their vias alone, on the spare cells of each base, adds `IRQ_ENABLE` at 0x008 (the interface's section Fault interrupt enable) and sets `ID[15:8]` to 0x11. Software can then poll `STATUS` for faults with `fault_irq` held low. The change is written as RTL and testbench patches in `eco/` (`metal_revision_1.patch`, `metal_revision_1_bench.patch`), which make applies to a copy of `rtl/` and `tb/`, and as one change script for both grades, `eco/metal_revision_1.tcl`, which finds its nets by query and maps the change onto 35 spare gates and two spare flops of each grade (doc/plan.rst, Metal revision 1). `rtl/` and `tb/` stay as released, so make still rebuilds each base.
+Release 1.3 was first made from commit `97a4dfc`. The later commits add a report of the window in which the gate at `fault_irq` can pulse (`make metal-eco-pulse-report`, with a define for it in `tools/checks.mk`), property checks of mutants 10, 105 and 108, and a case in the bench patch that kills mutant 99 by the outputs at 714 ps. That case changes the testbench of both metal-only configurations, so their whole sign-off runs and the release runs were made again on the commit that records them; no input of either layout changed. Release 1.3 is metal revision 1 of both grades of release 1.2: the bases are unchanged, and a change of M1 to M7 and their vias alone, on the spare cells of each base, adds `IRQ_ENABLE` at 0x008 (the interface's section Fault interrupt enable) and sets `ID[15:8]` to 0x11. Software can then poll `STATUS` for faults with `fault_irq` held low. The change is written as RTL and testbench patches in `eco/` (`metal_revision_1.patch`, `metal_revision_1_bench.patch`), which make applies to a copy of `rtl/` and `tb/`, and as one change script for both grades, `eco/metal_revision_1.tcl`, which finds its nets by query and maps the change onto 35 spare gates and two spare flops of each grade (doc/plan.rst, Metal revision 1). `rtl/` and `tb/` stay as released, so make still rebuilds each base.
 
 To build it, run `make metal-eco` (1.2 GHz) or `make GRADE=1400 metal-eco` (1.4 GHz), which build the base when it is missing and then the changed layout in `build/metal_revision_1/` or `build/grade1400/metal_revision_1/`. `make signoff` and `make GRADE=1400 signoff` judge the base and then the changed layout, each with the sign-off command and every project check (`make metal-eco-checks`).
 
-Each changed layout had one whole sign-off run of its grade's metal-only configuration with `--record` in the working build folder, on bases rebuilt there from commit `6d51f80`: `signoff_metal_eco` gave **SIGNOFF PASS datolite_ptw_metal_eco** and `signoff_1400_metal_eco` gave **SIGNOFF PASS datolite_ptw_1400_metal_eco**, each with 29 checks passed and `signoff/pending` empty, and every project check passed on each changed layout (runs/metal_eco.rst).
+Each changed layout had one whole sign-off run of its grade's metal-only configuration with `--record` in the working build folder, on bases rebuilt there from commit `6d51f80`: `signoff_metal_eco` gave **SIGNOFF PASS datolite_ptw_metal_eco** and `signoff_1400_metal_eco` gave **SIGNOFF PASS datolite_ptw_1400_metal_eco**, each with 29 checks passed and `signoff/pending` empty, and every project check passed on each changed layout (runs/metal_eco.rst). With the bench case of mutant 99, both were run again whole with `--record` on commit `b506cbc` (42.4 and 49.7 minutes): SIGNOFF PASS again in both, every recorded figure unchanged, and mutants 29 of 30 and 18 of 20 in both grades, mutant 99 now caught at 714 ps (runs/metal_eco.rst, Sign-off with the bench case of mutant 99).
 
-The release run was made for each grade, in a session of its own, from a fresh clone of commit `97a4dfc` with the lock beside it and an empty `build/`: `make signoff SIGNOFF_FLAGS=--release` (115.8 minutes) and `make GRADE=1400 signoff SIGNOFF_FLAGS=--release` (136.0 minutes). Each rebuilt its base and changed layout byte for byte and gave **SIGNOFF PASS datolite_ptw** and **SIGNOFF PASS datolite_ptw_1400** (29 checks each) and **SIGNOFF PASS datolite_ptw_metal_eco** and **SIGNOFF PASS datolite_ptw_1400_metal_eco** (30 checks each) under the release bars, and every project check passed on all four layouts (runs/release_1_3.rst).
+The first release run was made for each grade, in a session of its own, from a fresh clone of commit `97a4dfc` with the lock beside it and an empty `build/`: `make signoff SIGNOFF_FLAGS=--release` (115.8 minutes) and `make GRADE=1400 signoff SIGNOFF_FLAGS=--release` (136.0 minutes). Each rebuilt its base and changed layout byte for byte and gave **SIGNOFF PASS datolite_ptw** and **SIGNOFF PASS datolite_ptw_1400** (29 checks each) and **SIGNOFF PASS datolite_ptw_metal_eco** and **SIGNOFF PASS datolite_ptw_1400_metal_eco** (30 checks each) under the release bars, and every project check passed on all four layouts (runs/release_1_3.rst).
 
 Closed in this release: the specification of `IRQ_ENABLE`, its review rows DR-43 to DR-52, the patches, the change script with its stage, both changed layouts with their whole sign-off runs and project checks, the scan and spare checks told of the spares in use, the two-step equivalence of a changed layout, the patched bench of both grades in CI, the release run of both grades, and a bound on the window of a pulse at `fault_irq` (DR-45).
 
@@ -76,7 +76,7 @@ Still open:
 - The gate at `fault_irq` can pulse when the enable and the interrupt register change at one edge (DR-45). The interface requires `fault_irq` to be sampled on `hclk`. `make metal-eco-pulse-report` bounds the time in which both of the gate's inputs are low at 44.3 ps at SS (1.2 GHz) and 39.6 ps (1.4 GHz) with the sign-off derates, and the port's settled level keeps over 0.7 ns of its budget (runs/metal_eco.rst); no simulation has gate delays to show the pulse itself.
 - The longest new path of the 1.2 GHz grade keeps +118.9 ps at SS through nine spare gates spread over four groups (DR-47). The script takes each spare nearest to the register that a gate feeds, not to the gates that it joins.
 - The 1.4 GHz grade's base was rebuilt for release 1.3 with the same timing lines as release 1.2's release run, and the release run of release 1.3 rebuilt it byte for byte (DEF `169ef42e...`), but no record of release 1.2 holds a sum of its DEF to compare with.
-- Mutants 10, 105 and 108 survive the draw of the patched RTL in both grades, and mutant 99 in the 1.4 GHz grade's draw (at 714 ps), as on the release RTL; no drawn mutant fell in the change. The issue of release 1.3 asks for a better test in the bench patch for each survivor, and none was written: runs/mutants.rst argues that 10, 105 and 108 change no output, and 99, which `make GRADE=1400 mutant-99-assert` catches by the RTL's assertions, still needs a bench case at 714 ps that shows it at the outputs. Such a case changes the bench patch, and with it the inputs of both metal-only sign-off runs and their release runs.
+- Mutants 10, 105 and 108 still survive the sign-off command's draw of the patched RTL in both grades. Each has a property check that proves it changes no output that the block reads after reset; the walker's two rest on assumptions and exceptions taken from reading the modules around the walker, which the checks do not include (runs/mutants.rst).
 - Every item still open for release 1.2 below holds for its base.
 
 To build releases 1.0 to 1.2: the bases of release 1.3 are the layouts of release 1.2, which `make final` and `make GRADE=1400 final` build from this commit. Release 1.2 as released (without the change in `make signoff`) is commit `a8a7f4b`, release 1.1 commit `f980078` and release 1.0 commit `7781290`; check out the commit in a clone of its own with an empty `build/` and run `make signoff` there, or `make final` for the layout alone.
@@ -172,7 +172,8 @@ Other targets:
 | `make check-floorplan`, `make check-floorplan-bad-input` | utilization, the fixed outline and the outline goal, pin sides, macro legality and orientation, taps, grid, routing layers, SLVT share and scan chains, and that check with settings whose core is not the layout's, which it must fail |
 | `make bench` | the testbench on the RTL, as the sign-off command runs it |
 | `make bench-assert`, `make bench-assert-bad-input` | every testbench run in the four-state simulator with the RTL's assertions active, which the sign-off command's bench run leaves out (runs/bench_assert.rst), and the same on a copy of the RTL whose queue write is one cycle late, which must fail |
-| `make mutant-99-assert`, `make mutant-99-assert-bad-input` | the testbench with the RTL's assertions on a copy of the RTL with mutant 99 of the mutant draw (a retry's piece flag inverted), which must fail at the span queue's stale-piece assertion, since the bench's outputs miss it at 714 ps (runs/mutants.rst), and the same on a copy whose flag is moved but read unchanged, which the check must fail |
+| `make mutant-99-assert`, `make mutant-99-assert-bad-input` | the testbench with the RTL's assertions on a copy of the RTL with mutant 99 of the mutant draw (a retry's piece flag inverted), which must fail at the span queue's stale-piece assertion, since the locked testbench's outputs miss it at 714 ps (the bench patch of metal revision 1 kills it by the outputs; runs/mutants.rst), and the same on a copy whose flag is moved but read unchanged, which the check must fail |
+| `make mutant-10-proof`, `make mutant-105-proof`, `make mutant-108-proof`, each with `-bad-input` | property checks, by induction from the first reset, that mutants 10, 105 and 108 of the mutant draw change no output that the block reads (the stream context's space flag; the walker against each mutant copy, under the block's start, restart and read-response rules), and each on a copy of the RTL that breaks its argument, which it must fail (runs/mutants.rst) |
 | `make bench-bad-input` | `+test=invalidation` on copies of the RTL whose region table is never written, never probed or never emptied, each of which must fail the region check |
 | `make model` | the two protocol models (Murphi, with the Debian package rumur), outside CI |
 | `make signoff` | every stage from synthesis to GDS, the whole sign-off run and every project check on that layout, then the metal-only change's layout, its whole sign-off run and every project check on it, each result printed as it comes; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `--release` runs in a call of its own |
