@@ -2,8 +2,9 @@ Release run of release 1.3
 ==========================
 
 The release run of release 1.3 builds each grade's base and metal revision 1 from a fresh clone of
-the release commit and judges both under the release bars. Both grades were run, each in a session of its own, from the
-same commit.
+the release commit and judges both under the release bars. Both grades were run, each in a session of its own, from
+commit ``97a4dfc``; after the bench case of mutant 99, the 1.2 GHz grade was run again from commit ``054918e``
+(Release run of commit 054918e).
 
 1.2 GHz grade
 -------------
@@ -87,9 +88,51 @@ violations on the draw of each, and the frozen check of the change 0 base-layer 
 nets rerouted. These equal the figures of ``signoff_1400`` and ``signoff_1400_metal_eco`` within
 0.1 ps and 0.01 point.
 
+Release run of commit 054918e
+-----------------------------
+
+The bench patch then gained the case that kills mutant 99 (runs/mutants.rst, Mutant 99 in the bench
+patch), and both metal-only configurations were signed off again whole with ``--record`` (runs/metal_eco.rst,
+Sign-off with the bench case of mutant 99). Commit ``054918e`` records those runs; it changes the testbench
+of both metal-only configurations and no input of either layout. Its release run was made for the 1.2 GHz
+grade in this session. The 1.4 GHz grade's release run of this commit was not made: it takes about 136
+minutes, and whole sign-off runs are made one at a time.
+
+1.2 GHz grade
+~~~~~~~~~~~~~
+
+A fresh clone of commit ``054918e`` in the project's folder, with the lock beside it and an empty
+``build/`` (a link to a folder of its own under ``/var/cache``), ran ``make signoff
+SIGNOFF_FLAGS=--release`` on 8 layout threads in 127.8 minutes (14:50 to 16:58 UTC on 2026-12-24).
+No other whole sign-off run or DRC draw shared the machine. CI, on a fresh clone of the same commit,
+shared its first 33 minutes.
+
+The base was rebuilt byte for byte (DEF ``adf1fe0e...``, the DEF of release 1.1), and so was the changed
+layout (DEF ``02333b05...``, netlist ``e3960e14...``, patched synthesis ``8678ce2b...``). The summary
+lines of the run::
+
+    SIGNOFF PASS datolite_ptw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: bench-assert: pass (bench-assert: 12 of 12 runs passed in 20 s)
+    signoff: equiv-layout: pass (equiv: exit 0 after 22 s)
+    signoff: views: pass (check_views: passed)
+    signoff: metal-only change metal_revision_1
+    SIGNOFF PASS datolite_ptw_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: metal-eco-bench-assert: pass (bench-assert: 12 of 12 runs passed in 16 s)
+    signoff: metal-eco-scan-sim: pass (scan shift: 8 passed, 0 failed)
+    signoff: metal-eco-equiv-layout: pass (equiv: exit 0 after 43 s)
+    signoff: metal-eco-views: pass (check_views: passed)
+    signoff: every check passed
+
+Both sign-off runs passed the lock and their record check (21 of 21 figures), and every project check
+passed on the base and on the changed layout. The base's report was written 64 minutes into the run and
+the change's 123 minutes into it. Figures: setup +20.8 ps at SS in both, hold +10.7 ps (base) and
++10.8 ps (change) at FF, drop 1.49% on VDD and 1.89% on VSS, coverage 99.5% and 97.7%, mutants 29 of 30
+and 18 of 20 in both, DRC passed on the draw of each.
+
 Not run
 -------
 
-Nothing of the release run was left out: both grades' bases and changed layouts were built and
-judged. DRC in each sign-off run covers a draw of 89 of the 441 windows of each die; the other
+Nothing of the release run of ``97a4dfc`` was left out: both grades' bases and changed layouts were built
+and judged. The release run of ``054918e`` was made for the 1.2 GHz grade only; the 1.4 GHz grade's is
+open. DRC in each sign-off run covers a draw of 89 of the 441 windows of each die; the other
 draws are in runs/metal_eco.rst.

@@ -44,3 +44,7 @@ release_1_3_1200,spares and metal revision (97a4dfc),final,9,97869,14833,198.72,
 release_1_3_1200_metal_eco,metal revision 1 of release 1.3 (97a4dfc),metal-eco,9,97869,14833,198.72,69.7,20.8,0.0,27.8,0.0,10.8,,0,0,1.49,1.89,release_1_3.rst
 release_1_3_1400,release 1.1 RTL at 714 ps (97a4dfc),final,9,99362,14986,198.72,70.1,29.9,0.0,29.9,0.0,11.0,,0,0,1.49,1.88,release_1_3.rst
 release_1_3_1400_metal_eco,metal revision 1 of release 1.3 (97a4dfc),metal-eco,9,99362,14986,198.72,70.1,29.9,0.0,29.9,0.0,11.1,,0,0,1.49,1.88,release_1_3.rst
+signoff_metal_eco_mutant_99,metal revision 1 of release 1.3 with the bench case of mutant 99 (b506cbc),metal-eco,9,97869,14833,198.72,69.7,20.8,0.0,27.8,0.0,10.8,,0,0,1.49,1.89,metal_eco.rst
+signoff_1400_metal_eco_mutant_99,metal revision 1 of release 1.3 with the bench case of mutant 99 (b506cbc),metal-eco,9,99362,14986,198.72,70.1,29.9,0.0,29.9,0.0,11.1,,0,0,1.49,1.88,metal_eco.rst
+release_1_3_054918e_1200,spares and metal revision (054918e),final,9,97869,14833,198.72,69.7,20.8,0.0,27.8,0.0,10.7,,0,0,1.49,1.89,release_1_3.rst
+release_1_3_054918e_1200_metal_eco,metal revision 1 of release 1.3 with the bench case of mutant 99 (054918e),metal-eco,9,97869,14833,198.72,69.7,20.8,0.0,27.8,0.0,10.8,,0,0,1.49,1.89,release_1_3.rst

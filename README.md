@@ -66,9 +66,9 @@ To build it, run `make metal-eco` (1.2 GHz) or `make GRADE=1400 metal-eco` (1.4 
 
 Each changed layout had one whole sign-off run of its grade's metal-only configuration with `--record` in the working build folder, on bases rebuilt there from commit `6d51f80`: `signoff_metal_eco` gave **SIGNOFF PASS datolite_ptw_metal_eco** and `signoff_1400_metal_eco` gave **SIGNOFF PASS datolite_ptw_1400_metal_eco**, each with 29 checks passed and `signoff/pending` empty, and every project check passed on each changed layout (runs/metal_eco.rst). With the bench case of mutant 99, both were run again whole with `--record` on commit `b506cbc` (42.4 and 49.7 minutes): SIGNOFF PASS again in both, every recorded figure unchanged, and mutants 29 of 30 and 18 of 20 in both grades, mutant 99 now caught at 714 ps (runs/metal_eco.rst, Sign-off with the bench case of mutant 99).
 
-The first release run was made for each grade, in a session of its own, from a fresh clone of commit `97a4dfc` with the lock beside it and an empty `build/`: `make signoff SIGNOFF_FLAGS=--release` (115.8 minutes) and `make GRADE=1400 signoff SIGNOFF_FLAGS=--release` (136.0 minutes). Each rebuilt its base and changed layout byte for byte and gave **SIGNOFF PASS datolite_ptw** and **SIGNOFF PASS datolite_ptw_1400** (29 checks each) and **SIGNOFF PASS datolite_ptw_metal_eco** and **SIGNOFF PASS datolite_ptw_1400_metal_eco** (30 checks each) under the release bars, and every project check passed on all four layouts (runs/release_1_3.rst).
+The first release run was made for each grade, in a session of its own, from a fresh clone of commit `97a4dfc` with the lock beside it and an empty `build/`: `make signoff SIGNOFF_FLAGS=--release` (115.8 minutes) and `make GRADE=1400 signoff SIGNOFF_FLAGS=--release` (136.0 minutes). Each rebuilt its base and changed layout byte for byte and gave **SIGNOFF PASS datolite_ptw** and **SIGNOFF PASS datolite_ptw_1400** (29 checks each) and **SIGNOFF PASS datolite_ptw_metal_eco** and **SIGNOFF PASS datolite_ptw_1400_metal_eco** (30 checks each) under the release bars, and every project check passed on all four layouts (runs/release_1_3.rst). After the bench case of mutant 99, the release run of the 1.2 GHz grade was made again from a fresh clone of commit `054918e`, the commit that records the new whole sign-off runs: `make signoff SIGNOFF_FLAGS=--release` in 127.8 minutes rebuilt both layouts byte for byte and gave **SIGNOFF PASS datolite_ptw** (29 checks) and **SIGNOFF PASS datolite_ptw_metal_eco** (30 checks), with every project check passing (runs/release_1_3.rst, Release run of commit 054918e). CI passed on a fresh clone of `054918e` with an emptied environment in 32.8 minutes, beside that run.
 
-Closed in this release: the specification of `IRQ_ENABLE`, its review rows DR-43 to DR-52, the patches, the change script with its stage, both changed layouts with their whole sign-off runs and project checks, the scan and spare checks told of the spares in use, the two-step equivalence of a changed layout, the patched bench of both grades in CI, the release run of both grades, and a bound on the window of a pulse at `fault_irq` (DR-45).
+Closed in this release: the specification of `IRQ_ENABLE`, its review rows DR-43 to DR-52, the patches, the change script with its stage, both changed layouts with their whole sign-off runs and project checks, the scan and spare checks told of the spares in use, the two-step equivalence of a changed layout, the patched bench of both grades in CI, the first release run of both grades, a bound on the window of a pulse at `fault_irq` (DR-45), a bench case that kills mutant 99 by the outputs at both periods, and property checks of mutants 10, 105 and 108.
 
 Still open:
 
@@ -77,6 +77,7 @@ Still open:
 - The longest new path of the 1.2 GHz grade keeps +118.9 ps at SS through nine spare gates spread over four groups (DR-47). The script takes each spare nearest to the register that a gate feeds, not to the gates that it joins.
 - The 1.4 GHz grade's base was rebuilt for release 1.3 with the same timing lines as release 1.2's release run, and the release run of release 1.3 rebuilt it byte for byte (DEF `169ef42e...`), but no record of release 1.2 holds a sum of its DEF to compare with.
 - Mutants 10, 105 and 108 still survive the sign-off command's draw of the patched RTL in both grades. Each has a property check that proves it changes no output that the block reads after reset; the walker's two rest on assumptions and exceptions taken from reading the modules around the walker, which the checks do not include (runs/mutants.rst).
+- The release run of the 1.4 GHz grade from commit `054918e` (`make GRADE=1400 signoff SIGNOFF_FLAGS=--release`, about 136 minutes) is not made; its release run stands only for `97a4dfc`, whose bench patch lacks the case of mutant 99.
 - Every item still open for release 1.2 below holds for its base.
 
 To build releases 1.0 to 1.2: the bases of release 1.3 are the layouts of release 1.2, which `make final` and `make GRADE=1400 final` build from this commit. Release 1.2 as released (without the change in `make signoff`) is commit `a8a7f4b`, release 1.1 commit `f980078` and release 1.0 commit `7781290`; check out the commit in a clone of its own with an empty `build/` and run `make signoff` there, or `make final` for the layout alone.
