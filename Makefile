@@ -358,8 +358,8 @@ clean-layout:
 	rm -f $(STAMPS)/floorplan.sum $(STAMPS)/place.sum $(STAMPS)/cts.sum $(STAMPS)/route.sum $(STAMPS)/eco.sum $(STAMPS)/final.sum $(STAMPS)/views.sum
 
 include mk/checks.mk
+include mk/bench.mk
 include mk/ci.mk
-include mk/metal_eco.mk
 include mk/walker_proofs.mk
 include mk/grid_study.mk
 

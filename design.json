@@ -65,15 +65,15 @@
  "bench": {
   "top": "datolite_ptw_tb",
   "files": [
-   "tb/ptw_tb_report.sv",
-   "tb/ptw_ref_model.sv",
-   "tb/ptw_tb_operations.sv",
-   "tb/ptw_tb_ahb_master.sv",
-   "tb/ptw_tb_axi_memory.sv",
-   "tb/ptw_tb_descriptor_driver.sv",
-   "tb/ptw_tb_scoreboard.sv",
-   "tb/ptw_tb_tap_driver.sv",
-   "tb/datolite_ptw_tb.sv"
+   "build/bench/tb/ptw_tb_report.sv",
+   "build/bench/tb/ptw_ref_model.sv",
+   "build/bench/tb/ptw_tb_operations.sv",
+   "build/bench/tb/ptw_tb_ahb_master.sv",
+   "build/bench/tb/ptw_tb_axi_memory.sv",
+   "build/bench/tb/ptw_tb_descriptor_driver.sv",
+   "build/bench/tb/ptw_tb_scoreboard.sv",
+   "build/bench/tb/ptw_tb_tap_driver.sv",
+   "build/bench/tb/datolite_ptw_tb.sv"
   ],
   "inc": [],
   "data": [],
@@ -94,7 +94,7 @@
   ]
  },
  "spec": "doc/plan.rst",
- "model": "tb/ptw_ref_model.sv",
+ "model": "build/bench/tb/ptw_ref_model.sv",
  "macros": [
   "fakeram_256x64",
   "fakeram7_128x64",

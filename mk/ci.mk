@@ -3,7 +3,7 @@
 SIGNOFF_NAME := $(basename $(notdir $(SIGNOFF_CONFIG)))
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-function ci-bench-grade ci-bench-metal-eco ci-layout ci-flow ci-early bench mutants model signoff
+.PHONY: ci ci-function ci-bench-grade ci-layout ci-flow ci-early bench mutants model signoff
 
 # Bench on the RTL, as the sign-off command runs it
 bench:
@@ -55,12 +55,6 @@ ci-bench-grade:
 	@echo "ci: mutant 99 against the RTL's assertions at 714 ps"
 	$(MAKE) --no-print-directory GRADE=1400 mutant-99-assert
 
-# Bench of the metal-only change in the grade's configuration: lock, design and the patched testbench
-ci-bench-metal-eco:
-	@echo "ci: bench of $(METAL_ECO) in $(METAL_ECO_CONFIG)"
-	$(MAKE) --no-print-directory metal-eco-sources
-	signoff run $(METAL_ECO_CONFIG) --only lock,design,bench --out $(CI_OUT)/metal_eco_bench
-
 # Layout of one grade through the repair stage, with the early sign-off and both equivalences
 ci-layout: ci-early
 	@echo "ci: equivalence of the synthesized netlist"
@@ -69,27 +63,19 @@ ci-layout: ci-early
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(BUILD)/eco/$(DESIGN).v
 
 # The function checks and the bench at 833 ps in the 1.2 GHz grade's configuration, the bench at
-# 714 ps, the patched bench of the metal-only change in both grades' configurations, and the flow of
-# the 1.4 GHz grade, the one in work. The 1.2 GHz grade's layout is built
-# by make signoff only.
+# 714 ps, and the flow of the 1.4 GHz grade. The 1.2 GHz grade's layout is built by make signoff only.
 ci: ci-function ci-bench-grade
-	$(MAKE) --no-print-directory ci-bench-metal-eco
-	$(MAKE) --no-print-directory GRADE=1400 ci-bench-metal-eco
 	$(MAKE) --no-print-directory GRADE=1400 ci-layout
 	@echo "ci: all steps passed"
 
 # Whole sign-off from an empty build, outside CI
 # Every stage is built to GDS, the sign-off command judges the layout, and then each project check
-# runs on the same layout. The metal-only change of eco/ follows: its stage builds the changed layout
-# on the release's database, the sign-off command judges it with its own configuration, and each
-# project check runs on it. Each result is printed as it comes, and any failure fails the target once
+# runs on the same layout. Each result is printed as it comes, and any failure fails the target once
 # all have run. The sign-off command exits 0 on an open or partial verdict, so its last line is read.
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_checks
 SIGNOFF_CHECKS := bench-assert scan-sim xcheck clock-check check-floorplan spare-report ir-report mbist-netlist-sim equiv-layout views
-METAL_ECO_NAME = $(basename $(notdir $(METAL_ECO_CONFIG)))
-METAL_ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(METAL_ECO_NAME)
 
 # One sign-off run: $(1) is the configuration, $(2) its name, $(3) the output folder and $(4) the log
 define signoff_run
@@ -114,14 +100,5 @@ signoff:
 			echo "signoff: $$check: FAIL, see $(SIGNOFF_LOGS)/$$check.log"; tail -5 $(SIGNOFF_LOGS)/$$check.log; status=1; \
 		fi; \
 	done; \
-	echo "signoff: metal-only change $(METAL_ECO)"; \
-	if $(MAKE) --no-print-directory metal-eco > $(SIGNOFF_LOGS)/metal-eco.log 2>&1; then \
-		echo "signoff: metal-eco: pass ($$(tail -1 $(SIGNOFF_LOGS)/metal-eco.log))"; \
-		$(call signoff_run,$(METAL_ECO_CONFIG),$(METAL_ECO_NAME),$(METAL_ECO_SIGNOFF_OUT),$(SIGNOFF_LOGS)/signoff_run_metal_eco.log); \
-		$(MAKE) --no-print-directory metal-eco-checks > $(SIGNOFF_LOGS)/metal-eco-checks.log 2>&1 || status=1; \
-		sed 's/^metal-eco-checks: /signoff: /' $(SIGNOFF_LOGS)/metal-eco-checks.log; \
-	else \
-		echo "signoff: metal-eco: FAIL, see $(SIGNOFF_LOGS)/metal-eco.log"; tail -5 $(SIGNOFF_LOGS)/metal-eco.log; status=1; \
-	fi; \
 	if [ $$status = 0 ]; then echo "signoff: every check passed"; else echo "signoff: FAIL"; fi; \
 	exit $$status
