@@ -95,6 +95,12 @@ module datolite_ptw
   alloc_result_t alloc_result;
   logic cmp_valid;
   completion_t cmp;
+  logic [SLOT_BITS-1:0] queue_head;
+  logic [SLOT_BITS:0] queue_used;
+  logic queue_left;
+  logic park_valid;
+  logic [WALKER_ID_BITS-1:0] park_source;
+  logic [WALKER_ID_BITS-1:0] park_target;
   logic release_valid;
   logic [WALKER_ID_BITS-1:0] release_walker;
   logic retry_valid;
@@ -311,6 +317,12 @@ module datolite_ptw
     .alloc_result(alloc_result),
     .cmp_valid(cmp_valid),
     .cmp(cmp),
+    .queue_head(queue_head),
+    .queue_used(queue_used),
+    .queue_left(queue_left),
+    .park_valid(park_valid),
+    .park_source(park_source),
+    .park_target(park_target),
     .release_valid(release_valid),
     .release_walker(release_walker),
     .retry_valid(retry_valid),
@@ -383,6 +395,9 @@ module datolite_ptw
     .walker_accepting(walker_accepting),
     .walker_free(walker_free),
     .walker_idle(walker_idle),
+    .queue_head(queue_head),
+    .queue_used(queue_used),
+    .queue_left(queue_left),
     .walker_start(walker_start),
     .walker_restart(walker_restart),
     .walker_attach(walker_attach),
@@ -407,7 +422,10 @@ module datolite_ptw
     .walker_result_stale(walker_result_stale),
     .walker_complete_grant(walker_complete_grant),
     .cmp_valid(cmp_valid),
-    .cmp(cmp)
+    .cmp(cmp),
+    .park_valid(park_valid),
+    .park_source(park_source),
+    .park_target(park_target)
   );
 
   // walkers

@@ -524,6 +524,8 @@ module ptw_lookup
     miss_req.key.vmid <= l3.vmid;
     miss_req.key.asid <= l3.asid;
     miss_req.key.vpn <= l3.gva[47:12];
+    miss_req.write <= l3.write;
+    miss_req.cut_2m <= l3.cut_2m;
     miss_req.slot <= l3.slot;
     region_hit_vmid <= l3.vmid;
     region_hit_asid <= l3.asid;

@@ -39,6 +39,8 @@ package ptw_pkg;
   // miss from the lookup pipeline into the miss FIFO
   typedef struct packed {
     walk_key_t key;
+    logic write;
+    logic cut_2m;
     logic [SLOT_BITS-1:0] slot;
   } miss_req_t;
 

@@ -548,19 +548,30 @@ module ptw_regs
 
   assign fault_seen = (fault_state == FAULT_PRESENT) & fault_ack_core;
 
+  // Take a new fault only once hclk shows no pending level, also after a core reset, which clears
+  // pending_core two hclk cycles before hclk sees it fall. The record has no reset, so a read that
+  // hclk takes in those cycles returns the record that it presented.
+  logic fault_take;
+
+  assign fault_take = (fault_state == FAULT_IDLE) & fault_valid & ~fault_ack_core;
+
+  always_ff @(posedge clk) begin
+    if (~core_reset & fault_take) begin
+      record_core <= fault_record;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       fault_state <= FAULT_IDLE;
       pending_core <= 1'b0;
-      record_core <= '0;
       head_cmd_valid <= 1'b0;
       head_cmd_abort <= 1'b0;
     end else begin
       head_cmd_valid <= 1'b0;
       case (fault_state)
         FAULT_IDLE: begin
-          if (fault_valid) begin
-            record_core <= fault_record;
+          if (fault_take) begin
             pending_core <= 1'b1;
             fault_state <= FAULT_PRESENT;
           end

@@ -22,6 +22,13 @@ module ptw_span_queue
   input  logic cmp_valid,
   input  completion_t cmp,
 
+  output logic [SLOT_BITS-1:0] queue_head,
+  output logic [SLOT_BITS:0] queue_used,
+  output logic queue_left,
+  input  logic park_valid,
+  input  logic [WALKER_ID_BITS-1:0] park_source,
+  input  logic [WALKER_ID_BITS-1:0] park_target,
+
   output logic release_valid,
   output logic [WALKER_ID_BITS-1:0] release_walker,
   output logic retry_valid,
@@ -45,6 +52,9 @@ module ptw_span_queue
   input  logic mbist_clear,
   output logic [1:0][63:0] mbist_rdata
 );
+
+  // result identifiers: the walkers, then the parked results
+  localparam int PARKED = (32 - WALKERS > 16) ? 16 : 32 - WALKERS;
 
   // output credit: the output register and its skid entries
   localparam int SKID = 3;
@@ -83,6 +93,15 @@ module ptw_span_queue
   logic [WALKERS-1:0] result_read;
   logic [WALKERS-1:0] result_write;
   logic [WALKERS-1:0][2:0] result_fault;
+
+  // parked result table, identifiers WALKERS and up
+  logic [PARKED-1:0] parked_valid;
+  logic [PARKED-1:0][PAGE_BITS-1:0] parked_ppn;
+  logic [PARKED-1:0] parked_2m;
+  logic [PARKED-1:0] parked_read;
+  logic [PARKED-1:0] parked_write;
+  logic [PARKED-1:0] parked_abort;
+  logic [PARKED-1:0][2:0] parked_fault;
 
   // head registers
   head_state_t head_state;
@@ -153,6 +172,9 @@ module ptw_span_queue
 
   // allocation at the tail
   assign tail_slot = tail;
+  assign queue_head = head;
+  assign queue_used = count;
+  assign queue_left = left;
   assign count_next = count + (SLOT_BITS + 1)'(issue) - (SLOT_BITS + 1)'(advance);
   assign head_next = head + SLOT_BITS'(1);
 
@@ -245,6 +267,17 @@ module ptw_span_queue
         head_result_read = result_read[i];
         head_result_write = result_write[i];
         head_result_fault = result_fault[i];
+      end
+    end
+    for (int i = 0; i < PARKED; i++) begin
+      if (head_slot.walker == WALKER_ID_BITS'(WALKERS + i)) begin
+        head_result_valid = parked_valid[i];
+        head_result_abort = parked_abort[i];
+        head_result_fault = parked_fault[i];
+        head_result_ppn = parked_ppn[i];
+        head_result_2m = parked_2m[i];
+        head_result_read = parked_read[i];
+        head_result_write = parked_write[i];
       end
     end
   end
@@ -597,6 +630,59 @@ module ptw_span_queue
     end
   end
 
+  // Copy a walker's result to a parked entry when the walker starts a new walk
+  // The copy takes the entry before the walker's allocation clears it, in the same cycle.
+  logic park_source_valid;
+  logic [PAGE_BITS-1:0] park_ppn;
+  logic park_2m;
+  logic park_read;
+  logic park_write;
+  logic park_abort;
+  logic [2:0] park_fault;
+
+  always_comb begin
+    park_source_valid = 1'b0;
+    park_ppn = '0;
+    park_2m = 1'b0;
+    park_read = 1'b0;
+    park_write = 1'b0;
+    park_abort = 1'b0;
+    park_fault = FAULT_NONE;
+    for (int i = 0; i < WALKERS; i++) begin
+      if (park_source == WALKER_ID_BITS'(i)) begin
+        park_source_valid = result_valid[i];
+        park_ppn = result_ppn[i];
+        park_2m = result_2m[i];
+        park_read = result_read[i];
+        park_write = result_write[i];
+        park_abort = result_abort[i];
+        park_fault = result_fault[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | mbist_clear) begin
+      parked_valid <= '0;
+    end else begin
+      for (int i = 0; i < PARKED; i++) begin
+        if (park_valid & (park_target == WALKER_ID_BITS'(WALKERS + i))) begin
+          parked_valid[i] <= park_source_valid;
+        end
+      end
+    end
+    for (int i = 0; i < PARKED; i++) begin
+      if (park_valid & (park_target == WALKER_ID_BITS'(WALKERS + i))) begin
+        parked_ppn[i] <= park_ppn;
+        parked_2m[i] <= park_2m;
+        parked_read[i] <= park_read;
+        parked_write[i] <= park_write;
+        parked_abort[i] <= park_abort;
+        parked_fault[i] <= park_fault;
+      end
+    end
+  end
+
   // Checks
   assert property (@(posedge clk) disable iff (rst) data_valid & data_split |->
                    22'(low_rdata[20:0]) + 22'(low_rdata[63:48]) < 22'h20_0000);
@@ -604,5 +690,10 @@ module ptw_span_queue
                    13'(piece_offset[11:0]) + 13'(piece_length) < 13'h1000);
   assert property (@(posedge clk) disable iff (rst) piece_walk |-> splitting & later_piece);
   assert property (@(posedge clk) disable iff (rst) piece_complete |-> cmp.stale);
+  assert property (@(posedge clk) disable iff (rst) park_valid |-> park_source_valid &
+                   ((park_fault == FAULT_NONE) | park_abort));
+  assert property (@(posedge clk) disable iff (rst) head_slot.miss & head_slot.known &
+                   (head_slot.walker >= WALKER_ID_BITS'(WALKERS)) & ~head_abort |->
+                   ~table_split & (head_code == FAULT_NONE));
 
 endmodule

@@ -521,7 +521,10 @@ module ptw_walker
 
   // Dependents count and merge state
   // The zero test of the next count is formed from the present count, so that a late attach or
-  // release only steers a select.
+  // release only steers a select. A walk takes merges until the walker starts again, also once it is
+  // free, because spans that missed the translation cache during the walk can still wait in front of
+  // the allocation stage. The allocation stage decides which spans an ended walk takes. No walk takes
+  // merges after an invalidation.
   always_comb begin
     count_next = count;
     if (start) begin
@@ -543,7 +546,7 @@ module ptw_walker
       accepting_next = 1'b0;
     end else if (start || restart) begin
       accepting_next = 1'b1;
-    end else if (inv_start || free_next || (complete_grant && fault != FAULT_NONE)) begin
+    end else if (inv_start) begin
       accepting_next = 1'b0;
     end
   end

@@ -42,6 +42,10 @@ module ptw_walker_alloc
   input  logic [WALKERS-1:0] walker_accepting,
   input  logic [WALKERS-1:0] walker_free,
   input  logic [WALKERS-1:0] walker_idle,
+  // span queue occupancy
+  input  logic [SLOT_BITS-1:0] queue_head,
+  input  logic [SLOT_BITS:0] queue_used,
+  input  logic queue_left,
   // walker commands
   output logic [WALKERS-1:0] walker_start,
   output logic [WALKERS-1:0] walker_restart,
@@ -69,10 +73,21 @@ module ptw_walker_alloc
   input  logic [WALKERS-1:0] walker_result_stale,
   output logic [WALKERS-1:0] walker_complete_grant,
   output logic cmp_valid,
-  output completion_t cmp
+  output completion_t cmp,
+  // parked results
+  output logic park_valid,
+  output logic [WALKER_ID_BITS-1:0] park_source,
+  output logic [WALKER_ID_BITS-1:0] park_target
 );
 
   localparam int RING = MISS_FIFO_DEPTH - 1;
+  localparam int PARKED = (32 - WALKERS > 16) ? 16 : 32 - WALKERS;
+  localparam int PARK_BITS = $clog2(PARKED);
+
+  // Spans that the lookup can still send to the miss FIFO without the fill of a walk that has ended:
+  // those generated up to six cycles after the completion grant, since the fill is written into the
+  // translation cache four cycles after the grant.
+  localparam logic [2:0] FILL_CYCLES = 3'd7;
 
   // Miss FIFO: a ring of fifteen entries in front of the head register, sixteen entries in all
   miss_req_t ring [RING];
@@ -114,6 +129,46 @@ module ptw_walker_alloc
   logic [WALKER_ID_BITS-1:0] free_index;
   logic allocate;
   logic new_walk;
+
+  // Window of each walk that has ended: spans in it were generated before the end
+  logic [SLOT_BITS-1:0] head_age;
+  logic [WALKERS-1:0] walker_ended;
+  logic [WALKERS-1:0][7:0] walker_window;
+  logic [WALKERS-1:0][2:0] walker_track;
+  logic [7:0] window_open;
+  logic [WALKERS-1:0] walker_in_window;
+  logic [7:0] kept_window;
+  logic [2:0] kept_track;
+
+  // Parked results
+  logic [PARKED-1:0][7:0] parked_window;
+  logic [PARKED-1:0][2:0] parked_track;
+  logic [PARKED-1:0] parked_valid;
+  walk_key_t parked_key [PARKED];
+  logic [PARKED-1:0] parked_large;
+  logic [PARKED-1:0] parked_faulted;
+  logic [PARKED-1:0] parked_read;
+  logic [PARKED-1:0] parked_write;
+  logic [PARKED-1:0][7:0] parked_count;
+  logic [PARKED-1:0] parked_match;
+  logic [PARKED-1:0] parked_pick;
+  logic [PARKED-1:0] parked_attach;
+  logic [PARKED-1:0] parked_release;
+  logic [PARK_BITS-1:0] parked_index;
+  logic any_parked_match;
+  logic [PARK_BITS-1:0] park_pointer;
+  logic [PARK_BITS-1:0] victim;
+  logic [PARK_BITS-1:0] victim_after;
+  logic [PARK_BITS-1:0] victim_any;
+  logic victim_after_found;
+  logic victim_found;
+  logic kept_free;
+  logic park;
+  walk_key_t kept_key;
+  logic kept_large;
+  logic kept_faulted;
+  logic kept_read;
+  logic kept_write;
 
   // Completion arbiter
   logic [WALKERS-1:0] complete_pointer;
@@ -275,10 +330,63 @@ module ptw_walker_alloc
   assign start_guest_root = ctx_read_guest_root;
   assign start_host_root = ctx_read_host_root;
 
+  // Age of the head's span in the span queue, in slots from the queue head
+  assign head_age = head.slot - queue_head;
+
+  // Record the window of each walk from its completion grant
+  // The window follows the queue's count for FILL_CYCLES cycles and then shrinks by one slot each time
+  // a span leaves the queue head. The shrink comes a cycle after the head moves, so the compare adds
+  // that cycle's departure to the age. A walker's window closes when it starts or restarts.
+  assign window_open = 8'(queue_used);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walker_ended <= '0;
+      walker_window <= '0;
+      walker_track <= '0;
+    end else begin
+      for (int i = 0; i < WALKERS; i++) begin
+        if (walker_start[i] || walker_restart[i]) begin
+          walker_ended[i] <= 1'b0;
+          walker_window[i] <= 8'd0;
+          walker_track[i] <= 3'd0;
+        end else if (walker_complete_grant[i]) begin
+          walker_ended[i] <= 1'b1;
+          walker_window[i] <= window_open;
+          walker_track[i] <= FILL_CYCLES;
+        end else if (walker_track[i] != 3'd0) begin
+          walker_window[i] <= window_open;
+          walker_track[i] <= walker_track[i] - 3'd1;
+        end else if (queue_left && walker_window[i] != 8'd0) begin
+          walker_window[i] <= walker_window[i] - 8'd1;
+        end
+      end
+    end
+  end
+
   // Merge compare against every walker that accepts merges
+  // A walk in flight takes every span of its key. Once it has ended, a walk without a fault takes every
+  // span while spans that share it still wait, and spans of its window after that. A faulted walk takes
+  // spans of its window only, so that a span generated after its fault was presented walks again.
   always_comb begin
     for (int i = 0; i < WALKERS; i++) begin
-      match[i] = walker_accepting[i] && walker_key[i] == head.key;
+      walker_in_window[i] = 8'(head_age) + 8'(queue_left) < walker_window[i];
+      match[i] = walker_accepting[i] && walker_key[i] == head.key &&
+                 (!walker_ended[i] || walker_in_window[i] ||
+                  (!walker_free[i] && walker_result_fault[i] == FAULT_NONE));
+    end
+  end
+
+  // Merge compare against the parked results
+  // A span that a parked result would fault on direction, or that needs pieces, takes a walker instead,
+  // because a retry and a piece walk restart the walker of the span's entry. A faulted walk is parked
+  // only after its abort, and its spans leave aborted whatever their direction and cut.
+  always_comb begin
+    for (int i = 0; i < PARKED; i++) begin
+      parked_match[i] = parked_valid[i] && parked_key[i] == head.key &&
+                        8'(head_age) + 8'(queue_left) < parked_window[i] &&
+                        (parked_faulted[i] ||
+                         ((head.write ? parked_write[i] : parked_read[i]) && (!head.cut_2m || parked_large[i])));
     end
   end
 
@@ -300,8 +408,21 @@ module ptw_walker_alloc
         free_index = WALKER_ID_BITS'(i);
       end
     end
-    any_match = |match;
     any_free = |walker_free;
+  end
+
+  always_comb begin
+    parked_pick = '0;
+    parked_index = '0;
+    for (int i = PARKED - 1; i >= 0; i--) begin
+      if (parked_match[i]) begin
+        parked_pick = '0;
+        parked_pick[i] = 1'b1;
+        parked_index = PARK_BITS'(i);
+      end
+    end
+    any_parked_match = |parked_match;
+    any_match = (|match) || any_parked_match;
   end
 
   assign allocate = head_valid && !inv_block && !retry_cycle && (any_match || any_free);
@@ -344,8 +465,133 @@ module ptw_walker_alloc
   always_ff @(posedge clk) begin
     if (allocate) begin
       alloc_result.slot <= head.slot;
-      alloc_result.walker <= any_match ? match_index : free_index;
+      if (|match) begin
+        alloc_result.walker <= match_index;
+      end else if (any_parked_match) begin
+        alloc_result.walker <= WALKER_ID_BITS'(WALKERS) + WALKER_ID_BITS'(parked_index);
+      end else begin
+        alloc_result.walker <= free_index;
+      end
       alloc_result.new_walk <= !any_match;
+    end
+  end
+
+  // Park the result of a free walker that still takes merges when it starts a new walk
+  // The walker's key and the result's page size and permissions move to a parked entry whose count is
+  // 0, searched from the entry after the last one used, and the span queue copies the result to that
+  // entry's identifier in the cycle after. Spans that missed during the old walk then find it there.
+  always_comb begin
+    kept_free = 1'b0;
+    kept_key = '0;
+    kept_large = 1'b0;
+    kept_faulted = 1'b0;
+    kept_read = 1'b0;
+    kept_write = 1'b0;
+    kept_window = '0;
+    kept_track = '0;
+    for (int i = 0; i < WALKERS; i++) begin
+      if (free_pick[i]) begin
+        kept_free = walker_accepting[i] && walker_ended[i] && walker_window[i] != 8'd0;
+        kept_window = walker_window[i];
+        kept_track = walker_track[i];
+        kept_key = walker_key[i];
+        kept_large = walker_result_2m[i];
+        kept_faulted = walker_result_fault[i] != FAULT_NONE;
+        kept_read = walker_result_read[i];
+        kept_write = walker_result_write[i];
+      end
+    end
+  end
+
+  always_comb begin
+    victim_after = '0;
+    victim_any = '0;
+    victim_after_found = 1'b0;
+    victim_found = 1'b0;
+    for (int i = PARKED - 1; i >= 0; i--) begin
+      if (parked_count[i] == 8'd0) begin
+        victim_any = PARK_BITS'(i);
+        victim_found = 1'b1;
+        if (PARK_BITS'(i) >= park_pointer) begin
+          victim_after = PARK_BITS'(i);
+          victim_after_found = 1'b1;
+        end
+      end
+    end
+    victim = victim_after_found ? victim_after : victim_any;
+  end
+
+  assign park = new_walk && kept_free && victim_found;
+
+  // Parked entries behind one clock gate each
+  for (genvar i = 0; i < PARKED; i++) begin : gen_parked
+    logic entry_clock;
+
+    ptw_clock_gate u_gate (
+      .clk(clk),
+      .enable(park && victim == PARK_BITS'(i)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      parked_key[i] <= kept_key;
+      parked_large[i] <= kept_large;
+      parked_faulted[i] <= kept_faulted;
+      parked_read[i] <= kept_read;
+      parked_write[i] <= kept_write;
+    end
+
+    assign parked_attach[i] = allocate && !(|match) && parked_pick[i];
+    assign parked_release[i] = release_valid && release_walker == WALKER_ID_BITS'(WALKERS + i);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parked_valid <= '0;
+      parked_window <= '0;
+      parked_track <= '0;
+      parked_count <= '0;
+      park_pointer <= '0;
+      park_valid <= 1'b0;
+    end else begin
+      park_valid <= park;
+      if (park) begin
+        park_pointer <= (victim == PARK_BITS'(PARKED - 1)) ? '0 : victim + PARK_BITS'(1);
+      end
+      for (int i = 0; i < PARKED; i++) begin
+        if (inv_start) begin
+          parked_valid[i] <= 1'b0;
+          parked_window[i] <= 8'd0;
+          parked_track[i] <= 3'd0;
+        end else if (park && victim == PARK_BITS'(i)) begin
+          parked_valid[i] <= 1'b1;
+          if (kept_track != 3'd0) begin
+            parked_window[i] <= window_open;
+            parked_track[i] <= kept_track - 3'd1;
+          end else begin
+            parked_window[i] <= kept_window - 8'(queue_left && kept_window != 8'd0);
+            parked_track[i] <= 3'd0;
+          end
+        end else if (parked_track[i] != 3'd0) begin
+          parked_window[i] <= window_open;
+          parked_track[i] <= parked_track[i] - 3'd1;
+        end else if (queue_left && parked_window[i] != 8'd0) begin
+          parked_window[i] <= parked_window[i] - 8'd1;
+        end
+        if (parked_attach[i] && !parked_release[i]) begin
+          parked_count[i] <= parked_count[i] + 8'd1;
+        end else if (parked_release[i] && !parked_attach[i]) begin
+          parked_count[i] <= parked_count[i] - 8'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park) begin
+      park_source <= free_index;
+      park_target <= WALKER_ID_BITS'(WALKERS) + WALKER_ID_BITS'(victim);
     end
   end
 
@@ -434,5 +680,7 @@ module ptw_walker_alloc
   // Checks
   assert property (@(posedge clk) disable iff (rst) ring_count_next <= 5'(RING));
   assert property (@(posedge clk) disable iff (rst) $onehot0(walker_attach | walker_start | walker_restart));
+  assert property (@(posedge clk) disable iff (rst) $onehot0({parked_attach, walker_attach | walker_start}));
+  assert property (@(posedge clk) disable iff (rst) park |-> parked_count[victim] == 8'd0 && !(|parked_attach));
 
 endmodule

@@ -172,7 +172,7 @@ reason = "opcode and arguments are held on the hclk side from before the request
 scheme = "qualified"
 from = ["u_regs.record_core"]
 to = ["u_regs.rdata_q"]
-reason = "the fault record is held unchanged in the core while pending is high, and hclk reads it only while the synchronized pending level is high"
+reason = "the core loads the fault record only while hclk shows no pending fault and keeps it through a core reset, so it is unchanged whenever the synchronized pending level that masks every read of it is high"
 
 [[crossing]]
 scheme = "reset"
