@@ -439,7 +439,7 @@ The test access port follows IEEE 1149.1 with a 4-bit instruction register, whic
      - 1 bit
      - captures 0
 
-To run memory BIST on a copy, keep it idle (no descriptor in it, no span in its queue, no command in progress). Load ``MBIST_CTRL`` and update it with 1, then load ``MBIST_STATUS`` and shift it until bit 1 (done) is 1. A run takes about 3,000 ``clk`` cycles (2.5 us at 1.2 GHz), and ``desc_ready`` is low meanwhile. Each macro then has either its pass bit or its fail bit set, numbered as the Interface gives them. A failing macro n shows fail bit 2 + n set and pass bit 22 + n clear. A run empties every cache of the block but keeps its contexts, so the traffic after a run walks its translations again.
+To run memory BIST on a copy, keep it idle (no descriptor in it, no span in its queue, no command in progress). Load ``MBIST_CTRL`` and update it with 1, then load ``MBIST_STATUS`` and shift it until bit 1 (done) is 1. A run takes about 2,600 ``clk`` cycles (2.2 us at 1.2 GHz), and ``desc_ready`` is low meanwhile. Each macro then has either its pass bit or its fail bit set, numbered as the Interface gives them. A failing macro n shows fail bit 2 + n set and pass bit 22 + n clear. A run empties every cache of the block but keeps its contexts, so the traffic after a run walks its translations again.
 
 ``make mbist-netlist-sim`` ran this sequence on the routed netlist of the views. It read IDCODE 32'h1D47A0B3, found done after 4 polls with every pass bit set and no fail bit, and in 20 further runs with one stuck bit in one macro each found exactly that macro failing (86 checks passed, 0 failed, ``build/checks/mbist/simulation.log``). The run has no delays.
 

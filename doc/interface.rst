@@ -299,7 +299,7 @@ A span faults for one of the reasons below. When several apply, the lowest code 
 
 Spans that ask for the same 4 KB page can share one walk, whatever their directions, so each span checks its own direction and cut. A faulted walk fills neither the translation cache nor the region table. The walk-cache entries that it read before the fault were present, and they can stay cached.
 
-A faulted span stops the span port when it reaches the head of the queue: ``span_valid`` stays low, the fault record is loaded, and ``fault_irq`` rises. Spans behind it go on being generated and translated until the queue or the miss FIFO is full. You then mend the tables, invalidate what you changed, and write one of two commands:
+A faulted span stops the span port when it reaches the head of the queue: the fault record is loaded and ``fault_irq`` rises while up to four spans ahead of it, already in the output stage, still leave, and ``span_valid`` stays low once they have left. Spans behind it go on being generated and translated until the queue or the miss FIFO is full. You then mend the tables, invalidate what you changed, and write one of two commands:
 
 - ``RETRY`` walks the head span's page again and then checks the span again. The spans behind it that share the walk get the new result.
 - ``ABORT`` sends the head span out with ``aborted`` set. When its walk itself faulted (codes 1 to 4), every span that waits on that walk also leaves with ``aborted`` set and raises no fault. A span of the same page generated after the abort starts a new walk, and faults again if the tables are still wrong.
@@ -364,7 +364,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - An invalidation against a fill
      - A fill that was already on its way to a macro when the command was accepted is either written before the sweep reaches its set, so that the sweep removes it if it matches, or dropped. A walk result that arrives later is stale and fills nothing.
    * - An invalidation against the region table
-     - Every command empties the region table when it is accepted. Spans cut afterwards use 4 KB cuts until a 2 MB translation that is not stale refills the table.
+     - Every invalidation command empties the region table when it is accepted. Spans cut afterwards use 4 KB cuts until a 2 MB translation that is not stale refills the table.
    * - A span split at 4 KB against the spans that shared its walk
      - The spans that shared the walk leave after the last piece. A span cut at 4 KB takes the shared walk's translation. A span cut at 2 MB is split in its turn when it reaches the head, and its first piece takes the shared walk's translation. The walks of later pieces are never shared.
    * - A span split at 4 KB against an invalidation
@@ -389,7 +389,7 @@ The table gives the outcome wherever two requests can meet on one address or res
 Registers
 ---------
 
-The register port is an AHB-Lite slave with a 12-bit address. Only 32-bit transfers (``ahb_size`` = 2) to the registers below are supported. Any other transfer, a write to a read-only register and a read of a write-only one end with the two-cycle ERROR response. Reads and writes complete without wait states, except a write to ``CMD``, which takes one. Its opcode arrives in the data phase and decides between OKAY and ERROR, and the 1.0 ns port budgets on both sides of the 2.0 ns ``hclk`` cycle leave no time to decode ``ahb_wdata`` into ``ahb_resp`` in the same cycle, so the block registers the opcode first. Right after ``hresetn`` a ``CMD`` write waits longer, until the core side has cleared its half of the command handshake (a few ``clk`` cycles).
+The register port is an AHB-Lite slave with a 12-bit address. Only 32-bit transfers (``ahb_size`` = 2) to the registers below are supported. Any other transfer, a write to a read-only register and a read of a write-only one end with the two-cycle ERROR response. Reads and writes complete without wait states, except a write to ``CMD``, which takes one. A transfer of another size to ``CMD`` ends with ERROR without the wait state. Its opcode arrives in the data phase and decides between OKAY and ERROR, and the 1.0 ns port budgets on both sides of the 2.0 ns ``hclk`` cycle leave no time to decode ``ahb_wdata`` into ``ahb_resp`` in the same cycle, so the block registers the opcode first. Right after ``hresetn`` a ``CMD`` write waits longer, until the core side has cleared its half of the command handshake (a few ``clk`` cycles).
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +417,7 @@ The register port is an AHB-Lite slave with a 12-bit address. Only 32-bit transf
    * - 0x020
      - ``CMD``
      - WO
-     - 3:0 opcode; a write starts the command
+     - 3:0 opcode, 31:4 ignored; a write starts the command
    * - 0x030
      - ``FAULT_INFO``
      - RO, core
@@ -430,6 +430,8 @@ The register port is an AHB-Lite slave with a 12-bit address. Only 32-bit transf
      - ``FAULT_VA_HI``
      - RO, core
      - 15:0 bits 47:32 of that address
+
+Bits that the table does not list read 0.
 
 ``ID[15:8]`` tells the base layers and their metal revisions apart, but not the speed grades: the 1.2 GHz and the 1.4 GHz grade of release 1.2 read the same ``ID``, and the chip knows which grade stands in which slot. The version in ``ID[15:12]`` counts base layers and the metal revision in ``ID[11:8]`` counts metal-only changes of one base. Read ``ID[11:8]`` as a metal revision only when ``ID[15:12]`` is not 0.
 
@@ -488,7 +490,7 @@ From metal revision 1 (``ID[15:8]`` = 0x11), ``fault_irq`` is the fault interrup
 
 Both inputs of the gate in front of ``fault_irq`` are ``hclk`` registers, so ``fault_irq`` settles within the 1.0 ns output budget of each ``hclk`` cycle. When both registers change at the same edge the output can pulse briefly before it settles, so ``fault_irq`` must be sampled on ``hclk``, never taken as an edge or an asynchronous input.
 
-The block holds 16 contexts. The context of a descriptor is the lowest-numbered valid context whose VMID and ASID equal the descriptor's, looked up when a walk starts. Contexts are cleared by ``rst_n``. You must change a context only while no stream uses it, and then invalidate its VMID.
+The block holds 16 contexts. The context of a descriptor is the lowest-numbered valid context whose VMID and ASID equal the descriptor's, looked up when a walk starts. Contexts are cleared by ``rst_n``. You must change a context only while no stream uses it, and then invalidate its VMID. Every valid context of one VMID must hold the same host root.
 
 Invalidation
 ------------
@@ -514,9 +516,9 @@ The four invalidation commands remove cached translations.
      - of the VMID and ASID that map the page (4 KB or 2 MB)
      - of the VMID
 
-Every command also empties the region table. The page command names a guest virtual page, because the translation cache is keyed by guest virtual address. The host translations of a VMID carry no ASID and no guest virtual address, so the ASID and page commands also remove the whole VMID from the walk caches, and a change to the guest tables is covered. When you change a host mapping that other guest pages can reach, use ``INV_VMID``.
+Every invalidation command also empties the region table. The page command names a guest virtual page, because the translation cache is keyed by guest virtual address. The host translations of a VMID carry no ASID and no guest virtual address, so the ASID and page commands also remove the whole VMID from the walk caches, and a change to the guest tables is covered. When you change a host mapping that other guest pages can reach, use ``INV_VMID``.
 
-A span generated before the command was accepted can carry the old translation. A span generated after it never does. Because you cannot see when a span is generated, the rule for software is: change a mapping only while no stream uses it, write the command, wait until ``cmd_busy`` is 0, and only then hand the stream descriptors that use the new mapping. Traffic on other mappings can go on during the command. Each command takes about 300 ``clk`` cycles.
+A span generated before the command was accepted can carry the old translation. A span generated after it never does. Because you cannot see when a span is generated, the rule for software is: change a mapping only while no stream uses it, write the command, wait until ``cmd_busy`` is 0, and only then hand the stream descriptors that use the new mapping. Traffic on other mappings can go on during the command. ``INV_ALL`` takes about 40 ``clk`` cycles, the other three about 300.
 
 Resets
 ------
@@ -567,7 +569,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. It captures 4'b01
 
 Data registers shift in and out least significant bit first. ``tdo`` changes on the falling edge of ``tck``, and it is 0 outside the Shift-IR and Shift-DR states.
 
-Memory BIST runs March C- on all 20 macros at the ``clk`` period, one engine for each group of macros, in about 3,000 ``clk`` cycles. Start it only while the block is idle: no descriptor in the block, no span in the queue and no command in progress. While it runs, ``desc_ready`` is low. When it ends, every valid bit of every cache and of the queue is cleared, ``done`` is set, and each macro has either its pass or its fail bit set. A second start clears the result first. ``rst_n`` or ``trst_n`` during a run ends it and clears the result. The bits are numbered as follows.
+Memory BIST runs March C- on all 20 macros at the ``clk`` period, one engine for each group of macros, in about 2,600 ``clk`` cycles (2.2 us at 1.2 GHz). Start it only while the block is idle: no descriptor in the block, no span in the queue and no command in progress. While it runs, ``desc_ready`` is low. When it ends, every valid bit of every cache and of the queue is cleared, ``done`` is set, and each macro has either its pass or its fail bit set. A second start clears the result first. ``rst_n`` or ``trst_n`` during a run ends it and clears the result. The bits are numbered as follows.
 
 .. list-table::
    :header-rows: 1

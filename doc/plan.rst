@@ -566,7 +566,7 @@ The split adds nothing to the hit path or the merge check. It lies behind the he
 Invalidation
 ------------
 
-An invalidation command runs the same sequence whatever its kind.
+An invalidation command runs the sequence below. ``INV_ALL`` differs only in its sweep step.
 
 .. list-table::
    :header-rows: 1
@@ -580,7 +580,7 @@ An invalidation command runs the same sequence whatever its kind.
    * - Region table
      - All entries are cleared.
    * - Sweep
-     - The translation cache and the three walk caches are swept set by set (about 256 cycles), and the valid bits of matching entries are cleared.
+     - The translation cache and the three walk caches are swept set by set (about 256 cycles), and the valid bits of matching entries are cleared. ``INV_ALL`` clears every valid bit in one cycle instead of the sweep.
    * - Completion
      - When the translation cache and all three walk caches are swept, the command completes and the generator starts again.
 
@@ -701,7 +701,7 @@ Memory BIST runs March C- on all 20 macros at the ``clk`` period, with one engin
      - 128
      - 1,280
 
-A run takes 2,560 cycles plus the start crossing and the read latency, about 3,000 ``clk`` cycles (2.5 us). A macro's read data is compared one cycle after its read edge, straight from the macro output. While a run is active every wrapper drives its macro from the engine and ignores its functional inputs, and the front end holds ``desc_ready`` low. In the last cycle of the run every unit clears all its valid bits (translation cache, walk caches, queue state, result table and region table). You start a run over the TAP only while the block is idle.
+A run takes 2,560 cycles plus the start crossing and the read latency, about 2,600 ``clk`` cycles (2.2 us at 1.2 GHz). A macro's read data is compared one cycle after its read edge, straight from the macro output. While a run is active every wrapper drives its macro from the engine and ignores its functional inputs, and the front end holds ``desc_ready`` low. In the last cycle of the run every unit clears all its valid bits (translation cache, walk caches, queue state, result table and region table). You start a run over the TAP only while the block is idle.
 
 Scan
 ----
