@@ -302,7 +302,7 @@ Spans that ask for the same 4 KB page can share one walk, whatever their directi
 A faulted span stops the span port when it reaches the head of the queue: the fault record is loaded and ``fault_irq`` rises while up to four spans ahead of it, already in the output stage, still leave, and ``span_valid`` stays low once they have left. Spans behind it go on being generated and translated until the queue or the miss FIFO is full. You then mend the tables, invalidate what you changed, and write one of two commands:
 
 - ``RETRY`` walks the head span's page again and then checks the span again. The spans behind it that share the walk get the new result.
-- ``ABORT`` sends the head span out with ``aborted`` set. When its walk itself faulted (codes 1 to 4), every span that waits on that walk also leaves with ``aborted`` set and raises no fault. A span of the same page generated after the abort starts a new walk, and faults again if the tables are still wrong.
+- ``ABORT`` sends the head span out with ``aborted`` set. When its walk itself faulted (codes 1 to 4), every span that shares that walk also leaves with ``aborted`` set and raises no fault, wherever it waits when the abort is applied. A span of the same page generated after the walk ended, for example after its fault was presented, starts a new walk, and faults again if the tables are still wrong.
 
 Spans split at 4 KB
 ~~~~~~~~~~~~~~~~~~~
@@ -350,9 +350,9 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Requests that meet
      - Outcome
    * - Two spans of one 4 KB page in flight, before the first one's walk ends
-     - The second span shares the first one's walk, whatever their directions and cuts, and both leave with the same translation. A span that reaches the allocation stage one cycle after the first one also shares it. Which of them leaves first follows their streams' order only.
+     - The second span shares the first one's walk, whatever their directions and cuts, and both leave with the same translation, wherever the second one waits: in the lookup pipeline, in the miss FIFO or behind a span that waits for a free walker. This holds also after every other span of the walk has left and its walker has started another walk, with two exceptions, in which the second span walks again once the walker has started another walk: it would fail the walk's translation on its direction or needs splitting at 4 KB, or 16 later walks have taken the block's places for ended walks before it reaches the allocation stage. A span counts as generated before the walk ended up to six ``clk`` cycles after the walk's last table read returns, while its fill is on its way to the translation cache. Which of the spans leaves first follows their streams' order only.
    * - A span that reaches the allocation stage in the cycle in which its page's walk ends, or later while the walk's spans still wait
-     - It shares that walk and is ready as soon as it reaches the head. Once every span of a walk has left, a later span of the page hits the translation cache or walks again. Both give the same translation while the tables do not change.
+     - A walk without a fault takes it, and it is ready as soon as it reaches the head. A faulted walk takes it only when it was generated before the walk ended, as in the row above. Once every span of a walk has left, a span of the page generated after the walk ended hits the translation cache or walks again. Both give the same translation while the tables do not change.
    * - Read and write spans merged on one page
      - Each span checks its own direction against the walk's combined permissions at the head. A read span can leave while a write span of the same walk faults with code 6, and a retry or abort of the write span does not affect the read span.
    * - A translation-cache fill and a lookup on the single macro port
@@ -371,9 +371,9 @@ The table gives the outcome wherever two requests can meet on one address or res
      - A piece's walk fills no cache in any case. A piece whose walk is in flight when the command is accepted can carry the old translation. The next piece's walk starts after the command completes.
    * - ``RETRY`` or ``ABORT`` against a new fault
      - The command acts on the fault that ``fault_irq`` presents. The next fault is presented only after the command completes, and ``fault_irq`` is low in between.
-   * - A write to ``IRQ_ENABLE`` in the ``hclk`` cycle in which the fault interrupt register rises or falls (metal revision 1)
+   * - A write to ``IRQ_ENABLE`` in the ``hclk`` cycle in which the fault interrupt register rises or falls (from release 1.3)
      - Both registers take their new values at the same rising edge, and ``fault_irq`` is their AND from that edge on. A write of 0 at the edge where a fault's level rises keeps ``fault_irq`` low in every cycle. A write of 1 at the edge where the level falls after a retry or abort leaves ``fault_irq`` low from that edge on. The fault is reported once in either case, in ``STATUS.fault_pending``.
-   * - ``RETRY`` or ``ABORT`` while ``fault_enable`` is 0 (metal revision 1)
+   * - ``RETRY`` or ``ABORT`` while ``fault_enable`` is 0 (from release 1.3)
      - As with the enable at 1. The pending level falls, the command completes, and the next fault is presented in ``STATUS.fault_pending`` and the fault registers with ``fault_irq`` low. Writing 1 to the enable then raises ``fault_irq`` for the fault now pending.
    * - ``RETRY`` written while an invalidation runs (possible only after ``hresetn`` alone)
      - The retry waits until the invalidation completes.
@@ -401,7 +401,7 @@ The register port is an AHB-Lite slave with a 12-bit address. Only 32-bit transf
    * - 0x000
      - ``ID``
      - RO
-     - 7:0 walker count, 11:8 metal revision (0 in release 1.1), 15:12 version (1), 31:16 0xD47A
+     - 7:0 walker count, 11:8 metal revision (0), 15:12 version (2), 31:16 0xD47A
    * - 0x004
      - ``STATUS``
      - RO
@@ -409,7 +409,7 @@ The register port is an AHB-Lite slave with a 12-bit address. Only 32-bit transf
    * - 0x008
      - ``IRQ_ENABLE``
      - RW
-     - 0 ``fault_enable``, set to 1 by ``hresetn``; 31:1 read 0, writes to them are ignored (metal revision 1 on)
+     - 0 ``fault_enable``, set to 1 by ``hresetn``; 31:1 read 0, writes to them are ignored (from release 1.3)
    * - 0x010 to 0x01C
      - ``ARG0`` to ``ARG3``
      - RW
@@ -446,8 +446,10 @@ Bits that the table does not list read 0.
      - release 1.1, metal revision 0, which release 1.2 keeps as its 1.2 GHz grade, and the 1.4 GHz grade of release 1.2
    * - ``0x11``
      - release 1.3, metal revision 1 of either grade, which adds ``IRQ_ENABLE``
-   * - ``0x1R``
-     - either after metal-only change R, which is made in both grades with the same R
+   * - ``0x20``
+     - release 1.4, new base layers of both grades, with ``IRQ_ENABLE`` and the merge and fault-record corrections
+   * - ``0xVR``
+     - version V after metal-only change R, which is made in both grades with the same R
 
 While ``fault_pending`` is 0 the three fault registers read as 0. While the core is in reset, a write to ``CMD`` and a read of a fault register end with ERROR. A write to ``CMD`` while ``cmd_busy`` is 1, or with an opcode that is not listed, also ends with ERROR and starts nothing. ``STATUS`` and ``ID`` can always be read.
 
@@ -484,7 +486,7 @@ Here ``A & B`` is the concatenation of A above B, so ARG3[3:0] & ARG1 is a 36-bi
 Fault interrupt enable
 ~~~~~~~~~~~~~~~~~~~~~~
 
-From metal revision 1 (``ID[15:8]`` = 0x11), ``fault_irq`` is the fault interrupt register AND ``IRQ_ENABLE.fault_enable``. The interrupt register is the pending level as ``hclk`` has seen it, and it is also the acknowledge of that level to the core, so it goes on following the pending level while the enable is 0. With the enable at 0 you poll ``STATUS.fault_pending`` and read the fault registers as usual, and ``RETRY`` and ``ABORT`` act, complete and present the next fault exactly as with the enable at 1. Every fault is still reported once, by one rise of ``STATUS.fault_pending``. ``fault_irq`` is a level: it is high in each cycle in which a fault is pending and the enable is 1, so a fault raises it again when the enable goes from 0 to 1 while that fault is pending, and a fault that is retried or aborted with the enable at 0 never raises it.
+From release 1.3 (``ID[15:8]`` 0x11 and later), ``fault_irq`` is the fault interrupt register AND ``IRQ_ENABLE.fault_enable``. The interrupt register is the pending level as ``hclk`` has seen it, and it is also the acknowledge of that level to the core, so it goes on following the pending level while the enable is 0. With the enable at 0 you poll ``STATUS.fault_pending`` and read the fault registers as usual, and ``RETRY`` and ``ABORT`` act, complete and present the next fault exactly as with the enable at 1. Every fault is still reported once, by one rise of ``STATUS.fault_pending``. ``fault_irq`` is a level: it is high in each cycle in which a fault is pending and the enable is 1, so a fault raises it again when the enable goes from 0 to 1 while that fault is pending, and a fault that is retried or aborted with the enable at 0 never raises it.
 
 ``fault_enable`` is an ``hclk`` register. A write to ``IRQ_ENABLE`` completes with OKAY and no wait state, and the new value is taken from ``ahb_wdata[0]`` at the end of the write's data phase, so ``fault_irq`` follows it from the next rising edge of ``hclk``. A read of ``IRQ_ENABLE`` whose address phase falls in the data phase of a write to it returns the value being written, as for the argument registers. A transfer to 0x008 of another size ends with the two-cycle ERROR response and leaves the enable unchanged. In release 1.0 to 1.2 every transfer to 0x008 ends with ERROR.
 
@@ -533,9 +535,9 @@ Each clock domain has its own reset, and a reset of one domain alone leaves the 
      - What you see
    * - ``rst_n``
      - the whole core: descriptors, spans, walks, caches, contexts, the fault record, a command in progress
-     - ``desc_ready``, ``span_valid``, ``axi_arvalid`` and ``axi_rready`` low, ``STATUS.core_ready`` 0, ERROR on ``CMD`` writes and fault reads. ``cmd_busy`` falls. A pending fault is dropped, so ``fault_irq`` falls. ``IRQ_ENABLE`` keeps its value. The engine's AXI interconnect shares ``rst_n``, so no read response survives it.
+     - ``desc_ready``, ``span_valid``, ``axi_arvalid`` and ``axi_rready`` low, ``STATUS.core_ready`` 0, ERROR on ``CMD`` writes and fault reads. ``cmd_busy`` falls. A pending fault is dropped, so ``fault_irq`` falls. ``IRQ_ENABLE`` keeps its value. The engine's AXI interconnect shares ``rst_n``, so no read response survives it. A fault register read that ends in the first few ``hclk`` cycles after ``rst_n`` falls, before ``STATUS.core_ready`` reads 0, returns the record that was presented while ``STATUS.fault_pending`` still reads 1, and 0 once it reads 0. Later reads end with ERROR.
    * - ``hresetn``
-     - ``ARG0`` to ``ARG3``, the ``hclk`` side of the command handshake, and from metal revision 1 ``IRQ_ENABLE``, which it sets to 1
+     - ``ARG0`` to ``ARG3``, the ``hclk`` side of the command handshake, and from release 1.3 ``IRQ_ENABLE``, which it sets to 1
      - ``cmd_busy`` reads 0. A command that was written just before the reset either completes or is dropped, and no command is started by the reset itself. A pending fault stays pending: ``fault_irq`` rises again within a few ``hclk`` cycles and the record reads back unchanged. The first transfer after ``hresetn`` rises is accepted, and a read of ``IRQ_ENABLE`` then returns 1, so the pending fault raises ``fault_irq`` again even where the enable was 0 before the reset. A write of 0 as the first transfer masks it again from the end of its data phase, so a pending fault cannot be kept masked through ``hresetn``.
    * - ``trst_n``
      - the TAP (to Test-Logic-Reset, instruction IDCODE) and the memory BIST control and status

@@ -345,7 +345,7 @@ The generator issues a span only when three conditions hold. No fill takes the n
 
 The miss is pushed into the FIFO at the edge that also writes its slot (Q). The FIFO has no bypass, so the allocation result for a slot always comes at a later edge than the slot's own write. The output stage reads a slot no earlier than the cycle after its write, because the 1R1W macro gives no read-during-write data. On hits, one span leaves each cycle while ``span_ready`` is high.
 
-Two ways of one set can hold the same translation. That happens when a span read the set before a fill was written and then walked again after the first walker was freed. Both copies carry the same translation under the rule for software, and every invalidation that covers one covers both. The hit logic takes the lowest matching way.
+Two ways of one set can hold the same translation. That happens when a span read the set before a fill was written and then walked again, which the allocation rules allow only for a span that fails the parked result's direction check or needs a split, or when no parked entry was free. Both copies carry the same translation under the rule for software, and every invalidation that covers one covers both. The hit logic takes the lowest matching way.
 
 Span cutting
 ~~~~~~~~~~~~
@@ -360,7 +360,7 @@ A walk is named by its key, the 4 KB guest virtual page number (36 bits) with VM
 Allocation
 ~~~~~~~~~~
 
-The miss FIFO holds 16 entries. In one cycle the allocation stage compares the head key with the key of every walker that accepts merges (68-bit equality) and attaches the span to the lowest-numbered match. Without a match, the lowest free walker starts a new walk, and while no walker is free the head waits. For a new walk the stage looks up the context and issues the walk's first guest-cache probe. The probe leaves before the merge result is known and is committed a cycle later only when the walker really started a walk with a context. A second span of the same page one cycle behind sees the new key.
+The miss FIFO holds 16 entries, each with the span's key, slot, direction and cut. In one cycle the allocation stage compares the head key with the key of every walker that accepts merges and of every parked result (68-bit equality) and attaches the span to the lowest-numbered walker that matches, else to the lowest-numbered parked result. Without a match, the lowest free walker starts a new walk, and while no walker is free the head waits. For a new walk the stage looks up the context and issues the walk's first guest-cache probe. The probe leaves before the merge result is known and is committed a cycle later only when the walker really started a walk with a context. A second span of the same page one cycle behind sees the new key.
 
 .. list-table::
    :header-rows: 1
@@ -373,14 +373,20 @@ The miss FIFO holds 16 entries. In one cycle the allocation stage compares the h
      - The walker's result stays valid for every span that waits on it.
    * - A walker is free in the cycle after the edge at which its walk is done and its count is zero.
      - A release in cycle t frees the walker for the pick from cycle t + 1.
-   * - The merge compare reads the registered flag that says a walker accepts merges.
-     - A span allocated in the cycle of its walker's completion still attaches, even when the completion carries a walk fault, and is then a dependent of that walk.
-   * - A walker stops accepting merges when its walk faults (codes 1 to 4) or an invalidation is accepted, and a free walker never matches.
-     - A span of the same page allocated after the fault gets a walk of its own and faults on its own.
+   * - At its completion grant a walker records a window of the span queue: the slots in use, and for seven cycles after the grant the slots of every span generated meanwhile. The window then shrinks by one slot each time a span leaves the queue head.
+     - The window holds exactly the spans that were generated before the walk's fill reaches the translation cache four cycles after the grant, so they may have missed it. A span is in the window when its slot's distance from the queue head is smaller than the window.
+   * - A walk in flight takes every span of its key. An ended walk without a fault takes every span while its count is not zero, and spans of its window after that. A faulted walk (codes 1 to 4) takes spans of its window only.
+     - A span that missed during the walk shares it wherever it waits, and one generated after a walk fault was presented walks on its own and faults on its own.
+   * - A walker keeps its key and accepts merges when it is free, until it starts or restarts, or an invalidation is accepted.
+     - A span of the window that reaches the head after the walk's spans have left still finds it.
+   * - When a free walker whose window is still open starts a new walk, its key, window, page size and permissions move to a parked entry whose count is zero, searched from the entry after the one used last, and the result table copies the walker's entry to the parked entry's identifier in the next cycle.
+     - The 16 parked entries (identifiers 9 to 24 with 9 walkers) hold the results for the window's spans while the walker serves another page. A parked entry counts its dependents and is released like a walker.
+   * - A parked entry without a fault takes only spans of its window that pass its direction check and need no split. A faulted walk is parked only after its abort.
+     - A retry and a piece walk restart the walker of the span's entry, which a parked entry does not have, so such spans walk again. Spans that share an aborted walk leave aborted whatever their direction and cut.
    * - Two walkers can accept merges for one key, a retried walker and a walker started after its fault.
      - The pick takes the lowest-numbered match.
 
-The result table beside the queue holds, for each walker, a valid bit, the host page, the page size, the combined guest and host permissions and the walk fault. A miss slot keeps only its walker's index. It is ready when it reaches the head and that walker's entry is valid, so a span that attaches after its walk has ended is ready at once. The entry is written at the same edge as the slot's walker index when both come together. A new walk clears its walker's entry in the cycle in which it starts.
+The result table beside the queue holds, for each walker and each parked entry, a valid bit, the host page, the page size, the combined guest and host permissions and the walk fault. A miss slot keeps only its walker's index. It is ready when it reaches the head and that walker's entry is valid, so a span that attaches after its walk has ended is ready at once. The entry is written at the same edge as the slot's walker index when both come together. A new walk clears its walker's entry in the cycle in which it starts.
 
 Walk steps
 ~~~~~~~~~~
@@ -515,7 +521,7 @@ A faulted span stops the output at the head, and the queue raises its fault leve
 Fault presentation
 ~~~~~~~~~~~~~~~~~~
 
-The register block presents one fault at a time. It holds its own copy of the record and a presented-pending bit in the core domain, and the ``hclk`` side reads the record only while the synchronized pending level is high. The ``fault_irq`` register on ``hclk`` also serves as the acknowledge of that level.
+The register block presents one fault at a time. It holds its own copy of the record and a presented-pending bit in the core domain, and the ``hclk`` side reads the record only while the synchronized pending level is high. The ``fault_irq`` register on ``hclk`` also serves as the acknowledge of that level. The record is loaded only while that acknowledge is low, and the core reset clears the pending bit but not the record, because the ``hclk`` side goes on seeing the pending level for two of its cycles after the reset edge and must read the record that it presented.
 
 After a retry or an abort has been applied, the presented-pending level stays low and the record unchanged until the ``hclk`` side acknowledges the low level. The command completes only then (``cmd_busy`` falls), and only then is the next fault taken and presented. Every fault is therefore reported once, with a rising edge of ``fault_irq`` of its own, and the record never changes while it reads as pending.
 
@@ -584,7 +590,7 @@ An invalidation command runs the sequence below. ``INV_ALL`` differs only in its
    * - Completion
      - When the translation cache and all three walk caches are swept, the command completes and the generator starts again.
 
-A completion in the acceptance cycle itself is not stale, because its stale flag is set at that edge, and its fill is written before the sweep. A stale walk serves its own dependents, fills no cache and writes no region entry, and it can complete after the command has completed. A walker that stopped accepting merges because of an invalidation accepts them again only when it is freed and starts a new walk, or when it is retried after the command.
+A completion in the acceptance cycle itself is not stale, because its stale flag is set at that edge, and its fill is written before the sweep. A stale walk serves its own dependents, fills no cache and writes no region entry, and it can complete after the command has completed. A walker that stopped accepting merges because of an invalidation accepts them again only when it starts a new walk, or when it is retried after the command. The acceptance also empties every parked entry.
 
 The translation cache loses the entries that the command names, and the walk caches lose all entries of the command's VMID (every entry for ``INV_ALL``). ``INV_PAGE`` names a guest virtual page, because the translation cache is keyed by guest virtual address. The host translations of a VMID carry no ASID and no guest virtual address, so ``INV_ASID`` and ``INV_PAGE`` also remove every entry of that VMID from the three walk caches. When a change to the host tables affects other guest virtual pages than the one you name, you must use ``INV_VMID``.
 
