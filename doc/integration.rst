@@ -499,6 +499,8 @@ From release 1.1 the base layers hold spare cells, so that a fault found after t
 
 Release 1.3 is metal revision 1 of both grades, ``ID`` 0xD47A1109. It adds ``IRQ_ENABLE`` at 0x008 (the Interface of datolite_ptw, section Fault interrupt enable), so that your software can poll ``STATUS`` for faults with ``fault_irq`` held low. The enable is 1 after ``hresetn``, so software that never writes it sees release 1.2. ``fault_irq`` is then the AND of two ``hclk`` registers and can pulse briefly when both change at one edge, so sample it on ``hclk`` only, as the chip does. Of the hand-off views, the GDS, the netlist, the SPEF and both timing models change: the models gain the paths from the AHB inputs through the new decode and the arc to ``fault_irq`` from the enable's register. The abstract's pins, the outline, the bump map and the hand-off constraints are those of release 1.2, and the views' check compares them as before.
 
+Release 1.4 has new base layers in both grades, ``ID`` 0xD47A2009. It keeps ``IRQ_ENABLE`` as part of its RTL and corrects two faults of release 1.3: spans that miss while their page's walk runs now share that walk wherever they wait (the Interface of datolite_ptw, section Where requests meet), and a read of a fault register just after ``rst_n`` falls returns the presented record, 0 or ERROR (section Resets). Its spares, revision field and hand-off views are built as in release 1.1. A later metal-only change of release 1.4 starts again from the change stage described below. That stage, its scripts and metal revision 1's patches stay in the repository (``mk/metal_eco.mk``, ``flow/metal_eco.tcl``, ``flow/metal_eco_commands.tcl``, ``eco/``, ``signoff/*_metal_eco.toml``), but the Makefile of release 1.4 does not include them, since metal revision 1 is already part of the RTL. They run as written at commit ``9550ef6``, which builds release 1.3.
+
 Spares
 ~~~~~~
 
