@@ -150,6 +150,8 @@ module ptw_walker_alloc
   logic [PARKED-1:0] parked_read;
   logic [PARKED-1:0] parked_write;
   logic [PARKED-1:0][7:0] parked_count;
+  logic [PARKED-1:0] parked_idle;
+  logic [PARKED-1:0] parked_closed;
   logic [PARKED-1:0] parked_match;
   logic [PARKED-1:0] parked_pick;
   logic [PARKED-1:0] parked_attach;
@@ -330,13 +332,23 @@ module ptw_walker_alloc
   assign start_guest_root = ctx_read_guest_root;
   assign start_host_root = ctx_read_host_root;
 
-  // Age of the head's span in the span queue, in slots from the queue head
-  assign head_age = head.slot - queue_head;
+  // Age of the head's span in the span queue
+  // It counts slots from the queue head of the cycle before, the reference of every window, and is
+  // registered so that the merge compare waits for no subtraction.
+  always_ff @(posedge clk) begin
+    if (head_from_ring) begin
+      head_age <= ring_head.slot - queue_head;
+    end else if (head_from_push) begin
+      head_age <= miss_req.slot - queue_head;
+    end else begin
+      head_age <= head.slot - queue_head;
+    end
+  end
 
   // Record the window of each walk from its completion grant
   // The window follows the queue's count for FILL_CYCLES cycles and then shrinks by one slot each time
-  // a span leaves the queue head. The shrink comes a cycle after the head moves, so the compare adds
-  // that cycle's departure to the age. A walker's window closes when it starts or restarts.
+  // a span leaves the queue head, a cycle after the head moves, as the head's age does. A walker's
+  // window closes when it starts or restarts.
   assign window_open = 8'(queue_used);
 
   always_ff @(posedge clk) begin
@@ -370,7 +382,7 @@ module ptw_walker_alloc
   // spans of its window only, so that a span generated after its fault was presented walks again.
   always_comb begin
     for (int i = 0; i < WALKERS; i++) begin
-      walker_in_window[i] = 8'(head_age) + 8'(queue_left) < walker_window[i];
+      walker_in_window[i] = 8'(head_age) < walker_window[i];
       match[i] = walker_accepting[i] && walker_key[i] == head.key &&
                  (!walker_ended[i] || walker_in_window[i] ||
                   (!walker_free[i] && walker_result_fault[i] == FAULT_NONE));
@@ -384,7 +396,7 @@ module ptw_walker_alloc
   always_comb begin
     for (int i = 0; i < PARKED; i++) begin
       parked_match[i] = parked_valid[i] && parked_key[i] == head.key &&
-                        8'(head_age) + 8'(queue_left) < parked_window[i] &&
+                        8'(head_age) < parked_window[i] &&
                         (parked_faulted[i] ||
                          ((head.write ? parked_write[i] : parked_read[i]) && (!head.cut_2m || parked_large[i])));
     end
@@ -491,7 +503,7 @@ module ptw_walker_alloc
     kept_track = '0;
     for (int i = 0; i < WALKERS; i++) begin
       if (free_pick[i]) begin
-        kept_free = walker_accepting[i] && walker_ended[i] && walker_window[i] != 8'd0;
+        kept_free = walker_accepting[i] && walker_ended[i] && (walker_window[i] != 8'd0 || walker_track[i] != 3'd0);
         kept_window = walker_window[i];
         kept_track = walker_track[i];
         kept_key = walker_key[i];
@@ -503,13 +515,22 @@ module ptw_walker_alloc
     end
   end
 
+  // Take an entry whose window has closed first, and one whose window is still open only when no
+  // other entry has a count of zero
+  always_comb begin
+    for (int i = 0; i < PARKED; i++) begin
+      parked_idle[i] = parked_count[i] == 8'd0;
+      parked_closed[i] = parked_idle[i] && parked_window[i] == 8'd0 && parked_track[i] == 3'd0;
+    end
+  end
+
   always_comb begin
     victim_after = '0;
     victim_any = '0;
     victim_after_found = 1'b0;
     victim_found = 1'b0;
     for (int i = PARKED - 1; i >= 0; i--) begin
-      if (parked_count[i] == 8'd0) begin
+      if (parked_closed[i] || !(|parked_closed) && parked_idle[i]) begin
         victim_any = PARK_BITS'(i);
         victim_found = 1'b1;
         if (PARK_BITS'(i) >= park_pointer) begin
