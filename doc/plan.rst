@@ -379,7 +379,7 @@ The miss FIFO holds 16 entries, each with the span's key, slot, direction and cu
      - A span that missed during the walk shares it wherever it waits, and one generated after a walk fault was presented walks on its own and faults on its own.
    * - A walker keeps its key and accepts merges when it is free, until it starts or restarts, or an invalidation is accepted.
      - A span of the window that reaches the head after the walk's spans have left still finds it.
-   * - When a free walker whose window is still open starts a new walk, its key, window, page size and permissions move to a parked entry whose count is zero, searched from the entry after the one used last, and the result table copies the walker's entry to the parked entry's identifier in the next cycle.
+   * - When a free walker whose window is still open starts a new walk, its key, window, page size and permissions move to a parked entry whose count is zero, one whose window has closed if there is one, searched from the entry after the one used last, and the result table copies the walker's entry to the parked entry's identifier in the next cycle.
      - The 16 parked entries (identifiers 9 to 24 with 9 walkers) hold the results for the window's spans while the walker serves another page. A parked entry counts its dependents and is released like a walker.
    * - A parked entry without a fault takes only spans of its window that pass its direction check and need no split. A faulted walk is parked only after its abort.
      - A retry and a piece walk restart the walker of the span's entry, which a parked entry does not have, so such spans walk again. Spans that share an aborted walk leave aborted whatever their direction and cut.
