@@ -555,14 +555,17 @@ module ptw_walker_alloc
       .gated_clk(entry_clock)
     );
 
+    walk_key_t entry;
+
     always_ff @(posedge entry_clock) begin
-      parked_key[i] <= kept_key;
+      entry <= kept_key;
       parked_large[i] <= kept_large;
       parked_faulted[i] <= kept_faulted;
       parked_read[i] <= kept_read;
       parked_write[i] <= kept_write;
     end
 
+    assign parked_key[i] = entry;
     assign parked_attach[i] = allocate && !(|match) && parked_pick[i];
     assign parked_release[i] = release_valid && release_walker == WALKER_ID_BITS'(WALKERS + i);
   end
