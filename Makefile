@@ -268,7 +268,8 @@ define check_port_slacks
 			$(call run_layout,flow/port_slacks.tcl,$(1)/port_slacks,$${mode}_$${corner}_$$constraints); \
 		done; \
 		tclsh flow/compare_port_slacks.tcl "$$mode $$corner" $(PORT_SLACK_TOLERANCE) $(1)/port_slacks/$${mode}_$${corner}_project.tsv \
-			$(1)/port_slacks/$${mode}_$${corner}_handoff.tsv > $(1)/port_slacks/$${mode}_$$corner.rpt || status=1; \
+			$(1)/port_slacks/$${mode}_$${corner}_handoff.tsv $(1)/$(DESIGN)_$${mode}_$$corner.spread \
+			> $(1)/port_slacks/$${mode}_$$corner.rpt || status=1; \
 		cat $(1)/port_slacks/$${mode}_$$corner.rpt; \
 	done; done; \
 	[ $$status = 0 ]

@@ -1,7 +1,39 @@
 # Port slacks of the hand-off constraints against the project's
 
-lassign $argv label tolerance project_table handoff_table
+lassign $argv label tolerance project_table handoff_table spread_table
 set properties {slack_max_rise slack_max_fall slack_min_rise slack_min_fall}
+
+# Read the credit spreads of the hand-off constraints
+# A port edge listed there may have a hand-off slack below the project's by up to its spread, never above.
+if {![file exists $spread_table]} {
+    puts "port_slacks $label: FAIL: $spread_table is missing"
+    exit 1
+}
+set spreads {}
+set file [open $spread_table]
+set number 0
+while {[gets $file line] >= 0} {
+    incr number
+    if {$number == 1} {
+        if {$line ne "# port property credit_spread_ps"} {
+            puts "port_slacks $label: FAIL: $spread_table has an unknown header: $line"
+            exit 1
+        }
+        continue
+    }
+    set words [split [string trim $line]]
+    if {[llength $words] != 3 || [lindex $words 1] ni $properties || ![string is double -strict [lindex $words 2]]} {
+        puts "port_slacks $label: FAIL: $spread_table line $number is not understood: $line"
+        exit 1
+    }
+    dict set spreads [lindex $words 0] [lindex $words 1] [lindex $words 2]
+}
+close $file
+if {!$number} {
+    puts "port_slacks $label: FAIL: $spread_table is empty"
+    exit 1
+}
+set pessimistic {}
 
 # Read a table of port slacks
 proc read_table {path} {
@@ -74,6 +106,14 @@ dict for {port row} $project {
         }
         incr compared
         set difference [expr {abs($figure - $handoff_figure)}]
+        set spread [expr {[dict exists $spreads $port $property] ? [dict get $spreads $port $property] : 0.0}]
+        if {$spread > 0.0 && $handoff_figure <= $figure + $tolerance && $figure - $handoff_figure <= $spread + $tolerance} {
+            if {$difference > $tolerance} {
+                lappend pessimistic [format "%s %s %.3f ps below the project's (credit spread %.3f ps)" \
+                                         $port $property $difference $spread]
+            }
+            continue
+        }
         if {$difference > $largest} {
             set largest $difference
             set largest_at "$port $property"
@@ -112,8 +152,11 @@ if {[llength $macro_ports]} {
 } else {
     puts "port_slacks $label: no port reaches an SRAM macro with no register between, so no port slack rests on the macros' typical-only timing"
 }
-puts [format "port_slacks %s: %d ports, %d slacks compared, largest difference %.3f ps at %s, tolerance %s ps" \
-          $label [dict size $project] $compared $largest $largest_at $tolerance]
+foreach line $pessimistic {
+    puts "port_slacks $label: hand-off slack of $line"
+}
+puts [format "port_slacks %s: %d ports, %d slacks compared, largest difference %.3f ps at %s, tolerance %s ps, %d lower within a credit spread" \
+          $label [dict size $project] $compared $largest $largest_at $tolerance [llength $pessimistic]]
 if {!$compared} {
     lappend failures "no slack was compared"
 }

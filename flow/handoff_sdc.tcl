@@ -66,13 +66,58 @@ dict for {variable reference} $references {
 # Find the common-path credit of each output's worst path
 # An output delay against a reference register gives the path back the pessimism of the clock path
 # that the output's register shares with the reference. Plain output delays carry that credit.
+# Each edge at a port keeps its own credit. Where the paths to one edge start at registers that share
+# different lengths of clock path with the reference, one plain delay cannot give every path its own
+# credit, so the edge takes the smallest credit of its ten worst paths. Its hand-off slack can then be
+# lower than the project's by up to the spread of those credits, which is written beside the
+# constraints for the check of the views.
 set credits {max {} min {}}
+set edge_credits {}
+set spreads {}
 foreach side {max min} {
-    foreach path_end [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 100000 \
-                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        set port [get_full_name [$path_end pin]]
-        dict set credits $side $port [sta::time_sta_ui [$path_end check_crpr]]
+    foreach edge {rise fall} {
+        set smallest {}
+        set largest {}
+        foreach path_end [find_timing_paths -${edge}_to [all_outputs] -path_delay $side -group_path_count 100000 \
+                              -endpoint_path_count 10 -unique_paths_to_endpoint] {
+            set port [get_full_name [$path_end pin]]
+            set credit [sta::time_sta_ui [$path_end check_crpr]]
+            if {![dict exists $smallest $port] || $credit < [dict get $smallest $port]} {
+                dict set smallest $port $credit
+            }
+            if {![dict exists $largest $port] || $credit > [dict get $largest $port]} {
+                dict set largest $port $credit
+            }
+        }
+        dict for {port credit} $smallest {
+            dict set edge_credits $side $port $edge $credit
+            if {![dict exists $credits $side $port] || $credit < [dict get $credits $side $port]} {
+                dict set credits $side $port $credit
+            }
+            set spread [expr {[dict get $largest $port] - $credit}]
+            if {$spread > 0.0} {
+                lappend spreads [format "%s slack_%s_%s %.3f" $port $side $edge $spread]
+            }
+        }
     }
+}
+
+# Credits of one output as a group key: one value, or the rising and falling edge's values
+proc credit_key {side name} {
+    set edges [dict get $::edge_credits $side $name]
+    set rise [number [expr {[dict exists $edges rise] ? [dict get $edges rise] : [dict get $edges fall]}]]
+    set fall [number [expr {[dict exists $edges fall] ? [dict get $edges fall] : [dict get $edges rise]}]]
+    return [expr {$rise == $fall ? $rise : [list $rise $fall]}]
+}
+
+# Output delays of one group of outputs, with a line for each edge where their credits differ
+proc output_delays {clock side value key ports} {
+    if {[llength $key] == 1} {
+        return [list "set_output_delay -clock $clock -$side [number [expr {$value - $key}]] $ports"]
+    }
+    lassign $key rise fall
+    return [list "set_output_delay -clock $clock -$side -rise [number [expr {$value - $rise}]] $ports" \
+                 "set_output_delay -clock $clock -$side -fall [number [expr {$value - $fall}]] $ports"]
 }
 
 # Write the constraints with plain numbers
@@ -169,8 +214,8 @@ foreach line [split $text "\n"] {
         set pathless {}
         foreach port [uplevel #0 [list subst $ports]] {
             set name [get_full_name $port]
-            if {[dict exists $credits $side $name]} {
-                dict lappend groups [number [dict get $credits $side $name]] $name
+            if {[dict exists $edge_credits $side $name]} {
+                dict lappend groups [credit_key $side $name] $name
             } else {
                 lappend pathless $name
             }
@@ -179,15 +224,15 @@ foreach line [split $text "\n"] {
             dict set groups [number 0] {}
         }
         set largest [lindex [lsort -integer -decreasing -stride 2 -index 1 \
-                                 [dict map {credit names} $groups { llength $names }]] 0]
+                                 [dict map {key names} $groups { llength $names }]] 0]
         dict lappend groups $largest {*}$pathless
+        set value [expr {$budget - $arrival}]
         if {[dict size $groups] == 1} {
-            lappend lines "set_output_delay -clock $clock -$side [number [expr {$budget - $arrival - $largest}]] $ports"
+            lappend lines {*}[output_delays $clock $side $value $largest $ports]
             continue
         }
-        foreach credit [lsort -real [dict keys $groups]] {
-            set names [dict get $groups $credit]
-            lappend lines "set_output_delay -clock $clock -$side [number [expr {$budget - $arrival - $credit}]] [port_list $names]"
+        foreach key [lsort -real -index 0 [dict keys $groups]] {
+            lappend lines {*}[output_delays $clock $side $value $key [port_list [dict get $groups $key]]]
         }
         continue
     }
@@ -205,6 +250,12 @@ if {!$stated || !$changed} {
 set file [open $handoff_sdc w]
 puts $file [join $lines "\n"]
 close $file
+set file [open [file rootname $handoff_sdc].spread w]
+puts $file "# port property credit_spread_ps"
+foreach line $spreads {
+    puts $file $line
+}
+close $file
 
 # Report what the budgets count from
 dict for {variable reference} $references {
@@ -218,4 +269,4 @@ foreach side {max min} {
     puts [format "handoff_sdc %s %s: %d outputs timed for %s, common-path credit %s ps" $mode $corner \
               [dict size [dict get $credits $side]] [dict get {max setup min hold} $side] [join $values {, }]]
 }
-puts "handoff_sdc $mode $corner: wrote $handoff_sdc with $changed port budgets"
+puts "handoff_sdc $mode $corner: wrote $handoff_sdc with $changed port budgets, [llength $spreads] port edges with a credit spread"

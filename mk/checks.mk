@@ -142,10 +142,23 @@ views-sdc-bad-input: $(BUILD)/views/views.rpt
 	FINAL_DB=$(BUILD)/final/$(DESIGN).odb VIEWS_SPEF=$(BUILD)/views/$(DESIGN).spef \
 	$(call run_layout,flow/port_slacks.tcl,$(VIEWS_SDC_BAD_INPUT),func_slow_handoff)
 	@if tclsh flow/compare_port_slacks.tcl "func slow" $(PORT_SLACK_TOLERANCE) $(BUILD)/views/port_slacks/func_slow_project.tsv \
-		$(VIEWS_SDC_BAD_INPUT)/func_slow_handoff.tsv > $(VIEWS_SDC_BAD_INPUT)/port_slacks.rpt; then \
+		$(VIEWS_SDC_BAD_INPUT)/func_slow_handoff.tsv $(BUILD)/views/$(DESIGN)_func_slow.spread \
+		> $(VIEWS_SDC_BAD_INPUT)/port_slacks.rpt; then \
 		cat $(VIEWS_SDC_BAD_INPUT)/port_slacks.rpt; echo "views-sdc-bad-input: FAIL, the check passed a changed budget"; exit 1; fi
 	@cat $(VIEWS_SDC_BAD_INPUT)/port_slacks.rpt
-	@echo "views-sdc-bad-input: passed, the check failed on the changed budget"
+	@grep -q "FAIL: desc_" $(VIEWS_SDC_BAD_INPUT)/port_slacks.rpt || \
+		{ echo "views-sdc-bad-input: FAIL, the check failed, but not on the descriptor inputs"; exit 1; }
+	@echo "views-sdc-bad-input: the views' own slacks with every credit spread cut to a tenth"
+	@awk 'NR == 1 { print; next } { printf "%s %s %.3f\n", $$1, $$2, $$3 / 10 }' $(BUILD)/views/$(DESIGN)_func_slow.spread \
+		> $(VIEWS_SDC_BAD_INPUT)/spread_cut.spread
+	@if [ $$(tail -n +2 $(VIEWS_SDC_BAD_INPUT)/spread_cut.spread | wc -l) = 0 ]; then \
+		echo "views-sdc-bad-input: FAIL, the views list no credit spread to cut"; exit 1; fi
+	@if tclsh flow/compare_port_slacks.tcl "func slow" $(PORT_SLACK_TOLERANCE) $(BUILD)/views/port_slacks/func_slow_project.tsv \
+		$(BUILD)/views/port_slacks/func_slow_handoff.tsv $(VIEWS_SDC_BAD_INPUT)/spread_cut.spread \
+		> $(VIEWS_SDC_BAD_INPUT)/spread_cut.rpt; then \
+		cat $(VIEWS_SDC_BAD_INPUT)/spread_cut.rpt; echo "views-sdc-bad-input: FAIL, the check passed spreads too small"; exit 1; fi
+	@grep "FAIL" $(VIEWS_SDC_BAD_INPUT)/spread_cut.rpt | head -2
+	@echo "views-sdc-bad-input: passed, the check failed on the changed budget and on the cut spreads"
 
 # Drop report with a bump map of one bump a rail, which it must fail
 ir-report-bad-input:
