@@ -281,7 +281,7 @@ The specification's budgets give the neighbour a share of the period outside the
      - its shift clock
      - 2.0 ns, 0 ps
 
-Each budget counts from the mean clock arrival at the block's registers of that clock. The project's constraints take it as the arrival at the register nearest that mean, which the timer picks when it reads them, and they need the sign-off command's helper to do so. The hand-off constraints state that register and its arrivals in a comment and add them into plain numbers. An input delay is its budget plus the reference's late arrival (``-max``) or early arrival (``-min``). An output delay is its budget less the reference's early arrival (``-max``) or late arrival (``-min``), and less the credit for the clock path that the output's register shares with the reference, which the project's timer gives back. Outputs whose registers share another part of the tree with the reference stand on lines of their own. Each edge of an output takes its own credit, on a line with ``-rise`` or ``-fall`` where the two differ. Where the paths to one edge start at registers with different credits, as the core reset's path and the output register's path to ``span_valid`` do, the edge takes the smallest credit of its ten worst paths, so the hand-off constraints are the more pessimistic there, by at most the spread of those credits. The views list each such edge and its spread in ``datolite_ptw_MODE_CORNER.spread``, and their check accepts a lower slack there only within that spread.
+Each budget counts from the mean clock arrival at the block's registers of that clock. The project's constraints take it as the arrival at the register nearest that mean, which the timer picks when it reads them, and they need the sign-off command's helper to do so. The hand-off constraints state that register and its arrivals in a comment and add them into plain numbers. An input delay is its budget plus the reference's late arrival (``-max``) or early arrival (``-min``). An output delay is its budget less the reference's early arrival (``-max``) or late arrival (``-min``), and less the credit for the clock path that the output's register shares with the reference, which the project's timer gives back. Outputs whose registers share another part of the tree with the reference stand on lines of their own. Each edge of an output takes its own credit, on a line with ``-rise`` or ``-fall`` where the two differ. Where the paths to one edge start at registers with different credits, as the core reset's path and the output register's path to ``span_valid`` do, the edge takes the credit of its ten worst paths that leaves the least slack, so the hand-off constraints are the more pessimistic there, by at most the spread of those credits. The views list each such edge and its spread in ``datolite_ptw_MODE_CORNER.spread``, and their check accepts a lower slack there only within that spread.
 
 .. list-table:: Reference arrivals
    :header-rows: 1

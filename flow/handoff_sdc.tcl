@@ -68,9 +68,10 @@ dict for {variable reference} $references {
 # that the output's register shares with the reference. Plain output delays carry that credit.
 # Each edge at a port keeps its own credit. Where the paths to one edge start at registers that share
 # different lengths of clock path with the reference, one plain delay cannot give every path its own
-# credit, so the edge takes the smallest credit of its ten worst paths. Its hand-off slack can then be
-# lower than the project's by up to the spread of those credits, which is written beside the
-# constraints for the check of the views.
+# credit, so the edge takes the credit of its ten worst paths that gives the least slack: the smallest
+# for setup and the largest for hold, since the hold delay is the budget less the credit. Its hand-off
+# slack can then be lower than the project's by up to the spread of those credits, which is written
+# beside the constraints for the check of the views.
 set credits {max {} min {}}
 set edge_credits {}
 set spreads {}
@@ -89,12 +90,14 @@ foreach side {max min} {
                 dict set largest $port $credit
             }
         }
-        dict for {port credit} $smallest {
+        dict for {port low} $smallest {
+            set high [dict get $largest $port]
+            set credit [expr {$side eq "max" ? $low : $high}]
             dict set edge_credits $side $port $edge $credit
             if {![dict exists $credits $side $port] || $credit < [dict get $credits $side $port]} {
                 dict set credits $side $port $credit
             }
-            set spread [expr {[dict get $largest $port] - $credit}]
+            set spread [expr {$high - $low}]
             if {$spread > 0.0} {
                 lappend spreads [format "%s slack_%s_%s %.3f" $port $side $edge $spread]
             }
