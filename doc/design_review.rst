@@ -284,3 +284,13 @@ Rows DR-15 to DR-19 come from a second pass over the fixed plan. Rows DR-20 to D
      - none
      - Both flops take the leaf nearest to them, about 8 and 10 um from its buffer. On the changed layout of the 1.4 GHz grade ``hclk`` has 296 sinks with 3.6 ps of skew and 112.4 ps of insertion at SS (2.9 and 63.7 ps at FF), the latest sink being a spare flop.
      - ``make metal-eco-clock-check`` in each grade and the sign-off clocks check of each metal-only configuration.
+   * - DR-53
+     - Release 1.3 freed a walker as soon as the spans allocated to it had left the queue head. Spans of its page that had missed the translation cache during the walk and still waited in front of the allocation stage walked the page again, and after a walk fault presented faults of their own, against the interface's rows on requests that meet.
+     - high
+     - Each walker records the window of spans generated before its walk's fill, an ended walk takes the spans of its window wherever they wait, and a walker given to a new walk parks its result in one of 16 entries for them (doc/plan.rst, Allocation). The interface names the exceptions.
+     - ``+test=review``: the revisit cases with more pages than walkers, the walk-end sweep with ``span_ready`` low with and without a present host leaf, and the parked and faulted revisit episodes, each counting the reads of every leaf line.
+   * - DR-54
+     - Release 1.3 cleared the fault record at the core reset edge, two ``hclk`` cycles before the register port saw the pending level fall, so a fault register read in those cycles returned a changed record, across a crossing whose waiver assumed the record held.
+     - high
+     - The record has no reset and is loaded only while the acknowledge from ``hclk`` is low, so it holds until the register port has seen the pending level fall. The crossing's reason and the interface's section Resets say so.
+     - ``+test=resets``: the fault registers read in every ``hclk`` cycle across ``rst_n`` falling at eight phases of ``hclk``.

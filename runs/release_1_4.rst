@@ -1,0 +1,142 @@
+Release 1.4: shared walks for waiting misses, the fault record at a core reset, new layouts
+=====================================================================================
+
+Release 1.4 corrects two faults of release 1.3 in the RTL and lays out both grades again. The RTL
+takes metal revision 1's fault interrupt enable as its own and reads ``ID`` 0xD47A2009 (version 2,
+metal revision 0). Every run below was made in the working build folder with 8 layout threads,
+from the inputs of commit ``edc3ac9`` (RTL) and ``6428fba`` (views scripts).
+
+Faults and their cause
+----------------------
+
+Misses that waited while their page's walk ran walked the page again. The allocation stage compared
+only the miss FIFO's head with the walkers that accepted merges, and a walker was freed and given to
+the next new walk as soon as the spans allocated to it had left the queue head. The spans of its page
+that had missed the translation cache during the walk and still waited in the lookup pipeline, in the
+FIFO or behind a head without a walker were not counted, so they started walks of their own; after a
+walk fault they also presented faults of their own.
+
+The core reset cleared the fault record and the core's pending bit at one edge, while the ``hclk``
+side still saw the pending level for two of its cycles, so reads in those cycles returned a changed
+record (``FAULT_INFO`` 0x00000100, ``FAULT_VA_LO`` 0).
+
+Mend
+----
+
+Each walker records at its completion grant a window of the span queue: the slots in use, followed
+for seven cycles by the slots of the spans generated meanwhile, since the fill is written into the
+translation cache four cycles after the grant. An ended walk takes the spans of its window at the
+allocation stage, and a walk without a fault also every span while its own spans wait. A free walker
+keeps its key while its window is open, and when it starts a new walk, its key, window and result
+move to one of 16 parked entries, which the head's compare also reads and which count and release
+their spans as a walker does (doc/plan.rst, Allocation). The head's age in the queue is a register, so
+the compare against a window is one compare of registers. The fault record has no reset and is loaded
+only while the acknowledge from ``hclk`` is low.
+
+The mend costs 9.6% more cells, mostly in the allocation stage (4,197 to 8,941 cells in the first
+synthesis) and in the span queue's result table (10,103 to 13,119):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3, 1.2 GHz
+     - Release 1.4, 1.2 GHz
+     - Release 1.4, 1.4 GHz
+   * - Synthesized cells (synthesis's count)
+     - 79,441 (release 1.1)
+     - 89,946
+     - 87,666
+   * - Starting utilization
+     - 61.7%
+     - 65.4%
+     - 65.3%
+   * - Placed utilization
+     - 66.6%
+     - 72.0%
+     - 71.9%
+
+Testbench
+---------
+
+The locked testbench is extended by ``tb/release_1_4.patch``, applied after metal revision 1's bench
+patch in ``build/bench``. It adds to ``+test=review`` the revisit case of the fault report (one
+stream of walkers + 1 pages and four streams of three rows, each page visited twice 0x80 apart with a
+memory latency of 150 cycles, every guest and host leaf line to be read once), the walk-end sweep with
+``span_ready`` low (a second descriptor of the page accepted 0 to 8 cycles before the host leaf's R
+beat, with and without a present host leaf, one fault and both spans aborted in the faulting
+variant), nine revisit episodes of 15 pages that park 54 results over every walker and every parked
+entry with both directions on the second visits, and eighteen faulted revisit episodes that park an
+aborted walk in every entry. It adds to ``+test=resets`` the fault registers read in every ``hclk``
+cycle across ``rst_n`` falling at eight phases of ``hclk``, and to ``+test=pages_2m`` a run across a
+2 MB boundary between held regions on every stream.
+
+On the RTL of commit ``f695f3d`` (release 1.3's function, before the mend) the patched testbench
+failed ``review`` and ``resets`` with 13 errors each, and every other run passed::
+
+    review: BENCH ERROR revisit, one stream of 10 pages: 30 table reads, expected 20 (one walk per page); 10 pages walked again ...
+    review: BENCH ERROR walk end with the host leaf not present, k = 0, ... a second fault after ABORT ..., fault_irq rose 2 times for one faulted walk
+    resets: BENCH ERROR record at core reset, phase 0 (rst_n falls 0.10 ns after hclk rose): FAULT_INFO read 8 returned OKAY 00000100 with the fault pending, presented 00000129
+
+With the mend all twelve runs pass, in both grades' configurations::
+
+    review: revisit, one stream of 10 pages: 20 table reads in 666 cycles, 0 pages with a leaf line read more than once
+    review: walk end with the host leaf not present, k = 6: guest leaf line read 1 times, host leaf line 1 times, 1 faults
+    resets: record at core reset, phase 3: 11 reads returned the record, 0 read 0, 13 ERROR
+
+The hit and leaf-miss figures of the testbench are unchanged: 1.00 and 35.184 cycles per span.
+
+The testbench's ``MERGE_STOPS_AT_FAULT`` case of ``+test=protocol`` requires that a span of a
+descriptor accepted after a walk fault was presented walks on its own and faults on its own. The
+window keeps that: a faulted walk takes only the spans generated before it ended.
+
+Layouts
+-------
+
+Both grades were built from synthesis with the settings of release 1.2. Timing after each stage, at
+SS in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 1.2 GHz
+     - 1.4 GHz
+   * - Placement
+     - -201.4 ps (stream context sum)
+     - -40.2 ps
+   * - Clock tree and repair
+     - +23.3 ps
+     - +7.2 ps
+   * - Routing
+     - +9.4 ps, 0 violations
+     - +15.4 ps, 0 violations
+   * - Repair on extracted wires
+     - +14.3 ps setup, +10.1 ps hold at FF
+     - +15.4 ps setup, +12.9 ps hold at FF
+
+A first build of the 1.4 GHz grade missed 53.0 ps after the clock tree, from the FIFO head's slot
+through the subtraction of its age to the walkers' context gates. The age register removed that path.
+
+Hand-off views
+--------------
+
+The views' check of the 1.2 GHz grade found ``span_valid``'s setup slack at SS 2.4 ps higher with
+the hand-off constraints than with the project's. Its rising edge has paths from the core reset
+synchronizer (9.81 ps of common clock path with the reference) and from the output register
+(19.91 ps), and one plain output delay with the worst path's credit cannot give each path its own.
+Each output edge now takes the credit of its ten worst paths that leaves the least slack, and the
+views list the spread, within which the check accepts a lower hand-off slack. ``span_valid`` is 7.7
+and 10.1 ps lower at SS, ``desc_ready`` within its 21.2 ps spread, and ``views-sdc-bad-input`` fails
+on spreads cut to a tenth.
+
+Sign-off
+--------
+
+@@SIGNOFF@@
+
+Not run
+-------
+
+- The release run (``--release`` from a fresh clone) of either grade.
+- DRC beyond the sign-off command's draw of 89 windows in each grade.

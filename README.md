@@ -1,10 +1,10 @@
 # datolite_ptw
 
-datolite_ptw is the translation prefetcher beside one tensor DMA engine. It takes tensor descriptors in guest virtual addresses on four streams, cuts them into 4 KB and 2 MB page spans ahead of the engine, translates every span through the guest and host page tables (a two-dimensional walk with merged requests and three walk caches), and returns host physical spans in descriptor order. It is one flat ASAP7 block of about 80,000 cells and 20 SRAM macros, fed from a 50 um bump array on M9. It comes in two speed grades of the same function, outline, pins and bump map: the 1.2 GHz grade (`clk` at 833 ps at SS with 5% OCV) and the 1.4 GHz grade (`clk` at 714 ps). Release 1.3 is metal revision 1 of both grades of release 1.2 (`ID[15:8]` = 0x11): a fault interrupt enable, `IRQ_ENABLE` at 0x008, made on the spare cells in signal metal alone.
+datolite_ptw is the translation prefetcher beside one tensor DMA engine. It takes tensor descriptors in guest virtual addresses on four streams, cuts them into 4 KB and 2 MB page spans ahead of the engine, translates every span through the guest and host page tables (a two-dimensional walk with merged requests and three walk caches), and returns host physical spans in descriptor order. It is one flat ASAP7 block of about 80,000 cells and 20 SRAM macros, fed from a 50 um bump array on M9. It comes in two speed grades of the same function, outline, pins and bump map: the 1.2 GHz grade (`clk` at 833 ps at SS with 5% OCV) and the 1.4 GHz grade (`clk` at 714 ps). Release 1.4 (`ID[15:8]` = 0x20) lays out both grades again from RTL that keeps release 1.3's fault interrupt enable (`IRQ_ENABLE` at 0x008) and corrects two faults: spans that miss while their page's walk runs now share that walk wherever they wait, and the fault record holds its value through a core reset until the register port has seen the pending level fall.
 
-![Routed layout of release 1.1](doc/layout.png)
+![Routed layout of release 1.4](doc/layout.png)
 
-The picture shows metal 1 to 3 of the 1.2 GHz grade's base (release 1.1): queue macros on the west edge, the translation cache in two columns, the walk caches against the east edge and the host cache in the north-east corner. `doc/layout_1400.png` shows the 1.4 GHz grade, with the same macro places, and `doc/spares.png` the 51 groups of spare cells. Metal revision 1 changes no cell and only 67 signal nets in each grade, so the pictures stand for release 1.3 too.
+The picture shows metal 1 to 3 of the 1.2 GHz grade of release 1.4: queue macros on the west edge, the translation cache in two columns, the walk caches against the east edge and the host cache in the north-east corner. `doc/layout_1400.png` shows the 1.4 GHz grade of release 1.4, with the same macro places, and `doc/spares.png` the 51 groups of spare cells of release 1.1, whose plan release 1.4 keeps.
 
 ## Targets and results
 
@@ -60,27 +60,7 @@ The figures are those of release 1.3, metal revision 1 on the 1.4 GHz grade's ba
 
 ## Release 1.3
 
-Release 1.3 was first made from commit `97a4dfc`. The later commits add a report of the window in which the gate at `fault_irq` can pulse (`make metal-eco-pulse-report`, with a define for it in `tools/checks.mk`), property checks of mutants 10, 105 and 108, and a case in the bench patch that kills mutant 99 by the outputs at 714 ps. That case changes the testbench of both metal-only configurations, so their whole sign-off runs and the release runs were made again on the commit that records them; no input of either layout changed. Release 1.3 is metal revision 1 of both grades of release 1.2: the bases are unchanged, and a change of M1 to M7 and their vias alone, on the spare cells of each base, adds `IRQ_ENABLE` at 0x008 (the interface's section Fault interrupt enable) and sets `ID[15:8]` to 0x11. Software can then poll `STATUS` for faults with `fault_irq` held low. The change is written as RTL and testbench patches in `eco/` (`metal_revision_1.patch`, `metal_revision_1_bench.patch`), which make applies to a copy of `rtl/` and `tb/`, and as one change script for both grades, `eco/metal_revision_1.tcl`, which finds its nets by query and maps the change onto 35 spare gates and two spare flops of each grade (doc/plan.rst, Metal revision 1). `rtl/` and `tb/` stay as released, so make still rebuilds each base.
-
-To build it, run `make metal-eco` (1.2 GHz) or `make GRADE=1400 metal-eco` (1.4 GHz), which build the base when it is missing and then the changed layout in `build/metal_revision_1/` or `build/grade1400/metal_revision_1/`. `make signoff` and `make GRADE=1400 signoff` judge the base and then the changed layout, each with the sign-off command and every project check (`make metal-eco-checks`).
-
-Each changed layout had one whole sign-off run of its grade's metal-only configuration with `--record` in the working build folder, on bases rebuilt there from commit `6d51f80`: `signoff_metal_eco` gave **SIGNOFF PASS datolite_ptw_metal_eco** and `signoff_1400_metal_eco` gave **SIGNOFF PASS datolite_ptw_1400_metal_eco**, each with 29 checks passed and `signoff/pending` empty, and every project check passed on each changed layout (runs/metal_eco.rst). With the bench case of mutant 99, both were run again whole with `--record` on commit `b506cbc` (42.4 and 49.7 minutes): SIGNOFF PASS again in both, every recorded figure unchanged, and mutants 29 of 30 and 18 of 20 in both grades, mutant 99 now caught at 714 ps (runs/metal_eco.rst, Sign-off with the bench case of mutant 99).
-
-The first release run was made for each grade, in a session of its own, from a fresh clone of commit `97a4dfc` with the lock beside it and an empty `build/`: `make signoff SIGNOFF_FLAGS=--release` (115.8 minutes) and `make GRADE=1400 signoff SIGNOFF_FLAGS=--release` (136.0 minutes). Each rebuilt its base and changed layout byte for byte and gave **SIGNOFF PASS datolite_ptw** and **SIGNOFF PASS datolite_ptw_1400** (29 checks each) and **SIGNOFF PASS datolite_ptw_metal_eco** and **SIGNOFF PASS datolite_ptw_1400_metal_eco** (30 checks each) under the release bars, and every project check passed on all four layouts (runs/release_1_3.rst). After the bench case of mutant 99, the release run of the 1.2 GHz grade was made again from a fresh clone of commit `054918e`, the commit that records the new whole sign-off runs: `make signoff SIGNOFF_FLAGS=--release` in 127.8 minutes rebuilt both layouts byte for byte and gave **SIGNOFF PASS datolite_ptw** (29 checks) and **SIGNOFF PASS datolite_ptw_metal_eco** (30 checks), with every project check passing (runs/release_1_3.rst, Release run of commit 054918e). CI passed on a fresh clone of `054918e` with an emptied environment in 32.8 minutes, beside that run.
-
-Closed in this release: the specification of `IRQ_ENABLE`, its review rows DR-43 to DR-52, the patches, the change script with its stage, both changed layouts with their whole sign-off runs and project checks, the scan and spare checks told of the spares in use, the two-step equivalence of a changed layout, the patched bench of both grades in CI, the first release run of both grades, a bound on the window of a pulse at `fault_irq` (DR-45), a bench case that kills mutant 99 by the outputs at both periods, and property checks of mutants 10, 105 and 108.
-
-Still open:
-
-- DRC of each changed layout covered about 290 (1.2 GHz, ten draws of 89) and 289 (1.4 GHz, nine draws) of the 441 windows. Of the windows that touch the change's cells, 6 of 32 (1.2 GHz) and 5 of 44 (1.4 GHz) were never drawn, and 151 and 152 windows of each die were not checked (46 and 31 of them wholly over macros).
-- The gate at `fault_irq` can pulse when the enable and the interrupt register change at one edge (DR-45). The interface requires `fault_irq` to be sampled on `hclk`. `make metal-eco-pulse-report` bounds the time in which both of the gate's inputs are low at 44.3 ps at SS (1.2 GHz) and 39.6 ps (1.4 GHz) with the sign-off derates, and the port's settled level keeps over 0.7 ns of its budget (runs/metal_eco.rst); no simulation has gate delays to show the pulse itself.
-- The longest new path of the 1.2 GHz grade keeps +118.9 ps at SS through nine spare gates spread over four groups (DR-47). The script takes each spare nearest to the register that a gate feeds, not to the gates that it joins.
-- The 1.4 GHz grade's base was rebuilt for release 1.3 with the same timing lines as release 1.2's release run, and the release run of release 1.3 rebuilt it byte for byte (DEF `169ef42e...`), but no record of release 1.2 holds a sum of its DEF to compare with.
-- Mutants 10, 105 and 108 still survive the sign-off command's draw of the patched RTL in both grades. Each has a property check that proves it changes no output that the block reads after reset; the walker's two rest on assumptions and exceptions taken from reading the modules around the walker, which the checks do not include (runs/mutants.rst).
-- The release run of the 1.4 GHz grade from commit `054918e` (`make GRADE=1400 signoff SIGNOFF_FLAGS=--release`, about 136 minutes) is not made; its release run stands only for `97a4dfc`, whose bench patch lacks the case of mutant 99.
-- Every item still open for release 1.2 below holds for its base.
-
-To build releases 1.0 to 1.2: the bases of release 1.3 are the layouts of release 1.2, which `make final` and `make GRADE=1400 final` build from this commit. Release 1.2 as released (without the change in `make signoff`) is commit `a8a7f4b`, release 1.1 commit `f980078` and release 1.0 commit `7781290`; check out the commit in a clone of its own with an empty `build/` and run `make signoff` there, or `make final` for the layout alone.
+Release 1.3 is metal revision 1 of both grades of release 1.2 (`ID[15:8]` = 0x11): the bases unchanged, and a change of M1 to M7 and their vias alone, on the spare cells of each base, that adds `IRQ_ENABLE` at 0x008 (the interface's section Fault interrupt enable). It is built and signed off at commit `9550ef6`, where `make metal-eco` (or `make GRADE=1400 metal-eco`) builds the changed layout from `eco/metal_revision_1.tcl` and the patches `eco/metal_revision_1*.patch`, and `make signoff` judges the base and then the changed layout. Its whole sign-off runs with `--record` on commit `b506cbc` gave **SIGNOFF PASS datolite_ptw_metal_eco** and **SIGNOFF PASS datolite_ptw_1400_metal_eco** with 29 checks each (runs/metal_eco.rst). The release run from fresh clones gave SIGNOFF PASS in all four configurations under the release bars at commit `97a4dfc`, and again for the 1.2 GHz grade at commit `054918e` (runs/release_1_3.rst); the 1.4 GHz grade's release run of `054918e` was not made. Its open items are listed at that commit; the DRC cover of the changed dies and the spread spares of DR-47 concern its metal-only change, which release 1.4 replaces by new base layers, while the pulse that `fault_irq` can show when the enable and the interrupt register change at one edge (DR-45) holds for release 1.4 too. Release 1.4 found two faults in its function (runs/release_1_4.rst).
 
 ## Release 1.2
 
@@ -135,7 +115,9 @@ Liberty energy on every cycle (runs/ir_drop.rst). Commit `25578d7` splits a span
 translation is a 4 KB page into 4 KB pieces at the queue head, for review item DR-19 and the failing
 bench case `+test=pages_2m` (runs/dr19_split.rst). Commit `13cbd30` adds the metal revision field
 to `ID` behind its own tie cells, for release 1.1, because release 1.0 had no way for software to
-tell two metal revisions of one base apart.
+tell two metal revisions of one base apart. For release 1.4, commit `f695f3d` takes metal revision 1's
+`IRQ_ENABLE` into the RTL, and commits `8f21d46`, `8010087` and `edc3ac9` mend the two faults that the
+cases of `tb/release_1_4.patch` show in release 1.3 (runs/release_1_4.rst).
 
 ## Using the repository
 
@@ -145,7 +127,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks in the 1.2 GHz grade's configuration and the testbench with the RTL's assertions, then the lock, design and bench checks of the 1.4 GHz grade's configuration (the same testbench at 714 ps) and the check of mutant 99 at 714 ps, then the lock, design and bench checks of both grades' metal-only configurations with the patches of `eco/` applied (the patched testbench at 833 and 714 ps), and then, with `GRADE=1400`, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. The 1.2 GHz grade's layout is not built in CI. It passed on a fresh clone of commit `b4d79f3` in 21.7 minutes, run with an emptied environment (`env -i PATH=$PATH HOME= .ci/run`), after a first run of that kind on commit `4145500` stopped at the cell models because `FLOW_HOME` was unset, which `.ci/run` now defaults. It had passed on commit `4aaf5a2` with an empty HOME in 23 minutes. It had passed on commit `b2aec11` (release 1.2) in 37 minutes and on commit `606e278` (release 1.1) in 33 minutes.
+It builds the testbench from the locked `tb/` and its patches in `build/bench/`, runs the sign-off command's lock, design, bench, coverage and mutant checks in the 1.2 GHz grade's configuration, the testbench with the RTL's assertions and the property checks of three mutants, then the lock, design and bench checks of the 1.4 GHz grade's configuration (the same testbench at 714 ps) and the check of mutant 99 at 714 ps, and then, with `GRADE=1400`, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. The 1.2 GHz grade's layout is not built in CI. @@CI@@ It passed on a fresh clone of commit `b4d79f3` in 21.7 minutes, run with an emptied environment (`env -i PATH=$PATH HOME= .ci/run`), after a first run of that kind on commit `4145500` stopped at the cell models because `FLOW_HOME` was unset, which `.ci/run` now defaults. It had passed on commit `4aaf5a2` with an empty HOME in 23 minutes. It had passed on commit `b2aec11` (release 1.2) in 37 minutes and on commit `606e278` (release 1.1) in 33 minutes.
 
 Other targets:
 
@@ -166,18 +148,17 @@ Other targets:
 | `make scan-sim`, `make xcheck`, `make mbist-netlist-sim` | scan shift through every chain with the spare flops off the chains, no unknown control output after reset (four-state), and MBIST over the TAP on the layout netlist |
 | `make scan-sim-bad-input` | scan shift on a copy of the layout netlist with a spare flop stitched into a chain, which must fail on that flop (runs/scan_shift.rst) |
 | `make spare-report`, `make spare-report-bad-input` | count, area and reach of the spare cells on the final layout (`SPARE_STAGE` picks another stage), the revision ties and their partners, the SLVT share with and without spares, a picture in the stage's folder, and the same report on copies without the west strip's groups or without a revision partner, which must fail |
-| `make metal-eco`, `make metal-eco-bad-input`, `make frozen-bad-input` | the metal-only change of `eco/metal_revision_1.tcl` with the patches `eco/metal_revision_1*.patch` on the release's final database, in `build/metal_revision_1/` with its patched and synthesized RTL, changes that the stage must refuse, and a changed layout with one cell moved, which the sign-off command's frozen check must fail (runs/metal_eco.rst) |
-| `make metal-eco-checks`, `make metal-eco-CHECK` | every project check on the changed layout, or one of them (bench-assert, scan-sim, xcheck, clock-check, check-floorplan, spare-report, ir-report, mbist-netlist-sim, equiv-layout, views), with the patched sources and the spares in use |
-| `make metal-eco-checks-bad-input`, `make metal-eco-equiv-bad-input` | scan-sim told of only one of the two spare flops in use and the spare report told of spares that the layout lacks, and the change's equivalence on a copy whose gate at `fault_irq` is swapped, each of which must fail |
-| `make metal-eco-pulse-report`, `make metal-eco-pulse-report-bad-input` | the time in which both inputs of the gate in front of `fault_irq` can be low, at SS and FF with and without the sign-off derates, from the changed layout with extracted wires (a report, which judges nothing: DR-45), and the same on the base layout, where the report must fail since no `NOR2` drives the port's buffer |
 | `make check-floorplan`, `make check-floorplan-bad-input` | utilization, the fixed outline and the outline goal, pin sides, macro legality and orientation, taps, grid, routing layers, SLVT share and scan chains, and that check with settings whose core is not the layout's, which it must fail |
+| `make bench-sources` | the testbench of the release in `build/bench/`: the locked `tb/` with `eco/metal_revision_1_bench.patch` and `tb/release_1_4.patch` applied, which both design files name; every target that runs the testbench builds it first |
 | `make bench` | the testbench on the RTL, as the sign-off command runs it |
 | `make bench-assert`, `make bench-assert-bad-input` | every testbench run in the four-state simulator with the RTL's assertions active, which the sign-off command's bench run leaves out (runs/bench_assert.rst), and the same on a copy of the RTL whose queue write is one cycle late, which must fail |
 | `make mutant-99-assert`, `make mutant-99-assert-bad-input` | the testbench with the RTL's assertions on a copy of the RTL with mutant 99 of the mutant draw (a retry's piece flag inverted), which must fail at the span queue's stale-piece assertion, since the locked testbench's outputs miss it at 714 ps (the bench patch of metal revision 1 kills it by the outputs; runs/mutants.rst), and the same on a copy whose flag is moved but read unchanged, which the check must fail |
 | `make mutant-10-proof`, `make mutant-105-proof`, `make mutant-108-proof`, each with `-bad-input` | property checks, by induction from the first reset, that mutants 10, 105 and 108 of the mutant draw change no output that the block reads (the stream context's space flag; the walker against each mutant copy, under the block's start, restart and read-response rules), and each on a copy of the RTL that breaks its argument, which it must fail (runs/mutants.rst) |
 | `make bench-bad-input` | `+test=invalidation` on copies of the RTL whose region table is never written, never probed or never emptied, each of which must fail the region check |
 | `make model` | the two protocol models (Murphi, with the Debian package rumur), outside CI |
-| `make signoff` | every stage from synthesis to GDS, the whole sign-off run and every project check on that layout, then the metal-only change's layout, its whole sign-off run and every project check on it, each result printed as it comes; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `--release` runs in a call of its own |
+| `make signoff` | every stage from synthesis to GDS, the whole sign-off run and every project check on that layout, each result printed as it comes; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv, and `--release` runs in a call of its own |
+
+The metal-only change stage of release 1.3 and its checks (`make metal-eco`, `metal-eco-checks`, `metal-eco-pulse-report`, `frozen-bad-input` and their bad inputs, in `mk/metal_eco.mk`) run at commit `9550ef6`. The Makefile of release 1.4 does not include them, since metal revision 1 is part of its RTL.
 
 `build/` holds every result and is never committed. Each stage runs again only when the content of its inputs changes.
 
