@@ -10,53 +10,60 @@ The picture shows metal 1 to 3 of the 1.2 GHz grade of release 1.4: queue macros
 
 ### 1.2 GHz grade
 
-The figures are those of release 1.3, metal revision 1 on the base of release 1.1 (commit `f980078`), from the changed layout's whole sign-off run `signoff_metal_eco` and its project checks (runs/metal_eco.rst), unless a row names an earlier run of the same base.
+The figures are those of release 1.4's layout of the grade (runs/release_1_4.rst). Its whole sign-off run `signoff_1200_r14` stopped after 21 checks, when the machine ran out of memory with the 1.4 GHz grade's run beside it; the rows say which checks it passed and which were not run on this layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit throughput | at most 1.01 cycles per span | 1.00 | patched bench `+test=hits`, in `signoff_metal_eco` |
-| Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | patched bench `+test=leaf_miss`, in `signoff_metal_eco` |
+| Hit throughput | at most 1.01 cycles per span | 1.00 | bench `+test=hits`, in `signoff_1200_r14` |
+| Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | bench `+test=leaf_miss`, in `signoff_1200_r14` |
 | Walkers | 6 to 20, nearest 80,000 cells | 9 | `synth_w9` (runs/sizing.rst) |
-| Synthesized cells | at most 160,000 (limits) | 78,138 of the patched RTL by sign-off's count | `signoff_metal_eco` size |
-| SLVT share | at most 25% of cells | 4.9% of 97,869 cells, fill left out | `make metal-eco-check-floorplan` |
-| Outline and starting utilization | die 40,800 to 41,300 um2 (limits' goal), 62% | 203.04 um square (41,225 um2), fixed; 61.7% at the start, 62.2% with the spares, 69.7% routed | base, unchanged (frozen); `make metal-eco-check-floorplan` |
-| Spare cells | about 1 to 2% of the cell area, every cell within about 25 um of each kind | 1,228 spares, 1.27%, farthest cell 20.8 um; 37 in use by metal revision 1 | `make metal-eco-spare-report` |
-| Metal-only change | frozen base, no cell added, moved or resized | 0 base-layer changes, 105 nets rerouted, 0 router violations | `signoff_metal_eco` frozen, `make metal-eco` |
-| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +20.8 ps at SS, hold +10.8 ps at FF; through the changed nets +118.9 and +22.7 ps | `signoff_metal_eco` slack, 63 of 63; stage timing |
-| Clock insertion delay and skew | at most 380 ps and 60 ps at SS | SS: clk 315.0 and 27.3 ps, hclk 110.7 and 2.6, tck 149.9 and 7.8; FF: clk 179.5 and 15.8, hclk 63.4 and 2.3, tck 88.0 and 5.7 | `make metal-eco-clock-check` |
-| Clock-pin slew at TT, port-register skew | at most 60 ps, 41.65 ps | 41.9 ps, 6.5 ps | `signoff_metal_eco` clocks |
-| Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.49%, VSS 1.89% at 97.75 mW (estimate) | `signoff_metal_eco` ir |
-| Static drop per rail at 1.25 times peak | 3% | VDD 1.818%, VSS 2.605% at 151.5 mW, macros at 3 mW each (estimate) | `make metal-eco-ir-report` |
-| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` to `--seed 10`, 89 windows each, about 290 of the 441 windows; 26 of the 32 windows around the change drawn | `signoff_metal_eco` drc, `--seed` draws (runs/metal_eco.rst) |
-| Coverage | 90% of lines and branches | 99.5% and 97.7% | `signoff_metal_eco` coverage |
-| Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20; survivors 10, 105 and 108 proved to change no output that the block reads | `signoff_metal_eco` mutants; `make mutant-10-proof`, `mutant-105-proof`, `mutant-108-proof` (runs/mutants.rst) |
-| LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_metal_eco`; `make metal-eco-equiv-layout` |
-| Hand-off views | the project's port slacks | views of the changed layout pass their check | `make metal-eco-views` |
-| Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 29 checks, `signoff/pending` empty | `signoff_metal_eco` |
+| Synthesized cells | at most 160,000 (limits) | 89,946 by synthesis's count; the size check passed | `signoff_1200_r14` size |
+| SLVT share | at most 25% of cells | 5.5% of 100,870 cells, fill left out | `make check-floorplan` |
+| Outline and starting utilization | die 40,800 to 41,300 um2 (limits' goal), 62% | 203.04 um square (41,225 um2), fixed; 65.4% at the start, 72.0% placed | `make check-floorplan` |
+| Spare cells | about 1 to 2% of the cell area, every cell within about 25 um of each kind | 1,228 spares, 1.13%, farthest cell 20.8 um | `make spare-report` |
+| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +14.3 ps at SS, hold +10.1 ps at FF after the repair on extracted wires; the sign-off slack check passed 63 of 63 | flow `eco`; `signoff_1200_r14` slack |
+| Clock insertion delay and skew | at most 380 ps and 60 ps at SS | SS: clk 332.7 and 26.7 ps, hclk 149.0 and 2.1, tck 163.4 and 7.1; FF: clk 199.8 and 25.6, hclk 86.3 and 2.7, tck 96.3 and 6.1 | `make clock-check` |
+| Static drop per rail at the workload (sign-off) | 2.4% | not run on this layout | `signoff_1200_r14` stopped before ir |
+| Static drop per rail at 1.25 times peak | 3% | VDD 1.832%, VSS 2.630% at 160.5 mW, macros at 3 mW each (estimate) | `make ir-report` |
+| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw of 89 windows | `signoff_1200_r14` drc |
+| Coverage | 90% of lines and branches | the check passed | `signoff_1200_r14` coverage |
+| Mutants | 85% of all, 70% of control | 27 of 30, 15 of 20 | `signoff_1200_r14` mutants (runs/mutants.rst, Draw of release 1.4) |
+| LVS, equivalence, RTL, crossings | pass | pass | `signoff_1200_r14`; `make equiv-layout` |
+| Gate-level bench, clocks, constraints, routing | pass | not run on this layout | `signoff_1200_r14` stopped before them |
+| Hand-off views | the project's port slacks | views pass their check, two port edges within their credit spread | `make views` |
+| Sign-off | SIGNOFF PASS in every mode, nothing pending | not reached: no whole run of the grade's layout ended | `signoff_1200_r14` |
 
 ### 1.4 GHz grade
 
-The figures are those of release 1.3, metal revision 1 on the 1.4 GHz grade's base of release 1.2 (commit `8ec9c89`), from the changed layout's whole sign-off run `signoff_1400_metal_eco` and its project checks (runs/metal_eco.rst), unless a row names an earlier run of the same base. Limits are those of `signoff/datolite_ptw_1400.limits.toml`.
+The figures are those of release 1.4's layout of the grade, from its whole sign-off run `signoff_1400_r14` and the project checks (runs/release_1_4.rst). Limits are those of `signoff/datolite_ptw_1400.limits.toml`.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Hit throughput | at most 1.01 cycles per span | 1.00 | patched bench `+test=hits +period_ns=0.714`, in `signoff_1400_metal_eco` |
-| Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | patched bench `+test=leaf_miss +period_ns=0.714`, in `signoff_1400_metal_eco` |
-| Synthesized cells | at most 160,000 (limits) | 76,714 of the patched RTL by sign-off's count | `signoff_1400_metal_eco` size |
-| SLVT share | at most 25% of cells | 8.2% of 99,362 cells, fill left out | `make GRADE=1400 metal-eco-check-floorplan` |
-| Outline and utilization | die 40,800 to 41,300 um2, the 1.2 GHz grade's outline | 203.04 um square (41,225 um2); 62.0% at the start, 70.1% routed | base, unchanged (frozen); `signoff_1400_metal_eco` goals |
-| Spare cells | as in release 1.1 | 1,228 spares, 1.26%, farthest cell 20.8 um; 37 in use by metal revision 1 | `make GRADE=1400 metal-eco-spare-report` |
-| Metal-only change | frozen base, no cell added, moved or resized | 0 base-layer changes, 110 nets rerouted, 0 router violations | `signoff_1400_metal_eco` frozen, `make GRADE=1400 metal-eco` |
-| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +29.9 ps at SS in `func` and `mbist`, hold +11.1 ps at FF; through the changed nets +226.9 and +14.7 ps | `signoff_1400_metal_eco` slack; stage timing |
-| Clock insertion delay and skew | at most 380 ps and 60 ps at SS | SS: clk 313.6 and 33.2 ps, hclk 112.4 and 3.6, tck 193.7 and 16.6; FF: clk 199.7 and 31.1, hclk 63.7 and 2.9, tck 122.9 and 12.0 | `make GRADE=1400 metal-eco-clock-check` |
-| Clock-pin slew at TT, port-register skew | at most 60 ps, 41.65 ps | 42.6 ps, 12.7 ps | `signoff_1400_metal_eco` clocks |
-| Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.49%, VSS 1.88% at 114.15 mW (estimate) | `signoff_1400_metal_eco` ir |
-| Static drop per rail at 1.25 times peak | 3% | VDD 1.985%, VSS 2.589% at 177.3 mW, macros at 3.5 mW each (estimate) | `make GRADE=1400 metal-eco-ir-report` |
-| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw and in `--seed 2` to `--seed 9`, 89 windows each, about 289 of the 441 windows; 39 of the 44 windows around the change drawn | `signoff_1400_metal_eco` drc, `--seed` draws (runs/metal_eco.rst) |
-| Coverage, mutants | 90%; 85% and 70% | 99.5% of lines and 97.7% of branches; 29 of 30 and 18 of 20 mutants, mutant 99 caught by the patched bench at 714 ps; survivors 10, 105 and 108 proved to change no output that the block reads | `signoff_1400_metal_eco` coverage, mutants; `make mutant-10-proof`, `mutant-105-proof`, `mutant-108-proof` (runs/mutants.rst) |
-| LVS, equivalence, crossings, gate-level bench | pass | pass | `signoff_1400_metal_eco`; `make GRADE=1400 metal-eco-equiv-layout` |
-| Hand-off views | the project's port slacks | views of the changed layout pass their check | `make GRADE=1400 metal-eco-views` |
-| Sign-off | SIGNOFF PASS in every mode, nothing pending | SIGNOFF PASS with 29 checks, `signoff/pending` empty | `signoff_1400_metal_eco` |
+@@TABLE1400@@
+
+## Release 1.4
+
+Release 1.4 lays out both grades again, from synthesis, in the outline, pins and bump map of release 1.2. Its RTL takes `IRQ_ENABLE` from metal revision 1 and reads `ID[15:8]` = 0x20. It mends two faults of release 1.3:
+
+- Spans that missed the translation cache while their page's walk ran, and still waited in the lookup pipeline, the miss FIFO or behind a miss without a walker, walked the page again, and after a walk fault presented faults of their own. Each walker now records the window of spans generated before its fill, an ended walk takes the spans of its window wherever they wait, and a walker that starts another walk parks its result in one of 16 entries for them (doc/plan.rst, Allocation; the interface's section Where requests meet gives the exceptions).
+- The core reset changed the fault record while the register port still read it as pending. The record now holds until the port has seen the pending level fall (the interface's section Resets).
+
+The testbench is the locked `tb/` with `eco/metal_revision_1_bench.patch` and `tb/release_1_4.patch` applied in `build/bench/`. The new cases failed on the RTL of release 1.3's function (commit `f695f3d`) and pass on release 1.4's, in both grades (runs/release_1_4.rst). The mend costs about 10,500 cells (89,946 by synthesis's count in the 1.2 GHz grade), so the fixed outline starts at 65.4% utilization against the plan's 62%. The hand-off constraints now give each output edge its own common-path credit (doc/integration.rst, Port budgets).
+
+Runs of this release, in the working build folder on 8 layout threads:
+
+- 1.4 GHz grade: @@R1400@@
+- 1.2 GHz grade: the whole sign-off run `signoff_1200_r14` (`signoff run signoff/datolite_ptw.toml --record`) passed its first 21 checks (lock, design, bench, coverage, mutants, size, equivalence, RTL, structure, crossings, placement, macros, grid, LVS, DRC, parasitics, corners, slack, electrical and power; antenna, frozen and rebuilt not applicable) and was then killed by the kernel for want of memory, with the other grade's run and CI beside it. A run of the checks that it did not reach, `signoff_1200_r14_rest` (`--only bench,ir,routing,clocks,sdc,constrained,exceptions,gatesim,goals`), @@REST@@ Every project check passed on the layout: the testbench with the RTL's assertions, scan shift, the four-state check, clock insertion and skew at SS and FF, the floorplan check, the spare report, the drop at 1.25 times peak, the netlist MBIST simulation, equivalence of the routed netlist and the views.
+- CI: a fresh clone of commit `a607bcf` passed `env -i PATH=$PATH HOME= .ci/run` in 45.8 minutes, beside both grades' sign-off runs.
+
+Closed in this release: the two faults with their cases, review rows DR-53 and DR-54, the interface's statements that were false or missing on `INV_ALL`, memory BIST, fault presentation, `CMD`, the region table, host roots and unlisted bits, both layouts, the hand-off views with the credit spread, and CI on the new RTL.
+
+Still open:
+
+- No whole sign-off run of the 1.2 GHz grade's layout has ended, so it has no SIGNOFF PASS of its own (runs/release_1_4.rst). runs/signoff.csv holds the figures of release 1.1 for `datolite_ptw`, which the record check of the next whole run will compare against unless it runs with `--record`.
+- The release run (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone) of either grade is not made. A whole sign-off run takes about two hours on this layout, of which the sign-off command's constraint audit of the 512 `axi_rdata` inputs takes over an hour.
+- Survivors of the release 1.4 mutant draw: 23, 24, 93 and 101 change which parked entry a walk takes, which an output shows only with more live results than entries, and 95 (the page size of a parked result) needs a revisit case on 2 MB pages, which the testbench lacks (runs/mutants.rst, Draw of release 1.4). The proofs of `make mutant-105-proof` and `mutant-108-proof` stand for survivors 108 and 112 of this draw.
+- A span that misses during a walk still walks again in the exceptions that the interface lists: it would fail a parked result's direction check or needs splitting, 16 other shareable results fill the parked entries, or the walker has gone on to the pieces of a split span.
+- The gate in front of `fault_irq` can pulse when the enable and the interrupt register change at one edge (DR-45), as in release 1.3. No simulation with gate delays shows the pulse on this layout, and the pulse report of release 1.3 was made on the metal-only change's layout only.
+- The starting utilization of 65.4% exceeds the plan's 62% (doc/plan.rst) by the cells of the mend; the plan's floorplan figures were not derived again.
 
 ## Release 1.3
 
@@ -127,7 +134,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It builds the testbench from the locked `tb/` and its patches in `build/bench/`, runs the sign-off command's lock, design, bench, coverage and mutant checks in the 1.2 GHz grade's configuration, the testbench with the RTL's assertions and the property checks of three mutants, then the lock, design and bench checks of the 1.4 GHz grade's configuration (the same testbench at 714 ps) and the check of mutant 99 at 714 ps, and then, with `GRADE=1400`, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. The 1.2 GHz grade's layout is not built in CI. @@CI@@ It passed on a fresh clone of commit `b4d79f3` in 21.7 minutes, run with an emptied environment (`env -i PATH=$PATH HOME= .ci/run`), after a first run of that kind on commit `4145500` stopped at the cell models because `FLOW_HOME` was unset, which `.ci/run` now defaults. It had passed on commit `4aaf5a2` with an empty HOME in 23 minutes. It had passed on commit `b2aec11` (release 1.2) in 37 minutes and on commit `606e278` (release 1.1) in 33 minutes.
+It builds the testbench from the locked `tb/` and its patches in `build/bench/`, runs the sign-off command's lock, design, bench, coverage and mutant checks in the 1.2 GHz grade's configuration, the testbench with the RTL's assertions and the property checks of three mutants, then the lock, design and bench checks of the 1.4 GHz grade's configuration (the same testbench at 714 ps) and the check of mutant 99 at 714 ps, and then, with `GRADE=1400`, the flow at full size through detailed routing and the repair on extracted wires, the floorplan and scan target check, the spare report, a gate that fails on a router violation or negative slack after the repair that `signoff/pending` does not list, the early sign-off of the constraints on the placed layout, and the equivalence of the synthesized and the repaired netlists with the RTL. The 1.2 GHz grade's layout is not built in CI. On release 1.4 it passed on a fresh clone of commit `a607bcf` in 45.8 minutes with an emptied environment, beside both grades' sign-off runs. Earlier, it passed on a fresh clone of commit `b4d79f3` in 21.7 minutes, run with an emptied environment (`env -i PATH=$PATH HOME= .ci/run`), after a first run of that kind on commit `4145500` stopped at the cell models because `FLOW_HOME` was unset, which `.ci/run` now defaults. It had passed on commit `4aaf5a2` with an empty HOME in 23 minutes. It had passed on commit `b2aec11` (release 1.2) in 37 minutes and on commit `606e278` (release 1.1) in 33 minutes.
 
 Other targets:
 
