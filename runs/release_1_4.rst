@@ -133,10 +133,63 @@ on spreads cut to a tenth.
 Sign-off
 --------
 
-@@SIGNOFF@@
+1.2 GHz grade: ``signoff run signoff/datolite_ptw.toml --record`` (run ``signoff_1200_r14``) started
+at 02:46 UTC, while the layout-free checks of the 1.4 GHz grade and views ran beside it, and passed
+21 checks in its first 38 minutes::
+
+    PASS  bench        17 of 17 items passed, 221 s
+    PASS  coverage     3 of 3 items passed, 325 s
+    PASS  rtl          6 of 6 items passed, 985 s
+    PASS  lvs          7 of 7 items passed, 1110 s
+    PASS  slack        63 of 63 items passed, 1599 s
+    PASS  drc          3 of 3 items passed, 1888 s
+    PASS  mutants      2 of 2 items passed, 2216 s
+    PASS  power        5 of 5 items passed, 2266 s
+
+The kernel then killed it for want of memory (``Out of memory: Killed process ... (python3)
+total-vm:15907848kB``), when its drop check met the 1.4 GHz grade's run, started at 03:18, and its
+constraint audits were left running. A second whole run, started when the first was found dead, was
+stopped after 8 minutes because memory fell to 6 GB with the other run's audits, and its start emptied
+the first run's folder, so only the log of the first run holds its results. The checks that the first
+run did not reach were run as ``signoff_1200_r14_rest`` (``--only bench,ir,routing,clocks,sdc,constrained,exceptions,gatesim,goals``, from 05:12 UTC), once CI had ended::
+
+    PASS  bench        17 of 17 items passed, 208 s
+    PASS  gatesim      24 of 24 items passed, 876 s
+    PASS  ir           2 of 2 items passed, 1839 s
+    PASS  routing      6 of 6 items passed, 2163 s
+
+The drop at the workload was 1.49% on VDD and 1.91% on VSS. The run was in its constraint audit,
+which the clocks, sdc, constrained, exceptions and goals checks wait for, when this record was
+committed.
+
+1.4 GHz grade: ``signoff run signoff/datolite_ptw_1400.toml --record`` (run ``signoff_1400_r14``)
+started at 03:18 UTC and passed 25 checks::
+
+    PASS  bench        17 of 17 items passed, 252 s
+    PASS  coverage     3 of 3 items passed, 424 s
+    PASS  lvs          7 of 7 items passed, 1231 s
+    PASS  rtl          6 of 6 items passed, 1317 s
+    PASS  gatesim      24 of 24 items passed, 1656 s
+    PASS  slack        63 of 63 items passed, 1957 s
+    PASS  drc          3 of 3 items passed, 2112 s
+    PASS  ir           2 of 2 items passed, 2252 s
+    PASS  mutants      2 of 2 items passed, 2383 s
+    PASS  routing      6 of 6 items passed, 2783 s
+
+with lock, design, size, equivalence, structure, crossings, placement, macros, grid, parasitics,
+corners, electrical and power passed too, the drop at the workload 1.50% on VDD and 1.94% on VSS,
+and mutants 27 of 30 and 15 of 20 with the survivors of the 1.2 GHz grade. It was still in its
+constraint audit when this record was committed, so its verdict and its record are not here.
+
+The sign-off command's constraint audit (the ``sdc``, ``constrained`` and ``exceptions`` checks) took
+about 85 minutes for each mode before its second half on this layout, most of it on the 512
+``axi_rdata`` inputs, each of which reaches every walker's read data.
+
 
 Not run
 -------
 
+- A whole sign-off run of either grade's layout that ends, with its verdict and ``--record``.
 - The release run (``--release`` from a fresh clone) of either grade.
 - DRC beyond the sign-off command's draw of 89 windows in each grade.
+- The pulse report of DR-45 on the new layouts.

@@ -10,7 +10,7 @@ The picture shows metal 1 to 3 of the 1.2 GHz grade of release 1.4: queue macros
 
 ### 1.2 GHz grade
 
-The figures are those of release 1.4's layout of the grade (runs/release_1_4.rst). Its whole sign-off run `signoff_1200_r14` stopped after 21 checks, when the machine ran out of memory with the 1.4 GHz grade's run beside it; the rows say which checks it passed and which were not run on this layout.
+The figures are those of release 1.4's layout of the grade (runs/release_1_4.rst). Its whole sign-off run `signoff_1200_r14` stopped after 21 checks, when the machine ran out of memory with the 1.4 GHz grade's run beside it, and `signoff_1200_r14_rest` ran the checks that it had not reached; the rows say which checks passed and which did not end.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -23,13 +23,14 @@ The figures are those of release 1.4's layout of the grade (runs/release_1_4.rst
 | Spare cells | about 1 to 2% of the cell area, every cell within about 25 um of each kind | 1,228 spares, 1.13%, farthest cell 20.8 um | `make spare-report` |
 | Setup and hold slack, routed, every mode, SS and FF | not negative | setup +14.3 ps at SS, hold +10.1 ps at FF after the repair on extracted wires; the sign-off slack check passed 63 of 63 | flow `eco`; `signoff_1200_r14` slack |
 | Clock insertion delay and skew | at most 380 ps and 60 ps at SS | SS: clk 332.7 and 26.7 ps, hclk 149.0 and 2.1, tck 163.4 and 7.1; FF: clk 199.8 and 25.6, hclk 86.3 and 2.7, tck 96.3 and 6.1 | `make clock-check` |
-| Static drop per rail at the workload (sign-off) | 2.4% | not run on this layout | `signoff_1200_r14` stopped before ir |
+| Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.49%, VSS 1.91% (estimate) | `signoff_1200_r14_rest` ir |
 | Static drop per rail at 1.25 times peak | 3% | VDD 1.832%, VSS 2.630% at 160.5 mW, macros at 3 mW each (estimate) | `make ir-report` |
 | DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw of 89 windows | `signoff_1200_r14` drc |
 | Coverage | 90% of lines and branches | the check passed | `signoff_1200_r14` coverage |
 | Mutants | 85% of all, 70% of control | 27 of 30, 15 of 20 | `signoff_1200_r14` mutants (runs/mutants.rst, Draw of release 1.4) |
 | LVS, equivalence, RTL, crossings | pass | pass | `signoff_1200_r14`; `make equiv-layout` |
-| Gate-level bench, clocks, constraints, routing | pass | not run on this layout | `signoff_1200_r14` stopped before them |
+| Gate-level bench, routing | pass | pass | `signoff_1200_r14_rest` |
+| Clocks, constraints, goals | pass | not ended: the run was in its constraint audit when this release was committed | `signoff_1200_r14_rest` |
 | Hand-off views | the project's port slacks | views pass their check, two port edges within their credit spread | `make views` |
 | Sign-off | SIGNOFF PASS in every mode, nothing pending | not reached: no whole run of the grade's layout ended | `signoff_1200_r14` |
 
@@ -37,7 +38,24 @@ The figures are those of release 1.4's layout of the grade (runs/release_1_4.rst
 
 The figures are those of release 1.4's layout of the grade, from its whole sign-off run `signoff_1400_r14` and the project checks (runs/release_1_4.rst). Limits are those of `signoff/datolite_ptw_1400.limits.toml`.
 
-@@TABLE1400@@
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Hit throughput | at most 1.01 cycles per span | 1.00 | bench `+test=hits +period_ns=0.714`, in `signoff_1400_r14` |
+| Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | bench `+test=leaf_miss +period_ns=0.714`, in `signoff_1400_r14` |
+| Synthesized cells | at most 160,000 (limits) | 87,666 by synthesis's count; the size check passed | `signoff_1400_r14` size |
+| SLVT share | at most 25% of cells | 11.0% of 98,784 cells, fill left out | `make GRADE=1400 check-floorplan` |
+| Outline and utilization | die 40,800 to 41,300 um2, the 1.2 GHz grade's outline | 203.04 um square (41,225 um2); 65.3% at the start, 71.9% placed | `make GRADE=1400 check-floorplan` |
+| Spare cells | as in release 1.1 | 1,228 spares, 1.12%, farthest cell 20.8 um | `make GRADE=1400 spare-report` |
+| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +15.4 ps at SS, hold +12.9 ps at FF after the repair on extracted wires; the sign-off slack check passed 63 of 63 | flow `eco`; `signoff_1400_r14` slack |
+| Clock insertion delay and skew | at most 380 ps and 60 ps at SS | SS: clk 318.5 and 23.7 ps, hclk 150.0 and 7.8, tck 152.4 and 8.3; FF: clk 193.0 and 17.5, hclk 99.5 and 7.3, tck 91.2 and 10.5 | `make GRADE=1400 clock-check` |
+| Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.50%, VSS 1.94% (estimate) | `signoff_1400_r14` ir |
+| Static drop per rail at 1.25 times peak | 3% | VDD 2.080%, VSS 2.763% at 191.1 mW, macros at 3.5 mW each (estimate) | `make GRADE=1400 ir-report` |
+| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw of 89 windows | `signoff_1400_r14` drc |
+| Coverage, mutants | 90%; 85% and 70% | the coverage check passed; 27 of 30 and 15 of 20 mutants, the same survivors as in the 1.2 GHz grade | `signoff_1400_r14` coverage, mutants |
+| LVS, equivalence, RTL, crossings, gate-level bench, routing | pass | pass | `signoff_1400_r14`; `make GRADE=1400 equiv-layout` |
+| Clocks, constraints, goals, record | pass | not ended: the run was in its constraint audit when this release was committed | `signoff_1400_r14` |
+| Hand-off views | the project's port slacks | views pass their check | `make GRADE=1400 views` |
+| Sign-off | SIGNOFF PASS in every mode, nothing pending | not reached: the whole run had passed its first 25 checks and was in its constraint audit | `signoff_1400_r14` |
 
 ## Release 1.4
 
@@ -50,15 +68,15 @@ The testbench is the locked `tb/` with `eco/metal_revision_1_bench.patch` and `t
 
 Runs of this release, in the working build folder on 8 layout threads:
 
-- 1.4 GHz grade: @@R1400@@
-- 1.2 GHz grade: the whole sign-off run `signoff_1200_r14` (`signoff run signoff/datolite_ptw.toml --record`) passed its first 21 checks (lock, design, bench, coverage, mutants, size, equivalence, RTL, structure, crossings, placement, macros, grid, LVS, DRC, parasitics, corners, slack, electrical and power; antenna, frozen and rebuilt not applicable) and was then killed by the kernel for want of memory, with the other grade's run and CI beside it. A run of the checks that it did not reach, `signoff_1200_r14_rest` (`--only bench,ir,routing,clocks,sdc,constrained,exceptions,gatesim,goals`), @@REST@@ Every project check passed on the layout: the testbench with the RTL's assertions, scan shift, the four-state check, clock insertion and skew at SS and FF, the floorplan check, the spare report, the drop at 1.25 times peak, the netlist MBIST simulation, equivalence of the routed netlist and the views.
+- 1.4 GHz grade: the whole sign-off run `signoff_1400_r14` (`signoff run signoff/datolite_ptw_1400.toml --record`, from 03:18 UTC) passed 25 checks (lock, design, bench, coverage, mutants, gatesim, size, equivalence, RTL, structure, crossings, placement, macros, grid, routing, LVS, DRC, parasitics, corners, slack, electrical, power and ir; antenna, frozen and rebuilt not applicable) and was still in the sign-off command's constraint audit, which the clocks, sdc, constrained and exceptions checks wait for, when this release was committed, so neither its verdict nor its record is here. Every project check passed on the layout: the testbench with the RTL's assertions at 714 ps, scan shift, the four-state check, clock insertion and skew, the floorplan check, the spare report, the drop at 1.25 times peak, the netlist MBIST simulation, equivalence of the routed netlist and the views.
+- 1.2 GHz grade: the whole sign-off run `signoff_1200_r14` (`signoff run signoff/datolite_ptw.toml --record`) passed its first 21 checks (lock, design, bench, coverage, mutants, size, equivalence, RTL, structure, crossings, placement, macros, grid, LVS, DRC, parasitics, corners, slack, electrical and power; antenna, frozen and rebuilt not applicable) and was then killed by the kernel for want of memory, with the other grade's run and CI beside it. A run of the checks that it did not reach, `signoff_1200_r14_rest` (`--only bench,ir,routing,clocks,sdc,constrained,exceptions,gatesim,goals`), passed bench, gatesim (24 of 24), ir (VDD 1.49%, VSS 1.91% at the workload) and routing, and was in the same audit when this release was committed. Every project check passed on the layout: the testbench with the RTL's assertions, scan shift, the four-state check, clock insertion and skew at SS and FF, the floorplan check, the spare report, the drop at 1.25 times peak, the netlist MBIST simulation, equivalence of the routed netlist and the views.
 - CI: a fresh clone of commit `a607bcf` passed `env -i PATH=$PATH HOME= .ci/run` in 45.8 minutes, beside both grades' sign-off runs.
 
 Closed in this release: the two faults with their cases, review rows DR-53 and DR-54, the interface's statements that were false or missing on `INV_ALL`, memory BIST, fault presentation, `CMD`, the region table, host roots and unlisted bits, both layouts, the hand-off views with the credit spread, and CI on the new RTL.
 
 Still open:
 
-- No whole sign-off run of the 1.2 GHz grade's layout has ended, so it has no SIGNOFF PASS of its own (runs/release_1_4.rst). runs/signoff.csv holds the figures of release 1.1 for `datolite_ptw`, which the record check of the next whole run will compare against unless it runs with `--record`.
+- No whole sign-off run of either grade's layout has ended, so neither has a SIGNOFF PASS of its own, and the clocks, sdc, constrained, exceptions and goals checks have not been run to an end on either layout (runs/release_1_4.rst). runs/signoff.csv holds the figures of releases 1.1 to 1.3, which the record check of the next whole run of each grade will compare against unless it runs with `--record`.
 - The release run (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone) of either grade is not made. A whole sign-off run takes about two hours on this layout, of which the sign-off command's constraint audit of the 512 `axi_rdata` inputs takes over an hour.
 - Survivors of the release 1.4 mutant draw: 23, 24, 93 and 101 change which parked entry a walk takes, which an output shows only with more live results than entries, and 95 (the page size of a parked result) needs a revisit case on 2 MB pages, which the testbench lacks (runs/mutants.rst, Draw of release 1.4). The proofs of `make mutant-105-proof` and `mutant-108-proof` stand for survivors 108 and 112 of this draw.
 - A span that misses during a walk still walks again in the exceptions that the interface lists: it would fail a parked result's direction check or needs splitting, 16 other shareable results fill the parked entries, or the walker has gone on to the pieces of a split span.
