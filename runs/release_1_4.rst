@@ -178,8 +178,14 @@ started at 03:18 UTC and passed 25 checks::
 
 with lock, design, size, equivalence, structure, crossings, placement, macros, grid, parasitics,
 corners, electrical and power passed too, the drop at the workload 1.50% on VDD and 1.94% on VSS,
-and mutants 27 of 30 and 15 of 20 with the survivors of the 1.2 GHz grade. It was still in its
-constraint audit when this record was committed, so its verdict and its record are not here.
+and mutants 27 of 30 and 15 of 20 with the survivors of the 1.2 GHz grade. Its constraint audit then
+passed clocks (33 of 33), sdc (31), constrained (26), exceptions (3) and goals (4), and the run ended
+in 178 minutes with::
+
+    SIGNOFF PASS datolite_ptw_1400: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote the grade's 19 figures to runs/signoff.csv: setup +19.6 ps and hold +11.6 ps, power 117.6
+mW at the workload, 87,646 synthesized cells, coverage 99.6% of lines and 97.8% of branches.
 
 The sign-off command's constraint audit (the ``sdc``, ``constrained`` and ``exceptions`` checks) took
 about 85 minutes for each mode before its second half on this layout, most of it on the 512
@@ -189,7 +195,7 @@ about 85 minutes for each mode before its second half on this layout, most of it
 Not run
 -------
 
-- A whole sign-off run of either grade's layout that ends, with its verdict and ``--record``.
+- A whole sign-off run of the 1.2 GHz grade's layout that ends, with its verdict and ``--record``.
 - The release run (``--release`` from a fresh clone) of either grade.
 - DRC beyond the sign-off command's draw of 89 windows in each grade.
 - The pulse report of DR-45 on the new layouts.

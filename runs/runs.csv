@@ -48,5 +48,5 @@ signoff_metal_eco_mutant_99,metal revision 1 of release 1.3 with the bench case 
 signoff_1400_metal_eco_mutant_99,metal revision 1 of release 1.3 with the bench case of mutant 99 (b506cbc),metal-eco,9,99362,14986,198.72,70.1,29.9,0.0,29.9,0.0,11.1,,0,0,1.49,1.88,metal_eco.rst
 release_1_3_054918e_1200,spares and metal revision (054918e),final,9,97869,14833,198.72,69.7,20.8,0.0,27.8,0.0,10.7,,0,0,1.49,1.89,release_1_3.rst
 release_1_3_054918e_1200_metal_eco,metal revision 1 of release 1.3 with the bench case of mutant 99 (054918e),metal-eco,9,97869,14833,198.72,69.7,20.8,0.0,27.8,0.0,10.8,,0,0,1.49,1.89,release_1_3.rst
-release_1_4_1200,release 1.4 (edc3ac9),eco,9,100870,16791,198.72,74.2,14.3,0.0,14.3,0.0,10.1,0.099,0,0,,,release_1_4.rst
-release_1_4_1400,release 1.4 (edc3ac9),eco,9,98784,16957,198.72,74.6,15.4,0.0,15.4,0.0,12.9,0.099,0,0,,,release_1_4.rst
+release_1_4_1200,release 1.4 (edc3ac9),eco,9,100870,16791,198.72,74.2,14.3,0.0,14.3,0.0,10.1,0.099,0,0,1.49,1.91,release_1_4.rst
+release_1_4_1400,release 1.4 (edc3ac9),eco,9,98784,16957,198.72,74.6,15.4,0.0,15.4,0.0,12.9,0.099,0,0,1.50,1.94,release_1_4.rst

@@ -23,20 +23,20 @@ datolite_ptw_1400,bench_leaf_miss_cycles_per_span,35.184
 datolite_ptw_1400,bench_walkers,9
 datolite_ptw_1400,bench_workload_end_ns,44987.7
 datolite_ptw_1400,bench_workload_start_ns,549.3
-datolite_ptw_1400,cell_area_um2,14986.5
+datolite_ptw_1400,cell_area_um2,16771.7
 datolite_ptw_1400,core_area_um2,39489.6
 datolite_ptw_1400,die_area_um2,41225.2
 datolite_ptw_1400,excepted_endpoints,1542
 datolite_ptw_1400,exceptions,43
-datolite_ptw_1400,hold_slack_ns,0.010992
+datolite_ptw_1400,hold_slack_ns,0.011565
 datolite_ptw_1400,leaf_miss_walk_cycles,316.656
 datolite_ptw_1400,max_delays_ns,10.714
 datolite_ptw_1400,period_ns,0.714
-datolite_ptw_1400,power_mw,114.148
-datolite_ptw_1400,setup_slack_ns,0.029938
-datolite_ptw_1400,synth_cells,81075
-datolite_ptw_1400,timed_endpoints,122309
-datolite_ptw_1400,wire_length_um,734861
+datolite_ptw_1400,power_mw,117.591
+datolite_ptw_1400,setup_slack_ns,0.019644
+datolite_ptw_1400,synth_cells,87646
+datolite_ptw_1400,timed_endpoints,136409
+datolite_ptw_1400,wire_length_um,810346
 datolite_ptw_1400_metal_eco,bench_hit_cycles_per_span,1
 datolite_ptw_1400_metal_eco,bench_leaf_miss_cycles_per_span,35.184
 datolite_ptw_1400_metal_eco,bench_walkers,9

@@ -42,7 +42,7 @@ The figures are those of release 1.4's layout of the grade, from its whole sign-
 |---|---|---|---|
 | Hit throughput | at most 1.01 cycles per span | 1.00 | bench `+test=hits +period_ns=0.714`, in `signoff_1400_r14` |
 | Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | bench `+test=leaf_miss +period_ns=0.714`, in `signoff_1400_r14` |
-| Synthesized cells | at most 160,000 (limits) | 87,666 by synthesis's count; the size check passed | `signoff_1400_r14` size |
+| Synthesized cells | at most 160,000 (limits) | 87,646 by sign-off's count | `signoff_1400_r14` size |
 | SLVT share | at most 25% of cells | 11.0% of 98,784 cells, fill left out | `make GRADE=1400 check-floorplan` |
 | Outline and utilization | die 40,800 to 41,300 um2, the 1.2 GHz grade's outline | 203.04 um square (41,225 um2); 65.3% at the start, 71.9% placed | `make GRADE=1400 check-floorplan` |
 | Spare cells | as in release 1.1 | 1,228 spares, 1.12%, farthest cell 20.8 um | `make GRADE=1400 spare-report` |
@@ -51,11 +51,11 @@ The figures are those of release 1.4's layout of the grade, from its whole sign-
 | Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.50%, VSS 1.94% (estimate) | `signoff_1400_r14` ir |
 | Static drop per rail at 1.25 times peak | 3% | VDD 2.080%, VSS 2.763% at 191.1 mW, macros at 3.5 mW each (estimate) | `make GRADE=1400 ir-report` |
 | DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw of 89 windows | `signoff_1400_r14` drc |
-| Coverage, mutants | 90%; 85% and 70% | the coverage check passed; 27 of 30 and 15 of 20 mutants, the same survivors as in the 1.2 GHz grade | `signoff_1400_r14` coverage, mutants |
+| Coverage, mutants | 90%; 85% and 70% | 99.6% of lines and 97.8% of branches; 27 of 30 and 15 of 20 mutants, the same survivors as in the 1.2 GHz grade | `signoff_1400_r14` coverage, mutants |
 | LVS, equivalence, RTL, crossings, gate-level bench, routing | pass | pass | `signoff_1400_r14`; `make GRADE=1400 equiv-layout` |
-| Clocks, constraints, goals, record | pass | not ended: the run was in its constraint audit when this release was committed | `signoff_1400_r14` |
+| Clocks, constraints, goals | pass | pass; setup +19.6 ps and hold +11.6 ps by the sign-off timer, power 117.6 mW at the workload (estimate) | `signoff_1400_r14` |
 | Hand-off views | the project's port slacks | views pass their check | `make GRADE=1400 views` |
-| Sign-off | SIGNOFF PASS in every mode, nothing pending | not reached: the whole run had passed its first 25 checks and was in its constraint audit | `signoff_1400_r14` |
+| Sign-off | SIGNOFF PASS in every mode, nothing pending | **SIGNOFF PASS datolite_ptw_1400** with 28 checks, `signoff/pending` empty, figures recorded in runs/signoff.csv | `signoff_1400_r14` |
 
 ## Release 1.4
 
@@ -68,7 +68,7 @@ The testbench is the locked `tb/` with `eco/metal_revision_1_bench.patch` and `t
 
 Runs of this release, in the working build folder on 8 layout threads:
 
-- 1.4 GHz grade: the whole sign-off run `signoff_1400_r14` (`signoff run signoff/datolite_ptw_1400.toml --record`, from 03:18 UTC) passed 25 checks (lock, design, bench, coverage, mutants, gatesim, size, equivalence, RTL, structure, crossings, placement, macros, grid, routing, LVS, DRC, parasitics, corners, slack, electrical, power and ir; antenna, frozen and rebuilt not applicable) and was still in the sign-off command's constraint audit, which the clocks, sdc, constrained and exceptions checks wait for, when this release was committed, so neither its verdict nor its record is here. Every project check passed on the layout: the testbench with the RTL's assertions at 714 ps, scan shift, the four-state check, clock insertion and skew, the floorplan check, the spare report, the drop at 1.25 times peak, the netlist MBIST simulation, equivalence of the routed netlist and the views.
+- 1.4 GHz grade: the whole sign-off run `signoff_1400_r14` (`signoff run signoff/datolite_ptw_1400.toml --record`, from 03:18 UTC) gave **SIGNOFF PASS datolite_ptw_1400** with 28 checks in 178 minutes, `signoff/pending` empty, and wrote the grade's figures to runs/signoff.csv. Every project check passed on the layout: the testbench with the RTL's assertions at 714 ps, scan shift, the four-state check, clock insertion and skew, the floorplan check, the spare report, the drop at 1.25 times peak, the netlist MBIST simulation, equivalence of the routed netlist and the views.
 - 1.2 GHz grade: the whole sign-off run `signoff_1200_r14` (`signoff run signoff/datolite_ptw.toml --record`) passed its first 21 checks (lock, design, bench, coverage, mutants, size, equivalence, RTL, structure, crossings, placement, macros, grid, LVS, DRC, parasitics, corners, slack, electrical and power; antenna, frozen and rebuilt not applicable) and was then killed by the kernel for want of memory, with the other grade's run and CI beside it. A run of the checks that it did not reach, `signoff_1200_r14_rest` (`--only bench,ir,routing,clocks,sdc,constrained,exceptions,gatesim,goals`), passed bench, gatesim (24 of 24), ir (VDD 1.49%, VSS 1.91% at the workload) and routing, and was in the same audit when this release was committed. Every project check passed on the layout: the testbench with the RTL's assertions, scan shift, the four-state check, clock insertion and skew at SS and FF, the floorplan check, the spare report, the drop at 1.25 times peak, the netlist MBIST simulation, equivalence of the routed netlist and the views.
 - CI: a fresh clone of commit `a607bcf` passed `env -i PATH=$PATH HOME= .ci/run` in 45.8 minutes, beside both grades' sign-off runs.
 
@@ -76,8 +76,8 @@ Closed in this release: the two faults with their cases, review rows DR-53 and D
 
 Still open:
 
-- No whole sign-off run of either grade's layout has ended, so neither has a SIGNOFF PASS of its own, and the clocks, sdc, constrained, exceptions and goals checks have not been run to an end on either layout (runs/release_1_4.rst). runs/signoff.csv holds the figures of releases 1.1 to 1.3, which the record check of the next whole run of each grade will compare against unless it runs with `--record`.
-- The release run (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone) of either grade is not made. A whole sign-off run takes about two hours on this layout, of which the sign-off command's constraint audit of the 512 `axi_rdata` inputs takes over an hour.
+- No whole sign-off run of the 1.2 GHz grade's layout has ended, so it has no SIGNOFF PASS of its own, and its clocks, sdc, constrained, exceptions and goals checks have not been run to an end (runs/release_1_4.rst). runs/signoff.csv holds release 1.1's figures for `datolite_ptw`, which the record check of its next whole run will compare against unless it runs with `--record`.
+- The release run (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone) of either grade is not made. A whole sign-off run took 178 minutes on the 1.4 GHz layout, with CI and another run beside it for part of the time, of which the sign-off command's constraint audit, mostly of the 512 `axi_rdata` inputs, took about two hours.
 - Survivors of the release 1.4 mutant draw: 23, 24, 93 and 101 change which parked entry a walk takes, which an output shows only with more live results than entries, and 95 (the page size of a parked result) needs a revisit case on 2 MB pages, which the testbench lacks (runs/mutants.rst, Draw of release 1.4). The proofs of `make mutant-105-proof` and `mutant-108-proof` stand for survivors 108 and 112 of this draw.
 - A span that misses during a walk still walks again in the exceptions that the interface lists: it would fail a parked result's direction check or needs splitting, 16 other shareable results fill the parked entries, or the walker has gone on to the pieces of a split span.
 - The gate in front of `fault_irq` can pulse when the enable and the interrupt register change at one edge (DR-45), as in release 1.3. No simulation with gate delays shows the pulse on this layout, and the pulse report of release 1.3 was made on the metal-only change's layout only.
