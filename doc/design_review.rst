@@ -245,10 +245,10 @@ Rows DR-15 to DR-19 come from a second pass over the fixed plan. Rows DR-20 to D
      - The interface now counts a fault once by ``STATUS.fault_pending`` and gives ``fault_irq`` as a level that rises again when the enable goes from 0 to 1 while a fault is pending.
      - ``+test=faults`` (mask and unmask twice with one fault pending).
    * - DR-45
-     - A write of 1 that lands at the edge where the pending level falls: the enable's inverted output falls from its flop before the interrupt register's inverted output rises, so the ``nor2`` at the port can pulse high for a few tens of picoseconds. The released port came from a register through an inverter and the port's buffer.
+     - A write of 1 that lands at the edge where the pending level falls: one input of the gate in front of the port can reach its active level before the other leaves it, so ``fault_irq`` can pulse high for a few tens of picoseconds. The gate is an ``and2`` of the two registers in release 1.4 and was a ``nor2`` of their inverted outputs in the metal-only change of release 1.3. Release 1.2's port came from a register through an inverter and the port's buffer.
      - medium
      - None in the logic. The plan keeps the gate, because the chip samples ``fault_irq`` on ``hclk`` and the 1.0 ns budget covers the settled level. The interface now requires ``fault_irq`` to be sampled on ``hclk`` and never taken as an edge or an asynchronous input. A registered AND needs a third spare flop.
-     - The sign-off slack check of ``fault_irq`` against its 1.0 ns output budget, and ``make metal-eco-pulse-report`` of each grade, which bounds the time in which both of the gate's inputs are low at 44.3 ps at SS with derates (21.2 ps without) in the 1.2 GHz grade and 39.6 ps (16.7 ps) in the 1.4 GHz grade (runs/metal_eco.rst, Window of a pulse at fault_irq). The pulse itself is not simulated (the bench and the netlist runs have no gate delays).
+     - The sign-off slack check of ``fault_irq`` against its 1.0 ns output budget, and ``make pulse-report`` of each grade, which bounds the time in which both of the gate's inputs are at their active level. On the release 1.4 layouts it gave 45.5 ps at SS with derates (19.8 ps without) and 24.4 ps at FF in the 1.2 GHz grade, and 84.2 ps (57.8 ps) and 41.3 ps in the 1.4 GHz grade (runs/release_1_4.rst, Pulse window at fault_irq). The metal-only layouts of release 1.3 gave 44.3 ps and 39.6 ps at SS with derates (runs/metal_eco.rst). The pulse itself is not simulated (the bench and the netlist runs have no gate delays).
    * - DR-46
      - A byte or halfword read of 0x008 with the enable at 1: the patched RTL answers ERROR with ``ahb_rdata`` = 1, since read data ignores the size. A change script that built the read decode from the size-qualified acceptance would read 0 there and fail equivalence at ``rdata_q[0]``.
      - none

@@ -1,11 +1,11 @@
-# Overlap window of the gate in front of fault_irq at one corner (metal revision 1)
-# doc/plan.rst, "Metal revision 1: fault interrupt enable": fault_irq is the NOR of the interrupt
-# register's QN and the enable's QN. When a write of the enable lands at the hclk edge where the pending
-# level changes the other way, one input of the NOR can fall before the other rises, and the output
-# can pulse high in between. This report bounds that window from the arrivals at the NOR's inputs,
-# the later input at its late arrival and the earlier at its early arrival, with the sign-off
-# constraints' derates. A negative window means the inputs cannot overlap low. The report does not
-# judge the pulse: the interface requires fault_irq to be sampled on hclk.
+# Overlap window of the gate in front of fault_irq at one corner
+# fault_irq is the AND of the interrupt register and the enable (rtl/ptw_regs.sv), or the NOR of their
+# inverted outputs on the metal revision 1 layout. When a write of the enable lands at the hclk edge where
+# the pending level changes the other way, one input can reach the gate's active level before the other
+# leaves it, and the output can pulse high in between. This report bounds that window from the arrivals
+# at the gate's inputs, the later input at its late arrival and the earlier at its early arrival, with
+# the sign-off constraints' derates. A negative window means the inputs cannot overlap. The report does
+# not judge the pulse: the interface requires fault_irq to be sampled on hclk.
 source flow/settings.tcl
 source flow/corners.tcl
 set out $::env(STAGE_DIR)
@@ -44,15 +44,22 @@ if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
 }
 set gate [driver_of [[$buffer findITerm A] getNet]]
 set master [[$gate getMaster] getName]
-if {![regexp {^NOR2} $master]} {
-    error "pulse_report: the cell in front of fault_irq's buffer is $master, not a NOR2"
+if {[regexp {^NOR2} $master]} {
+    set opens fall
+    set closes rise
+} elseif {[regexp {^AND2} $master]} {
+    set opens rise
+    set closes fall
+} else {
+    error "pulse_report: the cell in front of fault_irq's buffer is $master, not a NOR2 or an AND2"
 }
 
 # The two inputs, named by the registers that drive them, and the windows of each order
-# A NOR2 is high while both inputs are low: the window opens when one input falls and closes when the
-# other rises. Each order is one of the two cases where both registers change at one edge.
+# A NOR2 is high while both inputs are low, so its window opens when one input falls and closes when
+# the other rises. An AND2 opens on a rise and closes on a fall. Each order is one of the two cases
+# where both registers change at one edge.
 proc report_windows {label} {
-    global corner gate
+    global corner gate opens closes
     set inputs {}
     foreach pin {A B} {
         set net [[$gate findITerm $pin] getNet]
@@ -73,9 +80,9 @@ proc report_windows {label} {
         dict set inputs $pin $arrivals
     }
     set widest -1e9
-    foreach {falls rises} {A B B A} {
-        set window [expr {[dict get $inputs $rises arrival_max_rise] - [dict get $inputs $falls arrival_min_fall]}]
-        puts [format "pulse_report %s %s: %s falls, %s rises: window %.1f ps" $corner $label $falls $rises $window]
+    foreach {first last} {A B B A} {
+        set window [expr {[dict get $inputs $last arrival_max_$closes] - [dict get $inputs $first arrival_min_$opens]}]
+        puts [format "pulse_report %s %s: %s %ss, %s %ss: window %.1f ps" $corner $label $first $opens $last $closes $window]
         set widest [expr {max($widest, $window)}]
     }
     return $widest

@@ -25,6 +25,18 @@ include tools/checks.mk
 .PHONY: bench-assert bench-assert-run bench-assert-bad-input bench-bad-input mutant-99-assert mutant-99-assert-bad-input \
 	mutant-10-proof mutant-10-proof-bad-input
 
+# Window in which the gate in front of fault_irq can pulse, at SS and FF (doc/design_review.rst, DR-45)
+# A report, not a check: the interface requires fault_irq to be sampled on hclk. Each corner is timed
+# in a session of its own. The script fails where fault_irq's buffer is not driven by an AND2 or a NOR2.
+.PHONY: pulse-report
+pulse-report: $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(BUILD)/pulse
+	@status=0; for corner in slow fast; do \
+		( LAYOUT_DB=$(BUILD)/final/$(DESIGN).odb PULSE_CORNER=$$corner \
+		$(call run_layout_report,flow/pulse_report.tcl,$(BUILD)/pulse,pulse_report_$$corner) ) > /dev/null || status=1; \
+		grep -h "^pulse_report\|^Error\|ERROR" $(BUILD)/pulse/pulse_report_$$corner.log || status=1; \
+	done; exit $$status
+
 # Equivalence of the synthesized netlist and of the last layout netlist with the RTL
 equiv: $(SYNTH_NETLIST)
 	@echo "equiv: $(SYNTH_NETLIST) against the RTL with $(WALKERS) walkers"

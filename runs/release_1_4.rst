@@ -192,10 +192,28 @@ about 85 minutes for each mode before its second half on this layout, most of it
 ``axi_rdata`` inputs, each of which reaches every walker's read data.
 
 
+Pulse window at fault_irq
+-------------------------
+
+``make pulse-report`` (and ``GRADE=1400``) times the gate in front of ``fault_irq`` on each final
+layout, at SS and FF in sessions of their own, with the sign-off constraints' derates and without. In
+release 1.4 the gate is an ``and2`` of ``fault_irq_q`` and the enable, so the window opens when one
+input rises and closes when the other falls. ``flow/pulse_report.tcl`` took the ``nor2`` of the
+metal-only change before and now takes either gate. The widest windows::
+
+    grade     SS derated   SS nominal   FF derated   FF nominal
+    1.2 GHz   45.5 ps      19.8 ps      24.4 ps      10.8 ps
+    1.4 GHz   84.2 ps      57.8 ps      41.3 ps      26.5 ps
+
+In the 1.4 GHz grade one input comes through a repair buffer and arrives about 45 ps after the other,
+so the order in which the earlier input rises and the later one falls gives the wide window. This is a report, not a check: the interface
+requires ``fault_irq`` to be sampled on ``hclk``. No run with gate delays shows the pulse itself, and
+the script's refusal of another gate was seen only on release 1.2's layout (at commit ``9550ef6``).
+
+
 Not run
 -------
 
 - A whole sign-off run of the 1.2 GHz grade's layout that ends, with its verdict and ``--record``.
 - The release run (``--release`` from a fresh clone) of either grade.
 - DRC beyond the sign-off command's draw of 89 windows in each grade.
-- The pulse report of DR-45 on the new layouts.

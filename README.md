@@ -80,7 +80,7 @@ Still open:
 - The release run (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone) of either grade is not made. A whole sign-off run took 178 minutes on the 1.4 GHz layout, with CI and another run beside it for part of the time, of which the sign-off command's constraint audit, mostly of the 512 `axi_rdata` inputs, took about two hours.
 - Survivors of the release 1.4 mutant draw: 23, 24, 93 and 101 change which parked entry a walk takes, which an output shows only with more live results than entries, and 95 (the page size of a parked result) needs a revisit case on 2 MB pages, which the testbench lacks (runs/mutants.rst, Draw of release 1.4). The proofs of `make mutant-105-proof` and `mutant-108-proof` stand for survivors 108 and 112 of this draw.
 - A span that misses during a walk still walks again in the exceptions that the interface lists: it would fail a parked result's direction check or needs splitting, 16 other shareable results fill the parked entries, or the walker has gone on to the pieces of a split span.
-- The gate in front of `fault_irq` can pulse when the enable and the interrupt register change at one edge (DR-45), as in release 1.3. No simulation with gate delays shows the pulse on this layout, and the pulse report of release 1.3 was made on the metal-only change's layout only.
+- The gate in front of `fault_irq` can pulse when the enable and the interrupt register change at one edge (DR-45), as in release 1.3. `make pulse-report` bounds the window at 45.5 ps at SS with derates in the 1.2 GHz grade and 84.2 ps in the 1.4 GHz grade (runs/release_1_4.rst); no simulation with gate delays shows the pulse.
 - The starting utilization of 65.4% exceeds the plan's 62% (doc/plan.rst) by the cells of the mend; the plan's floorplan figures were not derived again.
 
 ## Release 1.3
