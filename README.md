@@ -163,6 +163,7 @@ Other targets:
 | `make cts`, `make route`, `make eco`, `make final` | clock trees and repair at both corners, routing, repair on extracted wires where the routed layout misses, then fill, GDS and picture |
 | `make eco-bad-input` | the repair stage and the layout gate on a routed layout with a ground wire below the minimum width, which both must fail |
 | `make views`, `make views-bad-input`, `make views-sdc-bad-input` | hand-off views of the final layout in `build/views/` (abstract, timing models at SS and FF, netlist, SPEF, GDS, stand-alone constraints of each mode at SS and FF, clock arrivals at SS and FF), with a check that pins, edges and layers agree in every view and that the hand-off constraints give every port the slack of the project's constraints, and those checks on spoiled views and on a changed budget, which must fail |
+| `make pulse-report` | the window in which the gate in front of `fault_irq` can pulse, at SS and FF, in `build/pulse/` (a report of DR-45, not a check) |
 | `make clock-check` | insertion delay and skew of every clock at SS and at FF, each corner in a session of its own, macro pins included |
 | `make ir-report`, `make ir-report-bad-input` | static drop of each rail at 1.25 times peak with the bump map used, in `build/ir/`, and the same report on a map of one bump a rail, which must fail |
 | `make grid-study`, `make grid-study-bad-input` | the 1.2 GHz layout with its grid rebuilt from each variant of `flow/grid_variants/` and the drop of each rail at the 1.4 GHz grade's power, in `build/grid_study/` with the track share of every strap, and the study on an M7 strap wider than the deck allows, which it must refuse (runs/grid_1400.rst) |
