@@ -294,7 +294,7 @@ The AXI outputs are the tightest. 350 ps less at most 30 ps of offset leaves 320
 Span pipeline
 -------------
 
-A span generated at edge 0 reaches its queue slot at edge 5. Nothing stalls a span between G and Q, so every hit meets the bound of five cycles, SRAM read included. An assertion in the RTL checks the bound on every hit. ``make bench-assert`` evaluates it in every testbench run, since the sign-off command's bench run leaves assertions out.
+A span generated at edge 0 reaches its queue slot at edge 5. Nothing stalls a span between G and Q, so every hit meets the bound of five cycles, SRAM read included. An assertion in the RTL checks the bound on every hit. The sign-off command's testbench build of the RTL keeps the assertions (its simulator's default on this machine), and ``make bench-assert`` evaluates them in every testbench run in the four-state simulator as well. The mutant check runs netlists, which have none.
 
 .. list-table::
    :header-rows: 1

@@ -198,8 +198,8 @@ eco-bad-input: $(BUILD)/route/$(DESIGN).odb
 	@echo "eco-bad-input: passed, the repair stage and the layout gate failed on the narrow wire"
 
 # Testbench with the RTL's assertions
-# The sign-off command builds the testbench without assertions, so this target runs every entry of
-# the bench's plusargs list in the four-state simulator, which evaluates them. The list, the bench
+# The sign-off command's testbench build keeps the assertions only by its simulator's default, so this
+# target runs every entry of the bench's plusargs list in the four-state simulator, which evaluates them. The list, the bench
 # files and the clock period are read from the grade's design description when the target runs. A run passes only when
 # the simulator exits 0 within the time limit and the last line of its log is BENCH PASS.
 read_design = python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); print(*($(1)), sep="\n")'
