@@ -4,20 +4,20 @@ datolite_ptw,bench_leaf_miss_cycles_per_span,35.184
 datolite_ptw,bench_walkers,9
 datolite_ptw,bench_workload_end_ns,52755.6
 datolite_ptw,bench_workload_start_ns,549.3
-datolite_ptw,cell_area_um2,14833.4
+datolite_ptw,cell_area_um2,16606
 datolite_ptw,core_area_um2,39489.6
 datolite_ptw,die_area_um2,41225.2
 datolite_ptw,excepted_endpoints,1542
 datolite_ptw,exceptions,43
-datolite_ptw,hold_slack_ns,0.010719
+datolite_ptw,hold_slack_ns,0.008715
 datolite_ptw,leaf_miss_walk_cycles,316.656
 datolite_ptw,max_delays_ns,10.833
 datolite_ptw,period_ns,0.833
-datolite_ptw,power_mw,97.7519
-datolite_ptw,setup_slack_ns,0.020818
-datolite_ptw,synth_cells,79891
-datolite_ptw,timed_endpoints,122309
-datolite_ptw,wire_length_um,710644
+datolite_ptw,power_mw,99.5617
+datolite_ptw,setup_slack_ns,0.014474
+datolite_ptw,synth_cells,89926
+datolite_ptw,timed_endpoints,136409
+datolite_ptw,wire_length_um,797598
 datolite_ptw_1400,bench_hit_cycles_per_span,1
 datolite_ptw_1400,bench_leaf_miss_cycles_per_span,35.184
 datolite_ptw_1400,bench_walkers,9
