@@ -118,3 +118,17 @@ coverage and mutant runs still leave them out, so a mutant is never caught by an
 netlists carry no assertions. Each run uses one simulator seed, and the bench's own seeds come from
 the plusargs. The time limit was seen to act only when set to 1 s, not on a real hang. The one-off
 checks of negated assertions and of their antecedents are not kept as a target.
+
+
+Assertions in the sign-off command's bench build
+------------------------------------------------
+
+In release 1.4 a hand-made copy of a mutant of the span queue, run through ``make bench``, stopped
+at the queue's own assertion (``ptw_span_queue.sv``, the parked-result rule at the head). The bench
+build that the sign-off command writes (``bench/compile.log.cmd`` in its output folder) passes no
+option on assertions, and the simulator it runs evaluates them by default in the version on this
+machine: its generated model holds the span queue's assertions. The statement at
+the top of this record, that the sign-off command builds the testbench without assertions, does not
+hold for that build. ``make bench-assert`` stays, because it runs the assertions in a second,
+four-state simulator whatever that default is. The mutant check runs netlists, which hold no
+assertions.

@@ -158,9 +158,28 @@ run did not reach were run as ``signoff_1200_r14_rest`` (``--only bench,ir,routi
     PASS  ir           2 of 2 items passed, 1839 s
     PASS  routing      6 of 6 items passed, 2163 s
 
-The drop at the workload was 1.49% on VDD and 1.91% on VSS. The run was in its constraint audit,
-which the clocks, sdc, constrained, exceptions and goals checks wait for, when this record was
-committed.
+The drop at the workload was 1.49% on VDD and 1.91% on VSS. That run was stopped in its constraint
+audit at the end of the session.
+
+A third whole run, ``signoff run signoff/datolite_ptw.toml --record`` (run ``signoff_1200_r14b``),
+started at 07:05 UTC on the same layout and commit ``b6876a1``, with no other sign-off run on the
+machine and only short testbench runs beside it. It passed every check and ended in 107 minutes::
+
+    PASS  bench        17 of 17 items passed, 203 s
+    PASS  lvs          7 of 7 items passed, 891 s
+    PASS  gatesim      24 of 24 items passed, 1441 s
+    PASS  slack        63 of 63 items passed, 1526 s
+    PASS  ir           2 of 2 items passed, 2079 s
+    PASS  mutants      2 of 2 items passed, 2091 s
+    PASS  routing      6 of 6 items passed, 2227 s
+    PASS  constrained  26 of 26 items passed, 6415 s
+    PASS  clocks       33 of 33 items passed, 6416 s
+    PASS  sdc          31 of 31 items passed, 6418 s
+    SIGNOFF PASS datolite_ptw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote the grade's 19 figures to runs/signoff.csv in place of release 1.1's: setup +14.5 ps and hold
++8.7 ps, power 99.6 mW at the workload, 89,926 synthesized cells, cell area 16,606 um2. The mutant
+check caught 27 of 30 and 15 of 20, with the survivors of the 1.4 GHz grade's run.
 
 1.4 GHz grade: ``signoff run signoff/datolite_ptw_1400.toml --record`` (run ``signoff_1400_r14``)
 started at 03:18 UTC and passed 25 checks::
@@ -187,9 +206,10 @@ in 178 minutes with::
 It wrote the grade's 19 figures to runs/signoff.csv: setup +19.6 ps and hold +11.6 ps, power 117.6
 mW at the workload, 87,646 synthesized cells, coverage 99.6% of lines and 97.8% of branches.
 
-The sign-off command's constraint audit (the ``sdc``, ``constrained`` and ``exceptions`` checks) took
-about 85 minutes for each mode before its second half on this layout, most of it on the 512
-``axi_rdata`` inputs, each of which reaches every walker's read data.
+The sign-off command's constraint audit (the ``sdc``, ``constrained`` and ``exceptions`` checks) is
+the longest part of a whole run on these layouts, most of it on the 512 ``axi_rdata`` inputs, each of
+which reaches every walker's read data. Alone on the machine it ended 70 minutes after the last other
+check of the 1.2 GHz grade. With a second run beside it, it took about 85 minutes for each mode.
 
 
 Pulse window at fault_irq
@@ -214,6 +234,5 @@ the script's refusal of another gate was seen only on release 1.2's layout (at c
 Not run
 -------
 
-- A whole sign-off run of the 1.2 GHz grade's layout that ends, with its verdict and ``--record``.
 - The release run (``--release`` from a fresh clone) of either grade.
 - DRC beyond the sign-off command's draw of 89 windows in each grade.

@@ -10,29 +10,28 @@ The picture shows metal 1 to 3 of the 1.2 GHz grade of release 1.4: queue macros
 
 ### 1.2 GHz grade
 
-The figures are those of release 1.4's layout of the grade (runs/release_1_4.rst). Its whole sign-off run `signoff_1200_r14` stopped after 21 checks, when the machine ran out of memory with the 1.4 GHz grade's run beside it, and `signoff_1200_r14_rest` ran the checks that it had not reached; the rows say which checks passed and which did not end.
+The figures are those of release 1.4's layout of the grade, from its whole sign-off run `signoff_1200_r14b` and the project checks (runs/release_1_4.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Hit throughput | at most 1.01 cycles per span | 1.00 | bench `+test=hits`, in `signoff_1200_r14` |
-| Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | bench `+test=leaf_miss`, in `signoff_1200_r14` |
+| Hit throughput | at most 1.01 cycles per span | 1.00 | bench `+test=hits`, in `signoff_1200_r14b` |
+| Leaf-miss throughput | cycles per span times walkers at most 330 | 35.18 x 9 = 316.7 | bench `+test=leaf_miss`, in `signoff_1200_r14b` |
 | Walkers | 6 to 20, nearest 80,000 cells | 9 | `synth_w9` (runs/sizing.rst) |
-| Synthesized cells | at most 160,000 (limits) | 89,946 by synthesis's count; the size check passed | `signoff_1200_r14` size |
+| Synthesized cells | at most 160,000 (limits) | 89,946 by synthesis's count, 89,926 by sign-off's | `signoff_1200_r14b` size |
 | SLVT share | at most 25% of cells | 5.5% of 100,870 cells, fill left out | `make check-floorplan` |
 | Outline and starting utilization | die 40,800 to 41,300 um2 (limits' goal), 62% | 203.04 um square (41,225 um2), fixed; 65.4% at the start, 72.0% placed | `make check-floorplan` |
 | Spare cells | about 1 to 2% of the cell area, every cell within about 25 um of each kind | 1,228 spares, 1.13%, farthest cell 20.8 um | `make spare-report` |
-| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +14.3 ps at SS, hold +10.1 ps at FF after the repair on extracted wires; the sign-off slack check passed 63 of 63 | flow `eco`; `signoff_1200_r14` slack |
+| Setup and hold slack, routed, every mode, SS and FF | not negative | setup +14.3 ps at SS, hold +10.1 ps at FF after the repair on extracted wires; the sign-off slack check passed 63 of 63 | flow `eco`; `signoff_1200_r14b` slack |
 | Clock insertion delay and skew | at most 380 ps and 60 ps at SS | SS: clk 332.7 and 26.7 ps, hclk 149.0 and 2.1, tck 163.4 and 7.1; FF: clk 199.8 and 25.6, hclk 86.3 and 2.7, tck 96.3 and 6.1 | `make clock-check` |
-| Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.49%, VSS 1.91% (estimate) | `signoff_1200_r14_rest` ir |
+| Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.49%, VSS 1.91% (estimate) | `signoff_1200_r14b` ir |
 | Static drop per rail at 1.25 times peak | 3% | VDD 1.832%, VSS 2.630% at 160.5 mW, macros at 3 mW each (estimate) | `make ir-report` |
-| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw of 89 windows | `signoff_1200_r14` drc |
-| Coverage | 90% of lines and branches | the check passed | `signoff_1200_r14` coverage |
-| Mutants | 85% of all, 70% of control | 27 of 30, 15 of 20 | `signoff_1200_r14` mutants (runs/mutants.rst, Draw of release 1.4) |
-| LVS, equivalence, RTL, crossings | pass | pass | `signoff_1200_r14`; `make equiv-layout` |
-| Gate-level bench, routing | pass | pass | `signoff_1200_r14_rest` |
-| Clocks, constraints, goals | pass | not ended: the run was in its constraint audit when this release was committed | `signoff_1200_r14_rest` |
+| DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw of 89 windows | `signoff_1200_r14b` drc |
+| Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches | `signoff_1200_r14b` coverage |
+| Mutants | 85% of all, 70% of control | 27 of 30, 15 of 20 | `signoff_1200_r14b` mutants (runs/mutants.rst, Draw of release 1.4) |
+| LVS, equivalence, RTL, crossings, gate-level bench, routing | pass | pass | `signoff_1200_r14b`; `make equiv-layout` |
+| Clocks, constraints, goals | pass | pass; setup +14.5 ps and hold +8.7 ps by the sign-off timer, power 99.6 mW at the workload (estimate) | `signoff_1200_r14b` |
 | Hand-off views | the project's port slacks | views pass their check, two port edges within their credit spread | `make views` |
-| Sign-off | SIGNOFF PASS in every mode, nothing pending | not reached: no whole run of the grade's layout ended | `signoff_1200_r14` |
+| Sign-off | SIGNOFF PASS in every mode, nothing pending | **SIGNOFF PASS datolite_ptw** with 28 checks, `signoff/pending` empty, figures recorded in runs/signoff.csv | `signoff_1200_r14b` |
 
 ### 1.4 GHz grade
 
@@ -69,7 +68,7 @@ The testbench is the locked `tb/` with `eco/metal_revision_1_bench.patch` and `t
 Runs of this release, in the working build folder on 8 layout threads:
 
 - 1.4 GHz grade: the whole sign-off run `signoff_1400_r14` (`signoff run signoff/datolite_ptw_1400.toml --record`, from 03:18 UTC) gave **SIGNOFF PASS datolite_ptw_1400** with 28 checks in 178 minutes, `signoff/pending` empty, and wrote the grade's figures to runs/signoff.csv. Every project check passed on the layout: the testbench with the RTL's assertions at 714 ps, scan shift, the four-state check, clock insertion and skew, the floorplan check, the spare report, the drop at 1.25 times peak, the netlist MBIST simulation, equivalence of the routed netlist and the views.
-- 1.2 GHz grade: the whole sign-off run `signoff_1200_r14` (`signoff run signoff/datolite_ptw.toml --record`) passed its first 21 checks (lock, design, bench, coverage, mutants, size, equivalence, RTL, structure, crossings, placement, macros, grid, LVS, DRC, parasitics, corners, slack, electrical and power; antenna, frozen and rebuilt not applicable) and was then killed by the kernel for want of memory, with the other grade's run and CI beside it. A run of the checks that it did not reach, `signoff_1200_r14_rest` (`--only bench,ir,routing,clocks,sdc,constrained,exceptions,gatesim,goals`), passed bench, gatesim (24 of 24), ir (VDD 1.49%, VSS 1.91% at the workload) and routing, and was in the same audit when this release was committed. Every project check passed on the layout: the testbench with the RTL's assertions, scan shift, the four-state check, clock insertion and skew at SS and FF, the floorplan check, the spare report, the drop at 1.25 times peak, the netlist MBIST simulation, equivalence of the routed netlist and the views.
+- 1.2 GHz grade: the whole sign-off run `signoff_1200_r14b` (`signoff run signoff/datolite_ptw.toml --record`, from 07:05 UTC, alone on the machine) gave **SIGNOFF PASS datolite_ptw** with 28 checks in 107 minutes, `signoff/pending` empty, and wrote the grade's figures to runs/signoff.csv. An earlier whole run, `signoff_1200_r14`, had been killed by the kernel for want of memory with the other grade's run beside it. Every project check passed on the layout: the testbench with the RTL's assertions, scan shift, the four-state check, clock insertion and skew at SS and FF, the floorplan check, the spare report, the drop at 1.25 times peak, the netlist MBIST simulation, equivalence of the routed netlist and the views.
 - CI: a fresh clone of commit `a607bcf` passed `env -i PATH=$PATH HOME= .ci/run` in 45.8 minutes, beside both grades' sign-off runs.
 
 Closed in this release: the two faults with their cases, review rows DR-53 and DR-54, the interface's statements that were false or missing on `INV_ALL`, memory BIST, fault presentation, `CMD`, the region table, host roots and unlisted bits, both layouts, the hand-off views with the credit spread, and CI on the new RTL.
@@ -177,7 +176,7 @@ Other targets:
 | `make check-floorplan`, `make check-floorplan-bad-input` | utilization, the fixed outline and the outline goal, pin sides, macro legality and orientation, taps, grid, routing layers, SLVT share and scan chains, and that check with settings whose core is not the layout's, which it must fail |
 | `make bench-sources` | the testbench of the release in `build/bench/`: the locked `tb/` with `eco/metal_revision_1_bench.patch` and `tb/release_1_4.patch` applied, which both design files name; every target that runs the testbench builds it first |
 | `make bench` | the testbench on the RTL, as the sign-off command runs it |
-| `make bench-assert`, `make bench-assert-bad-input` | every testbench run in the four-state simulator with the RTL's assertions active, which the sign-off command's bench run leaves out (runs/bench_assert.rst), and the same on a copy of the RTL whose queue write is one cycle late, which must fail |
+| `make bench-assert`, `make bench-assert-bad-input` | every testbench run in the four-state simulator with the RTL's assertions active, which the sign-off command's bench run keeps only by its simulator's default (runs/bench_assert.rst), and the same on a copy of the RTL whose queue write is one cycle late, which must fail |
 | `make mutant-99-assert`, `make mutant-99-assert-bad-input` | the testbench with the RTL's assertions on a copy of the RTL with mutant 99 of the mutant draw (a retry's piece flag inverted), which must fail at the span queue's stale-piece assertion, since the locked testbench's outputs miss it at 714 ps (the bench patch of metal revision 1 kills it by the outputs; runs/mutants.rst), and the same on a copy whose flag is moved but read unchanged, which the check must fail |
 | `make mutant-10-proof`, `make mutant-105-proof`, `make mutant-108-proof`, each with `-bad-input` | property checks, by induction from the first reset, that mutants 10, 105 and 108 of the mutant draw change no output that the block reads (the stream context's space flag; the walker against each mutant copy, under the block's start, restart and read-response rules), and each on a copy of the RTL that breaks its argument, which it must fail (runs/mutants.rst) |
 | `make bench-bad-input` | `+test=invalidation` on copies of the RTL whose region table is never written, never probed or never emptied, each of which must fail the region check |
