@@ -86,6 +86,33 @@ With the mend all twelve runs pass, in both grades' configurations::
 
 The hit and leaf-miss figures of the testbench are unchanged: 1.00 and 35.184 cycles per span.
 
+After both grades' whole sign-off runs, three cases for the parked entries were added to
+``+test=review``, because mutants 95, 23, 24 and 93 of the draw survived the testbench (runs/mutants.rst,
+Draw of release 1.4):
+
+- parked 2 MB revisits, once in each direction: 17 pages of 2 MB, of which the first 8 are visited
+  again by a run that crosses 4 KB boundaries inside the page while the other pages' first visits
+  wait, so the second visits share parked 2 MB results. Each must leave as one span cut at 2 MB with
+  its translation, and each guest leaf line must be read once.
+- sixteen parked results needed at once, in six episodes of 26 pages with ``span_ready`` held low,
+  so that every parked entry is used in each episode after its earlier release. No page may be walked
+  twice.
+- one parked result with 15 dependents while 8 more results are parked.
+
+The review run then reads::
+
+    review: parked 2 MB revisits, read, then written: 26 table reads in 548 cycles, 0 pages walked again, 8 of 8 crossing second visits left whole and cut at 2 MB
+    review: sixteen parked 0: 26 pages read, then written, 9 of 9 third-group walks started with the port stopped, 52 table reads in 989 cycles, 0 pages walked again
+    review: crowded parked result, read, then written: 36 table reads in 679 cycles, 0 pages walked again
+
+The review run grew from 63 to 76 us of simulated time. Hand-made copies of mutants 95, 23, 24 and 93
+in the RTL failed the new cases, and a copy of mutant 101 passed them. Sixteen dependents on one parked
+entry, which mutant 23 also changes, were not reached: a result is parked only when a miss at the
+FIFO head starts a new walk, and the FIFO's 16 entries, that miss among them, bound the spans that
+can still attach. Writing the patch again lost the run across a 2 MB boundary of ``+test=pages_2m``
+for one commit (``79e83de``); a mutant check of that bench showed mutant 17 surviving, and commit
+``05efd43`` restores the run.
+
 The testbench's ``MERGE_STOPS_AT_FAULT`` case of ``+test=protocol`` requires that a span of a
 descriptor accepted after a walk fault was presented walks on its own and faults on its own. The
 window keeps that: a faulted walk takes only the spans generated before it ended.

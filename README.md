@@ -27,7 +27,7 @@ The figures are those of release 1.4's layout of the grade, from its whole sign-
 | Static drop per rail at 1.25 times peak | 3% | VDD 1.832%, VSS 2.630% at 160.5 mW, macros at 3 mW each (estimate) | `make ir-report` |
 | DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw of 89 windows | `signoff_1200_r14b` drc |
 | Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches | `signoff_1200_r14b` coverage |
-| Mutants | 85% of all, 70% of control | 27 of 30, 15 of 20 | `signoff_1200_r14b` mutants (runs/mutants.rst, Draw of release 1.4) |
+| Mutants | 85% of all, 70% of control | 27 of 30, 15 of 20 with the whole run's testbench; 29 of 30, 17 of 20 with that of `05efd43` | `signoff_1200_r14b` and `signoff_fn17b` mutants (runs/mutants.rst, Draw of release 1.4) |
 | LVS, equivalence, RTL, crossings, gate-level bench, routing | pass | pass | `signoff_1200_r14b`; `make equiv-layout` |
 | Clocks, constraints, goals | pass | pass; setup +14.5 ps and hold +8.7 ps by the sign-off timer, power 99.6 mW at the workload (estimate) | `signoff_1200_r14b` |
 | Hand-off views | the project's port slacks | views pass their check, two port edges within their credit spread | `make views` |
@@ -50,7 +50,7 @@ The figures are those of release 1.4's layout of the grade, from its whole sign-
 | Static drop per rail at the workload (sign-off) | 2.4% | VDD 1.50%, VSS 1.94% (estimate) | `signoff_1400_r14` ir |
 | Static drop per rail at 1.25 times peak | 3% | VDD 2.080%, VSS 2.763% at 191.1 mW, macros at 3.5 mW each (estimate) | `make GRADE=1400 ir-report` |
 | DRC | no class of error beyond a stock block's | 0 violations in the sign-off draw of 89 windows | `signoff_1400_r14` drc |
-| Coverage, mutants | 90%; 85% and 70% | 99.6% of lines and 97.8% of branches; 27 of 30 and 15 of 20 mutants, the same survivors as in the 1.2 GHz grade | `signoff_1400_r14` coverage, mutants |
+| Coverage, mutants | 90%; 85% and 70% | 99.6% of lines and 97.8% of branches; 27 of 30 and 15 of 20 mutants with the whole run's testbench, 29 of 30 and 17 of 20 with that of `05efd43`, the same survivors as in the 1.2 GHz grade | `signoff_1400_r14` and `signoff_fn17b` coverage, mutants |
 | LVS, equivalence, RTL, crossings, gate-level bench, routing | pass | pass | `signoff_1400_r14`; `make GRADE=1400 equiv-layout` |
 | Clocks, constraints, goals | pass | pass; setup +19.6 ps and hold +11.6 ps by the sign-off timer, power 117.6 mW at the workload (estimate) | `signoff_1400_r14` |
 | Hand-off views | the project's port slacks | views pass their check | `make GRADE=1400 views` |
@@ -69,15 +69,15 @@ Runs of this release, in the working build folder on 8 layout threads:
 
 - 1.4 GHz grade: the whole sign-off run `signoff_1400_r14` (`signoff run signoff/datolite_ptw_1400.toml --record`, from 03:18 UTC) gave **SIGNOFF PASS datolite_ptw_1400** with 28 checks in 178 minutes, `signoff/pending` empty, and wrote the grade's figures to runs/signoff.csv. Every project check passed on the layout: the testbench with the RTL's assertions at 714 ps, scan shift, the four-state check, clock insertion and skew, the floorplan check, the spare report, the drop at 1.25 times peak, the netlist MBIST simulation, equivalence of the routed netlist and the views.
 - 1.2 GHz grade: the whole sign-off run `signoff_1200_r14b` (`signoff run signoff/datolite_ptw.toml --record`, from 07:05 UTC, alone on the machine) gave **SIGNOFF PASS datolite_ptw** with 28 checks in 107 minutes, `signoff/pending` empty, and wrote the grade's figures to runs/signoff.csv. An earlier whole run, `signoff_1200_r14`, had been killed by the kernel for want of memory with the other grade's run beside it. Every project check passed on the layout: the testbench with the RTL's assertions, scan shift, the four-state check, clock insertion and skew at SS and FF, the floorplan check, the spare report, the drop at 1.25 times peak, the netlist MBIST simulation, equivalence of the routed netlist and the views.
+- Both grades, after the cases for the parked entries: `signoff run ... --only lock,design,bench,coverage,gatesim,mutants` (runs `signoff_fn17b`, commit `05efd43`, on the layouts above) passed every check in each grade.
 - CI: a fresh clone of commit `a607bcf` passed `env -i PATH=$PATH HOME= .ci/run` in 45.8 minutes, beside both grades' sign-off runs.
 
 Closed in this release: the two faults with their cases, review rows DR-53 and DR-54, the interface's statements that were false or missing on `INV_ALL`, memory BIST, fault presentation, `CMD`, the region table, host roots and unlisted bits, both layouts, the hand-off views with the credit spread, and CI on the new RTL.
 
 Still open:
 
-- No whole sign-off run of the 1.2 GHz grade's layout has ended, so it has no SIGNOFF PASS of its own, and its clocks, sdc, constrained, exceptions and goals checks have not been run to an end (runs/release_1_4.rst). runs/signoff.csv holds release 1.1's figures for `datolite_ptw`, which the record check of its next whole run will compare against unless it runs with `--record`.
 - The release run (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone) of either grade is not made. A whole sign-off run took 178 minutes on the 1.4 GHz layout, with CI and another run beside it for part of the time, of which the sign-off command's constraint audit, mostly of the 512 `axi_rdata` inputs, took about two hours.
-- Survivors of the release 1.4 mutant draw: 23, 24, 93 and 101 change which parked entry a walk takes, which an output shows only with more live results than entries, and 95 (the page size of a parked result) needs a revisit case on 2 MB pages, which the testbench lacks (runs/mutants.rst, Draw of release 1.4). The proofs of `make mutant-105-proof` and `mutant-108-proof` stand for survivors 108 and 112 of this draw.
+- The whole sign-off runs judged the testbench as it was at commit `b6876a1`. Three cases for the parked entries came after them (parked 2 MB revisits, sixteen parked results at once, one parked result with 15 dependents); with them, the sign-off command's lock, design, bench, coverage, gatesim and mutant checks passed again on both layouts (runs `signoff_fn17b`), and the mutant check caught 29 of 30 and 17 of 20 in each grade. Survivor 101 (the choice of a closed parked entry first) is argued in runs/mutants.rst to need more walkers or miss FIFO entries than the block has, not proved; `make mutant-10-proof`, `mutant-105-proof` and `mutant-108-proof` stand for survivors 10, 108 and 112.
 - A span that misses during a walk still walks again in the exceptions that the interface lists: it would fail a parked result's direction check or needs splitting, 16 other shareable results fill the parked entries, or the walker has gone on to the pieces of a split span.
 - The gate in front of `fault_irq` can pulse when the enable and the interrupt register change at one edge (DR-45), as in release 1.3. `make pulse-report` bounds the window at 45.5 ps at SS with derates in the 1.2 GHz grade and 84.2 ps in the 1.4 GHz grade (runs/release_1_4.rst); no simulation with gate delays shows the pulse.
 - The starting utilization of 65.4% exceeds the plan's 62% (doc/plan.rst) by the cells of the mend; the plan's floorplan figures were not derived again.
