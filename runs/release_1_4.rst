@@ -239,6 +239,34 @@ which reaches every walker's read data. Alone on the machine it ended 70 minutes
 check of the 1.2 GHz grade. With a second run beside it, it took about 85 minutes for each mode.
 
 
+Release run of the 1.2 GHz grade
+--------------------------------
+
+A fresh clone of commit ``ea9d833`` in the project's folder, with the lock beside it and an empty
+``build/`` (a link to a folder of its own under ``/var/cache``), started ``make signoff
+SIGNOFF_FLAGS=--release`` on 8 layout threads at 09:13 UTC. It was stopped in the clock-tree stage at
+09:27, because that commit's testbench patch lacked the run across a 2 MB boundary, pulled to commit
+``05efd43`` and started again in the same folder. Only ``tb/release_1_4.patch`` differs between the
+two commits, so the stage sums kept synthesis, floorplan and placement, and the rest was built
+again. The rebuilt layout is byte for byte the working folder's: DEF ``fc5bc666...`` and netlist
+``5cba41e0...`` in both. The function checks of ``signoff_fn17b`` ran beside its layout stages, and
+CI's function part beside its first 25 minutes of sign-off; no other whole sign-off run shared the
+machine.
+
+The sign-off run (from 09:53 UTC, 111 minutes) ended with::
+
+    PASS  mutants      2 of 2 items passed, 1921 s
+    PASS  sdc          31 of 31 items passed, 6635 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS datolite_ptw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the release bars (``"release": true`` in its report), the record check comparing all 21 figures
+with those of ``signoff_1200_r14b``, and survivors 10, 101, 108 and 112 in the mutant check. Every
+project check then passed on that layout: bench-assert (12 of 12), scan-sim, xcheck, clock-check,
+check-floorplan, spare-report, ir-report, mbist-netlist-sim, equiv-layout and views. The target
+ended at 11:57 UTC.
+
+
 Pulse window at fault_irq
 -------------------------
 
@@ -261,5 +289,5 @@ the script's refusal of another gate was seen only on release 1.2's layout (at c
 Not run
 -------
 
-- The release run (``--release`` from a fresh clone) of either grade.
+- The release run (``--release`` from a fresh clone) of the 1.4 GHz grade.
 - DRC beyond the sign-off command's draw of 89 windows in each grade.
