@@ -98,7 +98,7 @@ Sign-off
    PASS  size, placement, structure, design, bench, coverage, crossings, equiv, grid, lvs, rtl,
          gatesim, macros, parasitics, electrical (19 of 19), slack (63 of 63), corners, drc,
          mutants, power, routing, ir, exceptions, constrained, clocks (33 of 33), sdc, goals
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock folder beside the clone, so nothing was compared)
    N/A   record       19 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS datolite_ptw: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
