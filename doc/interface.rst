@@ -350,7 +350,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Requests that meet
      - Outcome
    * - Two spans of one 4 KB page in flight, before the first one's walk ends
-     - The second span shares the first one's walk, whatever their directions and cuts, and both leave with the same translation, wherever the second one waits: in the lookup pipeline, in the miss FIFO or behind a span that waits for a free walker. This holds also after every other span of the walk has left and its walker has started another walk, with three exceptions, in which the second span walks again: once the walker has started another walk, the second span would fail the walk's translation on its direction or needs splitting at 4 KB, or the results of 16 other ended walks that can still be shared filled the block's places for them when the walker started it; and once the walker has gone on to the later pieces of a span split at 4 KB (see Spans split at 4 KB), it takes no span that has not reached the allocation stage. A span counts as generated before the walk ended up to six ``clk`` cycles after the walk's last table read returns, while its fill is on its way to the translation cache. Which of the spans leaves first follows their streams' order only.
+     - The second span shares the first one's walk, whatever their directions and cuts, and both leave with the same translation, wherever the second one waits: in the lookup pipeline, in the miss FIFO or behind a span that waits for a free walker. This holds also after every other span of the walk has left and its walker has started another walk, with three exceptions, in which the second span walks again: once the walker has started another walk, the second span would fail the walk's translation on its direction or needs splitting at 4 KB, or the results of 16 (32 less the walker count, with more than 16 walkers) other ended walks that can still be shared filled the block's places for them when the walker started it; and once the walker has gone on to the later pieces of a span split at 4 KB (see Spans split at 4 KB), it takes no span that has not reached the allocation stage. A span counts as generated before the walk ended up to six ``clk`` cycles after the walk's last table read returns, while its fill is on its way to the translation cache. Which of the spans leaves first follows their streams' order only.
    * - A span that reaches the allocation stage in the cycle in which its page's walk ends, or later while the walk's spans still wait
      - A walk without a fault takes it, and it is ready as soon as it reaches the head. A faulted walk takes it only when it was generated before the walk ended, as in the row above. Once every span of a walk has left, a span of the page generated after the walk ended hits the translation cache or walks again. Both give the same translation while the tables do not change.
    * - Read and write spans merged on one page

@@ -380,7 +380,7 @@ The miss FIFO holds 16 entries, each with the span's key, slot, direction and cu
    * - A walker keeps its key and accepts merges when it is free, until it starts or restarts, or an invalidation is accepted.
      - A span of the window that reaches the head after the walk's spans have left still finds it.
    * - When a free walker whose window is still open starts a new walk, its key, window, page size and permissions move to a parked entry whose count is zero, one whose window has closed if there is one, searched from the entry after the one used last, and the result table copies the walker's entry to the parked entry's identifier in the next cycle.
-     - The 16 parked entries (identifiers 9 to 24 with 9 walkers) hold the results for the window's spans while the walker serves another page. A parked entry counts its dependents and is released like a walker.
+     - The 16 (32 less the walker count, with more than 16 walkers) parked entries (identifiers 9 to 24 with 9 walkers) hold the results for the window's spans while the walker serves another page. A parked entry counts its dependents and is released like a walker.
    * - A parked entry without a fault takes only spans of its window that pass its direction check and need no split. A faulted walk is parked only after its abort.
      - A retry and a piece walk restart the walker of the span's entry, which a parked entry does not have, so such spans walk again. Spans that share an aborted walk leave aborted whatever their direction and cut.
    * - Two walkers can accept merges for one key, a retried walker and a walker started after its fault.
@@ -801,7 +801,7 @@ Names follow ``spare_gNN_KIND_I`` for a spare, with ``_hold`` appended for its t
 Metal revision
 ~~~~~~~~~~~~~~
 
-``ID[11:8]`` holds the metal revision and ``ID[15:12]`` the version, which stays 1. Each revision bit is driven by its own tie cell in the revision wrapper (``u_metal_revision``), chosen by the top's ``METAL_REVISION`` parameter. Synthesis keeps the wrapper as a module of its own, so no constant passes its port and the register read logic keeps a real input for each bit. Each bit is a tie cell instance of its own in the wrapper, so no two bits can share a tie. The floorplan stage places the four ties side by side near the ``ahb_rdata`` pins, ``LOCKED`` and marked do-not-touch, each with a tie cell of the other value (``spare_revision_B``) beside it, so that setting a bit to the other value moves the loads of its net from one tie to its neighbour. The spare report fails unless each bit has its tie and partner of opposite values within 1 um, both fixed, and exactly one of the two drives the read logic. That is a change of wires only. Release 1.0 read ``0x01`` in ``ID[15:8]`` and has no revision field, and release 1.1 reads metal revision 0. The interface gives the values of ``ID[15:8]`` by release.
+``ID[11:8]`` holds the metal revision and ``ID[15:12]`` the version, which counts base layers (2 from release 1.4). Each revision bit is driven by its own tie cell in the revision wrapper (``u_metal_revision``), chosen by the top's ``METAL_REVISION`` parameter. Synthesis keeps the wrapper as a module of its own, so no constant passes its port and the register read logic keeps a real input for each bit. Each bit is a tie cell instance of its own in the wrapper, so no two bits can share a tie. The floorplan stage places the four ties side by side near the ``ahb_rdata`` pins, ``LOCKED`` and marked do-not-touch, each with a tie cell of the other value (``spare_revision_B``) beside it, so that setting a bit to the other value moves the loads of its net from one tie to its neighbour. The spare report fails unless each bit has its tie and partner of opposite values within 1 um, both fixed, and exactly one of the two drives the read logic. That is a change of wires only. Release 1.0 read ``0x01`` in ``ID[15:8]`` and has no revision field, and release 1.1 reads metal revision 0. The interface gives the values of ``ID[15:8]`` by release.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -1388,7 +1388,7 @@ Release 1.3 adds ``IRQ_ENABLE`` (doc/interface.rst, Fault interrupt enable), so 
 Logic
 ~~~~~
 
-The change is written as RTL in ``eco/metal_revision_1.patch``, which make applies to a copy of ``rtl/``. The mask acts at the port: ``fault_irq`` is ``fault_irq_q`` AND ``fault_enable``. ``fault_irq_q`` stays as it is, because it is also the acknowledge of the pending level that the core synchronizes back. Gating its input would hold that acknowledge low, so a retry or abort with the enable at 0 would never complete. ``STATUS``, the fault registers, retry, abort and the rule that every fault is reported once are unchanged. The gate can pulse briefly when both registers change at the same edge, because the enable's output comes straight from its flop and the interrupt register's through the released inverters. The chip samples ``fault_irq`` on ``hclk`` and the port's 1.0 ns budget covers the settled level, so the interface requires it to be sampled on ``hclk``. A third flop that registers the AND would remove the pulse, at the cost of a third spare flop and a register that the plan does not otherwise need.
+Release 1.3 made the change as RTL in ``eco/metal_revision_1.patch``, which make applied to a copy of ``rtl/``; release 1.4 holds it in the RTL. The mask acts at the port: ``fault_irq`` is ``fault_irq_q`` AND ``fault_enable``. ``fault_irq_q`` stays as it is, because it is also the acknowledge of the pending level that the core synchronizes back. Gating its input would hold that acknowledge low, so a retry or abort with the enable at 0 would never complete. ``STATUS``, the fault registers, retry, abort and the rule that every fault is reported once are unchanged. The gate can pulse briefly when both registers change at the same edge, because the enable's output comes straight from its flop and the interrupt register's through the released inverters. The chip samples ``fault_irq`` on ``hclk`` and the port's 1.0 ns budget covers the settled level, so the interface requires it to be sampled on ``hclk``. A third flop that registers the AND would remove the pulse, at the cost of a third spare flop and a register that the plan does not otherwise need.
 
 The register port decodes the address phase and registers its response, read data and write strobes, and it keeps no copy of the address. A write to ``IRQ_ENABLE`` therefore needs a register of its own that marks the data phase (``irq_enable_write``), as ``argument_write`` does for the arguments, besides ``fault_enable`` itself. The change uses two flops.
 

@@ -79,7 +79,7 @@ Still open:
 
 - The release run (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone) of the 1.4 GHz grade is not made. Alone on the machine, a whole sign-off run of the 1.2 GHz layout took 107 to 111 minutes, of which the sign-off command's constraint audit, mostly of the 512 `axi_rdata` inputs, took about 70 minutes after the other checks.
 - The whole sign-off runs with `--record` judged the testbench as it was at commit `b6876a1`; the 1.2 GHz grade's release run judged that of `05efd43`. Three cases for the parked entries came after them (parked 2 MB revisits, sixteen parked results at once, one parked result with 15 dependents); with them, the sign-off command's lock, design, bench, coverage, gatesim and mutant checks passed again on both layouts (runs `signoff_fn17b`), and the mutant check caught 29 of 30 and 17 of 20 in each grade. Survivor 101 (the choice of a closed parked entry first) is argued in runs/mutants.rst to need more walkers or miss FIFO entries than the block has, not proved; `make mutant-10-proof`, `mutant-105-proof` and `mutant-108-proof` stand for survivors 10, 108 and 112.
-- A span that misses during a walk still walks again in the exceptions that the interface lists: it would fail a parked result's direction check or needs splitting, 16 other shareable results fill the parked entries, or the walker has gone on to the pieces of a split span.
+- A span that misses during a walk still walks again in the exceptions that the interface lists: it would fail a parked result's direction check or needs splitting, 16 (32 less the walker count, with more than 16 walkers) other shareable results fill the parked entries, or the walker has gone on to the pieces of a split span.
 - The gate in front of `fault_irq` can pulse when the enable and the interrupt register change at one edge (DR-45), as in release 1.3. `make pulse-report` bounds the window at 45.5 ps at SS with derates in the 1.2 GHz grade and 84.2 ps in the 1.4 GHz grade (runs/release_1_4.rst); no simulation with gate delays shows the pulse.
 - The starting utilization of 65.4% exceeds the plan's 62% (doc/plan.rst) by the cells of the mend; the plan's floorplan figures were not derived again.
 
