@@ -267,6 +267,30 @@ check-floorplan, spare-report, ir-report, mbist-netlist-sim, equiv-layout and vi
 ended at 11:57 UTC.
 
 
+Release run of the 1.4 GHz grade
+--------------------------------
+
+A fresh clone of commit ``d5c59d9`` in the project's folder, with the lock beside it and an empty
+``build/`` (a link to a folder of its own under ``/var/cache``), started ``make GRADE=1400 signoff
+SIGNOFF_FLAGS=--release`` on 8 layout threads at about 13:05 UTC, alone on the machine throughout.
+That commit changes only documents after ``05efd43``, so its testbench is the one the 1.2 GHz grade's
+release run judged. The layout stages ended at 13:25, and the rebuilt layout is byte for byte the
+working folder's: DEF ``93caed0f...`` and netlist ``352386da...`` in both.
+
+The sign-off run (from 13:25 UTC, 162 minutes) ended with::
+
+    PASS  mutants      2 of 2 items passed, 1983 s
+    PASS  sdc          31 of 31 items passed, 9718 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS datolite_ptw_1400: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the release bars (``"release": true`` in its report), the record check comparing all 21 figures
+with those of ``signoff_1400_r14``, and survivors 10, 101, 108 and 112 in the mutant check. The
+constraint audit took 9718 s here, against 6635 s on the 1.2 GHz grade's layout. Every project check
+then passed on that layout: bench-assert (12 of 12), scan-sim, xcheck, clock-check, check-floorplan,
+spare-report, ir-report, mbist-netlist-sim, equiv-layout and views. The target ended at 16:13 UTC.
+
+
 Pulse window at fault_irq
 -------------------------
 
@@ -289,5 +313,4 @@ the script's refusal of another gate was seen only on release 1.2's layout (at c
 Not run
 -------
 
-- The release run (``--release`` from a fresh clone) of the 1.4 GHz grade.
 - DRC beyond the sign-off command's draw of 89 windows in each grade.

@@ -54,7 +54,7 @@ The figures are those of release 1.4's layout of the grade, from its whole sign-
 | LVS, equivalence, RTL, crossings, gate-level bench, routing | pass | pass | `signoff_1400_r14`; `make GRADE=1400 equiv-layout` |
 | Clocks, constraints, goals | pass | pass; setup +19.6 ps and hold +11.6 ps by the sign-off timer, power 117.6 mW at the workload (estimate) | `signoff_1400_r14` |
 | Hand-off views | the project's port slacks | views pass their check | `make GRADE=1400 views` |
-| Sign-off | SIGNOFF PASS in every mode, nothing pending | **SIGNOFF PASS datolite_ptw_1400** with 28 checks, `signoff/pending` empty, figures recorded in runs/signoff.csv | `signoff_1400_r14` |
+| Sign-off | SIGNOFF PASS in every mode, nothing pending | **SIGNOFF PASS datolite_ptw_1400** with 28 checks, `signoff/pending` empty, figures recorded in runs/signoff.csv; under the release bars from a fresh clone of `d5c59d9`, SIGNOFF PASS with 29 checks | `signoff_1400_r14`; release run |
 
 ## Release 1.4
 
@@ -70,15 +70,15 @@ Runs of this release, in the working build folder on 8 layout threads:
 - 1.4 GHz grade: the whole sign-off run `signoff_1400_r14` (`signoff run signoff/datolite_ptw_1400.toml --record`, from 03:18 UTC) gave **SIGNOFF PASS datolite_ptw_1400** with 28 checks in 178 minutes, `signoff/pending` empty, and wrote the grade's figures to runs/signoff.csv. Every project check passed on the layout: the testbench with the RTL's assertions at 714 ps, scan shift, the four-state check, clock insertion and skew, the floorplan check, the spare report, the drop at 1.25 times peak, the netlist MBIST simulation, equivalence of the routed netlist and the views.
 - 1.2 GHz grade: the whole sign-off run `signoff_1200_r14b` (`signoff run signoff/datolite_ptw.toml --record`, from 07:05 UTC, alone on the machine) gave **SIGNOFF PASS datolite_ptw** with 28 checks in 107 minutes, `signoff/pending` empty, and wrote the grade's figures to runs/signoff.csv. An earlier whole run, `signoff_1200_r14`, had been killed by the kernel for want of memory with the other grade's run beside it. Every project check passed on the layout: the testbench with the RTL's assertions, scan shift, the four-state check, clock insertion and skew at SS and FF, the floorplan check, the spare report, the drop at 1.25 times peak, the netlist MBIST simulation, equivalence of the routed netlist and the views.
 - 1.2 GHz grade, release run: a fresh clone of commit `05efd43` ran `make signoff SIGNOFF_FLAGS=--release` and gave **SIGNOFF PASS datolite_ptw** with 29 checks under the release bars, the record check comparing all 21 figures with `signoff_1200_r14b`; it rebuilt the layout byte for byte, and every project check passed on it (runs/release_1_4.rst, Release run of the 1.2 GHz grade).
+- 1.4 GHz grade, release run: a fresh clone of commit `d5c59d9` ran `make GRADE=1400 signoff SIGNOFF_FLAGS=--release`, alone on the machine, and gave **SIGNOFF PASS datolite_ptw_1400** with 29 checks under the release bars, the record check comparing all 21 figures with `signoff_1400_r14`; it rebuilt the layout byte for byte, and every project check passed on it (runs/release_1_4.rst, Release run of the 1.4 GHz grade).
 - Both grades, after the cases for the parked entries: `signoff run ... --only lock,design,bench,coverage,gatesim,mutants` (runs `signoff_fn17b`, commit `05efd43`, on the layouts above) passed every check in each grade.
 - CI: a fresh clone of commit `a607bcf` passed `env -i PATH=$PATH HOME= .ci/run` in 45.8 minutes, beside both grades' sign-off runs.
 
-Closed in this release: the two faults with their cases, review rows DR-53 and DR-54, the interface's statements that were false or missing on `INV_ALL`, memory BIST, fault presentation, `CMD`, the region table, host roots and unlisted bits, both layouts, the hand-off views with the credit spread, and CI on the new RTL.
+Closed in this release: the two faults with their cases, review rows DR-53 and DR-54, the interface's statements that were false or missing on `INV_ALL`, memory BIST, fault presentation, `CMD`, the region table, host roots and unlisted bits, both layouts, the hand-off views with the credit spread, the release run of both grades, and CI on the new RTL.
 
 Still open:
 
-- The release run (`make signoff SIGNOFF_FLAGS=--release` from a fresh clone) of the 1.4 GHz grade is not made. Alone on the machine, a whole sign-off run of the 1.2 GHz layout took 107 to 111 minutes, of which the sign-off command's constraint audit, mostly of the 512 `axi_rdata` inputs, took about 70 minutes after the other checks.
-- The whole sign-off runs with `--record` judged the testbench as it was at commit `b6876a1`; the 1.2 GHz grade's release run judged that of `05efd43`. Three cases for the parked entries came after them (parked 2 MB revisits, sixteen parked results at once, one parked result with 15 dependents); with them, the sign-off command's lock, design, bench, coverage, gatesim and mutant checks passed again on both layouts (runs `signoff_fn17b`), and the mutant check caught 29 of 30 and 17 of 20 in each grade. Survivor 101 (the choice of a closed parked entry first) is argued in runs/mutants.rst to need more walkers or miss FIFO entries than the block has, not proved; `make mutant-10-proof`, `mutant-105-proof` and `mutant-108-proof` stand for survivors 10, 108 and 112.
+- The whole sign-off runs with `--record` judged the testbench as it was at commit `b6876a1`; the release runs judged that of `05efd43` (the 1.2 GHz grade) and the same testbench at `d5c59d9` (the 1.4 GHz grade). Three cases for the parked entries came after them (parked 2 MB revisits, sixteen parked results at once, one parked result with 15 dependents); with them, the sign-off command's lock, design, bench, coverage, gatesim and mutant checks passed again on both layouts (runs `signoff_fn17b`), and the mutant check caught 29 of 30 and 17 of 20 in each grade. Survivor 101 (the choice of a closed parked entry first) is argued in runs/mutants.rst to need more walkers or miss FIFO entries than the block has, not proved; `make mutant-10-proof`, `mutant-105-proof` and `mutant-108-proof` stand for survivors 10, 108 and 112.
 - A span that misses during a walk still walks again in the exceptions that the interface lists: it would fail a parked result's direction check or needs splitting, 16 (32 less the walker count, with more than 16 walkers) other shareable results fill the parked entries, or the walker has gone on to the pieces of a split span.
 - The gate in front of `fault_irq` can pulse when the enable and the interrupt register change at one edge (DR-45), as in release 1.3. `make pulse-report` bounds the window at 45.5 ps at SS with derates in the 1.2 GHz grade and 84.2 ps in the 1.4 GHz grade (runs/release_1_4.rst); no simulation with gate delays shows the pulse.
 - The starting utilization of 65.4% exceeds the plan's 62% (doc/plan.rst) by the cells of the mend; the plan's floorplan figures were not derived again.
